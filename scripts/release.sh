@@ -30,12 +30,25 @@ rm -rf "$work"
 git clone --quiet "$root" "$work"
 mkdir -p "$records"
 
+# Give the lines of a log that match a pattern as one note, without build paths
+note_of() {
+  grep -E "$2" "$1" | sed -E -e "s|$work/||g" -e 's/^(synth|lpf|utilization|report|coverage): //' -e 's/^Info:[[:space:]]*//' \
+    | tr -s ' \t' ' ' | awk '!seen[$0]++' | paste -sd ';' | sed 's/;/; /g'
+}
+
 # Synthesize, check the pins and pack once
-for stage in synth lpf pack; do
-  if make -C "$work" "$stage" > "$work/$stage.log" 2>&1; then
-    result "$stage" pass "$(tail -1 "$work/$stage.log")"
+declare -A patterns=(
+  [synth]='^synth: [0-9]+ '
+  [utilization]='^utilization: total'
+  [lpf]='^lpf: [0-9]+ (port bits checked|clocks checked|errors)'
+  [pack]='^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO):'
+)
+for stage in synth utilization lpf pack; do
+  log="$work/$stage.log"
+  if make -s --no-print-directory -C "$work" "$stage" > "$log" 2>&1; then
+    result "$stage" pass "$(note_of "$log" "${patterns[$stage]}")"
   else
-    result "$stage" fail "$(grep -E 'FAIL|ERROR|Error' "$work/$stage.log" | head -1)"
+    result "$stage" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
   fi
 done
 
@@ -47,10 +60,15 @@ for seed in $seeds; do
   pids[$seed]=$!
 done
 for seed in $seeds; do
+  log="$work/pnr_seed$seed.log"
   if wait "${pids[$seed]}"; then
-    result "pnr seed $seed" pass "timing met, bitstream packed"
+    clocks=$(grep -E '^report: \| [^|]+ \| [0-9]+ \| [0-9.]+ \|' "$log" \
+      | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}' | sed 's/, $//')
+    checks=$(note_of "$log" '^report: records in|^(shell_timing|hram_timing|io_registers): [0-9]+ passed')
+    bitstream=$(stat -c %s "$work/build/flow/pnr/${PLACER:-static}_seed$seed/awg_top.bit" 2>/dev/null || echo 0)
+    result "pnr seed $seed" pass "fmax MHz: $clocks; $checks; bitstream $bitstream bytes"
   else
-    result "pnr seed $seed" fail "$(grep -E 'FAIL|ERROR|Error' "$work/pnr_seed$seed.log" | head -1)"
+    result "pnr seed $seed" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
   fi
   folder=$work/build/flow/pnr/${PLACER:-static}_seed$seed/records
   if [ -d "$folder" ]; then
@@ -64,9 +82,9 @@ for run in "full-length run:--full" "line coverage:--coverage" "four-state run:-
   log="$work/tb_${name// /_}.log"
   echo "release: testbench $name"
   if (cd "$work" && bash tb/run.sh "${run#*:}") > "$log" 2>&1; then
-    result "testbench $name" pass "$(tail -1 "$log")"
+    result "testbench $name" pass "$(note_of "$log" '^coverage: [0-9]+ of|^four-state: |^[0-9]+ passed, [0-9]+ failed$')"
   else
-    result "testbench $name" fail "$(tail -1 "$log")"
+    result "testbench $name" fail "$(note_of "$log" '^coverage: FAIL|^FAIL |^[0-9]+ passed, [0-9]+ failed$' | cut -c1-300)"
   fi
 done
 
@@ -84,9 +102,9 @@ fi
 # Run the smoke case on the synthesized netlist
 echo "release: netlist smoke test"
 if (cd "$work" && bash scripts/netlist_smoke.sh) > "$work/netlist_smoke.log" 2>&1; then
-  result "netlist smoke test" pass "$(tail -1 "$work/netlist_smoke.log")"
+  result "netlist smoke test" pass "$(note_of "$work/netlist_smoke.log" '^[0-9]+ passed, [0-9]+ failed$')"
 else
-  result "netlist smoke test" fail "$(tail -1 "$work/netlist_smoke.log")"
+  result "netlist smoke test" fail "$(note_of "$work/netlist_smoke.log" 'FAIL|^[0-9]+ passed, [0-9]+ failed$' | cut -c1-300)"
 fi
 
 # Write the summary
