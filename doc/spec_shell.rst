@@ -554,6 +554,204 @@ is chosen. The external figures used here (560 Mb/s, 19 pairs at 2.5 V on
 the left side) agree with each other and with the clock plan, since 80 MHz
 times 7 bits is 560 Mb/s and 280 MHz on both edges is the same rate.
 
+Floorplan
+~~~~~~~~~
+
+Three scripts run in nextpnr-ecp5 with ``--pre-place`` before placement, in
+the order of ``PLACEMENT`` in the Makefile: ``constraints/shell_place.py``,
+``constraints/floorplan.py`` and ``constraints/hram_place.py``. The floorplan
+script locks every block RAM and multiplier of the four channels to a site,
+and the other two hold small groups of shell cells in regions beside the
+clock and I/O cells that they serve. The static placer places everything
+else. Each script stops nextpnr when it finds none of its cells, and the
+floorplan script also when a channel has other than 26 DP16KD or an
+interpolator phase other than 7 MULT18X18D, so a netlist whose names have
+changed cannot be placed without them.
+
+Coordinates are those of the nextpnr grid, 127 columns by 96 rows, with X
+counted from the left edge and Y from the top edge. The LFE5U-85F has its
+multipliers in rows Y10, Y34 and Y58 and its block RAM in rows Y22, Y46, Y70
+and Y82, with 52 sites in each row.
+
+Channel quarters
+^^^^^^^^^^^^^^^^
+
+A channel has 26 DP16KD, exactly half of a block RAM row, and 28
+MULT18X18D, two more than half of a multiplier row. Each channel therefore
+takes one half of a block RAM row and one half of a multiplier row, that is
+the first or the last 26 sites of the row in X order. The two multipliers
+that a half row lacks come from the middle row Y34, at the sites of the same
+half that lie nearest to the centre of the channel's half row, so the top and
+the bottom channel of one side share that half of Y34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Quarter
+     - DP16KD sites
+     - MULT18X18D sites
+   * - 0
+     - Top left
+     - Y22, left 26
+     - Y10, left 26, and 2 in the left half of Y34
+   * - 1
+     - Top right
+     - Y22, right 26
+     - Y10, right 26, and 2 in the right half of Y34
+   * - 2
+     - Bottom left
+     - Y70, left 26
+     - Y58, left 26, and 2 in the left half of Y34
+   * - 3
+     - Bottom right
+     - Y70, right 26
+     - Y58, right 26, and 2 in the right half of Y34
+
+Within its half row a channel's block RAM runs from left to right as four
+history blocks, the 16 waveform blocks, the two table blocks and the other
+four history blocks. The multipliers follow phase by phase from the left, so
+the last two of phase 3 take the sites in Y34. The block RAM row of a channel
+lies 12 rows from its multiplier row, and its memories and filter share one
+band of the die. Rows Y46 and Y82 and the rest of Y34 are left to the placer
+for the shell.
+
+The locks are needed because neither placer spreads the four channels over
+these rows on its own. On the netlist of commit ``3f7f479`` the static placer,
+which legalises block RAM and multipliers only once their overlap is below
+15%, stopped at a block RAM overlap of 15.2% and never went on to the logic.
+The heap placer kept the logic close to the fixed pins on the left and top
+edges and filled about 44% of the die, and router2 still had 19,345 overused
+wires at its ninth iteration. With the locks the static placer spreads the
+logic over the whole die, and the floorplan runs of commit ``f8cc229``
+routed in 7 min 18 s to 9 min 29 s. The Full design place and route run
+record gives these runs.
+
+The quarters take no account of the DAC pins, because ``DAC_CONTROL`` can
+send any two of the four channels to the DACs. The transfer into the word
+domain is bounded in the routed delays instead (D_x <= 4.5 ns), and seeds 1
+to 4 of commit ``eff4a66`` reach at most 2.43 to 2.78 ns.
+
+Start-up and capture regions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Script
+     - Columns
+     - Rows
+     - Cells
+     - Beside
+   * - ``startup``
+     - ``shell_place.py``
+     - X2 to X14
+     - Y36 to Y56
+     - Every LUT and flop of ``awg_clocks`` (instance ``clocks``)
+     - ``ECLKBRIDGECS``, the bridge ``ECLKSYNCB`` and ``CLKDIVF`` at X0/Y46
+   * - ``hram_capture``
+     - ``hram_place.py``
+     - X120 to X125
+     - Y20 to Y35
+     - Capture flops ``rise_byte``, LUT RAM FIFO ``slot`` and its write pointer (``write_count``, ``write_gray``) of ``hram.phy``
+     - DQS group ``RDQ29``, pins at X126, Y23 to Y32
+
+The start-up sequencer drives the STOP input of the bridge synchronizer, the
+CLKDIVF reset and ``ALIGNWD``, and the placer does not pull cells towards an
+asynchronous pin on its own. Without the region it put the sequencer at
+X53/Y26, and the STOP release arrived 6.05 to 6.83 ns after its core edge
+(Shell place and route run record, whole design before commit ``a07f7e0``).
+A first region of X1 to X8 and Y40 to Y52 left the heap placer no legal slice
+for the falling-edge STOP flop, so the region was widened to its present
+size. Those three routes now have wide bounds (25 ns, 25 ns and 12.5 ns), but
+the region also holds the word toggle and both phase samplers, whose route
+has the tightest bound of the shell. On seeds 1 to 4 of commit ``eff4a66`` it
+is 0.71 to 0.97 ns against 1.04 ns.
+
+The read capture of the HyperRAM works while the sampling offset O lies in
+0.90 to 3.868 ns (HyperRAM timing in the Budgets chapter), and O falls with
+the route from a DQ delay cell to its capture flop or LUT RAM, so the spread
+of those routes takes part of the window. The region holds them within a few
+columns of the pins. With the controller placed alone on its pins (HyperRAM
+controller place and route run record, RTL of commit ``c52c815``), the
+longest DQ route to a capture load on seeds 1 to 4 fell from 1.473 ns without
+the region to 1.430 ns with it. A narrower region of X122 to X125 and Y22 to
+Y33 moved the worst margin by only 0.003 ns on the netlist of commit
+``e2cd7f9``, so the wider one was kept. In the full design the offset is
+1.297 to 3.681 ns on seeds 1 to 4 of commit ``eff4a66``.
+
+Pin sides
+^^^^^^^^^
+
+The board puts the LVDS pairs on the left side, which faces the DAC
+connector, and the pin and bank plan above gives every pin. The table shows
+where each interface meets the die and what holds its logic near the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side, bank, VCCIO
+     - Pins on the grid
+     - Logic at the pins
+   * - DAC A, 8 data pairs, marker pair and forwarded clock pair
+     - Left, bank 6, 2.5 V
+     - X0, pairs of rows Y53 to Y83, clock on Y68
+     - ``ODDR71B`` in the IOLOGIC of each pin, edge clock ECLK1 of the bank from the bridge at X0/Y46, start-up region
+   * - DAC B, 8 data pairs and marker pair
+     - Left, bank 7, 2.5 V
+     - X0, pairs of rows Y14 to Y38
+     - The same, ECLK1 of bank 7
+   * - HyperRAM
+     - Right, bank 2, 1.8 V
+     - X126, Y23 to Y32, DQS group ``RDQ29``
+     - ``ODDRX1F`` and ``DELAYG`` in the IOLOGIC, capture region, PLL B at X125/Y4 (``EHXPLL_UR``)
+   * - USB bridge
+     - Top, bank 1, 3.3 V
+     - ``usb_clock`` on ``PCLKT1_0`` (A18)
+     - None
+   * - Triggers, reference clock, reset button
+     - Top, bank 0, 3.3 V
+     - ``clk_ref`` on B3 (``ULC_GPLL1T_IN``)
+     - PLL A at X1/Y4 (``EHXPLL_UL``) on the dedicated input of ``clk_ref``
+
+The bridge synchronizer at X0/Y46 lies between bank 7 (rows 11 to 44) and
+bank 6 (rows 47 to 92) and drives the edge clock of both, so one bit clock
+serves both DACs. The triggers and
+the reset button are asynchronous inputs that pass two-flop synchronizers,
+and their logic has no region.
+
+The host port has no region either. Its pin registers are fabric flops,
+because the 31 IOLOGIC of seed 1 of commit ``eff4a66`` are the 19
+``ODDR71B`` and 12 cells of the HyperRAM PHY, and no bridge input has a
+delay cell. The placer alone decides how far these flops sit from the bank 1
+pins. The timing at 60 MHz in the Host port chapter assumes output
+registers in the PIO and the fixed input delay on every bridge input, so
+that budget does not yet apply to this build.
+
+Placement picture
+^^^^^^^^^^^^^^^^^
+
+.. figure:: ../runs/full_design_static_seed1_placement.png
+   :alt: Static placement of the full design on seed 1 of commit eff4a66
+
+   Placement of ``awg_top`` on seed 1 of commit ``eff4a66``, static placer
+   with the three scripts
+
+The picture is seed 1 of commit ``eff4a66``, written by ``make pnr SEED=1``
+through ``scripts/flow_report.py``. Every grid tile is drawn as a square of
+6 pixels, X to the right and Y downwards as in the tables above. Blue tiles
+hold logic, purple ones distributed RAM, green ones block RAM, red ones
+multipliers, orange ones I/O and magenta ones clock cells, and a darker tile
+holds more cells. You can see the channel rows in Y10, Y22, Y58 and Y70, the
+pairs of multipliers in Y34, the block RAM of the shell in Y46, the DAC pins
+down the left edge, the HyperRAM pins on the right edge and the logic
+spread over the whole width. The purple cluster right of the centre holds
+the event queues of ``trace_capture``, 60 of the 69 distributed RAM write
+ports. Every ``make pnr`` run writes the same picture into its
+``records`` folder, so you can compare a new placement with this one.
+
 Simulation models
 ~~~~~~~~~~~~~~~~~
 
