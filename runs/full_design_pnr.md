@@ -72,16 +72,7 @@ The first line is the static placer, repeated until it was stopped, and the othe
 
 ## Fix
 
-`constraints/floorplan.py` runs in nextpnr with `--pre-place`, after `constraints/shell_place.py`, and sets the `BEL` attribute of the 26 DP16KD and 28 MULT18X18D of each channel. It fails if a channel has other counts, so a renamed netlist cannot pass unplaced. Each channel takes one half of a block RAM row and one half of a multiplier row. The two multipliers that a half row lacks come from the middle row 34, which the top and bottom channels share.
-
-| Channel | Quarter of the die | DP16KD sites | MULT18X18D sites |
-|---|---|---|---|
-| 0 | Top left | Row 22, left 26 | Row 10, left 26, and 2 of row 34 left |
-| 1 | Top right | Row 22, right 26 | Row 10, right 26, and 2 of row 34 right |
-| 2 | Bottom left | Row 70, left 26 | Row 58, left 26, and 2 of row 34 left |
-| 3 | Bottom right | Row 70, right 26 | Row 58, right 26, and 2 of row 34 right |
-
-Within a half row the waveform memory sits in the middle with the table memory beside it and four history blocks at each end. The multipliers follow phase by phase. With every block RAM placed, the static placer legalises the 86 remaining special cells in its first iteration and then spreads the logic until its overlap is below 10%. The logic then covered the whole width of the die, as it still does in the picture above.
+`constraints/floorplan.py` runs in nextpnr with `--pre-place`, after `constraints/shell_place.py`, and sets the `BEL` attribute of the 26 DP16KD and 28 MULT18X18D of each channel. It fails if a channel has other counts, so a renamed netlist cannot pass unplaced. Each channel takes one half of a block RAM row and one half of a multiplier row, and the two multipliers that a half row lacks come from the middle row 34. The Floorplan section of the shell chapter of the specification gives the sites of each channel and the order of its cells. With every block RAM placed, the static placer legalises the 86 remaining special cells in its first iteration and then spreads the logic until its overlap is below 10%. The logic then covered the whole width of the die, as it still does in the picture above.
 
 Two more changes went into the committed runs. The interpolator pipeline (pre-adders, products, adder levels and bypass line) lost its asynchronous reset, which takes the core reset from 15,320 to 5,785 flip-flop loads. Its output registers stay at zero for the five cycles in which the pipeline still holds stale values, so its outputs are the same as with a full reset. `make pnr` also writes the detailed net timings now, so that `scripts/check_shell_timing.py` can run on the full design.
 
