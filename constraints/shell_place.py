@@ -1,7 +1,7 @@
 # Start-up placement for nextpnr-ecp5, passed with --pre-place
 
 # Keep the start-up sequencer next to the bridge ECLKSYNCB at X0/Y46
-# The STOP release must arrive within 4.0 ns of its core edge, and the placer
+# The STOP release must arrive within 25 ns of its core edge (one clk_core period), and the placer
 # does not pull cells towards an asynchronous pin on its own.
 ctx.createRectangularRegion("startup", 2, 36, 14, 56)
 
