@@ -52,36 +52,21 @@ for stage in synth utilization lpf pack; do
   fi
 done
 
-# Route the seeds side by side, since nextpnr places and routes on one core
+# Route the seeds side by side in the background, since nextpnr places and routes on one core
 declare -A pids
 for seed in $seeds; do
   echo "release: routing seed $seed"
-  make -C "$work" pnr SEED="$seed" > "$work/pnr_seed$seed.log" 2>&1 &
+  make -s --no-print-directory -C "$work" pnr SEED="$seed" > "$work/pnr_seed$seed.log" 2>&1 &
   pids[$seed]=$!
 done
-for seed in $seeds; do
-  log="$work/pnr_seed$seed.log"
-  if wait "${pids[$seed]}"; then
-    clocks=$(grep -E '^report: \| [^|]+ \| [0-9]+ \| [0-9.]+ \|' "$log" \
-      | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}' | sed 's/, $//')
-    checks=$(note_of "$log" '^report: records in|^(shell_timing|hram_timing|io_registers): [0-9]+ passed')
-    bitstream=$(stat -c %s "$work/build/flow/pnr/${PLACER:-static}_seed$seed/awg_top.bit" 2>/dev/null || echo 0)
-    result "pnr seed $seed" pass "fmax MHz: $clocks; $checks; bitstream $bitstream bytes"
-  else
-    result "pnr seed $seed" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
-  fi
-  folder=$work/build/flow/pnr/${PLACER:-static}_seed$seed/records
-  if [ -d "$folder" ]; then
-    cp "$folder/"*.md "$records/"
-  fi
-done
 
-# Run the testbench at full length, for coverage and in four-state simulation
+# Run the testbench at full length, for coverage and in four-state simulation meanwhile, on the cores
+# that the routing leaves
 for run in "full-length run:--full" "line coverage:--coverage" "four-state run:--icarus"; do
   name=${run%%:*}
   log="$work/tb_${name// /_}.log"
   echo "release: testbench $name"
-  if (cd "$work" && bash tb/run.sh "${run#*:}") > "$log" 2>&1; then
+  if (cd "$work" && bash tb/run.sh --jobs 11 "${run#*:}") > "$log" 2>&1; then
     result "testbench $name" pass "$(note_of "$log" '^coverage: [0-9]+ of|^four-state: |^[0-9]+ passed, [0-9]+ failed$')"
   else
     result "testbench $name" fail "$(note_of "$log" '^coverage: FAIL|^FAIL |^[0-9]+ passed, [0-9]+ failed$' | cut -c1-300)"
@@ -106,6 +91,24 @@ if (cd "$work" && bash scripts/netlist_smoke.sh) > "$work/netlist_smoke.log" 2>&
 else
   result "netlist smoke test" fail "$(note_of "$work/netlist_smoke.log" 'FAIL|^[0-9]+ passed, [0-9]+ failed$' | cut -c1-300)"
 fi
+
+# Collect the routed seeds
+for seed in $seeds; do
+  log="$work/pnr_seed$seed.log"
+  if wait "${pids[$seed]}"; then
+    clocks=$(grep -E '^report: \| [^|]+ \| [0-9]+ \| [0-9.]+ \|' "$log" \
+      | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}' | sed 's/, $//')
+    checks=$(note_of "$log" '^report: records in|^(shell_timing|hram_timing|io_registers): [0-9]+ passed')
+    bitstream=$(stat -c %s "$work/build/flow/pnr/${PLACER:-static}_seed$seed/awg_top.bit" 2>/dev/null || echo 0)
+    result "pnr seed $seed" pass "fmax MHz: $clocks; $checks; bitstream $bitstream bytes"
+  else
+    result "pnr seed $seed" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
+  fi
+  folder=$work/build/flow/pnr/${PLACER:-static}_seed$seed/records
+  if [ -d "$folder" ]; then
+    cp "$folder/"*.md "$records/"
+  fi
+done
 
 # Write the summary
 {
