@@ -365,6 +365,11 @@ Clock crossings
      - In the host port
      - Given by the host port
      - Given by the host port
+   * - usb and core
+     - Clear of the register crossing
+     - OR of the clock-loss hold and the usb and core resets, released by two flops at each end
+     - 2 flops
+     - Skew between the ends <= 10 ns (``scripts/check_shell_timing.py``)
    * - RWDS capture, hram
      - HyperRAM read words, capture reset
      - Gray-pointer FIFO of 8 words in LUT RAM written on the RWDS falling edge, pointer through two flops. The capture reset changes only while the memory holds RWDS low.
@@ -409,7 +414,22 @@ Clock crossings
      - Clears of the trace crossings
      - OR of the domain resets (and the rewind pulse for the upload FIFO), released by two flops at each end
      - 2 flops
-     - Skew between the ends <= 10 ns, not timed
+     - Skew between the ends <= 10 ns (``scripts/check_shell_timing.py``)
+   * - hram, core
+     - ``clk_hram`` reset at the write pointer
+     - Domain reset at the publication counter, trace clear at the core end
+     - 2 flops
+     - Skew between the ends <= 10 ns (``scripts/check_shell_timing.py``)
+   * - hram, RWDS capture
+     - ``clk_hram`` reset at the capture FIFO
+     - Domain reset at the read side, ``capture_block`` set at once at the write side
+     - None
+     - Skew between the ends <= 10 ns (``scripts/check_shell_timing.py``)
+   * - core, word
+     - Core reset at the slip request
+     - One net clears the core toggle and the word-side synchronizer
+     - 2
+     - Skew between the ends <= 10 ns (``scripts/check_shell_timing.py``)
 
 The first seven rows are checked by ``scripts/check_shell_timing.py`` on
 every routed run of the shell (D_s at the early and late sampler, the
@@ -430,6 +450,61 @@ returns the old or the new count with either code. The Gray code keeps that
 true if the capture is ever clocked by another domain, and
 ``tb/unit/host/startup_gray_tb.sv`` checks that every step changes one bit
 from 0 to the saturated 15.
+
+Crossing clears
+^^^^^^^^^^^^^^^
+
+Each paired crossing is cleared from one point, where the clear paths of its
+two ends part. At the register crossing, the trace crossings between
+``clk_core`` and ``clk_hram`` and the upload FIFO, that point is the OR gate
+of the crossing clear. It clears one release flop at each end through the
+flop's asynchronous input, and each release flop drives the clear pins of its
+end through an inverter. A ``clk_hram`` reset also clears both ends of the
+write pointer and of the capture FIFO. It reaches one end directly on the
+domain reset net and the other through a release flop, which is the core
+release flop of the trace clear at the write pointer and ``capture_block`` at
+the write side of the capture FIFO. The slip request of the start-up sequencer
+has both ends on the core reset net.
+
+``scripts/check_shell_timing.py`` takes from the detailed nextpnr report the
+arrival at every clear pin of each end and at the asynchronous input of each
+release flop on the way, and adds them up from the point where the paths
+part. The skew is the latest clear of one end less the earliest clear of the
+other, taken both ways, and it must not exceed the protocol chapter's 10 ns.
+``--crossing-reset-skew-max`` sets another limit. The check fails when a net or
+release flop that it names is missing from the report. The names are those of
+the routed netlist, in which synthesis has merged the twin release flops of
+each end, and the release flops of ``trace_control``, the record FIFO and the
+core end of ``trace_pointer`` into one flop per end. If a change renames one
+of them, the check fails until you bring the table in the script up to date.
+The Crossing clears run record gives the figures of every seed.
+
+The figure covers the routes and inverters from the common point to every
+clear pin. The clock of the flop that drives the common point plays no part,
+because any delay before that point reaches both ends alike, and neither do
+the clocks of the release flops, because they are cleared asynchronously.
+nextpnr times a path after a release flop from that flop's clock edge, with a
+clock-to-output of 0.395 ns at speed 8, and the check puts the asynchronous
+clear-to-output delay of the flop in its place. nextpnr does not model that
+delay, so it is taken as 0 to 2 ns *(assumed)*, the same for every slice
+flop. It cancels where both ends pass one release flop, and it counts in full
+at the write pointer and the capture FIFO, where only one end does. Where the
+common point is a gate fed by two domain resets, nextpnr lists one arrival per
+launching clock without naming the clock. The check compares like with like
+on a net that both ends share, and it takes the whole range of both arrivals
+where the ends start on different nets, so the write pointer figure is an upper
+bound. The release of a clear is not bounded, because each end leaves it on
+its own clock and the protocol chapter gives the order in which the ends may
+run again. nextpnr's delay model of speed grade 8 is the only corner.
+
+In normal operation ``capture_enable`` also clears the capture FIFO.
+``capture_block`` then clears the write side at once and holds the read side
+at zero from the next ``clk_hram`` edge for as long as the clear lasts, while
+the memory holds RWDS low. The read side is thus cleared about one
+``clk_hram`` period after the write side, but it samples no pointer from that
+edge on, so the 10 ns limit is not applied to this clear.
+``scripts/check_hram_timing.py`` bounds its route at 20 ns. The DAC bridge has no paired clear, because its
+half select has no reset and the word reset clears only the lanes.
 
 Pin and bank plan
 ~~~~~~~~~~~~~~~~~

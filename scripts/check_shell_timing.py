@@ -22,6 +22,48 @@ ATTEMPTS_SKEW_MAX = 25.0
 ATTEMPTS_DRIVER = "clocks.startup_attempts_gray_TRELLIS_FF_Q"
 ATTEMPTS_BITS = 4
 
+# Skew between the clears of the two ends of a crossing, from the protocol chapter
+CROSSING_RESET_SKEW_MAX = 10.0
+# nextpnr-ecp5 clock-to-output of a slice flop at speed 8
+SLICE_CLOCK_TO_OUTPUT = 0.395
+# Asynchronous clear-to-output of a slice flop, assumed, not in nextpnr's model
+ASYNC_CLEAR_TO_OUTPUT = (0.0, 2.0)
+
+# Paired crossing clears, with the net and cell names of the routed netlist
+# Each end is a list of hops (a net and the release flop that it clears
+# asynchronously) and the net that drives the end's clear pins. A pin filter
+# of None takes every clear pin of that net.
+CORE_RESET = "resets.core_sync.stage_TRELLIS_FF_DI_Q_LUT4_D_Z"
+HRAM_RESET = "hram.phy.output_reset"
+CROSSING_RESETS = [
+    ("register crossing ends",
+     ("usb end", [("host.crossing_clear", "host.crossing.usb_end_stage_TRELLIS_FF_DI")],
+      "host.crossing.usb_end_stage_TRELLIS_FF_DI_Q_LUT4_D_Z", None),
+     ("core end", [("host.crossing_clear", "host.crossing.core_end_rst_n_TRELLIS_FF_Q")],
+      "host.crossing.core_end_rst_n_LUT4_D_Z", None)),
+    ("trace core and hram ends",
+     ("core end", [("trace.core_hram_clear", "trace.control.core_end_rst_n_TRELLIS_FF_Q")],
+      "trace.control.core_end_rst_n_LUT4_D_Z", None),
+     ("hram end", [("trace.core_hram_clear", "trace.control.hram_end_rst_n_TRELLIS_FF_Q")],
+      "trace.control.hram_end_rst_n_LUT4_D_Z", None)),
+    ("upload FIFO ends",
+     ("write end", [("trace.upload_clear", "trace.upload_fifo.write_end_rst_n_TRELLIS_FF_Q")],
+      "trace.upload_fifo.write_end_rst_n_LUT4_D_Z", None),
+     ("read end", [("trace.upload_clear", "trace.upload_fifo.read_end_rst_n_TRELLIS_FF_Q")],
+      "trace.upload_fifo.read_end_rst_n_LUT4_D_Z", None)),
+    ("write pointer ends on a clk_hram reset",
+     ("hram end", [], HRAM_RESET, None),
+     ("core end", [("trace.core_hram_clear", "trace.control.core_end_rst_n_TRELLIS_FF_Q")],
+      "trace.control.core_end_rst_n_LUT4_D_Z", None)),
+    ("capture FIFO ends on a clk_hram reset",
+     ("read end", [], HRAM_RESET, None),
+     ("write end", [(HRAM_RESET, "hram.phy.capture_block_TRELLIS_FF_Q")], "hram.phy.capture_block", None)),
+    ("slip request ends on a core reset",
+     ("core end", [], CORE_RESET, ("cell", "clocks.slip_toggle_TRELLIS_FF_Q")),
+     ("word end", [], CORE_RESET, ("event", "clk_word"))),
+]
+CLEAR_PORTS = ("LSR", "RST")
+
 
 def endpoint_delays(report, net_name, cell, port):
     """Arrival times [min, max] at one cell pin of one routed net."""
@@ -30,6 +72,63 @@ def endpoint_delays(report, net_name, cell, port):
             return [endpoint["delay"] for endpoint in net["endpoints"]
                     if endpoint["cell"] == cell and endpoint["port"] == port]
     return []
+
+
+def clear_arrivals(nets, name, select=None):
+    """Arrival times [min, max] at the clear pins of one net, or None if the net is missing."""
+    if name not in nets:
+        return None
+    arrivals = []
+    for endpoint in nets[name]["endpoints"]:
+        if endpoint["port"] not in CLEAR_PORTS:
+            continue
+        if select is not None:
+            kind, value = select
+            if kind == "cell" and endpoint["cell"] != value:
+                continue
+            if kind == "event" and value not in endpoint["event"]:
+                continue
+        arrivals.append(endpoint["delay"])
+    return arrivals
+
+
+def clear_times(nets, end, shared):
+    """Earliest and latest clear of one end after its source, and the number of release flops passed."""
+    label, hops, pin_net, select = end
+    earliest = latest = 0.0
+
+    # Add each hop up to the asynchronous input of its release flop
+    # A net that drives more than one launch clock lists one arrival per launch
+    # and does not say which is which. On the source net that both ends share,
+    # the smallest arrival at each flop differs from the others by the route
+    # alone, so it is taken for both times. Elsewhere the range covers every launch.
+    for net, cell in hops:
+        arrivals = clear_arrivals(nets, net, ("cell", cell))
+        if arrivals is None:
+            return f"{label}: net {net} not in the report"
+        if not arrivals:
+            return f"{label}: {cell} has no clear pin on {net}"
+        earliest += min(a[0] for a in arrivals)
+        latest += min(a[0] for a in arrivals) if net == shared else max(a[1] for a in arrivals)
+
+    # Add the clear pins of the end
+    arrivals = clear_arrivals(nets, pin_net, select)
+    if arrivals is None:
+        return f"{label}: net {pin_net} not in the report"
+    if not arrivals:
+        return f"{label}: no clear pin on {pin_net}" + (f" for {select[1]}" if select else "")
+    return (earliest + min(a[0] for a in arrivals), latest + max(a[1] for a in arrivals), len(hops))
+
+
+def clear_skew(first, second):
+    """Worst skew between the clears of two ends, over the assumed clear-to-output delay."""
+    worst = 0.0
+    for clear_to_output in ASYNC_CLEAR_TO_OUTPUT:
+        # Every release flop adds its clear-to-output in place of nextpnr's clock-to-output
+        step = clear_to_output - SLICE_CLOCK_TO_OUTPUT
+        extra = (first[2] - second[2]) * step
+        worst = max(worst, first[1] - second[0] + extra, second[1] - first[0] - extra)
+    return worst
 
 
 def log_max_delays(log):
@@ -47,6 +146,7 @@ def main():
     parser.add_argument("--stop-max", type=float, default=STOP_MAX)
     parser.add_argument("--sampler-max", type=float, default=SAMPLER_MAX)
     parser.add_argument("--core-to-word-max", type=float, default=CORE_TO_WORD_MAX)
+    parser.add_argument("--crossing-reset-skew-max", type=float, default=CROSSING_RESET_SKEW_MAX)
     arguments = parser.parse_args()
 
     errors = []
@@ -156,6 +256,28 @@ def main():
             errors.append(f"{name}: {skew:.2f} ns ({earliest:.2f} to {latest:.2f} ns), bound below "
                           f"{ATTEMPTS_SKEW_MAX:g} ns")
         results.append((name, f"{skew:.2f} ns", f"< {ATTEMPTS_SKEW_MAX:g} ns", verdict))
+
+    # Bound the skew between the clears of the two ends of every paired crossing
+    # Times run from the point where the two clear paths part, so the clock of
+    # the flop that launches the clear drops out. Each release flop is cleared
+    # through its asynchronous input, so its own clock plays no part either.
+    nets = {net["net"]: net for net in report["detailed_net_timings"]}
+    skew_max = arguments.crossing_reset_skew_max
+    for name, first, second in CROSSING_RESETS:
+        name = f"{name}, clear skew"
+        first_net = first[1][0][0] if first[1] else None
+        shared = first_net if second[1] and second[1][0][0] == first_net else None
+        times = [clear_times(nets, end, shared) for end in (first, second)]
+        missing = [text for text in times if isinstance(text, str)]
+        if missing:
+            errors.append(f"{name}: " + ", ".join(missing))
+            results.append((name, "missing", f"<= {skew_max:g} ns", "FAIL"))
+            continue
+        skew = clear_skew(*times)
+        verdict = "PASS" if skew <= skew_max else "FAIL"
+        if verdict == "FAIL":
+            errors.append(f"{name}: {skew:.2f} ns, bound {skew_max:g} ns")
+        results.append((name, f"{skew:.2f} ns", f"<= {skew_max:g} ns", verdict))
 
     width = max(len(row[0]) for row in results)
     for name, measured, limit, verdict in results:

@@ -145,7 +145,6 @@ that the pins cannot provoke.
 | Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr does not time the pins, and slew rate and drive strength are left at their defaults |
 | CS# rests on its pull-up while the `clk_hram` domain is in reset | The controller releases the pin. The rise time of the pull-up is not known and not modelled |
 | The HyperRAM device model comes from the data sheet of a 256 Mbit part | The 64 Mbit part's ID and CR1 values are not from a document read here, and the model clears its array on a reset, as that data sheet says |
-| The 10 ns skew limit between the two ends of a crossing reset rests on untimed asynchronous nets | nextpnr does not time asynchronous reset nets. This holds for the register crossing and the trace crossings |
 | A record of an event within six core cycles of a `clk_hram` reset can be lost without a count | The writer learns of the clear through a `clk_core` flop, so that no logic of `trace_capture` sees a change between its edges. The ring reset status reports the loss |
 | A trace read response that is running when the `clk_hram` domain resets sends the words it announced, which are not records, and a record already on its way into the upload FIFO when the read pointer passes it can reach the host | The host procedure discards them at its next status read or `TRACE_REWIND` |
 | The write-pointer publication counter of the trace path is not cleared by a core reset | It changes one bit per cycle, so the core copy is valid from its first sample, and clearing it would make `TRACE_WRITE_POINTER` lag by up to 42 ms |
@@ -162,3 +161,5 @@ that the pins cannot provoke.
 | The hold check reads the absence of nextpnr's violation line as a pass | It has been seen failing on a spoiled log, never on a real violation |
 | The model, its hand-worked tests and the trace comparison come from one reading of the specification | A misreading common to them would not be caught, although the RTL was written separately |
 | The toggle crossing of the trace registers repeats the logic of the register crossing | Both were written and verified separately. Sharing one module is left for a later release |
+
+The skew between the clears of the two ends of every paired crossing is bounded in the routed delays by `scripts/check_shell_timing.py`, as `runs/crossing_resets.md` records.
