@@ -12,9 +12,11 @@ SHELL_RTL := $(RTL)/sram_2p.sv $(RTL)/window_capture.sv $(RTL)/shell_registers.s
 PORT_RTL := $(HOST_RTL) $(SHELL_RTL)
 GRAY_RTL := $(RTL)/awg_clocks.sv $(addprefix $(ROOT)/tb/primitives/,EHXPLLL.sv ECLKBRIDGECS.sv ECLKSYNCB.sv CLKDIVF.sv DCCA.sv)
 
-.PHONY: all lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault mutants ooc ooc_fault
+.PHONY: all lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault mutants ooc ooc_fault \
+	equivalence equivalence_fault equivalence_hold_fault
 
-all: lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault
+all: lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault \
+	equivalence equivalence_fault equivalence_hold_fault
 
 lint:
 	verilator --lint-only -Wall --top-module host_port $(HOST_RTL)
@@ -83,6 +85,41 @@ gray_fault: $(BUILD)/gray/startup_gray_tb
 	grep -q "changes 2 bits" $(BUILD)/gray_fault.log
 	grep -q "^FAIL startup_gray_tb" $(BUILD)/gray_fault.log
 	@echo "gray_fault: the bench caught the binary count changing two bits at once"
+
+# Prove host_fifo equal to its fabric-register reference at the pins and buffer ports, unbounded
+# Each run gets a folder of its own with copies of the sources, so a planted fault stays in its copy.
+EQUIVALENCE := $(BUILD)/equivalence
+EQUIVALENCE_FILES := equivalence/host_fifo_equivalence.sby equivalence/host_fifo_equivalence.sv \
+  equivalence/pad_models.sv host_fifo_reference.sv $(RTL)/host_fifo.sv
+
+# Pass only on the engine's PASS, so an undecided or crashed proof fails
+equivalence:
+	rm -rf $(EQUIVALENCE)/prove
+	mkdir -p $(EQUIVALENCE)/prove
+	cp $(EQUIVALENCE_FILES) $(EQUIVALENCE)/prove/
+	cd $(EQUIVALENCE)/prove && sby -f host_fifo_equivalence.sby prove > sby.log 2>&1 || true
+	grep -E "summary: (Elapsed clock|engine_0 \(abc pdr\) returned)|DONE" $(EQUIVALENCE)/prove/sby.log
+	grep -q "DONE (PASS, rc=0)" $(EQUIVALENCE)/prove/sby.log
+
+# Read the data pins' released flags inverted and expect a counterexample
+equivalence_fault:
+	rm -rf $(EQUIVALENCE)/tristate_fault
+	mkdir -p $(EQUIVALENCE)/tristate_fault
+	cp $(EQUIVALENCE_FILES) $(EQUIVALENCE)/tristate_fault/
+	cd $(EQUIVALENCE)/tristate_fault && sby -f host_fifo_equivalence.sby tristate_fault > sby.log 2>&1 || true
+	grep -q "DONE (FAIL, rc=2)" $(EQUIVALENCE)/tristate_fault/sby.log
+	@echo "equivalence_fault: the proof failed on the inverted tristate, $$(grep -o 'failed assertion.*' $(EQUIVALENCE)/tristate_fault/sby.log | head -1)"
+
+# Let a byte that the bridge refused be replaced by the next one and expect a counterexample
+equivalence_hold_fault:
+	rm -rf $(EQUIVALENCE)/hold_fault
+	mkdir -p $(EQUIVALENCE)/hold_fault
+	cp $(EQUIVALENCE_FILES) $(EQUIVALENCE)/hold_fault/
+	sed -i "s/if (usb_wr_n || byte_accepted) begin/if (1'b1) begin/" $(EQUIVALENCE)/hold_fault/host_fifo.sv
+	! cmp -s $(RTL)/host_fifo.sv $(EQUIVALENCE)/hold_fault/host_fifo.sv
+	cd $(EQUIVALENCE)/hold_fault && sby -f host_fifo_equivalence.sby prove > sby.log 2>&1 || true
+	grep -q "DONE (FAIL, rc=2)" $(EQUIVALENCE)/hold_fault/sby.log
+	@echo "equivalence_hold_fault: the proof failed without the hold, $$(grep -o 'failed assertion.*' $(EQUIVALENCE)/hold_fault/sby.log | head -1)"
 
 # Plant crossing faults in copies of the RTL and expect the bench to catch each
 mutants:
