@@ -170,6 +170,67 @@ module awg_tb;
 `endif
   endtask
 
+  // Reset timed against the register frame of a judged read-pointer write, which arms it
+  // Anchor "frame" counts core edges from the first one after the frame's sync byte is read. Anchor
+  // "access" counts from the core edge that raises bus_request for the frame's access, which comes
+  // two edges after the register crossing's first synchronizer flop has taken the request, so the
+  // offsets from -2 on are exact. The reset is asserted 1 ns after the chosen edge.
+  longint timed_reset_cycle = -1;
+  realtime timed_reset_time = -1;
+  bit timed_reset_armed = 1'b0;
+  int unsigned timed_reset_first_byte = 0;
+  bit timed_reset_released = 1'b0;
+  bit timed_reset_entered = 1'b0;
+  string timed_reset_anchor = "";
+  int timed_reset_offset = 0;
+
+  task automatic timed_reset(input string domain, input string anchor, input int offset, input int unsigned cycles);
+`ifdef AWG_NETLIST
+    fail("a timed reset needs the reset nets, which the netlist build does not observe");
+`else
+    int unsigned edges = 0;
+    int unsigned target;
+    wait (timed_reset_armed);
+    target = anchor == "access" ? timed_reset_first_byte + 12 : timed_reset_first_byte;
+    wait (usb_bridge.bytes_to_fpga >= target);
+    if (anchor == "frame") begin
+      @(posedge core_clock);
+      repeat (offset) @(posedge core_clock);
+      #1ns;
+    end else if (anchor == "access" && offset >= -2) begin
+      do begin
+        @(posedge core_clock);
+        #0.5ns;
+        edges++;
+      end while (dut.host.crossing.request_meta === dut.host.crossing.request_sync && edges < 4000);
+      if (edges >= 4000) begin
+        fail("timed reset: no access reached the register crossing's core end");
+        timed_reset_armed = 1'b0;
+        timed_reset_released = 1'b1;
+        return;
+      end
+      if (offset == -2) #0.5ns;
+      else begin
+        repeat (offset + 2) @(posedge core_clock);
+        #1ns;
+      end
+    end else begin
+      fail($sformatf("timed reset: unknown anchor %s %0d", anchor, offset));
+      timed_reset_armed = 1'b0;
+      timed_reset_released = 1'b1;
+      return;
+    end
+    timed_reset_cycle = cycle;
+    timed_reset_time = $realtime;
+    timed_reset_entered = dut.host.crossing.request_meta !== dut.host.crossing.request_sync
+                          || dut.host.crossing.request_sync !== dut.host.crossing.request_seen
+                          || dut.bus_request === 1'b1;
+    force_reset(domain, cycles);
+    timed_reset_armed = 1'b0;
+    timed_reset_released = 1'b1;
+`endif
+  endtask
+
   // Hold the HyperRAM clocks low between bursts, which stalls the ring writer as a slow memory would
   task automatic hold_hram_clock(input int unsigned hold_ns);
 `ifdef AWG_NETLIST
@@ -259,6 +320,162 @@ module awg_tb;
                      dut.bus_address[0] ? "WINDOW_COMMAND" : "WINDOW_CONTROL", dut.bus_write_data, cycle, cycle - origin));
     end
 `endif
+
+  // Observe a TRACE_READ_POINTER write: its core bus request, the ring taking it and the USB end's answer
+  bit rp_watch = 1'b0;
+  longint rp_bus_cycle = -1;
+  int unsigned rp_taken = 0;
+  realtime rp_taken_time = -1;
+  bit rp_taken_accepted = 1'b0;
+  realtime rp_answer_time = -1;
+`ifndef AWG_NETLIST
+  logic rp_request_previous = 1'b0;
+  always @(posedge core_clock) begin
+    #0.5ns;
+    if (rp_watch && rp_bus_cycle < 0 && dut.bus_request === 1'b1 && !rp_request_previous && dut.bus_write === 1'b1
+        && dut.bus_address === 24'h800013)
+      rp_bus_cycle = cycle;
+    rp_request_previous = dut.bus_request === 1'b1;
+  end
+
+  // The ring takes a command at the clk_hram edge that sets command_pending and applies it at the next
+  always @(posedge dut.clk_hram) begin
+    #0.5ns;
+    if (rp_watch && dut.trace.ring.command_pending === 1'b1 && dut.trace.ring.command_is_write === 1'b1
+        && dut.trace.ring.command_target === 3'd3) begin
+      rp_taken++;
+      rp_taken_time = $realtime - 0.5ns;
+      rp_taken_accepted = dut.trace.ring.pointer_accepted === 1'b1;
+    end
+  end
+
+  always @(posedge usb_clock) begin
+    #0.5ns;
+    if (rp_watch && rp_answer_time < 0 && dut.host.crossing.access_done === 1'b1)
+      rp_answer_time = $realtime - 0.5ns;
+  end
+`endif
+
+  // Outcomes of read-pointer writes judged against a timed reset
+  int unsigned judged_refused = 0;
+  int unsigned judged_applied_error = 0;
+  int unsigned judged_normal = 0;
+  int unsigned judged_after_reset = 0;
+  int unsigned judged_overlap = 0;
+  int unsigned judge_write_pointer = 0;
+
+  task automatic judge_begin();
+    bit ok;
+    host.trace_write_pointer(judge_write_pointer, ok);
+    if (!ok) fail("TRACE_WRITE_POINTER read before a judged read-pointer write failed");
+    rp_bus_cycle = -1;
+    rp_taken = 0;
+    rp_taken_time = -1;
+    rp_answer_time = -1;
+    rp_watch = 1'b1;
+
+    // Count the timed reset from the next frame, which is the write
+    timed_reset_first_byte = usb_bridge.bytes_to_fpga + 1;
+    timed_reset_armed = 1'b1;
+  endtask
+
+  // Check what a read-pointer write did, against where the timed reset fell
+  task automatic judge_timed_reset(input int unsigned old_pointer, input int unsigned new_pointer,
+                                  input byte unsigned answer);
+    logic [31:0] data[$];
+    byte unsigned read_status;
+    int unsigned found, write_pointer;
+    bit ok, applied, met;
+    string where, outcome;
+    realtime deadline = $realtime + 200us;
+
+    // Let the reset happen and the crossings recover
+    while (!timed_reset_released && $realtime < deadline) #100ns;
+    if (!timed_reset_released) begin
+      fail("judge: the timed reset never came");
+      rp_watch = 1'b0;
+      return;
+    end
+    #2us;
+    rp_watch = 1'b0;
+
+    // The ring and its pointers are kept by a core reset
+    host.read(24'h800011, 1, data, read_status);
+    if (read_status != 0 || data.size() != 1) begin
+      fail($sformatf("judge: TRACE_STATUS read after the core reset answered with status %0d", read_status));
+      return;
+    end
+    found = data[0] & 32'h3FFFFF;
+    applied = found == new_pointer;
+    if (data[0][31]) fail("judge: ring_reset is set after a core reset");
+    if (new_pointer == old_pointer)
+      fail($sformatf("judge: the write of %0d moves nothing, so its outcome cannot be seen", new_pointer));
+    if (found != old_pointer && found != new_pointer)
+      fail($sformatf("judge: TRACE_STATUS read pointer %0d is neither the old %0d nor the written %0d", found,
+                     old_pointer, new_pointer));
+    host.trace_write_pointer(write_pointer, ok);
+    if (!ok || write_pointer != judge_write_pointer)
+      fail($sformatf("judge: TRACE_WRITE_POINTER reads %0d after the core reset, %0d before", write_pointer,
+                     judge_write_pointer));
+
+    // The answer and the ring's view of the write agree
+    if (answer != 0 && answer != 1)
+      fail($sformatf("judge: the write was answered with %0d, while the USB domain ran", answer));
+    if (rp_taken > 1) fail($sformatf("judge: the ring took the write %0d times", rp_taken));
+    if (rp_taken != 0 && !rp_taken_accepted) fail("judge: the ring refused the write by its own checks");
+    if (applied != (rp_taken == 1 && rp_taken_accepted))
+      fail($sformatf("judge: TRACE_STATUS shows the write %s, the ring took it %0d times",
+                     applied ? "made" : "not made", rp_taken));
+
+    // Judge by where the reset fell against the access
+    met = rp_bus_cycle >= 0 && rp_bus_cycle <= timed_reset_cycle;
+    if (rp_bus_cycle < 0) begin
+      where = "before the access reached the core bus";
+      if (answer != 1 || applied) fail($sformatf("judge: a write cut %s got status %0d and was %s", where, answer,
+                                                 applied ? "made" : "not made"));
+      else judged_refused++;
+    end else if (!met) begin
+      where = $sformatf("before the access, which reached the core bus %0d cycles later",
+                        rp_bus_cycle - timed_reset_cycle);
+      if ((answer == 0) != applied)
+        fail($sformatf("judge: an access after the reset got status %0d and was %s", answer,
+                       applied ? "made" : "not made"));
+      else if (answer == 0) judged_after_reset++;
+      else judged_refused++;
+    end else begin
+      where = $sformatf("at core bus cycle %0d of the access", timed_reset_cycle - rp_bus_cycle);
+      if (rp_answer_time >= 0 && rp_answer_time < timed_reset_time) begin
+        where = {where, ", after the answer reached the USB end"};
+        if (answer != 0 || !applied)
+          fail($sformatf("judge: a reset %s gave status %0d and the write %s", where, answer,
+                         applied ? "made" : "not made"));
+        else judged_normal++;
+      end else begin
+        if (answer != 1) fail($sformatf("judge: a reset %s gave status %0d, not the error response", where, answer));
+        else if (applied && rp_taken_time >= timed_reset_time)
+          fail($sformatf("judge: a reset %s, and the ring took the write %0.1f ns after it", where,
+                         rp_taken_time - timed_reset_time));
+        else if (applied) judged_applied_error++;
+        else judged_refused++;
+      end
+    end
+
+    // Check that an exact position fell where the stimulus put it
+    if (timed_reset_anchor == "access") begin
+      if (timed_reset_offset >= 0 && !(met && timed_reset_cycle - rp_bus_cycle == timed_reset_offset)
+          || timed_reset_offset < 0 && rp_bus_cycle >= 0)
+        fail($sformatf("judge: the reset for core bus cycle %0d of the access fell %s", timed_reset_offset, where));
+    end else if (timed_reset_entered || met) judged_overlap++;
+
+    outcome = applied ? (answer == 0 ? "status 0, made" : "status 1, made") : $sformatf("status %0d, not made", answer);
+    if (rp_taken != 0 && rp_bus_cycle >= 0)
+      outcome = {outcome, $sformatf(", ring took it %0.1f ns after the bus request",
+                                    rp_taken_time - edge_time[rp_bus_cycle - 1])};
+    if (rp_answer_time >= 0 && rp_bus_cycle >= 0)
+      outcome = {outcome, $sformatf(", answer at the USB end %0.1f ns after it",
+                                    rp_answer_time - edge_time[rp_bus_cycle - 1])};
+    note($sformatf("core reset (%s %0d) %s: %s", timed_reset_anchor, timed_reset_offset, where, outcome));
+  endtask
 
   task automatic write_trace_file();
     int file = $fopen({directory, "/trace_received.txt"}, "w");
@@ -746,6 +963,7 @@ module awg_tb;
             "host_verbose": host.verbose = setting[0];
             "host_timeout_us": host.response_timeout = setting * 1us;
             "host_attempts": host.max_attempts = setting;
+            "host_keep_below_pointer": host.trace_keep_below = setting[0];
             "usb_host_mbps": usb_bridge.host_rate_mbps = setting;
             "dac_gap_words": dac_gap_words = setting;
             "dac_ramp_check": dac_ramp_check = setting[0];
@@ -997,6 +1215,19 @@ module awg_tb;
                                    out_bytes: usb_bridge.bytes_from_fpga + after_out, delay_ps: delay_ps});
         end
 
+        // Reset a domain at a core edge counted from the next judged read-pointer write or its access
+        "reset_domain": begin
+          string domain, anchor;
+          int offset;
+          void'($sscanf(line, "reset_domain %s %s %d %d", domain, anchor, offset, count));
+          timed_reset_released = 1'b0;
+          timed_reset_anchor = anchor;
+          timed_reset_offset = offset;
+          background_actions.push_back('{kind: "timed_reset", bytes: 0, edges: 0,
+                                         name: {domain, " ", anchor}, cycles: count, period_ps: offset,
+                                         out_bytes: 0, delay_ps: 0});
+        end
+
         // Unplug once more bytes have gone to the host
         "usb_unplug": begin
           int unsigned after_out, stop_ns, period_ps;
@@ -1015,11 +1246,16 @@ module awg_tb;
           note($sformatf("trace timestamp %0d", cycle - control_cycle - 1));
         end
 
-        // Acknowledge the records received so far, expecting a status
+        // Acknowledge the records received so far, expecting a status, and judge a timed reset against it
         "trace_ack": begin
           bit ok;
-          void'($sscanf(line, "trace_ack %d", status));
+          int judge = 0;
+          int unsigned old_pointer = host.trace_read_pointer;
+          int unsigned new_pointer = host.trace_next;
+          void'($sscanf(line, "trace_ack %d %d", status, judge));
+          if (judge != 0) judge_begin();
           host.trace_acknowledge(ok);
+          if (judge != 0) judge_timed_reset(old_pointer, new_pointer, host.trace_ack_status);
           if (status < 256 && host.trace_ack_status != status)
             fail($sformatf("read-pointer write of %0d answered with status %0d, expected %0d", host.trace_next,
                            host.trace_ack_status, status));
@@ -1234,6 +1470,12 @@ module awg_tb;
             "changed": seen = host.trace_changed;
             "valid": seen = host.trace_valid.size();
             "epoch": seen = host.trace_epoch;
+            "missing": seen = host.trace_missing();
+            "judged_refused": seen = judged_refused;
+            "judged_applied_error": seen = judged_applied_error;
+            "judged_normal": seen = judged_normal;
+            "judged_after_reset": seen = judged_after_reset;
+            "judged_overlap": seen = judged_overlap;
             default: begin
               fail($sformatf("unknown trace counter %s", counter));
               seen = low;
@@ -1374,7 +1616,11 @@ module awg_tb;
     if (action.kind == "arm") arm_origin(action.cycles, action.period_ps);
     else if (action.kind == "hram_hold") hold_hram_clock(action.cycles);
     else if (action.kind == "ack_hold") hold_acknowledge(action.cycles, action.period_ps != 0);
-    else begin
+    else if (action.kind == "timed_reset") begin
+      string domain, anchor;
+      void'($sscanf(action.name, "%s %s", domain, anchor));
+      timed_reset(domain, anchor, int'(action.period_ps), action.cycles);
+    end else begin
       wait (usb_bridge.bytes_to_fpga >= action.bytes);
       wait (usb_bridge.bytes_from_fpga >= action.out_bytes);
       edge_target = usb_bridge.edges + action.edges;

@@ -1210,6 +1210,52 @@ def trace_rp_write_meets_hram_reset(steps_ns, name, full_only):
     return body
 
 
+def trace_rp_write_meets_core_reset(name, frame_offsets, access_offsets, full_only, reset_cycles=4):
+    cycles = 2000
+    steps = PLAYING + [
+        # Stop capture after the compare window, so that the ring holds a fixed set of records
+        {"op": "wait_cycle", "args": [cycles + 100]},
+        {"op": "trace_stop"},
+        {"op": "wait_ns", "args": [20000]},
+        {"op": "config", "args": ["host_timeout_us", 100]},
+        {"op": "config", "args": ["host_attempts", 1]},
+    ]
+    points = [("frame", offset) for offset in frame_offsets] + [("access", offset) for offset in access_offsets]
+    for anchor, offset in points:
+        steps += [
+            {"op": "trace_resync", "args": [200]},
+            {"op": "wait_ns", "args": [3000]},
+            {"op": "trace_fetch", "args": [6]},
+            {"op": "reset_domain", "args": ["core", anchor, offset, reset_cycles]},
+            {"op": "trace_ack", "args": [256, 1]},
+        ]
+    steps += [
+        {"op": "config", "args": ["host_attempts", 3]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["changed", 0, 0]},
+        {"op": "trace_expect", "args": ["ring_resets", 1, 1]},
+        {"op": "trace_expect", "args": ["judged_refused", 1, len(points)]},
+        {"op": "trace_expect", "args": ["judged_applied_error", 1, len(points)]},
+        {"op": "trace_expect", "args": ["judged_normal", 1, len(points)]},
+        {"op": "trace_expect", "args": ["judged_after_reset", 1, len(points)]},
+        {"op": "trace_expect", "args": ["judged_overlap", 1, len(points)]},
+    ]
+    body = trace_case(name, ["R5", "R24"],
+                      f"A reset of the clk_core domain alone, {reset_cycles} core cycles long, is swept across a "
+                      f"read-pointer write, counted in core cycles from the write frame's sync byte ({frame_offsets[0]} "
+                      f"to {frame_offsets[-1]}) and from the cycle whose core bus request carries the write "
+                      f"({access_offsets[0]} to {access_offsets[-1]}), while the ring holds a stopped capture. Each "
+                      "write is answered, a normal response only with the write made, an error response with the "
+                      "write made exactly when the ring took it before the reset, and TRACE_STATUS and "
+                      "TRACE_WRITE_POINTER keep the ring. The host runs the procedure throughout, and at the end "
+                      "every position up to the write pointer holds a valid record that equals the model's.",
+                      cycles, looping(4400), steps)
+    body["full_only"] = full_only
+    body["timeout_us"] = 40 * len(points) + 5000
+    return body
+
+
 def trace_unplug_mid_upload():
     cycles = 9000
     steps = PLAYING + [
@@ -1523,6 +1569,8 @@ def main(argv):
         trace_rp_write_after_hram_reset(),
         trace_rp_write_meets_hram_reset(list(range(0, 720, 20)), "trace_rp_write_meets_hram_reset", False),
         trace_rp_write_meets_hram_reset(list(range(0, 710, 10)), "trace_rp_write_meets_hram_reset_sweep", True),
+        trace_rp_write_meets_core_reset("trace_rp_write_meets_core_reset", list(range(0, 14)), list(range(-2, 21)),
+                                        False),
         trace_unplug_mid_upload(), trace_unplug_clock_stop(), trace_unplug_with_rp_write(), trace_start_extension(),
         trace_ring_full_drops(), trace_worst_rate(True), trace_minimum_segments(True),
         trace_minimum_segments(True, (2, 3)), window_capture_event(), window_capture_software(),

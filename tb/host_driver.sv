@@ -223,6 +223,9 @@ module host_driver;
   int unsigned trace_frames = 0;
   byte unsigned trace_ack_status = 0;
 
+  // Clearing this plants a host that drops the records below a read pointer that an unanswered write moved
+  bit trace_keep_below = 1'b1;
+
   // Positions found valid since the last ring reset or skip form one run
   int unsigned run_first_index = 0;
   int unsigned run_first_position = 0;
@@ -261,7 +264,8 @@ module host_driver;
 
             // Keep the records below a read pointer that an unanswered write has moved
             foreach (trace_pending[i])
-              if (((trace_read_pointer - trace_pending[i].position) & PositionMask) - 1 < 32'h20_0000)
+              if (trace_keep_below
+                  && ((trace_read_pointer - trace_pending[i].position) & PositionMask) - 1 < 32'h20_0000)
                 trace_valid.push_back(trace_pending[i]);
             trace_pending = {};
             trace_next = trace_read_pointer;
@@ -292,6 +296,18 @@ module host_driver;
     end
     $display("%t host: trace resynchronization did not finish", $realtime);
   endtask
+
+  // Count the positions of the current epoch below trace_next that no valid record holds
+  // The count assumes that the epoch's ring was read from position 0 with no skip.
+  function automatic int unsigned trace_missing();
+    bit held[int unsigned];
+    int unsigned missing = 0;
+    foreach (trace_valid[i])
+      if (trace_valid[i].epoch == trace_epoch) held[trace_valid[i].position] = 1'b1;
+    for (int unsigned position = 0; position < trace_next; position++)
+      if (!held.exists(position)) missing++;
+    return missing;
+  endfunction
 
   // Step 2: one trace read frame, keeping records not yet valid and checking re-read ones
   task automatic trace_fetch(input int unsigned count, output int unsigned received, output bit ok);
