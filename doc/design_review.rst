@@ -140,7 +140,7 @@ test plan.
      - A core reset one cycle after the ring applied a ``TRACE_READ_POINTER`` write gives the host status 1, and step 4 of the host procedure then discards records that the ring has already released.
      - Moderate
      - A clear ``ring_reset`` in the status read of step 1 validates the records below the read pointer it reports, and the specification states what a core reset alone does to the trace path.
-     - Worked by reading and in a unit bench of the review. No top-level case sweeps a core reset across a read-pointer write, as listed in the known issues.
+     - Worked by reading and in a unit bench of the review, and ``trace_rp_write_meets_core_reset``, which sweeps a core reset one core cycle at a time across the write with the host procedure running and finds no record lost.
    * - R25
      - ``record_ready`` of the record FIFO fell as soon as a ``clk_hram`` reset cleared the FIFO, between two core edges, and fed the drop and queue logic of ``trace_capture``.
      - Moderate

@@ -371,6 +371,10 @@ Cases
      - R20
      - A ``clk_hram`` reset of four cycles swept across a read-pointer write, from 0 to 700 ns after the frame's last byte, in 20 ns steps (short) and 10 ns steps (full). It meets the write in the crossing, in the applying cycle and in the first cycles after the reset ends. ``TRACE_STATUS`` then always shows ``ring_reset`` set and a read pointer of 0, so the write was applied before the reset or refused
      - Pass
+   * - ``trace_rp_write_meets_core_reset``
+     - R5, R24
+     - A reset of the ``clk_core`` domain alone, four core cycles long, is swept one core cycle at a time across a ``TRACE_READ_POINTER`` write while the ring holds a stopped capture of four looping channels. Fourteen positions are counted from the first core edge after the write frame's sync byte, and 23 exact ones from two cycles before the write's core bus request to 20 cycles after it. The host runs the procedure of the trace ring around every write. Each write must be answered, and with status 0 only if it was made. A reset that meets the access in the core before its answer has reached the USB end must give the error response, with the write made if and only if the ring took it before the reset, and a later one status 0 with the write made. A write that reaches the core bus after the reset must get status 0 if and only if it was made. ``TRACE_STATUS`` must then show ``ring_reset`` clear and the old or the written read pointer, and ``TRACE_WRITE_POINTER`` must read as before the reset. At the end every position below the write pointer must hold a valid record equal to the model's. On ``9e6bbb7`` the write was refused with the error response up to bus cycle 3, made with the error response at cycles 4 to 9 (the ring takes it 75 to 80 ns after the bus request) and answered normally from cycle 10, and writes that reached the core bus 10 to 13 cycles after the reset's assertion completed normally. A host planted without the rule of step 1 for records below the reported read pointer loses 36 records, which only the count of missing positions finds, and a register crossing planted to answer a cleared access with status 0 fails 16 positions
+     - Pass, 11 s alone and 17 s in the short run
    * - ``trace_unplug_mid_upload``
      - R5
      - Two ``clk_usb`` resets alone while trace read responses are sent and reads are in flight. The host loses both frames, resynchronizes and receives every record from its last acknowledged position, with none missing or changed
