@@ -16,6 +16,46 @@ edge that launches it, and DQ and RWDS float tCKDS after CS# rises. Unwritten
 words read as X in Icarus and A5A5h in Verilator. A reset restores CR0 and CR1
 and clears the array, as the data sheets tell the host to assume it lost.
 
+Read data eye
+^^^^^^^^^^^^^
+
+With the eye on, each read data byte is valid at the pins only from 0.9 ns to
+4.1 ns after the RWDS edge that it leaves with, which is the window of the
+HyperRAM timing budget (tDSS and tDSH of 0.8 ns and 0.1 ns of board skew,
+assumed). The simulated capture flops have no hold time, so the model closes
+the window 0.232 ns early in their place, at 3.868 ns, which is the hold of
+the slice flops and LUT RAM in the budget. A capture whose sampling point O
+after the RWDS edge lies in 0.90 ns <= O < 3.868 ns then reads the byte, as
+the budget's window gives. Outside the window DQ carries X in Icarus. In
+Verilator, which has no X, it carries the inverse of the byte whose interval
+the bit is in (from its RWDS edge to the next one), so a capture that samples
+early or late in its own interval reads every bit wrong.
+
+Each DQ bit can have its own skew, which moves its window later against
+RWDS. The duty-cycle distortion moves every falling RWDS edge of read data
+against its byte, later for a positive value. A negative value delays every
+byte and every rising edge instead, because no edge can leave before its
+launch. Either way the byte of the falling edge is sampled that much later
+(or earlier) than the byte of the rising edge. A stuck bit reads low in every
+read, as a DQ line shorted to ground would.
+
+For a capture clock that passes a delay d and an insertion delay G, with a
+delay q on every DQ input and no routes, bit b is read correctly while
+
+0.90 + s(b) - min(0, c) <= d + G - q <= 3.868 + s(b) - max(0, c),
+
+where s(b) is the skew of bit b and c the duty-cycle distortion. The HyperRAM
+controller testbench predicts its passing delay settings from this.
+
+The eye is off unless a run asks for it. The model's self-test
+(``tb/unit/hyperram``) probes every bit 20 ps inside and outside both edges
+of its window after each data edge, with skews of up to 2 ns, distortions of
+-0.2 to 0.3 ns, a stuck bit, drifting tCKDS and the inverted form in Icarus.
+It must fail when the eye is off.
+
+Plusargs
+^^^^^^^^
+
 .. list-table::
    :header-rows: 1
 
@@ -27,14 +67,30 @@ and clears the array, as the data sheets tell the host to assume it lost.
      - tCKDS sweeps between the limits, from the minimum at time zero
    * - ``+hram_trwr_cs_high``, ``+hram_reset_keeps_array``
      - CS# stays high for tRWR, and the array survives a reset
+   * - ``+hram_eye=<0|1>``
+     - Read data eye off or on
+   * - ``+hram_eye_invert``
+     - The inverted byte outside the window in Icarus too
+   * - ``+hram_eye_open_ns``, ``+hram_eye_close_ns``, ``+hram_capture_hold_ns``
+     - Window edges, 0.9 and 4.1 ns, and the early close, 0.232 ns
+   * - ``+hram_dq<b>_skew_ns=<ns>``
+     - Skew of DQ bit b (0 to 7), 0 to 2 ns
+   * - ``+hram_rwds_dcd_ns=<ns>``
+     - Duty-cycle distortion of RWDS in reads, -1 to 1 ns
+   * - ``+hram_dq_stuck_low=<b>``
+     - DQ bit b reads low
+
+Checks
+^^^^^^
 
 Every violation prints ``HYPERRAM ERROR:`` and increments ``error_count``,
 which fails your case. The checks cover tCSM (4 us), tCSHI (10 ns), tIS and tIH
 (1 ns), tRWR (40 ns, from the third command clock to the end of the first
 latency count), tRP, tRH and tRPH (200, 200 and 400 ns), transfers during
 reset, CS# edges with CK high, short commands, register accesses of other than
-one word, reserved fields, wrapped bursts, bursts past the array, contention
-and, in Icarus, unknown inputs. The limits are parameters with assumed values.
-Verilator ORs the drivers, so there contention shows only as a 1 against a 0.
-The model leaves out variable latency, wrapped and hybrid bursts, deep power
-down, hybrid sleep, refresh, the power-up time and CK#.
+one word, reserved fields, wrapped bursts, bursts past the array, contention,
+eye settings out of range and, in Icarus, unknown inputs. The limits are
+parameters with assumed values. Verilator ORs the drivers, so there contention
+shows only as a 1 against a 0. The model leaves out variable latency, wrapped
+and hybrid bursts, deep power down, hybrid sleep, refresh, the power-up time
+and CK#.

@@ -45,9 +45,21 @@ module hyperram_model #(
   // Unwritten words read as X where the simulator has four states
 `ifdef VERILATOR
   localparam logic [15:0] UNWRITTEN = 16'hA5A5;
+  localparam bit INVALID_INVERTS = 1'b1;
 `else
   localparam logic [15:0] UNWRITTEN = 16'hxxxx;
+  localparam bit INVALID_INVERTS = 1'b0;
 `endif
+
+  // Read data eye after each RWDS edge at the pins: tDSS and tDSH of 0.8 ns
+  // and 0.1 ns of board skew, assumed, as the HyperRAM timing budget gives
+  localparam real EYE_OPEN_NS = 0.9;
+  localparam real EYE_CLOSE_NS = 4.1;
+  localparam bit EYE_DEFAULT = 1'b0;
+
+  // Hold of the FPGA's capture flops and LUT RAM in the speed-8 data. The
+  // simulated flops have none, so the eye closes this much early in its place.
+  localparam real CAPTURE_HOLD_NS = 0.232;
 
   // Results for the testbench
   int unsigned error_count = 0;
@@ -65,13 +77,25 @@ module hyperram_model #(
   bit trwr_cs_high = 1'b0;
   bit reset_keeps_array = 1'b0;
 
-  // Pin drivers
+  // Read data eye settings
+  bit eye_on = EYE_DEFAULT;
+  bit eye_inverts = INVALID_INVERTS;
+  real eye_open_ns = EYE_OPEN_NS;
+  real eye_close_ns = EYE_CLOSE_NS;
+  real capture_hold_ns = CAPTURE_HOLD_NS;
+  real dq_skew_ns [0:7];
+  real rwds_dcd_ns = 0.0;
+  int stuck_bit = -1;
+  logic [7:0] stuck_mask = 8'hFF;
+
+  // Pin drivers. dq_out is the byte as launched, dq_drive what the pins carry.
   logic [7:0] dq_out = 8'h00;
+  logic [7:0] dq_drive = 8'h00;
   logic dq_enable = 1'b0;
   logic rwds_out = 1'b0;
   logic rwds_enable = 1'b0;
 
-  assign dq = dq_enable ? dq_out : 8'bz;
+  assign dq = dq_enable ? dq_drive & stuck_mask : 8'bz;
   assign rwds = rwds_enable ? rwds_out : 1'bz;
 
   // Configuration registers
@@ -118,10 +142,17 @@ module hyperram_model #(
 
   // Output launch queue, in launch order
   real launch_due [$];
-  logic [10:0] launch_state [$];
+  logic [11:0] launch_state [$];
   int unsigned launch_generation = 0;
   event launch_added;
   realtime last_apply_time = 0.0;
+
+  // Read data bytes of the transaction, the last four, for the eye
+  realtime eye_start [0:3];
+  logic [7:0] eye_byte [0:3];
+  int unsigned eye_count = 0;
+  real eye_wake_ns [0:23];
+  int eye_wakes = 0;
 
   string instance_name = "hyperram_model";
 
@@ -177,6 +208,7 @@ module hyperram_model #(
   // Read the plusargs
   initial begin
     real value;
+    int setting;
     for (int page = 0; page < PAGES; page++)
       page_slot[page] = -1;
 
@@ -190,6 +222,38 @@ module hyperram_model #(
       drift_ns_per_us = value;
     trwr_cs_high = $test$plusargs("hram_trwr_cs_high");
     reset_keeps_array = $test$plusargs("hram_reset_keeps_array");
+
+    // Read data eye, per-bit skew, RWDS duty-cycle distortion and a stuck bit
+    if ($value$plusargs("hram_eye=%d", setting))
+      eye_on = setting != 0;
+    if ($test$plusargs("hram_eye_invert"))
+      eye_inverts = 1'b1;
+    if ($value$plusargs("hram_eye_open_ns=%f", value))
+      eye_open_ns = value;
+    if ($value$plusargs("hram_eye_close_ns=%f", value))
+      eye_close_ns = value;
+    if ($value$plusargs("hram_capture_hold_ns=%f", value))
+      capture_hold_ns = value;
+    for (int b = 0; b < 8; b++) begin
+      dq_skew_ns[b] = 0.0;
+      if ($value$plusargs($sformatf("hram_dq%0d_skew_ns=%%f", b), value))
+        dq_skew_ns[b] = value;
+      if (dq_skew_ns[b] < 0.0 || dq_skew_ns[b] > 2.0)
+        report_error($sformatf("eye: +hram_dq%0d_skew_ns=%0.3f is outside 0 to 2 ns", b, dq_skew_ns[b]));
+    end
+    if ($value$plusargs("hram_rwds_dcd_ns=%f", value))
+      rwds_dcd_ns = value;
+    if (rwds_dcd_ns < -1.0 || rwds_dcd_ns > 1.0)
+      report_error($sformatf("eye: +hram_rwds_dcd_ns=%0.3f is outside -1 to 1 ns", rwds_dcd_ns));
+    void'($value$plusargs("hram_dq_stuck_low=%d", stuck_bit));
+    if (stuck_bit > 7)
+      report_error($sformatf("eye: +hram_dq_stuck_low=%0d names no DQ bit", stuck_bit));
+    else if (stuck_bit >= 0)
+      stuck_mask[stuck_bit] = 1'b0;
+    if (eye_open_ns < 0.0 || eye_close_ns - capture_hold_ns <= eye_open_ns || eye_close_ns > 5.0)
+      report_error($sformatf("eye: %0.3f to %0.3f ns with %0.3f ns of hold is no window within 5 ns",
+                             eye_open_ns, eye_close_ns, capture_hold_ns));
+    eye_wake_times();
 
     if (!tckds_in_range(tckds_ns))
       report_error($sformatf("tCKDS: +hram_tckds_ns=%0.3f is outside %0.1f to %0.1f ns", tckds_ns, TCKDS_LOWEST_NS, TCKDS_HIGHEST_NS));
@@ -207,6 +271,13 @@ module hyperram_model #(
       $display("HYPERRAM: tCKDS sweeps %0.3f to %0.3f ns at %0.3f ns/us (%s)", tckds_min_ns, tckds_max_ns, drift_ns_per_us, instance_name);
     else
       $display("HYPERRAM: tCKDS %0.3f ns (%s)", tckds_ns, instance_name);
+    if (eye_on)
+      $display("HYPERRAM: read data valid %0.3f to %0.3f ns after each RWDS edge, %0.3f ns less for the capture hold, %s outside, DQ skew %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f ns, RWDS falling edges %0.3f ns late%s (%s)",
+               eye_open_ns, eye_close_ns, capture_hold_ns, eye_inverts ? "inverted" : "X",
+               dq_skew_ns[0], dq_skew_ns[1], dq_skew_ns[2], dq_skew_ns[3], dq_skew_ns[4], dq_skew_ns[5], dq_skew_ns[6],
+               dq_skew_ns[7], rwds_dcd_ns, stuck_bit >= 0 ? $sformatf(", DQ%0d stuck low", stuck_bit) : "", instance_name);
+    else
+      $display("HYPERRAM: read data eye off (%s)", instance_name);
   end
 
   // Array access
@@ -262,7 +333,9 @@ module hyperram_model #(
 
   // Queue a full output state for tCKDS after now. A due time never falls
   // before the one queued ahead of it, so a shorter tCKDS cannot reorder edges.
-  task automatic launch(input bit dq_on, input logic [7:0] dq_value, input bit rwds_on, input logic rwds_value);
+  // A read data byte goes out with its RWDS edge and opens an eye.
+  task automatic launch(input bit dq_on, input logic [7:0] dq_value, input bit rwds_on, input logic rwds_value,
+                        input bit data = 1'b0);
     realtime now;
     real due;
     now = $realtime;
@@ -270,7 +343,7 @@ module hyperram_model #(
     if (launch_due.size() > 0 && due < launch_due[launch_due.size() - 1])
       due = launch_due[launch_due.size() - 1];
     launch_due.push_back(due);
-    launch_state.push_back({dq_on, dq_value, rwds_on, rwds_value});
+    launch_state.push_back({data, dq_on, dq_value, rwds_on, rwds_value});
     -> launch_added;
   endtask
 
@@ -281,12 +354,14 @@ module hyperram_model #(
     launch_state.delete();
     dq_enable = 1'b0;
     rwds_enable = 1'b0;
+    eye_count = 0;
   endtask
 
   always begin
     realtime now;
     int unsigned generation;
-    logic [10:0] state;
+    logic [11:0] state;
+    real eye_delay;
     if (launch_due.size() == 0)
       @(launch_added);
     else begin
@@ -297,11 +372,122 @@ module hyperram_model #(
       if (generation == launch_generation && launch_due.size() > 0) begin
         state = launch_state.pop_front();
         void'(launch_due.pop_front());
-        {dq_enable, dq_out, rwds_enable, rwds_out} = state;
-        last_apply_time = $realtime;
+        now = $realtime;
+        eye_delay = 0.0;
+
+        // Move the falling data edges of RWDS against their bytes. A late
+        // edge keeps RWDS high a while. For an early one every byte and every
+        // rising edge is delayed instead, because no edge can leave before
+        // its launch.
+        if (state[11] && rwds_dcd_ns > 0.0 && state[0] == 1'b0) begin
+          state[0] = rwds_out;
+          rwds_out <= #(rwds_dcd_ns) 1'b0;
+        end
+        else if (state[11] && rwds_dcd_ns < 0.0) begin
+          eye_delay = -rwds_dcd_ns;
+          if (state[0] == 1'b1) begin
+            state[0] = rwds_out;
+            rwds_out <= #(eye_delay) 1'b1;
+          end
+        end
+
+        {dq_enable, dq_out, rwds_enable, rwds_out} = state[10:0];
+        last_apply_time = now;
+        if (state[11] && eye_on) begin
+          eye_start[eye_count % 4] = now + eye_delay;
+          eye_byte[eye_count % 4] = dq_out;
+          eye_count++;
+          eye_update();
+          fork
+            eye_follow();
+          join_none
+        end
+        else begin
+          eye_count = 0;
+          dq_drive = dq_out;
+        end
       end
     end
   end
+
+  // Wake at every change of the eye: the start of each bit's interval, its
+  // opening and its closing, each moved by the bit's skew
+  task automatic eye_wake_times();
+    real candidate;
+    real held;
+    bit known;
+    eye_wakes = 0;
+    for (int b = 0; b < 8; b++)
+      for (int point = 0; point < 3; point++) begin
+        candidate = dq_skew_ns[b] + (point == 0 ? 0.0 : point == 1 ? eye_open_ns : eye_close_ns - capture_hold_ns);
+        known = 1'b0;
+        for (int index = 0; index < eye_wakes; index++)
+          if (eye_wake_ns[index] > candidate - 1.0e-6 && eye_wake_ns[index] < candidate + 1.0e-6)
+            known = 1'b1;
+        if (!known && candidate > 1.0e-6) begin
+          eye_wake_ns[eye_wakes] = candidate;
+          eye_wakes++;
+        end
+      end
+
+    // Sort them, few as they are
+    for (int first = 0; first < eye_wakes; first++)
+      for (int other = first + 1; other < eye_wakes; other++)
+        if (eye_wake_ns[other] < eye_wake_ns[first]) begin
+          held = eye_wake_ns[first];
+          eye_wake_ns[first] = eye_wake_ns[other];
+          eye_wake_ns[other] = held;
+        end
+  endtask
+
+  task automatic eye_follow();
+    int unsigned generation;
+    real elapsed;
+    generation = launch_generation;
+    elapsed = 0.0;
+    if (rwds_dcd_ns < 0.0)
+      #(-rwds_dcd_ns);
+    eye_update();
+    for (int index = 0; index < eye_wakes; index++) begin
+      #(eye_wake_ns[index] - elapsed);
+      elapsed = eye_wake_ns[index];
+      if (generation == launch_generation)
+        eye_update();
+    end
+  endtask
+
+  // Give each DQ bit the level of the newest byte whose interval has begun
+  // for it: the byte inside the window, and outside it an invalid level, X
+  // or the inverse of that byte's bit
+  task automatic eye_update();
+    realtime now;
+    logic [7:0] value;
+    int unsigned record;
+    int unsigned oldest;
+    bit found;
+    real offset;
+    now = $realtime;
+    if (eye_count == 0)
+      return;
+    oldest = eye_count > 4 ? eye_count - 4 : 0;
+    for (int b = 0; b < 8; b++) begin
+      found = 1'b0;
+      record = oldest;
+      for (int unsigned candidate = oldest; candidate < eye_count; candidate++)
+        if (eye_start[candidate % 4] + dq_skew_ns[b] <= now + 1.0e-6) begin
+          record = candidate;
+          found = 1'b1;
+        end
+      offset = now - eye_start[record % 4] - dq_skew_ns[b];
+      if (found && offset > eye_open_ns - 1.0e-6 && offset < eye_close_ns - capture_hold_ns - 1.0e-6)
+        value[b] = eye_byte[record % 4][b];
+      else
+        value[b] = eye_inverts ? !eye_byte[record % 4][b] : 1'bx;
+    end
+    if (value !== dq_drive)
+      last_apply_time = now;
+    dq_drive = value;
+  endtask
 
   // Contention: a pin that the model drives must carry the model's value. A
   // four-state simulator resolves a fight to X; Verilator ORs the drivers, so
@@ -311,10 +497,10 @@ module hyperram_model #(
     now = $realtime;
     if (contention_reported || now < last_apply_time + 0.01)
       return;
-    if ((dq_enable && dq !== dq_out) || (rwds_enable && rwds !== rwds_out)) begin
+    if ((dq_enable && dq !== (dq_drive & stuck_mask)) || (rwds_enable && rwds !== rwds_out)) begin
       contention_reported = 1'b1;
       report_error($sformatf("contention: the model drives DQ %h RWDS %b, the pins carry DQ %h RWDS %b",
-                             dq_enable ? dq_out : 8'hzz, rwds_enable ? rwds_out : 1'bz, dq, rwds));
+                             dq_enable ? dq_drive & stuck_mask : 8'hzz, rwds_enable ? rwds_out : 1'bz, dq, rwds));
     end
   endtask
 
@@ -544,10 +730,10 @@ module hyperram_model #(
         address = array_address();
         word_buffer = peek_word(64'(address));
       end
-      launch(1'b1, word_buffer[15:8], 1'b1, 1'b1);
+      launch(1'b1, word_buffer[15:8], 1'b1, 1'b1, 1'b1);
     end
     else begin
-      launch(1'b1, word_buffer[7:0], 1'b1, 1'b0);
+      launch(1'b1, word_buffer[7:0], 1'b1, 1'b0, 1'b1);
       word_address++;
     end
     if (!is_register)

@@ -209,8 +209,13 @@ module hyperram_tb;
       if (delay < 1.0 || delay > 5.5)
         fail($sformatf("timing: first strobe %0.3f ns after CK", delay));
     end
-    else if (delay < memory.tckds_ns - 0.001 + (corrupt_expected ? 0.5 : 0.0) || delay > memory.tckds_ns + 0.001)
-      fail($sformatf("timing: first strobe %0.3f ns after CK, tCKDS is %0.3f ns", delay, memory.tckds_ns));
+    else begin
+      // An early falling edge of RWDS delays the rising ones
+      if (memory.rwds_dcd_ns < 0.0)
+        delay += memory.rwds_dcd_ns;
+      if (delay < memory.tckds_ns - 0.001 + (corrupt_expected ? 0.5 : 0.0) || delay > memory.tckds_ns + 0.001)
+        fail($sformatf("timing: first strobe %0.3f ns after CK, tCKDS is %0.3f ns", delay, memory.tckds_ns));
+    end
     end_transaction();
   endtask
 
@@ -324,6 +329,105 @@ module hyperram_tb;
         || memory.bytes_read != expected_read || memory.transactions != 14)
       fail($sformatf("statistics: %0d written, %0d read, %0d transactions", memory.bytes_written, memory.bytes_read,
                      memory.transactions));
+  endtask
+
+  // Read data eye
+
+  // Probe each bit just inside and just outside its window after every data
+  // edge of RWDS. A falling edge that the distortion moved is taken back to
+  // the byte it belongs to.
+  bit eye_probe = 1'b0;
+  int eye_edges = 0;
+  int eye_probes = 0;
+  logic [7:0] eye_expected [$];
+
+  function automatic real probe_time(input int probe, input real reference);
+    return reference + memory.dq_skew_ns[probe / 4] + (probe % 4 < 2 ? memory.eye_open_ns
+           : memory.eye_close_ns - memory.capture_hold_ns) + (probe % 2 == 0 ? -0.02 : 0.02);
+  endfunction
+
+  // Walk the 32 probes of one edge in time order. Icarus shares unpacked
+  // arrays between concurrent calls of an automatic task, so the order is
+  // found again at each step.
+  task automatic probe_edge(input int edge_number, input real reference);
+    logic [31:0] pending;
+    int next;
+    real elapsed;
+    int b;
+    logic level;
+    logic want;
+    logic [7:0] byte_value;
+    byte_value = eye_expected[edge_number];
+    pending = '1;
+    elapsed = 0.0;
+    while (pending != 0) begin
+      next = -1;
+      for (int probe = 0; probe < 32; probe++)
+        if (pending[probe] && (next < 0 || probe_time(probe, reference) < probe_time(next, reference)))
+          next = probe;
+      pending[next] = 1'b0;
+      #(probe_time(next, reference) - elapsed);
+      elapsed = probe_time(next, reference);
+      b = next / 4;
+      level = dq[b];
+      want = byte_value[b];
+      eye_probes++;
+
+      // Probes 1 and 2 of a bit fall inside its window
+      if (memory.stuck_bit == b)
+        want = 1'b0;
+      else if (next % 4 == 0 || next % 4 == 3)
+        want = memory.eye_inverts ? !want : 1'bx;
+      if (level !== want)
+        fail($sformatf("eye: edge %0d, DQ%0d reads %b %0.3f ns after its byte, %b expected", edge_number, b, level,
+                       elapsed - reference, want));
+    end
+  endtask
+
+  always @(rwds)
+    if (eye_probe && capture_left > 0 && (rwds === 1'b0 || rwds === 1'b1)) begin
+      fork
+        probe_edge(eye_edges, rwds === 1'b0 ? -memory.rwds_dcd_ns : 0.0);
+      join_none
+      #0 eye_edges++;
+    end
+
+  task automatic run_eye();
+    realtime rise;
+    real high_ns;
+    logic [15:0] value;
+    reset_pulse(300.0, 500.0);
+    write_words.delete();
+    write_masks.delete();
+    eye_expected.delete();
+    for (int word = 0; word < 8; word++) begin
+      value = 16'($urandom);
+      write_words.push_back(value);
+      write_masks.push_back(2'b00);
+      eye_expected.push_back(value[15:8]);
+      eye_expected.push_back(value[7:0]);
+    end
+    memory_write(32'h200);
+    $display("eye: %0.3f to %0.3f ns less %0.3f ns, DQ skew %0.3f to %0.3f ns, RWDS distortion %0.3f ns",
+             memory.eye_open_ns, memory.eye_close_ns, memory.capture_hold_ns, memory.dq_skew_ns[0],
+             memory.dq_skew_ns[7], memory.rwds_dcd_ns);
+    eye_probe = 1'b1;
+    fork
+      begin
+        do @(posedge rwds); while (capture_left == 0);
+        rise = $realtime;
+        @(negedge rwds);
+        high_ns = $realtime - rise;
+      end
+      memory_read(32'h200, 8);
+    join
+    eye_probe = 1'b0;
+    #(10.0);
+    if (eye_edges != 16 || eye_probes != 16 * 8 * 4)
+      fail($sformatf("eye: %0d edges and %0d probes, 16 and 512 expected", eye_edges, eye_probes));
+    if (!memory.drift_on && (high_ns < period_ns / 2.0 + memory.rwds_dcd_ns - 0.002
+                             || high_ns > period_ns / 2.0 + memory.rwds_dcd_ns + 0.002))
+      fail($sformatf("eye: RWDS high for %0.3f ns, distortion %0.3f ns", high_ns, memory.rwds_dcd_ns));
   endtask
 
   // Provoked errors, one case each
@@ -471,6 +575,9 @@ module hyperram_tb;
       else if (case_name == "drift_limits") begin
         expected_errors = 1;
       end
+      else if (case_name == "eye_limits") begin
+        expected_errors = 4;
+      end
       else if (case_name == "command_errors") begin
         expected_errors = 6;
         blind_transaction(command_address(1'b1, 1'b0, 1'b1, 32'h100) | 48'h0000_0000_0100, 4);
@@ -532,6 +639,8 @@ module hyperram_tb;
     $display("hyperram_tb case %s", case_name);
     if (case_name == "normal")
       run_normal();
+    else if (case_name == "eye")
+      run_eye();
     else
       run_fault();
 

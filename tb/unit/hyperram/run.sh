@@ -58,6 +58,14 @@ cases=(
   "cr0_values||CR0"
   "burst_end||burst"
   "unknown||CA write"
+  "normal|+hram_eye=1 +hram_tckds_ns=1.0|"
+  "normal|+hram_eye=1 +hram_tckds_min_ns=1.0 +hram_tckds_max_ns=5.5 +hram_tckds_drift_ns_per_us=5.0|"
+  "eye|+hram_eye=1|"
+  "eye|+hram_eye=1 +hram_tckds_ns=5.5 +hram_dq1_skew_ns=0.3 +hram_dq6_skew_ns=1.2 +hram_rwds_dcd_ns=0.15|"
+  "eye|+hram_eye=1 +hram_tckds_ns=1.0 +hram_dq0_skew_ns=2.0 +hram_rwds_dcd_ns=-0.2 +hram_dq_stuck_low=3|"
+  "eye|+hram_eye=1 +hram_tckds_min_ns=1.0 +hram_tckds_max_ns=5.5 +hram_tckds_drift_ns_per_us=5.0 +hram_dq2_skew_ns=0.7|"
+  "eye|+hram_eye=1 +hram_eye_invert +hram_rwds_dcd_ns=0.1|"
+  "eye_limits|+hram_dq3_skew_ns=-1 +hram_rwds_dcd_ns=2 +hram_dq_stuck_low=9 +hram_eye_close_ns=1.0|eye"
 )
 
 # Run one case and check its PASS line and error tags
@@ -114,6 +122,20 @@ for tool in verilator icarus; do
     echo "$tool normal +corrupt_expected: the bench caught every corrupted expectation"
   else
     echo "$tool normal +corrupt_expected: FAIL, bench missed:${missed:- the FAIL line}, log in $log"
+    failed=$((failed + 1))
+  fi
+
+  # Switch the eye off and require the probes to see data outside the window
+  log="$build/logs/${tool}_eye_off.log"
+  if [ "$tool" = verilator ]; then
+    timeout 120 "$build/verilator/hyperram_tb" +case=eye +hram_eye=0 > "$log" 2>&1
+  else
+    timeout 120 vvp -n "$build/icarus/hyperram_tb.vvp" +case=eye +hram_eye=0 > "$log" 2>&1
+  fi
+  if grep -q "^FAIL hyperram_tb case eye" "$log" && grep -q "^FAIL eye: edge 0, DQ0 reads" "$log"; then
+    echo "$tool eye +hram_eye=0: the probes caught the missing eye"
+  else
+    echo "$tool eye +hram_eye=0: FAIL, the probes did not see valid data outside the window, log in $log"
     failed=$((failed + 1))
   fi
 done
