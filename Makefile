@@ -11,6 +11,7 @@ FPGA_TOP := awg_top
 SILICON_LISTS := -f rtl/core/files.f -f rtl/core/silicon.f
 FPGA_LISTS := -f rtl/core/files.f -f rtl/fpga/files.f
 ECP5_CELLS := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
+IO_CELLS := rtl/fpga/io_cells_bb.v
 DEVICE := --85k --package CABGA756 --speed 8
 LPF := constraints/awg.lpf
 SEED ?= 1
@@ -51,12 +52,13 @@ $(FLOW)/lint/silicon.ok: $(FLOW)/lint/silicon.sha256
 	touch $@
 
 $(FLOW)/lint/fpga.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
 
-# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off
+# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off,
+# and the PIO and LUT cells that the installation does not declare
 $(FLOW)/lint/fpga.ok: $(FLOW)/lint/fpga.sha256
 	@echo "lint: FPGA file set, top $(FPGA_TOP)"
-	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
+	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
 	touch $@
 
 generated:
@@ -66,20 +68,51 @@ generated:
 
 SYNTH := $(FLOW)/synth
 SYNTH_NETLIST := $(SYNTH)/$(FPGA_TOP).json
-SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
+SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
 	synth_ecp5 -nowidelut -top $(FPGA_TOP) -json $(SYNTH_NETLIST).part; \
 	tee -q -o $(SYNTH)/stat.txt stat
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	@echo "synth: $(FPGA_TOP) with Yosys, log in $(SYNTH)/yosys.log"
 	yosys -q -l $(SYNTH)/yosys.log -p '$(SYNTH_SCRIPT)'
 	mv $@.part $@
 	@grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D)$$' $(SYNTH)/stat.txt | sed 's/^ */synth: /'
+
+# Utilization by unit, from a second synthesis run with the hierarchy kept
+
+# Derive the script from that of make synth, so that both read the same sources with the same settings.
+# read_slang flattens the design as it elaborates it, so -noflatten alone keeps almost nothing.
+# With --keep-hierarchy it emits one module per instance, named after its instance path.
+UTILIZATION := $(FLOW)/utilization
+UTILIZATION_STAT := tee -q -o $(UTILIZATION)/stat.txt stat -top $(FPGA_TOP); \
+	tee -q -o $(UTILIZATION)/stat.json.part stat -json -top $(FPGA_TOP)
+UTILIZATION_SCRIPT := $(subst --top $(FPGA_TOP);,--top $(FPGA_TOP) --keep-hierarchy;,$(subst \
+	-json $(SYNTH_NETLIST).part,-noflatten,$(subst tee -q -o $(SYNTH)/stat.txt stat,$(UTILIZATION_STAT),$(SYNTH_SCRIPT))))
+
+.PHONY: utilization
+
+utilization: $(UTILIZATION)/units.md
+
+$(UTILIZATION)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(UTILIZATION_SCRIPT) $(YOSYS_VERSION)'
+
+$(UTILIZATION)/stat.json: $(UTILIZATION)/inputs.sha256
+	@case '$(UTILIZATION_SCRIPT)' in *--keep-hierarchy*-noflatten*'stat -json'*) ;; \
+		*) echo "utilization: FAIL the script of make synth no longer takes the hierarchy options"; exit 1 ;; esac
+	@echo "utilization: $(FPGA_TOP) with the hierarchy kept, log in $(UTILIZATION)/yosys.log"
+	yosys -q -l $(UTILIZATION)/yosys.log -p '$(UTILIZATION_SCRIPT)'
+	mv $@.part $@
+
+$(UTILIZATION)/report.sha256: $(UTILIZATION)/stat.json $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(UTILIZATION)/stat.json $(SYNTH)/stat.txt scripts/unit_utilization.py
+
+$(UTILIZATION)/units.md: $(UTILIZATION)/report.sha256
+	python3 scripts/unit_utilization.py --stat $(UTILIZATION)/stat.json --flat $(SYNTH)/stat.txt --out $@
 
 # Packing and pin checks
 
@@ -112,22 +145,25 @@ PLACER ?= static
 PNR_TIMEOUT ?= 7200
 PNR = $(FLOW)/pnr/$(PLACER)_seed$(SEED)
 PLACEMENT := constraints/shell_place.py constraints/floorplan.py constraints/hram_place.py
-PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/hram_route_delays.py --placer $(PLACER) --seed $(SEED)
+POST_ROUTE := scripts/post_route.py scripts/hram_route_delays.py scripts/usb_route_delays.py
+PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED)
 
 PNR_REPORT = python3 scripts/flow_report.py --log $(PNR)/nextpnr.log --report $(PNR)/report.json \
 	--placed $(PNR)/routed.json --lpf $(LPF) --out $(PNR)/records --name $(PLACER)_seed$(SEED) \
 	&& python3 scripts/check_shell_timing.py --report $(PNR)/report.json --log $(PNR)/nextpnr.log \
 	&& python3 scripts/check_hram_timing.py --report $(PNR)/report.json --delays $(PNR)/route_delays.json \
-	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100
+	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100 \
+	&& python3 scripts/check_io_registers.py --netlist $(PNR)/routed.json
 
 pnr: $(PNR)/$(FPGA_TOP).bit
 	$(PNR_REPORT)
 
 $(PNR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) scripts/hram_route_delays.py --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) $(POST_ROUTE) --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
 
-# Give the post-route script of the HyperRAM PHY its output file
+# Give the post-route scripts of the HyperRAM PHY and the USB TXE# paths their output files
 $(PNR)/$(FPGA_TOP).bit: export HRAM_ROUTE_DELAYS = $(PNR)/route_delays.json
+$(PNR)/$(FPGA_TOP).bit: export USB_ROUTE_DELAYS = $(PNR)/usb_route_delays.json
 
 # Stop nextpnr after PNR_TIMEOUT seconds, so that a placer or router that does not converge fails the run
 $(PNR)/$(FPGA_TOP).bit: $(PNR)/inputs.sha256
@@ -145,7 +181,7 @@ UNIT ?=
 CLOCK_MHZ ?= 40
 OOC = $(FLOW)/ooc/$(UNIT)
 OOC_MHZ = $(shell python3 -c 'print(round($(CLOCK_MHZ) * 4 / 3, 2))')
-OOC_SCRIPT = read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(UNIT); \
+OOC_SCRIPT = read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(UNIT); \
 	synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC)/$(UNIT).json.part; \
 	tee -q -o $(OOC)/stat.txt stat
 OOC_FLAGS = $(DEVICE) --out-of-context --freq $(OOC_MHZ) --placer static --seed $(SEED)
@@ -156,7 +192,7 @@ ooc: $(OOC)/nextpnr.log
 
 $(OOC)/inputs.sha256: FORCE
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
 
 $(OOC)/nextpnr.log: $(OOC)/inputs.sha256
 	@echo "ooc: $(UNIT) at $(OOC_MHZ) MHz"

@@ -239,6 +239,80 @@ array (its memory mapping report gives two replicates for ports), and the
 history SRAM needs 16 blocks per channel instead of 8. The utilization
 records in ``runs/`` give the count that the whole design reaches.
 
+Utilization by unit
+~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate the LUTs, block RAMs and multipliers of each unit.
+You measure the same units in the full design with ``make utilization``. It
+synthesizes ``awg_top`` a second time from the sources and ``synth_ecp5``
+settings of ``make synth``, with the hierarchy kept by
+``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten``. The front end
+then writes one module per instance, named after its instance path, so every
+instance keeps its own cells. ``scripts/unit_utilization.py`` adds up the
+instances of each unit as the table below assigns them and writes
+``build/flow/utilization/units.md``. It fails on an instance that the table
+does not assign, on an assigned instance that the netlist lacks and on a cell
+type that it does not know, so no cell is left out unseen.
+
+A LUT is counted as nextpnr-ecp5 counts LUT positions before packing: one per
+``LUT4``, two per ``CCU2C`` and six per ``TRELLIS_DPR16X4``, four for the data
+and two for the write port. The ``TRELLIS_COMB`` figure of the place-and-route
+records also holds the carry feed cells that the packer inserts, so it is
+higher. No optimization crosses an instance boundary in this run, so its
+totals are a little above those of ``make synth``. The report gives both, and
+the script fails when the two runs differ in block RAM, multipliers or LUT RAM,
+or by more than 10% in LUTs or flip-flops.
+
+In the table, c is the channel, and a name that begins with a dot lies below
+``subsystem.g_channel[c].channel_unit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances below ``awg_top`` (module)
+   * - Sequencer x4
+     - ``subsystem.g_channel[c].channel_unit`` (``awg_channel``, its own logic), ``.sequencer``
+       (``awg_channel_sequencer``), ``.commit`` (``awg_channel_commit``), ``.table_memory``
+       (``sram_1rw``), ``.table_decoder`` (``secded_decoder``)
+   * - Funnel and splice x4
+     - ``.funnel`` (``awg_channel_funnel``, its own logic),
+       ``.history_memory`` (``sram_2p``), ``.sequencer.history_a_decoder`` and
+       ``.sequencer.history_b_decoder`` (``secded_decoder``)
+   * - Waveform SRAM with ECC x4
+     - ``.wave_memory`` (``sram_1rw``), ``.encoder``
+       (``secded_encoder``), ``.funnel.wave_decoder`` (``secded_decoder``)
+   * - Interpolator x4
+     - ``subsystem.g_channel[c].interpolator`` (``awg_interpolator``)
+   * - DAC bridge and gearboxes
+     - ``bridge`` (``dac_bridge``), ``dac_lanes`` (``lvds_lanes``)
+   * - Trace capture
+     - ``capture`` (``trace_capture``), ``trace`` (``trace_path``) with ``record_fifo``,
+       ``upload_fifo``, ``control``, ``pointer`` and ``ring``, ``registers.window``
+       (``window_capture``) with its ``buffer`` (``sram_2p``)
+   * - HyperRAM controller
+     - ``hram`` (``hram_controller``), ``hram.phy`` (``hram_phy``)
+   * - USB bridge, register file and reset sequencing
+     - ``host`` (``host_port``) with ``supervisor``, ``fifo``, ``frame`` and ``crossing``,
+       ``registers`` (``shell_registers``, its own logic), ``subsystem.registers``
+       (``awg_registers``), ``subsystem.divider`` (``clock_divider``), ``resets``
+       (``awg_resets``) with its four synchronizers, ``clocks`` (``awg_clocks``) and the top
+       level's own cells
+   * - Trigger conditioning and channel sync
+     - ``subsystem.trigger_conditioning`` (``awg_trigger``), ``subsystem`` (``awg_subsystem``,
+       its own logic), ``subsystem.g_channel[c].gate`` (``clock_gate``)
+
+Three assignments need a word. The decoded head buffers, which the plan counts
+in the funnel and splice, are held in the sequencer module and count there,
+and so does the COMMIT engine. The window capture counts as trace capture,
+because the plan's 24 trace blocks include the 16 of the window buffer. The
+word-clock start-up sequence in ``awg_clocks`` counts as reset sequencing,
+because the word-domain reset is held until the sequence has put the word
+clock in phase.
+
+The figures of a run, with the commit that they come from, are in the run
+record of utilization by unit (``runs/utilization.md``).
+
 HyperRAM timing
 ~~~~~~~~~~~~~~~
 

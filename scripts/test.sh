@@ -64,6 +64,7 @@ check lint-silicon make -s lint-silicon
 check lint-fpga make -s lint-fpga
 check generated make -s generated
 check flow-checks python3 -m pytest -q -p no:cacheprovider tests/flow
+check unit-utilization python3 scripts/unit_utilization.py --self-test
 check tb-unit bash scripts/tb_unit.sh
 check shell-tb bash scripts/shell_tb.sh
 check model-test make -s model-test
