@@ -11,7 +11,6 @@ FPGA_TOP := awg_top
 SILICON_LISTS := -f rtl/core/files.f -f rtl/core/silicon.f
 FPGA_LISTS := -f rtl/core/files.f -f rtl/fpga/files.f
 ECP5_CELLS := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
-IO_CELLS := rtl/fpga/io_cells_bb.v
 DEVICE := --85k --package CABGA756 --speed 8
 LPF := constraints/awg.lpf
 SEED ?= 1
@@ -52,13 +51,12 @@ $(FLOW)/lint/silicon.ok: $(FLOW)/lint/silicon.sha256
 	touch $@
 
 $(FLOW)/lint/fpga.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
 
-# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off,
-# and the PIO and LUT cells that the installation does not declare
+# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off
 $(FLOW)/lint/fpga.ok: $(FLOW)/lint/fpga.sha256
 	@echo "lint: FPGA file set, top $(FPGA_TOP)"
-	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
+	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
 	touch $@
 
 generated:
@@ -68,14 +66,14 @@ generated:
 
 SYNTH := $(FLOW)/synth
 SYNTH_NETLIST := $(SYNTH)/$(FPGA_TOP).json
-SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
+SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
 	synth_ecp5 -nowidelut -top $(FPGA_TOP) -json $(SYNTH_NETLIST).part; \
 	tee -q -o $(SYNTH)/stat.txt stat
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	@echo "synth: $(FPGA_TOP) with Yosys, log in $(SYNTH)/yosys.log"
@@ -98,8 +96,9 @@ UTILIZATION_SCRIPT := $(subst --top $(FPGA_TOP);,--top $(FPGA_TOP) --keep-hierar
 
 utilization: $(UTILIZATION)/units.md
 
-$(UTILIZATION)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(UTILIZATION_SCRIPT) $(YOSYS_VERSION)'
+# Hash the stamp of make synth, which covers the same sources
+$(UTILIZATION)/inputs.sha256: $(SYNTH)/inputs.sha256 FORCE
+	@$(STAMP) $@ $(SYNTH)/inputs.sha256 --setting '$(UTILIZATION_SCRIPT) $(YOSYS_VERSION)'
 
 $(UTILIZATION)/stat.json: $(UTILIZATION)/inputs.sha256
 	@case '$(UTILIZATION_SCRIPT)' in *--keep-hierarchy*-noflatten*'stat -json'*) ;; \
@@ -145,25 +144,22 @@ PLACER ?= static
 PNR_TIMEOUT ?= 7200
 PNR = $(FLOW)/pnr/$(PLACER)_seed$(SEED)
 PLACEMENT := constraints/shell_place.py constraints/floorplan.py constraints/hram_place.py
-POST_ROUTE := scripts/post_route.py scripts/hram_route_delays.py scripts/usb_route_delays.py
-PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED)
+PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/hram_route_delays.py --placer $(PLACER) --seed $(SEED)
 
 PNR_REPORT = python3 scripts/flow_report.py --log $(PNR)/nextpnr.log --report $(PNR)/report.json \
 	--placed $(PNR)/routed.json --lpf $(LPF) --out $(PNR)/records --name $(PLACER)_seed$(SEED) \
 	&& python3 scripts/check_shell_timing.py --report $(PNR)/report.json --log $(PNR)/nextpnr.log \
 	&& python3 scripts/check_hram_timing.py --report $(PNR)/report.json --delays $(PNR)/route_delays.json \
-	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100 \
-	&& python3 scripts/check_io_registers.py --netlist $(PNR)/routed.json
+	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100
 
 pnr: $(PNR)/$(FPGA_TOP).bit
 	$(PNR_REPORT)
 
 $(PNR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) $(POST_ROUTE) --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) scripts/hram_route_delays.py --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
 
-# Give the post-route scripts of the HyperRAM PHY and the USB TXE# paths their output files
+# Give the post-route script of the HyperRAM PHY its output file
 $(PNR)/$(FPGA_TOP).bit: export HRAM_ROUTE_DELAYS = $(PNR)/route_delays.json
-$(PNR)/$(FPGA_TOP).bit: export USB_ROUTE_DELAYS = $(PNR)/usb_route_delays.json
 
 # Stop nextpnr after PNR_TIMEOUT seconds, so that a placer or router that does not converge fails the run
 $(PNR)/$(FPGA_TOP).bit: $(PNR)/inputs.sha256
@@ -181,7 +177,7 @@ UNIT ?=
 CLOCK_MHZ ?= 40
 OOC = $(FLOW)/ooc/$(UNIT)
 OOC_MHZ = $(shell python3 -c 'print(round($(CLOCK_MHZ) * 4 / 3, 2))')
-OOC_SCRIPT = read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(UNIT); \
+OOC_SCRIPT = read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(UNIT); \
 	synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC)/$(UNIT).json.part; \
 	tee -q -o $(OOC)/stat.txt stat
 OOC_FLAGS = $(DEVICE) --out-of-context --freq $(OOC_MHZ) --placer static --seed $(SEED)
@@ -192,7 +188,7 @@ ooc: $(OOC)/nextpnr.log
 
 $(OOC)/inputs.sha256: FORCE
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
 
 $(OOC)/nextpnr.log: $(OOC)/inputs.sha256
 	@echo "ooc: $(UNIT) at $(OOC_MHZ) MHz"
