@@ -11,6 +11,7 @@ FPGA_TOP := awg_top
 SILICON_LISTS := -f rtl/core/files.f -f rtl/core/silicon.f
 FPGA_LISTS := -f rtl/core/files.f -f rtl/fpga/files.f
 ECP5_CELLS := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
+IO_CELLS := rtl/fpga/io_cells_bb.v
 DEVICE := --85k --package CABGA756 --speed 8
 LPF := constraints/awg.lpf
 SEED ?= 1
@@ -51,12 +52,13 @@ $(FLOW)/lint/silicon.ok: $(FLOW)/lint/silicon.sha256
 	touch $@
 
 $(FLOW)/lint/fpga.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) --setting '$(FPGA_TOP) $(VERILATOR_VERSION)'
 
-# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off
+# Read the Lattice primitives as black boxes from the Yosys installation, with their own warnings off,
+# and the PIO and LUT cells that the installation does not declare
 $(FLOW)/lint/fpga.ok: $(FLOW)/lint/fpga.sha256
 	@echo "lint: FPGA file set, top $(FPGA_TOP)"
-	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
+	verilator --lint-only -Wall scripts/lint_primitives.vlt $(ECP5_CELLS) $(IO_CELLS) $(FPGA_LISTS) --top-module $(FPGA_TOP)
 	touch $@
 
 generated:
@@ -66,14 +68,14 @@ generated:
 
 SYNTH := $(FLOW)/synth
 SYNTH_NETLIST := $(SYNTH)/$(FPGA_TOP).json
-SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
+SYNTH_SCRIPT := read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(FPGA_TOP); \
 	synth_ecp5 -nowidelut -top $(FPGA_TOP) -json $(SYNTH_NETLIST).part; \
 	tee -q -o $(SYNTH)/stat.txt stat
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(SYNTH_SCRIPT) $(YOSYS_VERSION)'
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	@echo "synth: $(FPGA_TOP) with Yosys, log in $(SYNTH)/yosys.log"
@@ -177,7 +179,7 @@ UNIT ?=
 CLOCK_MHZ ?= 40
 OOC = $(FLOW)/ooc/$(UNIT)
 OOC_MHZ = $(shell python3 -c 'print(round($(CLOCK_MHZ) * 4 / 3, 2))')
-OOC_SCRIPT = read_slang -v $(ECP5_CELLS) $(FPGA_LISTS) --top $(UNIT); \
+OOC_SCRIPT = read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(UNIT); \
 	synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC)/$(UNIT).json.part; \
 	tee -q -o $(OOC)/stat.txt stat
 OOC_FLAGS = $(DEVICE) --out-of-context --freq $(OOC_MHZ) --placer static --seed $(SEED)
@@ -188,7 +190,7 @@ ooc: $(OOC)/nextpnr.log
 
 $(OOC)/inputs.sha256: FORCE
 	@test -n "$(UNIT)" || { echo "ooc: give UNIT=<module>"; exit 1; }
-	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(FPGA_LISTS) $(ECP5_CELLS) $(IO_CELLS) --setting '$(OOC_SCRIPT) $(OOC_FLAGS) $(YOSYS_VERSION) $(NEXTPNR_VERSION)'
 
 $(OOC)/nextpnr.log: $(OOC)/inputs.sha256
 	@echo "ooc: $(UNIT) at $(OOC_MHZ) MHz"

@@ -55,8 +55,9 @@ for command in yosys:
             and read[0].endswith(" -f rtl/core/files.f -f rtl/fpga/files.f --top awg_top"),
             f"read step is {read}")
     extra = read[0].split()[1:-6] if read else []
-    require("synth", len(extra) == 2 and extra[0] == "-v" and extra[1].endswith("/lattice/cells_bb_ecp5.v"),
-            "read step reads something besides the primitive library and the file lists")
+    require("synth", len(extra) == 4 and extra[0] == "-v" and extra[1].endswith("/lattice/cells_bb_ecp5.v")
+            and extra[2:] == ["-v", "rtl/fpga/io_cells_bb.v"],
+            "read step reads something besides the primitive libraries and the file lists")
     require("synth", len(synth) == 1, "no single synth_ecp5 step")
     for step in synth:
         for option in ["-nowidelut", "-top awg_top", "-json"]:

@@ -107,12 +107,24 @@ else
   echo "  PASS cell_models"
 fi
 
+# Leave out the RTL-level models of cells that synthesis maps to ones the installed models cover
+# The PIO registers become TRELLIS_FF, BB becomes TRELLIS_IO, and LUT4 is defined there too.
+primitives=()
+for model in "$root"/tb/primitives/*.sv; do
+  name=$(basename "$model" .sv)
+  if grep -qE "^module +$name *\(" "$installed" "$cells"/*.vh; then
+    echo "netlist_smoke: $name from the installed models, not tb/primitives"
+  else
+    primitives+=("$model")
+  fi
+done
+
 # Build the testbench around the netlist, with the HyperRAM device model on its pins
 sources=(
   "$build"/awg_top_netlist.v
   "$installed"
   "$generic"
-  "$root"/tb/primitives/*.sv
+  "${primitives[@]}"
   "$root"/tb/awg_tb_pkg.sv
   "$root"/tb/hyperram_model.sv
   "$root"/tb/usb_bridge_model.sv

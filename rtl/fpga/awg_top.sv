@@ -86,12 +86,19 @@ module awg_top (
   );
 
   // USB bridge pins
+  // Each data pad takes its output and its output enable straight from the PIO registers
+  // of host_fifo, so no inverter of an inferred tristate buffer comes between them.
   logic [7:0] usb_data_in;
   logic [7:0] usb_data_out;
+  logic [7:0] usb_data_release;
+  // The benches read the fabric copy of the data-bus enable, the pads take usb_data_release
+  /* verilator lint_off UNUSEDSIGNAL */
   logic       usb_data_drive;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign usb_data = usb_data_drive ? usb_data_out : 8'bz;
-  assign usb_data_in = usb_data;
+  for (genvar i = 0; i < 8; i++) begin : g_usb_data
+    BB data_pad (.I(usb_data_out[i]), .T(usb_data_release[i]), .O(usb_data_in[i]), .B(usb_data[i]));
+  end
 
   // Host port and register bus
   logic        bus_request;
@@ -117,6 +124,7 @@ module awg_top (
     .usb_data_in,
     .usb_data_out,
     .usb_data_drive,
+    .usb_data_release,
     .usb_rxf_n,
     .usb_txe_n,
     .usb_rd_n,

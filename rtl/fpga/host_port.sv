@@ -6,6 +6,7 @@ module host_port (
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
   output logic        usb_data_drive,
+  output logic [7:0]  usb_data_release,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
   output logic        usb_rd_n,
@@ -67,6 +68,16 @@ module host_port (
 
   assign usb_domain_rst_n = usb_domain_stage[1];
 
+  // Reset of the USB pad registers
+  // A flop of its own, released on the same edge as usb_domain_rst_n, drives only the
+  // LSR of the pad registers, so that no inverter sits on that net.
+  logic usb_pad_reset;
+
+  always_ff @(posedge usb_clock or posedge usb_source) begin
+    if (usb_source) usb_pad_reset <= 1'b1;
+    else usb_pad_reset <= !usb_domain_stage[0];
+  end
+
   // Bridge pins and frames
   logic        receive_valid;
   logic [7:0]  receive_data;
@@ -87,9 +98,11 @@ module host_port (
   host_fifo fifo (
     .usb_clock,
     .usb_rst_n(usb_domain_rst_n),
+    .usb_pad_reset,
     .usb_data_in,
     .usb_data_out,
     .usb_data_drive,
+    .usb_data_release,
     .usb_rxf_n,
     .usb_txe_n,
     .usb_rd_n,

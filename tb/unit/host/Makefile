@@ -6,6 +6,8 @@ $(shell mkdir -p $(BUILD)/frame $(BUILD)/port $(BUILD)/timeout $(BUILD)/gray)
 RTL := $(ROOT)/rtl/fpga
 VERILATOR_SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -I$(CURDIR)
 
+PRIMITIVES := $(addprefix $(ROOT)/tb/primitives/,DELAYG.sv IFS1P3BX.sv IFS1P3DX.sv OFS1P3BX.sv OFS1P3DX.sv LUT4.sv)
+CELLS := $(ROOT)/scripts/lint_primitives.vlt $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v $(RTL)/io_cells_bb.v
 FRAME_RTL := $(RTL)/host_fifo.sv $(RTL)/host_frame.sv
 HOST_RTL := $(RTL)/host_port.sv $(RTL)/host_supervisor.sv $(RTL)/host_crossing.sv $(FRAME_RTL)
 SHELL_RTL := $(RTL)/sram_2p.sv $(RTL)/window_capture.sv $(RTL)/shell_registers.sv
@@ -13,18 +15,18 @@ PORT_RTL := $(HOST_RTL) $(SHELL_RTL)
 GRAY_RTL := $(RTL)/awg_clocks.sv $(addprefix $(ROOT)/tb/primitives/,EHXPLLL.sv ECLKBRIDGECS.sv ECLKSYNCB.sv CLKDIVF.sv DCCA.sv)
 
 .PHONY: all lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault mutants ooc ooc_fault \
-	equivalence equivalence_fault equivalence_hold_fault
+	equivalence equivalence_async equivalence_fault equivalence_hold_fault pins pins_fault
 
 all: lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault \
 	equivalence equivalence_fault equivalence_hold_fault
 
 lint:
-	verilator --lint-only -Wall --top-module host_port $(HOST_RTL)
+	verilator --lint-only -Wall --top-module host_port $(CELLS) $(HOST_RTL)
 	verilator --lint-only -Wall --top-module shell_registers $(SHELL_RTL)
 
-$(BUILD)/frame/host_frame_tb: host_frame_tb.sv host_bridge.svh $(FRAME_RTL)
+$(BUILD)/frame/host_frame_tb: host_frame_tb.sv host_bridge.svh $(FRAME_RTL) $(PRIMITIVES)
 	$(VERILATOR_SIM) --top-module host_frame_tb -Mdir $(BUILD)/frame -o host_frame_tb \
-	  host_frame_tb.sv $(FRAME_RTL)
+	  host_frame_tb.sv $(FRAME_RTL) $(PRIMITIVES)
 
 # Pass only on the PASS line, so a crash or a time-out fails
 frame: $(BUILD)/frame/host_frame_tb
@@ -37,9 +39,9 @@ frame_fault: $(BUILD)/frame/host_frame_tb
 	grep -q "^FAIL host_frame_tb" $(BUILD)/frame_fault.log
 	@echo "frame_fault: the bench caught the corrupted responses"
 
-$(BUILD)/port/host_port_tb: host_port_tb.sv host_bridge.svh $(PORT_RTL)
+$(BUILD)/port/host_port_tb: host_port_tb.sv host_bridge.svh $(PORT_RTL) $(PRIMITIVES)
 	$(VERILATOR_SIM) --top-module host_port_tb -Mdir $(BUILD)/port -o host_port_tb \
-	  host_port_tb.sv $(PORT_RTL)
+	  host_port_tb.sv $(PORT_RTL) $(PRIMITIVES)
 
 port: $(BUILD)/port/host_port_tb
 	$< | tee $(BUILD)/port.log
@@ -56,9 +58,9 @@ port_fault: $(BUILD)/port/host_port_tb
 	@echo "port_fault: the bench caught the corrupted responses"
 
 # Access time-out against a bus responder that follows the withdrawal rule
-$(BUILD)/timeout/host_timeout_tb: host_timeout_tb.sv host_bridge.svh $(HOST_RTL)
+$(BUILD)/timeout/host_timeout_tb: host_timeout_tb.sv host_bridge.svh $(HOST_RTL) $(PRIMITIVES)
 	$(VERILATOR_SIM) --top-module host_timeout_tb -Mdir $(BUILD)/timeout -o host_timeout_tb \
-	  host_timeout_tb.sv $(HOST_RTL)
+	  host_timeout_tb.sv $(HOST_RTL) $(PRIMITIVES)
 
 timeout: $(BUILD)/timeout/host_timeout_tb
 	$< | tee $(BUILD)/timeout.log
@@ -86,6 +88,27 @@ gray_fault: $(BUILD)/gray/startup_gray_tb
 	grep -q "^FAIL startup_gray_tb" $(BUILD)/gray_fault.log
 	@echo "gray_fault: the bench caught the binary count changing two bits at once"
 
+# Bridge pin turnarounds and resets against the bridge model, whose monitor reports any overlap of the
+# two drivers, with the model's delays at the budget's minimum and maximum
+PINS_SOURCES := host_pins_tb.sv $(ROOT)/tb/usb_bridge_model.sv $(RTL)/host_fifo.sv
+
+$(BUILD)/pins/host_pins_tb: $(PINS_SOURCES)
+	$(VERILATOR_SIM) --top-module host_pins_tb +define+USB_BRIDGE_FPGA_DRIVE=host_pins_tb.fpga_drive \
+	  -Mdir $(BUILD)/pins -o host_pins_tb $(PINS_SOURCES)
+
+pins: $(BUILD)/pins/host_pins_tb
+	$< +usb_output_delay_ps=1000 +usb_enable_delay_ps=1000 +usb_release_delay_ps=1000 | tee $(BUILD)/pins_1000ps.log
+	grep -q "^PASS host_pins_tb" $(BUILD)/pins_1000ps.log
+	$< +usb_output_delay_ps=7150 +usb_enable_delay_ps=7150 +usb_release_delay_ps=7150 | tee $(BUILD)/pins_7150ps.log
+	grep -q "^PASS host_pins_tb" $(BUILD)/pins_7150ps.log
+
+# Let the bridge release the bus 20 ns after OE# rises, beyond the budget, and expect the monitor to fire
+pins_fault: $(BUILD)/pins/host_pins_tb
+	$< +usb_release_delay_ps=20000 +usb_outside_budget > $(BUILD)/pins_fault.log || true
+	grep -q "usb bridge: contention, the FPGA drives" $(BUILD)/pins_fault.log
+	grep -q "^FAIL host_pins_tb" $(BUILD)/pins_fault.log
+	@echo "pins_fault: the contention monitor fired $$(grep -c 'usb bridge: contention,' $(BUILD)/pins_fault.log) times"
+
 # Prove host_fifo equal to its fabric-register reference at the pins and buffer ports, unbounded
 # Each run gets a folder of its own with copies of the sources, so a planted fault stays in its copy.
 EQUIVALENCE := $(BUILD)/equivalence
@@ -100,6 +123,15 @@ equivalence:
 	cd $(EQUIVALENCE)/prove && sby -f host_fifo_equivalence.sby prove > sby.log 2>&1 || true
 	grep -E "summary: (Elapsed clock|engine_0 \(abc pdr\) returned)|DONE" $(EQUIVALENCE)/prove/sby.log
 	grep -q "DONE (PASS, rc=0)" $(EQUIVALENCE)/prove/sby.log
+
+# The same with the reset free to change between clock edges, which takes about a minute
+equivalence_async:
+	rm -rf $(EQUIVALENCE)/prove_async
+	mkdir -p $(EQUIVALENCE)/prove_async
+	cp $(EQUIVALENCE_FILES) $(EQUIVALENCE)/prove_async/
+	cd $(EQUIVALENCE)/prove_async && sby -f host_fifo_equivalence.sby prove_async > sby.log 2>&1 || true
+	grep -E "summary: (Elapsed clock|engine_0 \(abc pdr\) returned)|DONE" $(EQUIVALENCE)/prove_async/sby.log
+	grep -q "DONE (PASS, rc=0)" $(EQUIVALENCE)/prove_async/sby.log
 
 # Read the data pins' released flags inverted and expect a counterexample
 equivalence_fault:
@@ -128,7 +160,7 @@ mutants:
 # Out-of-context timing, both clocks a third above their targets
 SEED ?= 1
 OOC := $(BUILD)/ooc/seed$(SEED)
-OOC_SYNTH = read_slang $(HOST_RTL) --top host_port; synth_ecp5 -nowidelut -top host_port -json $(OOC)/host_port.json; tee -q -o $(OOC)/stat.txt stat
+OOC_SYNTH = read_slang -v $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v -v $(RTL)/io_cells_bb.v $(HOST_RTL) --top host_port; synth_ecp5 -nowidelut -top host_port -json $(OOC)/host_port.json; tee -q -o $(OOC)/stat.txt stat
 
 ooc:
 	mkdir -p $(OOC)

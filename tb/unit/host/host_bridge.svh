@@ -35,7 +35,10 @@
     end
   end
 
-  assign usb_data_in = bridge_drive ? bridge_data : (usb_data_drive ? usb_data_out : 8'hzz);
+  // Drive each data pin from its own output and output-enable registers
+  for (genvar i = 0; i < 8; i++) begin : g_pin
+    assign usb_data_in[i] = bridge_drive ? bridge_data[i] : (!usb_data_release[i] ? usb_data_out[i] : 1'bz);
+  end
 
   initial begin
     usb_rxf_n = 1'b1;
@@ -68,6 +71,10 @@
 
     // Check the FPGA side of the protocol
     if (bridge_check_enable) begin
+      if (usb_data_release !== {8{!drive}}) begin
+        $display("%t bridge: output enables %b differ from the drive copy %b", $realtime, usb_data_release, drive);
+        protocol_errors++;
+      end
       if (!rd_n && oe_n) begin
         $display("%t bridge: RD# low while OE# is high", $realtime);
         protocol_errors++;

@@ -8,7 +8,9 @@ module host_frame_tb;
   logic        usb_rst_n;
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
+  logic        usb_pad_reset;
   logic        usb_data_drive;
+  logic [7:0]  usb_data_release;
   logic        usb_rxf_n;
   logic        usb_txe_n;
   logic        usb_rd_n;
@@ -36,6 +38,9 @@ module host_frame_tb;
   logic        frame_dropped;
 
   `include "host_bridge.svh"
+
+  // Release the pad registers on the same edge as the rest of host_fifo, as host_port does
+  assign usb_pad_reset = !usb_rst_n;
 
   host_fifo fifo (.*);
   host_frame frame (.*);

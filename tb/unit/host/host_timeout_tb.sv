@@ -9,6 +9,7 @@ module host_timeout_tb;
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
   logic        usb_data_drive;
+  logic [7:0]  usb_data_release;
   logic        usb_rxf_n;
   logic        usb_txe_n;
   logic        usb_rd_n;

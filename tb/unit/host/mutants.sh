@@ -7,6 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 build="$root/build/host/mutants"
 rtl="$root/rtl/fpga"
 files="host_port.sv host_supervisor.sv host_crossing.sv host_fifo.sv host_frame.sv sram_2p.sv window_capture.sv shell_registers.sv"
+primitives=$(for f in DELAYG IFS1P3BX IFS1P3DX OFS1P3BX OFS1P3DX LUT4; do echo "$root/tb/primitives/$f.sv"; done)
 status=0
 
 plant() {
@@ -27,7 +28,7 @@ plant() {
   fi
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -I"$here" \
     --top-module "$bench" -Mdir "$build/$name/obj" -o "$bench" \
-    "$here/$bench.sv" $sources > "$build/$name/build.log" 2>&1
+    "$here/$bench.sv" $sources $primitives > "$build/$name/build.log" 2>&1
   "$build/$name/obj/$bench" > "$build/$name/run.log" 2>&1 || true
   if grep -q "^FAIL $bench" "$build/$name/run.log"; then
     echo "mutant $name: caught, $(grep -c ' FAIL ' "$build/$name/run.log") failed checks"
