@@ -146,22 +146,25 @@ PLACER ?= static
 PNR_TIMEOUT ?= 7200
 PNR = $(FLOW)/pnr/$(PLACER)_seed$(SEED)
 PLACEMENT := constraints/shell_place.py constraints/floorplan.py constraints/hram_place.py
-PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/hram_route_delays.py --placer $(PLACER) --seed $(SEED)
+POST_ROUTE := scripts/post_route.py scripts/hram_route_delays.py scripts/usb_route_delays.py
+PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED)
 
 PNR_REPORT = python3 scripts/flow_report.py --log $(PNR)/nextpnr.log --report $(PNR)/report.json \
 	--placed $(PNR)/routed.json --lpf $(LPF) --out $(PNR)/records --name $(PLACER)_seed$(SEED) \
 	&& python3 scripts/check_shell_timing.py --report $(PNR)/report.json --log $(PNR)/nextpnr.log \
 	&& python3 scripts/check_hram_timing.py --report $(PNR)/report.json --delays $(PNR)/route_delays.json \
-	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100
+	--netlist $(PNR)/routed.json --log $(PNR)/nextpnr.log --clock-mhz 100 \
+	&& python3 scripts/check_io_registers.py --netlist $(PNR)/routed.json
 
 pnr: $(PNR)/$(FPGA_TOP).bit
 	$(PNR_REPORT)
 
 $(PNR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) scripts/hram_route_delays.py --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(LPF) $(PLACEMENT) $(POST_ROUTE) --setting '$(PNR_FLAGS) $(NEXTPNR_VERSION)'
 
-# Give the post-route script of the HyperRAM PHY its output file
+# Give the post-route scripts of the HyperRAM PHY and the USB TXE# paths their output files
 $(PNR)/$(FPGA_TOP).bit: export HRAM_ROUTE_DELAYS = $(PNR)/route_delays.json
+$(PNR)/$(FPGA_TOP).bit: export USB_ROUTE_DELAYS = $(PNR)/usb_route_delays.json
 
 # Stop nextpnr after PNR_TIMEOUT seconds, so that a placer or router that does not converge fails the run
 $(PNR)/$(FPGA_TOP).bit: $(PNR)/inputs.sha256
