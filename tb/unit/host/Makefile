@@ -113,7 +113,7 @@ pins_fault: $(BUILD)/pins/host_pins_tb
 # Each run gets a folder of its own with copies of the sources, so a planted fault stays in its copy.
 EQUIVALENCE := $(BUILD)/equivalence
 EQUIVALENCE_FILES := equivalence/host_fifo_equivalence.sby equivalence/host_fifo_equivalence.sv \
-  equivalence/pad_models.sv host_fifo_reference.sv $(RTL)/host_fifo.sv
+  equivalence/cell_models.sv host_fifo_reference.sv $(RTL)/host_fifo.sv
 
 # Pass only on the engine's PASS, so an undecided or crashed proof fails
 equivalence:
@@ -147,7 +147,7 @@ equivalence_hold_fault:
 	rm -rf $(EQUIVALENCE)/hold_fault
 	mkdir -p $(EQUIVALENCE)/hold_fault
 	cp $(EQUIVALENCE_FILES) $(EQUIVALENCE)/hold_fault/
-	sed -i "s/if (usb_wr_n || byte_accepted) begin/if (1'b1) begin/" $(EQUIVALENCE)/hold_fault/host_fifo.sv
+	sed -i "s/if (wr_n_shadow || accepted) begin/if (1'b1) begin/" $(EQUIVALENCE)/hold_fault/host_fifo.sv
 	! cmp -s $(RTL)/host_fifo.sv $(EQUIVALENCE)/hold_fault/host_fifo.sv
 	cd $(EQUIVALENCE)/hold_fault && sby -f host_fifo_equivalence.sby prove > sby.log 2>&1 || true
 	grep -q "DONE (FAIL, rc=2)" $(EQUIVALENCE)/hold_fault/sby.log

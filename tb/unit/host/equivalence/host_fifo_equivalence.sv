@@ -43,18 +43,21 @@ module host_fifo_equivalence (
 
   // Candidate outputs
   logic [7:0] candidate_data_out;
-  logic       candidate_data_drive;
+  logic [7:0] candidate_data_release;
   logic       candidate_rd_n, candidate_wr_n, candidate_oe_n, candidate_siwu_n;
   logic       candidate_receive_valid;
   logic [7:0] candidate_receive_data;
   logic       candidate_send_ready;
 
+  // The pad registers' reset is asserted with usb_rst_n and released on the same edge, as in host_port
   host_fifo candidate (
     .usb_clock,
     .usb_rst_n,
+    .usb_pad_reset(!usb_rst_n),
     .usb_data_in,
     .usb_data_out(candidate_data_out),
-    .usb_data_drive(candidate_data_drive),
+    .usb_data_drive(),
+    .usb_data_release(candidate_data_release),
     .usb_rxf_n,
     .usb_txe_n,
     .usb_rd_n(candidate_rd_n),
@@ -76,9 +79,9 @@ module host_fifo_equivalence (
 
   assign reference_released = {8{!reference_data_drive}};
 `ifdef PLANT_TRISTATE_POLARITY
-  assign candidate_released = {8{candidate_data_drive}};
+  assign candidate_released = ~candidate_data_release;
 `else
-  assign candidate_released = {8{!candidate_data_drive}};
+  assign candidate_released = candidate_data_release;
 `endif
 
   // Start in reset

@@ -1,4 +1,4 @@
-// Formal models of the ECP5 pad cells
+// Formal models of the ECP5 cells in host_fifo
 
 // Input register, asynchronous preset
 module IFS1P3BX #(
@@ -69,4 +69,17 @@ module DELAYG #(
   output logic Z
 );
   assign Z = A;
+endmodule
+
+// Four-input look-up table
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  input  logic D,
+  output logic Z
+);
+  assign Z = INIT[{D, C, B, A}];
 endmodule
