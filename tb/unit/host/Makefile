@@ -15,10 +15,10 @@ PORT_RTL := $(HOST_RTL) $(SHELL_RTL)
 GRAY_RTL := $(RTL)/awg_clocks.sv $(addprefix $(ROOT)/tb/primitives/,EHXPLLL.sv ECLKBRIDGECS.sv ECLKSYNCB.sv CLKDIVF.sv DCCA.sv)
 
 .PHONY: all lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault mutants ooc ooc_fault \
-	equivalence equivalence_async equivalence_fault equivalence_hold_fault pins pins_fault
+	equivalence equivalence_async equivalence_fault equivalence_hold_fault pins pins_fault pad_reset pad_reset_fault
 
 all: lint frame frame_fault port port_fence port_fault timeout timeout_fault gray gray_fault \
-	equivalence equivalence_fault equivalence_hold_fault
+	equivalence equivalence_fault equivalence_hold_fault pad_reset pad_reset_fault pins pins_fault
 
 lint:
 	verilator --lint-only -Wall --top-module host_port $(CELLS) $(HOST_RTL)
@@ -90,7 +90,7 @@ gray_fault: $(BUILD)/gray/startup_gray_tb
 
 # Bridge pin turnarounds and resets against the bridge model, whose monitor reports any overlap of the
 # two drivers, with the model's delays at the budget's minimum and maximum
-PINS_SOURCES := host_pins_tb.sv $(ROOT)/tb/usb_bridge_model.sv $(RTL)/host_fifo.sv
+PINS_SOURCES := host_pins_tb.sv $(ROOT)/tb/usb_bridge_model.sv $(RTL)/host_fifo.sv $(PRIMITIVES) $(ROOT)/tb/primitives/BB.sv
 
 $(BUILD)/pins/host_pins_tb: $(PINS_SOURCES)
 	$(VERILATOR_SIM) --top-module host_pins_tb +define+USB_BRIDGE_FPGA_DRIVE=host_pins_tb.fpga_drive \
@@ -152,6 +152,31 @@ equivalence_hold_fault:
 	cd $(EQUIVALENCE)/hold_fault && sby -f host_fifo_equivalence.sby prove > sby.log 2>&1 || true
 	grep -q "DONE (FAIL, rc=2)" $(EQUIVALENCE)/hold_fault/sby.log
 	@echo "equivalence_hold_fault: the proof failed without the hold, $$(grep -o 'failed assertion.*' $(EQUIVALENCE)/hold_fault/sby.log | head -1)"
+
+# Prove that host_port asserts the pad registers' reset exactly while host_fifo's reset is asserted,
+# which the equivalence proof takes as given
+PAD_RESET_FILES := equivalence/pad_reset.sby equivalence/pad_reset_check.sv \
+  $(addprefix $(RTL)/,host_port.sv host_supervisor.sv host_frame.sv host_crossing.sv)
+
+pad_reset:
+	rm -rf $(EQUIVALENCE)/pad_reset
+	mkdir -p $(EQUIVALENCE)/pad_reset
+	cp $(PAD_RESET_FILES) $(EQUIVALENCE)/pad_reset/
+	cd $(EQUIVALENCE)/pad_reset && sby -f pad_reset.sby > sby.log 2>&1 || true
+	grep -E "summary: engine_0 \(abc pdr\) returned|DONE" $(EQUIVALENCE)/pad_reset/sby.log
+	grep -q "DONE (PASS, rc=0)" $(EQUIVALENCE)/pad_reset/sby.log
+
+# Release the pad reset one edge after host_fifo's reset and expect a counterexample
+pad_reset_fault:
+	rm -rf $(EQUIVALENCE)/pad_reset_fault
+	mkdir -p $(EQUIVALENCE)/pad_reset_fault
+	cp $(PAD_RESET_FILES) $(EQUIVALENCE)/pad_reset_fault/
+	sed -i "s/usb_pad_reset <= !usb_domain_stage\[0\]/usb_pad_reset <= !usb_domain_stage[1]/" \
+	  $(EQUIVALENCE)/pad_reset_fault/host_port.sv
+	! cmp -s $(RTL)/host_port.sv $(EQUIVALENCE)/pad_reset_fault/host_port.sv
+	cd $(EQUIVALENCE)/pad_reset_fault && sby -f pad_reset.sby > sby.log 2>&1 || true
+	grep -q "DONE (FAIL, rc=2)" $(EQUIVALENCE)/pad_reset_fault/sby.log
+	@echo "pad_reset_fault: the proof failed on the late pad reset release"
 
 # Plant crossing faults in copies of the RTL and expect the bench to catch each
 mutants:
