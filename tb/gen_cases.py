@@ -883,6 +883,55 @@ def usb_reset_mid_request():
     return body
 
 
+def usb_turnarounds(delay_ps):
+    config = 4 | 256 << 4 | 1 << 16 | H << 18 | D << 21
+    values = [0x7A000000 | delay_ps, 0x7B000000 | delay_ps, 0x7C000000 | delay_ps]
+    steps = [
+        {"op": "setup"},
+
+        # Queue frames back to back, so that responses go out while requests wait in the bridge
+        {"op": "raw_frame", "opcode": 1, "tag": 80, "register": "SCRATCH", "data": [values[0]]},
+        {"op": "raw_frame", "opcode": 2, "tag": 81, "register": "ID", "count": 3},
+        {"op": "raw_frame", "opcode": 2, "tag": 82, "register": "SCRATCH"},
+        {"op": "raw_frame", "opcode": 2, "tag": 83, "register": "ID", "count": 7},
+        {"op": "await_response", "opcode": 1, "tag": 80},
+        {"op": "await_response", "opcode": 2, "tag": 81, "words": 3},
+        {"op": "await_response", "opcode": 2, "tag": 82, "words": 1},
+        {"op": "await_response", "opcode": 2, "tag": 83, "words": 7},
+        {"op": "expect_burst", "register": "ID", "values": [0x41574731, config, values[0]]},
+
+        # Reset the USB domain 5 ns after the edge that reads the fifth byte of a write frame, with OE# low
+        {"op": "config", "args": ["host_timeout_us", 20]},
+        {"op": "force_reset", "domain": "usb", "cycles": 12, "background": True, "after_bytes": 5,
+         "delay_ps": 5000},
+        {"op": "write", "register": "SCRATCH", "data": [values[1]]},
+        {"op": "expect", "register": "SCRATCH", "value": values[1]},
+
+        # Reset it 5 ns after the edge at which the bridge takes the twentieth byte of a response
+        {"op": "force_reset", "domain": "usb", "cycles": 12, "background": True, "after_out_bytes": 20,
+         "delay_ps": 5000},
+        {"op": "expect_burst", "register": "ID", "values": [0x41574731, config, values[1], 0, 0, 0, 0xF]},
+        {"op": "write", "register": "SCRATCH", "data": [values[2]]},
+        {"op": "expect_burst", "register": "ID", "values": [0x41574731, config, values[2]]},
+        {"op": "host_expect", "args": ["retries", 2]},
+        {"op": "host_expect", "args": ["stale_tags", 0]},
+        {"op": "host_expect", "args": ["bad_crc", 0]},
+        {"op": "host_expect", "args": ["malformed", 0]},
+    ]
+    body = case(f"usb_turnarounds_{delay_ps}ps", [],
+                f"The bridge drives RXF#, TXE# and data {delay_ps / 1000:.2f} ns after its clock edge and drives "
+                "and releases the bus the same time after OE# changes, and stalls in 20% of its cycles. Frames "
+                "queued back to back turn the bus round both ways, and the USB domain alone is reset in mid-cycle "
+                "once while a request is read and once while a response is written. The bridge model reports "
+                "any time at which both sides drive the bus, every response has a good CRC, and each frame cut "
+                "by a reset is answered after one resend.",
+                40, [], steps=steps,
+                config={"usb_receive_stalls": 20, "usb_transmit_stalls": 20})
+    body["plusargs"] = [f"+usb_output_delay_ps={delay_ps}", f"+usb_enable_delay_ps={delay_ps}",
+                        f"+usb_release_delay_ps={delay_ps}"]
+    return body
+
+
 def dac_patterns(mode):
     channels = []
     for c in range(2):
@@ -1563,6 +1612,7 @@ def main(argv):
         usb_loss_mid_request("reg_usb_loss_mid_request_sweep", list(range(0, 24, 2)), True),
         usb_power_on_heartbeat(), usb_first_cycle_after_reset(), trigger_first_armed_cycle(),
         *[latency_all_phases(d) for d in range(7)], reset_core_alone(), usb_reset_mid_request(),
+        usb_turnarounds(1000), usb_turnarounds(7150),
         dac_patterns("constant"), dac_patterns("ramp"), core_reset_mid_request(), software_trigger_stop(),
         residues_long(), loops_long(), maximum_segment(),
         trace_worst_rate(), trace_minimum_segments(), trace_extension_dropped(), trace_hram_reset_mid_capture(),
