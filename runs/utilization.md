@@ -1,6 +1,6 @@
 # Utilization by unit
 
-The figures below come from `make utilization` in a fresh clone of commit `cd2cd31`, whose RTL is that of `d31ea13`, with Yosys 0.69 and the target and script as committed with this record. The target synthesizes `awg_top` a second time with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and `scripts/unit_utilization.py` adds up the instances of each unit of the requirements. In a fresh clone the target took 4 min 43 s, because it also runs `make synth`, whose flattened totals it compares, one after the other. With `make synth` already current it took 1 min 55 s, and a second call with unchanged inputs does nothing. An earlier fresh-clone run on `487f608`, with the same RTL, took 4 min 24 s and wrote the same table.
+The figures below come from `make utilization` in a fresh clone of commit `a17226a`, whose RTL is that of `d31ea13`, with Yosys 0.69. The target synthesizes `awg_top` a second time with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and `scripts/unit_utilization.py` adds up the instances of each unit of the requirements. In a fresh clone the target took 4 min 52 s on a loaded machine, because it also runs `make synth`, whose flattened totals it compares, one after the other. Fresh-clone runs of the target before its last stamp change, on `487f608` and `cd2cd31` with the same RTL, took 4 min 24 s and 4 min 43 s and wrote the same table. With `make synth` already current the target took 1 min 55 s, and a second call with unchanged inputs does nothing (1 s).
 
 ## Result
 
