@@ -159,6 +159,75 @@ from a falling edge while CS# is high, and release them in the part of a
 period where both PLL outputs are low, so the domain sees a long pause
 between bursts and no short pulse.
 
+USB bridge model
+----------------
+
+The USB pins of ``awg_top`` connect to ``tb/usb_bridge_model.sv``. Its
+plusargs ``+usb_output_delay_ps``, ``+usb_enable_delay_ps`` and
+``+usb_release_delay_ps`` set the delay from its clock edge to RXF#, TXE# and
+data and the delays from OE# to the data bus driven and released, 7.0 ns each
+by default. A delay outside the 1.0 to 7.15 ns of the host chapter's budget
+counts as a protocol violation unless ``+usb_outside_budget`` is given. The
+model drives and releases the bus when OE# changes, at any time and not only
+at its clock edges. A monitor watches both drivers without sampling and
+counts a violation whenever the model drives the bus while the T input of any
+data pad of ``awg_top`` (``usb_data_release``) is low, so an overlap of any
+length fails the case. At the end of a run the model prints the turnarounds
+in each direction with the least gap between one side's release and the other
+side's drive. The monitor runs in every case, and no case of the short run
+reported an overlap with the RTL of ``9017f2c``. Synthesis of ``439d181``
+keeps the net under its name, so the netlist build can reach it, but the
+netlist smoke test has not been run with the monitor.
+
+The monitor was seen to fail once at the top level. With the bridge releasing
+the bus 20 ns after OE# rises, ``usb_turnarounds_7150ps`` on ``439d181``
+reports 14 overlaps of 3.33 ns at the turnarounds to write and fails.
+
+Below the top level, ``make`` in ``tb/unit/host`` runs the checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Result on ``439d181``
+   * - ``equivalence``
+     - An sby proof (abc pdr, unbounded) that ``host_fifo`` with formal models
+       of its ECP5 cells and the fabric-register reference
+       (``tb/unit/host/host_fifo_reference.sv``, the ``host_fifo`` of
+       ``8971e77``) give equal RD#, WR#, OE# and SIWU#, equal released flags
+       of every data pin, equal data on every driven pin, equal
+       ``receive_valid``, ``receive_data`` while valid and ``send_ready``
+       from reset for every input sequence. The reset is sampled at clock
+       edges, and the zero-hold delay is taken as shorter than one cycle
+     - Pass in 6 to 10 s
+   * - ``equivalence_async`` (not in the default target)
+     - The same proof with the reset free to change between clock edges
+     - Pass in 66 s
+   * - ``equivalence_fault``, ``equivalence_hold_fault``
+     - The proof with the released flags read inverted, and with the hold of
+       a refused byte taken out of a copy of ``host_fifo``
+     - Both fail with a counterexample, as they must
+   * - ``pad_reset``, ``pad_reset_fault``
+     - An sby proof that ``host_port`` asserts ``usb_pad_reset`` exactly while
+       the reset of ``host_fifo`` is asserted, which the equivalence proof
+       takes as given, for any clock-loss hold. It fails when the pad reset is
+       released one edge late
+     - Pass, and the fault fails
+   * - ``pins``
+     - ``host_pins_tb`` echoes traffic through ``host_fifo`` and the pad
+       models into the bridge model at 1.0 and at 7.15 ns, and resets the USB
+       domain 5 ns after an edge once with OE# and RD# low and the bridge
+       driving and once with the FPGA driving and WR# low. It requires the
+       pins idle at the reset, every byte back in order, at least ten
+       turnarounds each way and no violation. 44 turnarounds to write (least
+       gap 15.67 ns and 9.52 ns) and 43 to read (17.67 ns and 23.82 ns)
+     - Pass
+   * - ``pins_fault``
+     - The same bench with the bridge releasing the bus 20 ns after OE#
+       rises
+     - Fails with 34 overlaps, as it must
+
 Alignment with the model
 ------------------------
 
@@ -315,6 +384,10 @@ Cases
      - R5
      - The USB reset net forced while the clock runs, 0 to 15 cycles after the frame. The later points find the write made, the earlier ones not.
      - Pass
+   * - ``usb_turnarounds_1000ps``, ``usb_turnarounds_7150ps``
+     -
+     - The bridge model's three delays at 1.0 ns and at 7.15 ns, with 20% stalls. Frames queued back to back turn the bus round both ways (18 times to write and 17 to read), and the USB domain alone is reset 5 ns after an edge once with OE# low and the bridge driving and once with the FPGA driving a response. No overlap, the least gap to write is 15.67 and 9.52 ns and to read 17.67 and 23.82 ns, and each frame cut by a reset is answered after one resend
+     - Pass on ``439d181``
    * - ``reg_usb_loss_mid_request_sweep``
      - R5, R6
      - Clock stops every second cycle from 0 to 22 after the frame, with the host's 10 ms resend time
