@@ -16,7 +16,7 @@ CHANNELS = 4
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 # Clock, I/O and delay cells, listed per unit but in no column. $scopeinfo holds no logic.
 OTHER = ["EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DELAYG", "ODDR71B", "ODDRX1F",
-         "$_TBUF_", "$scopeinfo"]
+         "TRELLIS_IO", "$_TBUF_", "$scopeinfo"]
 # Hard cells, which the hierarchical and the flattened run must count alike
 HARD = ["DP16KD", "MULT18X18D", "TRELLIS_DPR16X4"]
 # Largest share by which the LUT or FF totals of the two runs may differ
@@ -88,7 +88,7 @@ UNITS = [
         ("resets.hram_sync", "awg_reset_sync", "reset synchronizer"),
         ("resets.usb_sync", "awg_reset_sync", "reset synchronizer"),
         ("clocks", "awg_clocks", "PLLs and word-clock start-up sequence"),
-        ("", TOP, "top level: USB data tristate"),
+        ("", TOP, "top level: USB data pin buffers"),
     ]),
     ("Trigger conditioning and channel sync", 1, 1200, 0, 0, [
         ("subsystem.trigger_conditioning", "awg_trigger", "trigger conditioning"),

@@ -35,7 +35,7 @@ The units are made up of these instances below `awg_top`, and the budget chapter
 
 `build/flow/utilization/units.md` also lists every instance with its own figures and its I/O and clock cells (19 ODDR71B in `dac_lanes`, 11 ODDRX1F, 9 DELAYG and a DCCA in `hram.phy`, the two PLLs, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS and two DCCA in `clocks`, and the tristate buffers of the USB and HyperRAM data pins).
 
-Two interface units are about to change: the FIFO bridge of the host port (`host_fifo`, 75 LUT and 5 LUT RAM here) and the HyperRAM controller and PHY. Their rows describe the RTL before that change, and `make utilization` must be run again after it.
+Two interface units are about to change: the FIFO bridge of the host port (`host_fifo`, 75 LUT and 5 LUT RAM here) and the HyperRAM controller and PHY. Their rows describe the RTL before that change, and `make utilization` must be run again after it. The first of them landed in `9017f2c`, which moves the USB pin registers into the PIOs. In a fresh clone of `e4d76f4` the script then failed on the 8 TRELLIS_IO cells of the USB data pins, a cell type that it did not know yet, and with TRELLIS_IO added to its I/O cells it gave `host_fifo` 123 LUT, 60 FF and 10 DELAYG, the USB bridge, register file and reset sequencing 4,244 LUT and 2,749 FF, and a total of 30,567 LUT, 922 above the flattened run. Every other row was unchanged.
 
 ## Units below their estimate
 
