@@ -39,7 +39,7 @@ note_of() {
 # Synthesize, check the pins and pack once
 declare -A patterns=(
   [synth]='^synth: [0-9]+ '
-  [utilization]='^utilization: total'
+  [utilization]='^utilization: (\| Total|[0-9]+ instances)'
   [lpf]='^lpf: [0-9]+ (port bits checked|clocks checked|errors)'
   [pack]='^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO):'
 )
@@ -51,6 +51,10 @@ for stage in synth utilization lpf pack; do
     result "$stage" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
   fi
 done
+
+if [ -f "$work/build/flow/utilization/units.md" ]; then
+  cp "$work/build/flow/utilization/units.md" "$records/utilization.md"
+fi
 
 # Route the seeds side by side in the background, since nextpnr places and routes on one core
 declare -A pids
