@@ -292,7 +292,9 @@ The model leaves out the following, and the rules above cover each.
   the interleaving covers. The model does not check the synchronizer depth,
   and it passes with one flop as well.
 * Reset skew. Both ends of the crossing are cleared in one step, which is
-  why the RTL must meet the 10 ns skew given above.
+  why the RTL must meet the 10 ns skew given above. The routed clear skew of
+  every paired crossing is bounded by the shell check (Crossing clears in the
+  shell chapter).
 
 Its writer had to decide the following.
 
@@ -620,8 +622,10 @@ before the controller took them is not published, because the write
 pointer advances only when a burst completes. The ring, its pointers and
 ``ring_reset`` are kept, so the host continues with step 1. A
 ``TRACE_READ_POINTER`` write that the ring applied just before the core
-reset is answered with the error response, and the read of ``TRACE_STATUS``
-in step 1 then shows the new read pointer.
+reset is answered with the error response if the reset reaches the crossing
+before the answer has reached its ``clk_usb`` end, and with status 0 after
+that, as the register crossing gives. After an error response the read of
+``TRACE_STATUS`` in step 1 shows the new read pointer.
 
 Trace model
 ^^^^^^^^^^^
