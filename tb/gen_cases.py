@@ -1236,6 +1236,8 @@ def trace_rp_write_meets_hram_reset(steps_ns, name, full_only):
     for delay in steps_ns:
         steps += [
             {"op": "trace_resync", "args": [200]},
+            {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 1, "low": 1, "high": 1,
+             "timeout_us": 100},
             {"op": "wait_ns", "args": [4000]},
             {"op": "trace_fetch", "args": [3]},
             {"op": "force_reset", "domain": "hram", "cycles": 4, "background": True, "after_bytes": 13,
@@ -1246,7 +1248,7 @@ def trace_rp_write_meets_hram_reset(steps_ns, name, full_only):
         ]
     steps += [{"op": "config", "args": ["host_attempts", 3]}, {"op": "trace_resync", "args": [200]},
               {"op": "trace_expect", "args": ["changed", 0, 0]}, {"op": "finish"}]
-    cycles = 600 * len(steps_ns) + 2000
+    cycles = 1700 * len(steps_ns) + 2000
     body = trace_case(name, ["R20"],
                       f"A reset of the clk_hram domain alone is swept across a read-pointer write in {steps_ns[1] - steps_ns[0]} ns "
                       f"steps from 0 to {steps_ns[-1]} ns after the frame's last byte, so that it meets the write "
@@ -1505,11 +1507,11 @@ ACCESS_TIMEOUT = 1024
 def reg_error_responses():
     base = 0x010000
     unmapped = [0x000007, 0x000012, 0x00000F, base + 0x000A, base + 0x0600, base + 0x1FFF, 0x050000, 0x7FFFFF,
-                0x800006, 0x800016, 0x80001C, 0x800023, 0x80FFFF, 0x810000 + 10240, 0xFFFFFF]
+                0x800006, 0x800017, 0x80001C, 0x800023, 0x80FFFF, 0x810000 + 10240, 0xFFFFFF]
     read_only = [("ID", None), ("CONFIG", None), ("CYCLE_LOW", None), ("STATUS", 0), ("COMMIT_RESULT", 1),
                  ("CORRECTED_COUNT", 2), ("BOUNDARY_COUNT", 3), ("SHELL_ID", None), ("CLOCK_STATUS", None),
                  ("HOST_STATUS", None), ("TRACE_STATUS", None), ("TRACE_WRITE_POINTER", None),
-                 ("TRACE_DROPPED", None), ("WINDOW_STATUS", None)]
+                 ("TRACE_DROPPED", None), ("HRAM_CAPTURE", None), ("WINDOW_STATUS", None)]
     write_only = ["SYNC_RUN", "TRACE_STATUS_CLEAR", "TRACE_READ_POINTER", "TRACE_REWIND", "WINDOW_COMMAND"]
     config = 4 | 256 << 4 | 1 << 16 | H << 18 | D << 21
     steps = [{"op": "setup"}, {"op": "write", "register": "SCRATCH", "data": [0x2468ACE0]}]

@@ -315,6 +315,7 @@ module awg_top (
   logic [31:0] hram_read_data;
   logic        hram_read_done;
   logic        hram_read_timeout;
+  logic [31:0] hram_capture;
 
   trace_path trace (
     .clk_core,
@@ -345,6 +346,7 @@ module awg_top (
     .hram_read_data,
     .hram_read_done,
     .hram_read_timeout,
+    .hram_capture,
     .usb_clock,
     .usb_rst_n(usb_domain_rst_n),
     .upload_available,
@@ -369,6 +371,7 @@ module awg_top (
     .read_data(hram_read_data),
     .read_done(hram_read_done),
     .read_timeout(hram_read_timeout),
+    .capture_status(hram_capture),
     .hram_dq,
     .hram_rwds,
     .hram_cs_n,

@@ -1,7 +1,7 @@
 // HyperRAM controller
 
 module hram_controller #(
-  parameter int RwdsDelaySteps = 8
+  parameter int RwdsDelaySteps = 64
 ) (
   input  logic        clk_hram,
   input  logic        clk_hram_90,
@@ -20,6 +20,9 @@ module hram_controller #(
   output logic [31:0] read_data,
   output logic        read_done,
   output logic        read_timeout,
+
+  // Read capture training, HRAM_CAPTURE
+  output logic [31:0] capture_status,
 
   // Pins
   inout  wire  [7:0]  hram_dq,
@@ -40,6 +43,12 @@ module hram_controller #(
   localparam int CaptureOpenStep = 10;
   localparam int ReadTimeoutCycles = 32;
 
+  // Read capture training: 32 settings of the DQ delay, 4 steps apart, each
+  // read back from the pattern in record slots 0 to 7
+  localparam logic [6:0] PatternRecords = 7'd8;
+  localparam logic [6:0] SettingStride = 7'd4;
+  localparam logic [6:0] LastSetting = 7'd124;
+
   // Configuration register 0: normal power, default drive, latency code 6 (0001), fixed latency, legacy wrap
   localparam logic [15:0] Configuration0 = 16'h8F1F;
   localparam logic [47:0] Configuration0Command = 48'h6000_0100_0000;
@@ -52,6 +61,8 @@ module hram_controller #(
   logic        write_drive;
   logic        mask_drive;
   logic        capture_enable;
+  logic        delay_load;
+  logic        delay_move;
   logic        read_word_valid;
   logic [15:0] read_word;
 
@@ -68,6 +79,8 @@ module hram_controller #(
     .write_drive,
     .mask_drive,
     .capture_enable,
+    .delay_load,
+    .delay_move,
     .read_word_valid,
     .read_word,
     .hram_dq,
@@ -78,15 +91,27 @@ module hram_controller #(
     .hram_reset_n
   );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     StateResetPulse,
     StateResetWait,
     StateIdle,
     StateBurst,
     StateClose,
     StateDrain,
-    StateFill
+    StateFill,
+    StateTrain,
+    StateMove,
+    StateFailed
   } state_t;
+
+  typedef enum logic [2:0] {
+    TrainWrite,
+    TrainSweep,
+    TrainJudge,
+    TrainCentre,
+    TrainVerify,
+    TrainCheck
+  } train_step_t;
 
   state_t      state;
   logic [7:0]  wait_count;
@@ -109,14 +134,64 @@ module hram_controller #(
   logic [5:0]  drain_count;
   logic        filling;
 
+  // Training
+  logic        training;
+  train_step_t train_step;
+  logic [6:0]  setting;
+  logic        setting_failed;
+  logic        verify_second;
+  logic        run_open;
+  logic [6:0]  run_first;
+  logic        best_found;
+  logic [6:0]  best_first;
+  logic [6:0]  best_last;
+  logic [6:0]  centre;
+  logic        no_edge;
+  logic        trained;
+  logic        training_failed;
+  logic [6:0]  moves_left;
+  logic [1:0]  move_cycle;
+  logic [6:0]  run_start;
+  logic [6:0]  centre_next;
+
+  assign run_start = run_open ? run_first : setting;
+  assign centre_next = best_first + (((best_last - best_first) >> 3) << 2);
+
   // Take a record at every high word of a write burst
+  // Training writes its own pattern, so the ring sees no take.
   logic data_step;
+  logic record_step;
 
   assign data_step = step >= data_start && step < data_end;
-  assign write_take = state == StateBurst && !reading && !register_write && recovery == '0
-                      && data_step && (step[0] == data_start[0]);
+  assign record_step = state == StateBurst && !reading && !register_write && recovery == '0
+                       && data_step && (step[0] == data_start[0]);
+  assign write_take = record_step && !training;
 
-  assign ready = state == StateIdle;
+  assign ready = state == StateIdle && trained;
+
+  // Pattern of the training reads
+  // Word i is Ai followed by its complement, so every bit toggles between
+  // the two bytes of every word and a capture of the byte before fails. A0
+  // is neither 00h nor FFh, the levels that DQ can rest at before the first
+  // byte of a read.
+  function automatic logic [31:0] pattern_record(logic [2:0] index);
+    case (index)
+      3'd0: return 32'h55AA_33CC;
+      3'd1: return 32'h0FF0_01FE;
+      3'd2: return 32'h02FD_04FB;
+      3'd3: return 32'h08F7_10EF;
+      3'd4: return 32'h20DF_40BF;
+      3'd5: return 32'h807F_5AA5;
+      3'd6: return 32'h3CC3_6996;
+      default: return 32'h9669_C33C;
+    endcase
+  endfunction
+
+  logic [31:0] burst_data;
+
+  assign burst_data = training ? pattern_record(records_seen[2:0]) : write_data;
+
+  assign capture_status = {training_failed, trained, 5'd0, no_edge, 1'b0, best_last, 1'b0, best_first, 1'b0, centre};
 
   // Build the command and address of a linear burst at a record slot
   // The 16-bit word address is twice the slot. Its bits 31:3 go to CA[44:16]
@@ -157,6 +232,24 @@ module hram_controller #(
       first_word <= '0;
       drain_count <= '0;
       filling <= 1'b0;
+      delay_load <= 1'b1;
+      delay_move <= 1'b0;
+      training <= 1'b1;
+      train_step <= TrainWrite;
+      setting <= '0;
+      setting_failed <= 1'b0;
+      verify_second <= 1'b0;
+      run_open <= 1'b0;
+      run_first <= '0;
+      best_found <= 1'b0;
+      best_first <= '0;
+      best_last <= '0;
+      centre <= '0;
+      no_edge <= 1'b0;
+      trained <= 1'b0;
+      training_failed <= 1'b0;
+      moves_left <= '0;
+      move_cycle <= '0;
     end else begin
       write_done <= 1'b0;
       read_valid <= 1'b0;
@@ -193,7 +286,7 @@ module hram_controller #(
 
         // Take one request, ignoring a record count outside 1 to 64
         StateIdle: begin
-          if (request && request_count != '0 && request_count <= 7'd64) begin
+          if (ready && request && request_count != '0 && request_count <= 7'd64) begin
             reading <= !request_write;
             register_write <= 1'b0;
             command <= burst_command(!request_write, request_slot);
@@ -223,10 +316,13 @@ module hram_controller #(
               write_word <= '0;
               write_drive <= 1'b0;
             end else begin
-              write_word <= write_take ? write_data[31:16] : low_word;
+              write_word <= record_step ? burst_data[31:16] : low_word;
               write_drive <= 1'b1;
             end
-            if (write_take) low_word <= write_data[15:0];
+            if (record_step) begin
+              low_word <= burst_data[15:0];
+              records_seen <= records_seen + 1'b1;
+            end
             mask_drive <= !reading && !register_write && step + 8'd2 >= data_start && step < data_end;
             if (reading && step == 8'(CaptureOpenStep)) capture_enable <= 1'b1;
 
@@ -257,16 +353,19 @@ module hram_controller #(
           drain_count <= drain_count + 1'b1;
           if (!reading) begin
             if (drain_count == 6'd1) begin
-              if (!register_write) write_done <= 1'b1;
-              state <= StateIdle;
+              if (!register_write && !training) write_done <= 1'b1;
+              if (training) state <= StateTrain;
+              else state <= StateIdle;
             end
           end else if (records_seen == record_count) begin
-            read_done <= 1'b1;
+            read_done <= !training;
             capture_enable <= 1'b0;
-            state <= StateIdle;
+            if (training) state <= StateTrain;
+            else state <= StateIdle;
           end else if (drain_count == 6'(ReadTimeoutCycles)) begin
             capture_enable <= 1'b0;
             filling <= 1'b0;
+            if (training) setting_failed <= 1'b1;
             state <= StateFill;
           end
         end
@@ -276,29 +375,152 @@ module hram_controller #(
         // also a legal extension record.
         StateFill: begin
           if (records_seen == record_count) begin
-            read_done <= 1'b1;
-            state <= StateIdle;
+            read_done <= !training;
+            if (training) state <= StateTrain;
+            else state <= StateIdle;
           end else begin
-            read_valid <= 1'b1;
+            read_valid <= !training;
             read_data <= '1;
-            read_timeout <= !filling;
+            read_timeout <= !filling && !training;
             filling <= 1'b1;
             records_seen <= records_seen + 1'b1;
           end
         end
 
+        // Train the DQ input delay on the pattern, one step per visit
+        StateTrain: begin
+          case (train_step)
+            // Write the pattern to record slots 0 to 7
+            TrainWrite: begin
+              reading <= 1'b0;
+              register_write <= 1'b0;
+              command <= burst_command(1'b0, '0);
+              record_count <= PatternRecords;
+              data_start <= 8'(DataStep);
+              data_end <= 8'(DataStep) + {PatternRecords, 1'b0};
+              step <= '0;
+              records_seen <= '0;
+              second_word <= 1'b0;
+              state <= StateBurst;
+              train_step <= TrainSweep;
+            end
+
+            // Release the load that has held the delay at zero steps since the
+            // reset, then read the pattern back at the current setting
+            TrainSweep, TrainVerify: begin
+              if (delay_load) begin
+                moves_left <= '0;
+                move_cycle <= '0;
+                state <= StateMove;
+              end else begin
+                reading <= 1'b1;
+                register_write <= 1'b0;
+                command <= burst_command(1'b1, '0);
+                record_count <= PatternRecords;
+                data_start <= 8'(DataStep);
+                data_end <= 8'(DataStep) + {PatternRecords, 1'b0};
+                step <= '0;
+                records_seen <= '0;
+                second_word <= 1'b0;
+                setting_failed <= 1'b0;
+                state <= StateBurst;
+                if (train_step == TrainSweep) train_step <= TrainJudge;
+                else train_step <= TrainCheck;
+              end
+            end
+
+            // Keep the longest run of passing settings, the first of equal runs
+            TrainJudge: begin
+              if (!setting_failed) begin
+                if (!run_open) run_first <= setting;
+                run_open <= 1'b1;
+                if (!best_found || setting - run_start > best_last - best_first) begin
+                  best_first <= run_start;
+                  best_last <= setting;
+                end
+                best_found <= 1'b1;
+              end else begin
+                run_open <= 1'b0;
+              end
+
+              if (setting != LastSetting) begin
+                setting <= setting + SettingStride;
+                moves_left <= SettingStride;
+                move_cycle <= '0;
+                train_step <= TrainSweep;
+                state <= StateMove;
+              end else begin
+                train_step <= TrainCentre;
+              end
+            end
+
+            // Fail without a passing setting, otherwise load the centre of the run
+            TrainCentre: begin
+              if (!best_found) begin
+                training_failed <= 1'b1;
+                state <= StateFailed;
+              end else begin
+                centre <= centre_next;
+                no_edge <= best_first == '0 && best_last == LastSetting;
+                moves_left <= centre_next;
+                delay_load <= 1'b1;
+                move_cycle <= '0;
+                verify_second <= 1'b0;
+                train_step <= TrainVerify;
+                state <= StateMove;
+              end
+            end
+
+            // Pass after two good reads at the centre
+            TrainCheck: begin
+              if (setting_failed) begin
+                training_failed <= 1'b1;
+                state <= StateFailed;
+              end else if (verify_second) begin
+                trained <= 1'b1;
+                training <= 1'b0;
+                state <= StateIdle;
+              end else begin
+                verify_second <= 1'b1;
+                train_step <= TrainVerify;
+              end
+            end
+
+            default: train_step <= TrainWrite;
+          endcase
+        end
+
+        // Load the delay for four cycles, then send one MOVE pulse per four
+        // cycles, two high and two low
+        StateMove: begin
+          move_cycle <= move_cycle + 1'b1;
+          delay_move <= !delay_load && moves_left != '0 && (move_cycle == 2'd1 || move_cycle == 2'd2);
+          if (move_cycle == 2'd3) begin
+            if (delay_load) delay_load <= 1'b0;
+            else if (moves_left != '0) moves_left <= moves_left - 1'b1;
+            if (delay_load ? moves_left == '0 : moves_left <= 7'd1) state <= StateTrain;
+          end
+        end
+
+        // Stay here after a failed training, never raising ready
+        StateFailed: ;
+
         default: state <= StateResetPulse;
       endcase
 
       // Pair the read words into records, first word in bits 31:16
+      // A training record is compared with the pattern instead, and an
+      // unknown word in simulation takes the failing branch.
       if (reading && capture_enable && read_word_valid && records_seen != record_count) begin
         second_word <= !second_word;
         if (!second_word) begin
           first_word <= read_word;
         end else begin
-          read_valid <= 1'b1;
+          read_valid <= !training;
           read_data <= {first_word, read_word};
           records_seen <= records_seen + 1'b1;
+          if ({first_word, read_word} == pattern_record(records_seen[2:0])) setting_failed <= setting_failed;
+          else setting_failed <= 1'b1;
         end
       end
     end

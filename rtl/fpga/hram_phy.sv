@@ -1,7 +1,7 @@
 // HyperRAM I/O cells and read capture
 
 module hram_phy #(
-  parameter int RwdsDelaySteps = 8
+  parameter int RwdsDelaySteps = 64
 ) (
   input  logic        clk_hram,
   input  logic        clk_hram_90,
@@ -15,6 +15,8 @@ module hram_phy #(
   input  logic        write_drive,
   input  logic        mask_drive,
   input  logic        capture_enable,
+  input  logic        delay_load,
+  input  logic        delay_move,
   output logic        read_word_valid,
   output logic [15:0] read_word,
 
@@ -143,9 +145,26 @@ module hram_phy #(
     end
   end
 
-  // DQ output registers, pads and input delays
-  // The input delay of every DQ pin is set to zero steps, so that DQ and RWDS
-  // pass the same delay cell and differ only by the RWDS steps.
+  // Drive the DQ delay controls straight from flops
+  // A LUT between these flops and the delay cells could glitch, and a glitch
+  // on MOVE is a step. LOADN is low, which holds the delay at zero steps,
+  // while the domain is in reset. DIRECTION is tied to 0 (more delay), because
+  // the delay only ever moves up from a load, and Yosys folds a flop with a
+  // constant input into that constant.
+  logic delay_loadn;
+  logic delay_step;
+
+  always_ff @(posedge clk_hram or negedge hram_rst_n) begin
+    if (!hram_rst_n) begin
+      delay_loadn <= 1'b0;
+      delay_step <= 1'b0;
+    end else begin
+      delay_loadn <= !delay_load;
+      delay_step <= delay_move;
+    end
+  end
+
+  // DQ output registers, pads and trained input delays
   logic [7:0] dq_out;
   logic [7:0] dq_in;
 
@@ -160,13 +179,19 @@ module hram_phy #(
 
     assign hram_dq[bit_index] = dq_release ? 1'bz : dq_out[bit_index];
 
-    DELAYG #(
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(
       .DEL_MODE("USER_DEFINED"),
       .DEL_VALUE(0)
     ) dq_delay (
       .A(hram_dq[bit_index]),
-      .Z(dq_in[bit_index])
+      .LOADN(delay_loadn),
+      .MOVE(delay_step),
+      .DIRECTION(1'b0),
+      .Z(dq_in[bit_index]),
+      .CFLAG()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // Drive RWDS low as the write mask, so every byte is written

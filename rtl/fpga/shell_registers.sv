@@ -165,7 +165,7 @@ module shell_registers (
           local_error = bus_write;
         end
         6'h10: shell_read_data = {31'd0, capture_enable};
-        6'h11: begin
+        6'h11, 6'h16: begin
           control_hit = !bus_write;
           local_error = bus_write;
         end

@@ -32,6 +32,7 @@ module trace_path #(
   input  logic [31:0] hram_read_data,
   input  logic        hram_read_done,
   input  logic        hram_read_timeout,
+  input  logic [31:0] hram_capture,
 
   input  logic        usb_clock,
   input  logic        usb_rst_n,
@@ -172,7 +173,8 @@ module trace_path #(
     .hram_read_valid,
     .hram_read_data,
     .hram_read_done,
-    .hram_read_timeout
+    .hram_read_timeout,
+    .hram_capture
   );
 
   // Write pointer crossing

@@ -40,7 +40,8 @@ module trace_ring #(
   input  logic        hram_read_valid,
   input  logic [31:0] hram_read_data,
   input  logic        hram_read_done,
-  input  logic        hram_read_timeout
+  input  logic        hram_read_timeout,
+  input  logic [31:0] hram_capture
 );
 
   localparam logic [21:0] RingRecords = 22'd1 << SlotBits;
@@ -51,6 +52,7 @@ module trace_ring #(
   localparam logic [2:0] AddressStatusClear = 3'd2;
   localparam logic [2:0] AddressReadPointer = 3'd3;
   localparam logic [2:0] AddressRewind = 3'd5;
+  localparam logic [2:0] AddressCapture = 3'd6;
 
   // Ring pointers, positions modulo 2^22
   logic [21:0] write_position;
@@ -277,7 +279,9 @@ module trace_ring #(
       command_read_data <= '0;
       command_error <= 1'b0;
       if (command_pending && !command_is_write && command_target == AddressStatus)
-        command_read_data <= {ring_reset, read_timeout_seen, 8'd0, read_pointer};
+        command_read_data <= {ring_reset, read_timeout_seen, hram_capture[31], 7'd0, read_pointer};
+      if (command_pending && !command_is_write && command_target == AddressCapture)
+        command_read_data <= hram_capture;
       if (command_pending && command_is_write && command_target == AddressReadPointer)
         command_error <= !pointer_accepted;
     end

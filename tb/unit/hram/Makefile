@@ -1,7 +1,8 @@
 # HyperRAM controller testbench and place and route on its pins
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit_hram
+BUILD ?= $(ROOT)/build/unit_hram
+export BUILD
 $(shell mkdir -p $(BUILD))
 export TMPDIR := /tmp
 
@@ -13,7 +14,7 @@ bench:
 	./run.sh
 
 # The unit alone on the HyperRAM pins, every clock a third above its target
-# Out of context nextpnr-ecp5 refuses DELAYG and ODDRX1F away from a top-level
+# Out of context nextpnr-ecp5 refuses DELAYG, DELAYF and ODDRX1F away from a top-level
 # pin, so the controller is placed on its own pins with PLL B and a traffic source.
 SEED ?= 1
 PNR := $(BUILD)/pnr
@@ -31,7 +32,7 @@ $(PNR)/hram_pins_top.json: $(SOURCES)
 	@echo "ooc: synthesizing hram_pins_top"
 	yosys -q -l $(PNR)/yosys.log -p '$(SYNTH_SCRIPT)'
 	mv $@.part $@
-	@grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|ODDRX1F|DELAYG)$$' $(PNR)/stat.txt | sed 's/^ */ooc: /'
+	@grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|ODDRX1F|DELAYG|DELAYF)$$' $(PNR)/stat.txt | sed 's/^ */ooc: /'
 
 # Take the pins from the project LPF and constrain the three HyperRAM clocks at 133.33 MHz
 $(PNR)/hram_pins.lpf: $(ROOT)/constraints/awg.lpf

@@ -81,13 +81,14 @@ module hram_pins_top (
   logic [31:0] read_data;
   logic        read_done;
   logic        read_timeout;
+  logic [31:0] capture_status;
   logic [31:0] pattern;
 
   always_ff @(posedge clk_hram or negedge hram_rst_n) begin
     if (!hram_rst_n) pattern <= 32'h1;
     else if (write_take || read_valid || write_done || read_done || read_timeout || ready)
       pattern <= {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]}
-                 ^ (read_valid ? read_data : '0);
+                 ^ (read_valid ? read_data : '0) ^ capture_status;
   end
 
   assign request = ready && pattern[3];
@@ -108,6 +109,7 @@ module hram_pins_top (
     .read_data,
     .read_done,
     .read_timeout,
+    .capture_status,
     .hram_dq,
     .hram_rwds,
     .hram_cs_n,

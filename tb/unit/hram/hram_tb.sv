@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module hram_tb #(
-  parameter int RwdsDelaySteps = 8
+  parameter int RwdsDelaySteps = 64
 );
 
   localparam int Slots = 2097152;
@@ -32,6 +32,7 @@ module hram_tb #(
   logic [31:0] read_data;
   logic        read_done;
   logic        read_timeout;
+  logic [31:0] capture_status;
 
   wire  [7:0]  hram_dq;
   wire         hram_rwds;
@@ -62,6 +63,7 @@ module hram_tb #(
   int checks = 0;
   bit corrupt_read = 1'b0;
   int extra_cycles = 0;
+  bit ready_seen = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -142,7 +144,7 @@ module hram_tb #(
   end
 
   always @(posedge hram_cs_n)
-    if (hram_rst_n === 1'b1 && !memory.is_read && !memory.is_register) begin
+    if (hram_rst_n === 1'b1 && ready_seen && !memory.is_read && !memory.is_register) begin
       write_end_at = $realtime;
       match_write_done();
     end
@@ -202,6 +204,45 @@ module hram_tb #(
       fail("read_done is not one cycle after the last record");
     if (!hram_rst_n && ready) fail("ready while the domain is in reset");
   end
+
+  // Keep every ring-facing output quiet until ready first rises after a reset
+  always @(posedge clk_hram) begin
+    if (!hram_rst_n) ready_seen <= 1'b0;
+    else if (ready) ready_seen <= 1'b1;
+    if (hram_rst_n && !ready_seen && (write_take || write_done || read_valid || read_done || read_timeout))
+      fail("a ring-facing output pulsed before ready first rose");
+  end
+
+  // Change the DQ delay controls only while the capture side is held in reset
+  always @(dut.phy.delay_loadn or dut.phy.delay_step)
+    if (hram_rst_n === 1'b1 && dut.phy.capture_reset !== 1'b1)
+      fail("DQ delay control changed while a read was being captured");
+
+  // Pattern that training leaves in record slots 0 to 7
+  function automatic logic [7:0] pattern_byte(int index);
+    case (index)
+      0: return 8'h55;
+      1: return 8'h33;
+      2: return 8'h0F;
+      3: return 8'h01;
+      4: return 8'h02;
+      5: return 8'h04;
+      6: return 8'h08;
+      7: return 8'h10;
+      8: return 8'h20;
+      9: return 8'h40;
+      10: return 8'h80;
+      11: return 8'h5A;
+      12: return 8'h3C;
+      13: return 8'h69;
+      14: return 8'h96;
+      default: return 8'hC3;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] pattern_record(int index);
+    return {pattern_byte(2 * index), ~pattern_byte(2 * index), pattern_byte(2 * index + 1), ~pattern_byte(2 * index + 1)};
+  endfunction
 
   // Ring side of the port, sampling the outputs on falling edges
   task automatic wait_ready();
@@ -299,8 +340,20 @@ module hram_tb #(
   endtask
 
   // Release the reset with a request in the first cycle after it, which must be ignored
+  // The controller then writes CR0, writes the training pattern, reads it at
+  // 32 delay settings and twice more at the trained one before ready rises.
+  localparam int TrainingTransactions = 1 + 1 + 32 + 2;
+
+  int      training_cycles_longest = 0;
+  realtime configuration_end_at = 0.0;
+
+  always @(posedge hram_cs_n) if (memory.is_register) configuration_end_at = $realtime;
+
   task automatic request_after_reset();
     int falls;
+    int released_at;
+    int first;
+    int last;
     falls = transactions;
     @(negedge clk_hram);
     hram_rst_n = 1'b1;
@@ -311,13 +364,29 @@ module hram_tb #(
     @(posedge clk_hram);
     #1;
     if (ready) fail("ready in the first cycle after the reset");
+    released_at = cycle;
     @(negedge clk_hram);
     request = 1'b0;
     wait_ready();
-    if (transactions - falls != 1)
-      fail($sformatf("%0d transactions between the reset and ready, only the configuration write expected",
-                     transactions - falls));
+    if (transactions - falls != TrainingTransactions)
+      fail($sformatf("%0d transactions between the reset and ready, %0d expected", transactions - falls,
+                     TrainingTransactions));
     if (memory.cr0 !== 16'h8F1F) fail($sformatf("CR0 reads %h after the reset sequence", memory.cr0));
+
+    // Check the training result and keep its pattern as written slots
+    first = int'(capture_status[14:8]);
+    last = int'(capture_status[22:16]);
+    if (capture_status[31:30] !== 2'b01) fail($sformatf("HRAM_CAPTURE %h after training, done expected", capture_status));
+    if (int'(capture_status[6:0]) != first + 4 * ((last - first) / 8))
+      fail($sformatf("trained setting %0d is not the centre of %0d to %0d", capture_status[6:0], first, last));
+    $display("hram_tb: trained DQ delay %0d steps, passing %0d to %0d, no edge %b, ready %0d cycles after the release, training %0.1f ns",
+             capture_status[6:0], first, last, capture_status[24], cycle - released_at,
+             $realtime - configuration_end_at);
+    if (cycle - released_at > training_cycles_longest) training_cycles_longest = cycle - released_at;
+    for (int slot = 0; slot < 8; slot++) begin
+      expected[slot] = pattern_record(slot);
+      written[slot] = 1'b1;
+    end
   endtask
 
   // Wait for CS# of the next read or write and place the reset at a word boundary with CK low
@@ -415,6 +484,7 @@ module hram_tb #(
     repeat (20) @(posedge clk_hram);
     $display("hram_tb: %0d transactions, longest CS# low %0.1f ns, shortest CS# high %0.1f ns, %0d records compared",
              transactions, longest_cs_low, shortest_cs_high, checks);
+    $display("hram_tb: longest time from a reset release to ready %0d cycles", training_cycles_longest);
     memory.report_statistics();
     if (memory.error_count != 0) fail($sformatf("%0d HyperRAM model errors", memory.error_count));
     if (errors == 0) $display("PASS hram_tb");

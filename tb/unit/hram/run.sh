@@ -3,13 +3,14 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_hram
+build=${BUILD:-$root/build/unit_hram}
 mkdir -p "$build"
 cd "$build"
 
 rtl=(
   "$root"/tb/primitives/ODDRX1F.sv
   "$root"/tb/primitives/DELAYG.sv
+  "$root"/tb/primitives/DELAYF.sv
   "$root"/tb/primitives/DCCA.sv
   "$root"/rtl/fpga/hram_phy.sv
   "$root"/rtl/fpga/hram_controller.sv
@@ -38,7 +39,7 @@ judge_cases() {
     echo "hram: run $name"
     if grep -q "^PASS hram_tb" "$name.log"; then
       passed=$((passed + 1))
-      grep "^hram_tb: traffic" "$name.log" | sed 's/^hram_tb: /  /'
+      grep -E "^hram_tb: (traffic|trained|longest time)" "$name.log" | sed 's/^hram_tb: /  /'
     else
       failed=$((failed + 1))
       grep -E "ERROR|^FAIL" "$name.log" | head -5 | sed 's/^/  /'
@@ -90,8 +91,8 @@ delay_args() {
   esac
 }
 
-# The hardware setting of 8 RWDS delay steps, and 100 steps (2.5 ns) for the routed offset of the clock path
-for steps in 8 100; do
+# The hardware setting of 64 RWDS delay steps, and 100 steps (2.5 ns) for the routed offset of the clock path
+for steps in 64 100; do
   echo "hram: building with Verilator, RWDS delay $steps steps"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module hram_tb -GRwdsDelaySteps=$steps \
       -Mdir "verilator_$steps" -o hram_tb "${rtl[@]}" "${bench[@]}" > "verilator_$steps.log" 2>&1; then
@@ -108,10 +109,10 @@ for steps in 8 100; do
   done
   judge_cases
 done
-run_fault verilator_8_corrupt_read ./verilator_8/hram_tb +hram_tckds_ns=3.0 +corrupt_read
+run_fault verilator_64_corrupt_read ./verilator_64/hram_tb +hram_tckds_ns=3.0 +corrupt_read
 
 # One cycle beyond the latency that the PHY covers
-run_fault verilator_8_cell_3 ./verilator_8/hram_tb +hram_tckds_ns=3.0 +oddrx1f_extra_cycles=3 +hram_trwr_cs_high
+run_fault verilator_64_cell_3 ./verilator_64/hram_tb +hram_tckds_ns=3.0 +oddrx1f_extra_cycles=3 +hram_trwr_cs_high
 
 echo "hram: building with Icarus"
 if iverilog -g2012 -o hram_tb.vvp -s hram_tb "${rtl[@]}" "${bench[@]}" > iverilog.log 2>&1; then

@@ -15,6 +15,7 @@ module shell_tb;
   localparam logic [23:0] TraceReadPointer = 24'h800013;
   localparam logic [23:0] TraceWritePointer = 24'h800014;
   localparam logic [23:0] TraceRewind = 24'h800015;
+  localparam logic [23:0] HramCapture = 24'h800016;
   localparam logic [23:0] TraceDropped = 24'h800018;
   localparam logic [23:0] WindowControl = 24'h800020;
   localparam logic [23:0] WindowCommand = 24'h800021;
@@ -533,6 +534,8 @@ module shell_tb;
     count_before = control_count;
     expect_error(1, TraceStatus, "TRACE_STATUS");
     check(control_count == count_before, "a write to TRACE_STATUS makes no control access");
+    expect_error(1, HramCapture, "HRAM_CAPTURE");
+    check(control_count == count_before, "a write to HRAM_CAPTURE makes no control access");
     expect_error(1, TraceWritePointer, "TRACE_WRITE_POINTER");
     for (int c = 0; c < 4; c++) expect_error(1, TraceDropped + 24'(c), "TRACE_DROPPED");
     expect_error(1, WindowStatus, "WINDOW_STATUS");
@@ -554,7 +557,7 @@ module shell_tb;
     $display("error rule: unmapped shell addresses");
     count_before = control_count;
     for (int a = 'h06; a < 'h40; a++) begin
-      if (!((a >= 'h10 && a <= 'h15) || (a >= 'h18 && a <= 'h1B) || (a >= 'h20 && a <= 'h22))) begin
+      if (!((a >= 'h10 && a <= 'h16) || (a >= 'h18 && a <= 'h1B) || (a >= 'h20 && a <= 'h22))) begin
         expect_error(0, 24'h800000 + 24'(a), "unmapped");
         expect_error(1, 24'h800000 + 24'(a), "unmapped");
       end
@@ -631,6 +634,10 @@ module shell_tb;
       expect_write(TraceRewind, 32'h0, "TRACE_REWIND");
       check(control_count == count_before + 4 && control_last_write && control_last_address == 3'd5,
             "TRACE_REWIND write passed to the control port");
+      control_answer_data = $urandom;
+      expect_read(HramCapture, control_answer_data, "HRAM_CAPTURE");
+      check(control_count == count_before + 5 && !control_last_write && control_last_address == 3'd6,
+            "HRAM_CAPTURE read passed to the control port");
       check(ack_cycle - request_cycle >= delay + 2, "bus answer waits for control_acknowledge");
 
       control_answer_error = 1;
@@ -639,7 +646,7 @@ module shell_tb;
       access(0, TraceStatus, '0, data, error);
       check(error && data == 0, "control error answer on a read reaches the bus");
       control_answer_error = 0;
-      check(control_count == count_before + 6, "six control accesses");
+      check(control_count == count_before + 7, "seven control accesses");
     end
     control_delay = 0;
 
