@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed-delay check of the HyperRAM read capture and clock crossings"""
+"""Routed-delay check of the HyperRAM read capture, its DQ delay training and clock crossings"""
 
 import argparse
 import json
@@ -8,12 +8,22 @@ import sys
 
 # Figures of the HyperRAM timing budget in the budgets chapter, in ns
 DELAY_STEP = 0.025
+STEP_ERRORS = (-0.30, 0.0, 0.30)
 GLOBAL_MIN = 1.0
 GLOBAL_MAX = 2.5
 EYE_START = 0.9
 EYE_END = 4.1
 CAPTURE_HOLD = 0.232
+CENTRE_MARGIN = 0.35
+RUN_STEPS = 32
+SETTING_STRIDE = 4
+LAST_SETTING = 124
 CLOCK_MHZ = 133.33
+
+# Range and resolution of the insertion sweep, in ns
+SWEEP_LOW = -5.0
+SWEEP_HIGH = 12.0
+SWEEP_STEP = 0.001
 
 # Crossing bounds from the clock crossing table of the shell chapter, in ns
 CROSSINGS = [
@@ -23,6 +33,7 @@ CROSSINGS = [
     ("DQ and RWDS output enables to the pads", ("posedge", "clk_hram_90"), ("<async>", ""), 5.0),
     ("CS# and RESET# to the pads", ("posedge", "clk_hram"), ("<async>", ""), 5.0),
 ]
+DELAY_CONTROL_BOUND = 10.0
 
 
 def clock_matches(name, clock):
@@ -41,6 +52,42 @@ def endpoint(text):
 def find_net(delays, suffix):
     found = [name for name in delays if name == suffix or name.endswith("." + suffix)]
     return found[0] if len(found) == 1 else None
+
+
+def train(early, late, step):
+    """Settings that pass for a DQ delay between early and late ns, and what training makes of them.
+
+    Returns (first, last, centre, margin before, margin after) or None when no setting passes.
+    """
+    passing = [s for s in range(0, LAST_SETTING + 1, SETTING_STRIDE) if early <= s * step <= late]
+    if not passing:
+        return None
+    first, last = passing[0], passing[-1]
+    centre = first + SETTING_STRIDE * ((last - first) // (2 * SETTING_STRIDE))
+    return first, last, centre, late - centre * step, centre * step - early
+
+
+def covered_range(fixed, data_min, data_max, step):
+    """Widest interval of insertion delays G whose trained setting keeps the margin on both sides."""
+    window_end = EYE_END - CAPTURE_HOLD
+    best = None
+    start = None
+    count = int(round((SWEEP_HIGH - SWEEP_LOW) / SWEEP_STEP))
+    for index in range(count + 2):
+        insertion = SWEEP_LOW + index * SWEEP_STEP
+        good = False
+        if index <= count:
+            result = train(fixed + insertion - data_min - window_end, fixed + insertion - data_max - EYE_START, step)
+            good = (result is not None and result[1] - result[0] >= RUN_STEPS
+                    and min(result[3], result[4]) >= CENTRE_MARGIN)
+        if good and start is None:
+            start = insertion
+        if not good and start is not None:
+            interval = (start, insertion - SWEEP_STEP)
+            if best is None or interval[1] - interval[0] > best[1] - best[0]:
+                best = interval
+            start = None
+    return best
 
 
 def main():
@@ -79,20 +126,70 @@ def main():
         passed = value["constraint"] >= arguments.clock_mhz - 0.01 and value["achieved"] >= value["constraint"]
         record(f"clock {clock}", f"{value['achieved']:.1f} MHz", f"{value['constraint']:.2f} MHz", passed)
 
-    # Delay steps of the RWDS and DQ input delay cells, as packed into their IOLOGIC
-    def delay_steps(pad):
-        for module in netlist.get("modules", {}).values():
-            cell = module.get("cells", {}).get(f"{pad}$tr_io$IOL")
-            if cell and "DELAY.DEL_VALUE" in cell.get("parameters", {}):
-                return int(cell["parameters"]["DELAY.DEL_VALUE"], 2)
-        errors.append(f"no IOLOGIC with an input delay at pad {pad} in the routed netlist")
-        return None
+    # Index the routed netlist by cell and by the driver of each net bit
+    modules = [module for module in netlist.get("modules", {}).values() if module.get("cells")]
+    cells = {name: cell for module in modules for name, cell in module["cells"].items()}
+    names = {}
+    drivers = {}
+    for module in modules:
+        for name, net in module.get("netnames", {}).items():
+            for bit in net.get("bits", []):
+                names.setdefault(bit, name)
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = (name, cell.get("type"), port)
 
-    steps = delay_steps("hram_rwds")
-    dq_steps = [delay_steps(f"hram_dq[{bit}]") for bit in range(8)]
-    if steps is None or None in dq_steps:
-        steps, dq_steps = 0, [0] * 8
-    rwds_delay = steps * DELAY_STEP
+    # RWDS delay steps as packed into its IOLOGIC
+    steps = None
+    rwds_cell = cells.get("hram_rwds$tr_io$IOL")
+    if rwds_cell and "DELAY.DEL_VALUE" in rwds_cell.get("parameters", {}):
+        steps = int(rwds_cell["parameters"]["DELAY.DEL_VALUE"], 2)
+    else:
+        errors.append("no IOLOGIC with an input delay at pad hram_rwds in the routed netlist")
+
+    # DQ delay cells in the IOLOGIC of their pins with the output register, LOADN and MOVE
+    # each one net from a flop, DIRECTION at the constant 0
+    controls = {"LOADN": set(), "MOVE": set(), "DIRECTION": set()}
+    packed = 0
+    for bit in range(8):
+        cell = cells.get(f"hram_dq[{bit}]$tr_io$IOL")
+        if cell is None or "DELAY.DEL_VALUE" not in cell.get("parameters", {}):
+            errors.append(f"no IOLOGIC with an input delay at pad hram_dq[{bit}] in the routed netlist")
+            continue
+        connections = cell.get("connections", {})
+        if connections.get("IOLDO") and connections.get("TXDATA0") and connections.get("INDD"):
+            packed += 1
+        for port in controls:
+            bits = connections.get(port, [])
+            controls[port].add(tuple(bits) if bits else None)
+    record("DQ delay cells with ODDRX1F in their IOLOGIC", f"{packed} of 8", "8", packed == 8)
+    for port, nets in controls.items():
+        if len(nets) != 1 or None in nets or any(len(net) != 1 for net in nets):
+            record(f"DQ {port}", f"{len(nets)} nets", "one net on all 8 cells", False)
+            continue
+        bit = next(iter(nets))[0]
+        driver = drivers.get(bit)
+        if port == "DIRECTION":
+            constant = bit in ("0", 0) or (driver is not None and driver[0] == "$PACKER_GND")
+            record("DQ DIRECTION", "constant 0" if constant else f"driven by {driver}", "constant 0", constant)
+        else:
+            from_flop = driver is not None and driver[1] == "TRELLIS_FF" and driver[2] == "Q"
+            shown = f"{names.get(bit, bit)} from {driver[1]}" if driver else "no driver"
+            record(f"DQ {port}", shown, "one TRELLIS_FF, no logic", from_flop)
+    if controls["LOADN"] == controls["MOVE"] and None not in controls["LOADN"]:
+        errors.append("LOADN and MOVE of the DQ delay cells share one net")
+
+    # Arrival of LOADN and MOVE at the delay cells, held for two clk_hram cycles by the controller
+    arrivals = [max(point["delay"]) for net in report.get("detailed_net_timings", [])
+                for point in net.get("endpoints", [])
+                if re.fullmatch(r"hram_dq\[\d\]\$tr_io\$IOL", point.get("cell", "")) and point.get("port") in ("LOADN", "MOVE")]
+    if len(arrivals) != 16:
+        record("DQ delay controls to the IOLOGIC", f"{len(arrivals)} of 16 pins", f"<= {DELAY_CONTROL_BOUND:g} ns", False)
+    else:
+        record("DQ delay controls to the IOLOGIC", f"{max(arrivals):.2f} ns", f"<= {DELAY_CONTROL_BOUND:g} ns",
+               max(arrivals) <= DELAY_CONTROL_BOUND)
 
     # Route of RWDS into its clock buffer
     rwds_net = find_net(delays, "phy.rwds_delayed")
@@ -117,7 +214,6 @@ def main():
         if not any("rise_byte" in cell for cell, _, _ in loads) or not any("RAMW_SLICE" in cell for cell, _, _ in loads):
             errors.append(f"{net}: no rising-edge flop or LUT RAM write slice among its loads")
         for cell, port, delay in loads:
-            delay += dq_steps[bit] * DELAY_STEP
             if "RAMW_SLICE" in cell:
                 onward = [d for name, entry in delays.items() if name.startswith(cell + "$conn$WDO")
                           for _, _, d in entry["users"]]
@@ -128,21 +224,34 @@ def main():
             else:
                 data.append((delay, delay))
 
-    # Capture offset: RWDS delay, its route and the primary clock insertion, less the DQ route
-    if rwds_route is not None and data:
+    # Insertion range that training covers at the nominal step and at the step errors
+    # The sampling offset is O = d + R + G - D - q. The DQ delay q passes where
+    # every load keeps O inside the window, and training centres q in that run.
+    if steps is not None and rwds_route is not None and data:
         data_min = min(low for low, _ in data)
         data_max = max(high for _, high in data)
-        offset_min = rwds_delay + rwds_route + GLOBAL_MIN - data_max
-        offset_max = rwds_delay + rwds_route + GLOBAL_MAX - data_min
-        window_end = EYE_END - CAPTURE_HOLD
-        global_low = EYE_START - rwds_delay - rwds_route + data_max
-        global_high = window_end - rwds_delay - rwds_route + data_min
-        print(f"hram_timing: RWDS {steps} delay steps ({rwds_delay:.3f} ns), DQ {max(dq_steps)} at most, "
-              f"RWDS route to the clock buffer {rwds_route:.3f} ns")
+        print(f"hram_timing: RWDS {steps} delay steps, RWDS route to the clock buffer {rwds_route:.3f} ns")
         print(f"hram_timing: DQ routes {data_min:.3f} to {data_max:.3f} ns over {len(data)} capture loads")
-        print(f"hram_timing: the capture window holds for a clock insertion of {global_low:.3f} to {global_high:.3f} ns")
-        record("capture offset, earliest", f"{offset_min:.3f} ns", f">= {EYE_START:g} ns", offset_min >= EYE_START)
-        record("capture offset, latest", f"{offset_max:.3f} ns", f"<= {window_end:.3f} ns", offset_max <= window_end)
+        for error in STEP_ERRORS:
+            step = DELAY_STEP * (1.0 + error)
+            fixed = steps * step + rwds_route
+            for insertion in (GLOBAL_MIN, GLOBAL_MAX):
+                result = train(fixed + insertion - data_min - (EYE_END - CAPTURE_HOLD),
+                               fixed + insertion - data_max - EYE_START, step)
+                if result is None:
+                    print(f"hram_timing: step {step * 1000:.1f} ps, G {insertion:.1f} ns: no setting passes")
+                else:
+                    first, last, centre, before, after = result
+                    print(f"hram_timing: step {step * 1000:.1f} ps, G {insertion:.1f} ns: settings {first} to {last} "
+                          f"pass, trained {centre}, margins {before:.3f} and {after:.3f} ns")
+            interval = covered_range(fixed, data_min, data_max, step)
+            name = f"covered G, step {step * 1000:.1f} ps"
+            limit = f"{GLOBAL_MIN:g} to {GLOBAL_MAX:g} ns"
+            if interval is None:
+                record(name, "none", limit, False)
+            else:
+                record(name, f"{interval[0]:.3f} to {interval[1]:.3f} ns", limit,
+                       interval[0] <= GLOBAL_MIN and interval[1] >= GLOBAL_MAX)
 
     # Crossings from the summary of the log, last report of the run
     summary = {}
@@ -160,7 +269,7 @@ def main():
 
     width = max(len(row[0]) for row in results) if results else 0
     for name, measured, limit, verdict in results:
-        print(f"hram_timing: {name:<{width}}  {measured:<12} bound {limit:<14} {verdict}")
+        print(f"hram_timing: {name:<{width}}  {measured:<28} bound {limit:<22} {verdict}")
     for error in errors:
         print(f"hram_timing: FAIL {error}")
     passed = sum(1 for row in results if row[3] == "PASS")
