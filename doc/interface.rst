@@ -392,12 +392,13 @@ ramp. The first value of the ramp is not defined. Test patterns carry no markers
 Trace registers
 ~~~~~~~~~~~~~~~
 
-``TRACE_STATUS``, ``TRACE_STATUS_CLEAR``, ``TRACE_READ_POINTER`` and
-``TRACE_REWIND`` are answered by the trace ring in the ``clk_hram`` domain,
-so an access to them waits for the control crossing and gets the error
-response while that domain is in reset. The shell answers the others at
-once. Their ordering rules are those of the trace ring in the
-specification.
+``TRACE_STATUS``, ``TRACE_STATUS_CLEAR``, ``TRACE_READ_POINTER``,
+``TRACE_REWIND`` and ``HRAM_CAPTURE`` are answered by the trace ring in the
+``clk_hram`` domain, so an access to them waits for the control crossing and
+gets the error response while that domain is in reset. The shell answers the
+others at once. Their ordering rules are those of the trace ring in the
+specification, and the read capture training that ``HRAM_CAPTURE`` reports
+is described in the trace chapter.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +414,7 @@ specification.
    * - ``0x800011``
      - ``TRACE_STATUS``
      - R
-     - Read pointer (21:0), read time-out (30, sticky, reset value 0), ring reset (31, reset value 1)
+     - Read pointer (21:0), read capture training failed (29, a copy of ``HRAM_CAPTURE`` bit 31), read time-out (30, sticky, reset value 0), ring reset (31, reset value 1)
    * - ``0x800012``
      - ``TRACE_STATUS_CLEAR``
      - W
@@ -430,6 +431,10 @@ specification.
      - ``TRACE_REWIND``
      - W
      - Any write moves the upload position back to the read pointer
+   * - ``0x800016``
+     - ``HRAM_CAPTURE``
+     - R
+     - Read capture training of the HyperRAM controller: trained DQ delay setting (6:0), first (14:8) and last (22:16) setting of the passing run, no edge found (24), training done (30), training failed (31). Bits 30 and 31 are 0 while training runs, and the other fields are defined once one of them is set. The next ``clk_hram`` reset clears the register and trains again
    * - ``0x800018`` + c
      - ``TRACE_DROPPED`` c
      - R
@@ -557,6 +562,8 @@ Requests that meet
      - STOP wins, the channel goes idle and writes a stop record
    * - Register access while the subsystem is in reset
      - Error response from the shell, no access made
+   * - Trace register access while the HyperRAM read capture trains
+     - Answered as usual. ``HRAM_CAPTURE`` reads 0 in bits 30 and 31, and the ring takes no record and makes no upload read until training has passed
    * - Register access that the subsystem or the trace control crossing does not answer within 1,024 core cycles
      - Error response (status 1, read data 0) 1,024 cycles after the access reached the core bus. The late answer is dropped, and a write may still be made by it. Accesses to the same port get the error response at once until it comes or the core reset clears the wait.
    * - ``STATUS_CLEAR`` in the cycle a sticky event is raised

@@ -290,7 +290,7 @@ cycles after ``word_phase_ok``. The host port itself leaves reset only after
    * - word
      - Comes from a start-up retry. The lanes and the gearboxes are cleared and every DAC pin is low, the forwarded clock included. The word clock keeps running. The first word after the release carries the correct half, and the latency from the core edge to the pins is the same as before (the testbench checks two such resets in mid-traffic at every start phase).
    * - hram
-     - Comes from a loss of lock of PLL B. The HyperRAM controller, the ring and both ``clk_hram`` ends of the trace crossings restart, the ring is emptied and ``ring_reset`` is set, as the trace ring rules give. Playback and the register bus continue, and a trace control access meanwhile gets the error response.
+     - Comes from a loss of lock of PLL B. The HyperRAM controller, the ring and both ``clk_hram`` ends of the trace crossings restart, the ring is emptied and ``ring_reset`` is set, as the trace ring rules give. The controller trains its read capture again before the ring takes a record. Playback and the register bus continue, and a trace control access meanwhile gets the error response.
    * - usb
      - Comes from the host port's clock-loss hold. The host port's rules for the register crossing apply, and playback and trace continue.
 
@@ -374,7 +374,12 @@ Clock crossings
      - HyperRAM read words, capture reset
      - Gray-pointer FIFO of 8 words in LUT RAM written on the RWDS falling edge, pointer through two flops. The capture reset changes only while the memory holds RWDS low.
      - 8 words, 2 flops
-     - FIFO into ``clk_hram`` <= 10 ns, capture reset <= 20 ns, capture offset 0.90 to 3.868 ns (``scripts/check_hram_timing.py``)
+     - FIFO into ``clk_hram`` <= 10 ns, capture reset <= 20 ns, a trained capture offset inside 0.90 to 3.868 ns for every G of 1.0 to 2.5 ns (``scripts/check_hram_timing.py``)
+   * - hram, DQ delay cells
+     - LOADN and MOVE of the eight ``DELAYF``
+     - Straight from two ``clk_hram`` flops. Each level is held at least two cycles and changes only while the capture side is held in reset. nextpnr-ecp5 times the pins against ``clk_hram_90``, the clock of their IOLOGIC, and a sample one cycle late changes nothing
+     - None
+     - Arrival at the cells <= 10 ns (``scripts/check_hram_timing.py``)
    * - core, hram
      - Trace records, and the running flag of each end
      - Gray-pointer FIFO of 1,024 x 32 in two DP16KD (``trace_fifo``)
@@ -781,7 +786,7 @@ where each interface meets the die and what holds its logic near the pins.
    * - HyperRAM
      - Right, bank 2, 1.8 V
      - X126, Y23 to Y32, DQS group ``RDQ29``
-     - ``ODDRX1F`` and ``DELAYG`` in the IOLOGIC, capture region, PLL B at X125/Y4 (``EHXPLL_UR``)
+     - ``ODDRX1F``, ``DELAYF`` on DQ and ``DELAYG`` on RWDS in the IOLOGIC, capture region, PLL B at X125/Y4 (``EHXPLL_UR``)
    * - USB bridge
      - Top, bank 1, 3.3 V
      - ``usb_clock`` on ``PCLKT1_0`` (A18)

@@ -33,7 +33,7 @@ records in the formats chapter.
        register answers
    * - ``hram_controller``
      - ``clk_hram``, ``clk_hram_90``
-     - Memory reset and configuration, bursts, and the PHY ``hram_phy``
+     - Memory reset and configuration, read capture training, bursts, and the PHY ``hram_phy``
    * - ``window_capture``
      - ``clk_core``
      - Window buffer, its registers and its read port
@@ -357,8 +357,8 @@ copy climb from 0 at one position per cycle, up to 42 ms behind.
 Control crossing
 ~~~~~~~~~~~~~~~~
 
-``TRACE_STATUS``, ``TRACE_STATUS_CLEAR``, ``TRACE_READ_POINTER`` and
-``TRACE_REWIND`` are answered by ``trace_ring``. The shell register decode
+``TRACE_STATUS``, ``TRACE_STATUS_CLEAR``, ``TRACE_READ_POINTER``,
+``TRACE_REWIND`` and ``HRAM_CAPTURE`` are answered by ``trace_ring``. The shell register decode
 holds ``control_request`` with its bundle until ``control_acknowledge``.
 The core end sends the request as a toggle with a held bundle, and the
 ``clk_hram`` end answers with a toggle and a held response. While the
@@ -372,7 +372,7 @@ request and the answer, the core end answers with the error response.
    * - Register
      - Outcome in ``clk_hram``
    * - ``TRACE_STATUS`` read
-     - ``ring_reset`` in bit 31, the read time-out bit in bit 30, read pointer in bits 21:0
+     - ``ring_reset`` in bit 31, the read time-out bit in bit 30, the training failure bit of ``capture_status`` in bit 29, read pointer in bits 21:0
    * - ``TRACE_STATUS_CLEAR`` write
      - Bit 31 set clears ``ring_reset``, and bit 30 set clears the read time-out bit
    * - ``TRACE_READ_POINTER`` write
@@ -383,6 +383,8 @@ request and the answer, the core end answers with the error response.
    * - ``TRACE_REWIND`` write
      - Clears both ends of the upload FIFO, discards the read in flight and
        sets the upload pointer to the read pointer
+   * - ``HRAM_CAPTURE`` read
+     - ``capture_status`` of the controller
    * - Every other access
      - Read data 0, no error and no effect
 
@@ -446,7 +448,7 @@ HyperRAM controller
    * - ``ready``
      - out
      - 1
-     - The memory is configured and no burst is in progress
+     - The memory is configured, the read capture has trained and no burst is in progress
    * - ``request``
      - in
      - 1
@@ -490,12 +492,16 @@ HyperRAM controller
      - out
      - 1
      - With the first all-ones record that stands in for a record that did not arrive in time, once per read burst
+   * - ``capture_status``
+     - out
+     - 32
+     - Result of the read capture training, from flops, in the layout of ``HRAM_CAPTURE``
 
 Besides these ports, ``hram_controller`` takes ``clk_hram``, ``clk_hram_90``
 and ``hram_rst_n`` and drives the six HyperRAM pins of the top level
 (``hram_dq``, ``hram_rwds``, ``hram_cs_n``, ``hram_ck``, ``hram_ck_n`` and
 ``hram_reset_n``) through its PHY ``hram_phy``. Its parameter
-``RwdsDelaySteps`` sets the input delay of RWDS. It is 8 on the board, and the
+``RwdsDelaySteps`` sets the input delay of RWDS. It is 64 on the board, and the
 HyperRAM timing budget derives it.
 
 Bursts
@@ -555,8 +561,9 @@ configuration register 0 (register address 800h, CA 600001000000h) with zero
 latency: three command clocks and one data clock. The value is 8F1Fh: normal
 operation, default drive strength, latency code 6 (0001b), fixed latency and
 legacy wrapped bursts, which the linear bursts of the controller do not use.
-``ready`` rises about 2.2 us after the release. The RESET# pulse clears the
-memory, which the ring rules already assume after a ``clk_hram`` reset.
+The controller then trains the read capture, as given below, and ``ready``
+first rises when training has passed. The RESET# pulse clears the memory,
+which the ring rules already assume after a ``clk_hram`` reset.
 
 Read capture
 ^^^^^^^^^^^^
@@ -564,7 +571,8 @@ Read capture
 The memory drives RWDS and DQ tCKDS after each CK edge, anywhere from 1 to
 5.5 ns, and tCKDS can drift while the FPGA runs. The controller therefore
 never counts clocks to find read data. RWDS passes its input delay cell and a
-``DCCA`` onto a primary clock, and that clock captures DQ. The rising edge
+``DCCA`` onto a primary clock, and that clock captures DQ behind the trained
+delay of the DQ input cells. The rising edge
 stores the first byte of a word in flops, and the falling edge writes the whole
 word into an 8-word FIFO in LUT RAM and advances a Gray write pointer.
 ``clk_hram`` takes the pointer through two flops and reads one word per cycle.
@@ -597,7 +605,7 @@ received since its last status read and resynchronize.
      - ``clk_hram``
      - D0 is the clock enable of the cycle (CK# its complement), D1 is 0 (CK# 1)
    * - DQ[7:0]
-     - ``ODDRX1F``, ``DELAYG`` of 0 steps
+     - ``ODDRX1F``, ``DELAYF`` set by training
      - ``clk_hram_90``
      - D1 is the high byte, sent while ``clk_hram_90`` is low and centred on the CK rising edge. D0 is the low byte of the word before, centred on the CK falling edge.
    * - RWDS
@@ -619,9 +627,84 @@ of ``clk_hram_90`` 7.5 ns later, and the output enables of DQ and RWDS are
 cell latency from the model's to two cycles more. The CS# cell cannot be used
 with its RST input, because the cell resets to 0, which would select the
 memory, and nextpnr-ecp5 refuses fabric logic between an ``ODDRX1F`` and its
-pin, so the domain reset turns the output buffer off instead. The DQ inputs
-pass a delay cell of 0 steps, so that DQ and RWDS see the same cell and differ
-only by the RWDS steps.
+pin, so the domain reset turns the output buffer off instead.
+
+Read capture training
+^^^^^^^^^^^^^^^^^^^^^
+
+Where the capture samples the data eye depends on the insertion delay of the
+primary clock behind the ``DCCA``, which no tool in this flow reports (see
+HyperRAM timing in the Budgets chapter). The controller therefore finds the
+eye itself after every reset of the ``clk_hram`` domain, by reading a known
+pattern at 32 settings of the DQ input delay.
+
+The eight DQ inputs pass ``DELAYF`` cells that share LOADN, MOVE and
+DIRECTION. LOADN and MOVE come straight from two ``clk_hram`` flops in
+``hram_phy``, with no logic between, because a glitch on MOVE would be a
+step. DIRECTION is tied to 0 (more delay), because the delay is only ever set
+by a load to zero steps followed by up-moves. LOADN is low while the domain is
+in reset and until the sweep starts. A move is a MOVE pulse two cycles high,
+followed by at least two cycles low, and loads and moves happen only between
+reads, while the capture side is held in reset. The behaviour of the cell is
+assumed, as the simulation models below give it.
+
+Training follows the CR0 write.
+
+1. The pattern is written to record slots 0 to 7 in one burst of 8 records.
+   Word i of its 16 words is the byte Ai followed by its complement, with Ai
+   = 55h, 33h, 0Fh, 01h, 02h, 04h, 08h, 10h, 20h, 40h, 80h, 5Ah, 3Ch, 69h,
+   96h and C3h. Every bit toggles between the two bytes of every word, so a
+   capture that takes the byte before or after fails, and the first byte is
+   neither 00h nor FFh, the levels at which DQ can rest before a read.
+2. The delay is loaded, and the 8 records are read back at the settings 0, 4,
+   8 and so on to 124 steps, with four up-moves between settings. A setting
+   passes when all 16 words equal the pattern and the read did not time out.
+3. The longest run of consecutive passing settings, from first to last, is
+   kept, and of two equal runs the first. Training fails when no setting
+   passes. When all 32 pass, the no-edge bit is set as a warning. At the
+   nominal step the eye of about 2.97 ns is narrower than the 3.1 ns of the
+   sweep, so that result points at a much smaller step or a delay that does
+   not move. The capture is still correct at every setting reached, and the
+   reads of step 4 still decide.
+4. The delay is loaded again and moved up to the centre, first + 4 x
+   floor((last - first) / 8), a multiple of 4 steps within 2 steps of the
+   middle of the run. The pattern is read twice more there. Training fails if
+   either read is wrong, and passes otherwise.
+
+The sweep reads use the normal read path, a read time-out included. While
+training runs, the controller keeps ``write_take``, ``write_done``,
+``read_valid``, ``read_done``, ``read_timeout`` and ``ready`` low, so the ring
+sees no burst and no read time-out, and a training read never sets the read
+time-out bit of ``TRACE_STATUS``. The controller leaves its idle state only
+for a request of the ring after training has passed. After a failure
+``ready`` stays low until the next ``clk_hram`` reset, which trains again.
+Such a reset comes only from a loss of lock of PLL B, so the host cannot ask
+for a retrain.
+
+The result is held in ``capture_status`` and read as ``HRAM_CAPTURE``, whose
+fields the interface specification gives. Bit 29 of ``TRACE_STATUS`` repeats
+its failure bit, so a host that watches ``TRACE_STATUS`` sees a failure too.
+``TRACE_STATUS_CLEAR`` clears neither, and only the next ``clk_hram`` reset
+does.
+
+In the unit testbench on commit ``7bc4191``, training takes 19.98 to 21.62 us
+from the end of the CR0 write to ``ready``, and ``ready`` rises 2,212 to 2,378
+cycles (22.1 to 23.8 us) after the release of the domain reset, at tCKDS of
+1.0 to 5.5 ns, 0 to 2 extra cycles of output cell latency and 64 and 100 RWDS
+delay steps. Those runs trained to 32 and 48 steps. Each step of the trained
+setting adds one move of 4 cycles, so a centre of 124 steps gives at most
+24.7 us of training and 26.8 us from the release.
+
+You follow the procedure of the trace ring in the protocols chapter with one
+more rule. Once you have seen ``ring_reset`` set, poll ``HRAM_CAPTURE`` until
+bit 30 (done) or bit 31 (failed) is set before you enable capture or start
+trace reads. Records that the channels give meanwhile collect in the record
+FIFO, because the ring writer takes none before training has passed. Its
+1,024 records last 54 us at the worst legal rate, about twice the longest
+training, so a capture enabled early loses no record when training passes.
+After a failed training the ring takes no record at all. The record FIFO
+fills, and every later record is dropped and counted in ``TRACE_DROPPED``, as
+when the ring is full.
 
 Output cell latency
 ^^^^^^^^^^^^^^^^^^^
@@ -658,7 +741,7 @@ Simulation models
 ^^^^^^^^^^^^^^^^^
 
 The unit testbench runs the controller with behavioural models of the cells
-it instantiates. ``ODDRX1F`` and ``DELAYG`` are new. They follow the
+it instantiates. ``ODDRX1F``, ``DELAYG`` and ``DELAYF`` are new. They follow the
 description of the generic X1 DDR output and of the input delay cell in the
 ECP5 and ECP5-5G High-Speed I/O Interface technical note (High-Speed I/O
 Interface Building Blocks, and its primitive descriptions). That note was not
@@ -675,15 +758,21 @@ controller relies on and stops on settings it does not model.
      - Takes D0 and D1 on the rising SCLK edge, drives D0 while SCLK is high and D1 while it is low. RST clears the output at once. The plusarg ``+oddrx1f_extra_cycles=N`` (0 to 4, 0 by default) puts N more SCLK register stages ahead of the output in every instance. That is an assumed form of latency, because no document read for this project gives the cell's latency.
    * - ``DELAYG``
      - Delays every edge of A by DEL_VALUE steps of 25 ps *(assumed)*, without swallowing pulses. Only ``DEL_MODE`` USER_DEFINED and values 0 to 127 are modelled.
+   * - ``DELAYF``
+     - Delays every edge of A by the setting at that edge, in steps of 25 ps *(assumed)*, which ``+delayf_step_ps=<real>`` changes in every instance, without swallowing pulses. LOADN low sets DEL_VALUE and the up direction and blocks moves. A falling edge of MOVE while LOADN is high steps once in the direction taken at the step before and takes DIRECTION (1 = less delay) for the next step, saturating at 0 and 127. CFLAG is high at 127 going up and at 0 going down. An unknown LOADN or MOVE, or an unknown DIRECTION at a step, stops the run. No document read for this project describes the cell, so all of this is assumed.
    * - ``DCCA``
-     - The shell's model, a clock buffer with an enable taken while the clock is low
+     - The shell's model, a clock buffer with an enable taken while the clock is low. An instance whose path contains ``rwds_buffer`` delays its output by ``+rwds_insertion_ns=<real>`` (0 by default), which stands for the insertion G of the primary clock network. The shell's other ``DCCA`` instances have no delay.
 
 ``tb/unit/hram/run.sh`` lints the controller and runs ``hram_tb`` against the
 HyperRAM device model at 0, 1 and 2 extra cycles of ``ODDRX1F`` latency, each
 at tCKDS 1.0, 3.0 and 5.5 ns and with tCKDS drifting between 1 and 5.5 ns at
-2 ns/us. Verilator runs each case with 8 and with 100 RWDS delay steps (the
+2 ns/us. Verilator runs each case with 64 and with 100 RWDS delay steps (the
 second stands for the routed clock-path offset, which the simulation does not
-have) and Icarus with 8. Every run checks bursts of 1, 32 and 64 records at
+have) and Icarus with 64. Every run trains the capture after each reset and
+requires exactly 36 transactions from the release to ``ready`` (CR0, the
+pattern, 32 sweep reads and 2 verify reads), ``HRAM_CAPTURE`` showing done
+with the trained setting at the centre of the reported run, and the pattern
+in slots 0 to 7 when the bench reads them. Every run checks bursts of 1, 32 and 64 records at
 the first and last slots, the back-to-back rates against 140 MB/s, a read
 without RWDS edges, and domain resets in mid-read and mid-write, each followed
 by a request in the first cycle after the release, which must be ignored. The
@@ -692,8 +781,10 @@ nothing to report. The testbench also fails a run in which RWDS is not driven
 at a data edge of a write (the pull-down would hide it), the capture reset
 changes within 10 ns after or 20 ns before an RWDS clock edge, RESET# falls
 while CS# is held only by its pull-up, or ``write_done`` is not one cycle
-after chip select at the cell input. A run with ``+corrupt_read`` and a run
-with 3 extra cycles must fail.
+after chip select at the cell input, a ring-facing output pulses before
+``ready`` first rises after a reset, or LOADN or MOVE changes while the
+capture side is out of reset. A run with ``+corrupt_read`` and a run with 3
+extra cycles must fail.
 
 Window capture
 ~~~~~~~~~~~~~~

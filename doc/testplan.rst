@@ -159,6 +159,19 @@ from a falling edge while CS# is high, and release them in the part of a
 period where both PLL outputs are low, so the domain sees a long pause
 between bursts and no short pulse.
 
+After every release of the ``clk_hram`` reset the controller trains its read
+capture, and the ring takes no record until ``ready`` rises, at most 26.8 us
+after the release by the trace chapter's arithmetic. The cases that reset the
+domain were checked against that time. ``trace_rp_write_meets_hram_reset``
+was changed, as its row gives. ``trace_rp_write_after_hram_reset`` waits up
+to 50 us for ten records after its reset, which covers the 26.8 us and the
+256 cycles after which a partial burst is written, so its limit stays.
+``trace_hram_reset_mid_capture`` follows the upload for 60 us after each of
+its resets, of which at least 33 us come after training, and it stays too.
+At power-up the domain is released about 3.3 us into a case (the reset
+filter and the lock of PLL B), so training ends before 31 us, ahead of the
+first ``TRACE_CONTROL`` write at about 44 us.
+
 USB bridge model
 ----------------
 
@@ -442,7 +455,7 @@ Cases
      - Pass
    * - ``trace_rp_write_meets_hram_reset``, ``_sweep``
      - R20
-     - A ``clk_hram`` reset of four cycles swept across a read-pointer write, from 0 to 700 ns after the frame's last byte, in 20 ns steps (short) and 10 ns steps (full). It meets the write in the crossing, in the applying cycle and in the first cycles after the reset ends. ``TRACE_STATUS`` then always shows ``ring_reset`` set and a read pointer of 0, so the write was applied before the reset or refused
+     - A ``clk_hram`` reset of four cycles swept across a read-pointer write, from 0 to 700 ns after the frame's last byte, in 20 ns steps (short) and 10 ns steps (full). It meets the write in the crossing, in the applying cycle and in the first cycles after the reset ends. ``TRACE_STATUS`` then always shows ``ring_reset`` set and a read pointer of 0, so the write was applied before the reset or refused. After each resynchronization the host polls ``HRAM_CAPTURE`` until training is done, and each step plays 1,700 core cycles, up from 600, so that the host again reads records before every write (three in 35 of the 36 short steps and two in the last on commit ``7bc4191``). With the 600 cycles and no poll the records of every step after the first came before the ring had trained, and the host wrote a read pointer of 0
      - Pass
    * - ``trace_rp_write_meets_core_reset``
      - R5, R24
@@ -478,7 +491,7 @@ Cases
      - Pass
    * - ``reg_error_responses``
      -
-     - Reads and writes of 15 unmapped subsystem and shell addresses (an entry beyond the table depth, a fifth channel block, a window word beyond 10,239) and writes to 14 read-only registers of the subsystem, the channels, the shell, the trace path and the window get status 1 and change nothing. Reads of write-only registers return 0 with status 0, a burst goes on past an error, and ``HOST_TIMEOUTS`` reads 0
+     - Reads and writes of 15 unmapped subsystem and shell addresses (an entry beyond the table depth, a fifth channel block, a window word beyond 10,239) and writes to 15 read-only registers of the subsystem, the channels, the shell, the trace path and the window get status 1 and change nothing. Reads of write-only registers return 0 with status 0, a burst goes on past an error, and ``HOST_TIMEOUTS`` reads 0. The unmapped shell address is ``0x800017`` since ``0x800016`` became ``HRAM_CAPTURE``, which is among the read-only registers
      - Pass
    * - ``reg_access_timeout``
      -
