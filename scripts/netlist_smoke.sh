@@ -41,6 +41,17 @@ sed 's/^module DP16KD(/module DP16KD_port_only(/' "$cells/cells_sim.v" > "$insta
 [ "$(grep -c '^module DP16KD_port_only(' "$installed")" -eq 1 ] \
   || give_up "cannot rename DP16KD in $cells/cells_sim.v"
 
+# Rename the installed TRELLIS_IO too, because Verilator takes its compare of T with z for a
+# tristate at the top level, and tb/primitives/TRELLIS_IO.sv drives the USB data pads instead.
+# The renamed copy sits in the build folder, which the include of cells_sim.v searches first.
+sed 's/^module TRELLIS_IO(/module TRELLIS_IO_installed(/' "$cells/common_sim.vh" > "$build/common_sim.vh"
+[ "$(grep -c '^module TRELLIS_IO_installed(' "$build/common_sim.vh")" -eq 1 ] \
+  || give_up "cannot rename TRELLIS_IO in $cells/common_sim.vh"
+headers=("$build/common_sim.vh")
+for header in "$cells"/*.vh; do
+  [ "$(basename "$header")" = common_sim.vh ] || headers+=("$header")
+done
+
 # Synthesize the committed RTL in a clone of its own
 commit=$(git -C "$root" rev-parse HEAD)
 echo "netlist_smoke: synthesizing awg_top at ${commit:0:7}"
@@ -71,7 +82,7 @@ echo "netlist_smoke: awg_top_netlist.v, $(du -m awg_top_netlist.v | cut -f1) MB"
 
 # Require a model with behaviour for every cell type, because Verilator reads a port-only stub without complaint
 echo "netlist_smoke: cell models"
-python3 - tree/build/flow/synth/awg_top.json awg_top_netlist.v "$generic" "$installed" "$cells"/*.vh \
+python3 - tree/build/flow/synth/awg_top.json awg_top_netlist.v "$generic" "$installed" "${headers[@]}" \
   "$root"/tb/primitives/*.sv > models.txt <<'PY' || give_up "cannot read the cell types of the netlist"
 import json, re, sys
 
@@ -112,7 +123,7 @@ fi
 primitives=()
 for model in "$root"/tb/primitives/*.sv; do
   name=$(basename "$model" .sv)
-  if grep -qE "^module +$name *\(" "$installed" "$cells"/*.vh; then
+  if grep -qE "^module +$name *\(" "$installed" "${headers[@]}"; then
     echo "netlist_smoke: $name from the installed models, not tb/primitives"
   else
     primitives+=("$model")

@@ -3,7 +3,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/primitives
 $(shell mkdir -p $(BUILD))
-MODELS := $(addprefix $(ROOT)/tb/primitives/,DELAYG.sv IFS1P3BX.sv IFS1P3DX.sv OFS1P3BX.sv OFS1P3DX.sv BB.sv)
+MODELS := $(addprefix $(ROOT)/tb/primitives/,DELAYG.sv IFS1P3BX.sv IFS1P3DX.sv OFS1P3BX.sv OFS1P3DX.sv BB.sv TRELLIS_IO.sv)
 
 .PHONY: all verilator icarus fault
 

@@ -50,6 +50,13 @@ module primitives_tb;
   BB pad_buffer (.I(pad_in), .T(pad_release), .O(pad_read), .B(pad));
   assign pad = bench_drive ? 1'b1 : 1'bz;
 
+  // Mapped bidirectional pad of the synthesized netlist
+  logic io_read;
+  wire  io_pad;
+
+  TRELLIS_IO #(.DIR("BIDIR")) mapped_pad (.I(pad_in), .T(pad_release), .O(io_read), .B(io_pad));
+  assign io_pad = bench_drive ? 1'b1 : 1'bz;
+
   task automatic registers(string step, logic [3:0] expected);
     expect_level({step, ": IFS1P3BX"}, input_preset_q, expected[3]);
     expect_level({step, ": IFS1P3DX"}, input_clear_q, expected[2]);
@@ -113,11 +120,15 @@ module primitives_tb;
     pad_release = 1'b0;
     #1 expect_level("pad driven low", pad, 1'b0);
     expect_level("pad read back", pad_read, 1'b0);
+    expect_level("mapped pad driven low", io_pad, 1'b0);
+    expect_level("mapped pad read back", io_read, 1'b0);
     pad_release = 1'b1;
     bench_drive = 1'b1;
     #1 expect_level("pad released and driven by the bench", pad, 1'b1);
     expect_level("bench level read", pad_read, 1'b1);
-    $display("primitives: BB drives, releases and reads its pad");
+    expect_level("mapped pad released and driven by the bench", io_pad, 1'b1);
+    expect_level("bench level read on the mapped pad", io_read, 1'b1);
+    $display("primitives: BB and TRELLIS_IO drive, release and read their pads");
 
     if (errors == 0) $display("PASS primitives_tb");
     else $display("FAIL primitives_tb: %0d errors", errors);
