@@ -6,12 +6,19 @@ export BUILD
 $(shell mkdir -p $(BUILD))
 export TMPDIR := /tmp
 
-.PHONY: all bench ooc ooc_seeds timing_fault
+.PHONY: all bench training training_sweep ooc ooc_seeds timing_fault
 
-all: bench
+all: bench training
 
 bench:
 	./run.sh
+
+# Read capture training at representative insertion delays, and the whole sweep outside the default run
+training:
+	./training.sh
+
+training_sweep:
+	./training.sh --sweep
 
 # The unit alone on the HyperRAM pins, every clock a third above its target
 # Out of context nextpnr-ecp5 refuses DELAYG, DELAYF and ODDRX1F away from a top-level
