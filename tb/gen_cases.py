@@ -1394,6 +1394,88 @@ def trace_start_extension():
                       2600, channels, steps)
 
 
+# RWDS delay of the PHY, DQ delay step, settings and capture window of the HyperRAM timing budget. The
+# testbench has no routes, so a capture samples O = d + G - q after each RWDS edge at the pins.
+HRAM_RWDS_DELAY_NS = 64 * 0.025
+HRAM_STEP_NS = 0.025
+HRAM_WINDOW_NS = (0.90, 3.868)
+
+
+def hram_capture_prediction(insertion_ns, skews_ns, dcd_ns):
+    """Return the first, last and trained DQ delay settings that training must report, or None.
+
+    Every DQ bit must see its byte at both RWDS edges. A bit's skew in the HyperRAM model moves its
+    window later, and the duty-cycle distortion moves the falling-edge capture against its byte.
+    """
+    skews = [skews_ns.get(b, 0.0) for b in range(8)]
+    base = HRAM_RWDS_DELAY_NS + insertion_ns
+    lowest = base - HRAM_WINDOW_NS[1] - min(skews) + max(dcd_ns, 0.0)
+    highest = base - HRAM_WINDOW_NS[0] - max(skews) + min(dcd_ns, 0.0)
+    passing = [s for s in range(0, 128, 4) if lowest <= s * HRAM_STEP_NS <= highest]
+    if not passing:
+        return None
+    first, last = passing[0], passing[-1]
+    return first, last, first + 4 * ((last - first) // 8)
+
+
+def hram_model_plusargs(insertion_ns, tckds_ns, skews_ns, dcd_ns):
+    return ([f"+rwds_insertion_ns={insertion_ns}", f"+hram_tckds_ns={tckds_ns}", "+hram_eye=1",
+             f"+hram_rwds_dcd_ns={dcd_ns}"] + [f"+hram_dq{b}_skew_ns={v}" for b, v in sorted(skews_ns.items())])
+
+
+def trace_hram_capture_trained():
+    insertion, skews, dcd = 3.9, {2: 0.113, 5: 0.2}, 0.1
+    first, last, centre = hram_capture_prediction(insertion, skews, dcd)
+    fields = [(0, centre), (8, first), (16, last)]
+    steps = [
+        {"op": "setup"},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        *[{"op": "expect_field", "register": "HRAM_CAPTURE", "shift": shift, "width": 7, "low": max(value - 4, 0),
+           "high": value + 4} for shift, value in fields],
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 24, "width": 1, "low": 0, "high": 0},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 0, "high": 0},
+        {"op": "load"}, {"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"},
+        {"op": "trace_follow", "args": [60000, 255, 4]},
+        {"op": "finish"},
+    ]
+    return trace_case("trace_hram_capture_trained", [],
+                      f"The RWDS clock buffer has an insertion delay of {insertion} ns, beyond the assumed 1.0 to 2.5 "
+                      "ns, tCKDS is 5.5 ns, the HyperRAM model's read data eye is on with DQ2 and DQ5 0.113 and "
+                      f"0.2 ns late and the falling RWDS edges {dcd} ns late. Training must report the first, last "
+                      f"and trained DQ delay settings that the budget's window gives ({first}, {last} and "
+                      f"{centre} steps) within one setting, done and no failure in HRAM_CAPTURE and TRACE_STATUS, "
+                      "and the ring uploaded at 40 MB/s while loops of 64 to 67 samples play on four channels "
+                      "must equal the model's list.",
+                      4000, looping(3600), steps, config={"usb_host_mbps": UPLOAD_MBPS},
+                      plusargs=hram_model_plusargs(insertion, 5.5, skews, dcd))
+
+
+def trace_hram_capture_fails():
+    insertion = 8.0
+    if hram_capture_prediction(insertion, {}, 0.0) is not None:
+        raise SystemExit("trace_hram_capture_fails: the budget's window passes a setting at this insertion delay")
+    steps = [
+        {"op": "setup"},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 2, "high": 2,
+         "timeout_us": 200},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
+        {"op": "write", "register": "TRACE_STATUS_CLEAR", "data": [3]},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
+        {"op": "expect_field", "register": "TRACE_WRITE_POINTER", "shift": 0, "width": 22, "low": 0, "high": 0},
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 2, "high": 2},
+    ]
+    body = case("trace_hram_capture_fails", [],
+                f"The RWDS clock buffer has an insertion delay of {insertion} ns, where no DQ delay setting can "
+                "place the capture inside the budget's window. Training must end failed: HRAM_CAPTURE shows "
+                "failed and not done, TRACE_STATUS bit 29 is set and stays set through a TRACE_STATUS_CLEAR, "
+                "and the ring stays empty.",
+                40, [], steps=steps)
+    body["trace"] = False
+    body["plusargs"] = hram_model_plusargs(insertion, 3.0, {}, 0.0)
+    return body
+
+
 def trace_ring_full_drops():
     # 2,097,152 records at 4 x 2 / 17 records per cycle fill the ring in about 4.46 million cycles
     fill = 4_470_000
@@ -1624,6 +1706,7 @@ def main(argv):
         trace_rp_write_meets_core_reset("trace_rp_write_meets_core_reset", list(range(0, 14)), list(range(-2, 21)),
                                         False),
         trace_unplug_mid_upload(), trace_unplug_clock_stop(), trace_unplug_with_rp_write(), trace_start_extension(),
+        trace_hram_capture_trained(), trace_hram_capture_fails(),
         trace_ring_full_drops(), trace_worst_rate(True), trace_minimum_segments(True),
         trace_minimum_segments(True, (2, 3)), window_capture_event(), window_capture_software(),
         window_capture_event(True), reg_error_responses(), reg_access_timeout(),
