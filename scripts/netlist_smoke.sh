@@ -43,9 +43,11 @@ sed 's/^module DP16KD(/module DP16KD_port_only(/' "$cells/cells_sim.v" > "$insta
 
 # Rename the installed TRELLIS_IO too, because Verilator takes its compare of T with z for a
 # tristate at the top level, and tb/primitives/TRELLIS_IO.sv drives the USB data pads instead.
-# The renamed copy sits in the build folder, which the include of cells_sim.v searches first.
+# The copy of cells_sim.v includes the renamed header by its full path.
 sed 's/^module TRELLIS_IO(/module TRELLIS_IO_installed(/' "$cells/common_sim.vh" > "$build/common_sim.vh"
+sed -i "s|^\`include \"common_sim.vh\"|\`include \"$build/common_sim.vh\"|" "$installed"
 [ "$(grep -c '^module TRELLIS_IO_installed(' "$build/common_sim.vh")" -eq 1 ] \
+  && grep -q "^\`include \"$build/common_sim.vh\"" "$installed" \
   || give_up "cannot rename TRELLIS_IO in $cells/common_sim.vh"
 headers=("$build/common_sim.vh")
 for header in "$cells"/*.vh; do
