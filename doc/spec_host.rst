@@ -63,7 +63,11 @@ Ports
    * - ``usb_data_drive``
      - out
      - 1
-     - Output enable of all eight data pins
+     - Fabric copy of the data-bus enable, for the benches
+   * - ``usb_data_release``
+     - out
+     - 8
+     - Released state of each data pin, from its own tristate register in the PIO
    * - ``usb_rxf_n``, ``usb_txe_n``
      - in
      - 1 each
@@ -170,10 +174,21 @@ bridge model can check cycle by cycle.
 
 TXE# is the only flag used in logic straight from its pin, because the byte
 that is taken at an edge decides the byte driven after it. RXF# and the data
-bus go only into input registers.
+bus go only into the input registers of their PIOs.
 
 Timing at 60 MHz
 ^^^^^^^^^^^^^^^^
+
+Every register on a bridge pin sits in the PIO of its pin. RD#, WR#, OE#,
+SIWU# and the data bus leave from output registers, and each data pin has a
+tristate register of its own. RXF# and the data bus enter input registers
+behind the fixed zero-hold delay (``DELAYG`` in mode ``SCLK_ZEROHOLD``).
+TXE# passes the same delay into the fabric, where it only selects, in the
+last LUT in front of each register that it reaches, between the next values
+for a taken and a held byte. Those next values come from registered state
+alone. The pad registers are reset by ``usb_pad_reset``, a flop in
+``host_port`` that is set with the USB domain reset and released on the same
+``usb_clock`` edge, so no LUT sits on their reset net.
 
 None of the figures in the next table was read from a data sheet in this
 project. Every one is an assumed figure, chosen as typical of 245-style
@@ -211,21 +226,22 @@ replaced by the data sheet values of the parts on the board.
      - FPGA clock pin to output pin, output register in the PIO
      - 2.5 ns
      - 5.5 ns
+   * - t_en, t_dis
+     - FPGA clock pin to data pin driven, to data pin released, tristate
+       register in the PIO
+     - 2.5 ns
+     - 6.0 ns
    * - t_isu, t_ih
      - FPGA input register setup and hold at the pins, no input delay
      - 0.0 ns, 2.7 ns
      -
    * - t_dsu, t_dh
-     - The same with the fixed input delay of the PIO
+     - The same with the zero-hold delay
      - 1.3 ns, 0.0 ns
      -
-   * - t_fsu, t_fh
-     - TXE# pin to fabric flops through two LUT levels, setup and hold at the pins
-     - 1.2 ns, 1.7 ns
-     -
    * - t_del
-     - Fixed input delay on TXE#
-     - 1.6 ns
+     - Zero-hold delay, 59 steps of 25 ps
+     - 1.475 ns
      -
 
 Data from the bridge reaches the FPGA pin between t_co + t_b(min) - t_b(max)
@@ -234,42 +250,80 @@ is 0.7 ns to 7.45 ns. Data from the FPGA reaches the bridge between
 t_b(min) + t_cko + t_b(min) and t_b(max) + t_cko + t_b(max) after the edge at
 the bridge, which is 2.9 ns to 6.5 ns.
 
+TXE# reaches its registers through the routed legs L from the delay cell to
+the register input: the route into the LUT, the LUT and the route on to the
+register, or the route alone for the flop that samples TXE#. nextpnr-ecp5
+gives neither the pad delays nor the insertion delay of the clock, so only
+these fabric legs are measured, with nextpnr's 0.18 ns for a LUT, and every
+register behind them is taken to see the pad and the clock as the PIO input
+register does, with t_isu and t_ih.
+
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Setup slack
      - Hold slack
-   * - RXF# and data into the PIO input register, fixed input delay
+   * - RXF# and data into the PIO input register, zero-hold delay
      - 16.67 - 7.45 - 1.3 = 7.92 ns
      - 0.7 - 0.0 = 0.7 ns
    * - The same without the input delay
      - 16.67 - 7.45 - 0.0 = 9.22 ns
      - 0.7 - 2.7 = -2.0 ns
-   * - TXE# into fabric flops, with t_del
-     - 16.67 - 7.45 - 1.6 - 1.2 = 6.42 ns
-     - 0.7 + 1.6 - 1.7 = 0.6 ns
+   * - TXE# to the pad and fabric registers, with t_del and the routed legs L
+     - 16.667 - 7.45 - 1.475 - 0.0 - L = 7.742 - L
+     - 0.7 + 1.475 + L - 2.7 = L - 0.525
+   * - The same on seed 1 of commit ``14efff1``, L from 1.169 to 3.383 ns
+     - 7.742 - 3.383 = 4.359 ns
+     - 1.169 - 0.525 = 0.644 ns
    * - Strobes and data from the PIO output register
      - 16.67 - 8.0 - 6.5 = 2.17 ns
      - 2.9 - 0.0 = 2.9 ns
 
 The bridge's minimum clock-to-out of 1.0 ns contradicts the FPGA's input
 hold of 2.7 ns without a delay. The bridge figure is kept, and the hold is
-met by the fixed input delay on every bridge input, at the cost of 1.3 ns of
-setup. The output path is the tightest, so every strobe, the data bus and its
-output enable must sit in PIO registers. A fabric flop adds an assumed 2 ns
-of routing and leaves about 0.2 ns. The data-bus enable is one flop in
-``host_fifo`` and must be copied into each pin's register.
+met by the zero-hold delay on every bridge input, at the cost of 1.3 ns of
+setup. The output path is the tightest, so every strobe, the data bus and
+its output enables sit in PIO registers. A fabric flop would add an assumed
+2 ns of routing and leave about 0.2 ns.
 
-At a turnaround, the bridge releases the bus at most t_b + t_cko + t_oz =
-0.5 + 5.5 + 7.15 = 13.15 ns after the edge at which OE# rises, and the FPGA
-drives no earlier than T + t_cko(min) = 19.2 ns after it. The FPGA releases
-the bus at most 5.5 ns after its edge, and the bridge drives no earlier than
-T + t_b + 2.5 + t_oe(min) = 20.4 ns after it. Neither direction can
-contend.
+The figures t_dh and t_del do not agree. A delay of 1.475 ns would move the
+input hold from 2.7 ns only to 1.225 ns, which would leave 0.7 - 1.225 =
+-0.525 ns for RXF# and the data bus. The table keeps t_dh = 0.0 ns, which is
+what the zero-hold mode is for, and uses t_del only for TXE#, where the
+shorter delay is the worse case for hold. If the delay is instead as long as
+the hold that it removes (2.7 ns), the TXE# setup slack falls by 1.225 ns and
+its hold slack rises by as much. The data sheet must decide between them.
 
-Nothing in this section is checked by a tool. nextpnr times only the
-internal paths, and out of context it does not see the pins.
+``make pnr`` measures L on every register that TXE# reaches and fails if L
+leaves 0.525 ns to 7.742 ns or if TXE# passes more than one LUT
+(``scripts/usb_route_delays.py``, which writes ``usb_route_delays.json`` in
+the run folder). On seed 1 of commit ``14efff1`` TXE# reaches 37 registers.
+They are the data and output-enable registers of the eight data pins and
+the registers of WR# and SIWU#, all in the PIO, 18 fabric flops behind one
+LUT each, and the flop that samples TXE#, which has no LUT and the shortest
+leg. nextpnr's own setup of 0.10 ns at the data inputs of the IOLOGIC is not
+part of L and is covered by the setup slack.
+
+At a turnaround, the FPGA drives the bus only from the edge after the one at
+which OE# rises, and the bridge drives it only after OE# falls. Counted from
+the clock edge at the bridge, OE# rises at the bridge at most t_b + t_cko +
+t_b = 6.5 ns after it, the bridge has released the bus by 6.5 + t_oz =
+13.65 ns, which reaches the FPGA pin by 14.15 ns, and the FPGA drives its
+pin no earlier than T + t_b + t_en(min) = 19.37 ns. The other way, the FPGA
+has released its pin at most t_b + t_dis(max) = 6.5 ns after the edge, which
+reaches the bridge by 7.0 ns, OE# falls at the bridge no earlier than T +
+t_b + t_cko(min) + t_b = 19.57 ns, and the bridge drives no earlier than
+19.57 + t_oe(min) = 20.57 ns. Neither direction can contend, with 5.2 ns and
+13.6 ns to spare. Each tristate register switches on the same edge as the
+data register of its pin, so these figures hold for every data pin.
+
+Tools check what is placed and routed, not the pin figures. ``make pnr``
+fails unless ``scripts/check_io_registers.py`` finds every register of this
+section in the IOLOGIC of its pin, with its set or reset value, the
+59-step delay where the table has one, ``usb_clock``, the pad reset flop and
+a constant clock enable, and unless the TXE# legs meet their bounds. nextpnr
+does not time the pins themselves.
 
 Throughput
 ^^^^^^^^^^
@@ -538,7 +592,9 @@ Verification
 
 The unit benches in ``tb/unit/host`` run in Verilator with a bridge model
 that follows the rules and figures above and reports every rule it sees
-broken. ``make`` in that folder runs them, shows the frame and port benches
+broken. The model drives each data pin from that pin's own output and
+output-enable registers and reports an enable that differs from the fabric
+copy in ``host_fifo``. ``make`` in that folder runs them, shows the frame and port benches
 failing on corrupted response bytes, the time-out bench failing on a
 responder that answers a withdrawn request, and the start-up count bench
 failing when it watches the binary count. ``make mutants`` plants six
@@ -591,5 +647,5 @@ catch each.
      - Each caught
 
 The benches cover the host port and ``shell_registers`` with a behavioural
-subsystem port. The pin timing above, the 10 ns clear skew and the behaviour
+subsystem port. The pin figures above, the 10 ns clear skew and the behaviour
 of a real bridge were not checked.
