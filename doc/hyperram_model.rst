@@ -44,14 +44,16 @@ delay q on every DQ input and no routes, bit b is read correctly while
 
 0.90 + s(b) - min(0, c) <= d + G - q <= 3.868 + s(b) - max(0, c),
 
-where s(b) is the skew of bit b and c the duty-cycle distortion. The HyperRAM
-controller testbench predicts its passing delay settings from this.
+where s(b) is the skew of bit b and c the duty-cycle distortion. The read
+capture training bench of the HyperRAM controller and the top-level training
+cases predict their passing delay settings from this.
 
-The eye is off unless a run asks for it. The model's self-test
-(``tb/unit/hyperram``) probes every bit 20 ps inside and outside both edges
-of its window after each data edge, with skews of up to 2 ns, distortions of
--0.2 to 0.3 ns, a stuck bit, drifting tCKDS and the inverted form in Icarus.
-It must fail when the eye is off.
+The eye is on unless a run turns it off, so every testbench that uses the
+model reads wrong data from a capture outside the budget's window. The
+model's self-test (``tb/unit/hyperram``) probes every bit 20 ps inside and
+outside both edges of its window after each data edge, with skews of up to
+2 ns, distortions of -0.2 to 0.3 ns, a stuck bit, drifting tCKDS and the
+inverted form in Icarus. It must fail when the eye is off.
 
 Plusargs
 ^^^^^^^^
@@ -68,7 +70,7 @@ Plusargs
    * - ``+hram_trwr_cs_high``, ``+hram_reset_keeps_array``
      - CS# stays high for tRWR, and the array survives a reset
    * - ``+hram_eye=<0|1>``
-     - Read data eye off or on
+     - Read data eye off or on (on by default)
    * - ``+hram_eye_invert``
      - The inverted byte outside the window in Icarus too
    * - ``+hram_eye_open_ns``, ``+hram_eye_close_ns``, ``+hram_capture_hold_ns``

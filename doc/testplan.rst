@@ -172,6 +172,18 @@ At power-up the domain is released about 3.3 us into a case (the reset
 filter and the lock of PLL B), so training ends before 31 us, ahead of the
 first ``TRACE_CONTROL`` write at about 44 us.
 
+The model's read data eye (HyperRAM device model document) is on in every
+case. A byte is valid at the pins only from 0.9 ns to 3.868 ns after its
+RWDS edge, so a capture outside the budget's window reads wrong data and
+training has a real edge to find. The simulation has no routes, and the RWDS
+clock buffer has no insertion delay unless ``+rwds_insertion_ns`` gives one,
+so the budget's window predicts a passing run of 0 to 28 steps and a trained
+setting of 12 steps (O = 1.3 ns) in every case without that plusarg.
+With the eye switched on, the short run of ``989cf01`` passed 61 of 61 in
+3 min 58 s (959 s of processor time), and with it off in 4 min 36 s (1,009
+s) while other jobs loaded the machine more, so the eye costs no time that
+these runs can show.
+
 USB bridge model
 ----------------
 
@@ -473,6 +485,14 @@ Cases
      - R5
      - A ``clk_usb`` reset 0 to 13 cycles after the last byte of a read-pointer write. After ``TRACE_REWIND`` the first record is the one at the read pointer that ``TRACE_STATUS`` reports, and records acknowledged by a write whose response was lost stay valid
      - Pass
+   * - ``trace_hram_capture_trained``
+     -
+     - The RWDS clock buffer 3.9 ns late (``+rwds_insertion_ns``), beyond the assumed 1.0 to 2.5 ns, tCKDS 5.5 ns, DQ2 and DQ5 0.113 and 0.2 ns late and the falling RWDS edges 0.1 ns late. After setup the host polls ``HRAM_CAPTURE`` until done, and the first, last and trained settings must lie within one setting of those that the budget's window predicts (72, 124 and 96 steps), with no edge and ``TRACE_STATUS`` bit 29 clear. Four channels then play loops of 64 to 67 samples with the upload at 40 MB/s, and the ring must equal the model's list. On the RTL of ``7bc4191`` it read 96, 72 and 124 and compared 994 records. A prediction two settings higher and the eye switched off each make it fail
+     - Pass, 6 s
+   * - ``trace_hram_capture_fails``
+     -
+     - The RWDS clock buffer 8 ns late, where the window admits no setting. ``HRAM_CAPTURE`` must read failed and not done, ``TRACE_STATUS`` bit 29 must be set and stay set through a ``TRACE_STATUS_CLEAR``, and ``TRACE_WRITE_POINTER`` must read 0. The same case with the buffer 1.013 ns late fails
+     - Pass, 1 s
    * - ``trace_ring_full_drops``
      - R19
      - Two boundaries in 17 cycles on four channels with no read-pointer write, until the ring holds 2,097,152 records and the record FIFO drops for 40,000 cycles. The host then frees the ring up to 2,048 records before its end and reads on. The first 1,020 records, the last 2,048 before the ring filled and every record after it equal the model's list for the derived drops, and ``TRACE_DROPPED`` equals the model's count
@@ -598,6 +618,79 @@ share the bus with the responses. The figures of the short cases
 (``trace_worst_rate``, ``trace_minimum_segments``) are over 73 us and include
 the first fill of the upload FIFO, so they read higher for the HyperRAM and
 lower for the upload.
+
+Read capture training
+---------------------
+
+The HyperRAM unit testbench trains the controller's read capture against the
+device model with its eye on (``tb/unit/hram/training.sh``, bench
+``hram_training_tb``). Each run gives the insertion delay G of the RWDS clock
+buffer, tCKDS, per-bit DQ skews and a duty-cycle distortion of RWDS, and the
+bench predicts the first and last passing settings from the budget's window
+(0.90 ns <= O <= 3.868 ns with O = d + G - q, d = 64 steps, settings 0 to 124
+in steps of 4, 25 ps each) and the rule of the HyperRAM device model document
+for skew and distortion. ``HRAM_CAPTURE`` must give the first, last and
+trained settings within one setting of the prediction, or failed where no
+setting can pass. The bench then reads the pattern from slots 0 to 7 and
+round trips of 1 to 64 records, resets the domain, trains again and repeats
+the checks. Throughout, every ring-facing output must stay low until
+``ready`` first rises, ``ready`` may rise only with training done and 36
+transactions after the release, ``HRAM_CAPTURE`` must read neither done nor
+failed before the sweep has ended, and it must not change after training.
+While training runs, the bench presents random requests, which the
+controller must leave.
+
+``make -C tb/unit/hram`` (and so ``make test``) runs the nine points below,
+and ``make -C tb/unit/hram training_sweep`` runs 82: G of 0, 0.213, 0.413,
+1.013, 1.763, 2.488, 3.113, 3.9, 4.7 and 5.213 ns at tCKDS 1.0 and 5.5 ns,
+each without skew and with skews of up to 0.2 ns and a distortion of 0.1 ns
+either way, steps of 17.5 and 32.5 ps, drifting tCKDS, G of 5.613, 6.5 and
+8.0 ns and stuck bits that must fail, and eight runs in Icarus with X and
+with the inverted byte outside the window. On the RTL of ``7bc4191`` all 91 runs
+reported exactly the predicted settings. From an empty build folder the
+default set took 25 s (45 s of processor time) and the sweep 28 s (1 min
+47 s) on 15 shared processors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Predicted first, last, trained
+     - Reported on the RTL of ``7bc4191``
+   * - G 1.013 ns, tCKDS 1.0 ns, skew up to 0.2 ns, falling RWDS edges 0.1 ns late
+     - 0, 60, 28
+     - 0, 60, 28
+   * - G 3.9 ns, tCKDS 5.5 ns, skew up to 0.2 ns, falling edges 0.1 ns early
+     - 68, 124, 96
+     - 68, 124, 96
+   * - G 0.213 ns, tCKDS 5.5 ns
+     - 0, 36, 16
+     - 0, 36, 16
+   * - G 4.7 ns, tCKDS 1.0 ns, skew up to 0.2 ns, falling edges 0.05 ns late
+     - 100, 124, 112
+     - 100, 124, 112
+   * - G 6.5 ns, tCKDS 3.0 ns
+     - None passes
+     - Failed after 34 transactions
+   * - G 1.763 ns, DQ5 stuck low
+     - None passes
+     - Failed after 34 transactions
+   * - G 1.763 ns, a step of 0.01 ps (a delay that does not move)
+     - 0, 124, 60, no edge
+     - 0, 124, 60, no edge
+   * - Icarus, G 2.488 ns, tCKDS 5.5 ns, skew, falling edges 0.1 ns late
+     - 16, 116, 64
+     - 16, 116, 64
+   * - Icarus, G 6.5 ns
+     - None passes
+     - Failed
+
+Nine runs with a wrong input must fail, each with its own message: the
+prediction two settings high, G of 5.613 ns with the window widened to the
+whole bit (training then passes where it must fail), the eye off, a delay
+that does not move in a run that expects an edge, a stuck bit in a run that
+expects a pass, and a ``ready``, a ``write_take``, a done status and a done
+status with ``ready`` forced for one cycle in mid-training.
 
 Open points
 -----------

@@ -55,7 +55,7 @@ module hyperram_model #(
   // and 0.1 ns of board skew, assumed, as the HyperRAM timing budget gives
   localparam real EYE_OPEN_NS = 0.9;
   localparam real EYE_CLOSE_NS = 4.1;
-  localparam bit EYE_DEFAULT = 1'b0;
+  localparam bit EYE_DEFAULT = 1'b1;
 
   // Hold of the FPGA's capture flops and LUT RAM in the speed-8 data. The
   // simulated flops have none, so the eye closes this much early in its place.
