@@ -349,12 +349,14 @@ in DQS group ``RDQ29`` of bank 2, as the pin and bank plan gives.
      - 1.10
 
 Read data is captured by RWDS itself. RWDS passes the input delay cell of its
-pin (``DELAYG``, 8 steps) and a ``DCCA`` onto a primary clock, whose rising
-edge captures the first byte of each word in slice flops and whose falling edge
-writes the word into LUT RAM. The DQ inputs pass delay cells of 0 steps. The
-sampling point then lies O after each RWDS edge at the pins, with
+pin (``DELAYG``, 64 steps) and a ``DCCA`` onto a primary clock, whose rising
+edge captures the first byte of each word in slice flops and whose falling
+edge writes the word into LUT RAM. Each DQ input passes a ``DELAYF``, whose
+delay q the controller trains after every reset of its domain (read capture
+training in the trace chapter). The sampling point then lies O after each
+RWDS edge at the pins, with
 
-O = d + R + G - D,
+O = d + R + G - D - q,
 
 where d is the RWDS delay cell, R the route from it to the ``DCCA``, G the
 insertion delay of the primary clock network and D the route from a DQ delay
@@ -366,62 +368,99 @@ skew tDSS and tDSH of 0.8 ns and a board skew of 0.1 ns, both *(assumed)*).
 The slice flops and the LUT RAM write need no setup and 0.232 ns of hold in
 the speed-8 data, so the capture works while 0.90 ns <= O <= 3.868 ns.
 nextpnr-ecp5 gives the primary clock network no delay and does not time the
-delay cells, so G, the 25 ps delay step and the duty cycle of the RWDS clock
-are assumed. The table gives the routed figures of the controller placed alone
-on its pins (see the HyperRAM controller place and route record), with the
-capture cells held beside the pins by ``constraints/hram_place.py``.
+delay cells, so G, the delay step and the duty cycle of the RWDS clock are
+assumed. Training takes the place of a known G. For a given G, the settings
+that keep every capture load inside the window are
+
+d + R + G - Dmax - 0.90 >= q >= d + R + G - Dmin - 3.868,
+
+a range of 2.968 ns less the spread of D. Training sees this range on the
+grid of its sweep (every 4 steps from 0 to 124) and sets q to the centre of
+the passing run. A value of G is covered when that run spans at least W = 32
+steps and its centre keeps M = 0.35 ns to both ends of the range. M is the
+allowance for what training cannot see: 0.20 ns of drift of G and of the
+delay cells after training *(assumed)*, 0.10 ns of duty-cycle distortion of
+the RWDS clock, which moves the falling-edge capture *(assumed)*, and 0.05 ns
+of clock jitter *(assumed)*. At the nominal step, W is the shortest run whose
+centre keeps M from the run's measured ends alone, because the centre lies
+within 2 steps of the middle. The step is taken at 25 ps *(assumed)* and
+30% either way, and the same step is assumed for d.
+
+The table gives the routed figures of the controller placed alone on its
+pins and of the full design, each from commit ``0671608``, whose RTL is
+that of ``7bc4191`` (see the run record of the read capture training), with
+the capture cells held beside the pins by ``constraints/hram_place.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - Read path (HyperRAM to FPGA), ns
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
-   * - d, 8 steps of 25 ps *(assumed)*
-     - 0.200
-     - 0.200
-     - 0.200
-     - 0.200
+     - Alone, seed 1
+     - Alone, seed 2
+     - Alone, seed 3
+     - Alone, seed 4
+     - Full design, seed 1
+   * - d, 64 steps of 25 ps *(assumed)*
+     - 1.600
+     - 1.600
+     - 1.600
+     - 1.600
+     - 1.600
    * - R, routed
      - 1.378
      - 1.378
      - 1.378
      - 1.378
+     - 1.378
    * - D, routed, shortest to longest of 16 capture loads
-     - 0.525 to 1.487
-     - 0.456 to 1.250
-     - 0.456 to 1.270
-     - 0.404 to 1.197
-   * - G *(assumed)*
-     - 1.0 to 2.5
-     - 1.0 to 2.5
-     - 1.0 to 2.5
-     - 1.0 to 2.5
-   * - O, earliest and latest
-     - 1.091 and 3.553
-     - 1.328 and 3.622
-     - 1.308 and 3.622
-     - 1.381 and 3.674
-   * - G for which the window holds
-     - 0.809 to 2.815
-     - 0.572 to 2.746
-     - 0.592 to 2.746
-     - 0.519 to 2.694
+     - 0.438 to 1.201
+     - 0.404 to 1.277
+     - 0.505 to 1.281
+     - 0.518 to 1.277
+     - 0.402 to 1.197
+   * - Trained q at G of 1.0 and 2.5 ns, nominal step, in steps
+     - 36 and 84
+     - 36 and 88
+     - 32 and 84
+     - 36 and 84
+     - 36 and 88
+   * - G covered, step 17.5 ps
+     - 0.233 to 3.277
+     - 0.309 to 3.243
+     - 0.314 to 3.344
+     - 0.309 to 3.357
+     - 0.229 to 3.241
+   * - G covered, step 25 ps
+     - -0.077 to 3.627
+     - -0.001 to 3.593
+     - 0.004 to 3.694
+     - -0.001 to 3.707
+     - -0.081 to 3.591
+   * - G covered, step 32.5 ps
+     - -0.317 to 3.837
+     - -0.241 to 3.803
+     - -0.236 to 3.904
+     - -0.241 to 3.917
+     - -0.321 to 3.801
 
-The worst seeds leave 0.191 ns of setup margin (seed 1) and 0.194 ns of hold
-margin (seed 4). A duty-cycle distortion of the RWDS clock of 0.10 ns
-*(assumed)* moves the falling-edge capture and leaves 0.091 ns and 0.094 ns.
-The balance moves with the placement of the capture cells. Another placement
-of nearly the same netlist had DQ routes of 0.397 to 1.247 ns and left
-0.431 ns and 0.187 ns, so the 8 steps stay where they are.
-A step error of 30 % moves d by 0.06 ns. The margin depends on G more than on anything that this
-flow measures, so the capture window must be checked on the board before the
-trace path is trusted, and ``RwdsDelaySteps`` is the knob for it.
-``scripts/check_hram_timing.py`` reads the routed delays and fails a run whose
-O leaves the window for any G from 1.0 to 2.5 ns.
+The assumed G of 1.0 to 2.5 ns lies inside every covered range, with at
+least 0.686 ns of room below it and 0.741 ns above it, both at the
+short step. The 64 RWDS steps put it there. With the 8 steps of the build
+before training, every range would start 1.4 ns higher, at 1.32 ns on seed 1
+alone at the nominal step, because q can only delay DQ and so cannot move O
+later.
 
+What training leaves resting on assumed figures is the eye at the pins
+(tDSS, tDSH and the board skew), the hold of the capture cells, the step of
+the delay cells within 30% of 25 ps, the behaviour of ``DELAYF`` as the
+trace chapter gives it, and the allowance M. G only has to lie in the
+covered range. Drift after training is covered only by M, because the
+capture trains again only at a reset of the ``clk_hram`` domain.
+``scripts/check_hram_timing.py`` reads the routed delays of every run and
+fails it unless each of the three covered ranges contains 1.0 to 2.5 ns. It
+also fails a run in which a DQ delay cell is not packed into the IOLOGIC of
+its pin with its ``ODDRX1F``, LOADN or MOVE of the eight cells is not one
+net driven by a ``TRELLIS_FF``, or DIRECTION is not the constant 0.
 The capture clock runs only during reads. The capture side is held in reset
 outside the data of a read, and its Gray write pointer crosses into
 ``clk_hram`` through two flops, as the clock crossing table of the shell
