@@ -752,14 +752,16 @@ is 0.71 to 0.97 ns against 1.04 ns.
 The read capture of the HyperRAM works while the sampling offset O lies in
 0.90 to 3.868 ns (HyperRAM timing in the Budgets chapter), and O falls with
 the route from a DQ delay cell to its capture flop or LUT RAM, so the spread
-of those routes takes part of the window. The region holds them within a few
+of those routes narrows the run of DQ delay settings that training can
+centre in. The region holds them within a few
 columns of the pins. With the controller placed alone on its pins (HyperRAM
 controller place and route run record, RTL of commit ``c52c815``), the
 longest DQ route to a capture load on seeds 1 to 4 fell from 1.473 ns without
 the region to 1.430 ns with it. A narrower region of X122 to X125 and Y22 to
 Y33 moved the worst margin by only 0.003 ns on the netlist of commit
-``e2cd7f9``, so the wider one was kept. In the full design the offset is
-1.297 to 3.681 ns on seeds 1 to 4 of commit ``eff4a66``.
+``e2cd7f9``, so the wider one was kept. In the full design the routes are
+0.402 to 1.197 ns on seed 1 of commit ``0671608``, the first with the trained
+capture.
 
 Pin sides
 ^^^^^^^^^
