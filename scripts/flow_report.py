@@ -21,7 +21,8 @@ RESOURCES = [
     ("I/O", "TRELLIS_IO"),
     ("Distributed RAM write port", "TRELLIS_RAMW"),
     ("PLL", "EHXPLLL"),
-    ("ODDR71B and IDDR (IOLOGIC)", "IOLOGIC"),
+    ("I/O logic, left and right sides (IOLOGIC)", "IOLOGIC"),
+    ("I/O logic, top and bottom sides (SIOLOGIC)", "SIOLOGIC"),
     ("Clock divider", "CLKDIVF"),
     ("Edge clock sync", "ECLKSYNCB"),
 ]

@@ -29,7 +29,7 @@ fi
 
 echo "shell_pnr: synthesis, log in $build/synth/yosys.log"
 yosys -q -l "$build/synth/yosys.log" -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v \
-  -f $build/synth/files.f --top awg_top; synth_ecp5 -nowidelut -top awg_top -json $build/synth/awg_top.json; \
+  -v rtl/fpga/io_cells_bb.v -f $build/synth/files.f --top awg_top; synth_ecp5 -nowidelut -top awg_top -json $build/synth/awg_top.json; \
   tee -q -o $build/synth/stat.txt stat" > /dev/null
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|ODDR71B|EHXPLLL|CLKDIVF|ECLKSYNCB|ECLKBRIDGECS|DCCA)$' "$build/synth/stat.txt"
 
