@@ -792,7 +792,7 @@ where each interface meets the die and what holds its logic near the pins.
    * - USB bridge
      - Top, bank 1, 3.3 V
      - ``usb_clock`` on ``PCLKT1_0`` (A18)
-     - None
+     - ``IFS1P3BX``, ``IFS1P3DX``, ``OFS1P3BX`` and ``OFS1P3DX`` pad registers and ``DELAYG`` in the ``SIOLOGIC`` of every bridge pin
    * - Triggers, reference clock, reset button
      - Top, bank 0, 3.3 V
      - ``clk_ref`` on B3 (``ULC_GPLL1T_IN``)
@@ -804,13 +804,13 @@ serves both DACs. The triggers and
 the reset button are asynchronous inputs that pass two-flop synchronizers,
 and their logic has no region.
 
-The host port has no region either. Its pin registers are fabric flops,
-because the 31 IOLOGIC of seed 1 of commit ``eff4a66`` are the 19
-``ODDR71B`` and 12 cells of the HyperRAM PHY, and no bridge input has a
-delay cell. The placer alone decides how far these flops sit from the bank 1
-pins. The timing at 60 MHz in the Host port chapter assumes output
-registers in the PIO and the fixed input delay on every bridge input, so
-that budget does not yet apply to this build.
+The host port has no region either. Every register on a USB pin sits in the
+I/O logic of its pad (``SIOLOGIC`` on the top side), with the fixed input
+delay on RXF#, TXE# and the data inputs, so the pins fix its placement.
+Only the fabric logic behind TXE# is left to the placer, and make pnr bounds
+its routed legs, as the timing at 60 MHz in the Host port chapter gives.
+``scripts/check_io_registers.py`` fails a routed run in which a USB, DAC or
+HyperRAM output register is not in its pad.
 
 Placement picture
 ^^^^^^^^^^^^^^^^^
