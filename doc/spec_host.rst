@@ -465,7 +465,9 @@ decides it as shown.
   response with read data 0, the same as for an access refused at the start.
 * The clear of the crossing is one combinational OR that reaches both ends.
   The protocol chapter's bound of 10 ns between the clears of the two ends must be
-  met by the routing of that net, which nextpnr does not time.
+  met by the routing of that net. nextpnr does not time it as a clear, so
+  ``scripts/check_shell_timing.py`` bounds it on every routed run (Crossing
+  clears in the shell chapter).
 
 Access time-out
 ^^^^^^^^^^^^^^^
@@ -647,5 +649,6 @@ catch each.
      - Each caught
 
 The benches cover the host port and ``shell_registers`` with a behavioural
-subsystem port. The pin figures above, the 10 ns clear skew and the behaviour
-of a real bridge were not checked.
+subsystem port. The pin figures above are simulated only as cycle
+behaviour, the 10 ns clear skew is checked in the routed delays and not in
+simulation, and the behaviour of a real bridge was not checked.
