@@ -168,9 +168,11 @@ to 50 us for ten records after its reset, which covers the 26.8 us and the
 256 cycles after which a partial burst is written, so its limit stays.
 ``trace_hram_reset_mid_capture`` follows the upload for 60 us after each of
 its resets, of which at least 33 us come after training, and it stays too.
-At power-up the domain is released about 3.3 us into a case (the reset
-filter and the lock of PLL B), so training ends before 31 us, ahead of the
-first ``TRACE_CONTROL`` write at about 44 us.
+At power-up the domain is released 7.4 us into a case, and ``ready`` rose
+at 28.7 us in ``trace_rp_write_after_hram_reset`` on commit ``5f3b043``
+(seen by a probe on ``hram_ready`` that is not part of the bench). Even at
+the longest training it would rise by 34.2 us, ahead of the first
+``TRACE_CONTROL`` write at about 44 us.
 
 The model's read data eye (HyperRAM device model document) is on in every
 case. A byte is valid at the pins only from 0.9 ns to 3.868 ns after its
