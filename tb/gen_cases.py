@@ -1427,14 +1427,23 @@ def trace_hram_capture_trained():
     insertion, skews, dcd = 3.9, {2: 0.113, 5: 0.2}, 0.1
     first, last, centre = hram_capture_prediction(insertion, skews, dcd)
     fields = [(0, centre), (8, first), (16, last)]
-    steps = [
-        {"op": "setup"},
+    result = [
         {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
          "timeout_us": 200},
         *[{"op": "expect_field", "register": "HRAM_CAPTURE", "shift": shift, "width": 7, "low": max(value - 4, 0),
            "high": value + 4} for shift, value in fields],
         {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 24, "width": 1, "low": 0, "high": 0},
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 0, "high": 0},
+    ]
+    steps = [
+        {"op": "setup"},
+        *result,
+
+        # Reset the domain alone, read the status while training runs again, and expect the same result
+        {"op": "force_reset", "domain": "hram", "cycles": 10},
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 0, "high": 0},
+        *result,
+        {"op": "trace_resync", "args": [200]},
         {"op": "load"}, {"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"},
         {"op": "trace_follow", "args": [60000, 255, 4]},
         {"op": "finish"},
@@ -1445,8 +1454,9 @@ def trace_hram_capture_trained():
                       f"0.2 ns late and the falling RWDS edges {dcd} ns late. Training must report the first, last "
                       f"and trained DQ delay settings that the budget's window gives ({first}, {last} and "
                       f"{centre} steps) within one setting, done and no failure in HRAM_CAPTURE and TRACE_STATUS, "
-                      "and the ring uploaded at 40 MB/s while loops of 64 to 67 samples play on four channels "
-                      "must equal the model's list.",
+                      "read neither done nor failed while training runs again after a reset of the clk_hram domain "
+                      "alone, and then the same result. The ring uploaded at 40 MB/s while loops of 64 to 67 "
+                      "samples play on four channels must equal the model's list.",
                       4000, looping(3600), steps, config={"usb_host_mbps": UPLOAD_MBPS},
                       plusargs=hram_model_plusargs(insertion, 5.5, skews, dcd))
 
@@ -1464,12 +1474,21 @@ def trace_hram_capture_fails():
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
         {"op": "expect_field", "register": "TRACE_WRITE_POINTER", "shift": 0, "width": 22, "low": 0, "high": 0},
         {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 2, "high": 2},
+
+        # Only a reset of the domain clears the failure, and training then fails again
+        {"op": "force_reset", "domain": "hram", "cycles": 10},
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 0, "high": 0},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 0, "high": 0},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 2, "high": 2,
+         "timeout_us": 200},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
     ]
     body = case("trace_hram_capture_fails", [],
                 f"The RWDS clock buffer has an insertion delay of {insertion} ns, where no DQ delay setting can "
                 "place the capture inside the budget's window. Training must end failed: HRAM_CAPTURE shows "
                 "failed and not done, TRACE_STATUS bit 29 is set and stays set through a TRACE_STATUS_CLEAR, "
-                "and the ring stays empty.",
+                "and the ring stays empty. A reset of the clk_hram domain alone clears both while training runs "
+                "again, and training fails again.",
                 40, [], steps=steps)
     body["trace"] = False
     body["plusargs"] = hram_model_plusargs(insertion, 3.0, {}, 0.0)
