@@ -502,13 +502,20 @@ def check(arguments):
     CHECKS.update(LAST_CHECKS)
 
     # Run the baseline checks side by side, since each builds in its own folder
+    # A check that the caller has just seen pass on the same tree is not run again.
+    given = [name for name in arguments.baseline_passed.split(",") if name]
+    for name in given:
+        if name not in CHECKS:
+            print(f"faults: FAIL --baseline-passed names {name}, which is not a check")
+            return 1
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(CHECKS)) as pool:
-        futures = {name: pool.submit(run_checks, base, [name]) for name in CHECKS}
-        baseline = {name: futures[name].result()[name] for name in CHECKS}
+        futures = {name: pool.submit(run_checks, base, [name]) for name in CHECKS if name not in given}
+        baseline = {name: futures[name].result()[name] if name in futures else (True, 0.0) for name in CHECKS}
     baseline_errors = elaboration_errors(base)
     for name, (passed, seconds) in baseline.items():
         state = "passes" if passed else "FAILS, so it cannot catch a fault"
-        print(f"faults: baseline {name} {state} ({seconds:.0f} s)")
+        source = ", as the caller ran it on the same tree" if name in given else f" ({seconds:.0f} s)"
+        print(f"faults: baseline {name} {state}{source}")
 
     # Plant each fault in its own copy
     passed = failed = 0
@@ -551,6 +558,8 @@ def main():
     parser_check = commands.add_parser("check")
     parser_check.add_argument("--rows", default="")
     parser_check.add_argument("--jobs", type=int, default=6)
+    parser_check.add_argument("--baseline-passed", default="",
+                              help="comma-separated checks that passed on this tree in the same run")
     parser_show = commands.add_parser("show")
     parser_show.add_argument("rows")
     commands.add_parser("follow")

@@ -44,7 +44,8 @@ check() {
   echo
   echo "=== $name: $*"
   "$@" 2>&1 | tee "$logs/$name.log"
-  count "$name" "${PIPESTATUS[0]}"
+  last_rc=${PIPESTATUS[0]}
+  count "$name" "$last_rc"
 }
 
 # Run the synthesis chain beside the simulations, since it uses one core
@@ -69,7 +70,13 @@ check tb-unit bash scripts/tb_unit.sh
 check shell-tb bash scripts/shell_tb.sh
 check model-test make -s model-test
 check tb-short make -s tb-short
-check faults python3 scripts/faults.py check
+
+# Take the short run just made as the fault check's baseline of it, since the tree is the same
+short_baseline=()
+if [ "$last_rc" -eq 0 ]; then
+  short_baseline=(--baseline-passed tb-short)
+fi
+check faults python3 scripts/faults.py check "${short_baseline[@]}"
 
 # Collect the synthesis chain
 wait "$flow_job"
