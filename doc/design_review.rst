@@ -9,7 +9,10 @@ Rows R22 to R28 come from a review of the trace path, the HyperRAM interface
 and the window capture once their RTL was written, in which the faults of
 R22 to R25 were shown with unit benches and the others were worked by
 reading. Rows R29 to R32 come from a reading of the landed register bus and
-fault table. A covering test named here is listed with its status in the
+fault table. Rows R33 to R41 and R42 to R58 come from a review of the USB pad
+registers and of the HyperRAM capture training, each made on the written
+design before its RTL, and rows R59 to R63 from the closure items of the
+first release. A covering test named here is listed with its status in the
 test plan.
 
 .. list-table::
@@ -181,3 +184,158 @@ test plan.
      - Minor
      - Faults 9 to 13 were drawn in the sequencer and the trace path from width-preserving operators. Fault 9 is equivalent and stays listed, and the other four are caught by the short top-level run.
      - ``scripts/faults.py check`` in CI
+   * - R33
+     - Every register on a USB pin was a fabric flop and no bridge input passed the fixed input delay (31 IOLOGIC on ``eff4a66``, all DAC and HyperRAM cells), so the host port failed its own 60 MHz budget: -2.0 ns of input hold and about 0.2 ns of output setup.
+     - Serious
+     - RD#, WR#, OE#, SIWU#, the data bus and one output-enable register per data pin in the pad registers, RXF# and the data inputs through ``DELAYG`` ``SCLK_ZEROHOLD`` into the input registers, TXE# through the same delay into the fabric, and the budget recomputed.
+     - ``scripts/check_io_registers.py`` in ``make pnr`` (fails on ``eff4a66``), ``tests/flow/test_io_registers.py``, ``runs/usb_pins.md``
+   * - R34
+     - After the change TXE# would reach the pad registers of WR#, SIWU#, the data and the output enables through several LUT levels on a path that nextpnr does not time from the delay cell, leaving an estimated 1.5 to 2.5 ns of setup instead of the budget's 6.42 ns.
+     - Serious
+     - TXE# enters only the last LUT in front of every register it reaches, which selects between next values for a taken and a held byte, and a post-route measurement bounds every routed leg from the delay cell.
+     - ``scripts/usb_route_delays.py`` in ``make pnr``, ``tests/flow/test_usb_route_delays.py``, equivalence proof
+   * - R35
+     - The ``DELAYG`` model left its output at 0 in Verilator for an input held from time 0, so a bridge that holds RXF# high from power-up would be seen as offering data.
+     - Moderate
+     - The model passes a constant input after the delay in both simulators, passes short pulses whole and gains the ``SCLK_ZEROHOLD`` mode (59 steps).
+     - ``tb/unit/primitives`` in Verilator and Icarus, with a planted model that waits for the first change
+   * - R36
+     - A check keyed on the I/O logic mode alone would pass a delay-only pad, a synchronous-reset pad register that freezes when ``usb_clock`` stops, and an enabled output delay.
+     - Moderate
+     - The check requires per pin the register modes, asynchronous set or reset as the reset values need, the 59-step delay with no output delay, the input register on the delayed net, pad data and enable from the I/O logic, ``usb_clock``, a constant clock enable and the pad reset flop. A missing cell or parameter fails.
+     - ``tests/flow/test_io_registers.py`` (15 planted faults of a good extract)
+   * - R37
+     - A per-cycle comparison of a shadow flop with its pad register cannot show that the cycle behaviour at the pins is unchanged, because both take the same next value.
+     - Moderate
+     - An unbounded sby proof that the new ``host_fifo`` and a reference copy of its fabric-register version give the same pins, receive port and ``send_ready`` from reset for every input sequence.
+     - ``tb/unit/host/equivalence`` in ``make test``, failing on an inverted enable and on a removed hold of a refused byte
+   * - R38
+     - The bridge model checked bus contention only at clock edges and followed OE# one edge late, so an overlap inside a cycle at a turnaround could not be seen.
+     - Moderate
+     - The model follows OE# at once, and a continuous monitor fails whenever the bridge drives while a data pad is enabled, with the bridge delays settable from 1.0 to 7.15 ns.
+     - ``host_pins_tb``, ``usb_turnarounds_1000ps``, ``usb_turnarounds_7150ps``
+   * - R39
+     - The pad registers' set and reset are active high, so the active-low domain reset reached them through an inverter LUT.
+     - Minor
+     - A flop of its own in ``host_port``, asserted with the USB domain reset and released on the same edge, drives only the pad resets.
+     - ``scripts/check_io_registers.py``, the ``pad_reset`` proof
+   * - R40
+     - The budget gave t_del as 1.6 ns against the 59 steps that nextpnr writes, used t_cko for the output enable at a turnaround, and assumed the TXE# row.
+     - Minor
+     - The section was recomputed with 1.475 ns, own enable and release figures, and the routed TXE# legs. The zero hold of the delay mode and its 59 assumed steps still disagree, which the section states.
+     - Timing at 60 MHz in the Host port chapter, ``runs/usb_pins.md``
+   * - R41
+     - With the bridge clock stopped during a write, WR# stays low and the bus stays driven until the supervisor declares the loss after 1.6 us.
+     - Minor
+     - None. The behaviour is that of the fabric version and is listed in the known issues.
+     - Not covered
+   * - R42
+     - The read capture of the HyperRAM held only while the insertion delay of the RWDS clock network lay within an assumed 1.0 to 2.5 ns and the delay step was the assumed 25 ps, with 0.19 ns of margin on the routed seeds. A board outside that range would read wrong trace data and nothing would report it.
+     - Serious
+     - The capture trains its DQ delay (``DELAYF``) against a written pattern after every ``clk_hram`` reset, centres it in the longest passing run and reports the result in ``HRAM_CAPTURE`` and ``TRACE_STATUS`` bit 29.
+     - ``hram_training_tb``, ``trace_hram_capture_trained``, ``trace_hram_capture_fails``, ``scripts/check_hram_timing.py``, ``runs/hram_training.md``
+   * - R43
+     - The HyperRAM model changed DQ and RWDS at the same instant, so every setting within 5 ns of the edge passed in simulation, and a wrong centre or a wrong run would look the same as a right one.
+     - Serious
+     - The model closes a read data eye from 0.9 to 4.1 ns after each RWDS edge, with per-bit skew and RWDS duty-cycle distortion by plusarg, and the benches predict the first, last and trained settings from the budget's window on delays off the step grid.
+     - ``hram_training_tb``, the model's self-test, ``trace_hram_capture_trained``
+   * - R44
+     - Training reads could reach the trace ring: ``ready`` would pulse between them, a request issued then would be lost or would land in the middle of training, and a training time-out would set the read time-out bit.
+     - Serious
+     - ``ready`` rises only when training has passed, and every ring-facing output is held low until then.
+     - Assertions of ``hram_training_tb`` and of the HyperRAM unit bench
+   * - R45
+     - Top-level cases polled the write pointer or made HyperRAM resets within limits shorter than reset and training together.
+     - Moderate
+     - ``trace_rp_write_meets_hram_reset`` waits for ``HRAM_CAPTURE`` done after each resynchronization, and the other limits were worked through in the test plan.
+     - The short set
+   * - R46
+     - With 40 steps on RWDS the assumed insertion range sat at the clipped end of the delay range, so the margin at 1.0 ns was about half of that in the middle.
+     - Moderate
+     - RWDS passes 64 steps, and the check requires a run of at least 32 steps whose centre keeps 0.35 ns to each edge for every insertion delay from 1.0 to 2.5 ns at the nominal step and 30% either way.
+     - ``scripts/check_hram_timing.py`` on every routed run, ``tests/flow/test_hram_timing.py``
+   * - R47
+     - Training runs only after a ``clk_hram`` reset, and the delays drift with temperature and voltage.
+     - Moderate
+     - The 0.35 ns kept to each edge is the allowance for drift, duty-cycle distortion and jitter. A retrain that the host can start is not built.
+     - ``scripts/check_hram_timing.py``. The retrain is listed in the known issues
+   * - R48
+     - A failed training would be seen in no register that the host already reads, and the write pointer would stay at 0 for ever.
+     - Moderate
+     - ``TRACE_STATUS`` bit 29 repeats the failure, and the host procedure waits for ``HRAM_CAPTURE`` done or failed after each ring reset.
+     - ``trace_hram_capture_fails``
+   * - R49
+     - The training time depended on an undecided way of moving the delay, from about 60 to about 160 us.
+     - Minor
+     - 32 settings four steps apart, reached by up-moves only, and the measured time given in the trace chapter.
+     - HyperRAM unit bench
+   * - R50
+     - The ``DELAYF`` behaviour is not known from a document read here. A move down or a change of direction can end one step off, and a delay that never moves would pass every setting.
+     - Minor
+     - Only a load to 0 followed by up-moves, DIRECTION tied to 0, and a no-edge bit when every setting passes.
+     - ``hram_training_tb`` (a delay cell that does not move)
+   * - R51
+     - Logic on the LOADN or MOVE nets could glitch and add a step, and the nets are not timed as a crossing.
+     - Minor
+     - LOADN and MOVE each come straight from one ``clk_hram`` flop, and they change only while no read is in flight.
+     - ``scripts/check_hram_timing.py`` (one flop per net, a bound on the route)
+   * - R52
+     - The centre setting was never read back, so a lost move would go unseen.
+     - Minor
+     - Two reads of the pattern at the centre decide pass or fail.
+     - ``hram_training_tb``
+   * - R53
+     - One read per setting lets a lucky pass at an edge or a single miss inside the window move the chosen centre.
+     - Minor
+     - None beyond the two verify reads at the centre. Listed in the known issues.
+     - Not covered
+   * - R54
+     - ``0x800016`` was the unmapped address of the register error case.
+     - Minor
+     - The case moved to ``0x800017`` and treats ``HRAM_CAPTURE`` as read-only.
+     - ``reg_error_responses``
+   * - R55
+     - The G of the simulation would have shifted the shell's other ``DCCA`` instances too.
+     - Minor
+     - The ``DCCA`` model applies the insertion delay only to the RWDS clock buffer.
+     - ``hram_training_tb``, the shell unit bench
+   * - R56
+     - Records arriving while training runs were not specified.
+     - Minor
+     - The trace chapter states that the record FIFO holds them while training passes and that the host waits for ``HRAM_CAPTURE`` before it enables capture.
+     - Reading
+   * - R57
+     - A first pattern byte of ``0x00`` would equal the idle bus, so an early capture could pass on the first word.
+     - Minor
+     - The pattern starts with ``0x55``, and every bit toggles between the two bytes of every word.
+     - ``hram_training_tb``
+   * - R58
+     - The check did not look at the delay hook-up or at the RWDS delay that the routed cell holds.
+     - Minor
+     - ``check_hram_timing.py`` reads the RWDS delay from its I/O logic and requires the eight DQ delay cells with their shared, flop-driven controls.
+     - ``tests/flow/test_hram_timing.py``
+   * - R59
+     - The 10 ns bound on the skew between the clears of the two ends of each paired crossing rested on asynchronous nets that nextpnr does not time.
+     - Moderate
+     - ``scripts/check_shell_timing.py`` follows each end from the point where the clear paths part to every clear pin and bounds the skew in the routed delays of every run.
+     - ``scripts/check_shell_timing.py`` in ``make pnr``, ``tests/flow/test_shell_timing.py``, ``runs/crossing_resets.md``
+   * - R60
+     - No top-level case swept a core reset across an applied ``TRACE_READ_POINTER`` write, so the fix of R24 was shown only in a unit bench.
+     - Moderate
+     - A case sweeps a core reset one cycle at a time across the write with the host procedure running.
+     - ``trace_rp_write_meets_core_reset``
+   * - R61
+     - The use of each unit was known only from its own run out of context, which does not show what the full design spends on it.
+     - Minor
+     - ``make utilization`` synthesizes ``awg_top`` with its hierarchy kept and gives each unit of the requirements beside its estimate.
+     - ``scripts/unit_utilization.py --self-test`` in CI, ``runs/utilization.md``
+   * - R62
+     - The floorplan lived only in run records and placement scripts, and no document listed the hand-off.
+     - Minor
+     - A floorplan section in the shell chapter and a hand-off section in the README that lists each document and what it was checked against.
+     - Reading
+   * - R63
+     - The release summary took make's directory lines as result notes, and the release target had not been run end to end on the commit that fixed its failing steps.
+     - Moderate
+     - Each step's note comes from its own report, and the release target runs every full-size step from a clean clone of the release commit.
+     - ``make release`` on the release commit
