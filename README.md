@@ -58,6 +58,7 @@ each stage hashes them into a stamp file in `build/flow/`.
 |---|---|
 | `make lint` | Verilator `--lint-only -Wall` over both file sets, any warning fails |
 | `make synth` | Yosys netlist of `awg_top` in `build/flow/synth/` |
+| `make utilization` | A second synthesis of `awg_top` with its hierarchy kept, and the use of each unit of the requirements beside its estimate in `build/flow/utilization/units.md` |
 | `make pack` | nextpnr-ecp5 packing with the LPF in `build/flow/pack/` |
 | `make lpf` | LPF check against the pin plan, the clock table and the netlist ports |
 | `make pnr SEED=n` | Place and route with seed n (1 is the committed seed), timing and utilization records and a bitstream in `build/flow/pnr/static_seedn/` |
@@ -69,9 +70,13 @@ Place and route reads the LPF, the start-up placement region of
 `constraints/shell_place.py`, the floorplan of `constraints/floorplan.py`,
 which locks each channel's block RAM and multipliers to its own quarter of
 the die, and the HyperRAM capture region of `constraints/hram_place.py`, and
-uses the static placer. After routing it writes the routed delays of the
-HyperRAM PHY, and `make pnr` fails unless `scripts/check_shell_timing.py`
-and `scripts/check_hram_timing.py` pass on the run. `PLACER=heap` selects the heap placer
+uses the static placer. After routing, `scripts/post_route.py` writes the
+routed delays of the HyperRAM PHY and of the TXE# paths of the host port and
+fails on a TXE# leg outside its budget, and `make pnr` fails unless
+`scripts/check_shell_timing.py` (crossings and their clears),
+`scripts/check_hram_timing.py` (the trained read capture and the PHY) and
+`scripts/check_io_registers.py` (registers in the pads of the USB, DAC and
+HyperRAM pins) pass on the run. `PLACER=heap` selects the heap placer
 instead, and `PNR_TIMEOUT` (7,200 s by default) stops a nextpnr run that does
 not finish.
 
@@ -97,6 +102,21 @@ Faults 10 to 13 (two in the sequencer, one in `trace_capture` and one in the
 write-pointer crossing of the trace path) are caught only by the testbench
 short run. Fault 9 is equivalent, because it sits in the branch of the second
 trigger condition, which this build does not have, and it stays listed.
+
+## Hand-off
+
+The hand-off is the specification (`doc/spec.rst` with its chapters) and the
+interface specification (`doc/interface.rst`). The table lists where each
+part lies and what it was checked against. Figures that only a board or a
+data sheet can give are marked *(assumed)* where they are used.
+
+| Part | Document, chapter and section | Checked against |
+|---|---|---|
+| Pin and bank plan | holm-awg specification, FPGA shell, Pin and bank plan and HyperRAM pins (with `doc/pins.csv`) | `scripts/check_lpf.py` in CI: every netlist port has its pin and I/O standard in the LPF, the pins and banks agree with the Trellis database of the device, and the banks keep the voltages and sides of the requirements. `scripts/check_io_registers.py` on every routed run: the registers of the USB, DAC and HyperRAM pins sit in their pads |
+| Clock and reset plan | holm-awg specification, FPGA shell, Clock plan (with `doc/clocks.csv`), Word-clock start-up, Resets and Clock crossings | The LPF's frequency lines are generated from `doc/clocks.csv` and checked by `scripts/check_lpf.py`. nextpnr meets every clock on four seeds. `scripts/check_shell_timing.py` bounds every crossing and the skew of its clears in the routed delays, and the top-level testbench resets each domain alone, in mid-traffic and with an access in the first cycle after it |
+| Floorplan | holm-awg specification, FPGA shell, Floorplan | `constraints/floorplan.py`, `constraints/shell_place.py` and `constraints/hram_place.py`, which `make pnr` applies, and the placement picture of the routed run that the section names |
+| Interface specification | holm-awg interface (`doc/interface.rst`), every section | The top-level testbench against the bit-exact model and the register model, the unit benches and the protocol models, as the test plan lists |
+| Interface budgets | holm-awg specification, Host port, Timing at 60 MHz; Budgets, HyperRAM timing; FPGA shell, DAC lane timing budget and Routed delays of the start-up | The routed legs that nextpnr reports, bounded on every run by `scripts/usb_route_delays.py`, `scripts/check_hram_timing.py` and `scripts/check_shell_timing.py`. The figures of the bridge chip, the memory, the DAC board and the pads are assumed and not checked against a data sheet |
 
 ## Status
 
@@ -140,16 +160,25 @@ that the pins cannot provoke.
 | `make release` has not been run end to end on the commit that fixed its two failing steps | The two steps were rerun alone on `fc50fa7` and pass. A full release run takes about 42 minutes |
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No tool in this flow reports the insertion delay of the CLKDIVF clock path, and there has been no board run. The ALIGNWD pulse width and sampling clock are modelled from a partial reading of the documentation |
-| The HyperRAM read capture margin is about 0.19 ns on the routed seeds | It rests on an assumed insertion delay of the RWDS clock network, the assumed 25 ps DELAYG step and the duty cycle, which nextpnr does not model. `RwdsDelaySteps` adjusts it, and a training engine with DELAYF is not built |
+| The read capture training rests on an assumed behaviour and step of `DELAYF` | No document read here gives how the cell moves, its 25 ps step or how it samples LOADN and MOVE, which nextpnr times against `clk_hram_90`. The check covers 30% of step error either way |
+| The trained capture is not trained again while the `clk_hram` domain runs | Only a `clk_hram` reset (PLL B relock or the board reset) trains again. Drift of the delays after training is covered only by the 0.35 ns that the check keeps to each edge of the window, an assumed allowance |
+| Training reads the pattern once per setting | A lucky pass at the edge of the window or a single miss inside it moves the centre. The two reads at the centre decide pass or fail |
 | The latency of the real ODDRX1F cell is not known from a document read here | The PHY works for 0, 1 and 2 extra cycles of the model, the same in every cell. A different latency on the `clk_hram_90` cells than on the `clk_hram` cells is not covered |
-| Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr does not time the pins, and slew rate and drive strength are left at their defaults |
+| Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr gives neither pad nor clock insertion delays, so only the fabric legs of TXE# and of the HyperRAM PHY are measured, and slew rate and drive strength are left at their defaults |
+| The assumed zero hold of the PIO input delay and its assumed 59 steps of 25 ps disagree | Read as 1.475 ns, the delay would leave -0.525 ns of input hold on RXF# and the data inputs at the bridge's minimum clock-to-out. A data sheet of the device must decide, and the Host port chapter gives both readings |
+| With the bridge clock stopped during a write, WR# stays low and the data bus stays driven | Until the supervisor declares the loss after 1.6 us, as before the pad registers. A bridge that loses power meanwhile is driven |
+| The host port and the HyperRAM controller have no out-of-context figure for their pad cells | nextpnr does not place a pad register or delay cell away from a pin out of context. The host port figure of `runs/host_ooc.md` is from before the pad registers, the HyperRAM controller was placed alone on its own pins instead (`runs/hram_training.md`), and both are timed in the full design |
+| The equivalence proof of the USB pad registers with a free asynchronous reset takes about 66 s and is not in `make test` | `make test` runs the proof with the reset sampled at clock edges and both planted faults. Neither proof says anything about pin timing |
 | CS# rests on its pull-up while the `clk_hram` domain is in reset | The controller releases the pin. The rise time of the pull-up is not known and not modelled |
 | The HyperRAM device model comes from the data sheet of a 256 Mbit part | The 64 Mbit part's ID and CR1 values are not from a document read here, and the model clears its array on a reset, as that data sheet says |
 | A record of an event within six core cycles of a `clk_hram` reset can be lost without a count | The writer learns of the clear through a `clk_core` flop, so that no logic of `trace_capture` sees a change between its edges. The ring reset status reports the loss |
 | A trace read response that is running when the `clk_hram` domain resets sends the words it announced, which are not records, and a record already on its way into the upload FIFO when the read pointer passes it can reach the host | The host procedure discards them at its next status read or `TRACE_REWIND` |
 | The write-pointer publication counter of the trace path is not cleared by a core reset | It changes one bit per cycle, so the core copy is valid from its first sample, and clearing it would make `TRACE_WRITE_POINTER` lag by up to 42 ms |
 | `trace_publish_after_write` and `trace_rp_write_passes_read` are not run at the pins | The HyperRAM model cannot delay a write completion or hold a read, and the slot is refilled only after a ring wrap. The trace path unit bench and the trace ring model cover both rules |
-| No top-level case sweeps a core reset across an applied read-pointer write (design review R24) | The rule was written into the host procedure and worked by reading, and the review showed the fault in a unit bench |
+| The ring comparison does not count records that the host never read | `tb/trace_check.py` takes unread positions for deliberate skips. Only `trace_rp_write_meets_core_reset` counts the positions missing from the host's valid records |
+| The core reset sweep across a read-pointer write runs with capture stopped | A core reset clears `TRACE_CONTROL` and the channels, which the model does not follow, so the loss of records in the record FIFO at a core reset is not exercised, and the sweep uses one reset length and one clock phase |
+| Some routed checks name synthesized nets | The crossing clear bounds and the pad reset of the I/O register check use names of the routed netlist. A change that renames one makes `make pnr` fail until the check's table is brought up to date |
+| The use of each unit comes from a synthesis with the hierarchy kept | It is 3% above the flattened synthesis, because nothing is optimised across instance boundaries, so each unit's figure is an upper bound. The hierarchy comes from `read_slang --keep-hierarchy`, which Yosys marks experimental, and the netlist is not placed |
 | Some cases compare no ring or leave a channel out | `host_frames`, `reg_error_responses` and `reg_power_on_heartbeat` play nothing, and in three USB loss cases channel 3 has software triggers that the model does not know |
 | The window status timing is not checked cycle by cycle, and a window starts at the event cycle while the samples of that boundary leave the interpolator a fixed latency later | The cases poll for done. The offset follows from the specification's definition and is not a fault |
 | The trace path out of context uses the heap placer | The static placer left one DP16KD overlapping in 5 of 16 runs of the unit alone. The full design uses the static placer |
