@@ -184,7 +184,8 @@ setting of 12 steps (O = 1.3 ns) in every case without that plusarg.
 With the eye switched on, the short run of ``989cf01`` passed 61 of 61 in
 3 min 58 s (959 s of processor time), and with it off in 4 min 36 s (1,009
 s) while other jobs loaded the machine more, so the eye costs no time that
-these runs can show.
+these runs can show. The full run of ``f39f31e`` passed 71 of 71 with the
+eye on in 21 min 7 s, ``trace_ring_full_drops`` included.
 
 USB bridge model
 ----------------
