@@ -489,11 +489,11 @@ Cases
      - A ``clk_usb`` reset 0 to 13 cycles after the last byte of a read-pointer write. After ``TRACE_REWIND`` the first record is the one at the read pointer that ``TRACE_STATUS`` reports, and records acknowledged by a write whose response was lost stay valid
      - Pass
    * - ``trace_hram_capture_trained``
-     -
+     - R42, R43
      - The RWDS clock buffer 3.9 ns late (``+rwds_insertion_ns``), beyond the assumed 1.0 to 2.5 ns, tCKDS 5.5 ns, DQ2 and DQ5 0.113 and 0.2 ns late and the falling RWDS edges 0.1 ns late. After setup the host polls ``HRAM_CAPTURE`` until done, and the first, last and trained settings must lie within one setting of those that the budget's window predicts (72, 124 and 96 steps), with no edge and ``TRACE_STATUS`` bit 29 clear. The ``clk_hram`` domain alone is then reset, ``HRAM_CAPTURE`` must read neither done nor failed about 1 us after the release, while training runs again, and then give the same result. Four channels then play loops of 64 to 67 samples with the upload at 40 MB/s, and the ring must equal the model's list. On the RTL of ``7bc4191`` it read 96, 72 and 124 after both trainings and compared 990 records. A prediction two settings higher, the eye switched off and the reset left out each make it fail
      - Pass, 6 s
    * - ``trace_hram_capture_fails``
-     -
+     - R42, R48
      - The RWDS clock buffer 8 ns late, where the window admits no setting. ``HRAM_CAPTURE`` must read failed and not done, ``TRACE_STATUS`` bit 29 must be set and stay set through a ``TRACE_STATUS_CLEAR``, and ``TRACE_WRITE_POINTER`` must read 0. A reset of the ``clk_hram`` domain alone must clear both bits while training runs again, and training must fail again. The same case with the buffer 1.013 ns late fails, and so does the case without the reset
      - Pass, 1 s
    * - ``trace_ring_full_drops``

@@ -1448,7 +1448,7 @@ def trace_hram_capture_trained():
         {"op": "trace_follow", "args": [60000, 255, 4]},
         {"op": "finish"},
     ]
-    return trace_case("trace_hram_capture_trained", [],
+    return trace_case("trace_hram_capture_trained", ["R42", "R43"],
                       f"The RWDS clock buffer has an insertion delay of {insertion} ns, beyond the assumed 1.0 to 2.5 "
                       "ns, tCKDS is 5.5 ns, the HyperRAM model's read data eye is on with DQ2 and DQ5 0.113 and "
                       f"0.2 ns late and the falling RWDS edges {dcd} ns late. Training must report the first, last "
@@ -1483,7 +1483,7 @@ def trace_hram_capture_fails():
          "timeout_us": 200},
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
     ]
-    body = case("trace_hram_capture_fails", [],
+    body = case("trace_hram_capture_fails", ["R42", "R48"],
                 f"The RWDS clock buffer has an insertion delay of {insertion} ns, where no DQ delay setting can "
                 "place the capture inside the budget's window. Training must end failed: HRAM_CAPTURE shows "
                 "failed and not done, TRACE_STATUS bit 29 is set and stays set through a TRACE_STATUS_CLEAR, "
