@@ -237,7 +237,7 @@ test plan.
    * - R43
      - The HyperRAM model changed DQ and RWDS at the same instant, so every setting within 5 ns of the edge passed in simulation, and a wrong centre or a wrong run would look the same as a right one.
      - Serious
-     - The model closes a read data eye from 0.9 to 4.1 ns after each RWDS edge, with per-bit skew and RWDS duty-cycle distortion by plusarg, and the benches predict the first, last and trained settings from the budget's window on delays off the step grid.
+     - The model closes a read data eye from 0.9 to 3.868 ns after each RWDS edge (the budget's 4.1 ns less the 0.232 ns capture hold, which simulated flops lack), with per-bit skew and RWDS duty-cycle distortion by plusarg, and the benches predict the first, last and trained settings from the budget's window on delays off the step grid.
      - ``hram_training_tb``, the model's self-test, ``trace_hram_capture_trained``
    * - R44
      - Training reads could reach the trace ring: ``ready`` would pulse between them, a request issued then would be lost or would land in the middle of training, and a training time-out would set the read time-out bit.

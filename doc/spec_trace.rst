@@ -687,11 +687,12 @@ its failure bit, so a host that watches ``TRACE_STATUS`` sees a failure too.
 ``TRACE_STATUS_CLEAR`` clears neither, and only the next ``clk_hram`` reset
 does.
 
-In the unit testbench on commit ``7bc4191``, training takes 19.98 to 21.62 us
-from the end of the CR0 write to ``ready``, and ``ready`` rises 2,212 to 2,378
-cycles (22.1 to 23.8 us) after the release of the domain reset, at tCKDS of
-1.0 to 5.5 ns, 0 to 2 extra cycles of output cell latency and 64 and 100 RWDS
-delay steps. Those runs trained to 32 and 48 steps. Each step of the trained
+In the unit testbench on commit ``5f3b043``, with the read data eye of the
+HyperRAM model on, training takes 19.2 to 21.0 us from the end of the CR0
+write to ``ready``, and ``ready`` rises 2,132 to 2,314 cycles (21.3 to
+23.1 us) after the release of the domain reset, at tCKDS of 1.0 to 5.5 ns, 0
+to 2 extra cycles of output cell latency and 64 and 100 RWDS delay steps.
+Those runs trained to 12 and 32 steps. Each step of the trained
 setting adds one move of 4 cycles, so a centre of 124 steps gives at most
 24.7 us of training and 26.8 us from the release.
 
