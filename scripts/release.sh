@@ -88,6 +88,14 @@ if [ -f "$work/build/tb/coverage/rtl_lines.txt" ]; then
   cp "$work/build/tb/coverage/rtl_lines.txt" "$records/coverage.txt"
 fi
 
+# Sweep the read capture training over the insertion delays of the HyperRAM unit bench
+echo "release: HyperRAM training sweep"
+if make -s --no-print-directory -C "$work/tb/unit/hram" training_sweep > "$work/training_sweep.log" 2>&1; then
+  result "HyperRAM training sweep" pass "$(note_of "$work/training_sweep.log" '^training: [0-9]+ passed')"
+else
+  result "HyperRAM training sweep" fail "$(note_of "$work/training_sweep.log" 'FAIL|^training: [0-9]+ passed' | cut -c1-300)"
+fi
+
 # Run the smoke case on the synthesized netlist
 echo "release: netlist smoke test"
 if (cd "$work" && bash scripts/netlist_smoke.sh) > "$work/netlist_smoke.log" 2>&1; then
