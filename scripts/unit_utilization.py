@@ -15,7 +15,7 @@ CHANNELS = 4
 # Cells that count towards a resource column
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 # Clock, I/O and delay cells, listed per unit but in no column. $scopeinfo holds no logic.
-OTHER = ["EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DELAYG", "ODDR71B", "ODDRX1F",
+OTHER = ["EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DELAYF", "DELAYG", "ODDR71B", "ODDRX1F",
          "TRELLIS_IO", "$_TBUF_", "$scopeinfo"]
 # Hard cells, which the hierarchical and the flattened run must count alike
 HARD = ["DP16KD", "MULT18X18D", "TRELLIS_DPR16X4"]
