@@ -33,20 +33,25 @@ mkdir -p "$records"
 # Give the lines of a log that match a pattern as one note, without build paths
 note_of() {
   grep -E "$2" "$1" | sed -E -e "s|$work/||g" -e 's/^(synth|lpf|utilization|report|coverage): //' -e 's/^Info:[[:space:]]*//' \
-    | tr -s ' \t' ' ' | awk '!seen[$0]++' | paste -sd ';' | sed 's/;/; /g'
+    | tr -s ' \t' ' ' | awk '!seen[$0]++' | paste -sd ';' | sed -e 's/;/; /g' -e 's/ *| */ /g' -e 's/^ //'
 }
 
 # Synthesize, check the pins and pack once
 declare -A patterns=(
   [synth]='^synth: [0-9]+ '
-  [utilization]='^utilization: (\| Total|[0-9]+ instances)'
+  [utilization]='^utilization: [0-9]+ instances'
   [lpf]='^lpf: [0-9]+ (port bits checked|clocks checked|errors)'
   [pack]='^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO):'
 )
 for stage in synth utilization lpf pack; do
   log="$work/$stage.log"
   if make -s --no-print-directory -C "$work" "$stage" > "$log" 2>&1; then
-    result "$stage" pass "$(note_of "$log" "${patterns[$stage]}")"
+    note=$(note_of "$log" "${patterns[$stage]}")
+    if [ "$stage" = utilization ]; then
+      note="$note; $(grep -E '^\| Total ' "$work/build/flow/utilization/units.md" \
+        | awk -F'|' '{gsub(/ /, ""); printf "total %s LUT, %s FF, %s EBR, %s MULT18X18D", $4, $5, $7, $9}')"
+    fi
+    result "$stage" pass "$note"
   else
     result "$stage" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
   fi
@@ -71,7 +76,7 @@ for run in "full-length run:--full" "line coverage:--coverage" "four-state run:-
   log="$work/tb_${name// /_}.log"
   echo "release: testbench $name"
   if (cd "$work" && bash tb/run.sh --jobs 11 "${run#*:}") > "$log" 2>&1; then
-    result "testbench $name" pass "$(note_of "$log" '^coverage: [0-9]+ of|^four-state: |^[0-9]+ passed, [0-9]+ failed$')"
+    result "testbench $name" pass "$(note_of "$log" '^coverage: [0-9]+ of|^four-state: [0-9]+ samples|^[0-9]+ passed, [0-9]+ failed$')"
   else
     result "testbench $name" fail "$(note_of "$log" '^coverage: FAIL|^FAIL |^[0-9]+ passed, [0-9]+ failed$' | cut -c1-300)"
   fi
@@ -110,9 +115,13 @@ for seed in $seeds; do
   if wait "${pids[$seed]}"; then
     clocks=$(grep -E '^report: \| [^|]+ \| [0-9]+ \| [0-9.]+ \|' "$log" \
       | awk -F'|' '{gsub(/ /, "", $2); gsub(/ /, "", $4); printf "%s %s, ", $2, $4}' | sed 's/, $//')
-    checks=$(note_of "$log" '^report: records in|^(shell_timing|hram_timing|io_registers): [0-9]+ passed')
+    checks=$(note_of "$log" '^(shell_timing|hram_timing|io_registers): [0-9]+ passed')
+    routed=$work/build/flow/pnr/${PLACER:-static}_seed$seed
+    txe=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("TXE# legs %s to %s ns to %d registers, %d failures" % (d["shortest"], d["longest"], len(d["endpoints"]), len(d["failures"])))' \
+      "$routed/usb_route_delays.json" 2>&1 | tail -1)
+    hold=$(grep -E '^Hold: ' "$routed/records/"*_timing.md 2>/dev/null | head -1 | sed 's/^Hold: //')
     bitstream=$(stat -c %s "$work/build/flow/pnr/${PLACER:-static}_seed$seed/awg_top.bit" 2>/dev/null || echo 0)
-    result "pnr seed $seed" pass "fmax MHz: $clocks; $checks; bitstream $bitstream bytes"
+    result "pnr seed $seed" pass "fmax MHz: $clocks; ${hold:-no hold line in the timing record}; $checks; $txe; bitstream $bitstream bytes"
   else
     result "pnr seed $seed" fail "$(note_of "$log" 'FAIL|ERROR|Error' | cut -c1-300)"
   fi
