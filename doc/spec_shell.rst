@@ -816,19 +816,20 @@ Placement picture
 ^^^^^^^^^^^^^^^^^
 
 .. figure:: ../runs/full_design_static_seed1_placement.png
-   :alt: Static placement of the full design on seed 1 of commit eff4a66
+   :alt: Static placement of the full design on seed 1 of commit ed588b7
 
-   Placement of ``awg_top`` on seed 1 of commit ``eff4a66``, static placer
+   Placement of ``awg_top`` on seed 1 of commit ``ed588b7`` (release 1.0), static placer
    with the three scripts
 
-The picture is seed 1 of commit ``eff4a66``, written by ``make pnr SEED=1``
+The picture is seed 1 of the release run of commit ``ed588b7``, written by ``make pnr SEED=1``
 through ``scripts/flow_report.py``. Every grid tile is drawn as a square of
 6 pixels, X to the right and Y downwards as in the tables above. Blue tiles
 hold logic, purple ones distributed RAM, green ones block RAM, red ones
 multipliers, orange ones I/O and magenta ones clock cells, and a darker tile
 holds more cells. You can see the channel rows in Y10, Y22, Y58 and Y70, the
 pairs of multipliers in Y34, the block RAM of the shell in Y46, the DAC pins
-down the left edge, the HyperRAM pins on the right edge and the logic
+down the left edge, the HyperRAM pins on the right edge, the USB and trigger
+pins on the top edge and the logic
 spread over the whole width. The purple cluster right of the centre holds
 the event queues of ``trace_capture``, 60 of the 69 distributed RAM write
 ports. Every ``make pnr`` run writes the same picture into its
@@ -838,9 +839,16 @@ Simulation models
 ~~~~~~~~~~~~~~~~~
 
 ``tb/primitives`` holds behavioural models of every ECP5 primitive that the
-shell instantiates: ``EHXPLLL``, ``ECLKBRIDGECS``, ``ECLKSYNCB``, ``CLKDIVF``,
-``ODDR71B`` and ``DCCA``. They are written from the documented behaviour and
-run in Verilator 5 with ``--timing`` and in Icarus Verilog 13.
+shell instantiates. The table gives those of the clock and DAC path.
+``ODDRX1F``, ``DELAYG`` and ``DELAYF`` are described in the trace chapter,
+and ``DELAYG`` also takes the ``SCLK_ZEROHOLD`` mode of the USB inputs as 59
+steps of the assumed 25 ps. The pad registers ``IFS1P3BX``, ``IFS1P3DX``,
+``OFS1P3BX`` and ``OFS1P3DX`` are flops with a clock enable and an
+asynchronous set or clear, ``BB`` and ``TRELLIS_IO`` are bidirectional pads
+and ``LUT4`` is a four-input lookup table. ``DP16KD`` and ``MULT18X18D``
+serve the netlist smoke test. They are written from the
+documented behaviour and run in Verilator 5 with ``--timing`` and in Icarus
+Verilog 13.
 
 .. list-table::
    :header-rows: 1

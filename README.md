@@ -120,44 +120,46 @@ data sheet can give are marked *(assumed)* where they are used.
 
 ## Status
 
-The place-and-route figures come from commit `eff4a66`, routed by
-`make pnr SEED=n` on seeds 1 to 4 side by side, and the testbench figures
-from the commits that their records name. After `eff4a66` only `d31ea13`
-changed the RTL, by decoding a `TRACE_STATUS_CLEAR` write once for both of
-its bits in `trace_ring`. The short testbench run, the four-state run and
-synthesis passed on it, and it was not routed again. Each row names the
-record that holds the figure.
+Release 1.0 is commit `ed588b7`. Its figures come from one run of
+`make release` on a clean clone of that commit, whose records are in
+`runs/release_ed588b7879/` (summary, timing and utilization of each seed,
+rates, coverage and the unit table). The commits after it change only
+documents and run records. A row that names another run says so.
 
 | Requirement | Status | Record |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 63.12 to 67.09 MHz against 40, `clk_hram` 125.30 to 137.80 MHz against 100, `clk_word` 221.09 to 235.35 MHz against 80, `usb_clock` 106.37 to 122.84 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 250 MHz against 100. nextpnr reports no hold violation | `runs/full_design_pnr.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | All 20 bounds of the shell check and all 10 of the HyperRAM check met on seeds 1 to 4, the trace path crossings included. The word-toggle route to the phase samplers has the least margin, 0.97 ns against 1.04 ns | `runs/full_design_pnr.md` |
-| Each unit alone, a third faster than its clock | Channel 76.09 MHz, interpolator 163.0 MHz, host port 161 MHz (`usb_clock`) and 214 MHz (`clk_core`), trace capture 118.6 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz and 80 MHz. HyperRAM controller 178.4 MHz and trace path 139.2 MHz on `clk_hram` against 133.3 MHz (the trace path with the heap placer) | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/host_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/hram_ooc.md`, `runs/trace_path_ooc.md` |
-| LUT, EBR and multiplier use | 31,364 LUT, 23,336 FF, 125 DP16KD, 112 MULT18X18D, 69 LUT RAM write ports and 53 I/O. The requirements estimate 45,100 LUTs and 138 block RAMs. The design is neither padded nor cut to meet them | `runs/full_design_pnr.md` |
+| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 60.01 to 66.63 MHz against 40, `clk_hram` 111.66 to 130.45 MHz against 100, `clk_word` 191.28 to 270.93 MHz against 80, `usb_clock` 85.40 to 93.55 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 216 MHz against 100. nextpnr reports no hold violation. `usb_clock` fell from 106 to 123 MHz on `eff4a66`, because TXE# now reaches the pad registers on the top edge | `runs/release_ed588b7879/`, `runs/full_design_pnr.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 5.94 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.97 ns against 1.04 ns | `runs/release_ed588b7879/`, `runs/crossing_resets.md` |
+| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad with the zero-hold input delay, the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F`. It fails on `eff4a66` | `runs/release_ed588b7879/summary.md`, `runs/usb_pins.md` |
+| Each external interface has a timing budget with its assumed figures marked | The USB budget is recomputed for the pad registers with the routed TXE# legs (1.161 to 3.529 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.285 to 0.004 ns up to 3.586 to 3.593 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/hram_training.md` |
+| Each unit alone, a third faster than its clock | Channel 76.09 MHz, interpolator 163.0 MHz, trace capture 118.6 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context. Each figure comes from the commit that its record names | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
+| LUT, EBR and multiplier use | 31,701 LUT, 23,395 FF, 125 DP16KD, 112 MULT18X18D, 69 LUT RAM write ports, 53 I/O, 31 IOLOGIC and 14 SIOLOGIC. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept: the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_ed588b7879/`, `runs/utilization.md` |
 | Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath | `runs/filter_response.md` |
-| Stitched output equal to the model, sample for sample | Met on every case of the short and full testbench runs, on all four channels and at the DAC pins | `doc/testplan.rst` |
-| Trace records equal to the model's event list | Met in every short case that plays, with the ring drained over the USB pins, extension records and derived drops included, and in the full-length ring-full case | `doc/testplan.rst` |
-| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.10 and 40.00 MB/s of trace writes with no record dropped, 115.87 MB/s of HyperRAM load against 140 MB/s usable, 165.71 MB/s while CS# is low | `runs/rates.md` |
-| Testbench line coverage of 90% | 98.9% of Verilator's RTL line points (2,187 of 2,211) on `eff4a66`, over the short set and over the full set alike. Every new trace path file is at 98% or more except `hram_controller` (89.6%), whose read time-out the top-level HyperRAM model cannot provoke; the HyperRAM unit bench runs that path. The coverage report fails below 90% | `runs/coverage.md` |
-| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `doc/testplan.rst` |
-| Netlist smoke test | Passes on `fc50fa7` (RTL of `eff4a66`): `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught. It could not run between `04ab6d3` and `fc50fa7`, because the bench did not build for the netlist | `runs/netlist_smoke.md` |
-| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/full_design_pnr.md` |
-| Protocol models | Both pass, and every fault switch is caught, the access time-out and the shell's fence included | Protocol chapter of the specification |
-| `make release` from a clean checkout | Run as one target on `eff4a66` from a clean clone in about 42 minutes. Synthesis, the LPF check, packing, place and route of seeds 1 to 4, line coverage, the four-state run and the rate lines pass. The full-length run passed 65 of 66 cases, because `reg_usb_loss_mid_request_sweep` stopped draining its 123,000-record ring after 5 ms, and the netlist smoke test failed at the bench build. Both causes were fixed in `fc50fa7`, where the sweep passes (1,098 s) and the smoke test passes 7 of 7, each in its own run. The whole target has not been run again on `fc50fa7` | `runs/release_eff4a66fb1/summary.md`, `runs/netlist_smoke.md` |
+| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (71 of 71) and of the short set, on all four channels and at the DAC pins | `runs/release_ed588b7879/summary.md`, `doc/testplan.rst` |
+| Trace records equal to the model's event list | Met in every case that plays, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full case | `runs/release_ed588b7879/summary.md`, `doc/testplan.rst` |
+| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.10 and 40.00 MB/s of trace writes with no record dropped, 115.87 MB/s of HyperRAM load against 140 MB/s usable, 165.71 MB/s while CS# is low | `runs/release_ed588b7879/rates.txt`, `runs/rates.md` |
+| Testbench line coverage of 90% | 98.4% of Verilator's RTL line points (2,319 of 2,356) over the 58 runs of the short set. `hram_controller` is at 89.1%, because the top-level HyperRAM model cannot provoke its read time-out, which the HyperRAM unit bench runs. The coverage report fails below 90% | `runs/release_ed588b7879/coverage.txt` |
+| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ed588b7879/summary.md` |
+| Netlist smoke test | Passes 7 of 7: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught | `runs/release_ed588b7879/summary.md` |
+| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ed588b7879/summary.md` |
+| Protocol models | Both pass, and every fault switch is caught, the access time-out and the shell's fence included. They were not run again for this release, and the training of the read capture is not in them | Protocol chapter of the specification |
+| `make release` from a clean checkout | Every step passes on `ed588b7` in one run. The first run, on `d614793`, failed at the unit utilization, which did not know the `DELAYF` cells, and a second run, on `b7c123e`, passed every step but broke its summary table with the unit table's rules. Both were fixed and the whole target was run again | `runs/release_ed588b7879/` |
 
 ### Open
 
 The design is complete for this release. What remains open is listed below:
-the figures that only a board can give (the CLKDIVF insertion delay, the
-HyperRAM read capture margin and the ODDRX1F latency), the pin timing of the
-USB and HyperRAM interfaces, which rest on assumed figures, and the cases
-that the pins cannot provoke.
+the figures that only a board or a data sheet can give (the CLKDIVF
+insertion delay, the behaviour and step of the delay cells, the ODDRX1F
+latency and the pad figures of every interface), the retrain of the
+HyperRAM capture while the design runs, and the cases that the pins cannot
+provoke.
 
 ### Known issues
 
 | Issue | Reason |
 |---|---|
-| `make release` has not been run end to end on the commit that fixed its two failing steps | The two steps were rerun alone on `fc50fa7` and pass. A full release run takes about 42 minutes |
+| A seed can place and route the same netlist differently from one run to the next | Seed 3 gave `clk_hram` 126.39 MHz in the run of `b7c123e` and 111.66 MHz in the release run of `ed588b7` on the same netlist, while seeds 1, 2 and 4 repeated exactly. A repeat of the release may therefore give other figures for a seed than the README |
+| The protocol models were not run again for release 1.0 and do not model the read capture training | `make model` is outside CI, and the training is covered by the HyperRAM unit bench and the top-level cases |
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No tool in this flow reports the insertion delay of the CLKDIVF clock path, and there has been no board run. The ALIGNWD pulse width and sampling clock are modelled from a partial reading of the documentation |
 | The read capture training rests on an assumed behaviour and step of `DELAYF` | No document read here gives how the cell moves, its 25 ps step or how it samples LOADN and MOVE, which nextpnr times against `clk_hram_90`. The check covers 30% of step error either way |
@@ -175,6 +177,7 @@ that the pins cannot provoke.
 | A trace read response that is running when the `clk_hram` domain resets sends the words it announced, which are not records, and a record already on its way into the upload FIFO when the read pointer passes it can reach the host | The host procedure discards them at its next status read or `TRACE_REWIND` |
 | The write-pointer publication counter of the trace path is not cleared by a core reset | It changes one bit per cycle, so the core copy is valid from its first sample, and clearing it would make `TRACE_WRITE_POINTER` lag by up to 42 ms |
 | `trace_publish_after_write` and `trace_rp_write_passes_read` are not run at the pins | The HyperRAM model cannot delay a write completion or hold a read, and the slot is refilled only after a ring wrap. The trace path unit bench and the trace ring model cover both rules |
+| The training tests and the read data eye come from one reading of the budget's window, and no case counts the records dropped after a failed training | A misreading common to the RTL, the model's eye and the predictions would not be caught. The whole training sweep of the unit bench runs in the release, a few of its points in CI |
 | The ring comparison does not count records that the host never read | `tb/trace_check.py` takes unread positions for deliberate skips. Only `trace_rp_write_meets_core_reset` counts the positions missing from the host's valid records |
 | The core reset sweep across a read-pointer write runs with capture stopped | A core reset clears `TRACE_CONTROL` and the channels, which the model does not follow, so the loss of records in the record FIFO at a core reset is not exercised, and the sweep uses one reset length and one clock phase |
 | Some routed checks name synthesized nets | The crossing clear bounds and the pad reset of the I/O register check use names of the routed netlist. A change that renames one makes `make pnr` fail until the check's table is brought up to date |

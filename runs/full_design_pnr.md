@@ -1,8 +1,51 @@
 # Full design place and route
 
-The full design (`awg_top`) places and routes on the LFE5U-85F-8BG756 with nextpnr-ecp5 0.11.1, the static placer and the default router, once the block RAM and multipliers of each channel are locked to their own quarter of the die. The current figures come from commit `eff4a66`, which carries the trace path, the HyperRAM controller and the window buffer, synthesized with Yosys 0.69 by `make synth` and routed by `make pnr SEED=n` on seeds 1 to 4 side by side. Every clock meets its target on all four seeds, nextpnr reports no hold violation, and the routed-delay checks of the shell (20 bounds) and the HyperRAM PHY (10 bounds) pass on every seed. You repeat a run with `make pnr SEED=n`, which writes its timing and utilization records and the placement picture to `build/flow/pnr/static_seedn/records/`. The sections after this one record how the floorplan was found, on the netlist before the trace path.
+The full design (`awg_top`) places and routes on the LFE5U-85F-8BG756 with nextpnr-ecp5 0.11.1, the static placer and the default router, once the block RAM and multipliers of each channel are locked to their own quarter of the die. The current figures come from the release run of commit `ed588b7` (release 1.0), which adds the USB pad registers and the trained HyperRAM read capture to the design of `eff4a66`, synthesized with Yosys 0.69 and routed on seeds 1 to 4 side by side by `make release`. Every clock meets its target on all four seeds, nextpnr reports no hold violation, and the shell check (26 bounds), the HyperRAM check (16) and the I/O register check (44 pins) pass on every seed. You repeat a run with `make pnr SEED=n`, which writes its timing and utilization records and the placement picture to `build/flow/pnr/static_seedn/records/`. The sections after the first record the run of `eff4a66` and how the floorplan was found, on the netlist before the trace path.
 
-## With the trace path
+## Release 1.0
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| `clk_core` | 40 | 66.63 | 65.52 | 60.01 | 65.38 |
+| `clk_hram` | 100 | 124.97 | 130.45 | 111.66 | 124.30 |
+| `clk_hram_90` | 100 | 299.94 | 283.45 | 216.54 | 308.26 |
+| RWDS capture clock | 100 | 383.44 | 372.86 | 308.45 | 325.73 |
+| `clk_word` | 80 | 223.31 | 270.93 | 197.28 | 191.28 |
+| `usb_clock` | 60 | 85.40 | 86.56 | 86.35 | 93.55 |
+| `clk_ref` | 10 | 255.89 | 310.95 | 313.19 | 270.78 |
+
+| Resource | Used | Device | Requirements' estimate |
+|---|---:|---:|---:|
+| LUT (TRELLIS_COMB) | 31,701 | 83,640 | 45,100 |
+| FF | 23,395 | 83,640 | |
+| DP16KD | 125 | 208 | 138 |
+| MULT18X18D | 112 | 156 | 112 |
+| LUT RAM write ports | 69 | 10,455 | |
+| I/O | 53 | 365 | |
+| IOLOGIC (left and right) | 31 | 224 | |
+| SIOLOGIC (top and bottom) | 14 | 141 | |
+
+`usb_clock` fell from 106.37 to 122.84 MHz on `eff4a66` to 85.40 to 93.55 MHz, because its critical path now ends at a pad register on the top edge, which the TXE# select reaches across the bank. `clk_hram` fell from 125.30 to 137.80 MHz to 111.66 to 130.45 MHz, and on seed 1 its critical path runs from a block RAM output of the record FIFO through the pattern select of the training into `write_word`. The 14 SIOLOGIC hold the USB pad registers and delays.
+
+The routed-delay figures with the least margin:
+
+| Bound | Seeds 1 to 4 | Limit |
+|---|---|---|
+| Word toggle to the phase samplers | 0.84 to 0.97 ns | 0 to 1.04 ns |
+| Core to word data at the bridge | max 2.53 to 3.02 ns | 4.5 ns |
+| Trace crossings, `clk_core` to `clk_hram` | max 2.84 to 3.62 ns | 20 ns |
+| Clear skew of the write pointer on a `clk_hram` reset (upper bound) | 5.39 to 5.94 ns | 10 ns |
+| Clear skew of the register crossing | 0.94 to 1.74 ns | 10 ns |
+| Insertion delay of the RWDS clock that training covers, 25 ps step | from -0.285 to 0.004 ns up to 3.586 to 3.593 ns | must contain 1.0 to 2.5 ns |
+| TXE# legs to the 37 registers it reaches | 1.161 to 3.529 ns | 0.525 to 7.742 ns |
+
+Seed 3 placed and routed the same netlist differently in the release run of `ed588b7` and in an earlier release run of `b7c123e`, whose RTL and netlist are the same: `clk_core` 60.01 against 66.44 MHz and `clk_hram` 111.66 against 126.39 MHz, while seeds 1, 2 and 4 gave the same figures in both runs. So a repeat of a seed can differ, and the figures above are those of the release run.
+
+![Static placement with the floorplan, seed 1](full_design_static_seed1_placement.png)
+
+Blue tiles hold logic, purple ones distributed RAM, green ones block RAM, red ones multipliers and orange ones I/O, and a darker tile holds more cells. The picture is seed 1 of the release run of `ed588b7`.
+
+## With the trace path (`eff4a66`)
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---:|---:|---:|---:|---:|
@@ -50,9 +93,7 @@ The routed-delay figures with the least margin:
 
 The capture offset leaves 0.187 ns at its late end on seeds 2 and 3. That margin rests on the assumed insertion delay of the RWDS clock network, which nextpnr does not model, as the HyperRAM timing budget says.
 
-![Static placement with the floorplan, seed 1](full_design_static_seed1_placement.png)
-
-Blue tiles hold logic, purple ones distributed RAM, green ones block RAM, red ones multipliers and orange ones I/O, and a darker tile holds more cells. The picture is seed 1 of commit `eff4a66`. The purple cluster right of the centre holds the event queues of `trace_capture`, 60 of the 69 distributed RAM write ports.
+The picture of `eff4a66` was replaced by that of the release above.
 
 ## Cause
 

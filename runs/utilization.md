@@ -1,6 +1,6 @@
 # Utilization by unit
 
-The figures below come from `make utilization` in a fresh clone of commit `a17226a`, whose RTL is that of `d31ea13`, with Yosys 0.69. The target synthesizes `awg_top` a second time with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and `scripts/unit_utilization.py` adds up the instances of each unit of the requirements. In a fresh clone the target took 4 min 52 s on a loaded machine, because it also runs `make synth`, whose flattened totals it compares, one after the other. Fresh-clone runs of the target before its last stamp change, on `487f608` and `cd2cd31` with the same RTL, took 4 min 24 s and 4 min 43 s and wrote the same table. With `make synth` already current the target took 1 min 55 s, and a second call with unchanged inputs does nothing (1 s).
+The figures below come from the `make utilization` step of the release run of commit `ed588b7` (`runs/release_ed588b7879/utilization.md`), with Yosys 0.69. The target synthesizes `awg_top` a second time with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and `scripts/unit_utilization.py` adds up the instances of each unit of the requirements. In a fresh clone the target took 4 min 52 s on a loaded machine on commit `a17226a`, because it also runs `make synth`, whose flattened totals it compares. With `make synth` already current it took 1 min 55 s, and a second call with unchanged inputs does nothing (1 s).
 
 ## Result
 
@@ -13,11 +13,11 @@ LUT counts one per LUT4, two per CCU2C and six per TRELLIS_DPR16X4 (four for the
 | Waveform SRAM with ECC x4 | 3,600 | 1,392 | 4 | 64 | 64 | 0 | 0 | 0 |
 | Interpolator x4 | 8,800 | 6,448 | 11,908 | 0 | 0 | 112 | 112 | 0 |
 | DAC bridge and gearboxes | 2,500 | 1,213 | 375 | 4 | 0 | 0 | 0 | 0 |
-| Trace capture | 4,500 | 2,991 | 1,654 | 24 | 20 | 0 | 0 | 60 |
-| HyperRAM controller | 1,800 | 369 | 255 | 4 | 0 | 0 | 0 | 4 |
-| USB bridge, register file and reset sequencing | 3,500 | 4,195 | 2,730 | 2 | 1 | 0 | 0 | 5 |
+| Trace capture | 4,500 | 3,023 | 1,662 | 24 | 20 | 0 | 0 | 60 |
+| HyperRAM controller | 1,800 | 596 | 315 | 4 | 0 | 0 | 0 | 4 |
+| USB bridge, register file and reset sequencing | 3,500 | 4,248 | 2,749 | 2 | 1 | 0 | 0 | 5 |
 | Trigger conditioning and channel sync | 1,200 | 720 | 116 | 0 | 0 | 0 | 0 | 0 |
-| Total | 45,100 | 30,518 | 23,414 | 138 | 125 | 112 | 112 | 69 |
+| Total | 45,100 | 30,830 | 23,501 | 138 | 125 | 112 | 112 | 69 |
 
 The units are made up of these instances below `awg_top`, and the budget chapter of the specification gives the same table:
 
@@ -33,16 +33,16 @@ The units are made up of these instances below `awg_top`, and the budget chapter
 | USB bridge, register file and reset sequencing | `host` with its `supervisor`, `fifo`, `frame` and `crossing`, `registers` own logic, `subsystem.registers`, `subsystem.divider`, `resets` with its four synchronizers, `clocks`, the top level's own cells |
 | Trigger conditioning and channel sync | `subsystem.trigger_conditioning`, `subsystem` own logic, `subsystem.g_channel[c].gate` |
 
-`build/flow/utilization/units.md` also lists every instance with its own figures and its I/O and clock cells (19 ODDR71B in `dac_lanes`, 11 ODDRX1F, 9 DELAYG and a DCCA in `hram.phy`, the two PLLs, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS and two DCCA in `clocks`, and the tristate buffers of the USB and HyperRAM data pins).
+`build/flow/utilization/units.md` also lists every instance with its own figures and its I/O and clock cells (19 ODDR71B in `dac_lanes`, 11 ODDRX1F, 8 DELAYF, 1 DELAYG and a DCCA in `hram.phy`, 10 DELAYG in `host.fifo`, the two PLLs, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS and two DCCA in `clocks`, and the tristate buffers of the HyperRAM data pins). The pad registers of the USB pins are counted as TRELLIS_FF of `host.fifo`, because synthesis maps them to flops that the packer then places in the pads.
 
-Two interface units are about to change: the FIFO bridge of the host port (`host_fifo`, 75 LUT and 5 LUT RAM here) and the HyperRAM controller and PHY. Their rows describe the RTL before that change, and `make utilization` must be run again after it. The first of them landed in `9017f2c`, which moves the USB pin registers into the PIOs. In a fresh clone of `e4d76f4` the script then failed on the 8 TRELLIS_IO cells of the USB data pins, a cell type that it did not know yet, and with TRELLIS_IO added to its I/O cells it gave `host_fifo` 123 LUT, 60 FF and 10 DELAYG, the USB bridge, register file and reset sequencing 4,244 LUT and 2,749 FF, and a total of 30,567 LUT, 922 above the flattened run. Every other row was unchanged.
+The first release run, on `d614793`, failed at this step, because the script did not know the DELAYF cells of the trained HyperRAM capture. `b7c123e` added them, and the table did not change otherwise.
 
 ## Units below their estimate
 
 - The funnel and splice (31%) holds, per channel, one 4-lane merge of the held samples, the decoded body word and one head word at a lane offset of 0 to 3 (506 LUT, 216 FF) and the two history decoders (205 LUT each). Its decoded head buffers sit in the sequencer module, and each candidate holds one head word (`HeadWords` is 1), not up to four.
 - The waveform SRAM with ECC (39%) holds its whole 4,096 x 72 array in 16 DP16KD per channel, so its LUTs are the write-path SECDED encoder (68), the waveform decoder (205) and the read select across the four rows of blocks (75).
 - The DAC bridge and gearboxes (49%, no block RAM against 4) holds a channel select and test-pattern select for 2 x 8 samples, one core cycle of samples in flops for the phase-locked transfer and the half select into 19 lanes, while the gearboxes are ODDR71B cells and the transfer needs no block RAM.
-- The HyperRAM controller (21%, no block RAM against 4) is a burst sequencer that takes each write record from the trace ring as it sends it and passes read words on as they arrive, and its PHY captures reads into 4 LUT RAMs, so no staging memory exists.
+- The HyperRAM controller (33%, no block RAM against 4) is a burst sequencer that takes each write record from the trace ring as it sends it and passes read words on as they arrive, with the read capture training (pattern, sweep and centre) in the same state machine, and its PHY captures reads into 4 LUT RAMs, so no staging memory exists.
 
 The interpolator (73%) keeps its products in the 28 multipliers and its adder trees in carry chains (728 CCU2C per channel). Trace capture (66%) uses 20 block RAMs, 16 for the window buffer and 4 for the two FIFOs, as the budget chapter recounts, and its event queues are the 60 LUT RAMs.
 
@@ -53,21 +53,21 @@ The interpolator (73%) keeps its products in the 28 multipliers and its adder tr
 
 ## Hierarchy kept against flattened
 
-No optimization crosses an instance boundary in the hierarchical run, so constants and unused outputs stay at every port. Its totals are 876 LUT (3.0%) and 78 FF above those of `make synth` on the same RTL, and the block RAM, multiplier and LUT RAM counts are equal, which the script requires.
+No optimization crosses an instance boundary in the hierarchical run, so constants and unused outputs stay at every port. Its totals are 929 LUT (3.1%) and 77 FF above those of `make synth` on the same RTL, and the block RAM, multiplier and LUT RAM counts are equal, which the script requires.
 
 | Cells | Hierarchy kept | Flattened (`make synth`) | Difference |
 |---|---:|---:|---:|
-| LUT | 30,518 | 29,642 | +876 |
-| LUT4 | 21,652 | 20,794 | +858 |
-| CCU2C | 4,226 | 4,217 | +9 |
+| LUT | 30,830 | 29,901 | +929 |
+| LUT4 | 21,922 | 21,001 | +921 |
+| CCU2C | 4,247 | 4,243 | +4 |
 | TRELLIS_DPR16X4 | 69 | 69 | 0 |
-| TRELLIS_FF | 23,414 | 23,336 | +78 |
+| TRELLIS_FF | 23,501 | 23,424 | +77 |
 | DP16KD | 125 | 125 | 0 |
 | MULT18X18D | 112 | 112 | 0 |
 
 The excess is spread over the units in a way that this run cannot show, so a unit's figure is an upper bound of its share of the flattened design, not an exact part of it.
 
-The flattened LUT figure is the "Total LUT4s" line that nextpnr-ecp5 prints before packing. To tie it to the TRELLIS_COMB figure of the place-and-route records, the `make synth` netlist of the same RTL was packed by hand (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/awg.lpf --pack-only --write`) into this run's own build folder:
+The flattened LUT figure is the "Total LUT4s" line that nextpnr-ecp5 prints before packing. To tie it to the TRELLIS_COMB figure of the place-and-route records, the `make synth` netlist of the RTL of `d31ea13`, before the two interface changes, was packed by hand (`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/awg.lpf --pack-only --write`) into this run's own build folder:
 
 ```
 Info:     Total LUT4s:     29642/83640    35%
@@ -78,7 +78,7 @@ Info:          RAMW LUTs:    138/20910     0%
 Info: 	        TRELLIS_COMB:   31422/  83640    37%
 ```
 
-Of the 31,422 TRELLIS_COMB cells, 10,194 are in carry mode, 1,760 more than the 4,217 CCU2C of Yosys give, because the packer inserts feed cells at the ends of carry chains, and 20,814 are logic LUTs, 20 more than Yosys's LUT4. The LUT column here leaves both out. The routed records of `eff4a66` give 31,364 TRELLIS_COMB on the RTL before `d31ea13`.
+Of the 31,422 TRELLIS_COMB cells, 10,194 are in carry mode, 1,760 more than the 4,217 CCU2C of Yosys give, because the packer inserts feed cells at the ends of carry chains, and 20,814 are logic LUTs, 20 more than Yosys's LUT4. The LUT column here leaves both out. The routed records of `eff4a66` give 31,364 TRELLIS_COMB on the RTL before `d31ea13`, and the release records of `ed588b7` give 31,701.
 
 ## Method
 
