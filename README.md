@@ -142,7 +142,7 @@ documents and run records. A row that names another run says so.
 | Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ed588b7879/summary.md` |
 | Netlist smoke test | Passes 7 of 7: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught | `runs/release_ed588b7879/summary.md` |
 | Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ed588b7879/summary.md` |
-| Protocol models | Both pass, and every fault switch is caught, the access time-out and the shell's fence included. They were not run again for this release, and the training of the read capture is not in them | Protocol chapter of the specification |
+| Protocol models | Both pass with `make model` on a clean clone of `54c156a`, whose models are those of release 1.0, and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture is not in them | Protocol chapter of the specification |
 | `make release` from a clean checkout | Every step passes on `ed588b7` in one run. The first run, on `d614793`, failed at the unit utilization, which did not know the `DELAYF` cells, and a second run, on `b7c123e`, passed every step but broke its summary table with the unit table's rules. Both were fixed and the whole target was run again | `runs/release_ed588b7879/` |
 
 ### Open
@@ -159,7 +159,7 @@ provoke.
 | Issue | Reason |
 |---|---|
 | A seed can place and route the same netlist differently from one run to the next | Seed 3 gave `clk_hram` 126.39 MHz in the run of `b7c123e` and 111.66 MHz in the release run of `ed588b7` on the same netlist, while seeds 1, 2 and 4 repeated exactly. A repeat of the release may therefore give other figures for a seed than the README |
-| The protocol models were not run again for release 1.0 and do not model the read capture training | `make model` is outside CI, and the training is covered by the HyperRAM unit bench and the top-level cases |
+| The protocol models do not model the read capture training | The training is covered by the HyperRAM unit bench and the top-level cases. `make model` runs outside CI |
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No tool in this flow reports the insertion delay of the CLKDIVF clock path, and there has been no board run. The ALIGNWD pulse width and sampling clock are modelled from a partial reading of the documentation |
 | The read capture training rests on an assumed behaviour and step of `DELAYF` | No document read here gives how the cell moves, its 25 ps step or how it samples LOADN and MOVE, which nextpnr times against `clk_hram_90`. The check covers 30% of step error either way |
