@@ -9,3 +9,16 @@
 | `ed588b7` | Every step passed | Seeds 1, 2 and 4 repeated the figures of `b7c123e` exactly. Seed 3 did not (`clk_hram` 111.66 against 126.39 MHz, `clk_core` 60.01 against 66.44 MHz) on the same netlist, so a seed's result can change from one run to the next |
 
 The placement picture of seed 1 is `runs/full_design_static_seed1_placement.png`. The routed netlists, logs and bitstreams stay in the build folder.
+
+## Runs before the release
+
+Before the first release run, the four seeds were routed once with `make pnr` on a clean clone of `989cf01`, which holds the RTL of the release. Every clock met its target, no hold violation was reported, and every seed passed the shell (26), HyperRAM (16) and I/O register (44) checks. Its figures equal those of `b7c123e`, seed 3 included (`clk_hram` 126.39 MHz), so the seed-3 result of the release run is the one that differs.
+
+`.ci/run` on a clean clone of `e75cd9c` passed, but `make test` took 1,163 s while other jobs loaded the machine, and the planted-fault check spent 266 s repeating the short testbench run of the same tree as its baseline:
+
+```
+faults: baseline tb-short passes (266 s)
+ci: make test took 1163 s and exited 0
+```
+
+`610c54d` lets the fault check take the short run that `make test` has just passed as that baseline. `make test` then took 522 s on `bb9c604` and 487 s on `54c156a`, each on a clean clone with an empty HOME.
