@@ -96,6 +96,10 @@ port carries that clock's phase.
      - out
      - 4 x 2
      - ECC flags as in the trace record
+   * - ``event_condition``
+     - out
+     - 4
+     - Trigger condition as in bit 12 of the trace record
 
 Events are given in the cycle in which the funnel word that holds the new
 segment's first sample leaves the funnel, which is the cycle the trace record
@@ -162,8 +166,8 @@ acted on in ``reg_phase`` cycles.
      - Codeword bits to invert after encoding
    * - ``trigger``
      - in
-     - TriggerConditions
-     - Taken trigger, one cycle, after holdoff
+     - 2
+     - Taken trigger of condition k in bit k, one cycle, after the holdoff
    * - ``committing``, ``commit_passed``, ``commit_failed``
      - out
      - 1 each
@@ -192,9 +196,9 @@ acted on in ``reg_phase`` cycles.
      - out
      - 4 x 16
      - Funnel word W[n], lane 0 earliest, bit 0 the marker
-   * - ``event_valid``, ``event_code``, ``event_entry``, ``event_offset``, ``event_ecc``
+   * - ``event_valid``, ``event_code``, ``event_entry``, ``event_offset``, ``event_ecc``, ``event_condition``
      - out
-     - 1, 3, 9, 2, 2
+     - 1, 3, 9, 2, 2, 1
      - Boundary event dated by the current ``stream`` word
 
 Register map
@@ -207,8 +211,9 @@ an unmapped address and a write to a read-only register (R) get the error
 response. They change nothing, a read returns 0, and the response frame has
 status 1. A read of a write-only register (W) returns 0 with no error. The
 subsystem and the shell decode follow the same rule. In a channel block only
-the ``TABLE`` words of entries below the table depth are listed (``0x0400``
-to ``0x05FF`` at 256 entries), and the ``WAVE`` words fill ``0x2000`` to
+the ``TABLE`` words of entries below the table depth of 280 are listed
+(``0x0400`` to ``0x062F``), so a ``TABLE`` word of entry 280 or above
+(``0x0630`` to ``0x07FF``) is unmapped, and the ``WAVE`` words fill ``0x2000`` to
 ``0x3FFF``. A command or memory write that the channel refuses sets
 ``REFUSED`` and is not an error response.
 
@@ -246,7 +251,7 @@ Subsystem global registers
    * - ``0x000001``
      - ``CONFIG``
      - R
-     - Channels (3:0), table depth (15:4), trigger conditions (17:16), history words H (20:18), trigger cut delay D (24:21)
+     - Channels (3:0, 4), table depth (15:4, 280), trigger conditions (17:16, 2), history words H (20:18, 1), trigger cut delay D (24:21, 4), so the register reads ``0x00861184``
    * - ``0x000002``
      - ``SCRATCH``
      - RW
@@ -258,7 +263,7 @@ Subsystem global registers
    * - ``0x000004``
      - ``SYNC_TRIGGER``
      - W
-     - Bits 3:0 raise a software trigger on the selected channels in one cycle
+     - Bits 3:0 raise a software trigger of condition 0, and bits 7:4 one of condition 1, on the selected channels in one cycle
    * - ``0x000005``
      - ``SYNC_STOP``
      - W
@@ -312,7 +317,7 @@ below.
    * - ``0x0004``
      - ``TRIGGER``
      - RW
-     - Condition 0 source (2:0, 0 none, 1 software, 2 to 5 pin 0 to 3, 6 any pin), holdoff in cycles (23:8, values below 16 act as 16)
+     - Condition 0 source (2:0, 0 none, 1 software, 2 to 5 pin 0 to 3, 6 any pin, 7 none), holdoff in cycles (23:8, values below 16 act as 16)
    * - ``0x0005``
      - ``IDLE_VALUE``
      - RW
@@ -333,6 +338,10 @@ below.
      - ``BOUNDARY_COUNT``
      - R
      - Boundaries since RUN, wrapping
+   * - ``0x000A``
+     - ``TRIGGER_1``
+     - RW
+     - Condition 1 source and holdoff, in the fields of ``TRIGGER``
    * - ``0x0400`` + 2e
      - ``TABLE`` e, low
      - W
@@ -554,10 +563,16 @@ Requests that meet
      - Refused
    * - Write to ``CHANNEL_ENABLE`` that stops a channel that is armed, playing or committing
      - The bit for that channel is refused and kept at 1, and ``REFUSED`` is set
-   * - Pin trigger and software trigger in the same cycle
-     - They are one trigger, taken once
+   * - Pin trigger and software trigger of one condition in the same cycle
+     - They are one trigger of that condition, taken once
    * - Trigger during the holdoff
-     - Ignored
+     - Ignored. The window runs from the channel's last taken trigger of either condition
+   * - Candidates of both conditions of a channel in the same cycle, from one pin, from ``SYNC_TRIGGER`` bits c and c + 4, or from two sources
+     - Each is taken if its own holdoff has passed since the channel's last taken trigger, both in the same cycle. The entry's modes then decide as the priority table of the playback rules gives, and bit 12 of the record names the condition
+   * - ``TABLE`` write of entry 280 or above
+     - Error response, nothing written, ``REFUSED`` unchanged
+   * - Register access while COMMIT runs (up to 2,521 cycles)
+     - Reads are answered. COMMIT and RUN are refused and set ``REFUSED``. A memory write is accepted, holds COMMIT for its cycle and makes the next RUN refused. STOP ends COMMIT with neither pass nor fail
    * - STOP in the cycle a boundary or trigger takes effect
      - STOP wins, the channel goes idle and writes a stop record
    * - Register access while the subsystem is in reset

@@ -83,9 +83,9 @@ bits recomputed from the received data.
 Sequence table entry
 ~~~~~~~~~~~~~~~~~~~~
 
-An entry is one 64-bit payload protected by the same code. The entry index is
-9 bits wide in every field and register, so the later table of 280 entries
-and its second trigger condition fit without a format change.
+An entry is one 64-bit payload protected by the same code. The table holds
+280 entries, so the entry index is 9 bits wide in every field and register,
+and entries 0 to 279 can be named anywhere an index is allowed.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ and its second trigger condition fit without a format change.
      - Action on trigger condition 0 (0 none, 1 jump, 2 branch at end, 3 reserved)
    * - 4:3
      - ``mode_1``
-     - Action on trigger condition 1, reserved for the later netlist and 0 now
+     - Action on trigger condition 1, coded as ``mode_0``
    * - 16:5
      - ``start_word``
      - First waveform word of the segment
@@ -121,7 +121,8 @@ and its second trigger condition fit without a format change.
      - reserved
      - Must be 0
 
-Both trigger conditions share the jump target. The segment occupies words
+Both trigger conditions share the jump target, so the two modes decide only
+when the target starts. The segment occupies words
 ``start_word`` to ``start_word + ceil(length / 4) - 1``, and the last word
 holds 1 to 4 valid samples. Samples beyond the length in the last word are
 never played.
@@ -147,7 +148,7 @@ that record.
      - Channel
    * - 28:26
      - Event code
-     - Upper timestamp bits 41:13
+     - Upper timestamp bits 40:12
    * - 25:17
      - Entry that starts, the entry that ended for codes 5 and 7, or the entry with the error for code 6
      -
@@ -157,15 +158,18 @@ that record.
    * - 14:13
      - ECC flags, bit 13 corrected error, bit 14 uncorrectable error
      -
-   * - 12:0
-     - Timestamp bits 12:0
+   * - 12
+     - Trigger condition of a start, jump or branch, 0 for other codes
+     -
+   * - 11:0
+     - Timestamp bits 11:0
      -
 
 The timestamp counts core cycles from the start of trace capture, and a
 boundary is dated by the cycle in which the word holding the new segment's
 first sample leaves the funnel. The ECC flags report the errors found in the
 words played by the pass that the boundary closes. An extension record
-carries timestamp bits 41:13 and is written before a channel's next boundary
+carries timestamp bits 40:12 and is written before a channel's next boundary
 record whenever those bits have changed since that channel's last stored
 record. An extension is also forced before a channel's next stored record
 after any dropped record, after a HyperRAM reset and at trace start, and the
@@ -337,15 +341,23 @@ A jump or branch target starts its first pass, and so does a successor.
 Triggers
 ~~~~~~~~
 
-Each channel has one trigger condition now. Its source is selected by the
-channel's ``TRIGGER`` register, and the pin conditioning (edge select and
-glitch filter) is shared by the channels. A conditioned trigger is *taken*
-in a core cycle t. Pulses closer than the channel's holdoff (at least 16
-cycles) to the previous taken pulse are ignored, whatever the effect of that
-previous pulse was.
+Each channel has two trigger conditions, 0 and 1. Condition 0 takes its
+source from the channel's ``TRIGGER`` register and condition 1 from
+``TRIGGER_1``, and each register also holds its condition's holdoff. The pin
+conditioning (edge select and glitch filter) is shared by the channels and
+the conditions. A conditioned trigger of a condition is *taken* in a core
+cycle t. The two conditions of a channel share one holdoff window: a pulse
+of condition k is ignored when it comes fewer than holdoff k cycles (at
+least 16) after the last cycle in which the channel took a trigger of either
+condition, whatever the effect of that trigger was. Both conditions can be
+taken in the same cycle, and that cycle then starts the window once. Any two
+cycles in which a channel takes a trigger are therefore at least 16 cycles
+apart.
 
-The trigger cut delay D is 4 cycles. A trigger taken in cycle t acts at word
-t + D, and the entry that owns lane 3 of W[t + D - 1] decides what happens.
+The trigger cut delay D is 4 cycles for both conditions. A trigger taken in
+cycle t acts at word t + D, and the entry that owns lane 3 of W[t + D - 1]
+decides what happens, through its ``mode_0`` for condition 0 and its
+``mode_1`` for condition 1.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +365,7 @@ t + D, and the entry that owns lane 3 of W[t + D - 1] decides what happens.
    * - State or mode of that entry
      - Effect
    * - Channel armed, not started
-     - W[t + D] starts entry 0 at lane 0
+     - W[t + D] starts entry 0 at lane 0, for a trigger of either condition
    * - Jump mode
      - W[t + D] starts the jump target at lane 0, and the rest of the current pass is not played
    * - Branch-at-end mode
@@ -363,19 +375,58 @@ t + D, and the entry that owns lane 3 of W[t + D - 1] decides what happens.
 
 The latency from a taken trigger to the first target sample at the funnel is
 therefore exactly D cycles in jump mode and at the armed start, for every
-lane offset and every channel. A branch-at-end trigger counts for a pass if
-it is taken no later than cycle e - D, where W[e] holds the first sample after
-that pass. A later trigger acts on the entry that owns lane 3 of W[t + D - 1], in that
-entry's own mode, which is the next pass of the same entry or the entry that
-follows. This rule also covers a pass that has just begun: a trigger taken
-one cycle after a natural boundary acts on the new entry. When a jump cut
-falls exactly where a pass ends, one jump record is written and no loop or
-successor record.
+lane offset, every channel and both conditions. A branch-at-end trigger
+counts for a pass if it is taken no later than cycle e - D, where W[e] holds
+the first sample after that pass. A later trigger acts on the entry that
+owns lane 3 of W[t + D - 1], in that entry's own mode, which is the next pass
+of the same entry or the entry that follows. This rule also covers a pass
+that has just begun: a trigger taken one cycle after a natural boundary acts
+on the new entry. When a jump cut falls exactly where a pass ends, one jump
+record is written and no loop or successor record.
+
+When both conditions are taken in one cycle, or a trigger comes while a
+branch is already counted for the pass, the outcome follows from the modes
+of the deciding entry as below. A jump always wins, because it acts at
+W[t + D] and the branch would act later. Bit 12 of the start, jump or
+branch record names the condition that caused it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triggers at the decision
+     - Outcome
+     - Condition in the record
+   * - Both conditions, channel armed
+     - Start
+     - 0
+   * - Both conditions, the same mode on both
+     - That mode, once
+     - 0
+   * - Both conditions, jump on one and branch at end on the other
+     - Jump
+     - The one in jump mode
+   * - Both conditions, a trigger mode on one only
+     - That condition's mode
+     - That condition
+   * - One condition in jump mode, a branch already counted for the pass
+     - Jump, and the counted branch is dropped with the pass
+     - The one in jump mode
+   * - One condition in branch-at-end mode, a branch already counted for the pass
+     - None, the counted branch stands
+     - The condition of the counted branch, in the branch record
+
+The same table holds in the boundary's own decision cycle e - D, the last
+cycle in which a branch still counts. There a jump on one condition and a
+branch on the other give a jump at W[e], so the samples of the ending pass
+that W[e] would have carried are not played, and the target starts at
+lane 0. A branch alone in that cycle lets the pass finish and starts the
+target at the pass's own splice offset.
 
 A branch taken into an entry J makes J the next entry, so a trigger that
 arrives once J has started must reach J's own jump target with the same
-latency D. The holdoff guarantees that such a trigger is at least 16 cycles
-after the branch trigger.
+latency D. The shared holdoff window guarantees that such a trigger is at
+least 16 cycles after the branch trigger, whichever conditions the two
+triggers belong to.
 
 Errors
 ~~~~~~
@@ -407,7 +458,7 @@ these holds:
 * Entry 0 is not valid, or has an uncorrectable error.
 * A valid entry has a length below 64 or above 16,384 samples, or a
   segment that does not end inside the 4,096-word memory.
-* A valid entry has a non-zero reserved field or ``mode_1``, or ``mode_0``
+* A valid entry has a non-zero reserved field, or ``mode_0`` or ``mode_1``
   of 3.
 * A valid entry names a successor (other than 511) or, with a trigger mode
   set, a jump target that is not below the table depth or names an entry
@@ -419,6 +470,13 @@ reference to such an entry passes. Entries are checked in index order, and
 within an entry the checks run in the order length, memory range, reserved
 fields, successor and jump target, each index being checked for range before
 validity. The first failure is reported.
+
+The table depth is 280. A successor from 280 to 510, or a jump target from
+280 to 511 in an entry with a trigger mode, fails with reason 4 at the entry
+that names it. The ``TABLE`` words of entries 280 and above are not mapped,
+so a write to one gets the error response and writes nothing. Entries 256 to
+279 are ordinary entries in every role, as jump targets, successors and
+looping entries alike.
 
 RUN arms a channel whose last COMMIT passed. RUN is refused while a COMMIT
 runs, after a failed COMMIT, and while the memories have been written since

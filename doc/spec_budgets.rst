@@ -22,11 +22,12 @@ Trace record rate
 Every boundary of every channel writes one 32-bit boundary record, in the
 format given in the section on trace records. A channel also writes an
 extension record before its next boundary record whenever timestamp bits
-41:13 have changed, which happens at most once every 2^13 = 8,192 core cycles
+40:12 have changed, which happens at most once every 2^12 = 4,096 core cycles
 while records are dense.
 
 The shortest segment is 64 samples, which plays in 16 core cycles. The
-holdoff counts from the last taken trigger, so a 64-sample entry in jump mode
+holdoff counts from the last taken trigger of either condition, so a
+64-sample entry in jump mode
 that is cut every 17 cycles ends naturally after 16 cycles and is cut one
 cycle later. That gives two boundaries in 17 cycles, which is the highest
 legal rate. A trigger period of 16 cycles makes the cut coincide with the
@@ -48,15 +49,17 @@ natural end, and longer periods give fewer boundaries per cycle.
      - 18.82 million
      - 75.3 MB/s
    * - Extension records, upper bound
-     - 1 in 8,192 cycles
-     - 0.020 million
-     - 0.08 MB/s
+     - 1 in 4,096 cycles
+     - 0.039 million
+     - 0.16 MB/s
 
-The worst legal case with its extension records writes 75.4 MB/s. The
+The worst legal case with its extension records writes 75.5 MB/s. The second
+trigger condition adds no boundaries to it, because a channel's two
+conditions share one holdoff window. The
 requirements allow 80 MB/s for trace writes at the shortest segments, which
 is the rate that 64-bit records would give there (10.0 million records of 8
 bytes). The budget keeps the 80 MB/s allowance. The 32-bit record format
-leaves 4.6 MB/s of it unused at the worst legal case.
+leaves 4.5 MB/s of it unused at the worst legal case.
 
 HyperRAM load
 ~~~~~~~~~~~~~
@@ -72,13 +75,13 @@ of 40 MB/s is the requirements' assumed figure for the USB bridge.
      - Upload reads
      - Load against 140 MB/s
    * - Minimum segments
-     - 40.1 MB/s
+     - 40.2 MB/s
      - 40 MB/s
-     - 80.1 MB/s (57%)
+     - 80.2 MB/s (57%)
    * - Worst legal case
-     - 75.4 MB/s
+     - 75.5 MB/s
      - 40 MB/s
-     - 115.4 MB/s (82%)
+     - 115.5 MB/s (83%)
 
 The 140 MB/s usable figure is the requirements'. The arithmetic below checks
 what it asks of the controller. An 8-bit bus at 100 MHz DDR moves 200 MB/s
@@ -187,7 +190,7 @@ for its width and depth.
      - 16
      - 64
    * - Sequence table
-     - 256 x 72
+     - 280 x 72
      - 512 x 36, 2 wide
      - 2
      - 8
@@ -228,7 +231,8 @@ for its width and depth.
      - 134 of 208 (64%)
 
 The plan's total was 138, with 24 blocks for trace capture where this count
-needs 20. The remaining 74 blocks are the margin for the later netlist drop.
+needs 20. The table of 280 entries still fits the two blocks of each
+channel, so the count is unchanged and 74 blocks remain free.
 
 Note that the FPGA version of ``sram_2p`` marks its array ``no_rw_check``.
 Its ports never read and write one address in the same cycle, because the

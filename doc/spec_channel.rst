@@ -99,6 +99,14 @@ the boundary word. At the boundary it chooses by the rules of the playback
 section. Note that a jump has priority over a boundary that falls in the
 same word, so a cut at the end of a pass writes one jump record only.
 
+Each condition's trigger bit is matched against its own mode of the current
+entry, and the matches of the two conditions are merged into one jump hit
+and one branch hit before the select, so the second condition adds no stage
+to the decision. The sequencer also picks the condition that the record will
+name, by the priority table of the playback section, and keeps the condition
+of a counted branch in a flag beside the pending-branch flag until the
+branch takes effect.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,7 +190,8 @@ is complete in the tenth cycle after the decision.
      -
 
 Sixteen cycles are enough because every pass is at least 16 words long and
-every taken trigger is at least 16 cycles after the previous one. The
+every taken trigger is at least 16 cycles after the previous one, of either
+condition, because the two conditions share one holdoff window. The
 refill after a natural boundary needs nothing for a trigger in the very next
 cycle, because the successor's target and its head have moved into the
 current target slots. A jump one cycle after a natural boundary restarts the
@@ -273,10 +282,12 @@ the command.
    * - Copy, five per good valid entry
      - 5V
    * - Total
-     - 4T + 1 + 5V, at most 2,305 for T = 256 and 2,521 for T = 280
+     - 4T + 1 + 5V, at most 2,521 for T = 280
 
-A failure of entry 0 keeps ``committing`` high for T + 1 cycles. At 40 MHz
-the longest COMMIT takes 63 µs with the later table.
+A failure of entry 0 keeps ``committing`` high for T + 1 = 281 cycles. At
+40 MHz the longest COMMIT takes 63.0 µs. During it every register read is
+answered, a COMMIT or RUN is refused, STOP ends it with neither pass nor
+fail, and a memory write is accepted as the command table says.
 
 Block RAM
 ~~~~~~~~~

@@ -45,27 +45,40 @@ gives a conditioned edge if the edge select allows that direction. The
 filter runs whatever the edge select, so you can turn a pin on at any time
 without getting a false edge from its current level.
 
-Each channel then selects its source with its ``TRIGGER`` register. A
-software trigger from ``SYNC_TRIGGER`` counts for every source except 0,
-so source 1 is the software trigger alone and sources 2 to 6 take the
-software trigger as well as their pins. A pin edge and a software trigger
-in the same cycle are one candidate. The channel takes a candidate in the
-next cycle when both of these hold:
+Each condition of a channel selects its source with its own register,
+``TRIGGER`` for condition 0 and ``TRIGGER_1`` for condition 1. A software
+trigger counts for every source except 0. ``SYNC_TRIGGER`` bit c raises it
+for condition 0 of channel c and bit c + 4 for condition 1, so source 1 is
+the software trigger alone and sources 2 to 6 take the software trigger as
+well as their pins. A pin edge and a software trigger of one condition in
+the same cycle are one candidate of that condition. The channel takes a
+candidate of condition k in the next cycle when both of these hold:
 
-* At least the holdoff has passed since the channel's last taken trigger.
-  The holdoff is the ``TRIGGER`` field, or 16 when the field is below 16.
-  A candidate in cycle c is taken in cycle c + 1 when c + 1 - t0 is at
-  least the holdoff, where t0 is the last taken cycle. An ignored candidate
-  does not restart the holdoff, and after a reset the first candidate is
-  taken.
+* At least holdoff k has passed since the channel's last taken trigger of
+  either condition. Holdoff k is the field of that condition's register, or
+  16 when the field is below 16. A candidate in cycle c is taken in cycle
+  c + 1 when c + 1 - t0 is at least holdoff k, where t0 is the last cycle in
+  which the channel took a trigger of either condition. An ignored candidate
+  does not restart the window, and after a reset the first candidate of
+  each condition is taken.
 * The channel's clock gate is open in the taken cycle, so that the channel
   sees the pulse. A trigger for a stopped channel is dropped and does not
   start a holdoff.
 
-The taken trigger is a one-cycle pulse on the channel's ``trigger`` input,
-and it is the cycle t of the playback rules. All four channels share the
-pin conditioning, so a pin edge gives the same t on every channel that
-selects that pin.
+Candidates of both conditions in the same cycle are judged against the same
+t0, each with its own holdoff. When both pass, both are taken in the same
+cycle, which becomes the new t0. A pin edge selected by both conditions, or
+a ``SYNC_TRIGGER`` write with bits c and c + 4 set, therefore gives both
+conditions in one cycle when both holdoffs have passed, and only the
+condition whose holdoff has passed when they differ. Because the window is
+shared, any two taken cycles of a channel are at least 16 cycles apart, which
+the read-ahead of the sequencer and the trace budget rely on.
+
+The taken triggers are one-cycle pulses on the channel's two-bit ``trigger``
+input, bit k for condition k, and the taken cycle is the cycle t of the
+playback rules. All four channels and both conditions share the pin
+conditioning, so a pin edge gives the same t on every channel and every
+condition that selects that pin and passes its holdoff.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
@@ -136,7 +149,9 @@ and the taken-trigger flop at edge k + M + 2. A software trigger is counted
 in the ``reg_phase`` cycle of its pulse and taken in the cycle after it, as
 the register timing below shows.
 
-From the taken cycle on the latency is the same for every trigger. In jump
+The two conditions have the same stages, so these figures hold for
+condition 1 exactly as for condition 0, on every channel. From the taken
+cycle on the latency is the same for every trigger of either condition. In jump
 mode and at the armed start, the first target word leaves the funnel in
 cycle t + 4 with its boundary event, and its lane 0 sample leaves the
 interpolator unfiltered as output 5 of the word in cycle t + 12.
@@ -238,7 +253,8 @@ reset.
 
 ``SYNC_RUN``, ``SYNC_TRIGGER`` and ``SYNC_STOP`` drive the inputs of every
 selected channel from the same access, so the channels act in the same
-cycle 3 and a software trigger is taken in the same cycle 4 on all of them.
+cycle 3 and a software trigger is taken in the same cycle 4 on all of them,
+for each condition whose holdoff has passed.
 ``CYCLE_LOW`` returns the number of the cycle that makes the access
 (cycle 1 above), counted from the first cycle after the core reset. The
 counter advances by two at every divided-clock edge, so you always read an
@@ -337,7 +353,7 @@ synchronously to ``clk``. It clears the control state of the subsystem:
 * Every register returns to its reset value: ``CHANNEL_ENABLE`` to
   ``0xF`` and all other registers, held low words, arms, counters, sticky
   bits and ``CYCLE_LOW`` to 0. ``PIN_CONFIG`` 0 turns every pin off, and
-  ``TRIGGER`` 0 selects no source.
+  ``TRIGGER`` and ``TRIGGER_1`` of 0 select no source.
 * The synchronizers, filters and filtered levels go to 0, and the holdoff
   counters to their end, so the first candidate after the reset is taken.
 * The interpolator histories and output registers go to 0. The output

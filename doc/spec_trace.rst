@@ -41,7 +41,7 @@ records in the formats chapter.
 Timestamp and capture control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timestamp is a 42-bit count of core cycles in ``trace_capture``. A write
+The timestamp is a 41-bit count of core cycles in ``trace_capture``. A write
 to ``TRACE_CONTROL`` with bit 0 set gives a ``capture_start`` pulse in the
 core cycle in which the write takes effect, and the timestamp is 0 in the
 next cycle. Capture is enabled from that next cycle on, and every channel
@@ -59,7 +59,7 @@ is never separated from its boundary record. The ``TRACE_DROPPED`` counters
 are cleared only by the core reset, never by ``capture_start``, so you read
 them before and after a capture and take the difference.
 
-The timestamp wraps after 2^42 cycles (30.5 hours at 40 MHz). The upper
+The timestamp wraps after 2^41 cycles (15.3 hours at 40 MHz). The upper
 bits in the extension records then start again at 0, and the merge order
 stays correct across the wrap.
 
@@ -67,12 +67,12 @@ Record writer
 ~~~~~~~~~~~~~
 
 Each channel has an event queue of 16 entries in LUT RAM (15
-``TRELLIS_DPR16X4`` per channel) that holds the event fields and the 42-bit
-timestamp. The merge takes the oldest head, and the lowest channel among
+``TRELLIS_DPR16X4`` per channel) that holds the 17 bits of event fields
+(the condition among them) and the 41-bit timestamp. The merge takes the oldest head, and the lowest channel among
 heads of equal timestamp, so records leave in the order of the trace record
 format. It loads the chosen event into a pick register, and the record
 writer decides from there. When the channel owes an extension, or the upper
-timestamp bits (41:13) differ from those of the channel's last stored
+timestamp bits (40:12) differ from those of the channel's last stored
 boundary record, the writer first offers the extension record and then the
 boundary record in the next cycle. Otherwise it offers the boundary record
 alone. The writer thus offers at most one record per cycle, takes one cycle
