@@ -310,6 +310,26 @@ def remove(arguments):
     print(f"remove: {note}")
 
 
+def changed_lines(revision):
+    """Return the (file, line number) pairs that were added or rewritten since revision."""
+    result = subprocess.run(["git", "diff", "-U0", "--no-color", revision, "--"], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"draw: git diff against {revision} failed: {result.stderr.strip()}")
+    changed = set()
+    name = None
+    for line in result.stdout.splitlines():
+        if line.startswith("+++ "):
+            name = line[6:] if line.startswith("+++ b/") else None
+        elif line.startswith("@@") and name:
+            match = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+            if not match:
+                sys.exit(f"draw: cannot parse the diff hunk header {line!r}")
+            first, count = int(match.group(1)), int(match.group(2) or 1)
+            changed.update((name, number) for number in range(first, first + count))
+    return changed
+
+
 def draw(arguments):
     rows = read_table()
     taken = {(row["file"], row["line"].strip()) for row in rows}
@@ -321,6 +341,9 @@ def draw(arguments):
         operators = arguments.operators.split(",") if arguments.operators else None
         pool = [item for item in candidates(ROOT, group, files, operators)
                 if (item[0], item[2].strip()) not in taken]
+        if arguments.changed_since:
+            changed = changed_lines(arguments.changed_since)
+            pool = [item for item in pool if (item[0], item[1]) in changed]
         lines = sorted({(item[0], item[1]) for item in pool})
         print(f"draw: {group}, {len(lines)} candidate lines in {len(source_files(ROOT, group))} files")
         for _ in range(count):
@@ -555,6 +578,8 @@ def main():
     parser_draw.add_argument("--flow", type=int, default=0)
     parser_draw.add_argument("--files", default="", help="comma-separated path patterns the draw is limited to")
     parser_draw.add_argument("--operators", default="", help="comma-separated operators the draw is limited to")
+    parser_draw.add_argument("--changed-since", default="",
+                             help="limit the draw to lines added or rewritten since this git revision")
     parser_check = commands.add_parser("check")
     parser_check.add_argument("--rows", default="")
     parser_check.add_argument("--jobs", type=int, default=6)
