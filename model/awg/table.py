@@ -109,14 +109,14 @@ def entry_fault(entry, entries, depth):
         return COMMIT_BAD_LENGTH
     if entry.start_word + entry.words > WAVE_WORDS:
         return COMMIT_OUTSIDE_MEMORY
-    if entry.reserved or entry.mode_1 or entry.mode_0 == MODE_RESERVED:
+    if entry.reserved or MODE_RESERVED in (entry.mode_0, entry.mode_1):
         return COMMIT_RESERVED_FIELD
 
     # Check references, successor first
     references = []
     if entry.successor != END_OF_SEQUENCE:
         references.append(entry.successor)
-    if entry.mode_0 != MODE_NONE:
+    if entry.mode_0 != MODE_NONE or entry.mode_1 != MODE_NONE:
         references.append(entry.jump_target)
     for reference in references:
         if reference >= depth:

@@ -24,7 +24,7 @@ def test_example_case(tmp_path):
     for c in range(4):
         assert len(files[f"channel{c}_stream.txt"]) == 600
         assert len(files[f"channel{c}_wave.hex"]) == 4096
-        assert len(files[f"channel{c}_table.hex"]) == 256
+        assert len(files[f"channel{c}_table.hex"]) == 280
     assert len(files["dac0_lanes.txt"]) == len(files["dac1_lanes.txt"]) == 1200
 
     # Channel 0 starts in W[7] with sample 0 marked, then 200, 400 and 600

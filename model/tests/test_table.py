@@ -53,12 +53,29 @@ def test_commit_bad_entries():
     assert result([GOOD, pack_entry(length=68, start_word=4079)]) == (True, 0, COMMIT_PASS)
 
     assert result([GOOD, pack_entry(length=64, reserved=4)]) == (False, 1, COMMIT_RESERVED_FIELD)
-    assert result([GOOD, pack_entry(length=64, mode_1=1)]) == (False, 1, COMMIT_RESERVED_FIELD)
     assert result([GOOD, pack_entry(length=64, mode=3)]) == (False, 1, COMMIT_RESERVED_FIELD)
+    assert result([GOOD, pack_entry(length=64, mode_1=3)]) == (False, 1, COMMIT_RESERVED_FIELD)
+
+
+def test_commit_mode_1():
+    # Jump and branch on condition 1 are legal, 3 is reserved
+    assert result([pack_entry(length=64, mode_1="jump")]) == (True, 0, COMMIT_PASS)
+    assert result([pack_entry(length=64, mode_1="branch")]) == (True, 0, COMMIT_PASS)
+    assert result([GOOD, pack_entry(length=64, mode="jump", mode_1=3)]) == (False, 1, COMMIT_RESERVED_FIELD)
+
+    # Reserved mode_1 comes after length and memory range, before the references
+    assert result([GOOD, pack_entry(length=63, mode_1=3)]) == (False, 1, COMMIT_BAD_LENGTH)
+    assert result([GOOD, pack_entry(length=68, start_word=4080, mode_1=3)]) == (False, 1, COMMIT_OUTSIDE_MEMORY)
+    assert result([GOOD, pack_entry(length=64, mode_1=3, successor=300)]) == (False, 1, COMMIT_RESERVED_FIELD)
+
+    # mode_1 alone makes the jump target checked
+    assert result([GOOD, pack_entry(length=64, mode_1="jump", jump_target=5)]) == (False, 1, COMMIT_INVALID_TARGET)
+    assert result([GOOD, pack_entry(length=64, mode_1="branch", jump_target=300)]) == (False, 1, COMMIT_BAD_INDEX)
+    assert result([GOOD, pack_entry(length=64, mode_1="jump", jump_target=1)]) == (True, 0, COMMIT_PASS)
 
 
 def test_commit_bad_index():
-    assert result([pack_entry(length=64, successor=256)]) == (False, 0, COMMIT_BAD_INDEX)
+    assert result([pack_entry(length=64, successor=280)]) == (False, 0, COMMIT_BAD_INDEX)
     assert result([pack_entry(length=64, successor=510)]) == (False, 0, COMMIT_BAD_INDEX)
     assert result([pack_entry(length=64, mode="jump", jump_target=300)]) == (False, 0, COMMIT_BAD_INDEX)
     assert result([pack_entry(length=64, mode="branch", jump_target=511)]) == (False, 0, COMMIT_BAD_INDEX)
@@ -91,3 +108,56 @@ def test_commit_first_failure_wins():
 def test_commit_result_register():
     memory = ChannelMemory(table=[GOOD, GOOD, pack_entry(length=64, successor=300)])
     assert commit(memory.table_codewords()).register == 0x00040002
+
+
+def table_of(entries):
+    """Return a full table of payloads with the given entries by index."""
+    table = [0] * 280
+    for index, payload in entries.items():
+        table[index] = payload
+    return table
+
+
+def test_commit_references_at_table_depth():
+    # Entries 256 to 279 are in range, so an empty one is only not valid
+    assert result([pack_entry(length=64, successor=256)]) == (False, 0, COMMIT_INVALID_TARGET)
+    assert result([pack_entry(length=64, successor=279)]) == (False, 0, COMMIT_INVALID_TARGET)
+    assert result([pack_entry(length=64, mode_1="jump", jump_target=279)]) == (False, 0, COMMIT_INVALID_TARGET)
+
+    # 280 and above fail with reason 4, successor 280 to 510, target 280 to 511
+    for index in (280, 300, 510):
+        assert result([pack_entry(length=64, successor=index)]) == (False, 0, COMMIT_BAD_INDEX), index
+        for mode in ({"mode": "jump"}, {"mode": "branch"}, {"mode_1": "jump"}, {"mode_1": "branch"}):
+            assert result([pack_entry(length=64, jump_target=index, **mode)]) == (False, 0, COMMIT_BAD_INDEX), (index, mode)
+    assert result([pack_entry(length=64, mode_1="branch", jump_target=511)]) == (False, 0, COMMIT_BAD_INDEX)
+    assert result([pack_entry(length=64, successor=511, jump_target=510)]) == (True, 0, COMMIT_PASS)
+
+    # High entries pass as successor, target and loop
+    table = table_of({0: pack_entry(length=64, successor=279, mode_1="jump", jump_target=256),
+                      256: pack_entry(length=64, start_word=16, successor=0),
+                      279: pack_entry(length=64, start_word=32, passes=0, mode="branch", jump_target=256)})
+    assert result(table) == (True, 0, COMMIT_PASS)
+
+    # A failure at a high entry names it
+    table = table_of({0: GOOD, 270: pack_entry(length=64, successor=280)})
+    memory = ChannelMemory(table=table)
+    assert commit(memory.table_codewords()).register == 0x0004010E
+    table[270] = pack_entry(length=64, mode_1="jump", jump_target=300)
+    assert result(table) == (False, 270, COMMIT_BAD_INDEX)
+
+
+def test_commit_successor_before_target():
+    # The successor is checked for range and validity before the jump target
+    entry = pack_entry(length=64, successor=1, mode_1="jump", jump_target=300)
+    assert result([entry]) == (False, 0, COMMIT_INVALID_TARGET)
+    assert result([entry, pack_entry(length=64, start_word=16)]) == (False, 0, COMMIT_BAD_INDEX)
+
+
+def test_table_depth():
+    assert len(ChannelMemory().table_codewords()) == 280
+    try:
+        ChannelMemory(table=[0] * 281)
+    except ValueError as error:
+        assert "depth is 280" in str(error)
+    else:
+        raise AssertionError("a table of 281 entries was accepted")
