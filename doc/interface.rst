@@ -571,7 +571,7 @@ Requests that meet
      - Each is taken if its own holdoff has passed since the channel's last taken trigger, both in the same cycle. The entry's modes then decide as the priority table of the playback rules gives, and bit 12 of the record names the condition
    * - ``TABLE`` write of entry 280 or above
      - Error response, nothing written, ``REFUSED`` unchanged
-   * - Register access while COMMIT runs (up to 2,521 cycles)
+   * - Register access while COMMIT runs (2,521 cycles at most, plus one for each memory write accepted during it)
      - Reads are answered. COMMIT and RUN are refused and set ``REFUSED``. A memory write is accepted, holds COMMIT for its cycle and makes the next RUN refused. STOP ends COMMIT with neither pass nor fail
    * - STOP in the cycle a boundary or trigger takes effect
      - STOP wins, the channel goes idle and writes a stop record

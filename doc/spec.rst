@@ -386,41 +386,40 @@ record is written and no loop or successor record.
 
 When both conditions are taken in one cycle, or a trigger comes while a
 branch is already counted for the pass, the outcome follows from the modes
-of the deciding entry as below. A jump always wins, because it acts at
-W[t + D] and the branch would act later. Bit 12 of the start, jump or
+of the deciding entry by the rules below. The first row that matches
+applies. A jump wins over a branch because it cuts the pass at W[t + D],
+while a branch waits for the end of the pass. Bit 12 of the start, jump or
 branch record names the condition that caused it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Triggers at the decision
+   * - Triggers taken at the decision
      - Outcome
      - Condition in the record
-   * - Both conditions, channel armed
+   * - Either or both, channel armed
      - Start
-     - 0
-   * - Both conditions, the same mode on both
-     - That mode, once
-     - 0
-   * - Both conditions, jump on one and branch at end on the other
-     - Jump
-     - The one in jump mode
-   * - Both conditions, a trigger mode on one only
-     - That condition's mode
-     - That condition
-   * - One condition in jump mode, a branch already counted for the pass
-     - Jump, and the counted branch is dropped with the pass
-     - The one in jump mode
-   * - One condition in branch-at-end mode, a branch already counted for the pass
+     - 0 when condition 0 is taken, else 1
+   * - Either or both, and a taken condition's mode is jump
+     - Jump, and a branch counted for the pass is dropped with the pass
+     - The lowest taken condition in jump mode
+   * - Either or both, and a branch is already counted for the pass
      - None, the counted branch stands
      - The condition of the counted branch, in the branch record
+   * - Either or both, and a taken condition's mode is branch at end
+     - The branch is counted, or taken at once in the boundary's own decision cycle
+     - The lowest taken condition in branch-at-end mode
+   * - Any other
+     - None
+     -
 
-The same table holds in the boundary's own decision cycle e - D, the last
+The same rules hold in the boundary's own decision cycle e - D, the last
 cycle in which a branch still counts. There a jump on one condition and a
 branch on the other give a jump at W[e], so the samples of the ending pass
 that W[e] would have carried are not played, and the target starts at
 lane 0. A branch alone in that cycle lets the pass finish and starts the
-target at the pass's own splice offset.
+target at the pass's own splice offset. When that offset is 0 the two give
+the same samples, and only the record tells them apart.
 
 A branch taken into an entry J makes J the next entry, so a trigger that
 arrives once J has started must reach J's own jump target with the same
@@ -463,6 +462,28 @@ these holds:
 * A valid entry names a successor (other than 511) or, with a trigger mode
   set, a jump target that is not below the table depth or names an entry
   that is not valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Failure
+   * - 0
+     - None, COMMIT passed
+   * - 1
+     - Entry 0 is not valid
+   * - 2
+     - Length below 64 or above 16,384 samples
+   * - 3
+     - Segment does not end inside the waveform memory
+   * - 4
+     - Successor or jump target not below the table depth
+   * - 5
+     - Successor or jump target names an entry that is not valid
+   * - 6
+     - Non-zero reserved field, or ``mode_0`` or ``mode_1`` of 3
+   * - 7
+     - Entry 0 has an uncorrectable error
 
 An entry with an uncorrectable error does not fail COMMIT, unless it is entry
 0 (reason 7), and ends the sequence at playback as described above. A

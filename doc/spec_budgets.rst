@@ -81,7 +81,7 @@ of 40 MB/s is the requirements' assumed figure for the USB bridge.
    * - Worst legal case
      - 75.5 MB/s
      - 40 MB/s
-     - 115.5 MB/s (83%)
+     - 115.5 MB/s (82%)
 
 The 140 MB/s usable figure is the requirements'. The arithmetic below checks
 what it asks of the controller. An 8-bit bus at 100 MHz DDR moves 200 MB/s
@@ -128,7 +128,7 @@ of 128 bytes for writes and 256 bytes for upload reads.
 
 The ring holds 8 MB, which is 2,097,152 records. Note that the worst legal
 case writes faster than the upload reads, so a host that keeps up with the
-upload still loses ground at 35.4 MB/s. The ring then fills in 0.24 s, after
+upload still loses ground at 35.5 MB/s. The ring then fills in 0.24 s, after
 which records are dropped and counted. At minimum segments the trace rate
 and the upload rate are almost equal, so you should not expect to upload a
 long run of minimum segments without drops.
@@ -156,7 +156,7 @@ transaction, 4.2 us in all.
      - 4 records
      - 16 records
    * - Trace records, ``clk_core`` to ``clk_hram``
-     - 4.2 us at 18.84 million records per second (80 records), plus one 128-byte write burst being assembled (32 records)
+     - 4.2 us at 18.86 million records per second (80 records), plus one 128-byte write burst being assembled (32 records)
      - 112 records
      - 1,024 records (2 EBR)
    * - Upload data, ``clk_hram`` to ``clk_usb``
@@ -190,7 +190,7 @@ for its width and depth.
      - 16
      - 64
    * - Sequence table
-     - 280 x 72
+     - 512 x 72, entries 0 to 279 used
      - 512 x 36, 2 wide
      - 2
      - 8
@@ -316,6 +316,15 @@ clock in phase.
 
 The figures of a run, with the commit that they come from, are in the run
 record of utilization by unit (``runs/utilization.md``).
+
+The later netlist drop of the requirements, the second trigger condition and
+the table of 280 entries, may grow the sequencers by at most a tenth, and the
+image must close again on the same pins and clocks. The base is the sequencer
+unit of release 1.0 as ``make utilization`` measures it, 9,522 LUTs for the
+four sequencers with their COMMIT engines and table decoders, so the limit
+is 10,474 LUTs. Its block RAM stays at 8 blocks for the four tables. The pin
+and bank plan (``doc/pins.csv``), the pin lines of the LPF and the clock
+table (``doc/clocks.csv``) stay those of release 1.0.
 
 HyperRAM timing
 ~~~~~~~~~~~~~~~

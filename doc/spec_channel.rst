@@ -304,7 +304,7 @@ Block RAM
      - 9-bit write port, 18-bit read port
      - 16
    * - Sequence table
-     - 512 x 72
+     - 512 x 72, entries 0 to 279 used
      - 512 x 36, pseudo dual port
      - 2
    * - History SRAM

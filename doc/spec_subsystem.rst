@@ -47,7 +47,7 @@ without getting a false edge from its current level.
 
 Each condition of a channel selects its source with its own register,
 ``TRIGGER`` for condition 0 and ``TRIGGER_1`` for condition 1. A software
-trigger counts for every source except 0. ``SYNC_TRIGGER`` bit c raises it
+trigger counts for sources 1 to 6. ``SYNC_TRIGGER`` bit c raises it
 for condition 0 of channel c and bit c + 4 for condition 1, so source 1 is
 the software trigger alone and sources 2 to 6 take the software trigger as
 well as their pins. A pin edge and a software trigger of one condition in
@@ -59,8 +59,9 @@ candidate of condition k in the next cycle when both of these hold:
   16 when the field is below 16. A candidate in cycle c is taken in cycle
   c + 1 when c + 1 - t0 is at least holdoff k, where t0 is the last cycle in
   which the channel took a trigger of either condition. An ignored candidate
-  does not restart the window, and after a reset the first candidate of
-  each condition is taken.
+  does not restart the window. After a reset no window is open, so the
+  first candidate is taken, of one condition or of both in one cycle, and
+  it opens the window for both.
 * The channel's clock gate is open in the taken cycle, so that the channel
   sees the pulse. A trigger for a stopped channel is dropped and does not
   start a holdoff.
@@ -354,8 +355,9 @@ synchronously to ``clk``. It clears the control state of the subsystem:
   ``0xF`` and all other registers, held low words, arms, counters, sticky
   bits and ``CYCLE_LOW`` to 0. ``PIN_CONFIG`` 0 turns every pin off, and
   ``TRIGGER`` and ``TRIGGER_1`` of 0 select no source.
-* The synchronizers, filters and filtered levels go to 0, and the holdoff
-  counters to their end, so the first candidate after the reset is taken.
+* The synchronizers, filters and filtered levels go to 0, and each
+  channel's shared holdoff counter to its end, so the first candidate after
+  the reset is taken.
 * The interpolator histories and output registers go to 0. The output
   registers stay at 0 for the first five cycles after the release, while
   the pipeline refills from the cleared history, so the outputs are 0 until

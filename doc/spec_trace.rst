@@ -125,9 +125,9 @@ extension.
      - Direction
      - Width
      - Meaning
-   * - ``event_valid``, ``event_code``, ``event_entry``, ``event_offset``, ``event_ecc``
+   * - ``event_valid``, ``event_code``, ``event_entry``, ``event_offset``, ``event_ecc``, ``event_condition``
      - in
-     - 4 x (1, 3, 9, 2, 2)
+     - 4 x (1, 3, 9, 2, 2, 1)
      - The subsystem's event ports
    * - ``capture_enable``
      - in
