@@ -23,6 +23,7 @@ class Event:
     entry: int
     offset: int
     ecc: int
+    condition: int = 0
 
 
 @dataclass
@@ -36,16 +37,34 @@ class Pass:
     number: int
 
 
-def filter_holdoff(triggers, holdoff):
-    """Return the conditioned triggers that are taken after the holdoff."""
-    holdoff = max(holdoff, MINIMUM_HOLDOFF)
+def take_triggers(triggers, holdoffs):
+    """Return (cycle, conditions taken) for every cycle in which the channel takes a trigger.
+
+    triggers holds the conditioned pulse cycles of each condition and
+    holdoffs its holdoff. The conditions share one window, so a pulse of
+    condition k is ignored when it comes fewer than holdoff k cycles after the
+    last cycle in which any condition was taken.
+    """
+    holdoffs = [max(holdoff, MINIMUM_HOLDOFF) for holdoff in holdoffs]
+    pulses = {}
+    for condition, cycles in enumerate(triggers):
+        for cycle in cycles:
+            if cycle < 0:
+                raise ValueError(f"trigger at cycle {cycle} precedes arming at cycle 0")
+            pulses.setdefault(cycle, set()).add(condition)
+
+    # Judge both conditions of a cycle against the same window start
     taken = []
-    for cycle in sorted(triggers):
-        if cycle < 0:
-            raise ValueError(f"trigger at cycle {cycle} precedes arming at cycle 0")
-        if not taken or cycle - taken[-1] >= holdoff:
-            taken.append(cycle)
+    for cycle in sorted(pulses):
+        passed = tuple(k for k in sorted(pulses[cycle]) if not taken or cycle - taken[-1][0] >= holdoffs[k])
+        if passed:
+            taken.append((cycle, passed))
     return taken
+
+
+def filter_holdoff(triggers, holdoff):
+    """Return the taken cycles of a single trigger condition."""
+    return [cycle for cycle, _ in take_triggers([triggers], [holdoff])]
 
 
 class Sequencer:
@@ -63,8 +82,10 @@ class Sequencer:
         self.cut_delay = cut_delay
         self.state = ARMED
         self.current = None
-        self.branch = False
         self.passes = []
+
+        # Hold the condition of a branch counted for the current pass, None without one
+        self.branch = None
         self.events = []
         self.table_error = False
 
@@ -73,10 +94,10 @@ class Sequencer:
         flags = ECC_CORRECTED if np.any(classes == 1) else 0
         return flags | (ECC_UNCORRECTABLE if np.any(classes == 2) else 0)
 
-    def record(self, position, code, entry, ecc):
-        self.events.append(Event(self.channel, position // LANES, code, entry, position % LANES, ecc))
+    def record(self, position, code, entry, ecc, condition=0):
+        self.events.append(Event(self.channel, position // LANES, code, entry, position % LANES, ecc, condition))
 
-    def begin(self, index, position, number, code, ecc):
+    def begin(self, index, position, number, code, ecc, condition=0):
         entry = self.entries[index]
 
         # Play idle from here when the new entry cannot be read
@@ -85,9 +106,9 @@ class Sequencer:
             self.state, self.current, self.table_error = IDLE, None, True
             return
 
-        self.record(position, code, index, ecc)
+        self.record(position, code, index, ecc, condition)
         self.current = Pass(index, position, entry.length, entry.start_word, number)
-        self.branch = False
+        self.branch = None
         self.state = PLAYING
 
     def close(self, length):
@@ -104,8 +125,8 @@ class Sequencer:
         ecc = self.close(played.length)
 
         # Choose the next entry
-        if self.branch:
-            self.begin(entry.jump_target, position, 1, EVENT_BRANCH, ecc)
+        if self.branch is not None:
+            self.begin(entry.jump_target, position, 1, EVENT_BRANCH, ecc, self.branch)
         elif entry.passes == 0 or played.number < entry.passes:
             self.begin(played.entry, position, played.number + 1, EVENT_LOOP, ecc)
         elif entry.successor != END_OF_SEQUENCE:
@@ -119,21 +140,30 @@ class Sequencer:
         while self.state == PLAYING and self.current.start + self.current.length <= position:
             self.natural_end()
 
-    def trigger(self, cycle):
-        """Act on a trigger taken in cycle, after all earlier ones."""
+    def trigger(self, cycle, conditions=(0,)):
+        """Act on the trigger conditions taken in cycle, after all earlier triggers.
+
+        Of the conditions that act, the lowest is the one that the record
+        names, so two conditions in the same mode give condition 0.
+        """
         cut = LANES * (cycle + self.cut_delay)
 
         # The owner of lane 3 of the word before the cut decides
         self.advance(cut - 1)
         if self.state == ARMED:
-            self.begin(0, cut, 1, EVENT_START, 0)
+            self.begin(0, cut, 1, EVENT_START, 0, min(conditions))
         elif self.state == PLAYING:
             entry = self.entries[self.current.entry]
-            if entry.mode_0 == MODE_JUMP:
+            modes = (entry.mode_0, entry.mode_1)
+            jumps = [k for k in conditions if modes[k] == MODE_JUMP]
+            branches = [k for k in conditions if modes[k] == MODE_BRANCH]
+
+            # Let a jump win and drop a counted branch with its pass, and let a counted branch stand
+            if jumps:
                 ecc = self.close(cut - self.current.start)
-                self.begin(entry.jump_target, cut, 1, EVENT_JUMP, ecc)
-            elif entry.mode_0 == MODE_BRANCH:
-                self.branch = True
+                self.begin(entry.jump_target, cut, 1, EVENT_JUMP, ecc, min(jumps))
+            elif branches and self.branch is None:
+                self.branch = min(branches)
 
     def played_passes(self):
         return self.passes + ([self.current] if self.current else [])

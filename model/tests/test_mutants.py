@@ -15,6 +15,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 MUTANTS = [
     ("constants.py", "TRIGGER_CUT_DELAY = 4", "TRIGGER_CUT_DELAY = 3", "test_playback.py"),
     ("sequencer.py", "self.advance(cut - 1)", "self.advance(cut - 4)", "test_playback.py"),
+    ("sequencer.py", "taken[-1][0] >= holdoffs[k]", "taken[-1][0] >= holdoffs[0]", "test_conditions.py"),
+    ("sequencer.py", "min(jumps)", "max(jumps)", "test_conditions.py"),
+    ("sequencer.py", "elif branches and self.branch is None:", "elif branches:", "test_conditions.py"),
     ("interpolator.py", "(1 << (SCALE_BITS - 1))", "(1 << (SCALE_BITS - 2))", "test_interpolator.py"),
     ("trace.py", "if lost:\n            pending = [True] * channels",
      "if lost:\n            pending[channel] = True", "test_trace.py"),

@@ -8,7 +8,7 @@ D = 4
 END = 511
 
 
-def reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cycles):
+def reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cycles, holdoff_1=16, triggers_1=()):
     """Play word by word and sample by sample, straight from the playback rules."""
     entries = {}
     for index, payload in enumerate(table):
@@ -26,35 +26,42 @@ def reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cyc
             for lane in range(4):
                 read[4 * word + lane] = wave[4 * word + lane] ^ (mask >> (16 * lane) & 0xFFFF)
 
-    taken, last = [], None
-    for t in sorted(triggers):
-        if last is None or t - last >= max(holdoff, 16):
-            taken.append(t)
+    # Take each condition against the last cycle in which either was taken
+    taken, last = {}, None
+    for t in range(max(list(triggers) + list(triggers_1) + [-1]) + 1):
+        passed = [k for k, (pulses, h) in enumerate(((triggers, holdoff), (triggers_1, holdoff_1)))
+                  if t in pulses and (last is None or t - last >= max(h, 16))]
+        if passed:
+            taken[t] = passed
             last = t
 
-    state = {"mode": "armed", "entry": None, "index": 0, "number": 0, "branch": False, "ecc": 0}
+    state = {"mode": "armed", "entry": None, "index": 0, "number": 0, "branch": None, "ecc": 0}
     events, stream = [], []
     counts = [0, 0]
 
-    def begin(index, position, code, ecc, number=1):
+    def begin(index, position, code, ecc, number=1, condition=0):
         if entries[index] is None:
-            events.append((position // 4, 6, index, position % 4, ecc))
+            events.append((position // 4, 6, index, position % 4, ecc, 0))
             state.update(mode="idle")
             return
-        events.append((position // 4, code, index, position % 4, ecc))
-        state.update(mode="playing", entry=index, index=0, number=number, branch=False, ecc=0)
+        events.append((position // 4, code, index, position % 4, ecc, condition))
+        state.update(mode="playing", entry=index, index=0, number=number, branch=None, ecc=0)
 
     for n in range(cycles):
-        # Act on a trigger taken D cycles ago, through the owner of the last sample
+        # Act on triggers taken D cycles ago, through the owner of the last sample
         if n - D in taken:
+            conditions = taken[n - D]
             if state["mode"] == "armed":
-                begin(0, 4 * n, 0, 0)
+                begin(0, 4 * n, 0, 0, condition=0 if len(conditions) == 2 else conditions[0])
             elif state["mode"] in ("playing", "ended"):
                 entry = entries[state["entry"]]
-                if entry.mode_0 == 1:
-                    begin(entry.jump_target, 4 * n, 3, state["ecc"])
-                elif entry.mode_0 == 2:
-                    state["branch"] = True
+                modes = {k: [entry.mode_0, entry.mode_1][k] for k in conditions}
+                jumps = [k for k in modes if modes[k] == 1]
+                branches = [k for k in modes if modes[k] == 2]
+                if len(jumps) == 2 or len(jumps) == 1:
+                    begin(entry.jump_target, 4 * n, 3, state["ecc"], condition=0 if len(jumps) == 2 else jumps[0])
+                elif branches and state["branch"] is None:
+                    state["branch"] = 0 if len(branches) == 2 else branches[0]
 
         for lane in range(4):
             position = 4 * n + lane
@@ -62,14 +69,14 @@ def reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cyc
             # Choose the next entry when the sample after a pass is needed
             if state["mode"] == "ended":
                 entry, ecc = entries[state["entry"]], state["ecc"]
-                if state["branch"]:
-                    begin(entry.jump_target, position, 4, ecc)
+                if state["branch"] is not None:
+                    begin(entry.jump_target, position, 4, ecc, condition=state["branch"])
                 elif entry.passes == 0 or state["number"] < entry.passes:
                     begin(state["entry"], position, 1, ecc, state["number"] + 1)
                 elif entry.successor != END:
                     begin(entry.successor, position, 2, ecc)
                 else:
-                    events.append((position // 4, 5, state["entry"], position % 4, ecc))
+                    events.append((position // 4, 5, state["entry"], position % 4, ecc, 0))
                     state.update(mode="idle")
 
             if state["mode"] != "playing":
@@ -129,8 +136,46 @@ def test_random_tables_match_reference():
             continue
         stream, events, counts = reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cycles)
         assert [int(v) for v in result.stream.reshape(-1)] == stream, case
-        assert [(e.cycle, e.code, e.entry, e.offset, e.ecc) for e in result.events] == events, case
+        assert [(e.cycle, e.code, e.entry, e.offset, e.ecc, e.condition) for e in result.events] == events, case
         assert [result.corrected, result.uncorrectable] == counts, case
         compared += 1
     print(f"{compared} random tables compared")
     assert compared >= 30
+
+
+def random_two_condition_case(rng):
+    table, wave, wave_flips, table_flips, idle, holdoff, triggers = random_case(rng)
+
+    # Give every valid entry a mode_1, and condition 1 pulses of its own and on condition 0 cycles
+    for index, payload in enumerate(table):
+        entry = Entry.unpack(payload)
+        mode_1 = rng.choice([0, 1, 1, 2, 2])
+        table[index] = pack_entry(**{**vars(entry), "mode_1": mode_1, "length": None})
+    triggers_1 = [t for t in triggers if rng.random() < 0.4]
+    t = rng.randint(0, 40)
+    while t < 1500:
+        triggers_1.append(t)
+        t += rng.choice([1, 5, 16, 17, 25, rng.randint(16, 300)])
+    return table, wave, wave_flips, table_flips, idle, holdoff, triggers, rng.choice([16, 24, 60]), sorted(set(triggers_1))
+
+
+def test_random_two_condition_tables_match_reference():
+    rng = random.Random(2027)
+    cycles = 1600
+    compared = both = 0
+    for case in range(40):
+        table, wave, wave_flips, table_flips, idle, holdoff, triggers, holdoff_1, triggers_1 = \
+            random_two_condition_case(rng)
+        memory = ChannelMemory(samples=wave, table=table, wave_flips=wave_flips, table_flips=table_flips)
+        result = simulate(Channel(memory, idle, holdoff, triggers, holdoff_1, triggers_1), cycles)
+        if not result.commit.passed:
+            continue
+        stream, events, counts = reference(table, wave, wave_flips, table_flips, idle, holdoff, triggers, cycles,
+                                           holdoff_1, triggers_1)
+        assert [int(v) for v in result.stream.reshape(-1)] == stream, case
+        assert [(e.cycle, e.code, e.entry, e.offset, e.ecc, e.condition) for e in result.events] == events, case
+        assert [result.corrected, result.uncorrectable] == counts, case
+        compared += 1
+        both += len(set(result.taken) & set(result.taken_1))
+    print(f"{compared} random two-condition tables compared, {both} cycles with both conditions taken")
+    assert compared >= 30 and both >= 40
