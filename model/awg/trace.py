@@ -2,8 +2,9 @@
 
 from dataclasses import dataclass
 
-LOW_BITS = 13
-UPPER_BITS = 29
+TIMESTAMP_BITS = 41
+LOW_BITS = 12
+UPPER_BITS = TIMESTAMP_BITS - LOW_BITS
 
 
 @dataclass(frozen=True)
@@ -17,7 +18,7 @@ class Record:
 
 def boundary_record(event, timestamp):
     return (event.channel << 29 | event.code << 26 | event.entry << 17 | event.offset << 15
-            | event.ecc << 13 | timestamp & ((1 << LOW_BITS) - 1))
+            | event.ecc << 13 | event.condition << 12 | timestamp & ((1 << LOW_BITS) - 1))
 
 
 def extension_record(channel, timestamp):
@@ -44,6 +45,7 @@ def trace_records(events, trace_start=0, dropped=(), channels=4):
         timestamp = event.cycle - trace_start
         if timestamp < 0:
             continue
+        timestamp &= (1 << TIMESTAMP_BITS) - 1
         upper = timestamp >> LOW_BITS
         channel = event.channel
 

@@ -19,6 +19,7 @@ MUTANTS = [
     ("sequencer.py", "min(jumps)", "max(jumps)", "test_conditions.py"),
     ("sequencer.py", "elif branches and self.branch is None:", "elif branches:", "test_conditions.py"),
     ("interpolator.py", "(1 << (SCALE_BITS - 1))", "(1 << (SCALE_BITS - 2))", "test_interpolator.py"),
+    ("trace.py", "LOW_BITS = 12", "LOW_BITS = 13", "test_trace.py"),
     ("trace.py", "if lost:\n            pending = [True] * channels",
      "if lost:\n            pending[channel] = True", "test_trace.py"),
 ]
