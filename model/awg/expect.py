@@ -19,7 +19,7 @@ from .trace import trace_records
 
 CHANNELS = 4
 CASE_KEYS = {"cycles", "trace_start", "dropped_records", "dac", "channels", "name", "summary"}
-CHANNEL_KEYS = {"channel", "idle", "holdoff", "triggers", "table", "segments", "inject"}
+CHANNEL_KEYS = {"channel", "idle", "holdoff", "triggers", "holdoff_1", "triggers_1", "table", "segments", "inject"}
 SEGMENT_KEYS = {"start_word", "samples", "ramp", "markers"}
 INJECT_KEYS = {"memory", "address", "bits"}
 DAC_KEYS = {"channels", "mode", "pattern", "ramp_start"}
@@ -65,6 +65,8 @@ def table_payloads(entries):
     for item in entries:
         item = dict(item)
         index = item.pop("entry")
+        if not 0 <= index < TABLE_DEPTH:
+            raise ValueError(f"entry {index} is outside the table of {TABLE_DEPTH} entries")
         payloads[index] = int(item["payload"], 0) if "payload" in item else pack_entry(**item)
     return payloads
 
@@ -83,7 +85,8 @@ def channel_inputs(description):
         flips[injection["address"]] = flips.get(injection["address"], 0) ^ flip_mask(injection["bits"])
 
     return Channel(memory, int(description.get("idle", 0)) & 0xFFFF,
-                   int(description.get("holdoff", 16)), list(description.get("triggers", [])))
+                   int(description.get("holdoff", 16)), list(description.get("triggers", [])),
+                   int(description.get("holdoff_1", 16)), list(description.get("triggers_1", [])))
 
 
 def load_case(path):
@@ -149,11 +152,13 @@ def write_outputs(case, outdir):
         flips += [("1", e, m) for e, m in sorted(memory.table_flips.items())]
         (outdir / f"channel{c}_inject.txt").write_text(
             "".join(f"{kind} {address} {mask:018x}\n" for kind, address, mask in flips))
-        taken = set(result.taken)
-        (outdir / f"channel{c}_triggers.txt").write_text(
-            "".join(f"{t} {int(t in taken)}\n" for t in sorted(case.channels[c].triggers)))
+        for suffix, pulses, taken in (("", case.channels[c].triggers, result.taken),
+                                      ("_1", case.channels[c].triggers_1, result.taken_1)):
+            (outdir / f"channel{c}_triggers{suffix}.txt").write_text(
+                "".join(f"{t} {int(t in taken)}\n" for t in sorted(pulses)))
         print(f"channel {c}: commit {'passed' if result.commit.passed else 'failed'}, "
-              f"{len(result.events)} events, {len(result.taken)} triggers taken")
+              f"{len(result.events)} events, {len(result.taken)} and {len(result.taken_1)} triggers "
+              f"taken on conditions 0 and 1")
 
     # Write the per-cycle streams
     for c, result in enumerate(results):
@@ -168,7 +173,7 @@ def write_outputs(case, outdir):
         inputs = case.channels[c]
         lines.append(f"{c} {inputs.idle:04x} {inputs.holdoff} {result.commit.register:08x} "
                      f"{result.corrected} {result.uncorrectable} {int(result.error_status)} "
-                     f"{int(result.table_error)}\n")
+                     f"{int(result.table_error)} {inputs.holdoff_1}\n")
     (outdir / "channels.txt").write_text("".join(lines))
     a, b = case.dac_channels
     (outdir / "case.txt").write_text(
@@ -178,7 +183,7 @@ def write_outputs(case, outdir):
     # Write events, trace and DAC lanes
     events = sorted((e for r in results for e in r.events), key=lambda e: (e.cycle, e.channel))
     (outdir / "events.txt").write_text("".join(
-        f"{e.cycle} {e.channel} {e.code} {e.entry} {e.offset} {e.ecc}\n" for e in events))
+        f"{e.cycle} {e.channel} {e.code} {e.entry} {e.offset} {e.ecc} {e.condition}\n" for e in events))
     (outdir / "trace.txt").write_text("".join(f"{r.word:08x} {int(r.stored)}\n" for r in records))
     for d, rows in enumerate(lanes):
         (outdir / f"dac{d}_lanes.txt").write_text(
