@@ -100,6 +100,7 @@ module awg_tb;
   wire [3:0][8:0] port_event_entry = `AWG_SUBSYSTEM.event_entry;
   wire [3:0][1:0] port_event_offset = `AWG_SUBSYSTEM.event_offset;
   wire [3:0][1:0] port_event_ecc = `AWG_SUBSYSTEM.event_ecc;
+  wire [3:0] port_event_condition = `AWG_SUBSYSTEM.event_condition;
 `endif
 
   // Stimulus file and case folder
@@ -619,6 +620,7 @@ module awg_tb;
     logic [8:0] entry;
     logic [1:0] offset;
     logic [1:0] ecc;
+    logic condition;
   } event_t;
 
   output_word_t expected_output[4][$];
@@ -661,18 +663,19 @@ module awg_tb;
           last_event_cycle[channel] = event_index;
           if (!due) begin
             event_mismatches[channel]++;
-            fail($sformatf("channel %0d cycle %0d: unexpected event code %0d entry %0d offset %0d ecc %0d",
+            fail($sformatf("channel %0d cycle %0d: unexpected event code %0d entry %0d offset %0d ecc %0d condition %0d",
                            channel, event_index, port_event_code[channel], port_event_entry[channel],
-                           port_event_offset[channel], port_event_ecc[channel]));
+                           port_event_offset[channel], port_event_ecc[channel], port_event_condition[channel]));
           end else begin
             automatic event_t expected = expected_event[channel].pop_front();
             if (port_event_code[channel] !== expected.code || port_event_entry[channel] !== expected.entry
-                || port_event_offset[channel] !== expected.offset || port_event_ecc[channel] !== expected.ecc) begin
+                || port_event_offset[channel] !== expected.offset || port_event_ecc[channel] !== expected.ecc
+                || port_event_condition[channel] !== expected.condition) begin
               event_mismatches[channel]++;
-              fail($sformatf("channel %0d cycle %0d: event %0d entry %0d offset %0d ecc %0d, expected %0d %0d %0d %0d",
+              fail($sformatf("channel %0d cycle %0d: event %0d entry %0d offset %0d ecc %0d condition %0d, expected %0d %0d %0d %0d %0d",
                              channel, event_index, port_event_code[channel], port_event_entry[channel],
-                             port_event_offset[channel], port_event_ecc[channel], expected.code,
-                             expected.entry, expected.offset, expected.ecc));
+                             port_event_offset[channel], port_event_ecc[channel], port_event_condition[channel],
+                             expected.code, expected.entry, expected.offset, expected.ecc, expected.condition));
             end
           end
         end else if (port_event_valid[channel] !== 1'b0) begin
@@ -681,8 +684,8 @@ module awg_tb;
         end else if (due) begin
           automatic event_t expected = expected_event[channel].pop_front();
           event_mismatches[channel]++;
-          fail($sformatf("channel %0d cycle %0d: missing event %0d entry %0d offset %0d",
-                         channel, event_index, expected.code, expected.entry, expected.offset));
+          fail($sformatf("channel %0d cycle %0d: missing event %0d entry %0d offset %0d condition %0d",
+                         channel, event_index, expected.code, expected.entry, expected.offset, expected.condition));
         end
       end
     end
@@ -856,9 +859,9 @@ module awg_tb;
       if (port_event_valid[channel] === 1'b1) begin
         event_count[channel][port_event_code[channel]]++;
         if (show_events)
-          $display("%t channel %0d event at model cycle %0d: code %0d entry %0d offset %0d ecc %0d", $realtime,
-                   channel, cycle - origin, port_event_code[channel], port_event_entry[channel],
-                   port_event_offset[channel], port_event_ecc[channel]);
+          $display("%t channel %0d event at model cycle %0d: code %0d entry %0d offset %0d ecc %0d condition %0d",
+                   $realtime, channel, cycle - origin, port_event_code[channel], port_event_entry[channel],
+                   port_event_offset[channel], port_event_ecc[channel], port_event_condition[channel]);
       end
 `endif
 
@@ -867,8 +870,9 @@ module awg_tb;
     int file;
     output_word_t word;
     event_t value;
-    int code, entry, offset, ecc;
+    int code, entry, offset, ecc, condition;
     longint event_cycle;
+    string text;
     logic [15:0] samples[8];
     logic [7:0] markers;
 
@@ -896,12 +900,17 @@ module awg_tb;
       fail($sformatf("cannot open expected events of channel %0d", channel));
       return;
     end
-    while ($fscanf(file, "%d %d %d %d %d", event_cycle, code, entry, offset, ecc) == 5) begin
+    while ($fgets(text, file)) begin
+      if ($sscanf(text, "%d %d %d %d %d %d", event_cycle, code, entry, offset, ecc, condition) != 6) begin
+        fail($sformatf("expected events of channel %0d: a line without six fields: %s", channel, text));
+        break;
+      end
       value.cycle = event_cycle;
       value.code = code;
       value.entry = entry;
       value.offset = offset;
       value.ecc = ecc;
+      value.condition = condition[0];
       if (event_cycle < cycles) expected_event[channel].push_back(value);
     end
     $fclose(file);

@@ -44,6 +44,7 @@ CHANNEL = {
     "CORRECTED_COUNT": 0x0007,
     "UNCORRECTABLE_COUNT": 0x0008,
     "BOUNDARY_COUNT": 0x0009,
+    "TRIGGER_1": 0x000A,
     "TABLE": 0x0400,
     "WAVE": 0x2000,
 }
@@ -52,7 +53,20 @@ TABLE = CHANNEL["TABLE"]
 WAVE = CHANNEL["WAVE"]
 INJECT = CHANNEL["INJECT"]
 
-SOURCES = {"none": 0, "software": 1, "pin0": 2, "pin1": 3, "pin2": 4, "pin3": 5, "any": 6}
+# Trigger sources of TRIGGER and TRIGGER_1, where 7 selects no source like 0
+SOURCES = {"none": 0, "software": 1, "pin0": 2, "pin1": 3, "pin2": 4, "pin3": 5, "any": 6, "none_7": 7}
+NO_SOURCE = ("none", "none_7")
+
+# Sizes in CONFIG
+CHANNELS = 4
+TABLE_DEPTH = 280
+TRIGGER_CONDITIONS = 2
+HISTORY_WORDS = 1
+CUT_DELAY = 4
+CONFIG = CHANNELS | TABLE_DEPTH << 4 | TRIGGER_CONDITIONS << 16 | HISTORY_WORDS << 18 | CUT_DELAY << 21
+
+# First TABLE word past the table depth, unmapped up to 0x07FF
+TABLE_END = TABLE + 2 * TABLE_DEPTH
 
 
 def channel_base(channel):

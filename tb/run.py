@@ -11,6 +11,7 @@ import concurrent.futures
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -128,8 +129,13 @@ def load_case(path):
     return case
 
 
-def channel_source(description):
-    return description.get("source", "none")
+# Case keys of trigger conditions 0 and 1
+CONDITION_KEYS = ({"source": "source", "holdoff": "holdoff", "triggers": "triggers"},
+                  {"source": "source_1", "holdoff": "holdoff_1", "triggers": "triggers_1"})
+
+
+def channel_source(description, condition=0):
+    return description.get(CONDITION_KEYS[condition]["source"], "none")
 
 
 def pin_triggers(case):
@@ -140,27 +146,34 @@ def pin_triggers(case):
     return {pin: sorted(cycles) for pin, cycles in triggers.items()}
 
 
-def channel_triggers(case, description):
-    source = channel_source(description)
+def channel_triggers(case, description, condition=0):
+    source = channel_source(description, condition)
     triggers = pin_triggers(case)
     if source.startswith("pin"):
         return list(triggers.get(int(source[3:]), []))
     if source == "any":
         return sorted({t for cycles in triggers.values() for t in cycles})
-    return list(description.get("triggers", []))
+    return list(description.get(CONDITION_KEYS[condition]["triggers"], []))
 
 
 def model_case(case, full, extra_triggers=None):
-    """Return the model's case for this testbench case."""
+    """Return the model's case for this testbench case.
+
+    extra_triggers holds the software triggers of each condition by channel, from a first run.
+    """
     cycles = case.get("full_cycles", case["cycles"]) if full else case["cycles"]
     channels = []
     for description in case.get("channels", []):
-        item = {key: description[key] for key in ("channel", "idle", "holdoff", "table", "segments", "inject")
+        item = {key: description[key] for key in ("channel", "idle", "table", "segments", "inject")
                 if key in description}
-        # A trigger before arming is ignored by the specification, and the model starts armed at cycle 0
-        item["triggers"] = [t for t in channel_triggers(case, description) if t >= 0]
-        if channel_source(description) != "none":
-            item["triggers"] = sorted(item["triggers"] + (extra_triggers or {}).get(description["channel"], []))
+        for condition, keys in enumerate(CONDITION_KEYS):
+            item[keys["holdoff"]] = description.get(keys["holdoff"], 16)
+
+            # A trigger before arming is ignored by the specification, and the model starts armed at cycle 0
+            triggers = [t for t in channel_triggers(case, description, condition) if t >= 0]
+            if channel_source(description, condition) not in reg.NO_SOURCE:
+                triggers += (extra_triggers or ({}, {}))[condition].get(description["channel"], [])
+            item[keys["triggers"]] = sorted(triggers)
         channels.append(item)
     return {
         "cycles": cycles,
@@ -267,6 +280,8 @@ def load_channel(stimulus, description, model_dir):
     channel = description["channel"]
     base = reg.channel_base(channel)
     table = read_payloads(model_dir / f"channel{channel}_table.hex")
+    if len(table) != reg.TABLE_DEPTH:
+        raise RuntimeError(f"the model's table of channel {channel} has {len(table)} entries, not {reg.TABLE_DEPTH}")
     wave = read_payloads(model_dir / f"channel{channel}_wave.hex")
     injections = read_injections(model_dir / f"channel{channel}_inject.txt")
     stimulus.add(f"note load channel {channel}")
@@ -315,6 +330,8 @@ def read_channels(model_dir):
     summary = {}
     for line in (model_dir / "channels.txt").read_text().splitlines():
         fields = line.split()
+        if len(fields) != 9:
+            raise RuntimeError(f"channels.txt line has {len(fields)} fields, not 9: {line}")
         summary[int(fields[0])] = {
             "idle": int(fields[1], 16),
             "holdoff": int(fields[2]),
@@ -323,6 +340,7 @@ def read_channels(model_dir):
             "uncorrectable": int(fields[5]),
             "error_status": int(fields[6]),
             "table_error": int(fields[7]),
+            "holdoff_1": int(fields[8]),
         }
     return summary
 
@@ -330,8 +348,11 @@ def read_channels(model_dir):
 def read_events(model_dir):
     events = {c: [] for c in range(4)}
     for line in (model_dir / "events.txt").read_text().splitlines():
-        cycle, channel, code, entry, offset, ecc = (int(v) for v in line.split())
-        events[channel].append((cycle, code, entry, offset, ecc))
+        fields = line.split()
+        if len(fields) != 7:
+            raise RuntimeError(f"events.txt line has {len(fields)} fields, not 7: {line}")
+        cycle, channel, code, entry, offset, ecc, condition = (int(v) for v in fields)
+        events[channel].append((cycle, code, entry, offset, ecc, condition))
     return events
 
 
@@ -447,9 +468,10 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
         for channel in channels:
             description = described[channel]
             base = reg.channel_base(channel)
-            source = reg.SOURCES[channel_source(description)]
-            holdoff = description.get("holdoff", 16)
-            stimulus.write(base + reg.CHANNEL["TRIGGER"], [source | holdoff << 8])
+            for condition, register in enumerate(("TRIGGER", "TRIGGER_1")):
+                source = reg.SOURCES[channel_source(description, condition)]
+                holdoff = description.get(CONDITION_KEYS[condition]["holdoff"], 16)
+                stimulus.write(base + reg.CHANNEL[register], [source | holdoff << 8])
             load_channel(stimulus, description, model_dir)
 
     elif op == "commit":
@@ -607,6 +629,20 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
             data = step["data"]
         stimulus.write(base + reg.WAVE + 2 * step["word"], data)
 
+    # Write table entries at any index the window can address: the model's payloads up to the table depth
+    # and the fill payload beyond it, or the given words
+    elif op == "table_write":
+        base = reg.channel_base(step["channel"])
+        if step.get("same"):
+            table = read_payloads(model_dir / f"channel{step['channel']}_table.hex")
+            data = []
+            for entry in range(step["entry"], step["entry"] + step.get("count", 1)):
+                payload = table[entry] if entry < reg.TABLE_DEPTH else step["fill"]
+                data += [payload & 0xFFFFFFFF, payload >> 32]
+        else:
+            data = step["data"]
+        stimulus.write(base + reg.TABLE + 2 * step["entry"], data, step.get("status", 0))
+
     elif op == "status":
         value, mask = status_word(**step["bits"])
         stimulus.expect(reg.channel_base(step["channel"]) + reg.CHANNEL["STATUS"], value, mask)
@@ -649,12 +685,14 @@ STOP_ACTS = 3
 
 
 def read_accesses(directory):
-    """Return the software triggers and STOPs of each channel from the recorded register writes.
+    """Return the software triggers of conditions 0 and 1 and the STOPs of each channel from the
+    recorded register writes.
 
     Cycle 0 of the subsystem chapter's register timing is the first cycle with reg_request
     high. A software trigger is taken in cycle 4, and a channel acts on STOP in cycle 3.
+    SYNC_TRIGGER bit c raises condition 0 of channel c and bit c + 4 condition 1.
     """
-    triggers = {c: [] for c in range(4)}
+    triggers = ({c: [] for c in range(4)}, {c: [] for c in range(4)})
     stops = {c: [] for c in range(4)}
     path = directory / "accesses.txt"
     if not path.exists():
@@ -663,8 +701,9 @@ def read_accesses(directory):
         cycle, address, data = line.split()
         cycle, address, data = int(cycle), int(address, 16), int(data, 16)
         for channel in range(4):
-            if address == reg.GLOBAL["SYNC_TRIGGER"] and data >> channel & 1:
-                triggers[channel].append(cycle + SOFTWARE_TRIGGER_TAKEN)
+            for condition in range(2):
+                if address == reg.GLOBAL["SYNC_TRIGGER"] and data >> (channel + 4 * condition) & 1:
+                    triggers[condition][channel].append(cycle + SOFTWARE_TRIGGER_TAKEN)
             if address == reg.GLOBAL["SYNC_STOP"] and data >> channel & 1:
                 stops[channel].append(cycle + STOP_ACTS)
             if address == reg.channel_base(channel) + reg.CHANNEL["COMMAND"] and data == 3:
@@ -697,7 +736,7 @@ def apply_stops(model_dir, stops, dac_setting):
             kept = [e for e in events[channel] if e[0] < cut]
             playing = kept and kept[-1][1] not in (5, 6, 7)
             if playing and cut < len(rows):
-                kept.append((cut, 7, kept[-1][2], 0, 0))
+                kept.append((cut, 7, kept[-1][2], 0, 0, 0))
             events[channel] = kept
         outputs, markers = interpolate(stream, idle)
         results[channel] = (outputs, markers)
@@ -755,6 +794,8 @@ def run_case(path, binary, full, wall_limit, base=None, extra=()):
         if binary is None:
             raise RuntimeError("no simulation binary")
         plusargs = list(case.get("plusargs", [])) + [a.format(directory=directory) for a in extra]
+        if "spec_events" in case:
+            plusargs.append("+show_events")
 
         # Record the register timing of software triggers and STOPs, then expect them
         if case.get("two_pass"):
@@ -772,6 +813,8 @@ def run_case(path, binary, full, wall_limit, base=None, extra=()):
             passed, line = compare_trace(case, directory, passed, line)
         if case.get("window"):
             passed, line = compare_window(case, directory, passed, line)
+        if "spec_events" in case:
+            passed, line = compare_spec_events(case, model_dir, output, directory, passed, line)
     except (RuntimeError, KeyError, ValueError, OSError) as error:
         passed, line, rates = False, f"FAIL {name}: {error}", []
     summary = f"{line} ({time.time() - started:.0f} s, log {directory.relative_to(ROOT)}/sim.log)"
@@ -791,6 +834,47 @@ def compare_trace(case, directory, passed, line):
     (directory / "trace.log").write_text("\n".join(lines) + "\n")
     if failures:
         reason = f"trace: {failures[0]}" + (f" and {len(failures) - 1} more" if len(failures) > 1 else "")
+        return False, (line + f"; {reason}") if not passed else f"FAIL {case['name']}: {reason}"
+    return passed, line
+
+
+def event_differences(expected, found, who):
+    """Describe where an event list departs from the hand-worked list of one channel."""
+    for index in range(max(len(expected), len(found))):
+        want = tuple(expected[index]) if index < len(expected) else None
+        have = tuple(found[index]) if index < len(found) else None
+        if want != have:
+            return [f"{who} has event {have} where the hand-worked list has {want} "
+                    "(cycle, code, entry, offset, condition)"]
+    return []
+
+
+def compare_spec_events(case, model_dir, output, directory, passed, line):
+    """Compare the model's events and the events seen at the subsystem ports with the case's
+    hand-worked list, which the generator took from the playback rules of the specification."""
+    cycles = case["cycles"]
+    model = read_events(model_dir)
+    seen = {c: [] for c in range(4)}
+    pattern = re.compile(r"channel (\d) event at model cycle (-?\d+): code (\d+) entry (\d+) offset (\d+) "
+                         r"ecc \d+ condition (\d+)")
+    for match in pattern.finditer(output):
+        channel, cycle, *fields = (int(v) for v in match.groups())
+        if 0 <= cycle < cycles:
+            seen[channel].append((cycle, *fields))
+    failures = []
+    lines = []
+    for channel, expected in sorted(case["spec_events"].items()):
+        channel = int(channel)
+        from_model = [(e[0], e[1], e[2], e[3], e[5]) for e in model[channel] if e[0] < cycles]
+        found = [f"channel {channel}: {f}" for f in event_differences(expected, from_model, "the model")]
+        found += [f"channel {channel}: {f}" for f in event_differences(expected, seen[channel], "the RTL")]
+        lines.append(f"spec_events channel {channel}: {len(expected)} hand-worked events, "
+                     f"{'differ' if found else 'equal to the model and the RTL'}")
+        failures += found
+    lines += [f"FAIL spec_events: {f}" for f in failures]
+    (directory / "spec_events.log").write_text("\n".join(lines) + "\n")
+    if failures:
+        reason = f"spec_events: {failures[0]}" + (f" and {len(failures) - 1} more" if len(failures) > 1 else "")
         return False, (line + f"; {reason}") if not passed else f"FAIL {case['name']}: {reason}"
     return passed, line
 
@@ -829,7 +913,8 @@ def run_trace_self_test():
 
 
 def run_self_test(binary, wall_limit):
-    """Plant one wrong sample in the expectations of a case and require the bench to fail."""
+    """Plant one wrong sample and one wrong event condition in the expectations of a case and require the
+    bench to report both."""
     path = CASES / "loops_65_66_67.json"
     case = load_case(path)
     directory = BUILD / "self_test"
@@ -845,13 +930,21 @@ def run_self_test(binary, wall_limit):
         fields[3] = f"{int(fields[3], 16) ^ 0x10:04x}"
         rows[100] = " ".join(fields)
         expected.write_text("\n".join(rows) + "\n")
+        events = directory / "events_1.txt"
+        rows = events.read_text().splitlines()
+        fields = rows[0].split()
+        fields[5] = str(1 - int(fields[5]))
+        rows[0] = " ".join(fields)
+        events.write_text("\n".join(rows) + "\n")
+        condition = f"channel 1 cycle {fields[0]}: event {' '.join(fields[1:2])} entry"
         if binary is None:
             raise RuntimeError("no simulation binary")
         output = run_simulation(binary, directory, case.get("timeout_us", 20000), wall_limit)
         passed, line = verdict(output, case["name"])
-        caught = not passed and "channel 0 word 100 output 3" in output
-        result = (f"PASS self_test: the bench failed on a planted wrong sample ({line.strip()})" if caught
-                  else f"FAIL self_test: the planted wrong sample was not reported ({line.strip()})")
+        caught = not passed and "channel 0 word 100 output 3" in output and condition in output
+        result = (f"PASS self_test: the bench failed on a planted wrong sample and a planted wrong event condition "
+                  f"({line.strip()})" if caught
+                  else f"FAIL self_test: the planted wrong sample or event condition was not reported ({line.strip()})")
     except (RuntimeError, KeyError, ValueError, OSError) as error:
         caught, result = False, f"FAIL self_test: {error}"
     return caught, f"{result} ({time.time() - started:.0f} s, log {directory.relative_to(ROOT)}/sim.log)"

@@ -14,12 +14,11 @@ from dataclasses import dataclass, field
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from awg.channel import simulate  # noqa: E402
-from awg.constants import EVENT_END, EVENT_STOP, EVENT_TABLE_ERROR, LANES, TRIGGER_CUT_DELAY  # noqa: E402
+from awg.channel import play, simulate  # noqa: E402
+from awg.constants import EVENT_END, EVENT_STOP, EVENT_TABLE_ERROR, TRIGGER_CUT_DELAY  # noqa: E402
 from awg.expect import load_case  # noqa: E402
-from awg.sequencer import Event, Sequencer, filter_holdoff  # noqa: E402
-from awg.table import commit, decode_table  # noqa: E402
-from awg.trace import LOW_BITS, Record, boundary_record, extension_record, trace_records  # noqa: E402
+from awg.sequencer import Event  # noqa: E402
+from awg.trace import Record, trace_records  # noqa: E402
 
 POSITIONS = 1 << 22
 LONG_RUN = 200_000
@@ -32,22 +31,28 @@ RESET_AMBIGUITY = 6
 # Cycles before a capture start whose events can still be queued, and are then discarded
 RESTART_QUEUE = 4
 
+# Record layout of the trace records section: timestamp bits 11:0 and the condition in bit 12 of a
+# boundary record, bits 40:12 in an extension record
+LOW_BITS = 12
+LOW_MASK = (1 << LOW_BITS) - 1
+UPPER_MASK = (1 << 29) - 1
+CONDITION_BIT = 12
+
+
+def boundary_record(event, timestamp):
+    return (event.channel << 29 | event.code << 26 | event.entry << 17 | event.offset << 15 | event.ecc << 13
+            | event.condition << CONDITION_BIT | timestamp & LOW_MASK)
+
+
+def extension_record(channel, timestamp):
+    return 1 << 31 | channel << 29 | timestamp >> LOW_BITS & UPPER_MASK
+
 
 # Model events
 
 def events_only(inputs, cycles, channel):
     """Return the events of awg.channel.simulate without rendering the stream, for long runs."""
-    codewords = inputs.memory.table_codewords()
-    if not commit(codewords).passed:
-        return []
-    taken = filter_holdoff(inputs.triggers, inputs.holdoff)
-    _, classes = inputs.memory.decoded_wave()
-    entries = [entry for entry, _ in decode_table(codewords)]
-    sequencer = Sequencer(entries, classes, channel, TRIGGER_CUT_DELAY)
-    for cycle in taken:
-        if cycle + TRIGGER_CUT_DELAY < cycles:
-            sequencer.trigger(cycle)
-    sequencer.advance(cycles * LANES - 1)
+    _, _, sequencer = play(inputs, cycles, channel)
     return [event for event in sequencer.events if event.cycle < cycles]
 
 
@@ -55,7 +60,7 @@ def apply_stop(events, cut, channel):
     """Cut a channel's events at W[s + 4] of a STOP and add its stop record, as the runner does for the stream."""
     kept = [e for e in events if e.cycle < cut]
     if kept and kept[-1].code not in (EVENT_END, EVENT_TABLE_ERROR, EVENT_STOP):
-        kept.append(Event(channel, cut, EVENT_STOP, kept[-1].entry, 0, 0))
+        kept.append(Event(channel, cut, EVENT_STOP, kept[-1].entry, 0, 0, 0))
     return kept
 
 
@@ -122,9 +127,10 @@ def read_received(path):
 def describe(word):
     channel = word >> 29 & 3
     if word >> 31:
-        return f"{word:08x} (extension, channel {channel}, upper {word & 0x1FFFFFFF})"
+        return f"{word:08x} (extension, channel {channel}, upper {word & UPPER_MASK})"
     return (f"{word:08x} (channel {channel}, code {word >> 26 & 7}, entry {word >> 17 & 0x1FF}, "
-            f"offset {word >> 15 & 3}, ecc {word >> 13 & 3}, low {word & 0x1FFF})")
+            f"offset {word >> 15 & 3}, ecc {word >> 13 & 3}, condition {word >> CONDITION_BIT & 1}, "
+            f"low {word & LOW_MASK})")
 
 
 # Drop derivation
@@ -166,10 +172,10 @@ def derive(items, records, final, end_position):
             return False
         owner = word >> 29 & 3
         if word >> 31:
-            return timestamp >> LOW_BITS > (word & 0x1FFFFFFF)
+            return timestamp >> LOW_BITS > (word & UPPER_MASK)
         if candidate.pending[owner] or candidate.last_upper[owner] is None:
             return True
-        date = candidate.last_upper[owner] << LOW_BITS | word & ((1 << LOW_BITS) - 1)
+        date = candidate.last_upper[owner] << LOW_BITS | word & LOW_MASK
         return (date, owner) <= (timestamp, channel)
 
     start = Candidate(0, (True,) * 4, (None,) * 4, 0, (0,) * 4, None)
@@ -289,6 +295,74 @@ def offered_records(items, dropped):
     return offered
 
 
+def layout_records(items):
+    """Return the records offered for items without drops, built from the record layout of the specification."""
+    words = []
+    pending = [True] * 4
+    last_upper = [None] * 4
+    for event, trace_start, restart in items:
+        timestamp = event.cycle - trace_start
+        if timestamp < 0:
+            continue
+        if restart:
+            pending = [True] * 4
+        channel = event.channel
+        if pending[channel] or last_upper[channel] != timestamp >> LOW_BITS:
+            words.append(extension_record(channel, timestamp))
+            pending[channel] = False
+            last_upper[channel] = timestamp >> LOW_BITS
+        words.append(boundary_record(event, timestamp))
+    return words
+
+
+def layout_differences(items):
+    """Compare the model's offered records with the record layout of the specification."""
+    model = [r.word for r in offered_records(items, [])]
+    own = layout_records(items)
+    for index, (theirs, ours) in enumerate(zip(model, own)):
+        if theirs != ours:
+            return [f"offered record {index}: the model writes {describe(theirs)}, the record layout of the "
+                    f"specification gives {describe(ours)}"]
+    if len(model) != len(own):
+        return [f"the model offers {len(model)} records, the record layout of the specification {len(own)}"]
+    return []
+
+
+def decode_differences(epoch, records, items):
+    """Date each boundary record read by its channel's last extension and compare its fields, the
+    condition among them, with the model's event of that channel and timestamp."""
+    by_date = {}
+    for event, trace_start, _ in items:
+        by_date.setdefault((event.channel, event.cycle - trace_start), []).append(event)
+    upper = {}
+    previous = None
+    decoded = [0, 0]
+    for position in sorted(records):
+        # Forget the upper bits across an unread stretch, whose extensions were not seen
+        if previous is not None and position != previous + 1:
+            upper = {}
+        previous = position
+        word = records[position]
+        channel = word >> 29 & 3
+        if word >> 31:
+            upper[channel] = word & UPPER_MASK
+            continue
+        if channel not in upper:
+            continue
+        timestamp = upper[channel] << LOW_BITS | word & LOW_MASK
+        fields = (word >> 26 & 7, word >> 17 & 0x1FF, word >> 15 & 3, word >> 13 & 3, word >> CONDITION_BIT & 1)
+        matches = [e for e in by_date.get((channel, timestamp), [])
+                   if (e.code, e.entry, e.offset, e.ecc, e.condition) == fields]
+        if not matches:
+            events = by_date.get((channel, timestamp), [])
+            model = ", ".join(f"code {e.code} entry {e.entry} offset {e.offset} ecc {e.ecc} condition {e.condition}"
+                              for e in events) or "no event"
+            return [f"epoch {epoch} position {position}: {describe(word)} dated {timestamp}, the model has {model} "
+                    f"for channel {channel} at that timestamp"], decoded
+        decoded[fields[4]] += 1
+    return [], decoded
+
+
 def compare(received, events, unchecked=(), log=print):
     """Compare the ring with the model and return a list of failures."""
     segments = capture_segments(received)
@@ -307,6 +381,7 @@ def compare(received, events, unchecked=(), log=print):
         items += [(e, first, i == 0 and index > 0) for i, e in enumerate(chosen)]
     if not received.drained:
         return failures + ["the ring was never drained"]
+    failures += layout_differences(items)
     final_epoch = received.drained[-1][0]
     final_end = received.drained[-1][1]
 
@@ -371,6 +446,12 @@ def compare(received, events, unchecked=(), log=print):
             if not records[position] >> 31 and min(records) == 0:
                 failures.append(f"epoch {epoch}: the first record of channel {owner} at position {position} is "
                                 f"not an extension: {describe(records[position])}")
+
+        # Every dated boundary record carries the fields of the model's event, its condition among them
+        found, decoded = decode_differences(epoch, records, epoch_items)
+        failures += found
+        log(f"trace: epoch {epoch}, {sum(decoded)} boundary records dated and decoded, {decoded[0]} of condition 0 "
+            f"and {decoded[1]} of condition 1")
 
         # Take the list without drops when it explains the ring, and derive the drops otherwise
         dropped = []
@@ -452,9 +533,10 @@ def check_case(directory, unchecked=(), stops=None, log=print):
 def self_test(folder=None, log=print):
     """Show the comparison passing on the model's own ring and failing on planted faults."""
     case = {"cycles": 12000, "channels": [
-        {"channel": c, "holdoff": 16, "triggers": [2] + [40 + 17 * k for k in range(200)],
-         "table": [{"entry": 0, "start_word": 0, "length": 64, "passes": 0, "mode": "jump", "jump_target": 0,
-                    "successor": 511}],
+        {"channel": c, "holdoff": 16, "triggers": [2] + [40 + 34 * k for k in range(100)],
+         "holdoff_1": 16, "triggers_1": [57 + 34 * k for k in range(100)],
+         "table": [{"entry": 0, "start_word": 0, "length": 64, "passes": 0, "mode": "jump", "mode_1": "jump",
+                    "jump_target": 0, "successor": 511}],
          "segments": [{"start_word": 0, "ramp": {"first": 100 * c, "step": 3, "count": 64}}]}
         for c in range(4)]}
     folder = folder or ROOT / "build" / "tb" / "trace_self_test"
@@ -489,6 +571,12 @@ def self_test(folder=None, log=print):
     wrong = ring()
     wrong.records[1][40] ^= 1 << 13
     results.append(("a flipped ECC bit is caught", compare(wrong, events, log=quiet) != []))
+    flipped = ring()
+    position = next(p for p, w in sorted(flipped.records[1].items()) if not w >> 31 and w >> CONDITION_BIT & 1)
+    flipped.records[1][position] ^= 1 << CONDITION_BIT
+    results.append(("a flipped condition bit is caught", compare(flipped, events, log=quiet) != []))
+    results.append(("a ring in the 13-bit layout of the first netlist is caught",
+                    compare(thirteen_bit_ring(events, trace_start, ring()), events, log=quiet) != []))
     missing = ring()
     words = [missing.records[1][p] for p in sorted(missing.records[1]) if p != 57]
     missing.records[1] = dict(enumerate(words))
@@ -555,6 +643,22 @@ def self_test(folder=None, log=print):
     for name, ok in results:
         log(f"{'PASS' if ok else 'FAIL'} trace_check {name}")
     return failures
+
+
+def thirteen_bit_ring(events, trace_start, received):
+    """Return a ring written with timestamp bits 12:0 in a boundary record and 41:13 in an extension."""
+    words = []
+    last_upper = [None] * 4
+    for event in sorted(events, key=lambda e: (e.cycle, e.channel)):
+        timestamp = event.cycle - trace_start
+        if last_upper[event.channel] != timestamp >> 13:
+            words.append(1 << 31 | event.channel << 29 | timestamp >> 13)
+            last_upper[event.channel] = timestamp >> 13
+        words.append(event.channel << 29 | event.code << 26 | event.entry << 17 | event.offset << 15
+                     | event.ecc << 13 | timestamp & 0x1FFF)
+    received.records = {1: dict(enumerate(words))}
+    received.drained = [(1, len(words))]
+    return received
 
 
 def model_events_long(case_file, horizon):
