@@ -19,8 +19,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 GENERATOR = "tb/gen_cases.py"
 
+sys.path.insert(0, str(ROOT / "tb"))
+import registers as reg  # noqa: E402
+
 D = 4
-H = 1
 START = 2
 END = 511
 
@@ -28,12 +30,14 @@ END = 511
 class Channel:
     """Table and waveform of one channel, with its segments placed in order."""
 
-    def __init__(self, channel, seed, idle=0, holdoff=16, source="pin0"):
+    def __init__(self, channel, seed, idle=0, holdoff=16, source="pin0", source_1=None, holdoff_1=None):
         self.channel = channel
         self.rng = np.random.default_rng(seed)
         self.idle = idle
         self.holdoff = holdoff
         self.source = source
+        self.source_1 = source_1
+        self.holdoff_1 = holdoff_1
         self.next_word = 0
         self.table = []
         self.segments = []
@@ -70,15 +74,18 @@ class Channel:
         self.inject.append({"memory": memory, "address": address, "bits": list(bits)})
 
     def describe(self):
-        return {
+        body = {
             "channel": self.channel,
             "idle": self.idle,
             "holdoff": self.holdoff,
             "source": self.source,
-            "table": self.table,
-            "segments": self.segments,
-            "inject": self.inject,
         }
+        if self.source_1 is not None:
+            body["source_1"] = self.source_1
+        if self.holdoff_1 is not None:
+            body["holdoff_1"] = self.holdoff_1
+        body.update({"table": self.table, "segments": self.segments, "inject": self.inject})
+        return body
 
 
 def case(name, findings, summary, cycles, channels, triggers=(START,), **extra):
@@ -388,10 +395,10 @@ def commit_bad_entries_a():
 
 def commit_bad_entries_b():
     return commit_case("commit_bad_entries_b",
-                       "COMMIT fails with a successor of 300, a jump target of 256, a jump target "
+                       "COMMIT fails with a successor of 300, a jump target of 280, a jump target "
                        "that is not valid and a non-zero reserved field.",
                        [lambda ch: replace(ch, 1, successor=300),
-                        lambda ch: replace(ch, 2, mode_0=1, jump_target=256),
+                        lambda ch: replace(ch, 2, mode_0=1, jump_target=reg.TABLE_DEPTH),
                         lambda ch: replace(ch, 1, mode_0=2, jump_target=9, successor=2),
                         lambda ch: replace(ch, 2, reserved=4)])
 
@@ -402,9 +409,9 @@ def commit_bad_entries_c():
         ch.raw_entry(5, entry_payload(successor=400))
 
     return commit_case("commit_bad_entries_c",
-                       "COMMIT fails with mode_1 set, mode_0 of 3, an uncorrectable entry 0, and "
+                       "COMMIT fails with mode_1 of 3, mode_0 of 3, an uncorrectable entry 0, and "
                        "two bad entries of which the lower is reported.",
-                       [lambda ch: replace(ch, 1, mode_1=1, successor=2),
+                       [lambda ch: replace(ch, 1, mode_1=3, successor=2),
                         lambda ch: replace(ch, 2, mode_0=3),
                         lambda ch: ch.flip("table", 0, [3, 50]),
                         two_faults])
@@ -560,7 +567,7 @@ def playing_channel(seed):
 
 
 def host_frames():
-    config = 4 | 256 << 4 | 1 << 16 | H << 18 | D << 21
+    config = reg.CONFIG
     burst = [0] * 256
     burst[0:3] = [0x41574731, config, 0x13579BDF]
     burst[6] = 0xF
@@ -884,7 +891,7 @@ def usb_reset_mid_request():
 
 
 def usb_turnarounds(delay_ps):
-    config = 4 | 256 << 4 | 1 << 16 | H << 18 | D << 21
+    config = reg.CONFIG
     values = [0x7A000000 | delay_ps, 0x7B000000 | delay_ps, 0x7C000000 | delay_ps]
     steps = [
         {"op": "setup"},
@@ -1167,13 +1174,13 @@ def trace_extension_dropped():
     steps = PLAYING + [
         # Stall the ring writer across a change of the upper timestamp bits, so the record FIFO fills
         # and drops the extension that the change calls for
-        {"op": "wait_timestamp", "args": [8192, 8192 - 2600]},
+        {"op": "wait_timestamp", "args": [4096, 4096 - 2600]},
         {"op": "hold_hram_clock", "args": [100000, 0]},
         {"op": "finish"},
     ]
     return trace_case("trace_extension_dropped", ["R19"],
                       "Four channels at two boundaries in 17 cycles while the HyperRAM clocks are held low for "
-                      "100 us, from 2,600 cycles before a change of timestamp bits 41:13. The record FIFO fills, "
+                      "100 us, from 2,600 cycles before a change of timestamp bits 40:12. The record FIFO fills, "
                       "the extension of the change is dropped with hundreds of records, and every channel owes an "
                       "extension. The drops derived from the ring equal TRACE_DROPPED, every stored record is dated "
                       "correctly by the model's reading, and playback is unchanged.",
@@ -1607,14 +1614,14 @@ ACCESS_TIMEOUT = 1024
 
 def reg_error_responses():
     base = 0x010000
-    unmapped = [0x000007, 0x000012, 0x00000F, base + 0x000A, base + 0x0600, base + 0x1FFF, 0x050000, 0x7FFFFF,
-                0x800006, 0x800017, 0x80001C, 0x800023, 0x80FFFF, 0x810000 + 10240, 0xFFFFFF]
+    unmapped = [0x000007, 0x000012, 0x00000F, base + 0x000B, base + reg.TABLE_END, base + 0x07FF, base + 0x1FFF,
+                0x050000, 0x7FFFFF, 0x800006, 0x800017, 0x80001C, 0x800023, 0x80FFFF, 0x810000 + 10240, 0xFFFFFF]
     read_only = [("ID", None), ("CONFIG", None), ("CYCLE_LOW", None), ("STATUS", 0), ("COMMIT_RESULT", 1),
                  ("CORRECTED_COUNT", 2), ("BOUNDARY_COUNT", 3), ("SHELL_ID", None), ("CLOCK_STATUS", None),
                  ("HOST_STATUS", None), ("TRACE_STATUS", None), ("TRACE_WRITE_POINTER", None),
                  ("TRACE_DROPPED", None), ("HRAM_CAPTURE", None), ("WINDOW_STATUS", None)]
     write_only = ["SYNC_RUN", "TRACE_STATUS_CLEAR", "TRACE_READ_POINTER", "TRACE_REWIND", "WINDOW_COMMAND"]
-    config = 4 | 256 << 4 | 1 << 16 | H << 18 | D << 21
+    config = reg.CONFIG
     steps = [{"op": "setup"}, {"op": "write", "register": "SCRATCH", "data": [0x2468ACE0]}]
     for address in unmapped:
         steps += [{"op": "expect", "address": address, "value": 0, "status": 1},
@@ -1702,7 +1709,580 @@ def reg_access_timeout():
                 1500, [playing_channel(4300)], steps=steps)
 
 
+# Second trigger condition and the 280-entry table
+
+MODE_NUMBERS = {"none": 0, "jump": 1, "branch": 2}
+PAIRINGS = [(m0, m1) for m0 in ("none", "jump", "branch") for m1 in ("none", "jump", "branch")]
+
+
+def entry_modes(item):
+    return tuple(MODE_NUMBERS.get(m, m) for m in (item.get("mode", 0), item.get("mode_1", 0)))
+
+
+def condition_candidates(body, description, condition):
+    """Return the taken-cycle candidates of one condition of a channel, from the case's pins and lists."""
+    source = description.get("source_1" if condition else "source", "none")
+    pins = {int(p): list(setting.get("triggers", [])) for p, setting in body.get("pins", {}).items()}
+    for pin, train in body.get("pin_trains", {}).items():
+        pins.setdefault(int(pin), []).extend(train["first"] + k * train["period"] for k in range(train["count"]))
+    if source.startswith("pin"):
+        return pins.get(int(source[3:]), [])
+    if source == "any":
+        return sorted({t for cycles in pins.values() for t in cycles})
+    return list(description.get("triggers_1" if condition else "triggers", []))
+
+
+def shared_holdoff(candidates, holdoffs):
+    """Return (cycle, conditions) of the taken triggers: both conditions judged against one window."""
+    by_cycle = {}
+    for condition, cycles in enumerate(candidates):
+        for cycle in cycles:
+            by_cycle.setdefault(cycle, set()).add(condition)
+    taken, last = [], None
+    for cycle in sorted(by_cycle):
+        passing = sorted(k for k in by_cycle[cycle] if last is None or cycle - last >= max(holdoffs[k], 16))
+        if passing:
+            taken.append((cycle, passing))
+            last = cycle
+    return taken
+
+
+def playback(table, taken, cycles):
+    """Return the boundary events (cycle, code, entry, offset, condition) of one channel by the playback
+    rules of the specification, for tables without errors. Positions count samples from W[0] lane 0."""
+    events = []
+    state = {"mode": "armed", "entry": None, "start": 0, "number": 0, "branch": None}
+
+    def begin(index, position, code, condition=0, number=1):
+        events.append([position // 4, code, index, position % 4, condition])
+        state.update(mode="playing", entry=index, start=position, number=number, branch=None)
+
+    def natural_end():
+        item = table[state["entry"]]
+        position = state["start"] + item["length"]
+        if state["branch"] is not None:
+            begin(item["jump_target"], position, 4, state["branch"])
+        elif item["passes"] == 0 or state["number"] < item["passes"]:
+            begin(state["entry"], position, 1, 0, state["number"] + 1)
+        elif item["successor"] != END:
+            begin(item["successor"], position, 2)
+        else:
+            events.append([position // 4, 5, state["entry"], position % 4, 0])
+            state["mode"] = "idle"
+
+    def advance(position):
+        while state["mode"] == "playing" and state["start"] + table[state["entry"]]["length"] <= position:
+            natural_end()
+
+    # The first row of the priority rules that matches applies
+    for cycle, conditions in taken:
+        if cycle + D >= cycles:
+            break
+        cut = 4 * (cycle + D)
+        advance(cut - 1)
+        if state["mode"] == "armed":
+            begin(0, cut, 0, 0 if 0 in conditions else 1)
+        elif state["mode"] == "playing":
+            item = table[state["entry"]]
+            modes = entry_modes(item)
+            jumps = [k for k in conditions if modes[k] == 1]
+            branches = [k for k in conditions if modes[k] == 2]
+            if jumps:
+                begin(item["jump_target"], cut, 3, jumps[0])
+            elif branches and state["branch"] is None:
+                state["branch"] = branches[0]
+    advance(4 * cycles - 1)
+    return [e for e in events if e[0] < cycles]
+
+
+def hand_worked(body):
+    """Return the case's events per channel by the generator's own reading of the playback rules."""
+    events = {}
+    for description in body["channels"]:
+        table = {item["entry"]: item for item in description["table"]}
+        candidates = [condition_candidates(body, description, k) for k in (0, 1)]
+        holdoffs = [description.get("holdoff", 16), description.get("holdoff_1", 16)]
+        events[str(description["channel"])] = playback(table, shared_holdoff(candidates, holdoffs), body["cycles"])
+    return events
+
+
+def with_hand_worked(body, require=()):
+    """Add the hand-worked events to a case and check that they contain what the case sets out to cover.
+
+    require holds (channel, code, condition, count): at least count events of that code and condition, on
+    one channel or, for a channel of None, on all of them together.
+    """
+    body["spec_events"] = hand_worked(body)
+    for channel, code, condition, count in require:
+        lists = body["spec_events"].values() if channel is None else [body["spec_events"][str(channel)]]
+        found = sum(1 for events in lists for e in events if e[1] == code and e[4] == condition)
+        if found < count:
+            raise SystemExit(f"{body['name']}: channel {channel} has {found} events of code {code} and condition "
+                             f"{condition}, the case needs {count}")
+    return body
+
+
+def pin_plan(pulses):
+    """Return the pins of a case from (cycle, pins) pulses, each pin rising and filter 0."""
+    triggers = {}
+    for cycle, pins in pulses:
+        for pin in pins:
+            triggers.setdefault(pin, []).append(cycle)
+    for pin, cycles in triggers.items():
+        if any(b - a < 5 for a, b in zip(cycles, cycles[1:])):
+            raise SystemExit(f"pin {pin} pulses closer than 5 cycles: {cycles}")
+    return {str(p): {"edge": "rising", "filter": 0, "triggers": triggers[p]} for p in sorted(triggers)}
+
+
+def conditions_same_cycle():
+    """Both conditions taken in one cycle for every pairing of modes, mid-pass and in the decision cycle e - D,
+    and a trigger of one condition while a branch of the other is counted.
+
+    Channels 0 to 2 take condition 0 from pin 0 and condition 1 from pin 1, channel 3 takes both from pin 2.
+    Each slot starts a test entry T at lane 0 by a jump, triggers it, and a resynchronizing jump of condition 0
+    from the landing entry (J for the jump target, N for the successor) starts the next slot at a common word.
+    """
+    kinds = ["mid", "decision"] * 3 + ["counted_mid", "counted_decision"]
+    counted_modes = {"counted_mid": [("branch", "jump"), ("branch", "branch"), ("branch", "none"), ("branch", "jump")],
+                     "counted_decision": [("jump", "branch"), ("branch", "branch"), ("none", "branch"),
+                                          ("branch", "branch")]}
+    final = 1 + 3 * len(kinds)
+    channels = []
+    for c in range(4):
+        source = "pin2" if c == 3 else "pin0"
+        ch = Channel(c, 4500 + c, source=source, source_1="pin2" if c == 3 else "pin1")
+        ch.entry(0, 64, passes=0, mode="jump", jump_target=1)
+        count = {"mid": 0, "decision": 0}
+        for slot, kind in enumerate(kinds):
+            test, landing_jump, landing_next = 1 + 3 * slot, 2 + 3 * slot, 3 + 3 * slot
+            following = test + 3 if slot + 1 < len(kinds) else final
+            if kind in count:
+                instance = 4 * count[kind] + c
+                count[kind] += 1
+                mode_0, mode_1 = PAIRINGS[instance % len(PAIRINGS)]
+                length = 128 + instance % 4
+            else:
+                mode_0, mode_1 = counted_modes[kind][c]
+                length = 256 + (c if kind == "counted_mid" else (c + 2) % 4)
+            ch.entry(test, length, mode=mode_0, mode_1=mode_1, jump_target=landing_jump, successor=landing_next)
+            for landing in (landing_jump, landing_next):
+                ch.entry(landing, 64, passes=0, mode="jump", jump_target=following)
+        ch.entry(final, 64, passes=0)
+        channels.append(ch)
+
+    # Place the triggers of each slot from its first word
+    pulses = [(START, (0, 1, 2)), (20, (0, 2))]
+    word = 24
+    for kind in kinds:
+        if kind in ("mid", "decision"):
+            end = word + 32
+            pulses.append((word + 12 if kind == "mid" else end - D, (0, 1, 2)))
+        elif kind == "counted_mid":
+            end = word + 64
+            pulses += [(word + 12, (0,)), (word + 28, (1, 2))]
+        else:
+            end = word + 64
+            pulses += [(word + 12, (1, 2)), (end - D, (0,))]
+        pulses.append((end + 12, (0, 2)))
+        word = end + 16
+    body = case("conditions_same_cycle", [],
+                "Both trigger conditions taken in one cycle, from two pins on channels 0 to 2 and from one pin on "
+                "channel 3, for all nine pairings of none, jump and branch at end on the two conditions, once in "
+                "mid-pass and once in the boundary's decision cycle e - D over entries of every length residue. "
+                "A jump of either condition wins over a branch and names its condition, a branch alone names its "
+                "condition, the same mode on both names condition 0, and an armed start by both names condition 0. "
+                "Two slots trigger one condition while a branch of the other is counted: a jump drops the counted "
+                "branch, also in the decision cycle, and a second branch leaves the counted one and its condition.",
+                word + 24, channels, pins=pin_plan(pulses))
+    return with_hand_worked(body, [(None, 3, 0, 12), (None, 3, 1, 6), (None, 4, 0, 6), (None, 4, 1, 6)])
+
+
+def condition_1_alone():
+    """Condition 1 with no source on condition 0: starts, jumps and branches at end, at the deadline and after it."""
+    ch0 = Channel(0, 4600, source="none", source_1="pin0")
+    ch0.entry(0, 64, passes=0, mode_1="jump", jump_target=1)
+    ch0.entry(1, 130, passes=3, mode_1="branch", jump_target=2, successor=3)
+    ch0.entry(2, 67, passes=2, mode_1="jump", jump_target=0, successor=1)
+    ch0.entry(3, 66, passes=0, mode_1="jump", jump_target=0)
+
+    # Source 7 selects nothing, so the entries' mode_0 never acts
+    ch1 = Channel(1, 4601, source="none_7", source_1="pin1")
+    ch1.entry(0, 65, passes=0, mode="jump", mode_1="branch", jump_target=1)
+    ch1.entry(1, 99, passes=2, mode="jump", mode_1="branch", jump_target=0, successor=0)
+
+    ch2 = Channel(2, 4602, source="none", source_1="any")
+    ch2.entry(0, 68, passes=0, mode_1="jump", jump_target=1)
+    ch2.entry(1, 201, passes=0, mode_1="jump", jump_target=2)
+    ch2.entry(2, 65, passes=0, mode_1="branch", jump_target=0)
+
+    # A holdoff of 40 on condition 1, with branches at the deadline e - D and one cycle after it
+    ch3 = Channel(3, 4603, source="none", source_1="pin3", holdoff_1=40)
+    ch3.entry(0, 64, passes=0, mode_1="branch", jump_target=1)
+    ch3.entry(1, 67, passes=0, mode_1="branch", jump_target=0)
+    body = case("condition_1_alone", [],
+                "Condition 1 alone, with condition 0 set to source 0 or 7: an armed start that names condition 1, "
+                "jumps that cut entries at lane offsets 0 to 3, branches at end counted in mid-pass, at the "
+                "deadline e - D and one cycle after it (counted for the next pass), on one pin, on the any-pin "
+                "source and under a holdoff of 40. Entries with a jump on condition 0 and a branch on condition 1 "
+                "must only branch, because condition 0 has no source.",
+                330, [ch0, ch1, ch2, ch3])
+    body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": [START, 30, 60, 100, 140, 190, 250, 290]},
+                    "1": {"edge": "rising", "filter": 0, "triggers": [START, 37, 80, 130, 175, 220, 280]},
+                    "3": {"edge": "rising", "filter": 0, "triggers": [START, 66, 117, 197, 270]}}
+    return with_hand_worked(body, [(c, 0, 1, 1) for c in range(4)]
+                            + [(0, 3, 1, 2), (0, 4, 1, 1), (1, 4, 1, 2), (2, 3, 1, 2), (3, 4, 1, 3)])
+
+
+def holdoff_conditions():
+    """The shared holdoff window of the two conditions against different holdoffs."""
+    channels = []
+    plans = [("pin0", "pin1", 16, 16), ("pin2", "pin3", 16, 40), ("pin1", "pin0", 16, 16), ("pin3", "pin2", 40, 16)]
+    for c, (source, source_1, holdoff, holdoff_1) in enumerate(plans):
+        ch = Channel(c, 4700 + c, source=source, source_1=source_1, holdoff=holdoff, holdoff_1=holdoff_1)
+
+        # Channel 2 has no mode on condition 1, whose taken triggers still open the window
+        mode_1 = "none" if c == 2 else "jump"
+        ch.entry(0, 64 + c, passes=0, mode="jump", mode_1=mode_1, jump_target=1)
+        ch.entry(1, 68 + c, passes=0, mode="jump", mode_1=mode_1, jump_target=0)
+        channels.append(ch)
+    steps = [{"op": "setup"}, {"op": "load"}]
+    for c, (source, source_1, holdoff, holdoff_1) in enumerate(plans):
+        for register, value in (("TRIGGER", reg.SOURCES[source] | holdoff << 8),
+                                ("TRIGGER_1", reg.SOURCES[source_1] | holdoff_1 << 8)):
+            steps.append({"op": "expect", "register": register, "channel": c, "value": value, "mask": 0x00FFFF07})
+    steps += [{"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"}, {"op": "finish"},
+              {"op": "counters"}]
+    body = case("holdoff_conditions", ["R2"],
+                "Two conditions of a channel share one holdoff window. Pins 0 and 1 feed conditions 0 and 1 of "
+                "channel 0 and, swapped, of channel 2, whose condition 1 has no mode, with holdoffs of 16: a pulse "
+                "of the other condition 15 cycles after a taken one is ignored, 16 and 17 cycles after it is taken, "
+                "both in one cycle are taken once, and a taken trigger without a mode still opens the window. "
+                "Pins 2 and 3 feed channels 1 and 3 with holdoffs of 16 and 40 on the two conditions: a pulse 39 "
+                "cycles after a taken one is ignored under 40 and taken at 40, and of both conditions in one cycle "
+                "20 cycles after a taken one only the condition with 16 is taken. TRIGGER and TRIGGER_1 read back.",
+                280, channels, steps=steps)
+    body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": [START, 19, 45, 68, 85, 101]},
+                    "1": {"edge": "rising", "filter": 0, "triggers": [17, 35, 52, 68, 95, 100, 118]},
+                    "2": {"edge": "rising", "filter": 0, "triggers": [START, 45, 100, 117, 133, 153, 234, 251]},
+                    "3": {"edge": "rising", "filter": 0, "triggers": [41, 85, 145, 153, 194, 234]}}
+    return with_hand_worked(body, [(0, 3, 0, 4), (0, 3, 1, 3), (2, 3, 0, 4), (2, 0, 1, 1), (1, 3, 1, 1),
+                                   (3, 0, 1, 1), (3, 3, 0, 2)])
+
+
+def conditions_every_lane():
+    """Branches at the deadline of each condition over every (offset, residue) pair, and jumps of each condition
+    out of entries that start at every lane offset."""
+    residues = euler_residues(1)
+    channels = []
+    for c, (source, source_1) in enumerate((("pin0", "pin1"), ("pin1", "pin0"))):
+        ch = Channel(c, 4800 + c, source=source, source_1=source_1)
+        ch.entry(0, 64, successor=1)
+        for i, r in enumerate(residues):
+            index = i + 1
+            ch.entry(index, 64 + r, mode="branch", mode_1="branch", jump_target=index + 1,
+                     successor=index + 1 if index < len(residues) else END)
+        ch.entry(len(residues) + 1, 64)
+        channels.append(ch)
+
+    # Trigger every chain entry in its decision cycle, pins 0 and 1 in turn
+    position = 4 * start_word() + 64
+    deadlines = {0: [START], 1: []}
+    for i, r in enumerate(residues):
+        position += 64 + r
+        deadlines[i % 2].append(position // 4 - D)
+
+    plans = [(0, 2, 1), (1, 3, 2), (2, 2, 3), (3, 3, 5), (0, 3, 9), (1, 2, 17), (2, 3, 33), (3, 2, 60)]
+    cuts = {2: [START], 3: []}
+    for c, (source, source_1) in ((2, ("pin2", "pin3")), (3, ("pin3", "pin2"))):
+        ch = Channel(c, 4800 + c, source=source, source_1=source_1)
+        ch.entry(0, 64, successor=1)
+        position = 4 * start_word() + 64
+        for j, (offset, pin, words) in enumerate(plans):
+            pad, cut_entry = 1 + 2 * j, 2 + 2 * j
+            pad_length = 64 + (offset - position - 64) % 4
+            ch.entry(pad, pad_length, successor=cut_entry)
+            first = (position + pad_length) // 4
+            cut = first + words
+            ch.entry(cut_entry, 400, mode="jump", mode_1="jump", jump_target=cut_entry + 1, successor=END)
+            if c == 2:
+                cuts[pin].append(cut - D)
+            position = 4 * cut
+        ch.entry(1 + 2 * len(plans), 64, passes=0)
+        channels.append(ch)
+    cycles = position // 4 + 40
+    body = case("conditions_every_lane", ["R1", "R4", "R9"],
+                "Channels 0 and 1 play a chain of 16 entries whose (start offset, length residue) pairs cover all 16, "
+                "each in branch-at-end mode on both conditions with the next entry as target, and every entry is "
+                "triggered in its decision cycle e - D, by condition 0 and 1 in turn on channel 0 and the other way "
+                "round on channel 1, so every branch of either condition lands at its own offset. Channels 2 and 3 "
+                "jump out of 400-sample entries that start at each lane offset, 1 to 60 words in, by each "
+                "condition, into targets at lane 0.",
+                cycles, channels)
+    body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": deadlines[0]},
+                    "1": {"edge": "rising", "filter": 0, "triggers": deadlines[1]},
+                    "2": {"edge": "rising", "filter": 0, "triggers": cuts[2]},
+                    "3": {"edge": "rising", "filter": 0, "triggers": cuts[3]}}
+    return with_hand_worked(body, [(c, 4, k, 8) for c in (0, 1) for k in (0, 1)]
+                            + [(c, 3, k, 4) for c in (2, 3) for k in (0, 1)])
+
+
+def table_entries_256_279():
+    """Entries 256 to 279 as successors, loops, jump and branch targets and minimum segments."""
+    ch0 = Channel(0, 4900, source="pin0")
+    ch0.entry(0, 64, successor=256)
+    for index in range(256, 279):
+        ch0.entry(index, 64, successor=index + 1)
+    ch0.entry(279, 64, passes=3)
+
+    ch1 = Channel(1, 4901, source="pin1", source_1="pin2")
+    ch1.entry(0, 65, passes=2, successor=270)
+    ch1.entry(270, 66, passes=3, successor=279)
+    ch1.entry(279, 67, passes=0, mode="jump", mode_1="branch", jump_target=256)
+    ch1.entry(256, 64, passes=4, successor=263)
+    ch1.entry(263, 68, successor=270)
+
+    ch2 = Channel(2, 4902, source="none", source_1="pin3")
+    ch2.entry(0, 100, passes=0, mode_1="jump", jump_target=275)
+    ch2.entry(275, 64, passes=2, mode_1="branch", jump_target=279, successor=257)
+    ch2.entry(257, 65, passes=0, mode_1="jump", jump_target=0)
+    ch2.entry(279, 67, successor=257)
+
+    ch3 = Channel(3, 4903, source="any")
+    ch3.entry(0, 64, successor=255)
+    ch3.entry(255, 65, successor=256)
+    ch3.entry(256, 66, passes=2, successor=1)
+    ch3.entry(1, 67, successor=279)
+    ch3.entry(279, 68, passes=0, mode="jump", jump_target=278)
+    ch3.entry(278, 64)
+    body = case("table_entries_256_279", ["R1", "R10"],
+                "Entries 256 to 279 in every role: a chain of 24 minimum segments through all of them with entry 279 "
+                "looping, loops and successors among 256, 263, 270 and 279, jumps and branches of both conditions "
+                "into 256, 275 and 279 and out of them, and a chain from entry 255 into 256 and back to entry 1.",
+                380, [ch0, ch1, ch2, ch3])
+    body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": [START]},
+                    "1": {"edge": "rising", "filter": 0, "triggers": [START, 250]},
+                    "2": {"edge": "rising", "filter": 0, "triggers": [100]},
+                    "3": {"edge": "rising", "filter": 0, "triggers": [START, 40, 70, 120, 180, 240, 300]}}
+    body = with_hand_worked(body, [(1, 3, 0, 1), (1, 4, 1, 1), (2, 3, 1, 2), (2, 4, 1, 1), (3, 3, 0, 1)])
+    for channel, events in body["spec_events"].items():
+        if not any(e[2] >= 256 for e in events):
+            raise SystemExit(f"table_entries_256_279: channel {channel} never starts an entry from 256 up")
+    return body
+
+
+def ecc_table_256_279():
+    ch0 = Channel(0, 5000)
+    ch0.entry(0, 64, successor=256)
+    for index in range(256, 263):
+        ch0.entry(index, 64 + index % 4, successor=index + 1)
+    ch0.entry(263, 64)
+    ch0.flip("table", 256, [5])
+    ch0.flip("table", 258, [66])
+    ch0.flip("table", 263, [63])
+
+    ch1 = Channel(1, 5001)
+    ch1.entry(0, 64, successor=260)
+    ch1.entry(260, 66, successor=279)
+    ch1.entry(279, 64)
+    ch1.flip("table", 279, [10, 40])
+
+    ch2 = Channel(2, 5002, source="none", source_1="pin1")
+    ch2.entry(0, 300, passes=0, mode_1="jump", jump_target=268)
+    ch2.entry(268, 64)
+    ch2.flip("table", 268, [0, 70])
+
+    ch3 = Channel(3, 5003, source="pin2")
+    ch3.entry(0, 128, passes=0, mode="branch", jump_target=256)
+    ch3.entry(256, 64)
+    ch3.entry(275, 64)
+    ch3.flip("table", 256, [20, 44])
+    ch3.flip("table", 275, [1, 2])
+    ch3.flip("table", 270, [30])
+    body = case("ecc_table_256_279", ["R8", "R12"],
+                "Errors injected into entries 256 to 279 through INJECT: single-bit errors in data and check bits "
+                "play normally, and a double-bit error ends the sequence with a table error in a successor, in a "
+                "jump target reached by condition 1 and in a branch target. An unreached uncorrectable entry 275 "
+                "passes COMMIT.",
+                160, [ch0, ch1, ch2, ch3])
+    body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": [START]},
+                    "1": {"edge": "rising", "filter": 0, "triggers": [START, 60]},
+                    "2": {"edge": "rising", "filter": 0, "triggers": [START, 30]}}
+    return body
+
+
+def commit_table_depth_a():
+    return commit_case("commit_table_depth_a",
+                       "COMMIT fails with reason 4 for a successor of 280 and of 510 and a jump target of 300 with "
+                       "mode_0 set, and with reason 6 for mode_1 of 3, and RUN is then refused.",
+                       [lambda ch: replace(ch, 1, successor=280),
+                        lambda ch: replace(ch, 2, mode_0=1, jump_target=300),
+                        lambda ch: replace(ch, 1, successor=510),
+                        lambda ch: replace(ch, 2, mode_1=3, jump_target=1)])
+
+
+def commit_table_depth_b():
+    def entry_279(ch):
+        replace(ch, 2, successor=279)
+        ch.raw_entry(279, entry_payload(start_word=0, successor=280))
+
+    def unchecked(ch):
+        replace(ch, 2, jump_target=300, successor=279)
+        ch.entry(279, 64)
+
+    return commit_case("commit_table_depth_b",
+                       "COMMIT fails with reason 4 for a jump target of 511 with only mode_1 set and for a successor "
+                       "of 280 in entry 279, and with reason 5 for a jump target of 256 that is in range but not "
+                       "valid. A jump target of 300 without a trigger mode is not checked, so that table passes "
+                       "and plays through entry 279.",
+                       [lambda ch: replace(ch, 1, mode_1=2, jump_target=511, successor=2),
+                        lambda ch: replace(ch, 1, mode_1=1, jump_target=256, successor=2),
+                        unchecked, entry_279])
+
+
+def table_write_beyond_depth():
+    """TABLE writes of entries 280 and above are unmapped: error response, nothing written, REFUSED unchanged."""
+    bad = entry_payload(length=40)
+    ch0 = Channel(0, 5100)
+    chain = [0, 24, 44, 20, 128, 104, 255, 231]
+    for index, following in zip(chain, chain[1:] + [END]):
+        ch0.entry(index, 64, successor=following)
+
+    ch1 = Channel(1, 5101)
+    ch1.entry(0, 64, successor=1)
+    ch1.entry(1, 65, successor=2)
+    ch1.entry(2, 66, successor=3)
+    ch1.entry(3, 64)
+    ch1.flip("table", 2, [12, 13])
+
+    ch2 = Channel(2, 5102)
+    ch2.entry(0, 64, successor=256)
+    for index in range(256, 280):
+        ch2.entry(index, 64 + index % 3, successor=index + 1 if index < 279 else 50)
+    ch2.entry(50, 64, successor=100)
+    ch2.entry(100, 65)
+    ch3 = Channel(3, 5103)
+    ch3.entry(0, 67, passes=3)
+
+    no_change = {"refused": 0}
+    steps = [{"op": "setup"}, {"op": "load"}]
+
+    # Entries 280, 300, 384 and 511, whose low index bits name entries that the chain of channel 0 plays
+    for entry in (280, 300, 384, 511):
+        steps.append({"op": "table_write", "channel": 0, "entry": entry, "data": [bad & 0xFFFFFFFF, bad >> 32],
+                      "status": 1})
+    steps.append({"op": "status", "channel": 0, "bits": no_change})
+
+    # An armed injection survives the unmapped write and lands in the next table write
+    steps += [{"op": "write", "register": "INJECT", "channel": 1, "data": [12 | 13 << 8 | 1 << 15 | 1 << 17]},
+              {"op": "table_write", "channel": 1, "entry": 280, "data": [bad & 0xFFFFFFFF, bad >> 32], "status": 1},
+              {"op": "table_write", "channel": 1, "entry": 2, "same": True},
+              {"op": "status", "channel": 1, "bits": no_change}]
+
+    # A burst from entry 256 to 383 writes the mapped entries and refuses the rest
+    steps += [{"op": "table_write", "channel": 2, "entry": 256, "count": 128, "same": True, "fill": bad,
+               "status": 1},
+              {"op": "status", "channel": 2, "bits": no_change},
+              {"op": "commit"},
+
+              # After a passing COMMIT an unmapped write leaves the written flag clear, so RUN is taken
+              {"op": "table_write", "channel": 3, "entry": 280, "data": [bad & 0xFFFFFFFF, bad >> 32], "status": 1},
+              {"op": "status", "channel": 3, "bits": {"written": 0, "refused": 0, "commit_passed": 1}},
+              {"op": "run"}, {"op": "configure"}, {"op": "play"}, {"op": "finish"}, {"op": "counters"}]
+    return case("table_write_beyond_depth", ["R8", "R12"],
+                "TABLE writes of entries 280, 300, 384 and 511 get the error response, leave REFUSED clear and "
+                "write nothing, so the chain through entries 0, 24, 44, 20, 128, 104, 255 and 231 (their indices "
+                "modulo 256 and less 280) plays on. An injection armed before an unmapped write lands in the next "
+                "table write, a 128-entry burst from entry 256 writes entries 256 to 279 and gets status 1, and an "
+                "unmapped write after a passing COMMIT leaves the written flag clear, so RUN is taken.",
+                200, [ch0, ch1, ch2, ch3], steps=steps)
+
+
+def latency_condition_1(delay):
+    """latency_all_phases with every trigger on condition 1."""
+    body = latency_all_phases(delay)
+    phase_text = body["summary"].split(". ")[0]
+    body["name"] = f"latency_condition_1_d{delay}"
+    for description in body["channels"]:
+        description["source"] = "none"
+        description["source_1"] = "any"
+        description["holdoff_1"] = description.pop("holdoff")
+        description["holdoff"] = 16
+        for item in description["table"]:
+            item["mode_1"] = item.pop("mode")
+    body["channels"] = [{key: d[key] for key in ("channel", "idle", "holdoff", "source", "source_1", "holdoff_1",
+                                                 "table", "segments", "inject")} for d in body["channels"]]
+    body["summary"] = (f"{phase_text}. The cases of latency_all_phases with every trigger on condition 1 (source "
+                       "any pin on TRIGGER_1, none on TRIGGER) and the entries in jump mode on condition 1 only, so "
+                       "the armed start and every jump of condition 1 must reach the funnel D cycles after the taken "
+                       "cycle on all four channels and leave the DAC pins at the one bridge latency, through two "
+                       "word-domain resets.")
+    return with_hand_worked(body, [(c, 3, 1, 2) for c in range(4)] + [(c, 0, 1, 1) for c in range(4)])
+
+
+def trace_conditions():
+    cycles = 9000
+    channels = []
+    for c, (source, source_1) in enumerate((("pin0", "pin1"), ("pin1", "pin0"), ("any", "any"), ("none", "any"))):
+        ch = Channel(c, 5200 + c, source=source, source_1=source_1)
+        ch.entry(0, 64, mode="jump", mode_1="jump", jump_target=0, passes=0, markers=[4 * c + 2])
+        channels.append(ch)
+    trains = {"0": {"first": START, "period": 34, "count": cycles // 34},
+              "1": {"first": START + 17, "period": 34, "count": cycles // 34}}
+    body = trace_case("trace_conditions", ["R3", "R19"],
+                      "Four channels cut a 64-sample jump-mode entry every 17 cycles, two boundaries in 17 cycles, "
+                      "with pins 0 and 1 in turn: conditions 0 and 1 in turn on channels 0 and 1 (swapped), both "
+                      "conditions in one cycle on channel 2 and condition 1 alone on channel 3, over 9,000 cycles "
+                      "and at least two changes of timestamp bits 40:12. Every record equals the model's list, and "
+                      "every dated boundary record decodes to the model's event with its condition in bit 12.",
+                      cycles, channels, PLAYING + [{"op": "finish"}], trains)
+    body["pins"]["1"] = {"edge": "rising", "filter": 0, "triggers": []}
+    return with_hand_worked(body, [(0, 3, 0, 200), (0, 3, 1, 200), (1, 3, 1, 200), (2, 3, 0, 400),
+                                   (3, 3, 1, 400), (3, 0, 1, 1)])
+
+
+def software_trigger_conditions():
+    ch0 = Channel(0, 5300, source="software", source_1="software")
+    ch0.entry(0, 64, mode="jump", mode_1="jump", jump_target=1, passes=0)
+    ch0.entry(1, 66, mode="jump", mode_1="branch", jump_target=0, passes=0)
+    ch1 = Channel(1, 5301, source="none", source_1="software")
+    ch1.entry(0, 65, mode="jump", mode_1="jump", jump_target=1, passes=0)
+    ch1.entry(1, 67, mode_1="jump", jump_target=0, passes=0)
+
+    # Source 7 takes no software trigger, so bit 6 of SYNC_TRIGGER must leave channel 2 alone
+    ch2 = Channel(2, 5302, source="software", source_1="none_7")
+    ch2.entry(0, 64, mode="jump", mode_1="jump", jump_target=1, passes=0)
+    ch2.entry(1, 68, mode="jump", mode_1="jump", jump_target=0, passes=0)
+    ch3 = Channel(3, 5303, source="pin0", source_1="software")
+    ch3.entry(0, 300, mode_1="jump", jump_target=1, passes=0)
+    ch3.entry(1, 69, mode_1="jump", jump_target=0, passes=0)
+    steps = [{"op": "setup"}, {"op": "load"}]
+    for c, (source, source_1) in enumerate((("software", "software"), ("none", "software"), ("software", "none_7"),
+                                            ("pin0", "software"))):
+        steps.append({"op": "expect", "register": "TRIGGER_1", "channel": c, "value": reg.SOURCES[source_1] | 16 << 8,
+                      "mask": 0x00FFFF07})
+    steps += [{"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"}]
+    for cycle, value in ((40, 0xFF), (150, 0x10), (250, 0x01), (350, 0x40), (450, 0x24), (550, 0x88),
+                         (650, 0x33)):
+        steps += [{"op": "wait_cycle", "args": [cycle]},
+                  {"op": "write", "register": "SYNC_TRIGGER", "data": [value]}]
+    steps += [{"op": "finish"}, {"op": "counters"}]
+    body = case("software_trigger_conditions", [],
+                "SYNC_TRIGGER bits 3:0 raise condition 0 and bits 7:4 condition 1 of the selected channels in one "
+                "cycle: a write of 0xFF starts channel 0 on both conditions (condition 0 named), channel 1 on "
+                "condition 1 alone and channel 3 through a pin source that takes the software trigger, and bit 6 "
+                "leaves channel 2 alone because its TRIGGER_1 source is 7. Later writes jump by one condition or "
+                "both. A first run records the cycle of each write, and the triggers are placed by the register "
+                "timing of the subsystem chapter for both conditions.",
+                760, [ch0, ch1, ch2, ch3], steps=steps, two_pass=True)
+
+    # Configure pin 0 for channel 3 without pulses, so that the first SYNC_TRIGGER starts it
+    body["pins"]["0"]["triggers"] = []
+    return body
+
+
 def main(argv):
+    if reg.CONFIG != 0x00861184:
+        raise SystemExit(f"CONFIG from the register fields is {reg.CONFIG:#010x}, the interface gives 0x00861184")
     cases = [
         residues_all_offsets(), loops_65_66_67(), minimum_segments(), trigger_after_boundary(),
         trigger_every_lane(), branch_deadline(), branch_then_jump(),
@@ -1729,6 +2309,10 @@ def main(argv):
         trace_ring_full_drops(), trace_worst_rate(True), trace_minimum_segments(True),
         trace_minimum_segments(True, (2, 3)), window_capture_event(), window_capture_software(),
         window_capture_event(True), reg_error_responses(), reg_access_timeout(),
+        conditions_same_cycle(), condition_1_alone(), holdoff_conditions(), conditions_every_lane(),
+        table_entries_256_279(), ecc_table_256_279(), commit_table_depth_a(), commit_table_depth_b(),
+        table_write_beyond_depth(), *[latency_condition_1(d) for d in range(7)], trace_conditions(),
+        software_trigger_conditions(),
     ]
     stale = []
     for body in cases:
