@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+import routed_netlist
+
 # Figures of the HyperRAM timing budget in the budgets chapter, in ns
 DELAY_STEP = 0.025
 STEP_ERRORS = (-0.30, 0.0, 0.30)
@@ -54,6 +56,12 @@ def find_net(delays, suffix):
     return found[0] if len(found) == 1 else None
 
 
+def passing_delays(fixed, insertion, data_min, data_max):
+    """Earliest and latest DQ delay q, in ns, that keep every capture load inside the eye at insertion delay G."""
+    return (fixed + insertion - data_min - (EYE_END - CAPTURE_HOLD),
+            fixed + insertion - data_max - EYE_START)
+
+
 def train(early, late, step):
     """Settings that pass for a DQ delay between early and late ns, and what training makes of them.
 
@@ -69,7 +77,6 @@ def train(early, late, step):
 
 def covered_range(fixed, data_min, data_max, step):
     """Widest interval of insertion delays G whose trained setting keeps the margin on both sides."""
-    window_end = EYE_END - CAPTURE_HOLD
     best = None
     start = None
     count = int(round((SWEEP_HIGH - SWEEP_LOW) / SWEEP_STEP))
@@ -77,7 +84,7 @@ def covered_range(fixed, data_min, data_max, step):
         insertion = SWEEP_LOW + index * SWEEP_STEP
         good = False
         if index <= count:
-            result = train(fixed + insertion - data_min - window_end, fixed + insertion - data_max - EYE_START, step)
+            result = train(*passing_delays(fixed, insertion, data_min, data_max), step)
             good = (result is not None and result[1] - result[0] >= RUN_STEPS
                     and min(result[3], result[4]) >= CENTRE_MARGIN)
         if good and start is None:
@@ -104,7 +111,7 @@ def main():
     try:
         report = json.load(open(arguments.report))
         delays = json.load(open(arguments.delays))
-        netlist = json.load(open(arguments.netlist))
+        netlist = routed_netlist.load(arguments.netlist)
         log = open(arguments.log).read()
     except (OSError, ValueError) as error:
         print(f"hram_timing: FAIL cannot read the run: {error}")
@@ -126,24 +133,9 @@ def main():
         passed = value["constraint"] >= arguments.clock_mhz - 0.01 and value["achieved"] >= value["constraint"]
         record(f"clock {clock}", f"{value['achieved']:.1f} MHz", f"{value['constraint']:.2f} MHz", passed)
 
-    # Index the routed netlist by cell and by the driver of each net bit
-    modules = [module for module in netlist.get("modules", {}).values() if module.get("cells")]
-    cells = {name: cell for module in modules for name, cell in module["cells"].items()}
-    names = {}
-    drivers = {}
-    for module in modules:
-        for name, net in module.get("netnames", {}).items():
-            for bit in net.get("bits", []):
-                names.setdefault(bit, name)
-    for name, cell in cells.items():
-        for port, bits in cell.get("connections", {}).items():
-            if cell.get("port_directions", {}).get(port) == "output":
-                for bit in bits:
-                    drivers[bit] = (name, cell.get("type"), port)
-
     # RWDS delay steps as packed into its IOLOGIC
     steps = None
-    rwds_cell = cells.get("hram_rwds$tr_io$IOL")
+    rwds_cell = netlist.cells.get("hram_rwds$tr_io$IOL")
     if rwds_cell and "DELAY.DEL_VALUE" in rwds_cell.get("parameters", {}):
         steps = int(rwds_cell["parameters"]["DELAY.DEL_VALUE"], 2)
     else:
@@ -154,7 +146,7 @@ def main():
     controls = {"LOADN": set(), "MOVE": set(), "DIRECTION": set()}
     packed = 0
     for bit in range(8):
-        cell = cells.get(f"hram_dq[{bit}]$tr_io$IOL")
+        cell = netlist.cells.get(f"hram_dq[{bit}]$tr_io$IOL")
         if cell is None or "DELAY.DEL_VALUE" not in cell.get("parameters", {}):
             errors.append(f"no IOLOGIC with an input delay at pad hram_dq[{bit}] in the routed netlist")
             continue
@@ -170,13 +162,15 @@ def main():
             record(f"DQ {port}", f"{len(nets)} nets", "one net on all 8 cells", False)
             continue
         bit = next(iter(nets))[0]
-        driver = drivers.get(bit)
+        driver = netlist.drivers.get(bit)
+        if driver is not None:
+            driver = (driver[0], netlist.cells[driver[0]].get("type"), driver[1])
         if port == "DIRECTION":
             constant = bit in ("0", 0) or (driver is not None and driver[0] == "$PACKER_GND")
             record("DQ DIRECTION", "constant 0" if constant else f"driven by {driver}", "constant 0", constant)
         else:
             from_flop = driver is not None and driver[1] == "TRELLIS_FF" and driver[2] == "Q"
-            shown = f"{names.get(bit, bit)} from {driver[1]}" if driver else "no driver"
+            shown = f"{netlist.names.get(bit, [bit])[0]} from {driver[1]}" if driver else "no driver"
             record(f"DQ {port}", shown, "one TRELLIS_FF, no logic", from_flop)
     if controls["LOADN"] == controls["MOVE"] and None not in controls["LOADN"]:
         errors.append("LOADN and MOVE of the DQ delay cells share one net")
@@ -236,8 +230,7 @@ def main():
             step = DELAY_STEP * (1.0 + error)
             fixed = steps * step + rwds_route
             for insertion in (GLOBAL_MIN, GLOBAL_MAX):
-                result = train(fixed + insertion - data_min - (EYE_END - CAPTURE_HOLD),
-                               fixed + insertion - data_max - EYE_START, step)
+                result = train(*passing_delays(fixed, insertion, data_min, data_max), step)
                 if result is None:
                     print(f"hram_timing: step {step * 1000:.1f} ps, G {insertion:.1f} ns: no setting passes")
                 else:

@@ -2,9 +2,14 @@
 """Routed-netlist check of the registers that the pin budgets place at the pads"""
 
 import argparse
-import json
+import pathlib
 import re
 import sys
+
+# Import the routed netlist index from this folder, also when the script is loaded by path
+# The test case generator builds its netlists through this module's Netlist.
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from routed_netlist import Netlist, load  # noqa: E402,F401
 
 ZERO_HOLD_STEPS = 59
 USB_CLOCK = "usb_clock"
@@ -51,61 +56,6 @@ def value_of(text):
     if re.fullmatch(r"-?\d+", text):
         return int(text)
     return text
-
-
-class Netlist:
-    def __init__(self, data):
-        modules = [module for module in data.get("modules", {}).values() if module.get("cells")]
-        if len(modules) != 1:
-            raise ValueError(f"{len(modules)} modules with cells, one expected")
-        module = modules[0]
-        self.cells = module["cells"]
-        self.ports = module.get("ports", {})
-        self.names = {}
-        for name, net in module.get("netnames", {}).items():
-            for bit in net.get("bits", []):
-                self.names.setdefault(bit, []).append(name)
-        self.drivers = {}
-        self.users = {}
-        for name, cell in self.cells.items():
-            directions = cell.get("port_directions", {})
-            for port, bits in cell.get("connections", {}).items():
-                for bit in bits:
-                    if not isinstance(bit, int):
-                        continue
-                    if directions.get(port) == "output":
-                        self.drivers[bit] = (name, port)
-                    else:
-                        self.users.setdefault(bit, []).append((name, port))
-        self.by_bel = {}
-        for name, cell in self.cells.items():
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-            if bel:
-                self.by_bel[bel] = name
-
-    def net(self, cell, port):
-        bits = self.cells[cell].get("connections", {}).get(port, [])
-        return bits[0] if len(bits) == 1 and isinstance(bits[0], int) else None
-
-    def port_bit(self, pin):
-        match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", pin)
-        port = self.ports.get(match.group(1))
-        if port is None:
-            return None
-        index = int(match.group(2) or 0)
-        bits = port.get("bits", [])
-        return bits[index] if index < len(bits) else None
-
-    def pad(self, pin):
-        bit = self.port_bit(pin)
-        if bit is None:
-            return None
-        pads = [name for name, cell in self.cells.items()
-                if cell["type"] == "TRELLIS_IO" and self.net(name, "B") == bit]
-        return pads[0] if len(pads) == 1 else None
-
-    def name_of(self, bit):
-        return self.names.get(bit, [f"net {bit}"])[0]
 
 
 def usb_clock_nets(netlist, errors):
@@ -236,8 +186,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        with open(arguments.netlist) as handle:
-            netlist = Netlist(json.load(handle))
+        netlist = load(arguments.netlist)
     except (OSError, ValueError, KeyError) as error:
         print(f"io_registers: FAIL cannot read {arguments.netlist}: {error}")
         print("io_registers: 0 passed, 1 failed")
