@@ -140,8 +140,8 @@ def test_report_fails_on_hold_violations(small_run):
 
 @pytest.fixture
 def flow_copy(tmp_path):
-    for name in ["Makefile", "scripts/stamp.py", "scripts/check_flow.py", "rtl/core/files.f",
-                 "rtl/core/silicon.f", "rtl/fpga/files.f"]:
+    for name in ["Makefile", "scripts/stamp.py", "scripts/check_flow.py", "scripts/post_route.py",
+                 "rtl/core/files.f", "rtl/core/silicon.f", "rtl/fpga/files.f"]:
         (tmp_path / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, tmp_path / name)
     return tmp_path
