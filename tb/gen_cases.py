@@ -1897,41 +1897,53 @@ def conditions_same_cycle():
     return with_hand_worked(body, [(None, 3, 0, 12), (None, 3, 1, 6), (None, 4, 0, 6), (None, 4, 1, 6)])
 
 
-def conditions_after_deadline():
-    """Both conditions taken one cycle after the decision cycle e - D, so that the entry after the boundary
-    decides in its own modes and the ending entry's modes and target must not act."""
-    test_modes = [("jump", "jump"), ("branch", "branch"), ("jump", "branch")]
-    final = 1 + 5 * len(test_modes)
+def conditions_deadline_sweep():
+    """Both conditions taken from two cycles before the decision cycle e - D to two after it, for every pairing of
+    modes on the ending entry while the deadline holds or on the entry after the boundary once it has passed, at
+    every residue."""
+    slots = []
+    for late in (-2, -1, 0, 1, 2):
+        instances = [(pairing, residue) for pairing in range(len(PAIRINGS)) for residue in range(4)]
+        slots += [(late, instances[i:i + 4]) for i in range(0, len(instances), 4)]
+    final = 1 + 5 * len(slots)
     channels = []
     for c in range(4):
-        ch = Channel(c, 4550 + c, source="pin2" if c == 3 else "pin0", source_1="pin2" if c == 3 else "pin1")
+        ch = Channel(c, 4570 + c, source="pin2" if c == 3 else "pin0", source_1="pin2" if c == 3 else "pin1")
         ch.entry(0, 64, passes=0, mode="jump", jump_target=1)
-        for slot, (mode_0, mode_1) in enumerate(test_modes):
+
+        # Share segments between the slots, whose entries the events tell apart
+        landing_words = [ch.segment(64) for _ in range(3)]
+        test_words = [ch.segment(128 + residue) for residue in range(4)]
+        after_word = ch.segment(64)
+        for slot, (late, instances) in enumerate(slots):
             test, after, ending_target, after_target, after_next = range(1 + 5 * slot, 6 + 5 * slot)
-            following = test + 5 if slot + 1 < len(test_modes) else final
-            instance = 4 * slot + c
-            after_0, after_1 = PAIRINGS[instance % len(PAIRINGS)]
-            ch.entry(test, 128 + instance % 4, mode=mode_0, mode_1=mode_1, jump_target=ending_target,
-                     successor=after)
-            ch.entry(after, 64, mode=after_0, mode_1=after_1, jump_target=after_target, successor=after_next)
-            for landing in (ending_target, after_target, after_next):
-                ch.entry(landing, 64, passes=0, mode="jump", jump_target=following)
+            following = test + 5 if slot + 1 < len(slots) else final
+            pairing, residue = instances[c]
+
+            # Let the entry that decides take the pairing, and give the other one a mode on each condition
+            decides, other = PAIRINGS[pairing], PAIRINGS[(pairing + 4 + slot) % len(PAIRINGS)]
+            test_modes, after_modes = (decides, other) if late <= 0 else (other, decides)
+            ch.entry(test, 128 + residue, mode=test_modes[0], mode_1=test_modes[1], jump_target=ending_target,
+                     successor=after, start_word=test_words[residue])
+            ch.entry(after, 64, mode=after_modes[0], mode_1=after_modes[1], jump_target=after_target,
+                     successor=after_next, start_word=after_word)
+            for landing, first in zip((ending_target, after_target, after_next), landing_words):
+                ch.entry(landing, 64, passes=0, mode="jump", jump_target=following, start_word=first)
         ch.entry(final, 64, passes=0)
         channels.append(ch)
     pulses = [(START, (0, 1, 2)), (20, (0, 2))]
     word = 24
-    for _ in test_modes:
+    for late, _ in slots:
         end = word + 32
-        pulses += [(end - D + 1, (0, 1, 2)), (end + 24, (0, 2))]
+        pulses += [(end - D + late, (0, 1, 2)), (end + 24, (0, 2))]
         word = end + 28
-    body = case("conditions_after_deadline", [],
-                "Both conditions taken one cycle after the decision cycle e - D of an entry in jump, branch or "
-                "mixed modes, so that the entry after the boundary owns lane 3 of W[t + D - 1] and decides in its "
-                "own modes for both conditions, over all nine pairings and every lane offset of the boundary. A "
-                "jump then cuts the new entry one word after its start, a branch is counted for its pass, and the "
-                "ending entry's modes and jump target never act.",
+    body = case("conditions_deadline_sweep", [],
+                "Both conditions taken from two cycles before the decision cycle e - D to two cycles after it, for "
+                "every pairing of none, jump and branch at end and every length residue, on the ending entry while "
+                "the deadline holds and on the entry after the boundary once it has passed, with modes on the "
+                "other entry that must not act.",
                 word + 24, channels, pins=pin_plan(pulses))
-    return with_hand_worked(body, [(None, 3, 0, 4), (None, 3, 1, 2), (None, 4, 0, 2), (None, 4, 1, 2)])
+    return with_hand_worked(body, [(None, 3, 0, 40), (None, 3, 1, 20), (None, 4, 0, 20), (None, 4, 1, 20)])
 
 
 def condition_1_alone():
@@ -2346,7 +2358,7 @@ def main(argv):
         trace_ring_full_drops(), trace_worst_rate(True), trace_minimum_segments(True),
         trace_minimum_segments(True, (2, 3)), window_capture_event(), window_capture_software(),
         window_capture_event(True), reg_error_responses(), reg_access_timeout(),
-        conditions_same_cycle(), conditions_after_deadline(), condition_1_alone(), holdoff_conditions(), conditions_every_lane(),
+        conditions_same_cycle(), conditions_deadline_sweep(), condition_1_alone(), holdoff_conditions(), conditions_every_lane(),
         table_entries_256_279(), ecc_table_256_279(), commit_table_depth_a(), commit_table_depth_b(),
         table_write_beyond_depth(), *[latency_condition_1(d) for d in range(7)], trace_conditions(),
         software_trigger_conditions(),
