@@ -2107,7 +2107,7 @@ def table_entries_256_279():
                 "Entries 256 to 279 in every role: a chain of 24 minimum segments through all of them with entry 279 "
                 "looping, loops and successors among 256, 263, 270 and 279, jumps and branches of both conditions "
                 "into 256, 275 and 279 and out of them, and a chain from entry 255 into 256 and back to entry 1.",
-                380, [ch0, ch1, ch2, ch3])
+                450, [ch0, ch1, ch2, ch3])
     body["pins"] = {"0": {"edge": "rising", "filter": 0, "triggers": [START]},
                     "1": {"edge": "rising", "filter": 0, "triggers": [START, 250]},
                     "2": {"edge": "rising", "filter": 0, "triggers": [100]},
@@ -2116,6 +2116,8 @@ def table_entries_256_279():
     for channel, events in body["spec_events"].items():
         if not any(e[2] >= 256 for e in events):
             raise SystemExit(f"table_entries_256_279: channel {channel} never starts an entry from 256 up")
+    if [e[1:3] for e in body["spec_events"]["0"][-3:]] != [[1, 279], [1, 279], [5, 279]]:
+        raise SystemExit("table_entries_256_279: channel 0 does not end after three passes of entry 279")
     return body
 
 
