@@ -4,8 +4,8 @@ module awg_channel_commit
   import awg_pkg::*;
   import awg_channel_pkg::*;
 #(
-  parameter int TableDepth = 256,
-  parameter int TriggerConditions = 1
+  parameter int TableDepth = 280,
+  parameter int TriggerConditions = 2
 ) (
   input  logic                          clk,
   input  logic                          clock_enable,
@@ -156,7 +156,6 @@ module awg_channel_commit
         reason <= CommitPass;
         scan_entry <= '0;
         scan_data <= 1'b0;
-        referable <= '0;
       end else if (advance) begin
         case (state)
 
@@ -164,8 +163,10 @@ module awg_channel_commit
           StateScan: begin
             scan_data <= table_read;
             if (table_read) scan_entry <= scan_entry + 1'b1;
+            // Shift the flags in scan order, so entry e ends in bit e. Every bit is
+            // written before a check reads it, so a new COMMIT needs no clear.
             if (scan_data) begin
-              referable[IndexBits'(scan_entry - 1'b1)] <= table_uncorrectable || table_entry.valid;
+              referable <= {table_uncorrectable || table_entry.valid, referable[TableDepth-1:1]};
               if (scan_entry == (EntryBits+1)'(1)) begin
                 entry_zero_uncorrectable <= table_uncorrectable;
                 entry_zero_valid <= table_entry.valid;
