@@ -4,8 +4,8 @@ module awg_channel
   import awg_pkg::*;
   import awg_channel_pkg::*;
 #(
-  parameter int TableDepth = 256,
-  parameter int TriggerConditions = 1
+  parameter int TableDepth = 280,
+  parameter int TriggerConditions = 2
 ) (
   input  logic                             clk,
   input  logic                             clock_enable,
@@ -41,7 +41,8 @@ module awg_channel
   output logic [2:0]                       event_code,
   output logic [EntryBits-1:0]             event_entry,
   output logic [1:0]                       event_offset,
-  output logic [1:0]                       event_ecc
+  output logic [1:0]                       event_ecc,
+  output logic                             event_condition
 );
 
   // Accept or refuse register-side requests
@@ -264,6 +265,7 @@ module awg_channel
     .event_entry,
     .event_offset,
     .event_ecc,
+    .event_condition,
     .corrected,
     .uncorrectable,
     .table_error

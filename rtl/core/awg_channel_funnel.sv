@@ -21,6 +21,7 @@ module awg_channel_funnel
   output logic [EntryBits-1:0]              event_entry,
   output logic [1:0]                        event_offset,
   output logic [1:0]                        event_ecc,
+  output logic                              event_condition,
   output logic                              corrected,
   output logic                              uncorrectable,
   output logic                              table_error
@@ -105,6 +106,7 @@ module awg_channel_funnel
       event_entry <= '0;
       event_offset <= '0;
       event_ecc <= '0;
+      event_condition <= 1'b0;
       table_error <= 1'b0;
     end else if (clock_enable) begin
       event_valid <= control.boundary;
@@ -115,6 +117,7 @@ module awg_channel_funnel
         event_entry <= control.entry;
         event_offset <= control.tail_lanes[1:0];
         event_ecc <= pass_flags | body_flags;
+        event_condition <= control.condition;
       end else begin
         pass_flags <= pass_flags | body_flags;
       end

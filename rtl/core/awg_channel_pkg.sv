@@ -41,6 +41,7 @@ package awg_channel_pkg;
     logic boundary;
     logic [2:0] code;
     logic [EntryBits-1:0] entry;
+    logic condition;
     logic table_error;
   } word_control_t;
 

@@ -4,7 +4,7 @@ module awg_channel_sequencer
   import awg_pkg::*;
   import awg_channel_pkg::*;
 #(
-  parameter int TriggerConditions = 1
+  parameter int TriggerConditions = 2
 ) (
   input  logic                          clk,
   input  logic                          clock_enable,
@@ -94,20 +94,31 @@ module awg_channel_sequencer
   logic [PassBits-1:0] passes_left;
   logic last_pass;
   logic branch_pending;
+  logic pending_condition;
   logic [WaveAddressBits-1:0] next_word;
 
   function automatic logic has_mode(trigger_mode_t mode_0, trigger_mode_t mode_1);
     return mode_0 != ModeNone || (TriggerConditions > 1 && mode_1 != ModeNone);
   endfunction
 
-  // Match the trigger against the current entry's modes
+  // Match each condition against its own mode of the current entry
   logic jump_hit;
   logic branch_hit;
+  logic jump_condition;
+  logic branch_condition;
+  logic start_condition;
 
   always_comb begin
     jump_hit = trigger[0] && current.mode_0 == ModeJump;
     branch_hit = trigger[0] && current.mode_0 == ModeBranchAtEnd;
+    jump_condition = 1'b0;
+    branch_condition = 1'b0;
+    start_condition = 1'b0;
+    // Name condition 1 only when condition 0 has no part in the hit
     if (TriggerConditions > 1) begin
+      jump_condition = !jump_hit;
+      branch_condition = !branch_hit;
+      start_condition = !trigger[0];
       jump_hit = jump_hit || (trigger[TriggerConditions-1] && current.mode_1 == ModeJump);
       branch_hit = branch_hit || (trigger[TriggerConditions-1] && current.mode_1 == ModeBranchAtEnd);
     end
@@ -172,7 +183,7 @@ module awg_channel_sequencer
     decision.boundary = start || jump || boundary || stop_cut;
     decision.table_error = table_fault;
 
-    // Name the entry that starts, or the one that ended
+    // Name the entry that starts, or the one that ended, and the condition of a start, jump or branch
     if (stop_cut) begin
       decision.code = EventStop;
       decision.entry = current.index;
@@ -182,12 +193,19 @@ module awg_channel_sequencer
     end else if (start) begin
       decision.code = EventStart;
       decision.entry = chosen.index;
+      decision.condition = start_condition;
     end else if (jump) begin
       decision.code = EventJump;
       decision.entry = chosen.index;
-    end else if (branch_now || (take_successor && branch_pending)) begin
+      decision.condition = jump_condition;
+    end else if (branch_now) begin
       decision.code = EventBranch;
       decision.entry = chosen.index;
+      decision.condition = branch_condition;
+    end else if (take_successor && branch_pending) begin
+      decision.code = EventBranch;
+      decision.entry = chosen.index;
+      decision.condition = pending_condition;
     end else if (take_successor) begin
       decision.code = EventSuccessor;
       decision.entry = chosen.index;
@@ -221,18 +239,24 @@ module awg_channel_sequencer
       at_boundary <= 1'b0;
       last_pass <= 1'b0;
       branch_pending <= 1'b0;
+      pending_condition <= 1'b0;
     end else if (clock_enable) begin
       if (run) begin
         at_boundary <= 1'b0;
         last_pass <= 1'b1;
         branch_pending <= 1'b0;
+        pending_condition <= 1'b0;
       end else if (enter) begin
         at_boundary <= 1'b0;
         last_pass <= last_pass_next;
         branch_pending <= 1'b0;
+        pending_condition <= 1'b0;
       end else if (normal) begin
         at_boundary <= words_left == WordCountBits'(1);
-        if (set_pending) branch_pending <= 1'b1;
+        if (set_pending) begin
+          branch_pending <= 1'b1;
+          pending_condition <= branch_condition;
+        end
       end
     end
   end

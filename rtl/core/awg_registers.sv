@@ -4,8 +4,8 @@ module awg_registers
   import awg_pkg::*;
   import awg_sub_pkg::*;
 #(
-  parameter int TableDepth = 256,
-  parameter int TriggerConditions = 1,
+  parameter int TableDepth = 280,
+  parameter int TriggerConditions = 2,
   parameter int HistoryWordsUsed = 1
 ) (
   input  logic                            clk,
@@ -28,8 +28,8 @@ module awg_registers
   output logic [Channels-1:0]             channel_enable,
 
   output pin_config_t [TriggerPins-1:0]   pin_config,
-  output trigger_config_t [Channels-1:0]  trigger_config,
-  output logic [Channels-1:0]             software_trigger
+  output trigger_config_t [Channels-1:0][TriggerConditions-1:0] trigger_config,
+  output logic [TriggerConditions-1:0][Channels-1:0] software_trigger
 );
 
   localparam logic [DataBits-1:0] ConfigValue = {
@@ -137,7 +137,7 @@ module awg_registers
       if (global_write) begin
         case (offset)
           OffsetScratch: scratch <= request_data;
-          OffsetSyncTrigger: software_trigger <= request_data[Channels-1:0];
+          OffsetSyncTrigger: software_trigger <= request_data[TriggerConditions*Channels-1:0];
           OffsetChannelEnable: channel_enable <= request_data[Channels-1:0] | (channel_enable & busy);
           default: ;
         endcase
@@ -257,7 +257,6 @@ module awg_registers
     always_ff @(posedge clk_divided or negedge rst_n) begin
       if (!rst_n) begin
         channel_control[channel] <= '0;
-        trigger_config[channel] <= '0;
         inject_bit_a <= '0;
         inject_bit_b <= '0;
         inject_b_enable <= 1'b0;
@@ -312,10 +311,6 @@ module awg_registers
         // Write the configuration registers
         if (channel_write) begin
           case (offset)
-            OffsetTrigger: begin
-              trigger_config[channel].source <= trigger_source_t'(request_data[2:0]);
-              trigger_config[channel].holdoff <= request_data[23:8];
-            end
             OffsetIdleValue: channel_control[channel].idle_value <= request_data[15:0];
             OffsetInject: begin
               inject_bit_a <= request_data[6:0];
@@ -348,7 +343,7 @@ module awg_registers
     // Read the channel registers
     logic [DataBits-1:0] status_value;
     logic [DataBits-1:0] commit_value;
-    logic [DataBits-1:0] trigger_value;
+    logic [DataBits-1:0] trigger_value [TriggerConditions];
     logic [DataBits-1:0] idle_value;
     logic [DataBits-1:0] inject_value;
 
@@ -365,7 +360,22 @@ module awg_registers
       state[channel].committing
     };
     assign commit_value = {13'd0, state[channel].commit_reason, 7'd0, state[channel].commit_entry};
-    assign trigger_value = {8'd0, trigger_config[channel].holdoff, 5'd0, trigger_config[channel].source};
+
+    // Keep the source and holdoff of each trigger condition
+    for (genvar condition = 0; condition < TriggerConditions; condition++) begin : g_trigger
+      always_ff @(posedge clk_divided or negedge rst_n) begin
+        if (!rst_n) begin
+          trigger_config[channel][condition] <= '0;
+        end else if (enable && channel_write && offset == trigger_offset(condition)) begin
+          trigger_config[channel][condition].source <= trigger_source_t'(request_data[2:0]);
+          trigger_config[channel][condition].holdoff <= request_data[23:8];
+        end
+      end
+
+      assign trigger_value[condition] = {8'd0, trigger_config[channel][condition].holdoff, 5'd0,
+                                         trigger_config[channel][condition].source};
+    end
+
     assign idle_value = {16'd0, channel_control[channel].idle_value};
     assign inject_value = {14'd0, inject_arm, inject_b_enable, inject_bit_b, 1'b0, inject_bit_a};
 
@@ -373,7 +383,6 @@ module awg_registers
       case (offset)
         OffsetStatus: channel_read[channel] = status_value;
         OffsetCommitResult: channel_read[channel] = commit_value;
-        OffsetTrigger: channel_read[channel] = trigger_value;
         OffsetIdleValue: channel_read[channel] = idle_value;
         OffsetInject: channel_read[channel] = inject_value;
         OffsetCorrectedCount: channel_read[channel] = corrected_count;
@@ -381,6 +390,9 @@ module awg_registers
         OffsetBoundaryCount: channel_read[channel] = boundary_count;
         default: channel_read[channel] = '0;
       endcase
+      for (int condition = 0; condition < TriggerConditions; condition++) begin
+        if (offset == trigger_offset(condition)) channel_read[channel] = trigger_value[condition];
+      end
     end
   end
 
@@ -427,9 +439,12 @@ module awg_registers
         channel_mapped = 1'b1;
         channel_read_only = 1'b1;
       end
-      OffsetCommand, OffsetStatusClear, OffsetTrigger, OffsetIdleValue, OffsetInject: channel_mapped = 1'b1;
+      OffsetCommand, OffsetStatusClear, OffsetIdleValue, OffsetInject: channel_mapped = 1'b1;
       default: channel_mapped = memory_offset;
     endcase
+    for (int condition = 0; condition < TriggerConditions; condition++) begin
+      if (offset == trigger_offset(condition)) channel_mapped = 1'b1;
+    end
   end
 
   always_comb begin

@@ -37,8 +37,14 @@ package awg_sub_pkg;
   localparam logic [15:0] OffsetCorrectedCount = 16'h0007;
   localparam logic [15:0] OffsetUncorrectableCount = 16'h0008;
   localparam logic [15:0] OffsetBoundaryCount = 16'h0009;
+  localparam logic [15:0] OffsetTrigger1 = 16'h000A;
   localparam logic [15:0] OffsetTable = 16'h0400;
   localparam logic [15:0] OffsetWave = 16'h2000;
+
+  // TRIGGER register of each condition
+  function automatic logic [15:0] trigger_offset(int condition);
+    return condition == 0 ? OffsetTrigger : OffsetTrigger1;
+  endfunction
 
   // COMMAND values
   localparam logic [DataBits-1:0] CommandCommit = 32'd1;

@@ -4,8 +4,8 @@ module awg_subsystem
   import awg_pkg::*;
   import awg_sub_pkg::*;
 #(
-  parameter int TableDepth = 256,
-  parameter int TriggerConditions = 1
+  parameter int TableDepth = 280,
+  parameter int TriggerConditions = 2
 ) (
   input  logic                                                  clk,
   input  logic                                                  rst_n,
@@ -27,7 +27,8 @@ module awg_subsystem
   output logic [Channels-1:0][2:0]                              event_code,
   output logic [Channels-1:0][EntryBits-1:0]                    event_entry,
   output logic [Channels-1:0][1:0]                              event_offset,
-  output logic [Channels-1:0][1:0]                              event_ecc
+  output logic [Channels-1:0][1:0]                              event_ecc,
+  output logic [Channels-1:0]                                   event_condition
 );
 
   // Divided clock for the registers
@@ -48,8 +49,8 @@ module awg_subsystem
   channel_control_t [Channels-1:0] channel_control;
   logic [Channels-1:0] channel_enable;
   pin_config_t [TriggerPins-1:0] pin_config;
-  trigger_config_t [Channels-1:0] trigger_config;
-  logic [Channels-1:0] software_trigger;
+  trigger_config_t [Channels-1:0][TriggerConditions-1:0] trigger_config;
+  logic [TriggerConditions-1:0][Channels-1:0] software_trigger;
 
   awg_registers #(
     .TableDepth(TableDepth),
@@ -78,9 +79,11 @@ module awg_subsystem
   );
 
   // Triggers
-  logic [Channels-1:0] trigger;
+  logic [Channels-1:0][TriggerConditions-1:0] trigger;
 
-  awg_trigger trigger_conditioning (
+  awg_trigger #(
+    .TriggerConditions(TriggerConditions)
+  ) trigger_conditioning (
     .clk,
     .rst_n,
     .reg_phase,
@@ -146,7 +149,7 @@ module awg_subsystem
       .memory_address(channel_control[channel].memory_address),
       .memory_data(channel_control[channel].memory_data),
       .memory_flip(channel_control[channel].memory_flip),
-      .trigger(TriggerConditions'(trigger[channel])),
+      .trigger(trigger[channel]),
       .committing(channel_state[channel].committing),
       .commit_passed(channel_state[channel].commit_passed),
       .commit_failed(channel_state[channel].commit_failed),
@@ -164,7 +167,8 @@ module awg_subsystem
       .event_code(event_code[channel]),
       .event_entry(event_entry[channel]),
       .event_offset(event_offset[channel]),
-      .event_ecc(event_ecc[channel])
+      .event_ecc(event_ecc[channel]),
+      .event_condition(event_condition[channel])
     );
 
     // Hide the frozen outputs of a stopped channel

@@ -3,16 +3,18 @@
 module awg_trigger
   import awg_pkg::*;
   import awg_sub_pkg::*;
-(
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           reg_phase,
-  input  logic [TriggerPins-1:0]         trigger_pin,
-  input  pin_config_t [TriggerPins-1:0]  pin_config,
-  input  logic [Channels-1:0]            software_trigger,
-  input  trigger_config_t [Channels-1:0] trigger_config,
-  input  logic [Channels-1:0]            channel_enable,
-  output logic [Channels-1:0]            trigger
+#(
+  parameter int TriggerConditions = 2
+) (
+  input  logic                                                    clk,
+  input  logic                                                    rst_n,
+  input  logic                                                    reg_phase,
+  input  logic [TriggerPins-1:0]                                  trigger_pin,
+  input  pin_config_t [TriggerPins-1:0]                           pin_config,
+  input  logic [TriggerConditions-1:0][Channels-1:0]              software_trigger,
+  input  trigger_config_t [Channels-1:0][TriggerConditions-1:0]   trigger_config,
+  input  logic [Channels-1:0]                                     channel_enable,
+  output logic [Channels-1:0][TriggerConditions-1:0]              trigger
 );
 
   // Synchronize the pins
@@ -65,39 +67,42 @@ module awg_trigger
     assign pin_event[pin] = edge_seen;
   end
 
-  // Select the source and apply the holdoff per channel
+  // Select each condition's source and apply the holdoff window that the conditions share
   for (genvar channel = 0; channel < Channels; channel++) begin : g_channel
-    trigger_source_t source;
-    logic [HoldoffBits-1:0] holdoff;
     logic [HoldoffBits-1:0] elapsed;
-    logic pin_candidate;
-    logic software_candidate;
-    logic take;
+    logic [TriggerConditions-1:0] take;
 
-    assign source = trigger_config[channel].source;
+    for (genvar condition = 0; condition < TriggerConditions; condition++) begin : g_condition
+      trigger_source_t source;
+      logic [HoldoffBits-1:0] holdoff;
+      logic pin_candidate;
+      logic software_candidate;
 
-    assign pin_candidate = source == SourceAnyPin ? |pin_event
-                         : source >= SourcePin0 && source <= SourcePin3 ? pin_event[2'(source - SourcePin0)]
-                         : 1'b0;
+      assign source = trigger_config[channel][condition].source;
 
-    // Count the software trigger once, in the reg_phase cycle of its two-cycle pulse
-    assign software_candidate = software_trigger[channel] && reg_phase
-                                && source != SourceNone && source <= SourceAnyPin;
+      assign pin_candidate = source == SourceAnyPin ? |pin_event
+                           : source >= SourcePin0 && source <= SourcePin3 ? pin_event[2'(source - SourcePin0)]
+                           : 1'b0;
 
-    assign holdoff = trigger_config[channel].holdoff < HoldoffBits'(MinimumHoldoff)
-                     ? HoldoffBits'(MinimumHoldoff) : trigger_config[channel].holdoff;
+      // Count the software trigger once, in the reg_phase cycle of its two-cycle pulse
+      assign software_candidate = software_trigger[condition][channel] && reg_phase
+                                  && source != SourceNone && source <= SourceAnyPin;
 
-    // Take a trigger only when the gate lets the channel see it
-    assign take = (pin_candidate || software_candidate) && elapsed >= holdoff - 1'b1
-                  && channel_enable[channel];
+      assign holdoff = trigger_config[channel][condition].holdoff < HoldoffBits'(MinimumHoldoff)
+                       ? HoldoffBits'(MinimumHoldoff) : trigger_config[channel][condition].holdoff;
+
+      // Take a trigger only when the gate lets the channel see it
+      assign take[condition] = (pin_candidate || software_candidate) && elapsed >= holdoff - 1'b1
+                               && channel_enable[channel];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         elapsed <= '1;
-        trigger[channel] <= 1'b0;
+        trigger[channel] <= '0;
       end else begin
         trigger[channel] <= take;
-        if (take) elapsed <= '0;
+        if (|take) elapsed <= '0;
         else if (elapsed != '1) elapsed <= elapsed + 1'b1;
       end
     end

@@ -181,6 +181,7 @@ module awg_top (
   logic [3:0][8:0]       event_entry;
   logic [3:0][1:0]       event_offset;
   logic [3:0][1:0]       event_ecc;
+  logic [3:0]            event_condition;
 
   shell_registers registers (
     .clk_core,
@@ -228,7 +229,10 @@ module awg_top (
 
   // Subsystem
 
-  awg_subsystem subsystem (
+  awg_subsystem #(
+    .TableDepth(280),
+    .TriggerConditions(2)
+  ) subsystem (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_enable(1'b0),
@@ -247,7 +251,8 @@ module awg_top (
     .event_code,
     .event_entry,
     .event_offset,
-    .event_ecc
+    .event_ecc,
+    .event_condition
   );
 
   // DAC bridge and LVDS lanes
@@ -293,6 +298,7 @@ module awg_top (
     .event_entry,
     .event_offset,
     .event_ecc,
+    .event_condition,
     .capture_enable,
     .capture_start,
     .hram_reset_seen,

@@ -8,6 +8,7 @@ module trace_capture (
   input  logic [3:0][8:0]      event_entry,
   input  logic [3:0][1:0]      event_offset,
   input  logic [3:0][1:0]      event_ecc,
+  input  logic [3:0]           event_condition,
   input  logic                 capture_enable,
   input  logic                 capture_start,
   input  logic                 hram_reset_seen,
@@ -18,10 +19,10 @@ module trace_capture (
 );
 
   localparam int Channels = 4;
-  localparam int TimestampBits = 42;
-  localparam int LowBits = 13;
+  localparam int TimestampBits = 41;
+  localparam int LowBits = 12;
   localparam int UpperBits = TimestampBits - LowBits;
-  localparam int FieldBits = 16;
+  localparam int FieldBits = 17;
   localparam int EventBits = FieldBits + TimestampBits;
 
   // The merge orders heads by their low timestamp bits, compared modulo
@@ -62,7 +63,8 @@ module trace_capture (
 
     always_ff @(posedge clk_core) begin
       if (queue_write[c])
-        storage[write_pointer[c][3:0]] <= {event_code[c], event_entry[c], event_offset[c], event_ecc[c], timestamp};
+        storage[write_pointer[c][3:0]] <= {event_code[c], event_entry[c], event_offset[c], event_ecc[c],
+                                           event_condition[c], timestamp};
     end
 
     assign head[c] = storage[read_pointer[c][3:0]];
