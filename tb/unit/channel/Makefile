@@ -45,10 +45,11 @@ channel_cases:
 channel: channel_bin channel_cases
 	./run_channel.sh $(BUILD)/channel/Vchannel_tb $(CASES)
 
-# Show that the bench fails on a spoiled word and event
+# Show that the bench fails on a spoiled word and event, and on a spoiled trigger condition
 channel_bad: channel_bin
 	python3 channel_cases.py --spoil $(BUILD)/spoiled
-	! ./run_channel.sh $(BUILD)/channel/Vchannel_tb $(BUILD)/spoiled
+	! ./run_channel.sh $(BUILD)/channel/Vchannel_tb $(BUILD)/spoiled/word
+	! ./run_channel.sh $(BUILD)/channel/Vchannel_tb $(BUILD)/spoiled/condition
 
 # Same cases in Icarus, four-state
 .PHONY: channel_icarus

@@ -9,13 +9,13 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-TABLE_DEPTH = 256
+TABLE_DEPTH = 280
 END = 511
 
 
-def entry(index, length, start_word, passes=1, successor=END, mode="none", jump_target=0):
+def entry(index, length, start_word, passes=1, successor=END, mode="none", jump_target=0, mode_1="none"):
     return {"entry": index, "length": length, "start_word": start_word, "passes": passes,
-            "successor": successor, "mode": mode, "jump_target": jump_target}
+            "successor": successor, "mode": mode, "mode_1": mode_1, "jump_target": jump_target}
 
 
 class Layout:
@@ -53,6 +53,22 @@ def spaced_triggers(generator, first, count, low, high):
         times.append(cycle)
         cycle += generator.randint(low, high)
     return times
+
+
+def split_conditions(generator, times, both=0.3, second=0.35):
+    """Deal trigger times to condition 0, condition 1 or both in one cycle."""
+    first_list = []
+    second_list = []
+    for cycle in times:
+        draw = generator.random()
+        if draw < both:
+            first_list.append(cycle)
+            second_list.append(cycle)
+        elif draw < both + second:
+            second_list.append(cycle)
+        else:
+            first_list.append(cycle)
+    return first_list, second_list
 
 
 def case_residues(generator):
@@ -111,6 +127,76 @@ def case_branch(generator):
     return {"table": table, "segments": layout.segments, "triggers": triggers}, 3200
 
 
+def case_conditions(generator):
+    """Every pairing of the two modes, with triggers of one or both conditions in one cycle."""
+    layout = Layout(generator)
+    table = [
+        entry(0, 130, layout.segment(130), 0, END, "jump", 1, "branch"),
+        entry(1, 67, layout.segment(67), 2, 2, "none", 3, "jump"),
+        entry(2, 66, layout.segment(66), 0, END, "branch", 4, "branch"),
+        entry(3, 65, layout.segment(65), 3, 4, "jump", 5, "jump"),
+        entry(4, 129, layout.segment(129), 0, END, "branch", 0, "jump"),
+        entry(5, 64, layout.segment(64), 2, 0, "none", 2, "branch"),
+    ]
+    times = spaced_triggers(generator, 25, 160, 16, 45)
+    first, second = split_conditions(generator, times)
+    return {"table": table, "segments": layout.segments, "triggers": [2] + first, "triggers_1": second,
+            "holdoff_1": 16}, 5200
+
+
+def case_counted_branch(generator):
+    """A branch counted on one condition, then a trigger of the other before the boundary."""
+    layout = Layout(generator)
+    table = [
+        entry(0, 400, layout.segment(400), 0, END, "branch", 1, "jump"),
+        entry(1, 401, layout.segment(401), 0, END, "jump", 2, "branch"),
+        entry(2, 402, layout.segment(402), 0, END, "branch", 3, "branch"),
+        entry(3, 403, layout.segment(403), 0, END, "none", 0, "branch"),
+    ]
+
+    # Count a branch early in a pass, then trigger the other condition 20 to 60 cycles later
+    first = [0]
+    second = []
+    cycle = 30
+    for _ in range(40):
+        lists = (first, second) if generator.random() < 0.5 else (second, first)
+        lists[0].append(cycle)
+        lists[1].append(cycle + generator.randint(20, 60))
+        cycle += generator.randint(110, 140)
+    return {"table": table, "segments": layout.segments, "triggers": sorted(first), "triggers_1": sorted(second),
+            "holdoff": 18, "holdoff_1": 20}, 5600
+
+
+def case_armed_condition_1(generator):
+    """Start on condition 1 alone, then a jump on condition 1 while condition 0 has no mode."""
+    layout = Layout(generator)
+    table = [entry(0, 66, layout.segment(66), 0, END, "none", 0, "jump")]
+    return {"table": table, "segments": layout.segments, "triggers": [60, 100], "triggers_1": [3, 40]}, 200
+
+
+def case_armed_both(generator):
+    """Start on both conditions in one cycle, then a jump on both in one cycle."""
+    layout = Layout(generator)
+    table = [entry(0, 66, layout.segment(66), 2, END, "jump", 0, "jump")]
+    return {"table": table, "segments": layout.segments, "triggers": [5, 30], "triggers_1": [5, 30]}, 200
+
+
+def case_upper_entries(generator):
+    """Entries 256 to 279 as successors, jump targets and looping entries."""
+    layout = Layout(generator)
+    table = [
+        entry(0, 64, layout.segment(64), 1, 256),
+        entry(256, 65, layout.segment(65), 3, 279, "jump", 270, "none"),
+        entry(279, 66, layout.segment(66), 2, 270, "none", 0, "branch"),
+        entry(270, 67, layout.segment(67), 2, 1, "jump", 279, "jump"),
+        entry(1, 68, layout.segment(68), 1, 278),
+        entry(278, 69, layout.segment(69), 0, END, "branch", 256, "jump"),
+    ]
+    times = spaced_triggers(generator, 60, 80, 16, 40)
+    first, second = split_conditions(generator, times)
+    return {"table": table, "segments": layout.segments, "triggers": [1] + first, "triggers_1": second}, 3000
+
+
 def case_ecc(generator):
     layout = Layout(generator)
     lengths = [65, 66, 67, 64, 70]
@@ -132,14 +218,17 @@ def case_ecc(generator):
 def case_random(generator):
     layout = Layout(generator)
     count = generator.randint(4, 12)
+    indices = [0] + generator.sample(range(1, TABLE_DEPTH), count - 1)
+    modes = ["none", "jump", "jump", "branch", "branch"]
     table = []
-    for index in range(count):
+    for index in indices:
         length = generator.choice([64, 65, 66, 67, generator.randint(64, 200)])
-        mode = generator.choice(["none", "jump", "jump", "branch", "branch"])
-        successor = generator.choice([END] + list(range(count)) * 3)
+        successor = generator.choice([END] + indices * 3)
         table.append(entry(index, length, layout.segment(length), generator.randint(0, 4),
-                           successor, mode, generator.randrange(count)))
-    triggers = spaced_triggers(generator, generator.randint(0, 5), 150, 16, 30)
+                           successor, generator.choice(modes), generator.choice(indices),
+                           generator.choice(modes)))
+    times = spaced_triggers(generator, generator.randint(0, 5), 150, 16, 30)
+    triggers, triggers_1 = split_conditions(generator, times)
 
     # Flip one or two bits in some words, heads and tails among them, and in one entry
     inject = []
@@ -150,9 +239,10 @@ def case_random(generator):
                 bits = generator.sample(range(72), generator.choice((1, 1, 2)))
                 inject.append({"memory": "wave", "address": row["start_word"] + word, "bits": bits})
     if count > 1 and generator.random() < 0.5:
-        inject.append({"memory": "table", "address": generator.randrange(1, count),
+        inject.append({"memory": "table", "address": generator.choice(indices[1:]),
                        "bits": generator.sample(range(72), generator.choice((1, 2)))})
-    return {"table": table, "segments": layout.segments, "inject": inject, "triggers": triggers}, 4000
+    return {"table": table, "segments": layout.segments, "inject": inject, "triggers": triggers,
+            "triggers_1": triggers_1, "holdoff_1": generator.choice((16, 17, 24))}, 4000
 
 
 def commit_case(fault):
@@ -176,12 +266,19 @@ def commit_case(fault):
             table[2]["start_word"] = 4096 - 16
         elif fault == "reserved_field":
             table[1]["reserved"] = 4
-        elif fault == "mode_1":
-            table[2]["mode_1"] = 1
+        elif fault == "mode_1_reserved":
+            table[2]["mode_1"] = "reserved"
         elif fault == "bad_successor":
             table[1]["successor"] = TABLE_DEPTH
         elif fault == "bad_target":
             table[2]["jump_target"] = 300
+        elif fault == "bad_target_mode_1":
+            table[1].update(mode_1="jump", jump_target=TABLE_DEPTH)
+        elif fault == "invalid_last_entry":
+            table[1]["successor"] = TABLE_DEPTH - 1
+        elif fault == "last_entry":
+            table[1]["successor"] = TABLE_DEPTH - 1
+            table.append(entry(TABLE_DEPTH - 1, 67, layout.segment(67), 1, 2, "none", 0, "jump"))
         elif fault == "invalid_successor":
             table[1]["successor"] = 7
         elif fault == "invalid_target":
@@ -194,8 +291,9 @@ def commit_case(fault):
 
 
 COMMIT_FAULTS = ("entry_zero_invalid", "entry_zero_uncorrectable", "bad_length", "outside_memory",
-                 "reserved_field", "mode_1", "bad_successor", "bad_target", "invalid_successor",
-                 "invalid_target", "uncorrectable_target")
+                 "reserved_field", "mode_1_reserved", "bad_successor", "bad_target", "bad_target_mode_1",
+                 "invalid_successor", "invalid_target", "invalid_last_entry", "last_entry",
+                 "uncorrectable_target")
 
 CASES = {
     "residues": case_residues,
@@ -204,13 +302,19 @@ CASES = {
     "after_boundary": case_after_boundary,
     "branch": case_branch,
     "ecc": case_ecc,
+    "conditions": case_conditions,
+    "counted_branch": case_counted_branch,
+    "armed_condition_1": case_armed_condition_1,
+    "armed_both": case_armed_both,
+    "upper_entries": case_upper_entries,
 }
 
 
 def write_case(name, maker, seed, directory):
     generator = random.Random(seed)
     channel, cycles = maker(generator)
-    channel.update({"channel": 0, "idle": generator.getrandbits(16), "holdoff": 16})
+    channel = {"holdoff": 16, "holdoff_1": 16, **channel}
+    channel.update({"channel": 0, "idle": generator.getrandbits(16)})
     case = {"cycles": cycles, "channels": [channel]}
     folder = directory / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -235,7 +339,22 @@ def spoil(folder):
     fields[4] = str((int(fields[4]) + 1) % 4)
     events[3] = " ".join(fields)
     (folder / "events.txt").write_text("\n".join(events) + "\n")
-    print(f"channel_cases: spoiled {folder.name}")
+    print(f"channel_cases: spoiled a word and an event offset in {folder.name}")
+
+
+def spoil_condition(folder):
+    """Change the condition of the first triggered event on condition 1, so the bench must fail."""
+    events = (folder / "events.txt").read_text().splitlines()
+    for number, line in enumerate(events):
+        fields = line.split()
+        if fields[6] == "1":
+            fields[6] = "0"
+            events[number] = " ".join(fields)
+            break
+    else:
+        raise SystemExit(f"channel_cases: no event of condition 1 in {folder.name} to spoil")
+    (folder / "events.txt").write_text("\n".join(events) + "\n")
+    print(f"channel_cases: spoiled the condition of event {number} in {folder.name}")
 
 
 def main():
@@ -243,12 +362,15 @@ def main():
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--random", type=int, default=6, help="number of random cases")
     parser.add_argument("--spoil", action="store_true",
-                        help="write one spoiled case only, to show that the bench fails")
+                        help="write the spoiled cases only, in folders word and condition, to show that the "
+                        "bench fails")
     args = parser.parse_args()
 
     if args.spoil:
-        write_case("spoiled", case_jumps, 3, args.directory)
-        spoil(args.directory / "spoiled")
+        write_case("spoiled", case_jumps, 3, args.directory / "word")
+        spoil(args.directory / "word" / "spoiled")
+        write_case("spoiled", case_conditions, 7, args.directory / "condition")
+        spoil_condition(args.directory / "condition" / "spoiled")
         return
 
     for seed, (name, maker) in enumerate(CASES.items(), start=1):

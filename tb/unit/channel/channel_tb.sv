@@ -4,7 +4,8 @@ module channel_tb;
 
   import awg_pkg::*;
 
-  localparam int TableDepth = 256;
+  localparam int TableDepth = 280;
+  localparam int TriggerConditions = 2;
   localparam int MaximumCycles = 1 << 16;
   localparam int MaximumEvents = 1 << 14;
   localparam int DrainCycles = 32;
@@ -21,7 +22,7 @@ module channel_tb;
   logic [11:0] memory_address = '0;
   logic [63:0] memory_data = '0;
   logic [71:0] memory_flip = '0;
-  logic [0:0] trigger = '0;
+  logic [TriggerConditions-1:0] trigger = '0;
 
   logic committing;
   logic commit_passed;
@@ -41,10 +42,11 @@ module channel_tb;
   logic [8:0] event_entry;
   logic [1:0] event_offset;
   logic [1:0] event_ecc;
+  logic event_condition;
 
   awg_channel #(
     .TableDepth(TableDepth),
-    .TriggerConditions(1)
+    .TriggerConditions(TriggerConditions)
   ) dut (
     .clock_enable(1'b1),
     .*
@@ -65,9 +67,9 @@ module channel_tb;
   logic [71:0] wave_flip [4096];
   logic [71:0] table_flip [TableDepth];
   logic [63:0] expected_stream [MaximumCycles];
-  bit trigger_taken [MaximumCycles];
+  logic [TriggerConditions-1:0] trigger_taken [MaximumCycles];
   int event_cycle [MaximumEvents];
-  int event_fields [MaximumEvents][4];
+  int event_fields [MaximumEvents][5];
   int case_cycles;
   int event_count;
   int expected_commit;
@@ -84,11 +86,21 @@ module channel_tb;
     logic [63:0] word;
     int time_value;
     int taken;
-    int fields [6];
+    int fields [9];
     string line;
+    string name;
 
     $readmemh({folder, "/channel0_wave.hex"}, wave_payload);
-    $readmemh({folder, "/channel0_table.hex"}, table_payload);
+    handle = $fopen({folder, "/channel0_table.hex"}, "r");
+    if (handle == 0) $fatal(1, "no table file in %s", folder);
+    count = 0;
+    while ($fgets(line, handle) != 0) begin
+      if (count >= TableDepth || $sscanf(line, "%h", word) != 1) $fatal(1, "bad table line %0d", count);
+      table_payload[count] = word;
+      count++;
+    end
+    $fclose(handle);
+    if (count != TableDepth) $fatal(1, "table file has %0d entries, not %0d", count, TableDepth);
     foreach (wave_flip[index]) wave_flip[index] = '0;
     foreach (table_flip[index]) table_flip[index] = '0;
 
@@ -100,11 +112,18 @@ module channel_tb;
     end
     $fclose(handle);
 
-    handle = $fopen({folder, "/channel0_triggers.txt"}, "r");
-    if (handle == 0) $fatal(1, "no trigger file in %s", folder);
-    foreach (trigger_taken[index]) trigger_taken[index] = 1'b0;
-    while ($fscanf(handle, "%d %d", time_value, taken) == 2) trigger_taken[time_value] = taken != 0;
-    $fclose(handle);
+    // Read the taken triggers of each condition
+    foreach (trigger_taken[index]) trigger_taken[index] = '0;
+    for (int condition = 0; condition < TriggerConditions; condition++) begin
+      if (condition == 0) name = {folder, "/channel0_triggers.txt"};
+      else name = $sformatf("%s/channel0_triggers_%0d.txt", folder, condition);
+      handle = $fopen(name, "r");
+      if (handle == 0) $fatal(1, "no trigger file of condition %0d in %s", condition, folder);
+      while ($fscanf(handle, "%d %d", time_value, taken) == 2) begin
+        trigger_taken[time_value][condition] = taken != 0;
+      end
+      $fclose(handle);
+    end
 
     handle = $fopen({folder, "/channel0_stream.txt"}, "r");
     if (handle == 0) $fatal(1, "no stream file in %s", folder);
@@ -120,11 +139,14 @@ module channel_tb;
     handle = $fopen({folder, "/events.txt"}, "r");
     if (handle == 0) $fatal(1, "no event file in %s", folder);
     event_count = 0;
-    while ($fscanf(handle, "%d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
-                   fields[4], fields[5]) == 6) begin
+    while ($fgets(line, handle) != 0) begin
+      if ($sscanf(line, "%d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3], fields[4],
+                  fields[5], fields[6]) != 7) begin
+        $fatal(1, "bad event line %0d", event_count);
+      end
       if (fields[1] == 0) begin
         event_cycle[event_count] = fields[0];
-        for (int index = 0; index < 4; index++) event_fields[event_count][index] = fields[index+2];
+        for (int index = 0; index < 5; index++) event_fields[event_count][index] = fields[index+2];
         event_count++;
       end
     end
@@ -132,8 +154,8 @@ module channel_tb;
 
     handle = $fopen({folder, "/channels.txt"}, "r");
     if (handle == 0) $fatal(1, "no channel file in %s", folder);
-    if ($fscanf(handle, "%d %h %d %h %d %d %d %d", fields[0], idle_value, fields[1], expected_commit,
-                expected_corrected, expected_uncorrectable, fields[2], expected_table_error) != 8) begin
+    if ($fscanf(handle, "%d %h %d %h %d %d %d %d %d", fields[0], idle_value, fields[1], expected_commit,
+                expected_corrected, expected_uncorrectable, fields[2], expected_table_error, fields[3]) != 9) begin
       $fatal(1, "bad channel line");
     end
     $fclose(handle);
@@ -239,7 +261,7 @@ module channel_tb;
 
       @(negedge clk);
       n = cycle - base;
-      trigger[0] = n >= 0 && n < case_cycles && trigger_taken[n];
+      trigger = n >= 0 && n < case_cycles ? trigger_taken[n] : '0;
       if (n < 0) continue;
       if (n < case_cycles) begin
         if (stream !== expected_stream[n]) begin
@@ -250,12 +272,14 @@ module channel_tb;
               || event_fields[next_event][0] != int'(event_code)
               || event_fields[next_event][1] != int'(event_entry)
               || event_fields[next_event][2] != int'(event_offset)
-              || event_fields[next_event][3] != int'(event_ecc)) begin
-            fail($sformatf("event at %0d code %0d entry %0d offset %0d ecc %0d, model %0d: %0d %0d %0d %0d",
-                           n, event_code, event_entry, event_offset, event_ecc,
-                           event_cycle[next_event], event_fields[next_event][0],
-                           event_fields[next_event][1], event_fields[next_event][2],
-                           event_fields[next_event][3]));
+              || event_fields[next_event][3] != int'(event_ecc)
+              || event_fields[next_event][4] != int'(event_condition)) begin
+            fail({$sformatf("event at %0d code %0d entry %0d offset %0d ecc %0d condition %0d, ", n,
+                            event_code, event_entry, event_offset, event_ecc, event_condition),
+                  $sformatf("model %0d: %0d %0d %0d %0d %0d", event_cycle[next_event],
+                            event_fields[next_event][0], event_fields[next_event][1],
+                            event_fields[next_event][2], event_fields[next_event][3],
+                            event_fields[next_event][4])});
           end
           next_event++;
         end else if (next_event < event_count && event_cycle[next_event] == n) begin
@@ -301,7 +325,8 @@ module channel_tb;
         command_stop = 1'b0;
         if (event_valid && (event_code == EventStop || cycle == stop_cycle + TriggerCutDelay)) begin
           seen++;
-          if (event_code != EventStop || cycle != stop_cycle + TriggerCutDelay || event_offset != 0) begin
+          if (event_code != EventStop || cycle != stop_cycle + TriggerCutDelay || event_offset != 0
+              || event_condition != 1'b0) begin
             fail($sformatf("event code %0d at STOP + %0d", event_code, cycle - stop_cycle));
           end
         end
