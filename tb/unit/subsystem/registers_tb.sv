@@ -5,8 +5,10 @@ module registers_tb;
   import awg_pkg::*;
   import awg_sub_pkg::*;
 
-  localparam int TableDepth = 256;
+  localparam int TableDepth = 280;
+  localparam int TriggerConditions = 2;
   localparam int NominalAccessCycles = 4;
+  localparam logic [DataBits-1:0] ConfigValue = 32'h0086_1184;
 
   // Addresses outside the map, and channel registers that refuse writes
   localparam int UnmappedCount = 6;
@@ -25,7 +27,7 @@ module registers_tb;
 
   function automatic logic [15:0] unmapped_channel(int index);
     case (index)
-      0: return 16'h000A;
+      0: return 16'h000B;
       1: return 16'h00FF;
       2: return 16'h03FF;
       3: return 16'h1FFF;
@@ -61,8 +63,8 @@ module registers_tb;
   channel_control_t [Channels-1:0] channel_control;
   logic [Channels-1:0] channel_enable;
   pin_config_t [TriggerPins-1:0] pin_config;
-  trigger_config_t [Channels-1:0] trigger_config;
-  logic [Channels-1:0] software_trigger;
+  trigger_config_t [Channels-1:0][TriggerConditions-1:0] trigger_config;
+  logic [TriggerConditions-1:0][Channels-1:0] software_trigger;
 
   clock_divider divider (
     .clk,
@@ -74,7 +76,7 @@ module registers_tb;
 
   awg_registers #(
     .TableDepth(TableDepth),
-    .TriggerConditions(1),
+    .TriggerConditions(TriggerConditions),
     .HistoryWordsUsed(1)
   ) dut (
     .enable(divided_enable),
@@ -144,7 +146,7 @@ module registers_tb;
   end
 
   // Software trigger pulses, seen in reg_phase cycles
-  logic [Channels-1:0] software_seen [$];
+  logic [TriggerConditions*Channels-1:0] software_seen [$];
 
   always @(posedge clk) begin
     if (rst_n && reg_phase && software_trigger != '0) software_seen.push_back(software_trigger);
@@ -253,7 +255,7 @@ module registers_tb;
     $display("registers: global registers");
     expect_read("ID", 23'h000000, IdValue);
     check("access latency in cycles", last_latency, AccessCycles);
-    expect_read("CONFIG", 23'h000001, {7'd0, 4'd4, 3'd1, 2'd1, 12'd256, 4'd4});
+    expect_read("CONFIG", 23'h000001, ConfigValue);
     expect_read("SCRATCH after reset", 23'h000002, 0);
     write_register(23'h000002, 32'hDEADBEEF);
     check("write latency in cycles", last_latency, AccessCycles);
@@ -277,7 +279,7 @@ module registers_tb;
     refused_write(23'h000010, 32'h1);
     refused_write(23'h000011, 32'h1);
     expect_read("ID after a refused write", 23'h000000, IdValue);
-    expect_read("CONFIG after a refused write", 23'h000001, {7'd0, 4'd4, 3'd1, 2'd1, 12'd256, 4'd4});
+    expect_read("CONFIG after a refused write", 23'h000001, ConfigValue);
     expect_read("SCRATCH after refused writes", 23'h000002, 32'hDEADBEEF);
 
     for (int pin = 0; pin < TriggerPins; pin++) write_register(23'h000008 + 23'(pin), 32'hFFFF_FFF0 | 32'(pin));
@@ -305,10 +307,18 @@ module registers_tb;
   task automatic test_channel(int channel);
 
     $display("registers: channel %0d", channel);
+    expect_read("TRIGGER_1 after reset", channel_address(channel, OffsetTrigger1), 0);
     write_register(channel_address(channel, OffsetTrigger), 32'hFF12_3456);
     expect_read("TRIGGER", channel_address(channel, OffsetTrigger), 32'h0012_3406);
-    check("trigger source", trigger_config[channel].source, 6);
-    check("trigger holdoff", trigger_config[channel].holdoff, 16'h1234);
+    check("trigger source", trigger_config[channel][0].source, 6);
+    check("trigger holdoff", trigger_config[channel][0].holdoff, 16'h1234);
+    expect_read("TRIGGER_1 kept by a TRIGGER write", channel_address(channel, OffsetTrigger1), 0);
+    write_register(channel_address(channel, OffsetTrigger1), 32'hFFAB_CDEB);
+    expect_read("TRIGGER_1", channel_address(channel, OffsetTrigger1), 32'h00AB_CD03);
+    check("trigger 1 source", trigger_config[channel][1].source, 3);
+    check("trigger 1 holdoff", trigger_config[channel][1].holdoff, 16'hABCD);
+    expect_read("TRIGGER kept by a TRIGGER_1 write", channel_address(channel, OffsetTrigger), 32'h0012_3406);
+    check("trigger source kept", trigger_config[channel][0].source, 6);
     write_register(channel_address(channel, OffsetIdleValue), 32'hFFFF_8001);
     expect_read("IDLE_VALUE", channel_address(channel, OffsetIdleValue), 32'h8001);
     check("idle value port", channel_control[channel].idle_value, 16'h8001);
@@ -325,6 +335,7 @@ module registers_tb;
       refused_write(channel_address(channel, unmapped_channel(i)), 32'h1);
     end
     refused_read(channel_address(channel, OffsetTable + 16'(2 * TableDepth)));
+    refused_read(channel_address(channel, 16'h07FF));
     for (int i = 0; i < ReadOnlyCount; i++) refused_write(channel_address(channel, read_only_channel(i)), 32'hFFFF_FFFF);
     expect_read("STATUS after refused writes", channel_address(channel, OffsetStatus), 0);
 
@@ -350,11 +361,16 @@ module registers_tb;
     write_register(channel_address(channel, OffsetTable + 16'd2 * 16'd37 + 16'd1), 32'h3333_4444);
     write_register(channel_address(channel, OffsetWave + 16'd2 * 16'd4095), 32'h5555_6666);
     write_register(channel_address(channel, OffsetWave + 16'd2 * 16'd4095 + 16'd1), 32'h7777_8888);
+
+    // Entry 279 is the last mapped one, and the words of entry 280 and above write nothing
+    write_register(channel_address(channel, OffsetTable + 16'(2 * (TableDepth - 1))), 32'hAAAA_BBBB);
     refused_write(channel_address(channel, OffsetTable + 16'd2 * 16'(TableDepth)), 32'h9999_9999);
     refused_write(channel_address(channel, OffsetTable + 16'd2 * 16'(TableDepth) + 16'd1), 32'h9999_9999);
+    refused_write(channel_address(channel, 16'h07FF), 32'h9999_9999);
+    write_register(channel_address(channel, OffsetTable + 16'(2 * (TableDepth - 1)) + 16'd1), 32'hCCCC_DDDD);
     let_channel_act();
-    check("memory writes seen", seen.size(), 2);
-    if (seen.size() == 2) begin
+    check("memory writes seen", seen.size(), 3);
+    if (seen.size() == 3) begin
       check("table write kind", seen[0].is_table, 1);
       check("table write address", seen[0].address, 37);
       check("table write data", seen[0].data, 64'h3333_4444_1111_2222);
@@ -362,6 +378,9 @@ module registers_tb;
       check("wave write kind", seen[1].is_table, 0);
       check("wave write address", seen[1].address, 4095);
       check("wave write data", seen[1].data, 64'h7777_8888_5555_6666);
+      check("entry 279 write kind", seen[2].is_table, 1);
+      check("entry 279 write address", seen[2].address, TableDepth - 1);
+      check("entry 279 write data, low word not taken from entry 280", seen[2].data, 64'hCCCC_DDDD_AAAA_BBBB);
     end
   endtask
 
@@ -482,9 +501,15 @@ module registers_tb;
 
     software_seen.delete();
     write_register(23'h000004, 32'h5);
+    write_register(23'h000004, 32'hA0);
+    write_register(23'h000004, 32'hFFFF_FF3C);
     let_channel_act();
-    check("SYNC_TRIGGER pulses", software_seen.size(), 1);
-    if (software_seen.size() == 1) check("SYNC_TRIGGER channels", software_seen[0], 5);
+    check("SYNC_TRIGGER pulses", software_seen.size(), 3);
+    if (software_seen.size() == 3) begin
+      check("SYNC_TRIGGER condition 0 channels", software_seen[0], 8'h05);
+      check("SYNC_TRIGGER condition 1 channels from bits 7:4", software_seen[1], 8'hA0);
+      check("SYNC_TRIGGER both conditions, bits above 7 ignored", software_seen[2], 8'h3C);
+    end
 
     // Disable channel 1 while channel 2 plays, so channel 2 is refused
     channel_state[2].playing = 1'b1;
@@ -540,6 +565,7 @@ module registers_tb;
     $display("registers: core reset in mid-traffic");
     write_register(23'h000002, 32'hCAFE);
     write_register(channel_address(0, OffsetIdleValue), 32'h77);
+    write_register(channel_address(0, OffsetTrigger1), 32'h0001_0002);
     wait_phase_end();
     reg_request <= 1'b1;
     reg_write <= 1'b1;
@@ -551,6 +577,8 @@ module registers_tb;
     check("request raised at the end of cycle 0", last_start, -1);
     check("access latency after reset", last_latency, AccessCycles);
     expect_read("IDLE_VALUE cleared by reset", channel_address(0, OffsetIdleValue), 0);
+    expect_read("TRIGGER_1 cleared by reset", channel_address(0, OffsetTrigger1), 0);
+    check("trigger 1 port cleared by reset", trigger_config[0][1], 0);
     expect_read("CHANNEL_ENABLE back to 0xF", 23'h000006, 32'hF);
   endtask
 

@@ -24,6 +24,7 @@ module subsystem_tb;
   logic [Channels-1:0][EntryBits-1:0] event_entry;
   logic [Channels-1:0][1:0] event_offset;
   logic [Channels-1:0][1:0] event_ecc;
+  logic [Channels-1:0] event_condition;
 
   awg_subsystem dut (.*);
 
@@ -65,11 +66,12 @@ module subsystem_tb;
     logic [2:0] code;
     logic [EntryBits-1:0] entry;
     logic [1:0] offset;
+    logic condition;
     logic [SampleBits-1:0] first;
   } event_t;
 
   event_t events [$];
-  int taken [Channels][$];
+  int taken [Channels][2][$];
   int dump;
 
   for (genvar channel = 0; channel < Channels; channel++) begin : g_monitor
@@ -80,9 +82,11 @@ module subsystem_tb;
       end
       if (rst_n && event_valid[channel]) begin
         events.push_back('{cycle, channel, event_code[channel], event_entry[channel], event_offset[channel],
-                           dut.g_channel[channel].stream[event_offset[channel]]});
+                           event_condition[channel], dut.g_channel[channel].stream[event_offset[channel]]});
       end
-      if (rst_n && dut.trigger[channel]) taken[channel].push_back(cycle);
+      for (int condition = 0; condition < 2; condition++) begin
+        if (rst_n && dut.trigger[channel][condition]) taken[channel][condition].push_back(cycle);
+      end
     end
   end
 
@@ -162,8 +166,14 @@ module subsystem_tb;
     for (int channel = 0; channel < Channels; channel++) wait_status(channel, 1, "commit passed");
   endtask
 
+  task automatic clear_taken();
+    for (int channel = 0; channel < Channels; channel++) begin
+      for (int condition = 0; condition < 2; condition++) taken[channel][condition].delete();
+    end
+  endtask
+
   // Check the boundary events of one run of the sequence on a channel
-  task automatic check_run(int channel, int start_cycle);
+  task automatic check_run(int channel, int start_cycle, int start_condition = 0);
     int expected_codes [4] = '{EventStart, EventLoop, EventSuccessor, EventEnd};
     int expected_offsets [4] = '{0, 2, 0, 1};
     int expected_words [3] = '{0, 0, 20};
@@ -175,6 +185,8 @@ module subsystem_tb;
         check($sformatf("channel %0d event %0d code", channel, found), events[i].code, expected_codes[found]);
         check($sformatf("channel %0d event %0d offset", channel, found), events[i].offset,
               expected_offsets[found]);
+        check($sformatf("channel %0d event %0d condition", channel, found), events[i].condition,
+              found == 0 ? start_condition : 0);
         if (found < 3) begin
           check($sformatf("channel %0d event %0d first sample in its funnel word", channel, found),
                 events[i].first, wave_sample(expected_words[found], 0) & 16'hFFFF);
@@ -228,8 +240,11 @@ module subsystem_tb;
     repeat (200) @(posedge clk);
 
     for (int channel = 0; channel < Channels; channel++) begin
-      check($sformatf("channel %0d pin trigger taken", channel), taken[channel].size(), 1);
-      if (taken[channel].size() >= 1) check($sformatf("channel %0d taken cycle", channel), taken[channel][0], pin_edge + 3);
+      check($sformatf("channel %0d pin trigger taken", channel), taken[channel][0].size(), 1);
+      check($sformatf("channel %0d condition 1 not taken", channel), taken[channel][1].size(), 0);
+      if (taken[channel][0].size() >= 1) begin
+        check($sformatf("channel %0d taken cycle", channel), taken[channel][0][0], pin_edge + 3);
+      end
       check_run(channel, pin_edge);
       foreach (events[i]) begin
         if (events[i].channel == channel) begin
@@ -259,17 +274,76 @@ module subsystem_tb;
     for (int channel = 0; channel < 3; channel++) wait_status(channel, 2, "armed");
     read_register(channel_address(3, OffsetStatus), data);
     check("channel 3 refused RUN", data[5], 1);
-    for (int channel = 0; channel < Channels; channel++) taken[channel].delete();
+    clear_taken();
     events.delete();
     write_register(23'h000004, 32'hF);
     pin_edge = last_start;
     repeat (200) @(posedge clk);
     for (int channel = 0; channel < 3; channel++) begin
-      check($sformatf("channel %0d software trigger taken", channel), taken[channel].size(), 1);
-      if (taken[channel].size() >= 1) check($sformatf("channel %0d software taken cycle", channel), taken[channel][0], pin_edge + 4);
+      check($sformatf("channel %0d software trigger taken", channel), taken[channel][0].size(), 1);
+      if (taken[channel][0].size() >= 1) begin
+        check($sformatf("channel %0d software taken cycle", channel), taken[channel][0][0], pin_edge + 4);
+      end
       check_run(channel, pin_edge);
     end
-    check("channel 3 takes no software trigger", taken[3].size(), 0);
+    check("channel 3 takes no software trigger", taken[3][0].size(), 0);
+
+    // Start channels 0 to 2 on condition 1 from pin 1, with the latency of condition 0
+    $display("subsystem: pin trigger of condition 1 on channels 0 to 2");
+    write_register(23'h000009, 32'h0000_0001);
+    for (int channel = 0; channel < 3; channel++) begin
+      write_register(channel_address(channel, OffsetTrigger1), 32'h0000_1003);
+      read_register(channel_address(channel, OffsetTrigger1), data);
+      check($sformatf("channel %0d TRIGGER_1", channel), data, 32'h0000_1003);
+    end
+    write_register(23'h000003, 32'h7);
+    for (int channel = 0; channel < 3; channel++) wait_status(channel, 2, "armed");
+    clear_taken();
+    events.delete();
+    @(negedge clk);
+    #5 trigger_pin[1] = 1'b1;
+    pin_edge = cycle + 1;
+    repeat (200) @(posedge clk);
+    for (int channel = 0; channel < 3; channel++) begin
+      check($sformatf("channel %0d pin 1 taken on condition 0", channel), taken[channel][0].size(), 0);
+      check($sformatf("channel %0d pin 1 taken on condition 1", channel), taken[channel][1].size(), 1);
+      if (taken[channel][1].size() >= 1) begin
+        check($sformatf("channel %0d condition 1 taken cycle", channel), taken[channel][1][0], pin_edge + 3);
+      end
+      check_run(channel, pin_edge, 1);
+      foreach (events[i]) begin
+        if (events[i].channel == channel) begin
+          check($sformatf("channel %0d condition 1 start event at t + 4", channel), events[i].cycle,
+                pin_edge + 7);
+          break;
+        end
+      end
+    end
+
+    // SYNC_TRIGGER bits 0 and 4 start channel 0 on both conditions, bit 5 channel 1 on condition 1
+    $display("subsystem: software triggers of both conditions");
+    write_register(23'h000003, 32'h7);
+    for (int channel = 0; channel < 3; channel++) wait_status(channel, 2, "armed");
+    clear_taken();
+    events.delete();
+    write_register(23'h000004, 32'h31);
+    pin_edge = last_start;
+    repeat (200) @(posedge clk);
+    check("channel 0 condition 0 taken", taken[0][0].size(), 1);
+    check("channel 0 condition 1 taken", taken[0][1].size(), 1);
+    if (taken[0][0].size() == 1 && taken[0][1].size() == 1) begin
+      check("channel 0 both conditions in one cycle", taken[0][1][0], taken[0][0][0]);
+      check("channel 0 software taken cycle", taken[0][0][0], pin_edge + 4);
+    end
+    check("channel 1 condition 0 taken", taken[1][0].size(), 0);
+    check("channel 1 condition 1 taken", taken[1][1].size(), 1);
+    if (taken[1][1].size() == 1) check("channel 1 software taken cycle", taken[1][1][0], pin_edge + 4);
+    check("channel 2 takes nothing", taken[2][0].size() + taken[2][1].size(), 0);
+    check_run(0, pin_edge, 0);
+    check_run(1, pin_edge, 1);
+    read_register(channel_address(2, OffsetStatus), data);
+    check("channel 2 still armed", data[2], 1);
+    write_register(23'h000005, 32'h4);
 
     $fclose(dump);
     $display("subsystem: disable request in cycle %0d", disable_cycle);
