@@ -52,7 +52,7 @@ def read_log(path):
 
 
 def model_event(cycle, channel, fields):
-    return Event(channel, cycle, fields >> 13, fields >> 4 & 0x1FF, fields >> 2 & 3, fields & 3)
+    return Event(channel, cycle, fields >> 14, fields >> 5 & 0x1FF, fields >> 3 & 3, fields >> 1 & 3, fields & 1)
 
 
 def check(log, stats):

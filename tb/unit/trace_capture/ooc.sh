@@ -7,7 +7,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/unit_trace_capture/ooc
+out=${BUILD:-$root/build/unit_trace_capture}/ooc
 mkdir -p "$out"
 export TMPDIR=/tmp
 

@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/unit_trace_capture
+build=${BUILD:-$root/build/unit_trace_capture}
 rtl=$root/rtl/fpga/trace_capture.sv
 faults=yes
 if [ "${1:-}" = "--no-faults" ]; then
@@ -101,5 +101,6 @@ plant refused_not_counted '+ 32'"'"'(queue_refused\[c\])' '+ 32'"'"'(1'"'"'b0)'
 plant boundary_lost_at_start 'if (pick_valid \&\& extension_sent) begin' 'if (pick_valid \&\& extension_sent \&\& !capture_start) begin'
 plant stale_upper 'pick_upper != offer_upper' '1'"'"'b0'
 plant short_order_window 'localparam int OrderBits = 10;' 'localparam int OrderBits = 7;'
+plant condition_inverted 'event_condition\[c\], timestamp' '!event_condition[c], timestamp'
 
 echo "run: PASS"

@@ -8,7 +8,8 @@ import numpy as np
 
 CHANNELS = 4
 MINIMUM_SEGMENT = 16
-UPPER_STEP = 1 << 13
+FIELD_BITS = 17
+UPPER_STEP = 1 << 12
 
 
 class Stream:
@@ -27,7 +28,7 @@ class Stream:
     def event(self, cycle, channel):
         if 0 <= cycle < self.cycles:
             self.valid[cycle, channel] = True
-            self.fields[cycle, channel] = int(self.rng.integers(0, 1 << 16))
+            self.fields[cycle, channel] = int(self.rng.integers(0, 1 << FIELD_BITS))
 
     def playback(self, channel, first, last, gaps):
         cycle = first
@@ -63,14 +64,14 @@ class Stream:
                 control = (int(self.start[n]) | int(enable[n]) << 1 | int(self.hram[n]) << 2
                            | int(self.ready[n]) << 3)
                 mask = sum(int(self.valid[n, c]) << c for c in range(CHANNELS))
-                values = " ".join(f"{int(self.fields[n, c]) if self.valid[n, c] else 0:04x}"
+                values = " ".join(f"{int(self.fields[n, c]) if self.valid[n, c] else 0:05x}"
                                   for c in range(CHANNELS))
                 out.write(f"{control:x} {mask:x} {values}\n")
 
             # Let the queues drain with the FIFO open
             idle = 0x8 | int(enable[-1]) << 1
             for _ in range(drain):
-                out.write(f"{idle:x} 0 0000 0000 0000 0000\n")
+                out.write(f"{idle:x} 0 00000 00000 00000 00000\n")
 
 
 # Gap patterns between boundaries of one channel
@@ -108,7 +109,7 @@ def random_ready(stream, first, last, rate, longest):
 
 
 def upper_changes(stream, start, count):
-    """Cluster events and ready-low stretches around each change of timestamp bits 41:13."""
+    """Cluster events and ready-low stretches around each change of timestamp bits 40:12."""
     for k in range(1, count + 1):
         change = start + 1 + k * UPPER_STEP
         if change + 40 >= stream.cycles:

@@ -8,6 +8,7 @@ module trace_capture_ooc_top (
   input  logic [3:0][8:0]  event_entry,
   input  logic [3:0][1:0]  event_offset,
   input  logic [3:0][1:0]  event_ecc,
+  input  logic [3:0]       event_condition,
   input  logic             capture_enable,
   input  logic             capture_start,
   input  logic             hram_reset_seen,
@@ -22,6 +23,7 @@ module trace_capture_ooc_top (
   logic [3:0][8:0]  entry_q;
   logic [3:0][1:0]  offset_q;
   logic [3:0][1:0]  ecc_q;
+  logic [3:0]       condition_q;
   logic             enable_q;
   logic             start_q;
   logic             reset_seen_q;
@@ -37,6 +39,7 @@ module trace_capture_ooc_top (
     entry_q <= event_entry;
     offset_q <= event_offset;
     ecc_q <= event_ecc;
+    condition_q <= event_condition;
     enable_q <= capture_enable;
     start_q <= capture_start;
     reset_seen_q <= hram_reset_seen;
@@ -54,6 +57,7 @@ module trace_capture_ooc_top (
     .event_entry(entry_q),
     .event_offset(offset_q),
     .event_ecc(ecc_q),
+    .event_condition(condition_q),
     .capture_enable(enable_q),
     .capture_start(start_q),
     .hram_reset_seen(reset_seen_q),

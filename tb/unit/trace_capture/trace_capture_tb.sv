@@ -9,6 +9,7 @@ module trace_capture_tb;
   logic [3:0][8:0]  event_entry = '0;
   logic [3:0][1:0]  event_offset = '0;
   logic [3:0][1:0]  event_ecc = '0;
+  logic [3:0]       event_condition = '0;
   logic             capture_enable = 1'b0;
   logic             capture_start = 1'b0;
   logic             hram_reset_seen = 1'b0;
@@ -35,7 +36,7 @@ module trace_capture_tb;
   int         cycle;
   logic [3:0] valid_mask;
   logic [3:0] control;
-  logic [15:0] channel_fields [4];
+  logic [16:0] channel_fields [4];
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_name) || !$value$plusargs("log=%s", log_name)) begin
@@ -67,7 +68,7 @@ module trace_capture_tb;
       record_ready = control[3];
       event_valid = valid_mask;
       for (int c = 0; c < 4; c++)
-        {event_code[c], event_entry[c], event_offset[c], event_ecc[c]} = channel_fields[c];
+        {event_code[c], event_entry[c], event_offset[c], event_ecc[c], event_condition[c]} = channel_fields[c];
 
       // Log after the inputs have settled
       #1;
@@ -75,7 +76,7 @@ module trace_capture_tb;
       if (hram_reset_seen) $fwrite(log_file, "H %0d\n", cycle);
       for (int c = 0; c < 4; c++) begin
         if (event_valid[c])
-          $fwrite(log_file, "E %0d %0d %04h %0d %0d\n", cycle, c, channel_fields[c], capture_enable,
+          $fwrite(log_file, "E %0d %0d %05h %0d %0d\n", cycle, c, channel_fields[c], capture_enable,
                   dut.queue_refused[c]);
       end
       if (dut.offer_attempt)
