@@ -1,6 +1,9 @@
 // Subsystem stand-in for the shell build
 
-module awg_subsystem (
+module awg_subsystem #(
+  parameter int TableDepth = 280,
+  parameter int TriggerConditions = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_enable,
@@ -19,7 +22,8 @@ module awg_subsystem (
   output logic [3:0][2:0]       event_code,
   output logic [3:0][8:0]       event_entry,
   output logic [3:0][1:0]       event_offset,
-  output logic [3:0][1:0]       event_ecc
+  output logic [3:0][1:0]       event_ecc,
+  output logic [3:0]            event_condition
 );
 
   logic [31:0] state;
@@ -60,6 +64,7 @@ module awg_subsystem (
     assign event_entry[c] = state[c +: 9];
     assign event_offset[c] = state[c +: 2];
     assign event_ecc[c] = state[c + 4 +: 2];
+    assign event_condition[c] = state[c + 7];
   end
 
 endmodule
