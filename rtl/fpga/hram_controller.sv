@@ -202,6 +202,20 @@ module hram_controller #(
     return {read, 1'b0, 1'b1, word_address[31:3], 13'b0, word_address[2:0]};
   endfunction
 
+  // Start a linear burst of whole records
+  task automatic start_burst(input logic read, input logic [20:0] slot, input logic [6:0] count);
+    reading <= read;
+    register_write <= 1'b0;
+    command <= burst_command(read, slot);
+    record_count <= count;
+    data_start <= 8'(DataStep);
+    data_end <= 8'(DataStep) + {count, 1'b0};
+    step <= '0;
+    records_seen <= '0;
+    second_word <= 1'b0;
+    state <= StateBurst;
+  endtask
+
   always_ff @(posedge clk_hram or negedge hram_rst_n) begin
     if (!hram_rst_n) begin
       state <= StateResetPulse;
@@ -287,16 +301,7 @@ module hram_controller #(
         // Take one request, ignoring a record count outside 1 to 64
         StateIdle: begin
           if (ready && request && request_count != '0 && request_count <= 7'd64) begin
-            reading <= !request_write;
-            register_write <= 1'b0;
-            command <= burst_command(!request_write, request_slot);
-            record_count <= request_count;
-            data_start <= 8'(DataStep);
-            data_end <= 8'(DataStep) + {request_count, 1'b0};
-            step <= '0;
-            records_seen <= '0;
-            second_word <= 1'b0;
-            state <= StateBurst;
+            start_burst(!request_write, request_slot, request_count);
           end
         end
 
@@ -392,16 +397,7 @@ module hram_controller #(
           case (train_step)
             // Write the pattern to record slots 0 to 7
             TrainWrite: begin
-              reading <= 1'b0;
-              register_write <= 1'b0;
-              command <= burst_command(1'b0, '0);
-              record_count <= PatternRecords;
-              data_start <= 8'(DataStep);
-              data_end <= 8'(DataStep) + {PatternRecords, 1'b0};
-              step <= '0;
-              records_seen <= '0;
-              second_word <= 1'b0;
-              state <= StateBurst;
+              start_burst(1'b0, '0, PatternRecords);
               train_step <= TrainSweep;
             end
 
@@ -413,17 +409,8 @@ module hram_controller #(
                 move_cycle <= '0;
                 state <= StateMove;
               end else begin
-                reading <= 1'b1;
-                register_write <= 1'b0;
-                command <= burst_command(1'b1, '0);
-                record_count <= PatternRecords;
-                data_start <= 8'(DataStep);
-                data_end <= 8'(DataStep) + {PatternRecords, 1'b0};
-                step <= '0;
-                records_seen <= '0;
-                second_word <= 1'b0;
+                start_burst(1'b1, '0, PatternRecords);
                 setting_failed <= 1'b0;
-                state <= StateBurst;
                 if (train_step == TrainSweep) train_step <= TrainJudge;
                 else train_step <= TrainCheck;
               end
