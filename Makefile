@@ -146,8 +146,10 @@ PLACER ?= static
 PNR_TIMEOUT ?= 7200
 PNR = $(FLOW)/pnr/$(PLACER)_seed$(SEED)
 PLACEMENT := constraints/shell_place.py constraints/floorplan.py constraints/hram_place.py
+# Place on one thread, because the static placer's threaded density step reads a shared table that
+# another thread may still be filling, so a seed can place differently from one run to the next.
 POST_ROUTE = scripts/post_route.py $(or $(shell python3 scripts/post_route.py),$(error scripts/post_route.py gave no list of post-route scripts))
-PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED)
+PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED) --threads 1
 
 PNR_REPORT = python3 scripts/flow_report.py --log $(PNR)/nextpnr.log --report $(PNR)/report.json \
 	--placed $(PNR)/routed.json --lpf $(LPF) --out $(PNR)/records --name $(PLACER)_seed$(SEED) \
@@ -185,7 +187,7 @@ OOC_MHZ = $(shell python3 -c 'print(round($(CLOCK_MHZ) * 4 / 3, 2))')
 OOC_SCRIPT = read_slang -v $(ECP5_CELLS) -v $(IO_CELLS) $(FPGA_LISTS) --top $(UNIT); \
 	synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC)/$(UNIT).json.part; \
 	tee -q -o $(OOC)/stat.txt stat
-OOC_FLAGS = $(DEVICE) --out-of-context --freq $(OOC_MHZ) --placer static --seed $(SEED)
+OOC_FLAGS = $(DEVICE) --out-of-context --freq $(OOC_MHZ) --placer static --seed $(SEED) --threads 1
 
 ooc: $(OOC)/nextpnr.log
 	python3 scripts/flow_report.py --log $< --report $(OOC)/report.json --placed $(OOC)/routed.json \

@@ -68,7 +68,8 @@ for command in yosys:
 for name, group, extra in [("pack", pack, ["--pack-only"]),
                            ("pnr", route, ["--pre-place constraints/shell_place.py",
                                            "--pre-place constraints/floorplan.py", "--placer static",
-                                           "--seed 1", "--write", "--report", "--textcfg"])]:
+                                           "--seed 1", "--threads 1", "--write", "--report",
+                                           "--textcfg"])]:
     require(name, len(group) == 1, f"expected one nextpnr-ecp5 command, found {len(group)}")
     for command in group:
         words, text = options(command.split(" || ")[0])

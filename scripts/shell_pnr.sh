@@ -41,7 +41,7 @@ nextpnr-ecp5 $device --lpf constraints/awg.lpf --json "$build/synth/awg_top.json
   --log "$build/pack/pack.log" > /dev/null 2>&1
 
 echo "shell_pnr: place and route, $placer placer, seed $seed"
-nextpnr-ecp5 $device --lpf constraints/awg.lpf --json "$build/synth/awg_top.json" --placer "$placer" --seed "$seed" \
+nextpnr-ecp5 $device --lpf constraints/awg.lpf --json "$build/synth/awg_top.json" --placer "$placer" --seed "$seed" --threads 1 \
   $placement --write "$build/pnr/routed.json" --report "$build/pnr/report.json" --detailed-timing-report \
   --textcfg "$build/pnr/awg_top.config" --log "$build/pnr/nextpnr.log" > "$build/pnr/stdout.log" 2>&1
 grep -E '^(shell_place|floorplan)' "$build/pnr/stdout.log"

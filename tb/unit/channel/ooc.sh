@@ -30,7 +30,7 @@ yosys -q -l "$out/yosys.log" -p "read_slang $(echo $sources) --top $top \
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C)$' "$out/stat.txt" | sed 's/^ */ooc: /'
 
 echo "ooc: placing and routing at 53.3 MHz ${SEED:+with seed $SEED}"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.3 $seed_option \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.3 --threads 1 $seed_option \
   --json "$out/netlist.json" --write "$out/routed.json" --report "$out/report.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -1 | sed 's/^Info: */ooc: /'

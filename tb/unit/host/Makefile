@@ -190,7 +190,7 @@ OOC_SYNTH = read_slang -v $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
 ooc:
 	mkdir -p $(OOC)
 	yosys -q -l $(OOC)/yosys.log -p '$(OOC_SYNTH)'
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(SEED) \
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(SEED) --threads 1 \
 	  --pre-pack ooc_clocks.py --json $(OOC)/host_port.json --write $(OOC)/routed.json \
 	  --report $(OOC)/report.json --log $(OOC)/nextpnr.log > /dev/null
 	grep -E "Max (frequency|delay)" $(OOC)/nextpnr.log | tail -4

@@ -53,7 +53,7 @@ ooc: $(PNR)/hram_pins_top.json $(PNR)/hram_pins.lpf
 	mkdir -p $(RUN)
 	@echo "ooc: seed $(SEED), log in $(RUN)/nextpnr.log"
 	HRAM_ROUTE_DELAYS=$(RUN)/route_delays.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-	  --lpf $(PNR)/hram_pins.lpf --placer static --seed $(SEED) --pre-place $(ROOT)/constraints/hram_place.py \
+	  --lpf $(PNR)/hram_pins.lpf --placer static --seed $(SEED) --threads 1 --pre-place $(ROOT)/constraints/hram_place.py \
 	  --post-route $(ROOT)/scripts/hram_route_delays.py --json $(PNR)/hram_pins_top.json --write $(RUN)/routed.json \
 	  --report $(RUN)/report.json --detailed-timing-report --log $(RUN)/nextpnr.log > /dev/null 2>&1
 	grep -E "Max frequency for clock" $(RUN)/nextpnr.log | tail -3 | sed 's/^Info: */ooc: /'

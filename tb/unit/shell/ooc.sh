@@ -44,7 +44,7 @@ fi
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   echo "ooc: seed $seed, log in $out/seed$seed/nextpnr.log"
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 53.33 --placer static --seed "$seed" \
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 53.33 --placer static --seed "$seed" --threads 1 \
     --json "$out/shell_registers.json" --write "$out/seed$seed/routed.json" --report "$out/seed$seed/report.json" \
     --log "$out/seed$seed/nextpnr.log" > /dev/null 2>&1 &
 done

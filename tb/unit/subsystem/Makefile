@@ -114,6 +114,6 @@ multipliers-fail: $(INTERPOLATOR)
 
 # Out-of-context place and route, not part of CI
 ooc: $(BUILD)/ooc/interpolator.json
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.3 \
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.3 --threads 1 \
 	  --json $< --report $(BUILD)/ooc/report.json --log $(BUILD)/ooc/pnr.log
 	grep -E "MULT18X18D|TRELLIS_FF|TRELLIS_COMB|Max frequency" $(BUILD)/ooc/pnr.log | tail -4

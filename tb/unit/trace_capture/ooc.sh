@@ -35,7 +35,7 @@ for top in trace_capture trace_capture_ooc_top; do
   for seed in 1 2 3 4; do
     run=$out/$top/seed$seed
     mkdir -p "$run"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.33 --seed $seed \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 53.33 --seed $seed --threads 1 \
       --json "$out/$top/netlist.json" --write "$run/routed.json" --report "$run/report.json" \
       --log "$run/nextpnr.log" > /dev/null 2>&1 &
     pids+=($!)

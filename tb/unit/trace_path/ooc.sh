@@ -20,7 +20,7 @@ yosys -q -l "$ooc/yosys.log" -p "read_slang $rtl/trace_fifo.sv $rtl/trace_contro
 for seed in 1 2 3 4; do
   mkdir -p "$ooc/seed$seed"
   echo "ooc: placing and routing seed $seed"
-  timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap --seed "$seed" \
+  timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap --seed "$seed" --threads 1 \
     --pre-pack "$here/ooc_clocks.py" --json "$ooc/trace_path.json" --write "$ooc/seed$seed/routed.json" \
     --report "$ooc/seed$seed/report.json" --log "$ooc/seed$seed/nextpnr.log" > /dev/null 2>&1 &
 done
