@@ -27,7 +27,7 @@ In runs stopped after the first placer step, a hold at any of the first 72 worke
 
 One worker thread removes the race, since the four groups are then transformed one after another. With `--threads 1` the same 80 stopped runs all kept 0.000071, and nextpnr ran with two threads in place of nine. The flag changed no result in these runs. Seeds 1, 2 and 4 gave the bitstreams of the release run bit for bit, and seed 3 gave that of `b7c123e`, with the race forced at worker calls 1, 5 and 20 and with `PYTHONHASHSEED` set as well.
 
-The placement scripts cannot set the thread count, because the Python context of nextpnr-ecp5 gives no access to its settings. The flag therefore has to go into the nextpnr-ecp5 options of `make pnr` (`PNR_FLAGS`) and of `make ooc`, which uses the static placer as well. It is not in the Makefile yet. Until it is, a `make pnr` or `make release` run can place a seed differently, more likely on a loaded machine, and a seed whose figures move should be checked for its initial density penalty before the change is put down to the design.
+The placement scripts cannot set the thread count, because the Python context of nextpnr-ecp5 gives no access to its settings. The flag is therefore in the nextpnr-ecp5 options of `make pnr` (`PNR_FLAGS`) and of `make ooc`, in the shell flow and in every out-of-context and placement run of the unit benches, and `scripts/check_flow.py` fails when `make pnr` lacks it. Runs made before that change, release 1.0 among them, could place a seed differently, more likely on a loaded machine.
 
 ## Runs
 
