@@ -12,7 +12,9 @@ reading. Rows R29 to R32 come from a reading of the landed register bus and
 fault table. Rows R33 to R41 and R42 to R58 come from a review of the USB pad
 registers and of the HyperRAM capture training, each made on the written
 design before its RTL, and rows R59 to R63 from the closure items of the
-first release. A covering test named here is listed with its status in the
+first release. Rows R64 to R73 come from a review of the specification of
+the second trigger condition and the 280-entry table before its RTL, worked
+by reading against the requirements and the specification alone. A covering test named here is listed with its status in the
 test plan.
 
 .. list-table::
@@ -182,7 +184,7 @@ test plan.
    * - R32
      - Four of the six active planted faults were caught by lint or the generated-file check, so the table did not show that the testbench catches a logic error.
      - Minor
-     - Faults 9 to 13 were drawn in the sequencer and the trace path from width-preserving operators. Fault 9 is equivalent and stays listed, and the other four are caught by the short top-level run.
+     - Faults 9 to 13 were drawn in the sequencer and the trace path from width-preserving operators. Fault 9 was equivalent while the top level built one trigger condition and is caught by the short top-level run since it builds two, as are the other four.
      - ``scripts/faults.py check`` in CI
    * - R33
      - Every register on a USB pin was a fabric flop and no bridge input passed the fixed input delay (31 IOLOGIC on ``eff4a66``, all DAC and HyperRAM cells), so the host port failed its own 60 MHz budget: -2.0 ns of input hold and about 0.2 ns of output setup.
@@ -339,3 +341,53 @@ test plan.
      - Moderate
      - Each step's note comes from its own report, and the release target runs every full-size step from a clean clone of the release commit.
      - ``make release`` on the release commit
+   * - R64
+     - After a reset, condition 0 on pin 0 jumps at t1 into entry 1, whose condition 1 is in jump mode, and condition 1's first candidate on pin 1 comes in the same cycle. Read as "the first candidate of each condition is taken", it is taken at t1 + 1 and needs entry 1's target, which the refill loads only at t1 + 7, so the latency D cannot hold.
+     - Serious
+     - The two conditions share one window after a reset too. The first candidate of either condition, or of both in one cycle, is taken and opens the window for both.
+     - ``trigger_tb`` (the window that either condition opens for the other), ``holdoff_conditions``
+   * - R65
+     - An entry in branch-at-end mode on both conditions has a branch counted by condition 1, and both conditions are taken 40 cycles later. One row of the priority table named condition 0 in the record and another the counted condition 1.
+     - Moderate
+     - The priority is a list of ordered rules of which the first match applies, and a counted branch stands with its own condition against a later branch of either condition.
+     - ``conditions_same_cycle``, the model's hand-worked tests
+   * - R66
+     - A channel with source 7 gets a ``SYNC_TRIGGER`` write while armed. The subsystem chapter counted the software trigger for every source except 0, while the register table gave 7 as no source.
+     - Moderate
+     - A software trigger counts for sources 1 to 6.
+     - ``trigger_tb`` (source 7)
+   * - R67
+     - The port table of ``trace_capture`` had no condition input, so nothing named the source of record bit 12.
+     - Moderate
+     - ``event_condition`` is listed among the event inputs of ``trace_capture``.
+     - The trace capture unit bench, ``trace_conditions``
+   * - R68
+     - The COMMIT reason codes were named only for reasons 4 and 7, so a check of ``mode_1`` of 3 could not be tested from the documents.
+     - Moderate
+     - The Commit and run section lists every reason code.
+     - ``commit_bad_entries_a`` to ``_c``, ``commit_table_depth_a`` and ``_b``
+   * - R69
+     - A sequencer of 2,100 LUTs, or a new pin or clock, would have passed every rule in the documents, because the growth limit and the fixed pins and clocks of the later drop were not in them.
+     - Moderate
+     - The Budgets chapter gives the limit of 10,474 LUTs for the four sequencers from the release 1.0 figure, the 8 blocks of their tables, and the pin plan, LPF pin lines and clock table of release 1.0.
+     - ``make utilization`` (``runs/sequencer_growth.md``), the release run record
+   * - R70
+     - The worst-case HyperRAM load of 115.45 MB/s is 82% of 140 MB/s, not 83%, and the record rate and ring loss rate of the FIFO sizing and ring sections kept the old extension rate.
+     - Minor
+     - Recomputed as 82%, 18.86 million records per second and 35.5 MB/s.
+     - Reading
+   * - R71
+     - Waveform writes streamed during COMMIT each hold it for a cycle, so "up to 2,521 cycles" can be exceeded by several hundred cycles.
+     - Minor
+     - The interface specification gives 2,521 cycles plus one for each memory write accepted during COMMIT.
+     - Reading
+   * - R72
+     - In the boundary's own decision cycle e - D, a jump and a branch both act at W[e], and at a splice offset of 0 they give the same samples, so the reason given for the jump's priority was wrong there.
+     - Minor
+     - The reason is given for the cut within a pass, and the e - D case says that at offset 0 only the record tells the two apart.
+     - ``conditions_same_cycle``, ``conditions_deadline_sweep``
+   * - R73
+     - The budgets chapter gave the table as 280 x 72 and the channel chapter as 512 x 72, so the size of the silicon array was not defined.
+     - Minor
+     - Both give 512 x 72 with entries 0 to 279 used, and the words of entries 280 and above are unmapped.
+     - ``table_write_beyond_depth``
