@@ -363,7 +363,7 @@ def entry_payload(valid=1, mode_0=0, mode_1=0, start_word=0, length=64, passes=1
             | successor << 43 | jump_target << 52 | reserved << 61)
 
 
-def commit_case(name, summary, faults):
+def commit_case(name, summary, faults, findings=("R8", "R13")):
     channels = []
     for c, fault in enumerate(faults):
         ch = Channel(c, 1100 + 10 * len(name) + c)
@@ -372,7 +372,7 @@ def commit_case(name, summary, faults):
         ch.entry(2, 64)
         fault(ch)
         channels.append(ch)
-    return case(name, ["R8", "R13"], summary, 40, channels, steps=[
+    return case(name, list(findings), summary, 40, channels, steps=[
         {"op": "setup"}, {"op": "load"}, {"op": "commit"}, {"op": "run"},
         {"op": "configure"}, {"op": "play"}, {"op": "finish"}])
 
@@ -1885,7 +1885,7 @@ def conditions_same_cycle():
             pulses += [(word + 12, (1, 2)), (end - D, (0,))]
         pulses.append((end + 12, (0, 2)))
         word = end + 16
-    body = case("conditions_same_cycle", [],
+    body = case("conditions_same_cycle", ["R65", "R72"],
                 "Both trigger conditions taken in one cycle, from two pins on channels 0 to 2 and from one pin on "
                 "channel 3, for all nine pairings of none, jump and branch at end on the two conditions, once in "
                 "mid-pass and once in the boundary's decision cycle e - D over entries of every length residue. "
@@ -1937,7 +1937,7 @@ def conditions_deadline_sweep():
         end = word + 32
         pulses += [(end - D + late, (0, 1, 2)), (end + 24, (0, 2))]
         word = end + 28
-    body = case("conditions_deadline_sweep", [],
+    body = case("conditions_deadline_sweep", ["R72"],
                 "Both conditions taken from two cycles before the decision cycle e - D to two cycles after it, for "
                 "every pairing of none, jump and branch at end and every length residue, on the ending entry while "
                 "the deadline holds and on the entry after the boundary once it has passed, with modes on the "
@@ -2001,7 +2001,7 @@ def holdoff_conditions():
             steps.append({"op": "expect", "register": register, "channel": c, "value": value, "mask": 0x00FFFF07})
     steps += [{"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"}, {"op": "finish"},
               {"op": "counters"}]
-    body = case("holdoff_conditions", ["R2"],
+    body = case("holdoff_conditions", ["R2", "R64"],
                 "Two conditions of a channel share one holdoff window. Pins 0 and 1 feed conditions 0 and 1 of "
                 "channel 0 and, swapped, of channel 2, whose condition 1 has no mode, with holdoffs of 16: a pulse "
                 "of the other condition 15 cycles after a taken one is ignored, 16 and 17 cycles after it is taken, "
@@ -2168,7 +2168,7 @@ def commit_table_depth_a():
                        [lambda ch: replace(ch, 1, successor=280),
                         lambda ch: replace(ch, 2, mode_0=1, jump_target=300),
                         lambda ch: replace(ch, 1, successor=510),
-                        lambda ch: replace(ch, 2, mode_1=3, jump_target=1)])
+                        lambda ch: replace(ch, 2, mode_1=3, jump_target=1)], ("R8", "R13", "R68"))
 
 
 def commit_table_depth_b():
@@ -2187,7 +2187,7 @@ def commit_table_depth_b():
                        "and plays through entry 279.",
                        [lambda ch: replace(ch, 1, mode_1=2, jump_target=511, successor=2),
                         lambda ch: replace(ch, 1, mode_1=1, jump_target=256, successor=2),
-                        unchecked, entry_279])
+                        unchecked, entry_279], ("R8", "R13", "R68"))
 
 
 def table_write_beyond_depth():
@@ -2239,7 +2239,7 @@ def table_write_beyond_depth():
               {"op": "table_write", "channel": 3, "entry": 280, "data": [bad & 0xFFFFFFFF, bad >> 32], "status": 1},
               {"op": "status", "channel": 3, "bits": {"written": 0, "refused": 0, "commit_passed": 1}},
               {"op": "run"}, {"op": "configure"}, {"op": "play"}, {"op": "finish"}, {"op": "counters"}]
-    return case("table_write_beyond_depth", ["R8", "R12"],
+    return case("table_write_beyond_depth", ["R8", "R12", "R73"],
                 "TABLE writes of entries 280, 300, 384 and 511 get the error response, leave REFUSED clear and "
                 "write nothing, so the chain through entries 0, 24, 44, 20, 128, 104, 255 and 231 (their indices "
                 "modulo 256 and less 280) plays on. An injection armed before an unmapped write lands in the next "
@@ -2279,7 +2279,7 @@ def trace_conditions():
         channels.append(ch)
     trains = {"0": {"first": START, "period": 34, "count": cycles // 34},
               "1": {"first": START + 17, "period": 34, "count": cycles // 34}}
-    body = trace_case("trace_conditions", ["R3", "R19"],
+    body = trace_case("trace_conditions", ["R3", "R19", "R67"],
                       "Four channels cut a 64-sample jump-mode entry every 17 cycles, two boundaries in 17 cycles, "
                       "with pins 0 and 1 in turn: conditions 0 and 1 in turn on channels 0 and 1 (swapped), both "
                       "conditions in one cycle on channel 2 and condition 1 alone on channel 3, over 9,000 cycles "
@@ -2317,7 +2317,7 @@ def software_trigger_conditions():
         steps += [{"op": "wait_cycle", "args": [cycle]},
                   {"op": "write", "register": "SYNC_TRIGGER", "data": [value]}]
     steps += [{"op": "finish"}, {"op": "counters"}]
-    body = case("software_trigger_conditions", [],
+    body = case("software_trigger_conditions", ["R66"],
                 "SYNC_TRIGGER bits 3:0 raise condition 0 and bits 7:4 condition 1 of the selected channels in one "
                 "cycle: a write of 0xFF starts channel 0 on both conditions (condition 0 named), channel 1 on "
                 "condition 1 alone and channel 3 through a pin source that takes the software trigger, and bit 6 "
