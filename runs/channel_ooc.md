@@ -67,6 +67,25 @@ Sizing it by the table depth (run 8) brought the growth to 2.5 % LUT4 and
 1.9 % flip-flops (run 9 against run 8), and to 2.6 % and 2.1 % with
 `no_rw_check` (run 11 against run 10).
 
+The second trigger condition and the 280-entry table are now built into
+the top level. `tb/unit/channel/ooc.sh` was run on commit `6f56e62`, which
+holds them, with seeds 1 to 4 and one placer thread, and on the RTL of
+release 1.0 (`ed588b7`, 256 entries, one condition) with the same script and
+seeds. In this RTL the COMMIT map of referable entries is a shift register
+filled in scan order, which takes the indexed write decode out of COMMIT.
+
+| RTL | LUT4 | FF | CCU2C | EBR | Fmax, seeds 1 to 4 (MHz) |
+|---|---:|---:|---:|---:|---|
+| Release 1.0, 256 entries, one condition | 3,356 | 1,592 | 93 | 26 | 75.02, 75.01, 74.77, 72.70 |
+| `6f56e62`, 280 entries, two conditions | 3,100 | 1,631 | 97 | 26 | 81.24, 80.53, 80.05, 76.24 |
+
+Every seed of both passed at 53.3 MHz. The worst path of `6f56e62` runs, on
+every seed, from the table SRAM through the table decoder into the COMMIT
+engine (5.90 ns logic and 6.41 to 7.22 ns routing), and no decision or
+offset path is the worst. The merged jump and branch hits of the two
+conditions add one LUT level to the decision, which the sequencer alone
+shows (below).
+
 ## History memory
 
 With the FPGA version of `sram_2p` as committed, Yosys maps the 2,048 x 72
@@ -83,4 +102,8 @@ Out of context, nextpnr times only register-to-register paths. The channel's
 input ports (the trigger among them) are untimed in runs 1 to 11, and run 12
 registers every port to time them. Each figure comes from one seed, and the
 spread between runs 8, 10 and 12, which differ little in logic, shows a
-placement noise of about 8 MHz. The netlists were not simulated.
+placement noise of about 8 MHz. The netlists were not simulated. The
+sequencer alone was placed on eight seeds during the change (123.1 to
+140.8 MHz against 120.4 to 135.9 MHz for release 1.0, with 9 LUT levels
+on its worst path against 8), and those runs are not kept in a record of
+their own.
