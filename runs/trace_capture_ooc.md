@@ -34,6 +34,20 @@ Counting each CCU2C as two LUTs and each TRELLIS_DPR16X4 as two, the unit is abo
 
 On seed 1 the worst path of the bare unit runs from a queue read pointer through the LUT RAM read and the age compare into the pick register (8.08 ns). With registered ports it runs from `offer_valid` and the registered `record_ready` through the drop decision, the owed-extension flags and the extension decision to the clock enable of the pick register (8.39 ns).
 
+
+## Second trigger condition
+
+The record gained the trigger condition in bit 12, the timestamp became 41 bits and the event fields 17 bits, so a queue entry still holds 58 bits. `ooc.sh` was run again on commit `9ec0a62` with one placer thread, and every seed of both tops passed at 53.33 MHz with the 60 queue LUT RAMs that the script requires.
+
+| Seed | `trace_capture` Fmax | `trace_capture_ooc_top` Fmax |
+|---|---|---|
+| 1 | 123.47 MHz | 126.29 MHz |
+| 2 | 129.22 MHz | 125.34 MHz |
+| 3 | 119.30 MHz | 124.88 MHz |
+| 4 | 119.57 MHz | 125.03 MHz |
+
+`trace_capture` took 1,220 TRELLIS_COMB and 455 TRELLIS_FF after packing. The rest of this record, the 42-bit timestamp of its carry chains included, describes the run of `8888cd6`.
+
 ## Merge compare
 
 The merge compares the low 10 bits of the head timestamps modulo 2^10, not all 42. This is correct while any two heads differ by less than 512 cycles. The writer never stalls and spends at most two cycles per event, and at most 64 events can be queued, so an event waits at most about 131 cycles. The bench measures the wait of every event and fails at 512. The longest wait seen was 129 cycles, in the case that floods the queues with the FIFO closed. A 7-bit compare is one of the planted faults, and the bench catches it. The modular compare also orders events correctly across the wrap of the 42-bit timestamp, which a full compare would not.
