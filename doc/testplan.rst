@@ -11,10 +11,10 @@ that model reports an error. Every memory is loaded through the host port, with
 the ``TABLE`` and ``WAVE`` windows, ``INJECT``, ``COMMAND`` and
 ``SYNC_RUN``. The bench compares the ``sample``, ``marker`` and
 ``event_*`` ports of the ``awg_subsystem`` instance (reached
-hierarchically) on all four channels, and the samples and markers at the
-DAC pins, with the bit-exact model, sample for sample. Register status and
-counters are read back through the host port and compared with the
-specification.
+hierarchically, ``event_condition`` among them) on all four channels, and
+the samples and markers at the DAC pins, with the bit-exact model, sample
+for sample. Register status and counters are read back through the host
+port and compared with the specification.
 
 Each case is a JSON file in ``tests/cases``, written by
 ``tb/gen_cases.py``. The runner (``tb/run.py``) turns a case into the
@@ -23,6 +23,54 @@ into expectation files and a stimulus script for the bench. The model
 takes only the memories and the taken trigger cycles, so the runner adds
 everything else (power-up, loading, COMMIT, RUN, pin settings, host
 commands between cycles, clock stops and forced resets) in the stimulus.
+
+Trigger conditions
+------------------
+
+Each channel of a case describes both trigger conditions with the keys
+below. The runner writes ``TRIGGER`` and ``TRIGGER_1`` of every loaded
+channel from them and gives the model the taken-cycle candidates of each
+condition, which it judges against the shared holdoff window itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Condition 0
+     - Condition 1
+     - Default
+   * - Source (``none``, ``software``, ``pin0`` to ``pin3``, ``any``, ``none_7``)
+     - ``source``
+     - ``source_1``
+     - ``none``
+   * - Holdoff in cycles
+     - ``holdoff``
+     - ``holdoff_1``
+     - 16
+   * - Taken cycles of a source without pins
+     - ``triggers``
+     - ``triggers_1``
+     - none
+
+A pin source takes the taken cycles listed for that pin under ``pins`` or
+``pin_trains``, and ``any`` takes those of every pin, so a pin edge gives
+the same cycle on every channel and condition that selects it. Software
+triggers come from ``SYNC_TRIGGER`` writes in a two-run case: bits 3:0 give
+condition 0 and bits 7:4 condition 1 of channels 0 to 3, taken in cycle 4
+of the recorded write, for every source from 1 to 6. The step
+``table_write`` writes entries at any index that the ``TABLE`` window can
+address, with the model's payloads below the table depth and a fill
+payload above it, and expects a response status.
+
+The trigger cases also carry ``spec_events``, the boundary events of each
+channel that ``tb/gen_cases.py`` works out from the playback rules of the
+specification on its own, without the model (cycle, code, entry, offset and
+condition, for tables without errors). The runner compares them with the
+model's events and with the events that the bench prints from the
+subsystem's ports (``+show_events``), and the case fails on a difference in
+either. A difference of the model with a passing port comparison therefore
+shows a reading that the RTL and the model share and the specification
+does not.
 
 Running
 -------
@@ -63,12 +111,14 @@ expectations, ``sim.log``, the ring that the host read
 (``trace_received.txt``) and the comparison logs ``trace.log`` and
 ``window.log``.
 
-Every run also plants one wrong sample in a copy of the expectations of
-``loops_65_66_67`` and passes only when the bench reports that sample
-(``self_test``). It also runs the ring and window comparisons on lists
-written from the model and passes only when they accept the exact list and
-lists with dropped boundary records, dropped extensions and a run of drops,
-and reject a flipped ECC bit, a record lost without a count, a drop missing
+Every run also plants one wrong sample and one wrong event condition in a
+copy of the expectations of ``loops_65_66_67`` and passes only when the
+bench reports both (``self_test``). It also runs the ring and window
+comparisons on lists written from the model, with triggers of both
+conditions, and passes only when they accept the exact list and lists with
+dropped boundary records, dropped extensions and a run of drops, and reject
+a flipped ECC bit, a flipped condition bit, a ring written with the 13-bit
+low timestamp of the first netlist, a record lost without a count, a drop missing
 from the counters, a boundary record stored after its dropped extension, a
 start one cycle late, a ring restart without extensions, a restart that
 keeps the old timestamp, a wrong record after a skipped stretch, a wrong
@@ -109,6 +159,15 @@ record at the head of a new epoch whose extension was lost with the old ring
 is discarded as undated, as the host procedure does. A ring epoch that the
 host never read widens the counter check by the records its events could
 have offered.
+
+The comparison takes the record layout from the trace records section of
+the specification and not from the model: timestamp bits 11:0 and the
+trigger condition in bit 12 of a boundary record, and bits 40:12 in an
+extension record. Every record that the model offers must equal the same
+event written in that layout. Every boundary record that the host read and
+that an extension of its channel dates is decoded, and its code, entry,
+offset, ECC flags and condition must equal those of the model's event of
+that channel and timestamp.
 
 Timestamps are aligned without a fitted offset. The bench watches the
 documented core register bus between ``host_port`` and ``shell_registers``
@@ -270,10 +329,10 @@ None of them is fitted to the RTL's output.
    * - Figure
      - Value
      - Source
-   * - Pin change in mid-cycle p to the taken cycle
+   * - Pin change in mid-cycle p to the taken cycle, either condition
      - p + 3 + max(N, 1), N the glitch filter length
      - Subsystem chapter, trigger latency (t = k + M + 2 with k = p + 1)
-   * - Taken trigger to the first target word at the funnel
+   * - Taken trigger to the first target word at the funnel, either condition
      - D = 4 cycles
      - Playback section, triggers
    * - Funnel word W[n] to output word n at the ``sample`` port
@@ -366,7 +425,7 @@ Cases
      - Pass
    * - ``commit_bad_entries_a``, ``_b``, ``_c``
      - R8, R13
-     - Every COMMIT reason: entry 0 not valid, lengths of 40, 50 and 63, a segment past word 4095, indices of 256, 300 and 400, an invalid jump target, reserved fields, mode_1, mode 3, an uncorrectable entry 0, and the lower of two bad entries. RUN is refused after each.
+     - Every COMMIT reason: entry 0 not valid, lengths of 40, 50 and 63, a segment past word 4095, indices of 280, 300 and 400, an invalid jump target, reserved fields, mode_1 of 3, mode_0 of 3, an uncorrectable entry 0, and the lower of two bad entries. RUN is refused after each. The jump target of 256 and mode_1 of 1 of the first netlist became 280 and mode_1 of 3 with the 280-entry table
      - Pass
    * - ``commit_checks_pass``
      - R8
@@ -432,6 +491,54 @@ Cases
      -
      - The constant pattern against the model, and the ramp sample against sample, both without markers
      - Pass
+   * - ``conditions_same_cycle``
+     - R65, R72
+     - Both conditions taken in one cycle, from pins 0 and 1 on channels 0 to 2 and from pin 2 on channel 3, for all nine pairings of none, jump and branch at end, in mid-pass and in the decision cycle e - D over entries of every length residue. A jump wins and names its condition, a branch alone names its own, the same mode on both names condition 0, and a start by both names condition 0. Two slots trigger one condition while a branch of the other is counted: a jump drops it, also in e - D, and a second branch leaves it with its condition
+     - Pass
+   * - ``conditions_deadline_sweep``
+     - R72
+     - Both conditions taken from two cycles before e - D to two cycles after it, for all nine pairings at every length residue: the ending entry decides up to e - D, and from e - D + 1 the entry after the boundary decides in its own modes (a jump cutting it one or two words after its start) while the modes and target of the ending entry must not act
+     - Pass
+   * - ``condition_1_alone``
+     -
+     - Condition 1 with ``TRIGGER`` at source 0 or 7: a start that names condition 1, jumps out of every lane, branches at end counted in mid-pass, at e - D and one cycle late, on one pin, on any pin and under a holdoff of 40, and entries with a jump on condition 0 that must only branch on condition 1
+     - Pass
+   * - ``holdoff_conditions``
+     - R2, R64
+     - The shared window: the other condition 15 cycles after a taken trigger is ignored and 16 or 17 after it is taken, both in one cycle are taken once, a taken trigger of a condition without a mode opens the window, 39 cycles under a holdoff of 40 are ignored and 40 taken, and of both in one cycle 20 cycles after a taken one only the condition with holdoff 16 is taken. ``TRIGGER`` and ``TRIGGER_1`` read back
+     - Pass
+   * - ``conditions_every_lane``
+     - R1, R4, R9
+     - A chain of 16 entries covering every (offset, residue) pair in branch-at-end mode, each entry triggered in e - D by conditions 0 and 1 in turn and the other way round on a second channel, and jumps of each condition out of 400-sample entries that start at each lane offset, 1 to 60 words in
+     - Pass
+   * - ``table_entries_256_279``
+     - R1, R10
+     - Entries 256 to 279 in every role: 24 minimum segments through all of them, loops and successors among them, jumps and branches of both conditions into and out of them, and a chain from entry 255 into 256
+     - Pass
+   * - ``ecc_table_256_279``
+     - R8, R12
+     - Single-bit errors in data and check bits of entries 256 to 279 play normally, and double-bit errors end the sequence with a table error in a successor, in a jump target of condition 1 and in a branch target. An unreached uncorrectable entry 275 passes COMMIT
+     - Pass
+   * - ``commit_table_depth_a``, ``_b``
+     - R8, R13, R68
+     - COMMIT reason 4 for successors of 280 and 510, a jump target of 300 with ``mode_0``, a jump target of 511 with ``mode_1`` only and a successor of 280 in entry 279, reason 5 for a jump target of 256 that is not valid, and reason 6 for ``mode_1`` of 3. A jump target of 300 without a trigger mode is not checked, and that table plays through entry 279
+     - Pass
+   * - ``table_write_beyond_depth``
+     - R8, R12, R73
+     - ``TABLE`` writes of entries 280, 300, 384 and 511 get the error response with ``REFUSED`` clear and write nothing, so a chain through entries 0, 24, 44, 20, 128, 104, 255 and 231 plays on. An injection armed before an unmapped write lands in the next table write, a burst from entry 256 to 383 writes entries 256 to 279 with status 1, and an unmapped write after COMMIT leaves the written flag clear, so RUN is taken
+     - Pass
+   * - ``latency_condition_1_d0`` to ``_d6``
+     - R7, R9, R18
+     - The cases of ``latency_all_phases`` at the seven word-clock start phases with every trigger on condition 1 (any pin on ``TRIGGER_1``, none on ``TRIGGER``) and jump mode on condition 1 only, so that the start and every jump of condition 1 on all four channels reach the funnel D cycles after the taken cycle and the DAC pins at the one bridge latency, through two word-domain resets
+     - Pass
+   * - ``trace_conditions``
+     - R3, R19, R67
+     - Two boundaries in 17 cycles on four channels for 9,000 cycles, pins 0 and 1 in turn: conditions 0 and 1 in turn (swapped on channel 1), both in one cycle on channel 2 and condition 1 alone on channel 3, across at least two changes of timestamp bits 40:12. The ring equals the model's list, and every dated boundary record decodes to the model's event with its condition
+     - Pass
+   * - ``software_trigger_conditions``
+     - R66
+     - ``SYNC_TRIGGER`` bits 3:0 and 7:4 raise conditions 0 and 1: a write of ``0xFF`` starts a channel on both (condition 0 named), one on condition 1 alone and one through a pin source, bit 6 leaves a channel whose ``TRIGGER_1`` source is 7 alone, and later writes jump by one condition or both. Two runs, as ``software_trigger_stop``
+     - Pass
    * - ``residues_long``
      - R1
      - Chains of 200 to 900-sample entries over every residue and offset
@@ -454,7 +561,7 @@ Cases
      - Pass
    * - ``trace_extension_dropped``
      - R19
-     - The HyperRAM clocks held low for 100 us from 2,600 cycles before a change of timestamp bits 41:13, at two boundaries in 17 cycles per channel. The record FIFO fills, 1,757 records are dropped with the extension of the change, the derived drops equal ``TRACE_DROPPED``, and every stored record is dated correctly
+     - The HyperRAM clocks held low for 100 us from 2,600 cycles before a change of timestamp bits 40:12, at two boundaries in 17 cycles per channel. The record FIFO fills, 1,825 records are dropped with the extension of the change, the derived drops equal ``TRACE_DROPPED``, and every stored record is dated correctly
      - Pass
    * - ``trace_start_extension``
      - R19
@@ -514,7 +621,7 @@ Cases
      - Pass
    * - ``reg_error_responses``
      -
-     - Reads and writes of 15 unmapped subsystem and shell addresses (an entry beyond the table depth, a fifth channel block, a window word beyond 10,239) and writes to 15 read-only registers of the subsystem, the channels, the shell, the trace path and the window get status 1 and change nothing. Reads of write-only registers return 0 with status 0, a burst goes on past an error, and ``HOST_TIMEOUTS`` reads 0. The unmapped shell address is ``0x800017`` since ``0x800016`` became ``HRAM_CAPTURE``, which is among the read-only registers
+     - Reads and writes of 16 unmapped subsystem and shell addresses (channel offset ``0x000B`` next to ``TRIGGER_1``, the first and the last ``TABLE`` word beyond the table depth of 280, a fifth channel block, a window word beyond 10,239) and writes to 15 read-only registers of the subsystem, the channels, the shell, the trace path and the window get status 1 and change nothing. Reads of write-only registers return 0 with status 0, a burst goes on past an error, and ``HOST_TIMEOUTS`` reads 0. The unmapped shell address is ``0x800017`` since ``0x800016`` became ``HRAM_CAPTURE``, which is among the read-only registers
      - Pass
    * - ``reg_access_timeout``
      -
@@ -563,6 +670,55 @@ and the 57,267 drops derived from the 11,738 records read equal the four
 ``TRACE_DROPPED`` counters. The full run now takes about 25 minutes, set by
 that case.
 
+The cases of the second trigger condition and the 280-entry table were run
+on a clean export of commit ``fff5ed8``. The short run passed 80 of 80 (77
+cases with ``cases_current``, ``self_test`` and ``trace_self_test``) in 3
+min 5 s with its build and 13 min 15 s of processor time. The 23 new cases
+took 226 s of case time between them, so ``reg_usb_reset_mid_request``
+(112 s) still sets the wall time. Every hand-worked event list equalled the
+model's events and the events at the ports. The full run passed 90 of 90 in
+34 min 48 s, on 12 jobs while other jobs shared the machine.
+``trace_ring_full_drops`` took 2,022 s there, and the 61,613 drops derived
+from its 11,957 records read equal ``TRACE_DROPPED``. With extensions every
+4,096 cycles ``trace_extension_dropped`` drops 1,825 records, the extensions
+of the change of the upper bits from 2 to 3 among them.
+
+Faults were planted by hand, one at a time, in a copy of the RTL of
+``fff5ed8`` to show that the new cases fail on them. The unchanged copy
+passed all 14 cases of the trial (the new ones, with
+``latency_condition_1_d0`` and ``_d3`` for the seven phases), and every
+fault failed at least one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cases that failed
+   * - Condition 1 matched in jump mode with ``||`` for ``&&`` (the line of fault 9)
+     - 11, all that take condition 1
+   * - A jump of condition 1 alone named condition 0
+     - 10
+   * - A start by condition 1 alone named condition 0
+     - 9
+   * - A counted branch of condition 1 named condition 0
+     - ``condition_1_alone``, ``table_entries_256_279``, ``conditions_same_cycle``, ``conditions_deadline_sweep``
+   * - Condition 1 matched in branch mode with ``||`` for ``&&``
+     - 7
+   * - A taken trigger of condition 1 not opening the shared window
+     - ``condition_1_alone``, ``holdoff_conditions``, ``latency_condition_1_d0``, ``_d3``
+   * - The holdoff of condition 0 used for condition 1
+     - ``holdoff_conditions``
+   * - Source 7 taking the software trigger
+     - ``software_trigger_conditions``
+   * - Bit 12 of the trace record held at 0
+     - 11, all whose ring holds a record of condition 1
+   * - ``TABLE`` words mapped up to entry 511
+     - ``table_write_beyond_depth``
+   * - ``mode_1`` of 3 passing COMMIT
+     - ``commit_table_depth_a``
+   * - A jump target not checked when only ``mode_1`` is set
+     - ``commit_table_depth_b``
+
 Rate figures
 ^^^^^^^^^^^^
 
@@ -571,7 +727,8 @@ playback with the host uploading at 40 MB/s. Trace writes are counted from
 ``TRACE_WRITE_POINTER``, the upload from the records the host received,
 and the HyperRAM load from the device model's byte counters and its CS# low
 time. Each case prints ``RATE`` lines, and the runner repeats them under its
-verdict.
+verdict. The figures below are from the full run of ``fff5ed8``, whose
+extension records come every 4,096 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -585,36 +742,36 @@ verdict.
      - 1 in 16 cycles
      -
    * - Trace writes
-     - 75.10 MB/s (18.78 million records/s)
-     - 40.01 MB/s (10.00 million records/s)
-     - 75.4 and 40.1 MB/s
+     - 75.16 MB/s (18.79 million records/s)
+     - 40.12 MB/s (10.03 million records/s)
+     - 75.5 and 40.2 MB/s
    * - Upload of records to the host
-     - 38.80 MB/s (39.16 MB/s on the USB bus)
-     - 38.61 MB/s (39.02 MB/s on the USB bus)
+     - 38.80 MB/s (39.15 MB/s on the USB bus)
+     - 38.63 MB/s (39.04 MB/s on the USB bus)
      - 40 MB/s
    * - HyperRAM bytes moved
-     - 115.87 MB/s
-     - 80.08 MB/s
-     - 115.4 and 80.1 MB/s
+     - 115.96 MB/s
+     - 80.24 MB/s
+     - 115.5 and 80.2 MB/s
    * - CS# low
      - 70.0% of the time
-     - 54.2% of the time
+     - 54.1% of the time
      -
    * - Throughput while CS# is low
-     - 165.55 MB/s
-     - 147.78 MB/s
+     - 165.67 MB/s
+     - 148.28 MB/s
      - 140 MB/s usable
    * - Samples at the DAC pins
      - 320.0 MS/s per DAC, 320,000 words compared
      - 320.0 MS/s per DAC, on channels 0 and 1 and on 2 and 3
      - 320 MS/s
    * - Records dropped
-     - 0 of 37,800
-     - 0 of 20,144
+     - 0 of 37,844
+     - 0 of 20,092
      - 0
 
 The throughput while CS# is low is the load the controller reaches at the
-burst mix of the case, so the worst legal case would still fit at 165.55
+burst mix of the case, so the worst legal case would still fit at 165.67
 MB/s against the 140 MB/s that the requirements call usable. The upload stays
 below 40 MB/s because the host's own request frames and read-pointer writes
 share the bus with the responses. The figures of the short cases
@@ -733,6 +890,19 @@ exact first ``clk_usb`` cycle after a core reset. The bench sends the frames
 of ``reset_core_alone`` 10 ns after the release, which puts their first byte
 in one of the first USB cycles after it, and it does not observe that cycle
 itself.
+
+Second trigger condition, not checked at the top level: a trigger of
+either condition for a stopped channel, which must not open the holdoff
+window, the window across a core reset, and the register accesses while
+COMMIT runs (a memory write that holds COMMIT, STOP that ends it) beyond
+what ``refused_while_running`` does. The hand-worked events cover tables
+without errors, so ``ecc_table_256_279``, ``table_write_beyond_depth`` and
+the commit cases have none, and the two-run case
+``software_trigger_conditions`` has none because its trigger cycles are
+known only after the first run. The generator's reading of the playback
+rules and the model were written from the same specification, so a rule
+that both read alike and the specification means otherwise would not be
+caught.
 
 Trace path and window, not checked:
 
