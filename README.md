@@ -2,8 +2,9 @@
 
 holm-awg is an FPGA prototype of a four-channel arbitrary-waveform-generator
 ASIC subsystem. Each channel plays segments from SECDED-protected waveform
-memory under a 256-entry sequence table, splices segments of any length from
-64 samples seamlessly at any lane offset, and interpolates the 160 MS/s stream
+memory under a 280-entry sequence table with two trigger conditions, splices
+segments of any length from 64 samples seamlessly at any lane offset, and
+interpolates the 160 MS/s stream
 by two to 320 MS/s with a 27-tap half-band filter. The subsystem RTL in
 `rtl/core` is written for silicon, with every SRAM, clock gate and clock
 divider behind a technology wrapper. The FPGA shell in `rtl/fpga` maps those
@@ -98,10 +99,13 @@ cannot catch anything, and the report names it. New rows are drawn with
 be limited to chosen files and operators. `scripts/faults.py show N` prints a
 fault as a before-and-after line.
 
-Faults 10 to 13 (two in the sequencer, one in `trace_capture` and one in the
-write-pointer crossing of the trace path) are caught only by the testbench
-short run. Fault 9 is equivalent, because it sits in the branch of the second
-trigger condition, which this build does not have, and it stays listed.
+Faults 9, 10, 13, 16 and 17 (in the sequencer and the register file), 11 (in
+`trace_capture`) and 12 (in the write-pointer crossing of the trace path) are
+caught only by the testbench short run. Fault 9 was equivalent while the top
+level built one trigger condition and is live since it builds two. Faults 14
+to 17 were drawn on the lines that the second condition added or rewrote
+(`faults.py draw --changed-since`). Fault 14 is equivalent, because the
+narrower cast still holds the minimum holdoff of 16, and stays listed.
 
 ## Hand-off
 
@@ -158,7 +162,7 @@ provoke.
 
 | Issue | Reason |
 |---|---|
-| A seed can place and route the same netlist differently from one run to the next | Seed 3 gave `clk_hram` 126.39 MHz in the run of `b7c123e` and 111.66 MHz in the release run of `ed588b7` on the same netlist, while seeds 1, 2 and 4 repeated exactly. A repeat of the release may therefore give other figures for a seed than the README |
+| The release 1.0 figures of seed 3 come from a placement that nextpnr's threaded density step can give or not | The static placer could read a shared table before another thread had filled it, so seed 3 of `ed588b7` gave 60.01 MHz on `clk_core` in the release run and 66.44 MHz in every other run (`runs/seed_repeatability.md`). Every nextpnr run of the flow now uses one thread and the flow check requires it, so this holds for runs before that change only |
 | The protocol models do not model the read capture training | The training is covered by the HyperRAM unit bench and the top-level cases. `make model` runs outside CI |
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No tool in this flow reports the insertion delay of the CLKDIVF clock path, and there has been no board run. The ALIGNWD pulse width and sampling clock are modelled from a partial reading of the documentation |
@@ -188,7 +192,8 @@ provoke.
 | The trace path out of context uses the heap placer | The static placer left one DP16KD overlapping in 5 of 16 runs of the unit alone. The full design uses the static placer |
 | The `corrected` and `uncorrectable` channel outputs are one pulse per cycle | A boundary cycle with two errored words sends the second pulse a few cycles late through a backlog, so the counters are exact but can lag |
 | STOP is not in the bit-exact model | It is checked by the channel unit bench and by the testbench's two-run case `software_trigger_stop` |
-| The second trigger condition and the 280-entry table are linted and synthesized but not simulated | The later netlist drop is not built |
+| A boundary record exactly 2^41 core cycles (15.3 hours) after a channel's last stored record gets no extension and is dated 2^41 cycles early | The writer compares timestamp bits 40:12, which wrap to the same value. The model does the same, and a host that reads the ring less often than every 15 hours cannot tell the wrap |
+| Merging the jump and branch hits of the two trigger conditions adds one LUT level to the decision | The sequencer alone reaches 123.1 to 140.8 MHz over eight seeds against 120.4 to 135.9 MHz before, and its worst path has 9 levels against 8. The channel's worst path is still the table read into COMMIT |
 | The trace-ring model checks timestamp dating only on a two-slot ring, its three-slot liveness proof did not finish, and it has no core reset | The state space grows past the five-minute limit. The register model abstracts the time-out, release count and synchronizer depth |
 | The testbench forces reset nets, the subsystem's acknowledge and the HyperRAM clocks of the top level | The pins cannot reset one domain alone, except the USB domain through a stopped bridge clock, and cannot stall a subsystem or the memory |
 | The hold check reads the absence of nextpnr's violation line as a pass | It has been seen failing on a spoiled log, never on a real violation |
