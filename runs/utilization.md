@@ -2,7 +2,26 @@
 
 The figures below come from the `make utilization` step of the release run of commit `ed588b7` (`runs/release_ed588b7879/utilization.md`), with Yosys 0.69. The target synthesizes `awg_top` a second time with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and `scripts/unit_utilization.py` adds up the instances of each unit of the requirements. In a fresh clone the target took 4 min 52 s on a loaded machine on commit `a17226a`, because it also runs `make synth`, whose flattened totals it compares. With `make synth` already current it took 1 min 55 s, and a second call with unchanged inputs does nothing (1 s).
 
-## Result
+## Release 1.1
+
+The `make utilization` step of the release run of `ba18837` (`runs/release_ba18837717/utilization.md`) gives the units of release 1.1, with the second trigger condition and the 280-entry table.
+
+| Unit | Estimate LUT | LUT | FF | EBR | MULT | LUT RAM |
+|---|---:|---:|---:|---:|---:|---:|
+| Sequencer x4 | 7,200 | 8,556 | 5,660 | 8 | 0 | 0 |
+| Funnel and splice x4 | 12,000 | 3,692 | 868 | 32 | 0 | 0 |
+| Waveform SRAM with ECC x4 | 3,600 | 1,392 | 4 | 64 | 0 | 0 |
+| Interpolator x4 | 8,800 | 6,392 | 11,908 | 0 | 112 | 0 |
+| DAC bridge and gearboxes | 2,500 | 1,213 | 375 | 0 | 0 | 0 |
+| Trace capture | 4,500 | 3,017 | 1,661 | 20 | 0 | 60 |
+| HyperRAM controller | 1,800 | 597 | 315 | 0 | 0 | 4 |
+| USB bridge, register file and reset sequencing | 3,500 | 4,306 | 2,829 | 1 | 0 | 5 |
+| Trigger conditioning and channel sync | 1,200 | 947 | 120 | 0 | 0 | 0 |
+| Total | 45,100 | 30,112 | 23,740 | 125 | 112 | 69 |
+
+The hierarchical totals lie 731 LUTs (2.5 %) and 77 FF above the flattened synthesis. The sequencer now lies 19 % above its estimate, because its COMMIT engine fills the map of referable entries in scan order and lost its indexed write decode, and `runs/sequencer_growth.md` compares it with release 1.0. The rest of this record gives release 1.0.
+
+## Result of release 1.0
 
 LUT counts one per LUT4, two per CCU2C and six per TRELLIS_DPR16X4 (four for the data, two for the write port). A unit of four copies has four times the estimate of one.
 
