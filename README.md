@@ -124,30 +124,37 @@ data sheet can give are marked *(assumed)* where they are used.
 
 ## Status
 
-Release 1.0 is commit `ed588b7`. Its figures come from one run of
-`make release` on a clean clone of that commit, whose records are in
-`runs/release_ed588b7879/` (summary, timing and utilization of each seed,
-rates, coverage and the unit table). The commits after it change only
-documents and run records. A row that names another run says so.
+Release 1.1 is commit `ba18837`. It adds the later netlist drop of the
+requirements, a second trigger condition per channel and a table of 280
+entries, on the pins and clocks of release 1.0. Its figures come from one
+run of `make release` on a clean clone of that commit, whose records are in
+`runs/release_ba18837717/` (summary, notes with the figures beside release
+1.0, timing and utilization of each seed, rates, coverage and the unit
+table). The commits after it change only documents and run records. A row
+that names another run says so. Release 1.0 is commit `ed588b7`, with its
+records in `runs/release_ed588b7879/`.
 
 | Requirement | Status | Record |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 60.01 to 66.63 MHz against 40, `clk_hram` 111.66 to 130.45 MHz against 100, `clk_word` 191.28 to 270.93 MHz against 80, `usb_clock` 85.40 to 93.55 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 216 MHz against 100. nextpnr reports no hold violation. `usb_clock` fell from 106 to 123 MHz on `eff4a66`, because TXE# now reaches the pad registers on the top edge | `runs/release_ed588b7879/`, `runs/full_design_pnr.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 5.94 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.97 ns against 1.04 ns | `runs/release_ed588b7879/`, `runs/crossing_resets.md` |
-| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad with the zero-hold input delay, the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F`. It fails on `eff4a66` | `runs/release_ed588b7879/summary.md`, `runs/usb_pins.md` |
-| Each external interface has a timing budget with its assumed figures marked | The USB budget is recomputed for the pad registers with the routed TXE# legs (1.161 to 3.529 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.285 to 0.004 ns up to 3.586 to 3.593 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/hram_training.md` |
-| Each unit alone, a third faster than its clock | Channel 76.09 MHz, interpolator 163.0 MHz, trace capture 118.6 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context. Each figure comes from the commit that its record names | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
-| LUT, EBR and multiplier use | 31,701 LUT, 23,395 FF, 125 DP16KD, 112 MULT18X18D, 69 LUT RAM write ports, 53 I/O, 31 IOLOGIC and 14 SIOLOGIC. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept: the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_ed588b7879/`, `runs/utilization.md` |
+| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 65.55 to 68.51 MHz against 40, `clk_hram` 127.02 to 134.90 MHz against 100, `clk_word` 222.22 to 265.11 MHz against 80, `usb_clock` 86.64 to 94.22 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 245 MHz against 100. nextpnr reports no hold violation. The worst `clk_core` path runs from a waveform or history SRAM through its decoder on every seed, never through the decision loop | `runs/release_ba18837717/` |
+| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_ba18837717/notes.md` |
+| The sequencers grow by at most a tenth | 8,556 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders, against 9,522 LUT, 5,508 FF and 8 EBR in release 1.0 and the limit of 10,474 LUT. The second condition adds no LUT and 56 FF to the sequencer module, and COMMIT fell by 965 LUT when its map of referable entries became a shift register. With the COMMIT engine of release 1.0 the unit takes 9,871 LUT | `runs/sequencer_growth.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 6.45 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.99 ns against 1.04 ns | `runs/release_ba18837717/`, `runs/crossing_resets.md` |
+| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad with the zero-hold input delay, the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_ba18837717/summary.md`, `runs/usb_pins.md` |
+| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.151 to 3.290 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.083 to -0.002 ns up to 3.586 to 3.631 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/hram_training.md` |
+| Each unit alone, a third faster than its clock | Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context. Each figure comes from the commit that its record names | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
+| LUT, EBR and multiplier use | 31,217 LUT (TRELLIS_COMB), 23,634 FF, 125 DP16KD, 112 MULT18X18D, 69 LUT RAM write ports and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept: the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_ba18837717/`, `runs/utilization.md` |
 | Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath | `runs/filter_response.md` |
-| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (71 of 71) and of the short set, on all four channels and at the DAC pins | `runs/release_ed588b7879/summary.md`, `doc/testplan.rst` |
-| Trace records equal to the model's event list | Met in every case that plays, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full case | `runs/release_ed588b7879/summary.md`, `doc/testplan.rst` |
-| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.10 and 40.00 MB/s of trace writes with no record dropped, 115.87 MB/s of HyperRAM load against 140 MB/s usable, 165.71 MB/s while CS# is low | `runs/release_ed588b7879/rates.txt`, `runs/rates.md` |
-| Testbench line coverage of 90% | 98.4% of Verilator's RTL line points (2,319 of 2,356) over the 58 runs of the short set. `hram_controller` is at 89.1%, because the top-level HyperRAM model cannot provoke its read time-out, which the HyperRAM unit bench runs. The coverage report fails below 90% | `runs/release_ed588b7879/coverage.txt` |
-| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ed588b7879/summary.md` |
-| Netlist smoke test | Passes 7 of 7: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught | `runs/release_ed588b7879/summary.md` |
-| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ed588b7879/summary.md` |
-| Protocol models | Both pass with `make model` on a clean clone of `54c156a`, whose models are those of release 1.0, and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture is not in them | Protocol chapter of the specification |
-| `make release` from a clean checkout | Every step passes on `ed588b7` in one run. The first run, on `d614793`, failed at the unit utilization, which did not know the `DELAYF` cells, and a second run, on `b7c123e`, passed every step but broke its summary table with the unit table's rules. Both were fixed and the whole target was run again | `runs/release_ed588b7879/` |
+| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (90 of 90) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279 | `runs/release_ba18837717/summary.md`, `doc/testplan.rst` |
+| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full case | `runs/release_ba18837717/summary.md`, `doc/testplan.rst` |
+| Fixed trigger latency, identical on all channels | Condition 1 is measured on all four channels at the seven start phases with the latency of condition 0 (`latency_condition_1_d0` to `_d6`) | `doc/testplan.rst` |
+| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_ba18837717/rates.txt`, `runs/rates.md` |
+| Testbench line coverage of 90% | 98.5% of Verilator's RTL line points (2,332 of 2,367) over the 77 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 88.3%, because the top-level HyperRAM model cannot provoke its read time-out, which the HyperRAM unit bench runs. The coverage report fails below 90% | `runs/release_ba18837717/coverage.txt` |
+| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ba18837717/summary.md` |
+| Netlist smoke test | Passes 7 of 7: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught | `runs/release_ba18837717/summary.md` |
+| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ba18837717/summary.md` |
+| Protocol models | Both pass with `make model` on a clean clone of `54c156a`, whose models are those of release 1.1, and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | Protocol chapter of the specification |
+| `make release` from a clean checkout | Every step passes on `ba18837` in one run of 47 minutes | `runs/release_ba18837717/` |
 
 ### Open
 
@@ -197,7 +204,8 @@ provoke.
 | The trace-ring model checks timestamp dating only on a two-slot ring, its three-slot liveness proof did not finish, and it has no core reset | The state space grows past the five-minute limit. The register model abstracts the time-out, release count and synchronizer depth |
 | The testbench forces reset nets, the subsystem's acknowledge and the HyperRAM clocks of the top level | The pins cannot reset one domain alone, except the USB domain through a stopped bridge clock, and cannot stall a subsystem or the memory |
 | The hold check reads the absence of nextpnr's violation line as a pass | It has been seen failing on a spoiled log, never on a real violation |
-| The model, its hand-worked tests and the trace comparison come from one reading of the specification | A misreading common to them would not be caught, although the RTL was written separately |
+| The model, its hand-worked tests and the trace comparison come from one reading of the specification | A misreading common to them would not be caught, although the RTL was written separately. For 13 cases of the trigger conditions the case generator writes its own event list from the playback rules, which the runner compares with both the model and the RTL's ports, but cases with injected errors and the two-run case have no such list |
+| Some outcomes of the second trigger condition are checked only in unit benches or not at all | A condition 1 trigger for a stopped channel and the shared holdoff window across a core reset are not run at the top level, and of the register accesses during COMMIT only those of `refused_while_running` are. The new cases are not in the netlist smoke test, whose build lacks the event prints that their hand-worked check reads |
 | The toggle crossing of the trace registers repeats the logic of the register crossing | Both were written and verified separately. Sharing one module is left for a later release |
 
 The skew between the clears of the two ends of every paired crossing is bounded in the routed delays by `scripts/check_shell_timing.py`, as `runs/crossing_resets.md` records.
