@@ -355,7 +355,7 @@ test plan.
      - A channel with source 7 gets a ``SYNC_TRIGGER`` write while armed. The subsystem chapter counted the software trigger for every source except 0, while the register table gave 7 as no source.
      - Moderate
      - A software trigger counts for sources 1 to 6.
-     - ``trigger_tb`` (source 7)
+     - ``trigger_tb`` (source 7), ``software_trigger_conditions``
    * - R67
      - The port table of ``trace_capture`` had no condition input, so nothing named the source of record bit 12.
      - Moderate
