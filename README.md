@@ -180,7 +180,7 @@ provoke.
 | Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr gives neither pad nor clock insertion delays, so only the fabric legs of TXE# and of the HyperRAM PHY are measured, and slew rate and drive strength are left at their defaults |
 | The assumed zero hold of the PIO input delay and its assumed 59 steps of 25 ps disagree | Read as 1.475 ns, the delay would leave -0.525 ns of input hold on RXF# and the data inputs at the bridge's minimum clock-to-out. A data sheet of the device must decide, and the Host port chapter gives both readings |
 | With the bridge clock stopped during a write, WR# stays low and the data bus stays driven | Until the supervisor declares the loss after 1.6 us, as before the pad registers. A bridge that loses power meanwhile is driven |
-| `scripts/shell_pnr.sh` (the shell placed with a stand-in subsystem) was not run after the pad registers | It now reads the declarations of the pad cells so that it elaborates the design, and nothing else changed. The full design is routed by `make pnr` |
+| `scripts/shell_pnr.sh` (the shell placed with a stand-in subsystem) was not run after the pad registers | It now reads the declarations of the pad cells, and its stand-in has the parameters and the `event_condition` port of the subsystem, so that it elaborates the design (checked with Yosys on the stand-in file set, not placed). The full design is routed by `make pnr` |
 | The host port and the HyperRAM controller have no out-of-context figure for their pad cells | nextpnr does not place a pad register or delay cell away from a pin out of context. The host port figure of `runs/host_ooc.md` is from before the pad registers, the HyperRAM controller was placed alone on its own pins instead (`runs/hram_training.md`), and both are timed in the full design |
 | The equivalence proof of the USB pad registers with a free asynchronous reset takes about 66 s and is not in `make test` | `make test` runs the proof with the reset sampled at clock edges and both planted faults. Neither proof says anything about pin timing |
 | CS# rests on its pull-up while the `clk_hram` domain is in reset | The controller releases the pin. The rise time of the pull-up is not known and not modelled |
