@@ -153,7 +153,7 @@ records in `runs/release_ed588b7879/`.
 | Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ba18837717/summary.md` |
 | Netlist smoke test | Passes 7 of 7: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, and `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, with a planted wrong record caught | `runs/release_ba18837717/summary.md` |
 | Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ba18837717/summary.md` |
-| Protocol models | Both pass with `make model` on a clean clone of `54c156a`, whose models are those of release 1.1, and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | Protocol chapter of the specification |
+| Protocol models | Both pass with `make model` on a clean clone of `db22bd9`, whose models are those of release 1.1 (16 of 16 checks), and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | Protocol chapter of the specification |
 | `make release` from a clean checkout | Every step passes on `ba18837` in one run of 47 minutes | `runs/release_ba18837717/` |
 
 ### Open

@@ -54,6 +54,10 @@ The four seeds of `cb207ed`, which holds the RTL of the change before the HyperR
 
 `.ci/run` on a clean clone of `cca4d40`, the state of the change before the test plan and README were brought up to date, gave `297 passed, 0 failed` with `make test` taking 706 s.
 
+## Runs after the release
+
+`make model` passed all 16 of its checks on a clean clone of `db22bd9`, whose protocol models are those of the release, outside the release target. `.ci/run` on that clone gave `297 passed, 0 failed` with `make test` taking 659 s.
+
 ## Not run
 
-The protocol models were not run again, because `formal/` is unchanged since `54c156a`, on which `make model` passed. The shell-alone flow (`scripts/shell_pnr.sh`) was not run.
+The shell-alone flow (`scripts/shell_pnr.sh`) was not run.
