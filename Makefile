@@ -146,9 +146,9 @@ PLACER ?= static
 PNR_TIMEOUT ?= 7200
 PNR = $(FLOW)/pnr/$(PLACER)_seed$(SEED)
 PLACEMENT := constraints/shell_place.py constraints/floorplan.py constraints/hram_place.py
+POST_ROUTE = scripts/post_route.py $(or $(shell python3 scripts/post_route.py),$(error scripts/post_route.py gave no list of post-route scripts))
 # Place on one thread, because the static placer's threaded density step reads a shared table that
 # another thread may still be filling, so a seed can place differently from one run to the next.
-POST_ROUTE = scripts/post_route.py $(or $(shell python3 scripts/post_route.py),$(error scripts/post_route.py gave no list of post-route scripts))
 PNR_FLAGS = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(PLACEMENT)) --post-route scripts/post_route.py --placer $(PLACER) --seed $(SEED) --threads 1
 
 PNR_REPORT = python3 scripts/flow_report.py --log $(PNR)/nextpnr.log --report $(PNR)/report.json \
