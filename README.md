@@ -130,7 +130,7 @@ entries, on the pins and clocks of release 1.0. Its figures come from one
 run of `make release` on a clean clone of that commit, whose records are in
 `runs/release_ba18837717/` (summary, notes with the figures beside release
 1.0, timing and utilization of each seed, rates, coverage and the unit
-table). The commits after it change only documents and run records. A row
+table). The commits after it change only documents, run records and one Makefile comment. A row
 that names another run says so. Release 1.0 is commit `ed588b7`, with its
 records in `runs/release_ed588b7879/`.
 
