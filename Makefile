@@ -213,7 +213,8 @@ release:
 # Protocol models, outside CI
 
 model:
-	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; } \
+		|| { echo "FAIL: rumur is missing and apt-get could not install it"; exit 1; }
 	bash formal/run.sh
 
 # Model unit tests and testbench short run

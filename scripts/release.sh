@@ -32,7 +32,7 @@ mkdir -p "$records"
 
 # Give the lines of a log that match a pattern as one note, without build paths
 note_of() {
-  grep -E "$2" "$1" | sed -E -e "s|$work/||g" -e 's/^(synth|lpf|utilization|report|coverage): //' -e 's/^Info:[[:space:]]*//' \
+  grep -E "$2" "$1" | sed -E -e "s|$work/||g" -e 's/^(synth|lpf|utilization|report|coverage|tools): //' -e 's/^Info:[[:space:]]*//' \
     | tr -s ' \t' ' ' | awk '!seen[$0]++' | paste -sd ';' | sed -e 's/;/; /g' -e 's/ *| */ /g' -e 's/^ //'
 }
 
@@ -46,19 +46,55 @@ fail_note() {
   echo "$note"
 }
 
-# Check the tools and the Python packages that the steps below use, so that a missing one is named
-# here rather than seen only as a failing step
-missing=()
-for tool in yosys nextpnr-ecp5 ecppack verilator iverilog python3 make git; do
-  command -v "$tool" > /dev/null || missing+=("$tool")
-done
-for module in numpy pytest pyftdi; do
-  python3 -c "import $module" 2> /dev/null || missing+=("Python package $module")
-done
-if [ ${#missing[@]} -eq 0 ]; then
-  result prerequisites pass "tools and Python packages found"
+# Check the tools and the Python packages that the steps below use, and install rumur where this
+# machine allows it, so that a missing one is named here rather than seen only as a failing step
+if bash "$root/scripts/check_tools.sh" release > "$work/prerequisites.log" 2>&1; then
+  result prerequisites pass "$(grep -c '^tools: found' "$work/prerequisites.log") found: $(grep '^tools: found' "$work/prerequisites.log" \
+    | sed -E -e 's/^tools: found (Python package )?//' -e 's/ at .*//' | paste -sd ',' | sed 's/,/, /g')"
 else
-  result prerequisites fail "missing: $(IFS=,; echo "${missing[*]}" | sed 's/,/, /g'); install the Python packages with python3 -m pip install numpy pytest pyftdi==0.57.2"
+  result prerequisites fail "$(fail_note "$work/prerequisites.log" '^tools: (missing|install)')"
+fi
+
+# Run both protocol models and every fault switch before the routing loads the machine, because each
+# verifier must finish within its five-minute limit
+echo "release: protocol models"
+log=$work/model.log
+limit=1200
+start=$SECONDS
+if env -u FORMAL_OUT timeout "$limit" make -s --no-print-directory -C "$work" model > "$log" 2>&1; then
+  problems=()
+  switches=0
+  models=0
+  for model in "$work"/formal/*.m; do
+    base=$(basename "$model" .m)
+    models=$((models + 1))
+    grep -qE "^PASS: \[$base\] [0-9]+ states" "$log" || problems+=("$base has no pass line")
+
+    # Demand a caught line for every switch that the model declares, so that a new switch cannot
+    # be left out of the runner
+    for switch in $(grep -oE '^ +FAULT_[A-Z0-9_]+ *: *false;' "$model" | awk '{print $1}'); do
+      switches=$((switches + 1))
+      grep -qE "^PASS: \[$base(_[a-z]+)?_$(echo "$switch" | tr 'A-Z' 'a-z')\] caught" "$log" ||
+        problems+=("$switch of $base not caught")
+    done
+  done
+  if [ "$models" -eq 0 ] || [ "$switches" -eq 0 ]; then
+    problems+=("no model or no fault switch in formal/")
+  fi
+  if [ ${#problems[@]} -eq 0 ]; then
+    passes=$(grep -E '^PASS: \[[a-z_]+\] [0-9]+ states' "$log" | sed -E 's/^PASS: \[([a-z_]+)\] ([0-9]+ states).*/\1 \2/' \
+      | paste -sd ';' | sed 's/;/, /g')
+    result "protocol models" pass "$passes; $switches of $switches fault switches caught; $((SECONDS - start)) s"
+  else
+    result "protocol models" fail "$(IFS=,; echo "${problems[*]}" | sed 's/,/, /g')"
+  fi
+else
+  rc=$?
+  if [ "$rc" -eq 124 ]; then
+    result "protocol models" fail "make model stopped after $limit s at $(grep -E '^\[[a-z_]+\] ' "$log" | tail -1)"
+  else
+    result "protocol models" fail "$(grep -E '^model checks: ' "$log" | sed 's/$/; /')$(fail_note "$log" '^FAIL')"
+  fi
 fi
 
 # Synthesize, check the pins and pack once

@@ -29,7 +29,7 @@ fails with a clear message when one is missing.
 | Verilator 5.046 | Lint, testbench, unit benches |
 | Icarus Verilog 13 | Four-state run |
 | Python 3.11 with NumPy and pytest | Model, scripts, self-tests |
-| rumur | Protocol models (`make model`, outside CI) |
+| rumur | Protocol models (`make model` and `make release`, outside CI) |
 
 ## Running the checks
 
@@ -92,7 +92,7 @@ each stage hashes them into a stamp file in `build/flow/`.
 | `make lpf` | LPF check against the pin plan, the clock table and the netlist ports |
 | `make pnr SEED=n` | Place and route with seed n (1 is the committed seed), timing and utilization records and a bitstream in `build/flow/pnr/static_seedn/` |
 | `make ooc UNIT=name CLOCK_MHZ=f` | One module out of context at a third above its clock (f defaults to 40) |
-| `make release` | Every full-size result from a clean clone of the committed tree, four seeds side by side, records in `runs/`. It first checks the tools and the Python packages that its steps use (NumPy, pytest and pyftdi, which `.ci/run` installs) and fails naming any that is missing |
+| `make release` | Every full-size result from a clean clone of the committed tree, four seeds side by side, records in `runs/`. It first checks the tools and the Python packages that its steps use with `scripts/check_tools.sh release`, the list that `.ci/run` checks plus rumur and gcc, installs rumur with apt-get when it runs as root, and fails naming any that is missing. It then runs `make model`, and its protocol models step fails unless both models pass and every fault switch declared in `formal/` is caught within the time limit |
 | `make model` | Protocol models with rumur |
 
 Place and route reads the LPF, the start-up placement region of
