@@ -6,6 +6,7 @@ import concurrent.futures
 import csv
 import difflib
 import io
+import os
 import pathlib
 import random
 import re
@@ -16,7 +17,9 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults.csv"
-WORK = ROOT / "build" / "faults"
+WORK = ROOT / os.environ.get("FAULTS_BUILD", "build/faults")
+# Keep these out of the checks' environment, because an absolute build folder there would be shared by every copy
+SHARED_BUILDS = ("TB_BUILD", "COSIM_BUILD", "GENERATED_BUILD")
 COLUMNS = ["id", "seed", "group", "file", "number", "line", "operator", "occurrence",
            "target", "replacement", "status", "note"]
 HEADER = [
@@ -121,14 +124,15 @@ def compare_constant_by_one(line):
 
 
 def delete_statement(line):
-    code = line.strip()
+    # Skip the attribute of a declaration, so that the declaration is never deleted
+    code = re.sub(r"^\(\*.*?\*\)\s*", "", line.strip())
     if not code.endswith(";") or re.match(r"(localparam|parameter|logic|input|output|wire|reg|int|typedef|package|module|import)\b", code):
         return []
     if "=" not in code and not code.startswith(("LOCATE", "IOBUF")):
         return []
     if code.startswith(("FREQUENCY", "if", "else", "end")):
         return []
-    return [(0, code, "")]
+    return [(0, line.strip(), "")]
 
 
 def swap_logic_operator(line):
@@ -439,17 +443,19 @@ def copy_tree(destination):
 
 def run_checks(copy, names, stop_at_catch=False):
     results = {}
+    environment = {key: value for key, value in os.environ.items() if key not in SHARED_BUILDS}
     for name in names:
         if stop_at_catch and any(not passed for passed, _ in results.values()):
             break
         start = time.time()
         try:
             result = subprocess.run(CHECKS[name], cwd=copy, capture_output=True, text=True,
-                                    timeout=CHECK_TIMEOUT)
+                                    timeout=CHECK_TIMEOUT, env=environment)
             passed = result.returncode == 0
             output = result.stdout + result.stderr
         except subprocess.TimeoutExpired:
-            passed = False
+            # Record a time-out as undecided, which is neither a pass nor a catch
+            passed = None
             output = f"timed out after {CHECK_TIMEOUT} s"
         (copy / "build").mkdir(exist_ok=True)
         (copy / "build" / f"check_{name.replace(' ', '_')}.log").write_text(output)
@@ -497,8 +503,12 @@ def check_row(row, baseline, baseline_errors):
     usable = [check for check, (passed, _) in baseline.items() if passed]
     # Run the cheap checks first and stop at the first one that catches the fault
     results = run_checks(copy, usable, stop_at_catch=True)
-    catchers = [check for check, (passed, _) in results.items() if not passed]
+    catchers = [check for check, (passed, _) in results.items() if passed is False]
+    undecided = [check for check, (passed, _) in results.items() if passed is None]
     unusable = [check for check, (passed, _) in baseline.items() if not passed]
+    if undecided:
+        return False, (f"FAIL {label} at {where}: {', '.join(undecided)} timed out after {CHECK_TIMEOUT} s, "
+                       f"so the fault is neither caught nor missed")
     if catchers:
         return True, f"PASS {label} at {where}: caught by {', '.join(catchers)}"
     reason = f"checks that fail on the clean copy and cannot catch it: {', '.join(unusable)}" if unusable else ""
@@ -519,7 +529,7 @@ def check(arguments):
             print(f"faults: skip fault {row['id']}, {row['status']}: {row['note']}")
 
     # Run every check once on an unmodified copy
-    print(f"faults: baseline copy in {WORK.relative_to(ROOT)}/base")
+    print(f"faults: baseline copy in {WORK.relative_to(ROOT) if WORK.is_relative_to(ROOT) else WORK}/base")
     base = WORK / "base"
     copy_tree(base)
     CHECKS.update(LAST_CHECKS)
@@ -536,7 +546,8 @@ def check(arguments):
         baseline = {name: futures[name].result()[name] if name in futures else (True, 0.0) for name in CHECKS}
     baseline_errors = elaboration_errors(base)
     for name, (passed, seconds) in baseline.items():
-        state = "passes" if passed else "FAILS, so it cannot catch a fault"
+        state = ("passes" if passed else "FAILS, so it cannot catch a fault" if passed is False
+                 else f"timed out after {CHECK_TIMEOUT} s, so it cannot catch a fault")
         source = ", as the caller ran it on the same tree" if name in given else f" ({seconds:.0f} s)"
         print(f"faults: baseline {name} {state}{source}")
 
