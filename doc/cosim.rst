@@ -22,6 +22,22 @@ Verilator's scheduler as in the top-level testbench, and the harness needs
 no main loop of its own. Two runs of the playback test, one of them beside
 the top-level short run, gave byte-identical DAC captures and bus logs.
 
+The harness starts with the defaults of its models: the bridge clock at
+16.667 ns with no stalls and an upload of one byte per clock, and the
+HyperRAM model with tCKDS of 3.0 ns and its read data eye on, 0.9 to
+4.1 ns after each RWDS edge with no shift. ``SimulationTransport(arguments=...)``
+passes plusargs that change them (see the HyperRAM device model for its
+own), and the simulation log gives the settings in its first lines, for
+example ``cosim: HyperRAM read data eye on, shifted 0.000 ns, alternate
+shift 0.000 ns``. With no routes and no clock insertion delay in the
+simulation, the read capture trains to setting 12 with a passing run of 0
+to 28. The sampling point at setting 0 is 1.6 ns after the RWDS edge, so
+the run starts at setting 0 and its last setting moves to about 28 - 40 s
+for an eye shifted by s ns (20, 12 and 48 were measured at 0.2, 0.4 and
+-0.5 ns). Above 0.7 ns no setting passes and the training fails, and the
+model accepts shifts from -0.9 to +0.9 ns, so ``+hram_eye_shift_ns=0.8``
+puts the eye outside the delay range without a model error.
+
 Times are seconds of simulated time. A ``receive`` waits in 25 ns steps of
 the core clock until its bytes have reached the host side of the bridge or
 its time-out has passed, and an unplug ends it at once.
@@ -48,6 +64,13 @@ its time-out has passed, and an unplug ends it at once.
        cycle and half, and returns them
    * - ``start_bus_log``, ``bus_writes``
      - Writes every core bus write with the cycle of its acknowledge
+   * - ``move_eye(shift_ns)``
+     - Moves the HyperRAM model's read data eye to ``shift_ns`` against
+       RWDS (later when positive) from the model's next memory read on,
+       through the model's task ``move_eye``. The shift is absolute, in
+       steps of 1 ps, and a window that leaves 0 to 5 ns is a model error
+   * - ``now()``
+     - Simulated time, the clock of the trace reader's retrain interval
    * - ``cycle``, ``time``, ``faults()``
      - Core cycle count, simulated time, bridge protocol violations, HyperRAM
        model errors, DAC words off the latency and missed pin changes
@@ -94,6 +117,75 @@ Tests
        trace read response, and the library's recovery, with the 15,172
        events, 15,239 records and 176,126 DAC words equal to the model across
        both unplugs
+   * - ``test_check``, ``test_residues_pass``
+     - The ``check`` command on ``splice_residues.json`` with pin pulses and
+       software triggers and 1,024-entry windows. It must exit with 0 and
+       report boundaries 1 to 16 of both channels and all 16 pairs of splice
+       offset and length residue on channel 0
+   * - ``test_jump_cut_pass``
+     - ``check_sequence`` on ``splice_jumps.json``, with pin 0 edges mostly
+       17 cycles apart, must pass with every goal met and compare a loop and
+       the jump one cycle after it inside a window started earlier
+   * - ``test_planted_splice_offset_fails``
+     - The residue case on a build whose funnel shifts the head lanes by one
+       at boundaries of offset 2 after a pass of residue 1. It must fail, and
+       every failed boundary must be of offset 2 and residue 1
+   * - ``test_planted_stale_history_fails``
+     - The jump case on a build whose refilled jump-target head buffer keeps
+       lane 0 from its previous entry. It must fail on jump boundaries
+   * - ``test_dropped_records_fail``
+     - ``worst_rate.json`` on all four channels with a read capture retrain
+       that fails before the channels run (read data eye shifted 0.8 ns), so
+       the record FIFO overflows. The run must fail with ``records dropped``
+       and compare no boundary
+   * - ``test_unidentified_window_abandoned``
+     - A counted window on a channel cut every 17 cycles is not identified,
+       must be armed eight times and then abandoned with a write of 2 before
+       the next ``WINDOW_CONTROL`` write, and the check must still pass
+   * - ``test_idle_without_end_record_fails``
+     - The residue case on a build that gives no end record must fail with
+       ``no end record`` on both channels (release run only)
+   * - ``test_argument_out_of_range``
+     - Ten arguments out of range, a depth of 2,033 and 2,047 among them,
+       must raise ``ValueError`` with no byte sent
+   * - ``test_selftest``, ``test_selftest_passes``
+     - The self-test on channel 0 with the first 64 waveform words and a
+       20 us hold must pass every step, each line in order with its figures
+       (training run 0 to 28 at setting 12, 512 samples, 280 table entries,
+       INJECT counts 1 and 1, DAC words of all three patterns, splice check
+       with no failed boundary). With ``COSIM_FULL=1``,
+       ``test_selftest_passes_all_channels`` runs all four channels and the
+       whole memory
+   * - ``test_selftest_fails_at_training_with_the_eye_outside``,
+       ``test_selftest_program_exit_status``
+     - With ``+hram_eye_shift_ns=0.8`` the self-test must fail at the
+       training step after three attempts, no setting passing, and report
+       the memory, DAC and playback steps as not run. The bench program must
+       exit with 1 and end with the ``error:`` line
+   * - ``test_stuck_bit_breaks_the_memory``,
+       ``test_selftest_fails_at_memory_with_a_stuck_bit``
+     - A build whose waveform memories hold codeword bit 20 at 1 in words 0
+       to 1,023. One play of 64 zero samples must raise
+       ``CORRECTED_COUNT`` on that build and not on the unchanged one, and
+       the self-test must fail at the memory step on the SECDED count of
+       pattern A, with the DAC and playback steps not run
+   * - ``test_long_drain``, ``test_retrains_follow_the_eye``
+     - ``worst_rate.json`` for 20,000 cycles, drained with a retrain
+       interval of 150 us. The eye starts at -0.5 ns and moves to 0.15 and
+       then 0.55 ns, each time once ``HRAM_RETRAIN`` of an interval retrain
+       has been accepted, and each move must leave the setting in use outside
+       the passing run that the retrain then finds
+   * - ``test_ring_equals_model_with_every_drop_counted``
+     - The same drain. The drops that explain the ring by the model's record
+       rules (``tb/trace_check.py``) are given to the model, whose stored
+       records must equal the records read. Its missing records,
+       the rise of ``TRACE_DROPPED`` and the retrains' dropped counts must
+       agree on every channel, and every drop must come from an event inside a
+       retrain
+   * - ``test_program_drain_reports_retrains``
+     - Three ``drain`` commands of the bench program, the first with
+       ``--retrain-interval 100us`` and 100 us before the second, must print
+       1, 1 and 0 retrains with no record dropped
 
 Each comparison is also run on a planted fault (a wrong event entry, a wrong
 extension record, a wrong DAC sample, a window one word late, a wrong byte, a
@@ -111,6 +203,18 @@ instead of the first 2,560.
 
    python3 -m pytest -v -s -p no:cacheprovider tests/cosim
    python3 tests/cosim/drain_rate.py --report build/cosim/drain_rate.md
+
+The planted builds of ``test_check`` are made from a copy of ``rtl/`` with
+one text replaced (``tests/cosim/planted.py``), built with
+``tb/cosim/build.py --rtl-root`` into ``planted/NAME`` of the build folder.
+``make test`` runs every test of ``test_check`` but
+``test_idle_without_end_record_fails``, which needs a third planted build and
+runs only with ``COSIM_FULL=1``. Before the tests were written, the playback
+scenario of ``test_playback`` played both sequences on the two splice-path
+builds and on the unchanged one. The unchanged build gave DAC words equal to
+the model, and each planted build gave equal events but 7 and 84 different
+DAC words, the first at the planted boundary. The stuck-bit build of
+``test_selftest`` is made the same way, and ``make test`` runs it.
 
 The second command measures the trace drain rate through the library at the
 worst legal record rate (all four channels cut every 17 cycles) for 40,000
@@ -135,8 +239,9 @@ Limits
 
 The harness reads ``clk_core``, the core bus and the data-pad enables of
 ``awg_top`` by hierarchical reference, so it does not run on a netlist.
-Software triggers are not used, because the model needs exact trigger cycles
-and pins give them without a read-back. The comparisons end at the model's
+Only the splice check uses software triggers, whose cycles it recovers from
+the trace, because the model needs exact trigger cycles and pins give them
+without a read-back. The comparisons end at the model's
 last cycle, and the events and samples after it are not checked. Window
 entries of the arming cycle and earlier are undefined and skipped. The
 library's flush after an unplug waits 1 ms without bytes, so each recovery

@@ -17,7 +17,10 @@ the second trigger condition and the 280-entry table before its RTL, worked
 by reading against the requirements and the specification alone. Rows R74
 to R88 come from a review of the specification of the read capture retrain
 before its RTL, worked by reading against the requirements and the
-specification alone, with nothing run. A covering test named here is listed
+specification alone, with nothing run. Rows R89 to R96 come from a review
+of the specification of the splice check before its code, worked by reading
+against the requirements and the specification alone, with nothing run. A
+covering test named here is listed
 with its status in the test plan, and a case marked as not written does not
 exist.
 
@@ -470,3 +473,43 @@ exist.
      - Minor
      - The model results are given once, in the protocols chapter, with the trace register list and the pause, and rows R47, R52 and R53 now say what is specified.
      - Reading, ``make model``
+   * - R89
+     - A channel that went idle without a record, or whose stop records were lost, set the compare end to its last event plus 64, so a jump into a 1,024-sample entry at cycle 20,000 passed while the model ended at 20,260.
+     - Serious
+     - Every channel that started must end its run with a stop record at the compare end or an end record as its last event, or the run fails with ``no end record``. The compare end falls back to the last event only when the run has no stop record.
+     - ``test_idle_without_end_record_fails``, on a planted build in the release run only (``COSIM_FULL=1``)
+   * - R90
+     - In co-simulation a channel with one software and one pin condition got exact pulses for the pin, but a software trigger that left no record still opened the shared holdoff, so the model took a pulse 10 cycles later that the board held off and the run failed. Trigger recovery also required software jumps to be pulses.
+     - Serious
+     - Exact triggers apply only to channels with no software condition, and trigger recovery only to those channels and the pins of the record's condition.
+     - not written as a test. A check of ``example_sequence.json`` with pin 0 pulses on its mixed channel found no difference
+   * - R91
+     - A pulse was driven with a 7(r - 1) cycle shift in run r but given to the model at its unshifted cycle, so every pin-started run from the second on failed by 7 cycles.
+     - Serious
+     - The shift is dropped. A pulse is driven so that it is taken at its given cycle in every run, and only driven pulses go to the model.
+     - ``test_residues_pass`` and ``test_jump_cut_pass``, which drive pin pulses. Checks of the playback and worst-rate sequences with pin pulses passed over four runs each
+   * - R92
+     - A core reset after the step 8 ``TRACE_CONTROL`` read lost the stop records in the record FIFO and cleared the drop counters, so the run passed. A reset between runs left a channel that never arms.
+     - Minor
+     - The core cycle counter is read in step 3 and after the drain and must have run at least C3 + E cycles, and ``COMMIT_PASSED`` is read in steps 2 and 8, or the run fails with ``core reset``.
+     - not written, because no co-simulation test resets the core inside a check
+   * - R93
+     - A lost response to ``SYNC_RUN`` made the port send it again after 10 ms, and a 64-sample sequence that had already ended armed again, cleared ``BOUNDARY_COUNT`` and gave a second start.
+     - Minor
+     - ``SYNC_RUN`` is sent once without a resend. On a lost response the run goes on and the trace shows whether the channel started.
+     - not written, because the simulation transport loses no response
+   * - R94
+     - The stop waited for any window read in progress, and at the worst record rate a read with one resend could push it past the 111.2 ms in which the ring fills, so a legal sequence lost records.
+     - Minor
+     - The stop is issued between two bursts of a window read, and the play time is at most 60 ms, which leaves one burst and the stop write with three attempts each before the ring fills.
+     - ``test_check_play_range`` (host unit test) checks the limit of the argument. The ring margin rests on the arithmetic in the specification and is not run
+   * - R95
+     - A window not identified after eight attempts was left armed, and the next window wrote ``WINDOW_CONTROL`` while armed. The wait of a start window for armed had no bound and never ended when a pin had already started or ended the channel.
+     - Minor
+     - A window that is not identified is abandoned with a write of 2 and a wait for done. The start window waits for armed, playing or a count of 1 or more, for at most the play time.
+     - ``test_unidentified_window_abandoned``. The bound on the start window's wait is not tested
+   * - R96
+     - A depth above 2,032 left no legal number of entries, because entries must be at least P + 16 and at most 2,048.
+     - Minor
+     - The depth is 0 to 2,032.
+     - ``test_argument_out_of_range`` and the host unit test ``test_check_depth_range``

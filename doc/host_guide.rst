@@ -111,6 +111,8 @@ Library
      - ``decode`` and ``read_snapshot``
    * - ``procedures``
      - Recovery after an unplug, read capture retrain
+   * - ``selftest``
+     - ``run_selftest``, the bring-up self-test
    * - ``sequence``
      - Sequence description files
    * - ``cli``
@@ -305,7 +307,8 @@ The program
 -----------
 
 You choose the transport with ``--sim`` or ``--device [URL]`` and give one
-command. ``shell`` runs commands from a file or from standard input, one
+command. ``--sim-arg=PLUSARG``, which you can repeat, passes a plusarg to the
+simulation, for example one of the HyperRAM model. ``shell`` runs commands from a file or from standard input, one
 per line, in one session, which you need with ``--sim`` because every
 start of the program starts a new simulation.
 
@@ -328,12 +331,16 @@ start of the program starts a new simulation.
      - ``SYNC_STOP``
    * - ``wait TIME``
      - Lets time pass, for example ``20us``
-   * - ``drain OUT [--origin N] [--limit N]``
-     - Drains the ring into an event list and prints the drops since ``run``. It stops when the write pointer has stayed at the host's position for two checks 20 us apart, so stop a sequence that never ends first or give ``--limit``
+   * - ``drain OUT [--origin N] [--limit N] [--retrain-interval TIME]``
+     - Drains the ring into an event list and prints the drops since ``run`` and those of its read capture retrains. It stops when the write pointer has stayed at the host's position for two checks 20 us apart, so stop a sequence that never ends first or give ``--limit``
    * - ``window [-c C] [--depth P] [--on-event] [--out FILE]``
      - Captures and reads a window
    * - ``retrain``
      - Retrains the HyperRAM read capture
+   * - ``selftest [-c C ...] [--hold TIME] [--memory-words N]``
+     - Bring-up self-test of a new board (see the self-test chapter)
+   * - ``check FILE [-c C ...] [--runs N] [--play TIME] [--pulses FILE] [--out DIR] ...``
+     - Plays a sequence file and compares its trace and the windows around its splices with the bit-exact model (see the splice check chapter)
    * - ``reconnect``
      - Recovers the link and the trace ring after an unplug
    * - ``read ADDRESS [COUNT]``, ``write ADDRESS VALUE ...``
@@ -400,6 +407,7 @@ and of channels 1 to 3 is left out here.
    drained 21 records: 19 events, 2 extensions, 0 undated, written to build/host/session_events.txt
    records dropped since RUN, channels 0 to 3: 0 0 0 0
    ring resets 1, read time-outs 0, records discarded and read again 0
+   read capture retrains 1, records dropped in them, channels 0 to 3: 0 0 0 0
    > run
    trace ring resynchronized at position 21, read capture trained at setting 12 (passing run 0 to 28)
    trace capture started at timestamp 0
@@ -444,7 +452,11 @@ and of channels 1 to 3 is left out here.
      WINDOW_CONTROL       0x00400010  channel=0 start_on_event depth=64
      WINDOW_STATUS        0x00000006  started done
 
-The session took 29 s to run. The event list holds the model's columns.
+The session took 29 s to run. The retrain line of ``drain`` comes from the
+retrain that the trace reader makes before its first trace read (see Long
+captures below), and was added by a second run of the same session, whose
+output and event list were otherwise the same. The event list holds the
+model's columns.
 Channel 0 starts in cycle 326 with the trigger taken in cycle 322, plays
 its ramp twice, repeats its sine with splice offsets 2 and 0, and branches
 on condition 1 (last column) in cycle 586 into entry 2, which ends in cycle
@@ -538,6 +550,61 @@ record dropped. ``HRAM_CAPTURE`` then read ``0x4c1c000c``, a training count
 of 3. That run is not one of the co-simulation tests, which do not retrain.
 The top-level testbench runs the retrain at the pins with its own host
 steps.
+
+Long captures
+~~~~~~~~~~~~~
+
+The read capture training centres the DQ delay in the data eye, and the
+HyperRAM timing budget keeps an allowance M of 0.35 ns from the centre to
+each edge of the run. Of that allowance, 0.20 ns covers the drift of the
+clock insertion delay and of the delay cells after a training, and the rest
+is duty-cycle distortion and jitter, which do not grow with time. A drain
+that runs for hours must therefore retrain before the drift has used up the
+0.20 ns. The drift rate is an assumed figure: 20 ps per minute, from about
+10 ps per degree over the capture path and a board that warms by up to 2
+degrees per minute after power-up. The drift then uses its 0.20 ns in
+0.20 ns / 0.02 ns per minute = 10 minutes, and the library retrains at half
+that, every 300 s, so a drift twice as fast as assumed is still covered.
+
+``TraceReader`` keeps the capture trained by itself. It runs the retrain
+procedure (``retrain``) before its first trace read after it was made or
+after ``recover_after_unplug`` reconnected it, and again before the first
+trace read that comes ``retrain_interval`` seconds or more after the last
+retrain. Time is counted on the transport's clock, so in a simulation it is
+simulated time. A retrain that fails has disabled capture, as the retrain
+procedure requires, and the trace read raises ``TrainingFailed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Library
+     - Meaning
+   * - ``TraceReader(port, origin=0, retrain_interval=300.0)``
+     - Seconds between retrains, ``None`` for no automatic retrain
+   * - ``reader.retrains``
+     - The ``Retrain`` result of every retrain, in order
+   * - ``reader.retrain_dropped(first=0)``
+     - Records that each channel dropped in the retrains from index ``first`` on, the sum of their ``dropped`` lists
+   * - ``reader.retrain_due``
+     - Set by a reconnection, cleared by a retrain that passed
+
+The program's ``drain`` takes ``--retrain-interval TIME`` and prints the
+retrains of the drain and the records they dropped:
+
+.. code-block:: text
+
+   read capture retrains 2, records dropped in them, channels 0 to 3: 0 0 0 0
+
+A co-simulation can use a short interval, such as 250 us, together with
+``SimulationTransport.move_eye`` to move the HyperRAM model's eye between
+retrains. One drain of 4,000 records from a channel that repeats a 64-sample
+segment was run so on the simulation, with the interval at 250 us and the
+eye moved after each retrain to 0.2, 0.4, 0.2, 0.0 and 0.2 ns. It retrained
+six times, at settings 12, 8, 4, 8, 12 and 8 (passing runs 0 to 28, 0 to 20
+and 0 to 12 for the three positions), dropped no record, saw no read
+time-out, and every one of its 4,195 events was the channel's loop boundary
+16 cycles after the one before. That run is not one of the co-simulation
+tests.
 
 Firmware
 --------

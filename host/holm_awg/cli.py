@@ -21,6 +21,10 @@ class CommandFailed(Exception):
     """A command that cannot be carried out as given"""
 
 
+class ReportedFailure(CommandFailed):
+    """A failure that the command's own output has already given"""
+
+
 def seconds(text):
     """A time such as 20us, 1.5ms or 2e-5"""
     for unit in ("ms", "us", "ns", "s"):
@@ -131,7 +135,10 @@ def do_wait(session, args):
 def do_drain(session, args):
     reader = session.reader
     reader.decoder.origin = args.origin
+    if args.retrain_interval is not None:
+        reader.retrain_interval = args.retrain_interval
     first_record, first_event = len(reader.records), len(reader.events)
+    first_retrain = len(reader.retrains)
     undated = reader.decoder.undated
     reader.drain(limit=args.limit)
     records = reader.records[first_record:]
@@ -149,6 +156,9 @@ def do_drain(session, args):
     if reader.ring_resets or reader.read_timeouts or reader.discarded:
         session.say(f"ring resets {reader.ring_resets}, read time-outs {reader.read_timeouts}, "
                     f"records discarded and read again {reader.discarded}")
+    retrains = reader.retrains[first_retrain:]
+    session.say(f"read capture retrains {len(retrains)}, records dropped in them, channels 0 to 3: "
+                f"{' '.join(map(str, reader.retrain_dropped(first_retrain)))}")
 
 
 def do_window(session, args):
@@ -177,6 +187,39 @@ def do_reconnect(session, args):
     session.say(f"link back: {report.bytes_flushed} stale bytes dropped, {report.clock_losses} clock losses, "
                 f"{report.dropped_frames} dropped frames, {report.host_timeouts} access time-outs, "
                 f"trace read pointer {report.read_pointer}")
+
+
+def do_selftest(session, args):
+    from .selftest import run_selftest
+
+    channels = args.channels or list(range(reg.CHANNELS))
+    report = run_selftest(session.port, session.reader, hold=args.hold, channels=channels,
+                          memory_words=args.memory_words, progress=session.say)
+    session.say(report.summary)
+    if not report.passed:
+        raise CommandFailed(f"self-test failed at step {report.failed_step}")
+
+
+def do_check(session, args):
+    import json
+
+    from .check import check_sequence
+
+    pulses = None
+    if args.pulses:
+        if not hasattr(session.transport, "pulse_pin"):
+            raise CommandFailed("--pulses drives the trigger pins of the simulation and needs --sim")
+        with open(args.pulses) as source:
+            pulses = json.load(source)
+    report = check_sequence(session.port, args.file, channels=args.channels, runs=args.runs, play=args.play,
+                            trigger_period=args.trigger_period, depth=args.depth, entries=args.entries,
+                            boundaries=args.boundaries, pulses=pulses, directory=args.out, model=args.model,
+                            progress=session.say)
+    for line in report.lines():
+        session.say(line)
+    session.exit_status = report.status
+    if report.status:
+        raise ReportedFailure(f"check {report.verdict}")
 
 
 def do_read(session, args):
@@ -246,6 +289,8 @@ def add_commands(parser):
     sub.add_argument("out")
     sub.add_argument("--origin", type=int, default=0, help="cycle that timestamp 0 stands for")
     sub.add_argument("--limit", type=int, default=None, help="stop after this many records")
+    sub.add_argument("--retrain-interval", type=seconds, default=None,
+                     help="time between read capture retrains (default 300 s)")
     sub = command("window", do_window, "capture a window of output samples and read it")
     sub.add_argument("-c", "--channel", type=int, default=0, choices=range(4))
     sub.add_argument("--depth", type=int, default=0, help="pre-trigger depth P, 0 to 2047")
@@ -255,6 +300,24 @@ def add_commands(parser):
     command("retrain", do_retrain, "retrain the HyperRAM read capture").add_argument(
         "--attempts", type=int, default=3)
     command("reconnect", do_reconnect, "recover the link and the trace ring after an unplug")
+    sub = command("selftest", do_selftest, "bring-up self-test of a new board")
+    channel_option(sub)
+    sub.add_argument("--hold", type=seconds, default=1.0, help="time each DAC test pattern is held (default 1 s)")
+    sub.add_argument("--memory-words", type=int, default=reg.CHANNEL_WAVE_LENGTH,
+                     help="waveform words tested from word 0 (default all 4096)")
+    sub = command("check", do_check, "play a sequence file and compare its splices with the bit-exact model")
+    sub.add_argument("file")
+    channel_option(sub)
+    sub.add_argument("--runs", type=int, default=8, help="most runs (default 8)")
+    sub.add_argument("--play", type=seconds, default=None,
+                     help="play time of a run (default 100us in simulation, 10ms on a board)")
+    sub.add_argument("--trigger-period", type=seconds, default=5e-6, help="time between software triggers")
+    sub.add_argument("--depth", type=int, default=0, help="pre-trigger depth P, 0 to 2032")
+    sub.add_argument("--entries", type=int, default=2048, help="entries read from each window, P + 16 to 2048")
+    sub.add_argument("--boundaries", type=int, default=16, help="boundary index goals per channel")
+    sub.add_argument("--pulses", help="JSON file of pin pulses to drive, simulation only")
+    sub.add_argument("--out", help="folder for the model runs and report.txt")
+    sub.add_argument("--model", help="folder of the model package (default the repository's model)")
     sub = command("read", do_read, "read registers")
     sub.add_argument("address", type=address)
     sub.add_argument("count", type=int, nargs="?", default=1)
@@ -280,6 +343,8 @@ def main_parser():
                       help="FTDI bridge through pyftdi (default %(const)s)")
     parser.add_argument("--sim-binary", help="simulation binary (default build/cosim/model/Vcosim_tb)")
     parser.add_argument("--sim-dir", help="folder for the simulation's files")
+    parser.add_argument("--sim-arg", action="append", default=[], metavar="PLUSARG",
+                        help="plusarg for the simulation, such as +hram_eye_shift_ns=0.8 (repeatable)")
     parser.add_argument("--timeout", type=seconds, default=10e-3, help="response time-out before a resend")
     add_commands(parser)
     return parser
@@ -288,7 +353,7 @@ def main_parser():
 def open_transport(args):
     if args.sim:
         from .simulation import SimulationTransport
-        return SimulationTransport(directory=args.sim_dir, binary=args.sim_binary)
+        return SimulationTransport(directory=args.sim_dir, binary=args.sim_binary, arguments=args.sim_arg)
     from .device import DeviceTransport
     return DeviceTransport(args.device)
 
@@ -297,6 +362,8 @@ def run_command(session, args):
     try:
         args.handler(session, args)
         return True
+    except ReportedFailure:
+        return False
     except Exception as error:
         session.say(f"error: {error}")
         return False
@@ -311,4 +378,8 @@ def main(argv=None):
         return 2
     with transport:
         session = Session(transport, args.timeout)
-        return 0 if run_command(session, args) else 1
+        passed = run_command(session, args)
+        status = getattr(session, "exit_status", None)
+        if args.handler is do_check and status is not None:
+            return status
+        return 0 if passed else 1

@@ -59,6 +59,35 @@ class HostPort:
         raise LinkError(f"no response to {Opcode(opcode).name} at 0x{address:06x} "
                         f"after {attempts} attempt(s)")
 
+    def exchange_set(self, requests, attempts=None):
+        """Send several requests in one transport write and return their Responses in order
+
+        requests holds (opcode, length, address, payload) tuples. When any
+        response is missing, the whole set is sent again with new tags, so
+        every access in it must be idempotent.
+        """
+        attempts = attempts or self.attempts
+        for attempt in range(attempts):
+            frames = b""
+            expected = []
+            for opcode, length, address, payload in requests:
+                self.tag = (self.tag + 1) & 0xFF
+                frames += encode_request(opcode, self.tag, length, address, payload)
+                expected.append((self.tag, Opcode(opcode)))
+            self.transport.send(frames)
+            self.frames_sent += len(requests)
+            if attempt:
+                self.frames_resent += len(requests)
+            responses = []
+            for tag, opcode in expected:
+                response = self.receive_response(tag, opcode)
+                if response is None:
+                    break
+                responses.append(response)
+            if len(responses) == len(expected):
+                return responses
+        raise LinkError(f"no response to a set of {len(requests)} requests after {attempts} attempt(s)")
+
     def take(self, count):
         """Return exactly count bytes, or fewer when the time-out passes"""
         data = self.pending[:count]

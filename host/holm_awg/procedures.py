@@ -28,7 +28,8 @@ def recover_after_unplug(port, reader=None, reopen=None):
     reopen, when given, returns a new transport (a device transport must be
     opened again once the bridge is back on the bus). Stale bytes are
     dropped, the link is checked on SHELL_ID, and the trace ring procedure
-    starts again at its step 1. The frame that was in flight at the unplug
+    starts again at its step 1. The reader retrains the read capture before
+    its next trace read. The frame that was in flight at the unplug
     may or may not have been carried out, so you send its writes again.
     """
     if reopen is not None:
@@ -43,6 +44,7 @@ def recover_after_unplug(port, reader=None, reopen=None):
 
     report = Reconnection(flushed, host["clock_losses"], host["dropped_frames"], host["access_timeouts"])
     if reader is not None:
+        reader.retrain_due = True
         report.read_pointer = reader.resynchronize()
     return report
 
@@ -86,6 +88,29 @@ def retrain(reader, attempts=RETRAIN_ATTEMPTS, drains=4):
     bounds the times the ring is read to free the 16 slots that a retrain
     needs.
     """
+    return retrain_capture(reader, attempts, drains, restart=True)
+
+
+def retrain_capture(reader, attempts=RETRAIN_ATTEMPTS, drains=4, restart=True):
+    """The retrain procedure; with restart clear, step 4 leaves a capture that reads 0 disabled
+
+    Clear restart when you know that capture was off before the retrain,
+    because step 4 cannot tell that from a core reset during it.
+    """
+    # Keep the reader's own retrain out of the ring reads below
+    outer = getattr(reader, "retraining", False)
+    reader.retraining = True
+    try:
+        result = run_retrain(reader, attempts, drains, restart)
+    finally:
+        reader.retraining = outer
+    if result.passed:
+        reader.retrain_due = False
+        reader.last_retrain = reader.now()
+    return result
+
+
+def run_retrain(reader, attempts, drains, restart):
     port = reader.port
     before = reader.dropped()
     result = Retrain(False, 0, None)
@@ -142,7 +167,7 @@ def retrain(reader, attempts=RETRAIN_ATTEMPTS, drains=4):
 
         # Step 4: a core reset during the retrain cleared TRACE_CONTROL and the record FIFO
         if result.capture["done"]:
-            if not port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK:
+            if restart and not port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK:
                 reader.start_capture()
                 result.capture_restarted = True
             result.passed = True

@@ -157,6 +157,9 @@ class SimulationTransport(Transport):
     def wait(self, seconds):
         self._command("advance", picoseconds(seconds))
 
+    def now(self):
+        return self.time
+
     def close(self):
         if self.process is None:
             return
@@ -212,6 +215,15 @@ class SimulationTransport(Transport):
     def replug(self):
         """Start the bridge clock again"""
         self._command("replug", picoseconds(self.usb_period))
+
+    def move_eye(self, shift_ns):
+        """Move the HyperRAM model's read data eye to shift_ns against RWDS from its next memory read on
+
+        The shift is absolute, later for a positive value, and replaces the
+        start position of +hram_eye_shift_ns. The model takes it in steps of
+        1 ps and reports a window that leaves 0 to 5 ns as a model error.
+        """
+        self._command("move_eye", round(shift_ns * 1000))
 
     def drive_pin(self, pin, cycle, level):
         """Set trigger pin to level in the middle of core cycle cycle, so that edge cycle + 1 samples it"""

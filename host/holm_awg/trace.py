@@ -1,5 +1,7 @@
 """Trace ring reader"""
 
+import time
+
 from . import registers as reg
 from .port import AccessError, LinkError
 from .records import EventDecoder
@@ -11,6 +13,9 @@ POLL = 5e-6
 TRAINING_LIMIT = 2e-3
 RESYNC_LIMIT = 16
 QUIET = 20e-6
+
+# Interval between read capture retrains of a long drain, derived in the user guide
+RETRAIN_INTERVAL = 300.0
 
 
 class TraceError(Exception):
@@ -34,8 +39,13 @@ class TraceReader:
     record to validate, which is the read pointer as far as the host knows.
     """
 
-    def __init__(self, port, origin=0):
+    def __init__(self, port, origin=0, retrain_interval=RETRAIN_INTERVAL):
         self.port = port
+        self.retrain_interval = retrain_interval
+        self.retrain_due = True
+        self.last_retrain = None
+        self.retrains = []
+        self.retraining = False
         self.decoder = EventDecoder(origin)
         self.records = []
         self.events = []
@@ -47,6 +57,11 @@ class TraceReader:
         self.discarded = 0
 
     # Registers
+
+    def now(self):
+        """Seconds on the transport's clock: simulated time in a simulation, wall-clock time on a board"""
+        clock = getattr(self.port.transport, "now", None)
+        return clock() if callable(clock) else time.monotonic()
 
     def wait(self, seconds):
         self.port.transport.wait(seconds)
@@ -141,8 +156,41 @@ class TraceReader:
             return pointer
         raise TraceError(f"ring not resynchronized after {RESYNC_LIMIT} attempts")
 
+    # Read capture retrains of a long capture
+
+    def keep_trained(self):
+        """Retrain before the first trace read after power-up or a reconnection, and then at the interval
+
+        A retrain that fails has disabled capture, so TrainingFailed stops
+        the caller from reading the ring again.
+        """
+        if self.retraining or self.retrain_interval is None:
+            return None
+        due = self.retrain_due or self.last_retrain is None
+        if not due and self.now() - self.last_retrain < self.retrain_interval:
+            return None
+        from .procedures import retrain_capture
+
+        # Leave a capture that the user stopped stopped
+        capturing = self.port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
+        result = retrain_capture(self, restart=bool(capturing))
+        self.retrains.append(result)
+        self.retrain_due = False
+        self.last_retrain = self.now()
+        if not result.passed:
+            raise TrainingFailed(self.port.read_word(reg.HRAM_CAPTURE, check=False))
+        return result
+
+    def retrain_dropped(self, first=0):
+        """Records that each channel dropped in the retrains from index first on"""
+        totals = [0] * reg.TRACE_DROPPED_LENGTH
+        for result in self.retrains[first:]:
+            totals = [total + count for total, count in zip(totals, result.dropped)]
+        return totals
+
     def read_records(self, count=255):
         """Step 2: one trace read frame; return the number of records received"""
+        self.keep_trained()
         if self.position is None:
             self.resynchronize()
         try:

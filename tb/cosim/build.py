@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build the co-simulation harness
 
-Usage: python3 tb/cosim/build.py [--output DIR]
+Usage: python3 tb/cosim/build.py [--output DIR] [--rtl-root DIR]
 """
 
 import argparse
@@ -41,8 +41,8 @@ def verilator_flags():
     return flags
 
 
-def sources():
-    return run.design_files() + run.primitive_files() + [str(ROOT / f) for f in HARNESS_FILES]
+def sources(rtl_root=ROOT):
+    return run.design_files(rtl_root) + run.primitive_files() + [str(ROOT / f) for f in HARNESS_FILES]
 
 
 def fingerprint(files, flags):
@@ -53,13 +53,18 @@ def fingerprint(files, flags):
     return digest.hexdigest()
 
 
-def build(output=DEFAULT_OUTPUT, force=False):
-    """Build the harness into output unless an identical build is there, and return the binary."""
+def build(output=DEFAULT_OUTPUT, force=False, rtl_root=ROOT):
+    """Build the harness into output unless an identical build is there, and return the binary.
+
+    rtl_root is a folder holding an rtl/ tree, a planted copy for example,
+    whose files replace those of the repository.
+    """
+    rtl_root = pathlib.Path(rtl_root)
     for tool in ("verilator", "make", "g++"):
         if shutil.which(tool) is None:
             raise RuntimeError(f"{tool} not found")
     output = pathlib.Path(output)
-    files = sources() + [str(ROOT / PIPE_SOURCE)]
+    files = sources(rtl_root) + [str(ROOT / PIPE_SOURCE)]
     missing = [f for f in files if not pathlib.Path(f).exists()]
     if missing:
         raise RuntimeError(f"missing sources: {' '.join(missing)}")
@@ -75,7 +80,7 @@ def build(output=DEFAULT_OUTPUT, force=False):
     output.mkdir(parents=True, exist_ok=True)
     command = ["verilator", *flags, "-Mdir", str(output), "-o", BINARY,
                "+define+USB_BRIDGE_FPGA_DRIVE=~cosim_tb.dut.usb_data_release",
-               *sources(), str(ROOT / PIPE_SOURCE)]
+               *sources(rtl_root), str(ROOT / PIPE_SOURCE)]
     log(f"verilator, {len(files)} files, into {output}")
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -92,9 +97,11 @@ def main():
     parser = argparse.ArgumentParser(description="Build the co-simulation harness")
     parser.add_argument("--output", default=os.environ.get("COSIM_BUILD", str(DEFAULT_OUTPUT)))
     parser.add_argument("--force", action="store_true", help="rebuild even when the sources are unchanged")
+    parser.add_argument("--rtl-root", default=str(ROOT), help="folder whose rtl/ tree is built instead of the repository's")
     arguments = parser.parse_args()
     try:
-        binary = build(pathlib.Path(arguments.output).resolve(), arguments.force)
+        binary = build(pathlib.Path(arguments.output).resolve(), arguments.force,
+                       pathlib.Path(arguments.rtl_root).resolve())
     except RuntimeError as error:
         print(f"cosim build: FAIL {error}", flush=True)
         return 1

@@ -22,7 +22,8 @@ std::string reply_bytes;
 
 // Command names in the order of the codes in cosim_tb.sv
 const char *const names[] = {"quit", "power", "advance", "send", "receive", "unplug", "replug", "pin", "status",
-                             "dac_open", "dac_close", "bus_open", "bus_close", "unplug_at", "finish"};
+                             "dac_open", "dac_close", "bus_open", "bus_close", "unplug_at", "finish",
+                             "move_eye"};
 
 bool read_line(std::string &line) {
     for (;;) {

@@ -30,6 +30,7 @@ module cosim_tb;
   localparam int BusClose = 12;
   localparam int UnplugAt = 13;
   localparam int Finish = 14;
+  localparam int MoveEye = 15;
 
   // Board signals
   logic       clk_ref = 1'b0;
@@ -277,6 +278,8 @@ module cosim_tb;
           reset_button_n = 1'b0;
           #(first * 1ps);
           reset_button_n = 1'b1;
+          $display("cosim: HyperRAM read data eye %0s, shifted %0.3f ns, alternate shift %0.3f ns",
+                   hyperram.eye_on ? "on" : "off", hyperram.eye_shift_ns, hyperram.eye_alternate_ns);
           advance_to(now_ps() + third);
           cosim_reply(now_ps(), cycle, flags(), 0);
         end
@@ -358,6 +361,12 @@ module cosim_tb;
         BusClose: begin
           if (bus_file != 0) $fclose(bus_file);
           bus_file = 0;
+          cosim_reply(now_ps(), cycle, flags(), 0);
+        end
+
+        // Move the HyperRAM read data eye to first ps from the model's next memory read on
+        MoveEye: begin
+          hyperram.move_eye(real'(first) / 1000.0);
           cosim_reply(now_ps(), cycle, flags(), 0);
         end
 

@@ -1,0 +1,122 @@
+"""Self-test checks and the retrains of a long drain"""
+
+import pytest
+
+from fake_ring import FakeRing
+from holm_awg import registers as reg
+from holm_awg.port import HostPort
+from holm_awg.procedures import recover_after_unplug
+from holm_awg.selftest import STEPS, align, check_dac_words, run_selftest
+from holm_awg.trace import TraceReader, TrainingFailed
+
+
+class Registers:
+    """Register port with a wrong SHELL_ID, so that the link step fails"""
+
+    def __init__(self, values):
+        self.values = dict(values)
+        self.frames_resent = 0
+
+    def read_word(self, address, check=True):
+        return self.values.get(address, 0)
+
+    def write_word(self, address, value, check=True):
+        self.values[address] = value
+        return True
+
+
+def test_align_finds_a_wrong_sample():
+    expected = list(range(100, 164))
+    played = [0x7FFE] * 9 + expected + [0x7FFE] * 4
+    assert align(played, expected) == (64, None)
+    played[9 + 20] ^= 0x0100
+    assert align(played, expected) == (20, 20)
+    assert align([0x7FFE] * 80, expected) == (0, 0)
+
+
+def test_dac_words_are_checked():
+    ramp = [(0, 0, tuple((4 * i + k) % 16384 for k in range(4)), 0, tuple((4 * i + k) % 16384 for k in range(4)), 0)
+            for i in range(4090, 4100)]
+    assert check_dac_words(ramp, "ramp")
+    broken = list(ramp)
+    broken[3] = (0, 0, (1, 2, 3, 4), 0, broken[3][4], 0)
+    assert not check_dac_words(broken, "ramp")
+    constant = [(0, 0, (0x2AAA,) * 4, 0, (0x2AAA,) * 4, 0)] * 5
+    assert check_dac_words(constant, "constant", 0x2AAA)
+    assert not check_dac_words(constant, "constant", 0x1555)
+
+
+def test_selftest_stops_at_a_failed_link():
+    port = Registers({reg.SHELL_ID: 0x12345678, reg.ID: reg.ID_RESET, reg.CONFIG_ADDRESS: reg.CONFIG_RESET})
+    report = run_selftest(port, reader=object())
+    assert not report.passed and report.failed_step == "link"
+    assert report.not_run == list(STEPS[1:])
+    assert "SHELL_ID 0x12345678" in report.step("link").text
+    assert report.lines()[-1] == "self-test FAILED at step link, not run: " + ", ".join(STEPS[1:])
+
+
+class Clock:
+    def __init__(self):
+        self.time = 0.0
+
+    def __call__(self):
+        return self.time
+
+
+def clocked_reader(ring, interval):
+    reader = TraceReader(HostPort(ring), retrain_interval=interval)
+    reader.now = Clock()
+    return reader
+
+
+def test_drain_retrains_first_and_at_the_interval():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = clocked_reader(ring, 10.0)
+    reader.drain()
+    assert len(reader.retrains) == 1 and len(ring.retrains) == 1
+    ring.add([0x00000006] * 4)
+    reader.now.time = 9.0
+    reader.drain()
+    assert len(reader.retrains) == 1
+    ring.add([0x00000007] * 4)
+    reader.now.time = 10.5
+    reader.drain()
+    assert len(reader.retrains) == 2 and reader.records == ring.ring
+    assert reader.retrain_dropped() == [0, 0, 0, 0]
+
+
+def test_reconnection_makes_a_retrain_due():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = clocked_reader(ring, 100.0)
+    reader.drain()
+    ring.registers.update({0x800000: reg.SHELL_ID_RESET})
+    recover_after_unplug(reader.port, reader)
+    assert reader.retrain_due
+    ring.add([0x00000006] * 4)
+    reader.drain()
+    assert len(reader.retrains) == 2 and not reader.retrain_due
+
+
+def test_failed_interval_retrain_stops_the_drain():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = clocked_reader(ring, 10.0)
+    reader.drain()
+    ring.retrain_results = [0x80000000] * 3
+    reader.now.time = 20.0
+    with pytest.raises(TrainingFailed):
+        reader.drain()
+    assert not reader.retrains[-1].passed and ring.registers.get(reg.TRACE_CONTROL, 0) == 0
+
+
+def test_interval_retrain_leaves_a_stopped_capture_stopped():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = clocked_reader(ring, 10.0)
+    reader.start_capture()
+    reader.drain()
+    assert ring.registers[reg.TRACE_CONTROL] == 1
+    reader.stop_capture()
+    reader.now.time = 20.0
+    ring.add([0x00000006] * 4)
+    reader.drain()
+    assert len(reader.retrains) == 2 and not reader.retrains[-1].capture_restarted
+    assert ring.registers[reg.TRACE_CONTROL] == 0

@@ -1,0 +1,284 @@
+"""Splice check on the co-simulation"""
+
+import json
+import os
+import subprocess
+import sys
+import time
+
+import pytest
+
+from holm_awg import registers as reg
+from holm_awg.check import check_sequence
+from holm_awg.port import HostPort
+from holm_awg.simulation import SimulationTransport
+from holm_awg.transport import Transport
+
+import planted
+from scenario import BUILD_RUNS, CASES, ROOT, say
+
+FULL = os.environ.get("COSIM_FULL") == "1"
+
+# Pin 0 and pin 1 edges that start channel 0 of the residue case once it is armed, in trace timestamps
+RESIDUE_PULSES = {"0": list(range(400, 6000, 310)), "1": list(range(555, 6000, 310))}
+
+# Pin 0 edges mostly 17 cycles apart, with gaps of 23 and 40 cycles that cut passes at other positions
+JUMP_GAPS = [17, 17, 17, 17, 23, 17, 17, 40, 17, 23]
+
+
+def edges(first, last, gaps):
+    cycles, cycle = [], first
+    while cycle < last:
+        cycles.append(cycle)
+        cycle += gaps[len(cycles) % len(gaps)]
+    return cycles
+
+
+JUMP_PULSES = {"0": edges(400, 6000, JUMP_GAPS)}
+
+# The worst legal record rate: every channel cut every 17 cycles
+WORST_PULSES = {"0": edges(300, 8000, [17])}
+
+
+def parse_boundary(line):
+    """Fields of a boundary report line, or None for any other line"""
+    fields = line.split()
+    if len(fields) < 20 or fields[0] != "run" or fields[2] != "channel" or fields[4] != "boundary":
+        return None
+    return {"run": int(fields[1]), "channel": int(fields[3]), "index": int(fields[5]), "cycle": int(fields[7]),
+            "event": fields[8], "offset": fields[14], "residue": fields[16], "window": fields[18],
+            "verdict": fields[19]}
+
+
+def run_cli(binary, name, sequence_file, pulses, *options):
+    """Run the check command of the bench program on the simulation; return its status and output lines"""
+    directory = BUILD_RUNS / "check" / name
+    directory.mkdir(parents=True, exist_ok=True)
+    pulse_file = directory / "pulses.json"
+    pulse_file.write_text(json.dumps(pulses))
+    command = [sys.executable, "-m", "holm_awg", "--sim", "--sim-binary", str(binary), "--sim-dir",
+               str(directory / "sim"), "check", str(CASES / sequence_file), "--pulses", str(pulse_file),
+               "--out", str(directory / "out"), *options]
+    say(f"check {name}: {' '.join(command[2:])}")
+    started = time.monotonic()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900,
+                            env=dict(os.environ, PYTHONPATH=str(ROOT / "host")))
+    (directory / "output.txt").write_text(result.stdout + result.stderr)
+    lines = result.stdout.splitlines()
+    say(f"check {name}: status {result.returncode} in {time.monotonic() - started:.0f} s, "
+        f"{lines[-1] if lines else 'no output'}")
+    return result.returncode, lines
+
+
+def run_library(binary, name, sequence_file, pulses, **arguments):
+    """Run check_sequence on a fresh simulation and return the report"""
+    directory = BUILD_RUNS / "check" / name
+    transport = SimulationTransport(directory / "sim", binary=binary)
+    started = time.monotonic()
+    try:
+        port = HostPort(transport)
+        report = check_sequence(port, CASES / sequence_file, pulses=pulses, directory=directory / "out",
+                                progress=lambda line: say(f"check {name}: {line}"), **arguments)
+    finally:
+        transport.close()
+    (directory / "report.txt").write_text("\n".join(report.lines()) + "\n")
+    say(f"check {name}: status {report.status} in {time.monotonic() - started:.0f} s, {report.summary}")
+    return report
+
+
+def failure_lines(report):
+    return [line for line in report.lines() if " fail" in line or line.startswith("not checkable")]
+
+
+# Passing runs
+
+def test_residues_pass(harness):
+    status, lines = run_cli(harness, "residues", "splice_residues.json", RESIDUE_PULSES, "--entries", "1024")
+    boundaries = [b for b in map(parse_boundary, lines) if b]
+    assert status == 0, "\n".join(lines[-20:])
+    assert lines[-1].startswith("summary pass"), lines[-1]
+    assert all(b["verdict"] == "pass" for b in boundaries)
+
+    # Find the first 16 boundaries of both channels and every class of channel 0 in the report
+    for channel in (0, 1):
+        indices = {b["index"] for b in boundaries if b["channel"] == channel}
+        assert set(range(1, 17)) <= indices, f"channel {channel} boundaries {sorted(indices)}"
+    classes = {(b["offset"], b["residue"]) for b in boundaries if b["channel"] == 0 and b["residue"] != "-"}
+    assert classes == {(str(o), str(q)) for o in range(4) for q in range(4)}
+    events = {(b["channel"], b["event"]) for b in boundaries}
+    assert {(0, "start"), (0, "loop"), (0, "successor"), (0, "end"), (1, "start"), (1, "loop"),
+            (1, "successor"), (1, "end")} <= events
+    assert (1, "jump") in events or (1, "branch") in events
+    assert not [line for line in lines if line.startswith("goal")]
+    assert (BUILD_RUNS / "check" / "residues" / "out" / "report.txt").exists()
+
+
+def test_jump_cut_pass(harness):
+    report = run_library(harness, "jump_cut", "splice_jumps.json", JUMP_PULSES)
+    assert report.status == 0 and report.passed and report.verdict == "pass", "\n".join(failure_lines(report))
+    assert report.coverage_met and all(goal.met for goal in report.goals)
+    compared = [b for b in report.boundaries if b.channel == 0]
+    assert all(b.passed for b in compared)
+    assert {b.index for b in compared} >= set(range(1, 17))
+
+    # Find a natural end and the jump a cycle later, both compared inside a window that started earlier
+    pairs = [(a, b) for a, b in zip(compared, compared[1:])
+             if a.run == b.run and a.event == "loop" and b.event == "jump" and b.cycle - a.cycle == 1]
+    assert pairs, "no loop followed by a jump one cycle later"
+    assert any(b.window_start is not None and b.window_start < a.cycle for a, b in pairs)
+    assert report.summary.startswith("summary pass")
+
+
+# Planted faults in the splice path
+
+def test_planted_splice_offset_fails(harness):
+    binary = planted.build_planted("offset_2_residue_1")
+    report = run_library(binary, "planted_offset", "splice_residues.json", RESIDUE_PULSES, entries=1024, runs=1)
+    failed = [b for b in report.boundaries if not b.passed]
+    say(f"planted offset: {len(failed)} boundaries failed: " + "; ".join(failure_lines(report)[:4]))
+    assert report.status == 1 and report.verdict == "fail"
+    assert failed, "no boundary named"
+
+    # Require every failed boundary to be a natural one of offset 2 after a pass of residue 1
+    assert all((b.channel, b.offset, b.residue) == (0, 2, 1) for b in failed)
+    assert all(b.difference is not None and b.difference.read != b.difference.model for b in failed)
+    lines = [line for line in report.lines() if parse_boundary(line) and parse_boundary(line)["verdict"] == "fail"]
+    assert lines and all(" offset 2 residue 1 " in line and " fail word " in line for line in lines)
+
+
+def test_planted_stale_history_fails(harness):
+    binary = planted.build_planted("stale_target_head")
+    report = run_library(binary, "planted_history", "splice_jumps.json", JUMP_PULSES, entries=512, runs=1)
+    failed = [b for b in report.boundaries if not b.passed]
+    say(f"planted history: {len(failed)} boundaries failed: " + "; ".join(failure_lines(report)[:4]))
+    assert report.status == 1 and report.verdict == "fail"
+
+    # Require a jump, or a boundary whose span holds the first word of a failed jump, for each failure
+    jumps = [b for b in failed if b.event == "jump"]
+    assert jumps, "no jump named"
+    assert all(b.event == "jump" or any(0 <= j.cycle - b.cycle <= 9 for j in jumps) for b in failed)
+    assert all(b.difference.word == b.cycle for b in jumps)
+
+
+# Lost records
+
+def failed_retrain(transport, port):
+    """Move the read data eye out of the delay range and retrain, so that the ring stops taking records"""
+    capture = port.read_word(reg.HRAM_CAPTURE)
+    count = capture >> 26 & 0xF
+    transport.move_eye(0.8)
+    port.write_word(reg.HRAM_RETRAIN, 1 | count << 26)
+    for _ in range(400):
+        capture = port.read_word(reg.HRAM_CAPTURE)
+        if capture >> 30:
+            break
+        transport.wait(5e-6)
+    transport.move_eye(0.0)
+    return capture
+
+
+def test_dropped_records_fail(harness):
+    directory = BUILD_RUNS / "check" / "dropped"
+    transport = SimulationTransport(directory / "sim", binary=harness)
+    port = HostPort(transport)
+    retrain = {}
+
+    # Fail a retrain once capture is on, before the channels run, so that the record FIFO overflows in play
+    def progress(line):
+        say(f"check dropped: {line}")
+        if retrain or line.startswith("loaded"):
+            return
+        if any(address == reg.TRACE_CONTROL and data & 1 for _, address, data, _ in transport.bus_writes()):
+            retrain["capture"] = failed_retrain(transport, port)
+            say(f"check dropped: retrain with the eye shifted 0.8 ns ended with HRAM_CAPTURE "
+                f"0x{retrain['capture']:08x}")
+
+    try:
+        report = check_sequence(port, CASES / "worst_rate.json", pulses=WORST_PULSES, entries=16, runs=1,
+                                play=150e-6, directory=directory / "out", progress=progress)
+    finally:
+        transport.close()
+    (directory / "report.txt").write_text("\n".join(report.lines()) + "\n")
+    say(f"check dropped: status {report.status}, " + "; ".join(failure_lines(report)[:6]))
+    assert retrain and retrain["capture"] >> 31, "the retrain did not fail"
+    assert report.status == 1
+    assert any(line.startswith("run 1 failure records dropped channel ") for line in report.lines())
+    assert not report.boundaries, "a run with lost records compared boundaries"
+
+
+# Review findings
+
+def test_idle_without_end_record_fails(harness):
+    if not FULL:
+        pytest.skip("planted build of the release run (COSIM_FULL=1)")
+    binary = planted.build_planted("no_end_record")
+    report = run_library(binary, "planted_end", "splice_residues.json", RESIDUE_PULSES, entries=1024, runs=1)
+    say("planted end: " + "; ".join(failure_lines(report)[:4]))
+    assert report.status == 1
+    assert "run 1 channel 0 failure no end record" in report.lines()
+    assert "run 1 channel 1 failure no end record" in report.lines()
+
+
+def test_unidentified_window_abandoned(harness):
+    report = run_library(harness, "unidentified", "worst_rate.json", WORST_PULSES, channels=[0, 1], entries=64,
+                         boundaries=2, runs=3, play=400e-6)
+    windows = [(w.run, w.number, w.channel, w.kind, w.outcome) for w in report.windows]
+    say(f"unidentified: windows {windows}")
+    assert report.status == 0, "\n".join(failure_lines(report))
+
+    # Expect unequal BOUNDARY_COUNT reads around every arm, because boundaries come every 16 or 17 cycles
+    unidentified = [w for w in report.windows if w.outcome == "not identified"]
+    assert unidentified and all(w.kind == "counted" and w.boundary is None for w in unidentified)
+    assert any(line.endswith(" not identified") for line in report.lines())
+
+    # Check that each unidentified window is armed 8 times and abandoned before the next configuration
+    writes = [(address, data) for _, address, data, _ in read_bus_log(BUILD_RUNS / "check" / "unidentified")
+              if address in (reg.WINDOW_CONTROL, reg.WINDOW_COMMAND)]
+    configured = [number for number, (address, _) in enumerate(writes) if address == reg.WINDOW_CONTROL]
+    assert len(configured) == len(report.windows)
+    for window in unidentified:
+        first = configured[window.number - 1]
+        last = configured[window.number] if window.number < len(configured) else len(writes)
+        commands = [data for _, data in writes[first + 1:last]]
+        say(f"unidentified: window {window.number} commands {commands}")
+        assert commands == [1] * 8 + [2]
+
+
+def read_bus_log(directory):
+    logs = sorted(directory.rglob("bus_writes.txt"))
+    assert logs, f"no bus log under {directory}"
+    writes = []
+    for line in logs[0].read_text().splitlines():
+        cycle, address, data, error = line.split()
+        writes.append((int(cycle), int(address, 16), int(data, 16), int(error)))
+    return writes
+
+
+class SilentTransport(Transport):
+    """A transport that records what is sent and never answers"""
+
+    def __init__(self):
+        self.sent = b""
+
+    def send(self, data):
+        self.sent += bytes(data)
+
+    def receive(self, count, timeout):
+        return b""
+
+    def wait(self, seconds):
+        pass
+
+    def now(self):
+        return 0.0
+
+
+@pytest.mark.parametrize("arguments", [
+    {"depth": 2033}, {"depth": 2047}, {"depth": -1}, {"depth": 100, "entries": 115}, {"entries": 2049},
+    {"runs": 0}, {"play": 0}, {"play": 0.0601}, {"boundaries": 0}, {"pulses": {"5": [300]}},
+])
+def test_argument_out_of_range(arguments):
+    transport = SilentTransport()
+    with pytest.raises(ValueError):
+        check_sequence(HostPort(transport), CASES / "splice_jumps.json", **arguments)
+    assert transport.sent == b"", f"{len(transport.sent)} bytes sent before the ValueError"

@@ -67,7 +67,13 @@ triggers, trace drain into the model's event list format, window capture,
 status decoding and the host procedures after an unplug and for the read
 capture retrain. The bench program `python3 -m holm_awg` (with `host` on
 `PYTHONPATH`) runs a sequence description file against either transport.
-`doc/host_guide.rst` is its user guide. The simulation transport runs
+`doc/host_guide.rst` is its user guide. Its `selftest` command checks a new
+board step by step (link, clocks, read capture training, channel memories,
+DAC test patterns and a short playback), as `doc/selftest.rst` describes; it
+has been run against the simulation only. Its `check` command plays a
+sequence file, drains the trace and reads windows around the splices, and
+compares them with the bit-exact model, as `doc/splice_check.rst` describes;
+it has been run against the simulation only. The simulation transport runs
 `awg_top` in Verilator with the testbench's bridge, HyperRAM and DAC board
 models, and the co-simulation tests in `tests/cosim` run the library against
 it and compare with the bit-exact model. The device transport
