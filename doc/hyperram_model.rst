@@ -73,6 +73,36 @@ outside both edges of its window after each data edge, with skews of up to
 2 ns, distortions of -0.2 to 0.3 ns, a stuck bit, drifting tCKDS and the
 inverted form in Icarus. It must fail when the eye is off.
 
+Withheld read
+^^^^^^^^^^^^^
+
+The model can withhold RWDS in one memory read, as a strobe lost on the
+board would, so that the controller's read time-out fires. From a chosen
+word of the burst on, RWDS stays low and DQ still carries each byte at its
+edge, so the read capture sees no edge and stores no word. The words before
+it are sent as usual. Register reads are never withheld and are not
+counted.
+
+You choose the read with the task ``withhold_read(ahead, from_word)``,
+where ``ahead`` counts memory reads from the call (1 is the next one) and
+``from_word`` is the first word of the burst without an edge (0 by
+default). A later call replaces an armed read, and ``ahead`` 0 disarms it.
+``+hram_withhold_read=<n>`` arms the n-th memory read since time zero,
+which counts the reads of the first training too, and
+``+hram_withhold_word=<k>`` gives its first withheld word. The model prints
+the arming and, when CS# rises, the read's number, its length in words and
+its CS# times, which it also keeps in ``withheld_read``,
+``withheld_start_time`` and ``withheld_end_time`` (-1 until then) for the
+testbench. ``reads_withheld`` counts the withheld reads. A withheld read is
+no protocol error and does not count in ``error_count``.
+
+The testbench steps ``hram_withhold`` and ``hram_withheld`` of the test
+plan call the task and check what the controller made of the read. A read
+of the first training or of a retrain counts like any other, so a retrain
+started with no burst in flight reads its sweep setting s (a multiple of 4)
+in reads s + 1 to s + 4 after the pattern write, and its verify reads are
+reads 129 to 132 at four reads per setting.
+
 Plusargs
 ^^^^^^^^
 
@@ -103,6 +133,8 @@ Plusargs
      - Duty-cycle distortion of RWDS in reads, -1 to 1 ns
    * - ``+hram_dq_stuck_low=<b>``
      - DQ bit b reads low
+   * - ``+hram_withhold_read=<n>``, ``+hram_withhold_word=<k>``
+     - RWDS withheld from word k (0 by default) of the n-th memory read since time zero
 
 Checks
 ^^^^^^

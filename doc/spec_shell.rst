@@ -884,7 +884,7 @@ Verilog 13.
    * - Model
      - Behaviour
    * - ``EHXPLLL``
-     - Measures the CLKI period, runs a VCO from CLKI_DIV, CLKFB_DIV and the feedback divider, and makes each output from its divider, coarse phase and fine phase. LOCK rises 16 reference periods after the reset is released.
+     - Measures the CLKI period, runs a VCO from CLKI_DIV, CLKFB_DIV and the feedback divider, and makes each output from its divider, coarse phase and fine phase. LOCK rises 16 reference periods after the reset is released. The VCO process wakes only at the half periods that change an output and steps the time through the others with the delay and 1 ps rounding of a wake at each, so every edge, and the stop at the first half period after RST, falls on the same picosecond as with a wake at every half period. A reset shorter than the gap to the next output change would restart the VCO late, which the filtered board reset never gives.
    * - ``ECLKSYNCB``
      - Takes STOP through two falling-edge stages, so the output starts and stops while ECLKI is low
    * - ``CLKDIVF``

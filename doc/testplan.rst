@@ -653,6 +653,10 @@ Cases
      - R5
      - A ``clk_usb`` reset 0 to 13 cycles after the last byte of a read-pointer write. After ``TRACE_REWIND`` the first record is the one at the read pointer that ``TRACE_STATUS`` reports, and records acknowledged by a write whose response was lost stay valid
      - Pass
+   * - ``trace_upload_read_timeout``
+     - R27
+     - Loops with the upload at 40 MB/s. Between two trace reads the HyperRAM model withholds every RWDS edge of the next upload read, and later every edge from the sixth word of another, so each read times out. The controller must raise ``read_timeout`` within 40 cycles of CS# rising and ``TRACE_STATUS`` must show the read time-out bit. The host reads ``TRACE_STATUS`` before every read-pointer write (``config host_status_before_ack``), receives the all-ones records, discards them with every record received since its last status read, clears the bit and resynchronizes, so the bit reads 0 after each resynchronization. No all-ones record is found valid, no position is missing, read twice or changed, and the ring equals the model's list. On the RTL of ``1453501`` the two reads were 32 and 64 records long and the host discarded 32 and then 62 all-ones records (two records of the second read arrived), and 2,479 records matched. The same run with the host writing the read pointer without the status read fails: it finds no all-ones record to discard and accepts one at position 288
+     - Pass, 16 s
    * - ``trace_hram_capture_trained``
      - R42, R43
      - The RWDS clock buffer 3.9 ns late (``+rwds_insertion_ns``), beyond the assumed 1.0 to 2.5 ns, tCKDS 5.5 ns, DQ2 and DQ5 0.113 and 0.2 ns late and the falling RWDS edges 0.1 ns late. After setup the host polls ``HRAM_CAPTURE`` until done, and the first, last and trained settings must lie within one setting of those that the budget's window predicts (72, 124 and 96 steps), with no edge and ``TRACE_STATUS`` bit 29 clear. The ``clk_hram`` domain alone is then reset, ``HRAM_CAPTURE`` must read neither done nor failed about 1 us after the release, while training runs again, and then give the same result. Four channels then play loops of 64 to 67 samples with the upload at 40 MB/s, and the ring must equal the model's list. On the RTL of ``7bc4191`` it read 96, 72 and 124 after both trainings and compared 990 records. A prediction two settings higher, the eye switched off and the reset left out each make it fail
@@ -701,6 +705,10 @@ Cases
      - R5, R85
      - A ``clk_core`` reset just after a retrain is accepted: ``TRACE_CONTROL`` reads 0, the retrain goes on and passes with the count 2, ``ring_reset`` stays clear and ``TRACE_DROPPED`` reads 0. The ring is not compared, because the record FIFO is cleared without a count
      - Pass
+   * - ``trace_retrain_read_timeout``
+     - R44, R76
+     - Worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write is sent as a raw frame as soon as that read starts at the pins. The ring must accept it while the read is in flight (after CS# falls and before ``read_timeout``), the read must time out, and the retrain must then pass with the count 2. The first record taken after the training must come within 69.73 us of the acceptance, the pause of the trace chapter with a timed-out 64-record read less the ``record_ready`` part. ``TRACE_STATUS`` keeps the read time-out bit until the host's procedure sees it and resynchronizes. A second retrain loses the first sweep read of setting 40 (read 41 after the acceptance), which must fail alone, so the retrain reports 44 to 120, trained 80, and the read time-out bit stays clear. A third loses its second verify read and must fail with its own run, 4 to 120, the setting 80 kept and ``TRACE_STATUS`` bit 29 set, and a fourth passes at 4 to 120, trained 60. No position is missing or read twice, and the ring equals the model's list for the drops it shows. On the RTL of ``1453501`` the write was accepted 530 ns into the 32-record read, which timed out 330 ns after CS# rose, the first record was taken 60.78 us after the acceptance, and 5,310 records matched with 1,259 to 1,261 drops per channel. The write sent 3 us after the read starts fails the case, and so does a pause limit of 55 us
+     - Pass, 27 s
    * - ``trace_retrain_room_limit``, ``trace_retrain_refused_refill``, ``trace_retrain_refused_not_reset``
      - R74, R75
      - The ring fills at the worst legal rate with no read-pointer write, and a retrain is refused with the error response, ``ring_reset`` clear and the count unchanged. ``_room_limit`` frees 8 slots (refused again) and then 16 (accepted), ``_refused_refill`` frees 32 and waits 30 us, ten times the refill time, and the retrain-wanted flag must keep 16 free, and ``_refused_not_reset`` frees the ring to 2,048 records before its end and reads on, and the refusal, with ``ring_reset`` clear, is not a ring reset. Each retrain then passes and the ring equals the model's list
@@ -1018,6 +1026,10 @@ until two reads 10 us apart are equal, before it drains the ring.
      - Moves the HyperRAM model's read data eye from its next memory read on. Set right after an accepted write, it reaches only the training's own reads, because the ring requests no upload read from the acceptance on
    * - ``hram_wait_read`` ns
      - Waits for the next memory read to start at the HyperRAM pins, then the delay
+   * - ``hram_withhold`` ahead, word
+     - Withholds RWDS in a coming memory read from a word on, with the task of the HyperRAM device model document
+   * - ``hram_withheld`` kind, limit
+     - Waits for the withheld read to end and checks the controller: ``upload`` needs ``read_timeout`` within 40 cycles of CS# rising, ``retrain`` also needs the ring to have accepted a retrain between CS# falling and ``read_timeout`` and to take its first record within the limit in ns after the acceptance, and ``training`` needs no ``read_timeout`` at the ring. It reads ``read_timeout``, ``write_take`` and the ring's acceptance inside ``awg_top``
    * - ``trace_settle_retrain``
      - The finish wait above
 
@@ -1073,6 +1085,28 @@ processor time. The ten retrain cases of the short set took 4 to 31 s each,
 16, and accepted after the 30 us wait behind 32 freed slots. Their first
 runs, without the free-up after the retrain, timed out draining the whole
 ring.
+
+Two parts of the time of these cases were spent outside the design. The
+runner gave the model all 286,470 pin triggers of each channel for its 2,000
+cycles, and the model took 23 minutes over them on the project machine. The
+runner now gives the model only the triggers before its last cycle and keeps
+the whole list in ``model_case.json`` for the ring comparison. For
+``trace_retrain_room_limit`` the stimulus, every expectation file and every
+model output but the trigger listing were byte-identical, made in 2 s. The
+``EHXPLLL`` model woke at every VCO half period, 2.32 billion times per
+simulated second for the two PLLs, and Verilator's scheduler took most of
+the simulation time (62% in one profile). It now wakes only where an output
+changes, and the FPGA shell chapter gives the rule that keeps every edge on
+its picosecond. A 4 ms cut of ``trace_retrain_room_limit`` gave the same
+log and ring with both models, in 48.2 s before and 39.7 s after, run side
+by side. With the new ``EHXPLLL`` model and before the trim,
+``trace_retrain_room_limit`` passed at full length in 2,250 s, with the
+short run beside it on three cores: about 1,380 s in the model, 808 s of
+simulation and the rest in the ring comparison, with 11,832 records matched
+and 16,775 or 16,776 drops per channel. The trimmed case was not run whole,
+and its parts add up to about 960 s. The cases still fill the whole ring
+from the channels at the worst legal rate. A ring preloaded through the pointers or built with fewer slot
+bits would not run the 2^21-record ring that they check.
 
 Faults were planted in copies of the RTL of ``be2d4d5`` to see which the
 retrain cases catch.
@@ -1185,3 +1219,124 @@ Trace path and window, not checked:
   drains the ring over the USB pins and compares it with the RTL run's, and
   for ``conditions_same_cycle`` with the hand-worked events, but it does not
   compare the ring with the model's record list itself.
+
+Splice check in co-simulation
+-----------------------------
+
+The splice check (``holm_awg.check``) is tested by ``tests/cosim/test_check.py``
+on the co-simulation harness, from its specification. Two of its tests play
+on harness builds with a fault planted in a copy of the splice path, and a
+third, in the release run only, on a build without end records. The findings
+are those of the design review of the splice check. The times are wall-clock
+times of one run on the build machine with the builds already made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 44 18
+
+   * - Test
+     - Finding
+     - What it checks
+     - Status
+   * - ``test_residues_pass``
+     - R91
+     - ``splice_residues.json``, pin pulses and software triggers, exit status 0, boundaries 1 to 16 of both channels and all 16 offset and residue pairs of channel 0 reported
+     - Pass, 25 s
+   * - ``test_jump_cut_pass``
+     - R91
+     - ``splice_jumps.json``, jumps on pin 0 edges 17 cycles apart, every goal met, a loop and the jump a cycle later compared inside one window
+     - Pass, 22 s
+   * - ``test_planted_splice_offset_fails``
+     -
+     - Head lanes shifted by one at offset 2 after residue 1. Fails, naming boundary 3 of channel 0 (offset 2, residue 1) and no other
+     - Pass, 13 s
+   * - ``test_planted_stale_history_fails``
+     -
+     - Lane 0 of the refilled jump-target head buffer kept stale. Fails on 32 boundaries, every jump and the loop one cycle before it
+     - Pass, 8 s
+   * - ``test_dropped_records_fail``
+     -
+     - Failed retrain at the worst record rate. Fails with ``records dropped`` on all four channels (1,297 to 1,298 each) and compares no boundary
+     - Pass, 8 s
+   * - ``test_idle_without_end_record_fails``
+     - R89
+     - No end record on a planted build. Fails with ``no end record`` on both channels (``COSIM_FULL=1`` only)
+     - Pass, 14 s
+   * - ``test_unidentified_window_abandoned``
+     - R95
+     - A counted window on a channel cut every 17 cycles, not identified, armed eight times and abandoned with a write of 2, and the check passes
+     - Pass, 15 s
+   * - ``test_argument_out_of_range``
+     - R96
+     - Ten arguments out of range raise ``ValueError`` with no byte sent
+     - Pass
+
+Not tested: lost records by ring resets, read time-outs, records discarded
+by the reader, undated records and core resets (R92), a lost ``SYNC_RUN``
+response (R93), the bound of a start window's wait (R95), and mixed pin and
+software conditions on one channel (R90).
+
+Self-test and long drain in co-simulation
+-----------------------------------------
+
+The bring-up self-test (``holm_awg.selftest``) is tested by
+``tests/cosim/test_selftest.py``, and the read capture retrains of a long
+drain (``TraceReader``) by ``tests/cosim/test_long_drain.py``, both on the
+co-simulation harness, from the self-test chapter and the long-capture
+section of the host guide. Each test was run once on a bad input, given in
+the third column, and failed. Those variants are not kept. The times are
+wall-clock times of one run beside other simulations, with the builds
+already made. A fresh stuck-bit build adds 16 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 20 12
+
+   * - Test
+     - What it checks
+     - Failed on
+     - Status
+   * - ``test_selftest_passes``
+     - Channel 0, 64 words, 20 us hold: every step passes, each line in order with its figures
+     - The stuck-bit build
+     - Pass, 97 s
+   * - ``test_selftest_fails_at_training_with_the_eye_outside``
+     - Eye at 0.8 ns: fails at training after three attempts, memory, DAC and playback not run
+     - Eye at 0.3 ns, where the self-test passes
+     - Pass, 2 s
+   * - ``test_selftest_program_exit_status``
+     - The same through the bench program: exit status 1 and the ``error:`` line
+     - Eye at 0.3 ns, exit status 0
+     - Pass, 2 s
+   * - ``test_stuck_bit_breaks_the_memory``
+     - 64 zero samples played once raise ``CORRECTED_COUNT`` by 16 on the stuck-bit build and by 0 on the unchanged one
+     - The unchanged build in place of the planted one
+     - Pass, 1 s
+   * - ``test_selftest_fails_at_memory_with_a_stuck_bit``
+     - Fails at the memory step on the SECDED count of pattern A, DAC and playback not run
+     - The unchanged build, whose memory step passes
+     - Pass, 4 s
+   * - ``test_retrains_follow_the_eye``
+     - Five retrains pass, and each eye move leaves the setting in use (24, then 8) outside the next run (0 to 20, then 0 to 4)
+     - A retrain interval of 1 s: one retrain only
+     - Pass, 14 s with the drain
+   * - ``test_ring_equals_model_with_every_drop_counted``
+     - 9,513 records equal the model's with 419 drops, which equal the rise of ``TRACE_DROPPED`` and the retrains' counts per channel (105, 106, 106 and 102), all inside retrains
+     - A retrain interval of 1 s: the records read after each move come back inverted and no set of drops explains the ring
+     - Pass, 2 s
+   * - ``test_program_drain_reports_retrains``
+     - Three ``drain`` commands print 1, 1 and 0 retrains
+     - An interval of 50 us, at which the third drain retrains as well
+     - Pass, 2 s
+   * - ``test_selftest_passes_all_channels``
+     - All four channels and the whole memory (``COSIM_FULL=1`` only)
+     - Not run on a bad input
+     - Fails, 787 s: the playback step's splice check windows only channels 0 and 1 in its two runs and reports ``summary incomplete``, 36 of 68 goals met
+
+The eye moves in steps, each once ``HRAM_RETRAIN`` has been accepted. A
+first version of the drain test moved it just before the retrain procedure
+started, and 192 records that the ring read at the old setting in the
+procedure's first steps came back inverted and were kept by the reader
+without any flag. Not tested: a slow drift between retrains, a stuck bit
+that gives a wrong sample rather than a corrected one, a fault in the
+sequence table memory, and the self-test on a board.

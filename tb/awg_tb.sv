@@ -357,6 +357,25 @@ module awg_tb;
   end
 `endif
 
+  // Time the retrain that the ring accepts, the controller's read time-outs and its first record taken
+  // after a training
+  realtime retrain_accepted_time = -1;
+  realtime read_timeout_time = -1;
+  realtime first_take_time = -1;
+  bit take_watch = 1'b0;
+`ifndef AWG_NETLIST
+  always @(posedge dut.clk_hram) begin
+    #0.5ns;
+    if (dut.trace.ring.retrain_accepted === 1'b1) retrain_accepted_time = $realtime - 0.5ns;
+    if (dut.hram.read_timeout === 1'b1) read_timeout_time = $realtime - 0.5ns;
+    if (dut.hram.capture_status[31:30] == 2'b00) take_watch = 1'b1;
+    else if (take_watch && dut.hram.write_take === 1'b1) begin
+      first_take_time = $realtime - 0.5ns;
+      take_watch = 1'b0;
+    end
+  end
+`endif
+
   // Outcomes of read-pointer writes judged against a timed reset
   int unsigned judged_refused = 0;
   int unsigned judged_applied_error = 0;
@@ -1016,6 +1035,7 @@ module awg_tb;
             "host_timeout_us": host.response_timeout = setting * 1us;
             "host_attempts": host.max_attempts = setting;
             "host_keep_below_pointer": host.trace_keep_below = setting[0];
+            "host_status_before_ack": host.trace_status_before_ack = setting[0];
             "usb_host_mbps": usb_bridge.host_rate_mbps = setting;
             "dac_gap_words": dac_gap_words = setting;
             "dac_ramp_check": dac_ramp_check = setting[0];
@@ -1485,6 +1505,68 @@ module awg_tb;
 `endif
         end
 
+        // Withhold RWDS in a coming memory read from a word on, so that the controller's read time-out fires
+        "hram_withhold": begin
+          int ahead, from_word;
+          from_word = 0;
+          void'($sscanf(line, "hram_withhold %d %d", ahead, from_word));
+`ifdef AWG_HYPERRAM_MODEL
+          hyperram.withhold_read(ahead, from_word);
+          read_timeout_time = -1;
+          note($sformatf("RWDS withheld in memory read %0d from word %0d", hyperram.withhold_target, from_word));
+`else
+          fail("hram_withhold needs the HyperRAM model");
+`endif
+        end
+
+        // Wait for the withheld read to end and check what the controller made of it: an upload read
+        // times out, a retrain accepted while it was in flight waits for it and then takes its first
+        // record within a limit in ns, and a training read raises no read time-out at the ring
+        "hram_withheld": begin
+          string kind;
+          int limit_ns;
+          realtime deadline;
+          limit_ns = 0;
+          void'($sscanf(line, "hram_withheld %s %d", kind, limit_ns));
+`ifdef AWG_HYPERRAM_MODEL
+`ifndef AWG_NETLIST
+          deadline = $realtime + 200us;
+          while (hyperram.withheld_end_time < 0 && $realtime < deadline) #100ns;
+          if (hyperram.withheld_end_time < 0) fail("the withheld memory read never ended");
+          else begin
+            #1us;
+            note($sformatf("withheld read %0d: CS# low %0.1f to %0.1f ns, read time-out at %0.1f ns, retrain accepted at %0.1f ns",
+                           hyperram.withheld_read, hyperram.withheld_start_time, hyperram.withheld_end_time,
+                           read_timeout_time, retrain_accepted_time));
+            if (kind == "training") begin
+              if (read_timeout_time >= hyperram.withheld_start_time)
+                fail("a training read gave the ring a read time-out");
+            end else if (read_timeout_time < 0 || read_timeout_time < hyperram.withheld_end_time)
+              fail("no read time-out after the withheld read");
+            else if (read_timeout_time - hyperram.withheld_end_time > 400ns)
+              fail($sformatf("read time-out %0.1f ns after CS# rose, more than 40 cycles",
+                             read_timeout_time - hyperram.withheld_end_time));
+            if (kind == "retrain") begin
+              if (!(retrain_accepted_time > hyperram.withheld_start_time && retrain_accepted_time < read_timeout_time))
+                fail("the retrain was not accepted while the withheld read was in flight");
+              deadline = $realtime + 200us;
+              while (first_take_time < retrain_accepted_time && $realtime < deadline) #100ns;
+              if (first_take_time < retrain_accepted_time) fail("no record taken after the retrain");
+              else if (first_take_time - retrain_accepted_time > limit_ns * 1ns)
+                fail($sformatf("first record taken %0.1f ns after the retrain was accepted, %0d ns allowed",
+                               first_take_time - retrain_accepted_time, limit_ns));
+              else note($sformatf("first record taken %0.1f ns after the retrain was accepted, %0d ns allowed",
+                                  first_take_time - retrain_accepted_time, limit_ns));
+            end
+          end
+`else
+          fail("hram_withheld needs the controller, which the netlist build does not observe");
+`endif
+`else
+          fail("hram_withheld needs the HyperRAM model");
+`endif
+        end
+
         "cycle_mark": begin
           mark_cycle = cycle;
           note($sformatf("core cycle %0d marked", mark_cycle));
@@ -1620,6 +1702,9 @@ module awg_tb;
             "valid": seen = host.trace_valid.size();
             "epoch": seen = host.trace_epoch;
             "missing": seen = host.trace_missing();
+            "read_timeouts": seen = host.trace_read_timeouts;
+            "discarded": seen = host.trace_discarded;
+            "fill_discarded": seen = host.trace_fill_discarded;
             "judged_refused": seen = judged_refused;
             "judged_applied_error": seen = judged_applied_error;
             "judged_normal": seen = judged_normal;

@@ -1827,6 +1827,143 @@ def trace_retrain_status_masked():
                         timeout_us=40000)
 
 
+def without_setting(prediction, withheld):
+    """Return the first, last and trained settings when one setting of a predicted run fails.
+
+    Training keeps the longest run of passing settings, the first of equal runs, and centres on it.
+    """
+    first, last, _ = prediction
+    runs, run = [], []
+    for setting in range(first, last + 1, 4):
+        if setting == withheld:
+            runs.append(run)
+            run = []
+        else:
+            run.append(setting)
+    runs.append(run)
+    best = max((r for r in runs if r), key=lambda r: (r[-1] - r[0], -r[0]))
+    return best[0], best[-1], best[0] + 4 * ((best[-1] - best[0]) // 8)
+
+
+def trace_retrain_read_timeout():
+    """Retrains meeting read time-outs: an upload read in flight when the retrain is accepted, and the
+    training's own sweep and verify reads."""
+    insertion = RETRAIN_INSERTION_NS
+    channels, trains = jump_every_17(7200, 16000 // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+    withheld = start[0] + 36
+    split = without_setting(start, withheld)
+    assert split[0] > withheld, (start, split)
+
+    # Pause limit with a 64-record read that times out in flight, from the pause table of the trace chapter
+    # less the record_ready part: 249 + 4 + 6,700 + 4 + 16 clk_hram cycles
+    pause_ns = (249 + 4 + 6700 + 4 + 16) * 10
+    retrain = {"op": "raw_frame", "opcode": 1, "tag": 40, "register": "HRAM_RETRAIN", "data": [1 | 1 << 26]}
+    steps = PLAYING + [
+        {"op": "config", "args": ["host_status_before_ack", 1]},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+
+        # Withhold the next upload read and start a retrain while it is in flight
+        {"op": "hram_withhold", "args": [1, 0]},
+        {"op": "hram_wait_read", "args": [0]},
+        retrain,
+        {"op": "await_response", "opcode": 1, "tag": 40, "status": 0, "timeout_us": 50},
+        {"op": "hram_withheld", "args": ["retrain", pause_ns]},
+        {"op": "hram_retrain_wait", "args": ["done", 2]},
+        *capture_fields(start, count=2),
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 1, "high": 1},
+        {"op": "trace_follow", "args": [60000, 255, 4]},
+        {"op": "trace_resync", "args": [200]},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 0, "high": 0},
+
+        # Withhold the first sweep read of one setting inside the eye, which then fails alone
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        {"op": "hram_withhold", "args": [withheld + 1, 0]},
+        {"op": "hram_withheld", "args": ["training"]},
+        {"op": "hram_retrain_wait", "args": ["done", 1]},
+        *capture_fields(split, count=3),
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 0, "high": 0},
+        {"op": "trace_follow", "args": [30000, 255, 4]},
+
+        # Withhold the second verify read, which fails the retrain with its own run and the kept setting
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        {"op": "hram_withhold", "args": [4 * 32 + 2, 0]},
+        {"op": "hram_withheld", "args": ["training"]},
+        {"op": "hram_retrain_wait", "args": ["failed", 1]},
+        *capture_fields((start[0], start[1], split[2]), tolerance=4, count=4),
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 0, "width": 7, "low": split[2],
+         "high": split[2]},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 2, "low": 1, "high": 1},
+        {"op": "trace_follow", "args": [20000, 255, 4]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        *capture_fields(start, count=5),
+        {"op": "trace_follow", "args": [30000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["read_timeouts", 1, 1]},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 2, "low": 0, "high": 0},
+    ]
+    return retrain_case("trace_retrain_read_timeout", ["R44", "R76"],
+                        "Four channels at the worst legal rate with the upload at 40 MB/s and the RWDS clock buffer "
+                        "2.3 ns late. The HyperRAM model withholds RWDS in an upload read, and an HRAM_RETRAIN "
+                        "write reaches the ring while that read is in flight. The read must time out 32 cycles "
+                        "after CS# rises and end, the retrain must then run and pass with the count 2, the "
+                        "first record must be taken within 69.73 us of the acceptance (the pause of the trace "
+                        "chapter with a timed-out 64-record read, before record_ready), and TRACE_STATUS must keep "
+                        "the read time-out bit until the host sees it, discards the records received since its "
+                        "last status read and resynchronizes. A second retrain loses the first sweep read of "
+                        f"setting {withheld}, which must fail alone, so the retrain reports {split[0]} to "
+                        f"{split[1]}, trained {split[2]}, and the read time-out bit stays clear. A third loses its "
+                        f"second verify read and must fail with its own run ({start[0]} to {start[1]}) and the "
+                        f"setting {split[2]} kept, and a fourth passes. The ring equals the model's list for the "
+                        "drops it shows, with no position missing or read twice.",
+                        16000, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=40000)
+
+
+def trace_upload_read_timeout():
+    """Upload reads that time out while the host follows the ring, one without any RWDS edge and one
+    that loses its strobe in the third record."""
+    steps = PLAYING + [
+        {"op": "config", "args": ["host_status_before_ack", 1]},
+        {"op": "trace_follow", "args": [30000, 255, 4]},
+    ]
+
+    # Let each timed-out read fill the upload FIFO before the host reads on, and resynchronize after it
+    for from_word, timeouts in ((0, 1), (5, 2)):
+        steps += [
+            {"op": "hram_withhold", "args": [1, from_word]},
+            {"op": "hram_withheld", "args": ["upload"]},
+            {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 1, "high": 1},
+            {"op": "trace_follow", "args": [60000, 255, 4]},
+            {"op": "trace_resync", "args": [200]},
+            {"op": "trace_expect", "args": ["read_timeouts", timeouts, timeouts]},
+            {"op": "trace_expect", "args": ["fill_discarded", timeouts, 1000]},
+            {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 0, "high": 0},
+        ]
+    steps += [
+        {"op": "trace_follow", "args": [30000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["read_timeouts", 2, 2]},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+        {"op": "trace_expect", "args": ["changed", 0, 0]},
+        {"op": "expect_field", "register": "TRACE_STATUS", "shift": 30, "width": 1, "low": 0, "high": 0},
+    ]
+    return trace_case("trace_upload_read_timeout", ["R27"],
+                      "Loops of 64 to 67 samples on four channels with the upload at 40 MB/s. While the host "
+                      "is between trace reads, the HyperRAM model withholds every RWDS edge of an upload read, "
+                      "and later every edge from the sixth word of another. Each read must time out 32 cycles "
+                      "after CS# rises, and TRACE_STATUS must then show the read time-out bit. The host, which "
+                      "reads TRACE_STATUS before every read-pointer write, receives the all-ones records of each "
+                      "timed-out read and must discard them with everything else received since its last status "
+                      "read, clear the bit and resynchronize. No all-ones record may be found valid, every "
+                      "position must be read exactly once, and the ring must equal the model's list.",
+                      8000, looping(7300), steps, config={"usb_host_mbps": UPLOAD_MBPS}, timeout_us=30000)
+
+
 def retrain_full_ring(name, findings, summary, after_fill):
     """A ring that fills at the worst legal rate with no read-pointer write, then retrain steps."""
     fill = 4_470_000
@@ -3040,7 +3177,7 @@ def main(argv):
         trace_retrain_alternate_edge(), trace_retrain_hram_reset_phases(), trace_retrain_host_read(),
         trace_retrain_pattern_slots(), trace_retrain_idempotent(), trace_retrain_failed(), trace_retrain_core_reset(),
         trace_retrain_status_masked(), trace_retrain_room_limit(), trace_retrain_refused_refill(),
-        trace_retrain_refused_not_reset(),
+        trace_retrain_refused_not_reset(), trace_retrain_read_timeout(), trace_upload_read_timeout(),
     ]
     stale = []
     for body in cases:

@@ -221,7 +221,14 @@ module host_driver;
   int unsigned trace_repeated = 0;
   int unsigned trace_changed = 0;
   int unsigned trace_frames = 0;
+  int unsigned trace_read_timeouts = 0;
+  int unsigned trace_discarded = 0;
+  int unsigned trace_fill_discarded = 0;
   byte unsigned trace_ack_status = 0;
+
+  // Setting this reads TRACE_STATUS before every read-pointer write, because only its read time-out bit
+  // tells the all-ones fill of a timed-out upload read from records
+  bit trace_status_before_ack = 1'b0;
 
   // Clearing this plants a host that drops the records below a read pointer that an unanswered write moved
   bit trace_keep_below = 1'b1;
@@ -267,7 +274,21 @@ module host_driver;
               if (trace_keep_below
                   && ((trace_read_pointer - trace_pending[i].position) & PositionMask) - 1 < 32'h20_0000)
                 trace_valid.push_back(trace_pending[i]);
+              else if (data[0][30]) begin
+                trace_discarded++;
+                if (trace_pending[i].word === 32'hFFFF_FFFF) trace_fill_discarded++;
+              end
             trace_pending = {};
+
+            // Clear a read time-out and rewind again, so that no fill of the timed-out read stays
+            if (data[0][30]) begin
+              one = {32'h4000_0000};
+              write(TraceStatusClear, one, status);
+              trace_read_timeouts++;
+              $display("%t host: read time-out seen, records from position %0d discarded", $realtime,
+                       trace_read_pointer);
+              continue;
+            end
             trace_next = trace_read_pointer;
             trace_synchronized = 1'b1;
             if (run_restart || run_epoch != trace_epoch || trace_valid.size() == run_first_index) begin
@@ -341,6 +362,11 @@ module host_driver;
     logic [31:0] one[$];
     byte unsigned status;
     int unsigned saved_failed;
+    if (trace_status_before_ack) begin
+      trace_check_status(ok);
+      trace_ack_status = 8'hFE;
+      if (!ok) return;
+    end
     saved_failed = failed;
     one = {trace_next};
     write(TraceReadPointer, one, status);
@@ -366,7 +392,7 @@ module host_driver;
     byte unsigned status;
     int unsigned saved_failed = failed;
     read(TraceStatus, 1, data, status);
-    ok = status == 0 && data.size() == 1 && !data[0][31];
+    ok = status == 0 && data.size() == 1 && !data[0][31] && !data[0][30];
     if (status == 8'hFF) begin
       failed = saved_failed;
       trace_lost_frames++;

@@ -96,6 +96,16 @@ module hyperram_model #(
   longint unsigned memory_reads = 0;
   logic [7:0] stuck_mask = 8'hFF;
 
+  // Withheld read: one chosen memory read drives no RWDS data edges from a word on, as a lost strobe
+  // would, so that the controller's read time-out fires
+  longint unsigned withhold_target = 0;
+  int unsigned withhold_from_word = 0;
+  bit withholding = 1'b0;
+  longint unsigned reads_withheld = 0;
+  longint unsigned withheld_read = 0;
+  realtime withheld_start_time = -1.0;
+  realtime withheld_end_time = -1.0;
+
   // Pin drivers. dq_out is the byte as launched, dq_drive what the pins carry.
   logic [7:0] dq_out = 8'h00;
   logic [7:0] dq_drive = 8'h00;
@@ -232,6 +242,17 @@ module hyperram_model #(
              shift, memory_reads, instance_name, $realtime);
   endtask
 
+  // Withhold RWDS in the memory read that comes ahead reads from now (1 is the next), from word
+  // from_word of the burst on. A later call replaces an armed one, and ahead 0 disarms it.
+  task automatic withhold_read(input int unsigned ahead, input int unsigned from_word = 0);
+    withhold_target = ahead == 0 ? 0 : memory_reads + ahead;
+    withhold_from_word = from_word;
+    withheld_start_time = -1.0;
+    withheld_end_time = -1.0;
+    $display("HYPERRAM: RWDS withheld from word %0d of memory read %0d, after %0d reads (%s at %0.3f ns)",
+             from_word, withhold_target, memory_reads, instance_name, $realtime);
+  endtask
+
   // Read the plusargs
   initial begin
     real value;
@@ -267,6 +288,12 @@ module hyperram_model #(
       eye_alternate_ns = value;
     if ($value$plusargs("hram_capture_hold_ns=%f", value))
       capture_hold_ns = value;
+
+    // Withheld read, counted from the first memory read after time zero
+    if ($value$plusargs("hram_withhold_read=%d", setting) && setting > 0)
+      withhold_target = setting;
+    if ($value$plusargs("hram_withhold_word=%d", setting))
+      withhold_from_word = setting;
     for (int b = 0; b < 8; b++) begin
       dq_skew_ns[b] = 0.0;
       if ($value$plusargs($sformatf("hram_dq%0d_skew_ns=%%f", b), value))
@@ -640,6 +667,13 @@ module hyperram_model #(
   always @(posedge cs_n) begin
     realtime now;
     now = $realtime;
+    if (withholding) begin
+      withholding = 1'b0;
+      withheld_end_time = now;
+      $display("HYPERRAM: memory read %0d withheld RWDS from word %0d of %0d, CS# low from %0.3f to %0.3f ns (%s)",
+               withheld_read, withhold_from_word, edge_index > first_data_edge ? (edge_index - first_data_edge) / 2 : 0,
+               withheld_start_time, now, instance_name);
+    end
     if (active) begin
       active = 1'b0;
       cs_low_ns += now - cs_fall_time;
@@ -734,6 +768,16 @@ module hyperram_model #(
         eye_offset_ns = offset;
         eye_wake_times();
       end
+
+      // Withhold this read's strobe when it is the one chosen
+      if (memory_reads == withhold_target) begin
+        withholding = 1'b1;
+        withhold_target = 0;
+        withheld_read = memory_reads;
+        withheld_start_time = cs_fall_time;
+        withheld_end_time = -1.0;
+        reads_withheld++;
+      end
     end
 
     // Drive RWDS low through the latency of a read, release it for a write
@@ -779,14 +823,18 @@ module hyperram_model #(
         address = array_address();
         word_buffer = peek_word(64'(address));
       end
-      launch(1'b1, word_buffer[15:8], 1'b1, 1'b1, 1'b1);
     end
+
+    // A withheld word keeps RWDS low and its bytes on DQ, so no capture edge reaches the FPGA
+    if (withholding && byte_index / 2 >= withhold_from_word)
+      launch(1'b1, rising ? word_buffer[15:8] : word_buffer[7:0], 1'b1, 1'b0);
     else begin
-      launch(1'b1, word_buffer[7:0], 1'b1, 1'b0, 1'b1);
-      word_address++;
+      launch(1'b1, rising ? word_buffer[15:8] : word_buffer[7:0], 1'b1, rising, 1'b1);
+      if (!is_register)
+        bytes_read++;
     end
-    if (!is_register)
-      bytes_read++;
+    if (!rising)
+      word_address++;
   endtask
 
   task automatic write_edge(input bit rising, input int unsigned byte_index);

@@ -227,8 +227,18 @@ def run_model(model_input, directory):
     directory.mkdir(parents=True, exist_ok=True)
     case_file = directory / "model_case.json"
     case_file.write_text(json.dumps(model_input, indent=1))
+
+    # Give the model only the triggers before its last cycle, because a full-ring case lists 286,470 per
+    # channel and the model then takes 23 minutes over 2,000 cycles. The ring comparison reads every
+    # trigger from model_case.json.
+    trimmed = dict(model_input, channels=[
+        dict(channel, **{key: [t for t in channel[key] if t < model_input["cycles"]]
+                         for key in ("triggers", "triggers_1") if key in channel})
+        for channel in model_input["channels"]])
+    run_file = directory / "model_run.json"
+    run_file.write_text(json.dumps(trimmed, indent=1))
     environment = dict(os.environ, PYTHONPATH=str(MODEL))
-    result = subprocess.run([sys.executable, "-m", "awg.expect", str(case_file), str(directory / "model")],
+    result = subprocess.run([sys.executable, "-m", "awg.expect", str(run_file), str(directory / "model")],
                             cwd=MODEL, capture_output=True, text=True, env=environment)
     (directory / "model.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -662,7 +672,7 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
                 "rate_begin", "rate_end", "usb_unplug", "wait_timestamp", "trace_ack", "trace_status",
                 "trace_fetch", "trace_resync", "trace_validate", "expect_withdrawal", "deadline", "cycle_mark",
                 "since_mark", "hram_eye_shift", "hram_retrain", "hram_retrain_again", "hram_retrain_wait",
-                "trace_settle_retrain", "hram_wait_read"):
+                "trace_settle_retrain", "hram_wait_read", "hram_withhold", "hram_withheld"):
         stimulus.add(f"{op} " + " ".join(str(v) for v in step.get("args", [])))
 
     elif op == "wave_write":

@@ -108,11 +108,37 @@ module EHXPLLL #(
     return enabled && shifted < divider;
   endfunction
 
+  function automatic logic [3:0] levels_at(longint half_step);
+    return {divider_level(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_ENABLE == "ENABLED", half_step),
+            divider_level(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_ENABLE == "ENABLED", half_step),
+            divider_level(CLKOS_DIV, CLKOS_CPHASE, CLKOS_ENABLE == "ENABLED", half_step),
+            divider_level(CLKOP_DIV, CLKOP_CPHASE, CLKOP_ENABLE == "ENABLED", half_step)};
+  endfunction
+
+  // Time in ps of a half period, reached from the one before it at time_ps by the delay
+  // start + half_step x vco_period / 2 - $realtime and its rounding to 1 ps
+  function automatic longint half_period_ps(realtime start, realtime vco_period, longint half_step, longint time_ps);
+    return time_ps + longint'(1000.0 * (start + half_step * vco_period / 2.0 - real'(time_ps) / 1000.0));
+  endfunction
+
+  // Last wake of the VCO, for the reset watcher
+  bit vco_running = 1'b0;
+  int unsigned vco_generation = 0;
+  realtime wake_start;
+  realtime wake_period;
+  longint wake_step;
+  longint wake_ps;
+
   // Run the VCO from the measured reference
+  // Wake only at the half periods that change an output, and step the time through the others with the
+  // same delay and rounding as a wake at every half period, so that every edge keeps its picosecond.
   initial begin : vco
     realtime vco_period;
     realtime start;
     longint half_step;
+    longint next_ps;
+    realtime now;
+    int unsigned generation;
 
     forever begin
       wait (!in_reset && reference_period > 0.0);
@@ -122,15 +148,49 @@ module EHXPLLL #(
                1.0e3 / (vco_period * CLKOS2_DIV), 1.0e3 / (vco_period * CLKOS3_DIV));
       start = $realtime;
       half_step = 0;
-      while (!in_reset) begin
-        outputs[0] = divider_level(CLKOP_DIV, CLKOP_CPHASE, CLKOP_ENABLE == "ENABLED", half_step);
-        outputs[1] = divider_level(CLKOS_DIV, CLKOS_CPHASE, CLKOS_ENABLE == "ENABLED", half_step);
-        outputs[2] = divider_level(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_ENABLE == "ENABLED", half_step);
-        outputs[3] = divider_level(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_ENABLE == "ENABLED", half_step);
-        half_step++;
-        #(start + half_step * vco_period / 2.0 - $realtime);
+      generation = vco_generation;
+      while (!in_reset && generation == vco_generation) begin
+        outputs = levels_at(half_step);
+        wake_start = start;
+        wake_period = vco_period;
+        wake_step = half_step;
+        now = $realtime;
+        wake_ps = longint'(now * 1000.0);
+        vco_running = 1'b1;
+        next_ps = wake_ps;
+        do begin
+          half_step++;
+          next_ps = half_period_ps(start, vco_period, half_step, next_ps);
+        end while (levels_at(half_step) == outputs && half_step - wake_step < 256);
+        #(real'(next_ps - wake_ps) / 1000.0);
       end
-      outputs = '0;
+      vco_running = 1'b0;
+      if (generation == vco_generation) outputs = '0;
+    end
+  end
+
+  // Stop the outputs at the first half period at or after RST, where a wake at every half period sees it
+  // The VCO loop then leaves at its next wake. A reset that ends before that wake restarts the VCO late.
+  always @(posedge in_reset) begin
+    longint step;
+    longint time_ps;
+    longint reset_ps;
+    realtime now;
+    if (vco_running) begin
+      step = wake_step;
+      time_ps = wake_ps;
+      now = $realtime;
+      reset_ps = longint'(now * 1000.0);
+      while (time_ps < reset_ps) begin
+        step++;
+        time_ps = half_period_ps(wake_start, wake_period, step, time_ps);
+      end
+      #(real'(time_ps - reset_ps) / 1000.0);
+      if (in_reset && vco_running) begin
+        vco_generation++;
+        vco_running = 1'b0;
+        outputs = '0;
+      end
     end
   end
 
