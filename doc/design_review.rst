@@ -167,7 +167,7 @@ exist.
      - A read that times out fills its missing records with all ones, which the host takes for an extension record of channel 3.
      - Minor
      - The controller raises ``read_timeout`` with the first filled record.
-     - ``tb/unit/hram`` (read without RWDS edges)
+     - ``tb/unit/hram`` (read without RWDS edges), ``trace_upload_read_timeout``
    * - R28
      - Several documents still said that the trace path was not built and that trace reads answer status 2.
      - Minor
@@ -412,7 +412,7 @@ exist.
      - The pause was counted to the first burst after ``ready``, but records are dropped until ``record_ready`` sees a freed FIFO entry, about 25 cycles later. The budget used 6,616 cycles of retrain where the unit bench allows 6,700, and a timed-out read in flight runs past the 153 cycles used, so up to about 345 records could drop and a retrain at 14.0 M/s could drop some where none were promised.
      - Minor
      - The pause ends when ``record_ready`` sees the first freed entry and uses the bench limit of 6,700 cycles and a 249-cycle timed-out read: 56.2 to 69.8 us, up to 357 records dropped at 18.86 M/s, none below 13.7 M/s. The rate is given once as 18.86 M/s.
-     - ``trace_retrain_mid_traffic``, ``trace_retrain_read_timeout`` (not written, because the HyperRAM model cannot make a read time out), ``hram_training_tb`` (6,700-cycle limit)
+     - ``trace_retrain_mid_traffic``, ``trace_retrain_read_timeout``, ``hram_training_tb`` (6,700-cycle limit)
    * - R77
      - The per-read cost of 16 data clocks, 22 to 25 of overhead and one step sums to 39 to 42, not the 38 to 42 that the totals and the cross-check against the measured first training use.
      - Minor

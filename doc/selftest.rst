@@ -160,16 +160,15 @@ own progress lines in the playback step.
    self-test passed, 6 steps
 
 The session took 125 s of wall-clock time beside other simulations and
-exited with 0. Two runs of all four channels with the whole memory passed
-the link, clocks, training, memory and DAC steps with the figures of the
-table below. The first took 938 s, most of it in the window reads of the
-memory step (each full window is 10,240 words, about 0.7 ms of simulated
-time at the bridge's byte rate), and its playback step failed because the
-splice check module was not yet in the library. On a board the same reads
-take a few milliseconds each. The playback step of the second, which called
-the splice check with its default of 8 runs on four channels, had not
-finished after 17 minutes and was stopped. The self-test now asks for 2
-runs, and no four-channel run with that setting has finished. In the DAC
+exited with 0. A run of all four channels with the first 64 words of each
+memory passed every step in 488 s, its splice check in 4 runs with 4
+windows, 32 boundaries and 68 of 68 goals met. The playback step asks the
+splice check for one run per channel and one more, because each run can
+start only one channel's start window, and every boundary of the short
+playback lies inside that window. With the whole memory the memory step
+takes about 15 minutes of simulation, most of it in the window reads (each
+full window is 10,240 words, about 0.7 ms of simulated time at the bridge's
+byte rate). On a board the same reads take a few milliseconds each. In the DAC
 step the simulation transport also records the words that the DAC board model decodes, and the
 step checks that the ramp rises by 1 in every sample on both DACs and that
 each constant holds (1,600 words of each pattern at 20 us).

@@ -35,7 +35,8 @@ ARM_LIMIT = 1e-3
 POLL = 5e-6
 WINDOW_LIMIT = 5e-3
 DAC_PATTERNS = (0x2AAA, 0x1555)
-PLAYBACK_RUNS = 2
+# Runs of the splice check beyond one a channel, since each run starts one channel's start window
+PLAYBACK_SPARE_RUNS = 1
 
 # Each step and the steps whose result it needs
 STEPS = ("link", "clocks", "training", "memory", "dac", "playback")
@@ -429,16 +430,19 @@ def check_memory(port, step, channels, words, say):
             except Exception:
                 pass
         if say:
+            injected = ("INJECT not reached" if "inject_corrected" not in figures else
+                        f"single-bit error counted {figures['inject_corrected']}, "
+                        f"double-bit counted {figures.get('inject_uncorrectable')}")
             say(f"  channel {index}: {figures.get('samples_checked', 0)} samples, "
-                f"{figures.get('table_entries_checked', 0)} table entries, single-bit error counted "
-                f"{figures.get('inject_corrected')}, double-bit counted {figures.get('inject_uncorrectable')}"
+                f"{figures.get('table_entries_checked', 0)} table entries, {injected}"
                 + (f": {problems[0]}" if problems else ""))
         failed += [f"channel {index}: {problem}" for problem in problems]
     step.passed = not failed
-    step.text = (f"channels {' '.join(map(str, channels))}: waveform words 0 to {words - 1} in patterns A and B, "
-                 f"{reg.TABLE_DEPTH} table entries, INJECT single and double")
-    if failed:
-        step.text += ": " + "; ".join(failed)
+    if not failed:
+        step.text = (f"channels {' '.join(map(str, channels))}: waveform words 0 to {words - 1} in patterns A and "
+                     f"B, {reg.TABLE_DEPTH} table entries, INJECT single and double")
+    else:
+        step.text = "; ".join(failed) + ", later checks of a failed channel not run"
 
 
 # Step 5: DAC test patterns
@@ -506,7 +510,7 @@ def playback_sequence(channels):
 def check_playback(port, step, channels, say):
     from .check import check_sequence
 
-    report = check_sequence(port, playback_sequence(channels), runs=PLAYBACK_RUNS,
+    report = check_sequence(port, playback_sequence(channels), runs=len(channels) + PLAYBACK_SPARE_RUNS,
                             progress=(lambda text: say("  " + text)) if say else None)
     step.figures.update(checkable=report.checkable, summary=report.summary, lines=list(report.lines()))
     step.passed = bool(report.passed and report.checkable)
