@@ -781,8 +781,9 @@ and channel 1 had ended, so the stop records of channel 0 set the compare
 end, and every event below it was compared, 756 in the two runs. The windows
 compared the 130 boundaries of channel 0 up to cycle 2,252 and all 10 of
 channel 1. ``OUT`` holds ``report.txt``, the bus log and, for each run, the
-model case with the triggers recovered from the trace and the model's
-outputs. The check took 50 s of wall-clock time on the build machine for
+board's event list (``board_events.txt``), its records
+(``board_records.txt``), one file per window read, the model case with the
+triggers recovered from the trace and the model's outputs. The check took 50 s of wall-clock time on the build machine for
 8.0 ms of simulated time.
 
 When one sample is wrong, the boundary whose span holds it fails and names

@@ -215,6 +215,8 @@ done
   echo "| Step | Result | Note |"
   echo "|---|---|---|"
   printf '%s\n' "${results[@]}"
+  echo
+  echo "The run took $((SECONDS / 60)) min $((SECONDS % 60)) s from its start to this summary."
 } > "$records/summary.md"
 echo "release: records in ${records#$root/}"
 echo "release: $failed steps failed or not run"

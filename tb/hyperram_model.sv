@@ -245,7 +245,7 @@ module hyperram_model #(
   // Withhold RWDS in the memory read that comes ahead reads from now (1 is the next), from word
   // from_word of the burst on. A later call replaces an armed one, and ahead 0 disarms it.
   task automatic withhold_read(input int unsigned ahead, input int unsigned from_word = 0);
-    withhold_target = ahead == 0 ? 0 : memory_reads + ahead;
+    withhold_target = ahead == 0 ? 0 : memory_reads + 64'(ahead);
     withhold_from_word = from_word;
     withheld_start_time = -1.0;
     withheld_end_time = -1.0;
@@ -291,7 +291,7 @@ module hyperram_model #(
 
     // Withheld read, counted from the first memory read after time zero
     if ($value$plusargs("hram_withhold_read=%d", setting) && setting > 0)
-      withhold_target = setting;
+      withhold_target = 64'(setting);
     if ($value$plusargs("hram_withhold_word=%d", setting))
       withhold_from_word = setting;
     for (int b = 0; b < 8; b++) begin
