@@ -90,6 +90,9 @@ def do_run(session, args):
     if not args.no_trace:
         reader = session.reader
         pointer = reader.resynchronize()
+
+        # Retrain now, while capture is off, rather than at the first read in the middle of play
+        reader.keep_trained()
         capture = decode("HRAM_CAPTURE", session.port.read_word(reg.HRAM_CAPTURE))
         session.say(f"trace ring resynchronized at position {pointer}, read capture trained at setting "
                     f"{capture['setting']} (passing run {capture['first_setting']} to {capture['last_setting']})")

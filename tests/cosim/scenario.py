@@ -83,6 +83,7 @@ class Playback:
         """Start trace capture, RUN every channel, fix model cycle 0 and drive the pins"""
         self.reader = TraceReader(self.port)
         self.reader.resynchronize()
+        self.reader.keep_trained()
         self.reader.start_capture()
         channels = [item.channel for item in self.sequence.channels]
         sync_run(self.port, channels)

@@ -61,7 +61,10 @@ class EyeDrift:
         self.armed = None
         self.last_move = None
         self.moves = []
-        self.retrains = []
+
+        # Date the retrains made before this point, at the reader's first resynchronization, where
+        # nothing was written, so that this list pairs with the reader's
+        self.retrains = [(transport.cycle, transport.cycle)] * len(reader.retrains)
         reader.keep_trained = self
         reader.port.write_word = self.write
 
