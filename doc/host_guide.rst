@@ -453,9 +453,11 @@ and of channels 1 to 3 is left out here.
      WINDOW_STATUS        0x00000006  started done
 
 The session took 29 s to run. The retrain line of ``drain`` comes from the
-retrain that the trace reader makes before its first trace read (see Long
+retrain that the trace reader made at its first trace read (see Long
 captures below), and was added by a second run of the same session, whose
-output and event list were otherwise the same. The event list holds the
+output and event list were otherwise the same. The ``run`` command now makes
+that retrain itself before it starts capture, so the same session gives 0
+retrains in the ``drain`` line. It was not run again after that change. The event list holds the
 model's columns.
 Channel 0 starts in cycle 326 with the trigger taken in cycle 322, plays
 its ramp twice, repeats its sine with splice offsets 2 and 0, and branches
@@ -573,6 +575,14 @@ trace read that comes ``retrain_interval`` seconds or more after the last
 retrain. Time is counted on the transport's clock, so in a simulation it is
 simulated time. A retrain that fails has disabled capture, as the retrain
 procedure requires, and the trace read raises ``TrainingFailed``.
+
+A retrain stops the ring's writes for about 60 us, so at the worst record
+rate it drops records, which are counted. The ``run`` command therefore
+calls ``reader.keep_trained()`` after it resynchronizes the ring and before
+it starts capture, so that the first retrain falls while nothing is
+written. A program that starts capture itself and reads while the channels
+play should do the same. Without it, a drain of 120,000 cycles at the worst
+rate dropped 36 to 38 records per channel in its first retrain.
 
 .. list-table::
    :header-rows: 1
