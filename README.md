@@ -171,58 +171,56 @@ data sheet can give are marked *(assumed)* where they are used.
 
 ## Status
 
-Release 1.2 is commit `ee78713`. The figures of this section come from one
-run of `make release` on a clean clone of that commit, whose records are in
-`runs/release_ee787137c2/` (summary, notes with the clocks, hold and the use
-of each unit beside release 1.1, timing and utilization of each seed, rates,
-drain rate and coverage). The commits after it change documents and run
-records only. On seeds 1 to 4 it meets every clock with no hold violation
-and every routed check (26 of 26 crossing bounds, 16 of 16 HyperRAM, 44 of 44
-I/O registers, TXE# legs 1.167 to 3.309 ns): `clk_core` 66.30 to 68.60 MHz
-against 40, `clk_hram` 128.01 to 135.54 MHz against 100, `clk_word` 214.45 to
-242.19 MHz against 80, `usb_clock` 89.89 to 97.96 MHz against 60, and
-`clk_hram_90` and the RWDS capture clock above 289 MHz against 100. It takes
-31,353 TRELLIS_COMB, 125 DP16KD and 112 MULT18X18D after packing, and 30,329
-LUT and 23,815 FF by unit. The full-length run passed 107 of 107, line
-coverage is 98.5% (2,341 of 2,376 over 91 runs), the four-state run found no
-unknown output, the training sweep passed 104 of 104, the netlist smoke test
-11 of 11, the co-simulation at full length 18 of 18, and the trace drains
-through the host library at 39.03 MB/s through a bridge limited to the
-assumed 40 MB/s. The table below still gives the figures of release 1.1,
-each with its record; the notes of the release 1.2 run set its clocks, hold
-and the use of each unit beside them.
+Release 1.3 is commit `3b36579`. The figures of this section and of the
+table below come from one run of `make release` on a clean clone of that
+commit, whose records are in `runs/release_3b36579e70/` (summary, notes,
+timing and utilization of each seed, rates, drain rate and coverage), unless
+a row says otherwise. The commits after it change documents and run records
+only. The run took 67 min 33 s. On seeds 1 to 4 it meets every clock with no
+hold violation and every routed check (26 of 26 crossing bounds, 16 of 16
+HyperRAM, 44 of 44 I/O registers, TXE# legs 1.167 to 3.309 ns). The protocol
+models pass with every fault switch caught, the full-length run passed 109
+of 109, line coverage is 99.3%, the four-state run found no unknown output,
+the training sweep passed 104 of 104, the netlist smoke test 11 of 11, the
+co-simulation at full length 44 of 44 (the splice check, the four-channel
+self-test and the long drain with interval retrains among them), and the
+trace drains through the host library at 39.02 MB/s through a bridge
+limited to the assumed 40 MB/s, with nothing dropped.
 
-Release 1.2 adds the shared toggle crossing, the 127-step host input delay,
-the device figures that the documents read could settle
-(`runs/device_figures.md`), the read capture retrain with four reads per
-setting, the register description with its C header and Python constants, the
-host library with its simulation and device transports, the bench program, and
-the co-simulation tests. It closes on the pins, clock table and LPF of
-release 1.1, unchanged byte for byte. Release 1.1 is commit `ba18837`
-(`runs/release_ba18837717/`), and release 1.0 is commit `ed588b7`
+Release 1.3 adds the splice check and the bring-up self-test of the bench
+program, which have been run against the simulation only, read capture
+retrains through long drains, the HyperRAM model's withheld RWDS with the
+two read time-out cases, planted faults 18 to 25, and the protocol models in
+the release run. Its RTL, constraints and flow settings are those of release
+1.2, so synthesis, packing and every seed gave the figures of release 1.2
+(`runs/release_3b36579e70/notes.md`), and `doc/pins.csv`, `doc/clocks.csv`
+and the LPF are unchanged. Two earlier runs of the release 1.3 tree are not
+the release (`runs/release_b389172842/`). Release 1.2 is commit `ee78713`
+(`runs/release_ee787137c2/`), release 1.1 commit `ba18837`
+(`runs/release_ba18837717/`) and release 1.0 commit `ed588b7`
 (`runs/release_ed588b7879/`).
 
 | Requirement | Status | Record |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 65.55 to 68.51 MHz against 40, `clk_hram` 127.02 to 134.90 MHz against 100, `clk_word` 222.22 to 265.11 MHz against 80, `usb_clock` 86.64 to 94.22 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 245 MHz against 100. nextpnr reports no hold violation. The worst `clk_core` path runs from a waveform or history SRAM through its decoder on every seed, never through the decision loop | `runs/release_ba18837717/` |
-| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_ba18837717/notes.md` |
-| The sequencers grow by at most a tenth | 8,556 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders, against 9,522 LUT, 5,508 FF and 8 EBR in release 1.0 and the limit of 10,474 LUT. The second condition adds no LUT and 56 FF to the sequencer module, and COMMIT fell by 965 LUT when its map of referable entries became a shift register. With the COMMIT engine of release 1.0 the unit takes 9,871 LUT | `runs/sequencer_growth.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 6.45 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.99 ns against 1.04 ns | `runs/release_ba18837717/`, `runs/crossing_resets.md` |
-| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_ba18837717/summary.md`, `runs/usb_pins.md` |
-| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.151 to 3.290 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.083 to -0.002 ns up to 3.586 to 3.631 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/hram_training.md` |
-| Each unit alone, a third faster than its clock | Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context. Each figure comes from the commit that its record names | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
-| LUT, EBR and multiplier use | 31,217 LUT (TRELLIS_COMB), 23,634 FF, 125 DP16KD, 112 MULT18X18D, 69 LUT RAM write ports and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept: the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_ba18837717/`, `runs/utilization.md` |
-| Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath | `runs/filter_response.md` |
-| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (90 of 90) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279 | `runs/release_ba18837717/summary.md`, `doc/testplan.rst` |
-| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full case | `runs/release_ba18837717/summary.md`, `doc/testplan.rst` |
-| Fixed trigger latency, identical on all channels | Condition 1 is measured on all four channels at the seven start phases with the latency of condition 0 (`latency_condition_1_d0` to `_d6`) | `doc/testplan.rst` |
-| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_ba18837717/rates.txt`, `runs/rates.md` |
-| Testbench line coverage of 90% | 98.5% of Verilator's RTL line points (2,332 of 2,367) over the 77 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 88.3%, because the top-level HyperRAM model cannot provoke its read time-out, which the HyperRAM unit bench runs. The coverage report fails below 90% | `runs/release_ba18837717/coverage.txt` |
-| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_ba18837717/summary.md` |
-| Netlist smoke test | Passes 11 of 11 on `6a84a9a`: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `doc/testplan.rst` |
-| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_ba18837717/summary.md` |
-| Protocol models | Both pass with `make model` on a clean clone of `db22bd9`, whose models are those of release 1.1 (16 of 16 checks), and every fault switch is caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | Protocol chapter of the specification |
-| `make release` from a clean checkout | Every step passes on `ba18837` in one run of 47 minutes | `runs/release_ba18837717/` |
+| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 66.30 to 68.60 MHz against 40, `clk_hram` 128.01 to 135.54 MHz against 100, `clk_word` 214.45 to 242.19 MHz against 80, `usb_clock` 89.89 to 97.96 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 289 MHz against 100. nextpnr reports no hold violation. The worst `clk_core` path starts at a waveform or history SRAM on every seed, never in the decision loop | `runs/release_3b36579e70/` |
+| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_3b36579e70/summary.md` |
+| The sequencers grow by at most a tenth | 8,593 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders in the release run, against the limit of 10,474 LUT (a tenth above the 9,522 LUT of release 1.0). The comparison with release 1.0 and the figure with its COMMIT engine (9,871 LUT) are from the record of that change, which the release run does not make | `runs/release_3b36579e70/utilization.md`, `runs/sequencer_growth.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 6.79 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.71 to 0.96 ns against 1.04 ns | `runs/release_3b36579e70/summary.md`, `runs/crossing_resets.md` |
+| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_3b36579e70/summary.md`, `runs/usb_pins.md` |
+| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.167 to 3.309 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.081 to -0.001 ns up to 3.593 to 3.631 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_3b36579e70/summary.md`, `runs/hram_training.md` |
+| Each unit alone, a third faster than its clock | Not made by the release run; the figures come from the out-of-context runs that each record names. Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
+| LUT, EBR and multiplier use | 31,353 LUT (TRELLIS_COMB), 23,723 FF, 125 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,329 LUT, 23,815 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_3b36579e70/summary.md`, `runs/release_3b36579e70/utilization.md` |
+| Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath. Not made by the release run; the model and the filter are unchanged since that record | `runs/filter_response.md` |
+| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (109 of 109) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
+| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full cases | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
+| Fixed trigger latency, identical on all channels | Measured on all four channels at the seven start phases for both conditions (`latency_condition_1_d0` to `_d6` with the latency of condition 0), 14 latency cases of the full-length run | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
+| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_3b36579e70/rates.txt`, `runs/rates.md` |
+| Testbench line coverage of 90% | 99.3% of Verilator's RTL line points (2,359 of 2,376) over the 93 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 96.3% (262 of 272) against 88.3% in release 1.1 and 90.1% in release 1.2, because the read time-out cases now reach it. Its 10 missed points are the body of `pattern_record`, which Verilator never counts, and two `default` branches that cannot be reached. The coverage report fails below 90% | `runs/release_3b36579e70/coverage.txt` |
+| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_3b36579e70/summary.md` |
+| Netlist smoke test | Passes 11 of 11: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `runs/release_3b36579e70/summary.md` |
+| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_3b36579e70/summary.md` |
+| Protocol models | Both pass in the release run (`reg_crossing` 854,224 states, `trace_ring` 4,944,191 and `trace_ring_dating` 14,663,917), and all 21 fault switches are caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | `runs/release_3b36579e70/summary.md`, Protocol chapter of the specification |
+| `make release` from a clean checkout | Every step passes on `3b36579` in one run of 67 min 33 s | `runs/release_3b36579e70/` |
 
 ### Open
 
@@ -275,7 +273,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | The hold of COMMIT by a memory write accepted during it is not seen at the pins | `commit_register_accesses` passes with the hold removed from a copy of the RTL. `holdoff_across_core_reset` ends a window thousands of cycles old, because COMMIT must pass again after the reset, and only idle channels can be stopped in `trigger_stopped_channel` |
 | Two retrain rules of the ring are not caught at the pins | A ring that does not mask done and failed while its training flag is set, and one that requests bursts while training, pass every retrain case, because a read from the pins arrives after the controller has cleared the bits and the controller ignores requests until ready. The trace model covers the mask (`FAULT_STATUS_LATE`) |
 | Parts of the retrain procedure are not run at the pins, and the read time-out cases look inside `awg_top` | The stop after three failed retrains and the re-poll after a `ring_reset` seen in step 3 are unit-tested in the host library against a fake ring only, and `trace_retrain_core_reset` compares no ring, because the record FIFO is cleared without a count. `trace_retrain_read_timeout` and `trace_upload_read_timeout` withhold RWDS through the HyperRAM model and read signals inside the top level, so they cannot run on the netlist. The protocols chapter makes the host's status read before a read-pointer write optional, yet without it a read-pointer write accepts the all-ones words of a timed-out read, which only the trace chapter's rule on bit 30 excludes. The library always reads the status first, but on a time-out it discards every record not yet validated, including those whose read-pointer write was made and not answered, which is not tested |
-| The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and take about 40 minutes each |
+| The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,438 to 1,456 s each side by side in the release 1.3 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
 | The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
 | The co-simulation harness reaches inside `awg_top` and takes some figures from the specification | It reads the core clock, the core bus and the USB data release of the top level directly, so it cannot run on a netlist, and it takes the trace start cycle from its core bus log and the DAC and interpolator latencies from the specification. The playback tests use pin triggers only, and the splice check and self-test tests software triggers as well. Events and samples after the model's last cycle are not compared, and `make test` reads 512 of the 2,048 window entries (`make release` reads all) |
