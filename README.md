@@ -284,6 +284,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | Three planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22 and 25 widen a signal or constant that keeps its values, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
 | The PLL model wakes only at output changes | It steps the time through the other half periods with the same rounding, and its edges matched those of the model that woke at every half period in Verilator and Icarus, across a reset, and for 20 ms of co-simulation without a DAC fault. A reset shorter than the gap to the next output change (about 7 ns) would restart it late, which the filtered board reset never gives |
 | The protocol models run in series in `make release` | `trace_ring_dating` took 179 s on an idle machine and ran past its 300 s limit once under a load of about 29, so the release runs the models before the routing loads the machine |
+| `make test` is at the top of its twenty-minute aim | It took 1,103 s in a clean clone of `1eec9a9` and 1,345 s in a clean clone of `d4a1774` with a release run beside it. The fault check's copies for faults 19 and 21 run most of the short set, because only its retrain cases catch them |
 | The clear-skew check finds the core release flops of the register and trace crossings by names that synthesis takes from the wires `core_end_rst_n` and `core_end_running` | Renaming either wire makes the check fail until its table in `scripts/check_shell_timing.py` is updated |
 | Most reset values of the register description come from the RTL | The interface specification states reset values only for `ID`, `CONFIG`, `CHANNEL_ENABLE` and two bits of `TRACE_STATUS`, so for the other registers `register_walk` guards the RTL against the description. Volatile fields are masked, write-only registers are never written by it, the memories are read at a few words only, and the reset values are read once after power-up, not after a reset of each domain alone |
 
