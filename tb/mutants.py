@@ -18,20 +18,25 @@ MUTANTS = {
 }
 
 
-def plant(name, destination):
-    """Copy the RTL into destination with one fault planted, and return the new root."""
-    if name not in MUTANTS:
-        raise RuntimeError(f"unknown mutant {name}, known: {' '.join(sorted(MUTANTS))}")
-    path, old, new, _ = MUTANTS[name]
+def plant_text(label, path, old, new, destination):
+    """Copy the RTL into destination with old replaced by new in path, and return the new root."""
     if destination.exists():
         shutil.rmtree(destination)
     shutil.copytree(ROOT / "rtl", destination / "rtl")
     target = destination / path
     text = target.read_text()
     if text.count(old) != 1:
-        raise RuntimeError(f"mutant {name}: the text to replace occurs {text.count(old)} times in {path}")
+        raise RuntimeError(f"{label}: the text to replace occurs {text.count(old)} times in {path}")
     target.write_text(text.replace(old, new))
     return destination
+
+
+def plant(name, destination):
+    """Copy the RTL into destination with one fault planted, and return the new root."""
+    if name not in MUTANTS:
+        raise RuntimeError(f"unknown mutant {name}, known: {' '.join(sorted(MUTANTS))}")
+    path, old, new, _ = MUTANTS[name]
+    return plant_text(f"mutant {name}", path, old, new, destination)
 
 
 def case_of(name):

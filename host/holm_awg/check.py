@@ -388,7 +388,7 @@ class Check:
         self.directory = pathlib.Path(directory)
         self.model = pathlib.Path(model)
         self.progress = progress or (lambda text: None)
-        self.simulation = hasattr(self.transport, "bus_writes") and hasattr(self.transport, "pulse_pin")
+        self.simulation = simulated(self.transport)
         self.report = CheckReport()
         self.lengths = {c: {i: e.length for i, e in item.entries.items()} for c, item in self.described.items()}
         self.model_events = {c: [] for c in self.channels}
@@ -1113,12 +1113,17 @@ class Check:
         return report
 
 
+def simulated(transport):
+    """True for the simulation transport, whose bus log and pin pulses the check uses"""
+    return hasattr(transport, "bus_writes") and hasattr(transport, "pulse_pin")
+
+
 def check_sequence(port, sequence, channels=None, runs=8, play=None, trigger_period=5e-6, depth=0, entries=2048,
                    boundaries=16, pulses=None, directory=None, model=None, progress=None):
     """Play a sequence file and compare its trace and windows with the bit-exact model; return a CheckReport"""
     if not hasattr(sequence, "channels"):
         sequence = load_sequence(sequence)
-    simulation = hasattr(port.transport, "bus_writes") and hasattr(port.transport, "pulse_pin")
+    simulation = simulated(port.transport)
     if play is None:
         play = SIMULATION_PLAY if simulation else DEVICE_PLAY
     check_arguments(runs, play, trigger_period, depth, entries, boundaries)

@@ -2,9 +2,11 @@
 
 import os
 import pathlib
-import shutil
+import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tb"))
+import mutants  # noqa: E402
 BUILD = pathlib.Path(os.environ.get("COSIM_BUILD", ROOT / "build" / "cosim")).resolve()
 
 # Name: file, text to replace, replacement
@@ -30,16 +32,7 @@ PLANTS = {
 def plant(name, destination):
     """Copy rtl/ into destination with one fault planted, and return the copy's root"""
     path, old, new = PLANTS[name]
-    tree = destination / "tree"
-    if tree.exists():
-        shutil.rmtree(tree)
-    shutil.copytree(ROOT / "rtl", tree / "rtl")
-    target = tree / path
-    text = target.read_text()
-    if text.count(old) != 1:
-        raise RuntimeError(f"plant {name}: the text to replace occurs {text.count(old)} times in {path}")
-    target.write_text(text.replace(old, new))
-    return tree
+    return mutants.plant_text(f"plant {name}", path, old, new, destination / "tree")
 
 
 def build_planted(name):
