@@ -175,8 +175,12 @@ Release 1.3 is commit `3b36579`. The figures of this section and of the
 table below come from one run of `make release` on a clean clone of that
 commit, whose records are in `runs/release_3b36579e70/` (summary, notes,
 timing and utilization of each seed, rates, drain rate and coverage), unless
-a row says otherwise. The commits after it change documents and run records
-only. The run took 67 min 33 s. On seeds 1 to 4 it meets every clock with no
+a row says otherwise. The commits after it change documents and run records,
+except `34ac08a`, which makes the co-simulation's planted builds use the
+testbench's copy-and-replace in `tb/mutants.py` and names the simulation
+test of `check.py` once, with no change of behaviour (host unit tests 133 of
+133, the planted and argument tests of the splice check and self-test 14 of
+14 after it; `make release` was not run again). The run took 67 min 33 s. On seeds 1 to 4 it meets every clock with no
 hold violation and every routed check (26 of 26 crossing bounds, 16 of 16
 HyperRAM, 44 of 44 I/O registers, TXE# legs 1.167 to 3.309 ns). The protocol
 models pass with every fault switch caught, the full-length run passed 109
