@@ -56,14 +56,16 @@ module trace_path #(
   // Record FIFO, core to HyperRAM domain
   logic        record_open_core;
   logic        record_open;
-  logic [10:0] record_level;
+  logic [11:0] record_level;
   logic [31:0] record_head;
   logic        record_take;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] record_fill;
+  logic [11:0] record_fill;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Size the record FIFO for the longest retrain pause at the worst legal rate
   trace_fifo #(
+    .Words(2048),
     .ClockedReady(1'b1)
   ) record_fifo (
     .clear(core_hram_clear),

@@ -7,7 +7,7 @@ module trace_ring #(
   input  logic        hram_rst_n,
 
   input  logic        record_open,
-  input  logic [10:0] record_level,
+  input  logic [11:0] record_level,
   input  logic [31:0] record_data,
   output logic        record_take,
 
@@ -91,7 +91,7 @@ module trace_ring #(
   // Stage 1 of the burst decision, registered from the pointers
   logic [21:0] ring_used;
   logic [21:0] upload_span;
-  logic [10:0] record_count;
+  logic [11:0] record_count;
   logic [11:0] upload_used;
   logic [5:0]  boundary_count;
   logic [6:0]  read_boundary;
@@ -150,9 +150,9 @@ module trace_ring #(
 
       write_reserve <= retrain_wanted ? RetrainRoom : '0;
       ring_free <= RingRecords - ring_used;
-      record_whole <= record_count >= 11'(boundary_count);
+      record_whole <= record_count >= 12'(boundary_count);
       whole_count <= boundary_count;
-      partial_count <= record_count < 11'(boundary_count) ? record_count[5:0] : boundary_count;
+      partial_count <= record_count < 12'(boundary_count) ? record_count[5:0] : boundary_count;
       span_left <= upload_span != 0;
       span_count <= upload_span < 22'(read_boundary) ? upload_span[6:0] : read_boundary;
       upload_taken <= upload_used;
