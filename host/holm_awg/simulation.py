@@ -12,6 +12,12 @@ from .transport import Transport, TransportError
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 DEFAULT_BINARY = ROOT / "build" / "cosim" / "model" / "Vcosim_tb"
 
+# Simulated board of the HyperRAM read path: the RWDS clock insertion, and a read data window narrowed
+# from the model's 0.9 to 4.1 ns to 1.4 to 3.0 ns for the skew and jitter of a real board. The eye then
+# trains to settings 44 to 96, centre 68, with both edges inside the sweep, and an eye shift of
+# +/-0.85 ns moves that centre outside the eye.
+BOARD = ("+rwds_insertion_ns=2.2", "+hram_eye_open_ns=1.4", "+hram_eye_close_ns=3.0")
+
 # Board figures of the power-up: reset button held past the shell's filter, then the PLLs,
 # the word-clock start-up and the host port's heartbeat release
 RESET_BUTTON = 4e-6
@@ -74,6 +80,10 @@ class SimulationTransport(Transport):
         self._log = open(self.directory / "simulation.log", "w")
         command = [str(self.binary), f"+cosim_request_fd={request_read}", f"+cosim_reply_fd={reply_write}",
                    *arguments]
+
+        # Give the HyperRAM path the simulated board's skew, unless the caller sets that plusarg itself
+        given = {argument.split("=")[0] for argument in arguments}
+        command += [argument for argument in BOARD if argument.split("=")[0] not in given]
 
         # Limit the bridge's upload to the host to host_rate bytes per second, one byte per clock without it
         if host_rate:
