@@ -600,7 +600,7 @@ Requests that meet
    * - ``clk_hram`` reset during a retrain, at any step
      - A reset like any other. The ring is emptied, ``ring_reset`` set, ``HRAM_CAPTURE`` cleared with a training count of 0, the retrain-wanted flag cleared, and the first training runs after the release. The cut retrain gives no result
    * - ``clk_core`` reset during a retrain
-     - The retrain goes on. The record FIFO, with up to 1,024 records held during the pause, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
+     - The retrain goes on. The record FIFO, with up to 1,381 records held during the pause at the worst legal rate, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
    * - USB unplug during a retrain
      - The retrain goes on. The upload FIFO is cleared and the upload rewound to the read pointer as at any unplug. A resent ``HRAM_RETRAIN`` write carries the same count and is ignored, and the retrain that its first copy started is found in ``HRAM_CAPTURE``
    * - Record arriving while a retrain holds the ring writer off
@@ -659,7 +659,7 @@ million records per second.
    reads, and the difference of ``TRACE_DROPPED`` across the retrain counts
    the records it dropped.
 5. If bit 31 (failed) is set, the ring takes no record and makes no upload
-   read, and every record beyond the 1,024 in the record FIFO is dropped and
+   read, and every record beyond the 2,048 in the record FIFO is dropped and
    counted. Go back to step 1, at most three retrains in all. After three
    failed retrains, write 0 to ``TRACE_CONTROL`` and report the HyperRAM
    capture as failed with the fields of ``HRAM_CAPTURE``, whose first and

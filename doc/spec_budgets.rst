@@ -158,18 +158,18 @@ transaction, 4.2 us in all.
    * - Trace records, ``clk_core`` to ``clk_hram``
      - 4.2 us at 18.86 million records per second (80 records), plus one 128-byte write burst being assembled (32 records)
      - 112 records
-     - 1,024 records (2 EBR)
+     - 2,048 records (4 EBR)
    * - Upload data, ``clk_hram`` to ``clk_usb``
      - 4.2 us at 40 MB/s (42 words), plus one 256-byte read burst in flight (64 words)
      - 106 words
      - 1,024 words (2 EBR)
 
-The trace FIFO of 1,024 records rides out 54 us of stall at the worst legal
-rate. A full trace FIFO drops records and counts them, and playback never
-waits for it. A read capture retrain holds the trace FIFO for up to
-69.8 us, which is longer, so a retrain at the worst legal rate drops up to
-357 records, each counted, and below 13.7 million records per second
-(54.8 MB/s) it drops none. The trace chapter derives the retrain time. When the host stops reading, the upload FIFO fills and the
+A read capture retrain holds the trace FIFO for up to 69.8 us, far longer
+than the memory's own stall, and sets its size. The trace FIFO of 2,048
+records rides out 108.6 us of stall at the worst legal rate, so a retrain
+at that rate drops no record, with 667 entries to spare (the trace chapter
+derives the retrain time and the drop table). A full trace FIFO drops
+records and counts them, and playback never waits for it. When the host stops reading, the upload FIFO fills and the
 HyperRAM reader stops, so no data is lost there.
 
 Block RAM
@@ -207,11 +207,16 @@ for its width and depth.
      - 2,048 x 9, 16 wide
      -
      - 16
-   * - Trace and upload FIFOs
-     - 1,024 x 32, two of them
-     - 1,024 x 18, 2 wide
+   * - Trace FIFO
+     - 2,048 x 32
+     - 2,048 x 9, 4 wide
      -
      - 4
+   * - Upload FIFO
+     - 1,024 x 32
+     - 1,024 x 18, 2 wide
+     -
+     - 2
    * - DAC bridge
      - Phase-locked transfer in registers, the plan's reserve
      -
@@ -231,11 +236,11 @@ for its width and depth.
      -
      -
      -
-     - 134 of 208 (64%)
+     - 136 of 208 (65%)
 
 The plan's total was 138, with 24 blocks for trace capture where this count
-needs 20. The table of 280 entries still fits the two blocks of each
-channel, so the count is unchanged and 74 blocks remain free.
+needs 22. The table of 280 entries still fits the two blocks of each
+channel, so the count is unchanged and 72 blocks remain free.
 
 Note that the FPGA version of ``sram_2p`` marks its array ``no_rw_check``.
 Its ports never read and write one address in the same cycle, because the

@@ -241,8 +241,10 @@ The parameter ``SlotBits`` (21) sets the ring to 2^SlotBits records, and the
 unit bench also runs a ring of 256 records. Positions are 22 bits wide at
 every size.
 
-Both FIFOs are instances of ``trace_fifo``, 1,024 words of 32 bits in two
-DP16KD with a write port on one clock and a read port on the other. The
+Both FIFOs are instances of ``trace_fifo``, with a write port on one clock
+and a read port on the other. The record FIFO holds 2,048 words of 32 bits
+in four DP16KD, a depth that the pause of a read capture retrain sets (see
+Read capture retrain), and the upload FIFO 1,024 words in two. The
 pointers cross in Gray code through two flops. The read side shows its head
 word on its output and its fill level as it sees it, so the ring writer
 knows that a whole burst is in the record FIFO before it asks for it. Each
@@ -834,9 +836,9 @@ more rule. Once you have seen ``ring_reset`` set, poll ``HRAM_CAPTURE`` until
 bit 30 (done) or bit 31 (failed) is set before you enable capture or start
 trace reads. Records that the channels give meanwhile collect in the record
 FIFO, because the ring writer takes none before training has passed. Its
-1,024 records last 54 us at the worst legal rate, less than the longest first
-training, so a capture enabled before training has passed can drop records at
-that rate. They are counted in ``TRACE_DROPPED`` as any other drop. After a
+2,048 records last 108.6 us at the worst legal rate, longer than the
+longest first training of 68.3 us, so a capture enabled before training has
+passed drops no record at a legal rate. After a
 failed training the ring takes no record. The record FIFO fills, and every
 later record is dropped and counted, as when the ring is full, until you
 start a retrain that passes (see the host procedures in the interface
@@ -914,8 +916,9 @@ A retrain that is accepted in cycle a runs these steps.
    bit 31 set again. The ring clears its training flag in the first cycle
    after cycle b in which ``capture_status`` has bit 30 or 31 set.
 5. When the training passes, ``ready`` rises and the ring chooses bursts
-   again by its usual rules. The record FIFO then holds up to 1,024 records,
-   so full write bursts come first.
+   again by its usual rules. The record FIFO then holds up to 1,381 records
+   at the worst legal rate, and 2,048 after a failed training, so full write
+   bursts come first.
 6. When the training fails, ``ready`` stays low and the ring requests no
    burst. The ring, its pointers, ``ring_reset`` and the records in the
    record FIFO are kept, and later records are dropped and counted. Only a
@@ -986,9 +989,10 @@ At a record rate r the record FIFO receives r x 69.8 us records in the
 longest pause, on top of the records it holds in cycle a. While the ring
 keeps up with the records, the FIFO holds fewer than 64 in cycle a (a partial
 write burst and the records of one read burst). A retrain therefore drops
-records when r x pause + fill > 1,024. The worst legal rate is 18.86 million
-records per second (75.5 MB/s), four channels at two boundary records in 17
-cycles and their extensions.
+records only when r x pause + fill > 2,048, which takes more than 28.4
+million records per second. The worst legal rate is 18.86 million records
+per second (75.5 MB/s), four channels at two boundary records in 17 cycles
+and their extensions.
 
 .. list-table::
    :header-rows: 1
@@ -996,39 +1000,49 @@ cycles and their extensions.
 
    * - Record rate
      - Received in 56.2 to 69.8 us
-     - Dropped, empty FIFO in cycle a
-     - Dropped, 64 records in cycle a
+     - Held at most, 64 in cycle a
+     - Dropped
    * - Minimum segments, 10.0 million per second (40.0 MB/s)
      - 562 to 698
-     - 0
+     - 762
      - 0
    * - 13.7 million per second (54.8 MB/s)
      - 770 to 957
-     - 0
+     - 1,021
      - 0
    * - Worst legal rate, 18.86 million per second (75.5 MB/s)
      - 1,061 to 1,317
-     - 37 to 293
-     - 101 to 357
+     - 1,381
+     - 0
 
-A retrain at the worst legal rate thus drops up to 357 records, each
-counted, and every channel then owes an extension, as after any drop. Below
-13.7 million records per second (54.8 MB/s) a retrain drops none. On a full
-ring the record FIFO is already full in cycle a and every record of the pause
-is dropped, as it would be without the retrain.
+A retrain accepted below a full ring thus drops no record at any legal
+rate, and at the worst legal rate 667 entries stay free. A record FIFO of
+1,024 entries, which the 4.2 us stall of the trace budget alone would allow,
+drops up to 357 records in such a retrain, so the FIFO holds 2,048. On a
+full ring the record FIFO fills in cycle a or soon after, and every record
+that finds it full is dropped and counted, as it would be without the
+retrain.
 
 After a passed retrain the ring writer moves 38.1 million records per second
 (152.4 MB/s) against at most 18.86 million of new records, and a full write
-burst is served before a read, so the backlog of 1,024 records is written in
-about 53.2 us before the read engine starts. No upload read is therefore made
-for up to 69.8 + 53.2 us, and the first read takes 1.5 us more, so the upload
-FIFO receives no record for up to 125 us. A host that keeps the upload FIFO
+burst is served before a read, so a backlog of 1,381 records is written in
+about 71.8 us before the read engine starts. No upload read is therefore made
+for up to 69.8 + 71.8 us, and the first read takes 1.5 us more, so the upload
+FIFO receives no record for up to 143 us. A host that keeps the upload FIFO
 nearly empty receives no record for that long. From a full upload FIFO of
-1,024 records, which lasts 102.4 us at 40 MB/s, the host waits about 22 us.
+1,024 records, which lasts 102.4 us at 40 MB/s, the host waits about 41 us.
 Nothing is lost in either case.
 
+A second retrain that is accepted while the backlog of the first is still
+being written starts with a fuller FIFO. At the worst legal rate it drops
+nothing while the FIFO holds at most 731 records in its cycle a, which the
+backlog reaches 33.8 us after the first retrain's ``ready``. A host that
+starts its next retrain only after it has received 1,088 records since the
+last one (the upload FIFO and one read burst) has received at least one
+record read after the backlog was written, so its retrains never meet one.
+
 The write pointer also moves for longer than usual after capture stops. The
-record FIFO can hold 1,024 records after a retrain, which take 26.9 us to
+record FIFO can hold 2,048 records after a retrain, which take 53.8 us to
 write, and a retrain that still runs adds up to 69.8 us. A test that stops
 capture and then compares the whole ring therefore polls ``HRAM_CAPTURE``
 until done or failed, and then reads ``TRACE_WRITE_POINTER`` until two reads
@@ -1061,7 +1075,7 @@ The following had to be decided.
   because the failure says that the old setting can no longer be trusted
   and a wrong upload would break the order of the records the host
   receives. Writes alone could go on, but the failed state then had two
-  kinds of burst rules, and the record FIFO already holds 1,024 records for
+  kinds of burst rules, and the record FIFO already holds 2,048 records for
   the host's next retrain.
 * Done and failed read 0 from the cycle that accepts the command, before
   its answer, so the answer already shows the training as running. The count
