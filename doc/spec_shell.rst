@@ -399,8 +399,8 @@ Clock crossings
      - Arrival at the cells <= 10 ns (``scripts/check_hram_timing.py``)
    * - core, hram
      - Trace records, and the running flag of each end
-     - Gray-pointer FIFO of 1,024 x 32 in two DP16KD (``trace_fifo``)
-     - 1,024 words, 2 flops
+     - Gray-pointer FIFO of 2,048 x 32 in four DP16KD (``trace_fifo``)
+     - 2,048 words, 2 flops
      - Write pointer Gray bus <= one ``clk_core`` period (25 ns)
    * - hram, core
      - Record FIFO read pointer
@@ -462,7 +462,10 @@ the trace path rows by the largest delay that nextpnr reports between the two
 clocks of each direction, against the tightest bound of that direction (20 ns
 from ``clk_core`` to ``clk_hram``, 10 ns from ``clk_hram`` to ``clk_core``
 and to ``usb_clock``, and 16.7 ns from ``usb_clock`` to ``clk_hram``). A
-delay within that bound also keeps the skew of a Gray bus within it.
+delay within that bound also keeps the skew of a Gray bus within it. The
+two pointers of the record FIFO are also bounded bit by bit, from the launch
+flop to the first synchronizer flop, against the tightest bound of their
+direction, and the check fails when any of their 12 Gray bits is missing.
 ``make pnr`` runs both checks.
 
 The shell registers convert the captured Gray count g to the binary count b

@@ -19,6 +19,7 @@ TRACE_HRAM_TO_CORE_MAX = 10.0
 TRACE_HRAM_TO_USB_MAX = 10.0
 TRACE_USB_TO_HRAM_MAX = 16.7
 ATTEMPTS_SKEW_MAX = 25.0
+RECORD_POINTER_BITS = 12
 ATTEMPTS_DRIVER = "clocks.startup_attempts_gray_TRELLIS_FF_Q"
 ATTEMPTS_BITS = 4
 
@@ -234,6 +235,24 @@ def main():
                               ("trace crossings usb to hram", (usb, hram), TRACE_USB_TO_HRAM_MAX)):
         value = delays.get(pair)
         bound(name, [[None, value]] if value is not None else [], 0.0, limit)
+
+    # Bound every bit of the record FIFO's two Gray pointers at its first synchronizer flop
+    # The bus must arrive whole, so a pointer with a bit missing from the report fails.
+    for name, meta, limit in (("record FIFO write pointer into clk_hram", "trace.record_fifo.write_gray_meta",
+                               TRACE_CORE_TO_HRAM_MAX),
+                              ("record FIFO read pointer into clk_core", "trace.record_fifo.read_gray_meta",
+                               TRACE_HRAM_TO_CORE_MAX)):
+        arrivals = {}
+        for entry in report["detailed_net_timings"]:
+            for endpoint in entry["endpoints"]:
+                if endpoint["cell"].startswith(meta) and endpoint["port"] in ("M", "DI"):
+                    arrivals[endpoint["cell"]] = SLICE_CLOCK_TO_OUTPUT + endpoint["delay"][1]
+        if len(arrivals) != RECORD_POINTER_BITS:
+            errors.append(f"{name}: {len(arrivals)} of {RECORD_POINTER_BITS} Gray bits reach {meta}*")
+            results.append((f"{name}, {RECORD_POINTER_BITS} bits", "missing", f"0 to {limit:g} ns", "FAIL"))
+        else:
+            bound(f"{name}, {RECORD_POINTER_BITS} bits", [[min(arrivals.values()), max(arrivals.values())]],
+                  0.0, limit)
 
     # Bound the arrival skew of the Gray attempt count at the shell's capture flops
     # The nets exist only once the shell registers read startup_attempts_gray.

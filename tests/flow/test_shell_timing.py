@@ -67,6 +67,14 @@ def good_report():
     nets.append(net("trace.control.handshake.destination_rst_n_LUT4_D_Z", "trace.control.handshake.destination_rst_n_LUT4_D", HRAM,
                     clears("trace.record_fifo.write_gray_meta_TRELLIS_FF_Q", HRAM, (1.8, 1.9), (2.5, 2.6))))
 
+    # Record FIFO pointers, one net per Gray bit
+    for bit in range(12):
+        suffix = f"_{bit}" if bit else ""
+        nets.append(net(f"trace.record_fifo.write_gray[{bit}]", f"trace.record_fifo.write_gray_TRELLIS_FF_Q{suffix}", CORE,
+                        [(f"trace.record_fifo.write_gray_meta_TRELLIS_FF_Q{suffix}", "M", HRAM, (1.0, 1.1 + bit / 100))]))
+        nets.append(net(f"trace.record_fifo.read_gray[{bit}]", f"trace.record_fifo.read_gray_TRELLIS_FF_Q{suffix}", HRAM,
+                        [(f"trace.record_fifo.read_gray_meta_TRELLIS_FF_Q{suffix}", "M", CORE, (0.8, 0.9 + bit / 100))]))
+
     # Upload FIFO
     nets.append(net("trace.upload_clear", "trace.upload_fifo.clear_LUT4_Z", HRAM,
                     clears("trace.upload_fifo.write_end_rst_n_TRELLIS_FF_Q", HRAM, (1.4, 1.9), (1.7, 1.8))
@@ -116,7 +124,11 @@ def find_net(report, name):
 
 def test_passes_on_a_good_run(tmp_path):
     code, output = run_check(tmp_path, good_report())
-    assert code == 0 and "21 passed, 0 failed" in output, output
+    assert code == 0 and "23 passed, 0 failed" in output, output
+    for name, arrivals in (("record FIFO write pointer into clk_hram, 12 bits", "1.50 to 1.61 ns"),
+                           ("record FIFO read pointer into clk_core, 12 bits", "1.29 to 1.41 ns")):
+        line = next(line for line in output.splitlines() if name in line)
+        assert arrivals in line and line.endswith("PASS"), line
     for name, skew in (("register crossing ends", "2.50"), ("trace core and hram ends", "1.60"),
                        ("upload FIFO ends", "0.70"), ("write pointer ends on a clk_hram reset", "6.70"),
                        ("capture FIFO ends on a clk_hram reset", "3.30"), ("slip request ends on a core reset", "0.30")):
@@ -137,6 +149,21 @@ def test_fails_on_a_late_clear(tmp_path):
         endpoint["delay"] = [value + 12.0 for value in endpoint["delay"]]
     code, output = run_check(tmp_path, report)
     assert code == 1 and "FAIL register crossing ends, clear skew: 11.20 ns, bound 10 ns" in output, output
+
+
+def test_fails_on_a_late_record_pointer_bit(tmp_path):
+    report = good_report()
+    find_net(report, "trace.record_fifo.read_gray[5]")["endpoints"][0]["delay"] = [9.8, 9.9]
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "FAIL record FIFO read pointer into clk_core, 12 bits: 1.29 to 10.29 ns, bound 0 to 10 ns" \
+        in output, output
+
+
+def test_fails_on_a_missing_record_pointer_bit(tmp_path):
+    report = good_report()
+    remove_net(report, "trace.record_fifo.write_gray[11]")
+    code, output = run_check(tmp_path, report)
+    assert code == 1 and "record FIFO write pointer into clk_hram: 11 of 12 Gray bits reach" in output, output
 
 
 def remove_net(report, name):
