@@ -596,11 +596,11 @@ Requests that meet
    * - ``HRAM_RETRAIN`` write while a write or read burst of the ring runs
      - The burst ends as usual. A write burst is published, and a read burst fills the upload FIFO. The training starts after it
    * - Trace read frame during a retrain
-     - Answered with the records that the upload FIFO holds, as at any other time. No upload read is requested from the acceptance until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 125 us (see Read capture retrain in the trace chapter)
+     - Answered with the records that the upload FIFO holds, as at any other time. No upload read is requested from the acceptance until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 154 us (see Read capture retrain in the trace chapter)
    * - ``clk_hram`` reset during a retrain, at any step
      - A reset like any other. The ring is emptied, ``ring_reset`` set, ``HRAM_CAPTURE`` cleared with a training count of 0, the retrain-wanted flag cleared, and the first training runs after the release. The cut retrain gives no result
    * - ``clk_core`` reset during a retrain
-     - The retrain goes on. The record FIFO, with up to 1,381 records held during the pause at the worst legal rate, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
+     - The retrain goes on. The record FIFO, with up to 2,048 records held during the pause, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
    * - USB unplug during a retrain
      - The retrain goes on. The upload FIFO is cleared and the upload rewound to the read pointer as at any unplug. A resent ``HRAM_RETRAIN`` write carries the same count and is ignored, and the retrain that its first copy started is found in ``HRAM_CAPTURE``
    * - Record arriving while a retrain holds the ring writer off
@@ -625,8 +625,11 @@ protocols chapter, and the wait for the first training after a ring reset in
 the read capture training of the trace chapter. A read capture retrain runs
 as follows. You can start one at any time, for example after the board
 temperature has changed, but note that it holds the ring writer off for up to
-69.8 us, stops the upload for up to 125 us, and drops records above 13.7
-million records per second.
+69.8 us and stops the upload for up to 154 us. Below a full ring it drops no
+record at any legal rate, provided that you start it 80 us or more after the
+poll that showed the previous training ended, or once you have received
+1,088 records since that poll (see Read capture retrain in the trace
+chapter). This holds for the first training after a ``clk_hram`` reset too.
 
 1. Run step 1 of the trace ring procedure, so that ``ring_reset`` is clear.
    Read ``HRAM_CAPTURE``. If bits 30 and 31 are both 0, a training runs, so

@@ -156,8 +156,8 @@ transaction, 4.2 us in all.
      - 4 records
      - 16 records
    * - Trace records, ``clk_core`` to ``clk_hram``
-     - 4.2 us at 18.86 million records per second (80 records), plus one 128-byte write burst being assembled (32 records)
-     - 112 records
+     - A read capture retrain, 69.8 us at 18.86 million records per second (1,317 records), plus the 64 records that a partial write burst and a read burst leave in it
+     - 1,381 records
      - 2,048 records (4 EBR)
    * - Upload data, ``clk_hram`` to ``clk_usb``
      - 4.2 us at 40 MB/s (42 words), plus one 256-byte read burst in flight (64 words)
@@ -165,7 +165,8 @@ transaction, 4.2 us in all.
      - 1,024 words (2 EBR)
 
 A read capture retrain holds the trace FIFO for up to 69.8 us, far longer
-than the memory's own stall, and sets its size. The trace FIFO of 2,048
+than the memory's own stall of 4.2 us (80 records and a write burst being
+assembled), and sets its size. The trace FIFO of 2,048
 records rides out 108.6 us of stall at the worst legal rate, so a retrain
 at that rate drops no record, with 667 entries to spare (the trace chapter
 derives the retrain time and the drop table). A full trace FIFO drops

@@ -1023,26 +1023,34 @@ full ring the record FIFO fills in cycle a or soon after, and every record
 that finds it full is dropped and counted, as it would be without the
 retrain.
 
-After a passed retrain the ring writer moves 38.1 million records per second
-(152.4 MB/s) against at most 18.86 million of new records, and a full write
-burst is served before a read, so a backlog of 1,381 records is written in
-about 71.8 us before the read engine starts. No upload read is therefore made
-for up to 69.8 + 71.8 us, and the first read takes 1.5 us more, so the upload
-FIFO receives no record for up to 143 us. A host that keeps the upload FIFO
-nearly empty receives no record for that long. From a full upload FIFO of
-1,024 records, which lasts 102.4 us at 40 MB/s, the host waits about 41 us.
-Nothing is lost in either case.
+After a passed retrain the ring writes the backlog in full bursts, one every
+90 cycles (the controller's 84 cycles for 32 records and 6 of the ring's
+choice and request), that is 35.6 million records per second (142.2 MB/s)
+against at most 18.86 million of new records. A full write burst is served
+before a read, so a backlog of 1,381 records is written in about 82.7 us
+before the read engine starts. No upload read is therefore made for up to
+69.8 + 82.7 us, and the first read takes 1.5 us more, so the upload FIFO
+receives no record for up to 154 us. A host that keeps the upload FIFO nearly
+empty receives no record for that long. From a full upload FIFO of 1,024
+records, which lasts 102.4 us at 40 MB/s, the host waits about 52 us.
+Nothing is lost in either case. After a failed training and a retrain that
+passes, the backlog is the full 2,048 records, which takes 122.7 us.
 
 A second retrain that is accepted while the backlog of the first is still
 being written starts with a fuller FIFO. At the worst legal rate it drops
-nothing while the FIFO holds at most 731 records in its cycle a, which the
-backlog reaches 33.8 us after the first retrain's ``ready``. A host that
-starts its next retrain only after it has received 1,088 records since the
-last one (the upload FIFO and one read burst) has received at least one
-record read after the backlog was written, so its retrains never meet one.
+nothing while the FIFO holds at most 731 records in its cycle a. A backlog of
+1,381 records is down to 731 records 38.9 us after the first retrain's
+``ready``, and one of 2,048 records after 78.9 us. Two retrains with no time
+between them drop nothing up to 14.5 million records per second. The host
+procedure of the interface specification therefore starts a retrain only
+80 us or more after the poll that showed the previous training ended, or
+once it has received 1,088 records since that poll (the upload FIFO and one
+read burst), because at least one of them was then read after the backlog was
+written. The rule holds for every training, the first one after a
+``clk_hram`` reset included.
 
 The write pointer also moves for longer than usual after capture stops. The
-record FIFO can hold 2,048 records after a retrain, which take 53.8 us to
+record FIFO can hold 2,048 records after a retrain, which take 57.6 us to
 write, and a retrain that still runs adds up to 69.8 us. A test that stops
 capture and then compares the whole ring therefore polls ``HRAM_CAPTURE``
 until done or failed, and then reads ``TRACE_WRITE_POINTER`` until two reads
