@@ -24,19 +24,11 @@ the top-level short run, gave byte-identical DAC captures and bus logs.
 
 The harness starts with the defaults of its models: the bridge clock at
 16.667 ns with no stalls and an upload of one byte per clock, and the
-HyperRAM model with tCKDS of 3.0 ns and its read data eye on, 0.9 to
-4.1 ns after each RWDS edge with no shift. ``SimulationTransport(arguments=...)``
-passes plusargs that change them (see the HyperRAM device model for its
-own), and the simulation log gives the settings in its first lines, for
-example ``cosim: HyperRAM read data eye on, shifted 0.000 ns, alternate
-shift 0.000 ns``. With no routes and no clock insertion delay in the
-simulation, the read capture trains to setting 12 with a passing run of 0
-to 28. The sampling point at setting 0 is 1.6 ns after the RWDS edge, so
-the run starts at setting 0 and its last setting moves to about 28 - 40 s
-for an eye shifted by s ns (20, 12 and 48 were measured at 0.2, 0.4 and
--0.5 ns). Above 0.7 ns no setting passes and the training fails, and the
-model accepts shifts from -0.9 to +0.9 ns, so ``+hram_eye_shift_ns=0.8``
-puts the eye outside the delay range without a model error.
+HyperRAM model with tCKDS of 3.0 ns and its read data eye on.
+``SimulationTransport(arguments=...)`` passes plusargs that change them (see
+the HyperRAM device model for its own), and the simulation log gives the
+settings in its first lines, for example ``HYPERRAM: read data valid 1.400
+to 3.000 ns after each RWDS edge, 0.232 ns less for the capture hold``.
 
 Times are seconds of simulated time. A ``receive`` waits in 25 ns steps of
 the core clock until its bytes have reached the host side of the bridge or
@@ -74,6 +66,77 @@ its time-out has passed, and an unplug ends it at once.
    * - ``cycle``, ``time``, ``faults()``
      - Core cycle count, simulated time, bridge protocol violations, HyperRAM
        model errors, DAC words off the latency and missed pin changes
+
+Simulated board
+---------------
+
+The transport gives the HyperRAM read path a board of its own, the plusargs
+of ``BOARD`` in ``holm_awg.simulation``. It adds each of them unless you
+give a plusarg of the same name yourself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Value
+     - Stands for
+   * - ``+rwds_insertion_ns``
+     - 2.2
+     - The insertion delay G of the RWDS clock network, in the ``DCCA`` model, since the simulation has no routes
+   * - ``+hram_eye_open_ns``, ``+hram_eye_close_ns``
+     - 1.4, 3.0
+     - The read data window after each RWDS edge, narrowed from the model's 0.9 to 4.1 ns for the skew and jitter of a board
+
+The sampling point at DQ delay setting q then lies 3.8 - 0.025q ns after the
+RWDS edge (1.6 ns of the RWDS delay cell at 64 steps, 2.2 ns of insertion
+and 25 ps a step in the delay cell models). A capture passes while that
+point lies from 1.4 ns to 2.768 ns, the window less the capture hold of
+0.232 ns. The first training therefore gives the passing run 44 to 96, with
+both edges inside the sweep, and the setting 68, with margins of 24 and 28
+steps. A test should read the run from ``HRAM_CAPTURE`` (bits 14:8, 22:16
+and 6:0) rather than assume it.
+
+``+hram_eye_shift_ns`` and ``move_eye(shift_ns)`` move the window against
+RWDS, later when the shift is positive. The shift is absolute and counts
+from the board's window, so 0 gives 44 to 96 again, and the model accepts
+shifts of -0.9 to +0.9 ns. The first training gave these runs, and retrains
+after ``move_eye`` give the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift (ns)
+     - Passing run
+     - Setting
+   * - -0.85
+     - 76 to 124
+     - 100
+   * - -0.6
+     - 68 to 120
+     - 92
+   * - -0.3
+     - 56 to 108
+     - 80
+   * - 0
+     - 44 to 96
+     - 68
+   * - +0.3
+     - 32 to 84
+     - 56
+   * - +0.6
+     - 20 to 72
+     - 44
+   * - +0.85
+     - 8 to 60
+     - 32
+
+A shift of 0.85 ns either way leaves setting 68 outside the new run. The run
+at -0.85 ns ends at 124, the last setting of the sweep, so its later edge is
+not seen. No shift inside the model's range makes the training fail,
+because the run stays 48 to 52 steps wide. To narrow the run or make the
+training fail, close the window earlier. With ``+hram_eye_close_ns`` of
+2.5, 2.4 and 2.2 the first training gave 64 to 96, 68 to 96 and 76 to 96,
+and at 1.5 no setting passed.
 
 Alignment with the model
 ------------------------

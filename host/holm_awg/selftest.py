@@ -1,30 +1,66 @@
 """Bring-up self-test"""
 
+import random
 from dataclasses import dataclass, field
+from itertools import combinations
 
 from . import registers as reg
-from .channels import END, Channel, Entry, enable_channels, software_trigger
+from .channels import (END, RESERVED_SHIFT, TABLE_FIELDS, WORD_SAMPLES, Channel, Entry, enable_channels,
+                       software_trigger)
 from .procedures import retrain_capture
 from .sequence import parse_sequence
 from .status import decode, host_counters
 from .trace import TraceReader
-from .window import ENTRIES, ENTRY_SAMPLES, ENTRY_WORDS, Window, decode_window
+from .window import ENTRIES, ENTRY_WORDS, Window, decode_window
 
 HOLD = 1.0
 SCRATCH_PATTERNS = [0x00000000, 0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A] + [1 << bit for bit in range(32)]
 LINK_READS = 32
 STARTUP_ATTEMPTS = range(1, 8)
 
-# Idle sample outside both memory patterns, so that the first played sample can be found
+# Training sweep and the minimum run of the HyperRAM timing budget. The allowance M of 0.35 ns is 14
+# steps at the assumed 25 ps, 16 steps on the sweep's grid, which the centre rule keeps from 32 steps on.
+SWEEP_LAST = 124
+SWEEP_STRIDE = 4
+ASSUMED_STEP = 25e-12
+MINIMUM_MARGIN = 16
+MINIMUM_RUN = 32
+NO_EDGE = f"all {SWEEP_LAST // SWEEP_STRIDE + 1} settings passed, no edge of the eye found"
+
+# Idle sample that no memory pattern holds, so that the first played sample can be found
 IDLE = 0x7FFE
 
-# Waveform words played per window capture, leaving room for the start latency
+# Waveform words played per window capture, and window entries read beyond them for the start latency
 CAPTURE_WORDS = 1920
+LATENCY_ENTRIES = 64
 
-# Sequence table walk: entry e plays from word 14e, 64 to 76 samples, and the
-# captures start at entry 0 with successor 1, 100 and 200
-TABLE_STRIDE = 14
-TABLE_STARTS = (1, 100, 200)
+# SECDED codeword and the shortest segment
+DATA_BITS = 64
+CHECK_BITS = 8
+CODE_BITS = DATA_BITS + CHECK_BITS
+SEGMENT_WORDS = 16
+UNCORRECTABLE_REASON = 7
+
+# Walking ones and zeros over the address lines, in segments of 16 words whose first or last word is
+# the one of the walk; lines 0 to 3 lie inside the first and the last segment
+ADDRESS_BITS = (reg.CHANNEL_WAVE_LENGTH - 1).bit_length()
+TOP_WORD = reg.CHANNEL_WAVE_LENGTH - 1
+ADDRESS_SEGMENTS = tuple(sorted({0, TOP_WORD + 1 - SEGMENT_WORDS}
+                                | {1 << line for line in range(4, ADDRESS_BITS)}
+                                | {(TOP_WORD ^ 1 << line) + 1 - SEGMENT_WORDS for line in range(4, ADDRESS_BITS)}))
+
+# Table entries of the walk: walking ones, walking zeros over the lower lines, and two entries that
+# differ in the top line only, because the entries above the table depth do not exist
+TABLE_ADDRESS_BITS = (reg.TABLE_DEPTH - 1).bit_length()
+LOWER_ONES = (1 << TABLE_ADDRESS_BITS - 1) - 1
+TOP_ENTRY = reg.TABLE_DEPTH - 1
+TABLE_PROBES = tuple(sorted({0, LOWER_ONES, TOP_ENTRY, TOP_ENTRY ^ 1 << TABLE_ADDRESS_BITS - 1}
+                            | {1 << line for line in range(TABLE_ADDRESS_BITS)}
+                            | {LOWER_ONES ^ 1 << line for line in range(TABLE_ADDRESS_BITS - 1)}))
+
+# Search for a stuck bit
+PROBE_LIMIT = 16
+PROBE_SEED = 26
 
 # INJECT codeword bits and the words that carry them
 SINGLE_WORD, SINGLE_BIT = 8, 5
@@ -218,6 +254,64 @@ def check_clocks(port, step):
 
 # Step 3: read capture training
 
+@dataclass
+class RunJudgement:
+    first: int
+    last: int
+    setting: int
+
+    @property
+    def width(self):
+        return self.last - self.first
+
+    @property
+    def margin_first(self):
+        return self.setting - self.first
+
+    @property
+    def margin_last(self):
+        return self.last - self.setting
+
+    @property
+    def first_edge_seen(self):
+        return self.first > 0
+
+    @property
+    def last_edge_seen(self):
+        return self.last < SWEEP_LAST
+
+    @property
+    def problems(self):
+        problems = []
+        if not self.first_edge_seen and not self.last_edge_seen:
+            problems.append(NO_EDGE)
+        if self.width < MINIMUM_RUN:
+            problems.append(f"passing run narrower than {MINIMUM_RUN} steps")
+        if self.margin_first < MINIMUM_MARGIN:
+            problems.append(f"margin to the first passing setting below {MINIMUM_MARGIN} steps")
+        if self.margin_last < MINIMUM_MARGIN:
+            problems.append(f"margin to the last passing setting below {MINIMUM_MARGIN} steps")
+        return problems
+
+    def text(self):
+        sides = ((self.margin_first, self.first_edge_seen), (self.margin_last, self.last_edge_seen))
+        steps = [("" if seen else "at least ") + str(margin) for margin, seen in sides]
+        ns = [("" if seen else "at least ") + f"{margin * ASSUMED_STEP * 1e9:.2f}" for margin, seen in sides]
+        text = (f"passing run {self.first} to {self.last} ({self.width} steps, minimum {MINIMUM_RUN}), "
+                f"chosen {self.setting}, margins {steps[0]} and {steps[1]} steps ({ns[0]} and {ns[1]} ns at "
+                f"the assumed {ASSUMED_STEP * 1e12:.0f} ps)")
+        unseen = [str(end) for end, seen in ((self.first, self.first_edge_seen), (self.last, self.last_edge_seen))
+                  if not seen]
+        if unseen:
+            text += f", edge{'s' if len(unseen) > 1 else ''} at {' and '.join(unseen)} not seen"
+        return text
+
+
+def judge_run(first, last, setting):
+    """Judge a passing run and its chosen setting by the minimum width and margins"""
+    return RunJudgement(first, last, setting)
+
+
 def check_training(reader, step):
     capturing = reader.port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
     result = retrain_capture(reader, restart=bool(capturing))
@@ -235,14 +329,212 @@ def check_training(reader, step):
         run = "no setting passed" if first == 127 else f"passing run {first} to {last} failed its verify reads"
         step.text = f"retrain failed {result.attempts} time(s), {run}, capture disabled"
         return
-    step.passed = not capture["no_edge"]
-    step.text = (f"retrain passed after {result.attempts} attempt(s): first passing setting {first}, "
-                 f"last {last}, chosen {capture['setting']}, trainings {capture['trainings']}")
-    if capture["no_edge"]:
-        step.text += ": all 32 settings passed, no edge of the eye found"
+
+    # Judge the run by the minimum width and the margins of the chosen setting
+    judgement = judge_run(first, last, capture["setting"])
+    step.figures.update(width=judgement.width, margin_first=judgement.margin_first,
+                        margin_last=judgement.margin_last, first_edge_seen=judgement.first_edge_seen,
+                        last_edge_seen=judgement.last_edge_seen)
+    problems = judgement.problems
+    if capture["no_edge"] and NO_EDGE not in problems:
+        problems.insert(0, NO_EDGE)
+    step.passed = not problems
+    step.text = (f"retrain passed after {result.attempts} attempt(s): {judgement.text()}, "
+                 f"trainings {capture['trainings']}")
+    if problems:
+        step.text += ": " + "; ".join(problems)
 
 
 # Step 4: waveform memory and sequence table
+
+def secded_columns():
+    """Check-matrix column of every data bit, as the SECDED code of the specification gives"""
+    columns = []
+    for weight in (3, 5):
+        for rows in combinations(range(CHECK_BITS), weight):
+            if len(columns) < DATA_BITS:
+                columns.append(sum(1 << row for row in rows))
+    return columns
+
+
+CHECK_MASKS = [sum(1 << bit for bit, column in enumerate(secded_columns()) if column >> row & 1)
+               for row in range(CHECK_BITS)]
+
+
+def check_bits(data):
+    return sum((bin(data & mask).count("1") & 1) << row for row, mask in enumerate(CHECK_MASKS))
+
+
+def codeword(data):
+    return data | check_bits(data) << DATA_BITS
+
+
+def exposed(word, flip=None):
+    """(bit, value) pairs whose stuck bit shows on a read of the codeword, with bit flip flipped by INJECT"""
+    return {(bit, 1 - (word >> bit & 1)) for bit in range(CODE_BITS) if bit != flip}
+
+
+ALL_STUCK = frozenset((bit, value) for bit in range(CODE_BITS) for value in (0, 1))
+
+# Data-line patterns: word 2 + 2k holds bit k of every bit index, word 3 + 2k its complement, and word 14
+# has every check bit at 1
+ONES = (1 << DATA_BITS) - 1
+INDEX_PATTERNS = [sum(1 << bit for bit in range(DATA_BITS) if bit >> k & 1) for k in range(6)]
+BIT_PATTERN = ([0, ONES] + [word for pattern in INDEX_PATTERNS for word in (pattern, pattern ^ ONES)]
+               + [0x0030003000300030, 0xFFCFFFCFFFCFFFCF])
+BIT_BLOCKS = (0, reg.CHANNEL_WAVE_LENGTH // 2)
+
+# Entry 0 payload and the codeword bit that INJECT flips, for each table test
+TABLE_TESTS = ((0, 0), (ONES, DATA_BITS), (0x0030003000300030, 1))
+
+# Search probes: the bit pattern, then fixed pseudo-random words
+GENERATOR = random.Random(PROBE_SEED)
+PROBE_WORDS = BIT_PATTERN + [GENERATOR.getrandbits(DATA_BITS) for _ in range(64)]
+
+
+def find_stuck_bit(probe, candidates, flip=False, limit=PROBE_LIMIT):
+    """Narrow the (bit, value) candidates with probe(data, flip_bit), True when the fault shows
+
+    A probe that returns None shows a fault of more than one bit and ends the search with no
+    candidate. Returns the remaining candidates and the number of probes made.
+    """
+    candidates = set(candidates)
+    probes = 0
+    while len(candidates) > 1 and probes < limit:
+        flip_bit = None
+        if flip:
+            flip_bit = next((bit for bit in range(CODE_BITS)
+                             if (bit, 0) not in candidates and (bit, 1) not in candidates), CODE_BITS - 1)
+
+        # Take the probe word that splits the candidates most evenly
+        def balance(data):
+            return abs(2 * len(candidates & exposed(codeword(data), flip_bit)) - len(candidates))
+
+        data = min(PROBE_WORDS, key=balance)
+        shown = candidates & exposed(codeword(data), flip_bit)
+        if not shown or shown == candidates:
+            break
+        probes += 1
+        result = probe(data, flip_bit)
+        if result is None:
+            return set(), probes
+        candidates = shown if result else candidates - shown
+
+    # Confirm the last candidate with one word that must show it and one that must not, because a
+    # fault that never or always shows would otherwise narrow to a bit of its own
+    if len(candidates) == 1:
+        bit, value = next(iter(candidates))
+        flip_bit = (bit + 1) % CODE_BITS if flip else None
+        show = next(data for data in PROBE_WORDS if codeword(data) >> bit & 1 != value)
+        hide = next(data for data in PROBE_WORDS if codeword(data) >> bit & 1 == value)
+        probes += 2
+        if probe(show, flip_bit) is not True or probe(hide, flip_bit) is not False:
+            candidates = set()
+    return candidates, probes
+
+
+def address_lines(expected, found):
+    return [line for line in range(16) if (expected ^ found) >> line & 1]
+
+
+def listing(items):
+    items = [str(item) for item in items]
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def table_field(bit):
+    for name, (shift, mask) in TABLE_FIELDS.items():
+        if mask >> bit & 1:
+            return f"{name} bit {bit - shift}"
+    return f"reserved bit {bit - RESERVED_SHIFT}"
+
+
+def bit_text(memory, bit):
+    if bit >= DATA_BITS:
+        return f"check bit {bit - DATA_BITS} (codeword bit {bit})"
+    if memory == "table":
+        return f"data bit {bit} ({table_field(bit)})"
+    return f"data bit {bit} (sample {bit // 16} bit {bit % 16})"
+
+
+def fault_text(channel, fault):
+    """The failure text of a fault dictionary of the memory step"""
+    memory = "waveform memory" if fault["memory"] == "waveform" else "sequence table"
+    kind = fault["kind"]
+    unit = "word" if fault["memory"] == "waveform" else "entry"
+    words = fault.get("words")
+    where = f"words {words[0]} to {words[1]}" if words else ""
+    if kind == "address":
+        lines = fault["lines"]
+        detail = (f"address line{'s' if len(lines) > 1 else ''} {listing(lines)} stuck or shorted, "
+                  f"{unit} {fault['at']} read back as {unit} {fault['found']}")
+    elif kind in ("data", "check"):
+        detail = f"{bit_text(fault['memory'], fault['bit'])} stuck at {fault['value']}"
+        if words:
+            detail += f", seen in {where}"
+    elif kind == "unnamed" and fault["memory"] == "waveform":
+        detail = (f"corrected count rose by {fault['count']} in {where}, no single stuck bit matches "
+                  f"{fault['probes']} probes")
+    elif kind == "unnamed":
+        detail = (f"entry 0 uncorrectable in tests {listing(fault['tests'])}, no single stuck bit matches "
+                  f"{fault['probes']} probes")
+    elif kind == "inverted":
+        bits = fault["bits"]
+        detail = f"word {fault['at']} read back with data bit{'s' if len(bits) > 1 else ''} {listing(bits)} inverted"
+    elif kind == "uncorrectable":
+        detail = f"uncorrectable count rose by {fault['count']} in {where}"
+    elif kind == "missing" and fault["memory"] == "waveform":
+        detail = f"{where}, only {fault['captured']} of {fault['expected']} samples captured"
+    elif kind == "missing":
+        detail = f"entry {fault['entry']} not played, sample {fault['sample']} of the walk reads 0x{fault['found']:04x}"
+    elif kind == "inject":
+        detail = "INJECT " + "; ".join(fault["detail"])
+    else:
+        return f"channel {channel} {fault['detail']}"
+    return f"channel {channel} {memory}: {detail}"
+
+
+def stuck_fault(memory, candidates, words=None, **unnamed):
+    """A data or check fault for one remaining candidate, an unnamed one otherwise"""
+    if len(candidates) == 1:
+        bit, value = next(iter(candidates))
+        fault = dict(memory=memory, kind="check" if bit >= DATA_BITS else "data", bit=bit, value=value)
+    else:
+        fault = dict(memory=memory, kind="unnamed", **unnamed)
+    if words:
+        fault["words"] = words
+    return fault
+
+
+def pattern(kind, first, count):
+    values = range(first, first + count)
+    return [i for i in values] if kind == "A" else [~i & 0xFFFF for i in values]
+
+
+def word_samples(data):
+    return [data >> (16 * sample) & 0xFFFF for sample in range(WORD_SAMPLES)]
+
+
+def named_word(kind, samples):
+    """The word whose pattern A or B samples these are, or None"""
+    if kind not in ("A", "B") or len(samples) < WORD_SAMPLES:
+        return None
+    first = samples[0] if kind == "A" else ~samples[0] & 0xFFFF
+    if first % WORD_SAMPLES or pattern(kind, first, WORD_SAMPLES) != samples:
+        return None
+    return first // WORD_SAMPLES
+
+
+def wrong_word(kind, address, got, wanted):
+    """Explain a word read back wrong: another word's samples name address lines, others inverted bits"""
+    found = named_word(kind, got)
+    if found is not None and found != address:
+        return dict(memory="waveform", kind="address", lines=address_lines(address, found), at=address,
+                    found=found)
+    bits = [16 * sample + bit for sample, (a, b) in enumerate(zip(got, wanted)) for bit in range(16)
+            if (a ^ b) >> bit & 1]
+    return dict(memory="waveform", kind="inverted", at=address, bits=bits)
+
 
 class ChannelTester:
     def __init__(self, port, index):
@@ -262,23 +554,46 @@ class ChannelTester:
     def commit(self):
         result = self.channel.commit()
         if not result.passed:
-            raise SelftestError(f"channel {self.index} {result.text}")
+            raise SelftestError(result.text)
 
-    def play(self, entries=ENTRIES):
-        """RUN, start a window on the start event, trigger by software and return the played samples"""
+    def counts(self):
+        return (self.channel.read(reg.CHANNEL_CORRECTED_COUNT), self.channel.read(reg.CHANNEL_UNCORRECTABLE_COUNT))
+
+    def rise(self, before):
+        return tuple((after - start) % (1 << 32) for start, after in zip(before, self.counts()))
+
+    def arm(self):
         self.commit()
         self.channel.run()
         wait_for(self.port, lambda: self.channel.read(reg.CHANNEL_STATUS) & reg.CHANNEL_STATUS_ARMED_MASK,
-                 ARM_LIMIT, f"channel {self.index} ARMED")
+                 ARM_LIMIT, "ARMED")
+
+    def capture(self, words):
+        """Play the committed table once and return the samples from the first one that is not idle"""
+        self.arm()
         self.window.configure(self.index, start_on_event=True, depth=0)
         self.window.arm()
         software_trigger(self.port, [self.index])
         self.window.wait_done(WINDOW_LIMIT)
+        entries = min(ENTRIES, words + LATENCY_ENTRIES)
         samples, markers = decode_window(self.window.read_words(0, entries * ENTRY_WORDS))
         self.channel.stop()
 
         # Take the odd outputs, which are the input samples delayed, with bit 0 from the marker
-        return [samples[j] & 0xFFFE | markers[j] for j in range(1, len(samples), 2)]
+        played = [samples[j] & 0xFFFE | markers[j] for j in range(1, len(samples), 2)]
+        start = next((index for index, sample in enumerate(played) if sample != IDLE), len(played))
+        return played[start:]
+
+    def play(self, first, words):
+        """Play words from first once without a capture and return the rise of both SECDED counts"""
+        self.channel.write_table({0: Entry(first, WORD_SAMPLES * words)})
+        before = self.counts()
+        self.arm()
+        software_trigger(self.port, [self.index])
+        idle = reg.CHANNEL_STATUS_ARMED_MASK | reg.CHANNEL_STATUS_PLAYING_MASK
+        wait_for(self.port, lambda: not self.channel.read(reg.CHANNEL_STATUS) & idle, WINDOW_LIMIT, "end of play")
+        self.channel.stop()
+        return self.rise(before)
 
 
 def align(played, expected):
@@ -294,103 +609,199 @@ def align(played, expected):
     return len(got), None
 
 
-def pattern(kind, first, count):
-    values = range(first, first + count)
-    return [i for i in values] if kind == "A" else [~i & 0xFFFF for i in values]
+def compare_words(kind, addresses, played, expected):
+    """First fault of a capture whose words come from addresses, or None"""
+    for position, address in enumerate(addresses):
+        got = played[WORD_SAMPLES * position:WORD_SAMPLES * (position + 1)]
+        wanted = expected[WORD_SAMPLES * position:WORD_SAMPLES * (position + 1)]
+        if len(got) < WORD_SAMPLES:
+            return dict(memory="waveform", kind="missing", words=(addresses[0], addresses[-1]),
+                        captured=min(len(played), len(expected)), expected=len(expected))
+        if got != wanted:
+            return wrong_word(kind, address, got, wanted)
+    return None
 
 
-def check_waveform(tester, words, figures):
-    problems = []
+def search_block(tester, first, figures):
+    """Name the stuck bit of the 16 words from first by probes played there"""
+    def probe(data, flip):
+        tester.channel.write_waveform(first, word_samples(data) * SEGMENT_WORDS)
+        corrected, uncorrectable = tester.play(first, SEGMENT_WORDS)
+        return None if uncorrectable else corrected > 0
+
+    candidates, probes = find_stuck_bit(probe, ALL_STUCK)
+    figures["probes"] = figures.get("probes", 0) + probes
+    return candidates, probes
+
+
+def count_fault(tester, first, words, rise, figures):
+    """Fault of a play of clean words from first whose SECDED counts rose"""
+    corrected, uncorrectable = rise
+    span = (first, first + words - 1)
+    if uncorrectable:
+        return dict(memory="waveform", kind="uncorrectable", count=uncorrectable, words=span)
+
+    # Narrow the rise to 16 words by playing halves again, then name the bit there
+    while words > SEGMENT_WORDS:
+        if words < 2 * SEGMENT_WORDS:
+            if not tester.play(first, SEGMENT_WORDS)[0]:
+                first += words - SEGMENT_WORDS
+            words = SEGMENT_WORDS
+            break
+        half = words // 2
+        if tester.play(first, half)[0]:
+            words = half
+        else:
+            first, words = first + half, words - half
+    candidates, probes = search_block(tester, first, figures)
+    block = (first, first + SEGMENT_WORDS - 1)
+    return stuck_fault("waveform", candidates, block if len(candidates) == 1 else span, count=corrected,
+                       probes=probes)
+
+
+def check_waveform_addresses(tester, figures):
+    # Write every segment in increasing order, then chain the segments in the table
+    segments = ADDRESS_SEGMENTS
+    for start in segments:
+        tester.channel.write_waveform(start, pattern("A", WORD_SAMPLES * start, WORD_SAMPLES * SEGMENT_WORDS))
+    tester.channel.write_table({entry: Entry(start, WORD_SAMPLES * SEGMENT_WORDS,
+                                             successor=entry + 1 if entry + 1 < len(segments) else END)
+                                for entry, start in enumerate(segments)})
+
+    # Play them back in one capture
+    addresses = [start + offset for start in segments for offset in range(SEGMENT_WORDS)]
+    expected = [sample for address in addresses for sample in pattern("A", WORD_SAMPLES * address, WORD_SAMPLES)]
+    fault = compare_words("A", addresses, tester.capture(len(addresses)), expected)
+    tester.channel.write_table({entry: 0 for entry in range(len(segments))})
+    if fault is None:
+        figures["address_lines"] = ADDRESS_BITS
+    return fault
+
+
+def check_waveform_bits(tester, figures):
+    samples = [sample for data in BIT_PATTERN for sample in word_samples(data)]
+    for first in BIT_BLOCKS:
+        tester.channel.write_waveform(first, samples)
+        tester.channel.write_table({0: Entry(first, len(samples))})
+        before = tester.counts()
+        played = tester.capture(SEGMENT_WORDS)
+        rise = tester.rise(before)
+        fault = compare_words(None, list(range(first, first + SEGMENT_WORDS)), played, samples)
+        if fault is None and any(rise):
+            fault = count_fault(tester, first, SEGMENT_WORDS, rise, figures)
+        if fault:
+            return fault
+        figures["bit_words"] = figures.get("bit_words", 0) + SEGMENT_WORDS
+    return None
+
+
+def check_patterns(tester, words, figures):
+    figures["samples_checked"] = 0
     for kind in ("A", "B"):
-        samples = pattern(kind, 0, 4 * words)
+        samples = pattern(kind, 0, WORD_SAMPLES * words)
         tester.channel.write_waveform(0, samples)
         for first in range(0, words, CAPTURE_WORDS):
             count = min(CAPTURE_WORDS, words - first)
-            tester.channel.write_table({0: Entry(first, 4 * count)})
-            expected = samples[4 * first:4 * (first + count)]
-            compared, wrong = align(tester.play(min(ENTRIES, count + 64)), expected)
-            figures["samples_checked"] = figures.get("samples_checked", 0) + compared
-            if wrong is not None:
-                address = 4 * first + wrong
-                problems.append(f"pattern {kind} wrong at sample {address} (word {address // 4})")
-                break
-            if compared < len(expected):
-                problems.append(f"pattern {kind} words {first} to {first + count - 1}: only {compared} of "
-                                f"{len(expected)} samples captured")
-                break
-        corrected = tester.channel.read(reg.CHANNEL_CORRECTED_COUNT)
-        uncorrectable = tester.channel.read(reg.CHANNEL_UNCORRECTABLE_COUNT)
-        if corrected != figures["corrected_start"] or uncorrectable != figures["uncorrectable_start"]:
-            problems.append(f"pattern {kind} played with SECDED counts {corrected} corrected and "
-                            f"{uncorrectable} uncorrectable, from {figures['corrected_start']} and "
-                            f"{figures['uncorrectable_start']}")
-        if problems:
-            break
-    return problems
+            tester.channel.write_table({0: Entry(first, WORD_SAMPLES * count)})
+            expected = samples[WORD_SAMPLES * first:WORD_SAMPLES * (first + count)]
+            before = tester.counts()
+            played = tester.capture(count)
+            rise = tester.rise(before)
+            fault = compare_words(kind, list(range(first, first + count)), played, expected)
+            if fault is None and any(rise):
+                fault = count_fault(tester, first, count, rise, figures)
+            if fault:
+                return fault
+            figures["samples_checked"] += len(expected)
+    return None
 
 
-def table_entry(entry):
-    successor = entry + 1 if entry + 1 < reg.TABLE_DEPTH else END
-    return Entry(TABLE_STRIDE * entry, 64 + 4 * (entry % 4), successor=successor)
+def check_table_addresses(tester, figures):
+    # Write pattern A under the walk and the entries in increasing order
+    probes = TABLE_PROBES
+    last_word = probes[-1] + SEGMENT_WORDS
+    tester.channel.write_waveform(0, pattern("A", 0, WORD_SAMPLES * last_word))
+    tester.channel.write_table({entry: Entry(entry, WORD_SAMPLES * SEGMENT_WORDS,
+                                             successor=probes[position + 1] if position + 1 < len(probes) else END)
+                                for position, entry in enumerate(probes)})
+
+    # Play the walk and find the first segment that is not its entry's own
+    segment = WORD_SAMPLES * SEGMENT_WORDS
+    played = tester.capture(SEGMENT_WORDS * len(probes))
+    fault = None
+    for position, entry in enumerate(probes):
+        got = played[segment * position:segment * (position + 1)]
+        if got == pattern("A", WORD_SAMPLES * entry, segment):
+            continue
+        found = got[0] // WORD_SAMPLES if got and got[0] % WORD_SAMPLES == 0 else None
+        if found is not None and found < reg.TABLE_DEPTH and got == pattern("A", got[0], segment):
+            fault = dict(memory="table", kind="address", lines=address_lines(entry, found), at=entry, found=found)
+        else:
+            wrong = next((k for k, (a, b) in enumerate(zip(got, pattern("A", WORD_SAMPLES * entry, segment)))
+                          if a != b), len(got))
+            fault = dict(memory="table", kind="missing", entry=entry, sample=segment * position + wrong,
+                         found=got[wrong] if wrong < len(got) else IDLE)
+        break
+    tester.channel.write_table({entry: 0 for entry in probes})
+    if fault is None:
+        figures["table_address_lines"] = TABLE_ADDRESS_BITS
+    return fault
 
 
-def check_table(tester, figures):
-    entries = {entry: table_entry(entry) for entry in range(reg.TABLE_DEPTH)}
-    tester.channel.write_waveform(0, pattern("A", 0, 4 * (TABLE_STRIDE * reg.TABLE_DEPTH + 19)))
-    tester.channel.write_table(entries)
-    covered = set()
-    problems = []
-    for start in TABLE_STARTS:
-        tester.channel.write_table({0: Entry(0, 64, successor=start)})
-        order = [0] + list(range(start, reg.TABLE_DEPTH))
-        expected, ends = [], []
-        for entry in order:
-            item = entries[entry] if entry else Entry(0, 64)
-            expected += pattern("A", 4 * item.start_word, item.length)
-            ends.append((len(expected), entry))
-        compared, wrong = align(tester.play(), expected)
-        if wrong is not None:
-            entry = next(e for end, e in ends if end > wrong)
-            problems.append(f"table walk from entry {start}: sample {wrong} wrong, in entry {entry}")
-            break
-        covered |= {entry for end, entry in ends if end <= compared}
-    missing = [entry for entry in range(reg.TABLE_DEPTH) if entry not in covered]
-    figures["table_entries_checked"] = len(covered)
-    if missing and not problems:
-        problems.append(f"{len(missing)} table entries not reached by the captures, first {missing[0]}")
-    return problems
+def check_table_bits(tester, figures):
+    def probe(data, flip):
+        tester.channel.inject(flip, table=True)
+        tester.channel.write_table({0: data})
+        result = tester.channel.commit()
+        return result.reason == UNCORRECTABLE_REASON and result.entry == 0
+
+    # Keep the stuck bits that agree with every test
+    candidates = set(ALL_STUCK)
+    failed = []
+    for number, (data, flip) in enumerate(TABLE_TESTS, 1):
+        shown = exposed(codeword(data), flip)
+        if probe(data, flip):
+            failed.append(number)
+            candidates &= shown
+        else:
+            candidates -= shown
+    fault = None
+    if failed:
+        candidates, probes = find_stuck_bit(probe, candidates, flip=True)
+        figures["probes"] = figures.get("probes", 0) + probes
+        fault = stuck_fault("table", candidates, tests=failed, probes=probes)
+    else:
+        figures["table_tests"] = len(TABLE_TESTS)
+    tester.channel.write_table({0: 0})
+    return fault
 
 
 def check_inject(tester, figures):
     """One single-bit and one double-bit error, played once"""
-    samples = pattern("A", 0, 4 * INJECT_WORDS)
+    samples = pattern("A", 0, WORD_SAMPLES * INJECT_WORDS)
     tester.channel.write_waveform(0, samples)
     tester.channel.inject(SINGLE_BIT, wave=True)
     tester.channel.write_waveform(SINGLE_WORD, samples[4 * SINGLE_WORD:4 * SINGLE_WORD + 4])
     tester.channel.inject(DOUBLE_BITS[0], DOUBLE_BITS[1], wave=True)
     tester.channel.write_waveform(DOUBLE_WORD, samples[4 * DOUBLE_WORD:4 * DOUBLE_WORD + 4])
-    tester.channel.write_table({0: Entry(0, 4 * INJECT_WORDS)})
+    tester.channel.write_table({0: Entry(0, WORD_SAMPLES * INJECT_WORDS)})
 
-    corrected = tester.channel.read(reg.CHANNEL_CORRECTED_COUNT)
-    uncorrectable = tester.channel.read(reg.CHANNEL_UNCORRECTABLE_COUNT)
+    corrected, uncorrectable = tester.counts()
     tester.channel.clear_status()
-    played = tester.play(64)
+    played = tester.capture(INJECT_WORDS)
     status = tester.channel.read(reg.CHANNEL_STATUS)
-    corrected = tester.channel.read(reg.CHANNEL_CORRECTED_COUNT) - corrected
-    uncorrectable = tester.channel.read(reg.CHANNEL_UNCORRECTABLE_COUNT) - uncorrectable
+    after = tester.counts()
+    corrected, uncorrectable = after[0] - corrected, after[1] - uncorrectable
     figures.update(inject_corrected=corrected, inject_uncorrectable=uncorrectable,
                    inject_flagged=bool(status & reg.CHANNEL_STATUS_UNCORRECTABLE_MASK))
 
     # Compare all but the word with the double-bit error
     keep = [i for i in range(len(samples)) if i // 4 != DOUBLE_WORD]
     problems = []
-    try:
-        start = played.index(samples[0])
-        got = played[start:start + len(samples)]
-        if len(got) < len(samples) or any(got[i] != samples[i] for i in keep):
-            problems.append("samples around the injected words read back wrong")
-    except ValueError:
+    if played[:1] != samples[:1]:
         problems.append("injected segment not found in the window")
+    elif len(played) < len(samples) or any(played[i] != samples[i] for i in keep):
+        problems.append("samples around the injected words read back wrong")
     if corrected != 1:
         problems.append(f"single-bit error counted {corrected} times, expected 1")
     if uncorrectable != 1:
@@ -402,45 +813,56 @@ def check_inject(tester, figures):
     tester.channel.write_waveform(SINGLE_WORD, samples[4 * SINGLE_WORD:4 * SINGLE_WORD + 4])
     tester.channel.write_waveform(DOUBLE_WORD, samples[4 * DOUBLE_WORD:4 * DOUBLE_WORD + 4])
     tester.channel.clear_status()
-    return problems
+    return dict(memory="waveform", kind="inject", detail=problems) if problems else None
+
+
+def channel_line(index, figures):
+    return (f"  channel {index}: {figures['address_lines']} waveform and {figures['table_address_lines']} table "
+            f"address lines, {figures['bit_words']} bit-pattern words, {figures['table_tests']} table tests, "
+            f"{figures['samples_checked']} samples of patterns A and B, single-bit error counted "
+            f"{figures['inject_corrected']}, double-bit counted {figures['inject_uncorrectable']}")
 
 
 def check_memory(port, step, channels, words, say):
     running = enable_channels(port, range(reg.CHANNELS))
     failed = []
     for index in channels:
-        figures = {}
+        figures = {"probes": 0}
         step.figures[f"channel_{index}"] = figures
         if index not in running:
-            failed.append(f"channel {index} clock does not run")
-            continue
-        tester = ChannelTester(port, index)
-        figures["corrected_start"] = tester.channel.read(reg.CHANNEL_CORRECTED_COUNT)
-        figures["uncorrectable_start"] = tester.channel.read(reg.CHANNEL_UNCORRECTABLE_COUNT)
-        try:
-            tester.prepare()
-            problems = check_waveform(tester, words, figures)
-            problems = problems or check_table(tester, figures)
-            problems = problems or check_inject(tester, figures)
-            tester.channel.set_idle(0)
-        except Exception as error:
-            problems = [str(error)]
+            figures["fault"] = dict(memory="waveform", kind="error", detail="clock does not run")
+        else:
+            tester = ChannelTester(port, index)
+            figures["corrected_start"], figures["uncorrectable_start"] = tester.counts()
+            checks = (("waveform", check_waveform_addresses), ("waveform", check_waveform_bits),
+                      ("waveform", lambda tester, figures: check_patterns(tester, words, figures)),
+                      ("table", check_table_addresses), ("table", check_table_bits), ("waveform", check_inject))
+            memory = "waveform"
             try:
-                tester.channel.stop()
-            except Exception:
-                pass
+                tester.prepare()
+                for memory, check in checks:
+                    fault = check(tester, figures)
+                    if fault:
+                        figures["fault"] = fault
+                        break
+                tester.channel.set_idle(0)
+            except Exception as error:
+                figures["fault"] = dict(memory=memory, kind="error", detail=str(error))
+                try:
+                    tester.channel.stop()
+                except Exception:
+                    pass
+        fault = figures.get("fault")
+        if fault:
+            fault["text"] = fault_text(index, fault)
+            failed.append(fault["text"])
         if say:
-            injected = ("INJECT not reached" if "inject_corrected" not in figures else
-                        f"single-bit error counted {figures['inject_corrected']}, "
-                        f"double-bit counted {figures.get('inject_uncorrectable')}")
-            say(f"  channel {index}: {figures.get('samples_checked', 0)} samples, "
-                f"{figures.get('table_entries_checked', 0)} table entries, {injected}"
-                + (f": {problems[0]}" if problems else ""))
-        failed += [f"channel {index}: {problem}" for problem in problems]
+            say(f"  {fault['text']}" if fault else channel_line(index, figures))
     step.passed = not failed
     if not failed:
-        step.text = (f"channels {' '.join(map(str, channels))}: waveform words 0 to {words - 1} in patterns A and "
-                     f"B, {reg.TABLE_DEPTH} table entries, INJECT single and double")
+        step.text = (f"channels {' '.join(map(str, channels))}: address lines, data and check bits of the "
+                     f"waveform memory and the sequence table, waveform words 0 to {words - 1} in patterns A "
+                     f"and B, INJECT single and double")
     else:
         step.text = "; ".join(failed) + ", later checks of a failed channel not run"
 
