@@ -680,6 +680,7 @@ def check_waveform_addresses(tester, figures):
 
 def check_waveform_bits(tester, figures):
     samples = [sample for data in BIT_PATTERN for sample in word_samples(data)]
+    checked = 0
     for first in BIT_BLOCKS:
         tester.channel.write_waveform(first, samples)
         tester.channel.write_table({0: Entry(first, len(samples))})
@@ -691,12 +692,13 @@ def check_waveform_bits(tester, figures):
             fault = count_fault(tester, first, SEGMENT_WORDS, rise, figures)
         if fault:
             return fault
-        figures["bit_words"] = figures.get("bit_words", 0) + SEGMENT_WORDS
+        checked += SEGMENT_WORDS
+    figures["bit_words"] = checked
     return None
 
 
 def check_patterns(tester, words, figures):
-    figures["samples_checked"] = 0
+    checked = 0
     for kind in ("A", "B"):
         samples = pattern(kind, 0, WORD_SAMPLES * words)
         tester.channel.write_waveform(0, samples)
@@ -712,7 +714,8 @@ def check_patterns(tester, words, figures):
                 fault = count_fault(tester, first, count, rise, figures)
             if fault:
                 return fault
-            figures["samples_checked"] += len(expected)
+            checked += len(expected)
+    figures["samples_checked"] = checked
     return None
 
 
