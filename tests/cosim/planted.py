@@ -26,6 +26,35 @@ PLANTS = {
     "no_end_record": ("rtl/core/awg_channel_funnel.sv",
                       "event_valid <= control.boundary;",
                       "event_valid <= control.boundary && control.code != EventEnd;"),
+    # Take PLL A as unlocked while trigger pin 3 is high, so that the simulation can reset the core domain alone
+    "core_reset_on_pin_3": ("rtl/fpga/awg_top.sv",
+                            ".pll_a_lock,\n    .pll_b_lock,\n    .clk_core,",
+                            ".pll_a_lock(pll_a_lock && !trigger_pin[3]),\n    .pll_b_lock,\n    .clk_core,"),
+    # Stick check bit 6 (codeword bit 70) of the waveform memory at 0 in words 2048 to 4095, one data line
+    # of a block RAM of the upper half
+    "wave_check_bit_70_stuck_low": (
+        "rtl/core/awg_channel.sv",
+        "    .address(wave_address),\n    .write_data(write_codeword ^ memory_flip),",
+        "    .address(wave_address),\n"
+        "    .write_data((write_codeword ^ memory_flip) & ~{1'b0, wave_address[11], 70'd0}),"),
+    # Stick waveform address line 10 at 0, so that words 1024 to 2047 and 3072 to 4095 alias the words
+    # 1024 below them
+    "wave_address_line_10_stuck_low": ("rtl/core/awg_channel.sv",
+                                       "    .address(wave_address),\n",
+                                       "    .address(wave_address & ~12'd1024),\n"),
+    # Stick codeword bit 8 (start_word bit 3) of every sequence table entry at 1
+    "table_start_word_bit_3_stuck_high": (
+        "rtl/core/awg_channel.sv",
+        "    .address(table_address),\n    .write_data(write_codeword ^ memory_flip),",
+        "    .address(table_address),\n"
+        "    .write_data((write_codeword ^ memory_flip) | 72'd256),"),
+    # Stick codeword bit 20 (sample 1, bit 4) at 1 in waveform words 0 to 1,023, one column of the first
+    # 1,024-word block
+    "wave_bit_20_stuck": (
+        "rtl/core/awg_channel.sv",
+        "    .address(wave_address),\n    .write_data(write_codeword ^ memory_flip),",
+        "    .address(wave_address),\n"
+        "    .write_data((write_codeword ^ memory_flip) | {51'd0, wave_address < 12'd1024, 20'd0}),"),
 }
 
 
