@@ -193,18 +193,24 @@ and 2 (branch at end).
 Trace
 ~~~~~
 
-``TraceReader(port, origin=0)`` follows the host procedure of the trace
-ring. ``resynchronize()`` writes ``TRACE_REWIND``, reads ``TRACE_STATUS``,
-waits for the capture training and clears ``ring_reset`` after a ring
-reset, clears the read time-out bit, and keeps the records below the read
-pointer that an earlier pointer write made. ``drain()`` reads records until
-the write pointer stays at the host's position, and ``validate()`` accepts
-the records received so far by a status read that shows neither
-``ring_reset`` nor the read time-out, followed by a ``TRACE_READ_POINTER``
-write. Only accepted records reach ``records`` and ``events``.
-``start_capture()`` restarts the timestamp at 0, and ``dropped()`` reads
-the four ``TRACE_DROPPED`` counters, whose difference across a run gives
-the records dropped in it.
+``TraceReader(port, origin=0, eye_check=True, batch=EYE_BATCH,
+margin=EYE_MARGIN)`` follows the host procedure of the trace ring, and checks
+the read capture with a retrain before it acknowledges each batch of records
+(see Long captures). ``resynchronize()`` writes ``TRACE_REWIND``, reads
+``TRACE_STATUS``, waits for the capture training and clears ``ring_reset``
+after a ring reset, clears the read time-out bit, and keeps the records below
+the read pointer that an earlier pointer write made. ``drain()`` reads
+records until the write pointer stays at the host's position, and then checks
+and acknowledges the records still pending. ``validate(final=False)`` reads
+``TRACE_STATUS`` and, once neither ``ring_reset`` nor the read time-out is
+set, acknowledges the records received so far with a ``TRACE_READ_POINTER``
+write. With the eye check on, it holds them until they fill a batch or you
+give ``final=True``, and checks them before the write. With
+``eye_check=False`` every call acknowledges at once, as release 1.3 did.
+Only acknowledged records reach ``records`` and ``events``.
+``start_capture()`` restarts the timestamp at 0, and ``dropped()`` reads the
+four ``TRACE_DROPPED`` counters, whose difference across a run gives the
+records dropped in it.
 
 Each event is one line of the model's ``events.txt``.
 
@@ -331,8 +337,8 @@ start of the program starts a new simulation.
      - ``SYNC_STOP``
    * - ``wait TIME``
      - Lets time pass, for example ``20us``
-   * - ``drain OUT [--origin N] [--limit N] [--retrain-interval TIME]``
-     - Drains the ring into an event list and prints the drops since ``run`` and those of its read capture retrains. It stops when the write pointer has stayed at the host's position for two checks 20 us apart, so stop a sequence that never ends first or give ``--limit``
+   * - ``drain OUT [--origin N] [--limit N] [--batch N] [--no-eye-check]``
+     - Drains the ring into an event list and prints the drops since ``run``, those of its read capture retrains and its eye checks (see Long captures). It stops when the write pointer has stayed at the host's position for two checks 20 us apart, so stop a sequence that never ends first or give ``--limit``
    * - ``window [-c C] [--depth P] [--on-event] [--out FILE]``
      - Captures and reads a window
    * - ``retrain``
@@ -558,63 +564,220 @@ Long captures
 
 The read capture training centres the DQ delay in the data eye, and the
 HyperRAM timing budget keeps an allowance M of 0.35 ns from the centre to
-each edge of the run. Of that allowance, 0.20 ns covers the drift of the
-clock insertion delay and of the delay cells after a training, and the rest
-is duty-cycle distortion and jitter, which do not grow with time. A drain
-that runs for hours must therefore retrain before the drift has used up the
-0.20 ns. The drift rate is an assumed figure: 20 ps per minute, from about
-10 ps per degree over the capture path and a board that warms by up to 2
-degrees per minute after power-up. The drift then uses its 0.20 ns in
-0.20 ns / 0.02 ns per minute = 10 minutes, and the library retrains at half
-that, every 300 s, so a drift twice as fast as assumed is still covered.
+each edge of the passing run. Of that allowance, 0.20 ns covers the drift of
+the clock insertion delay and of the delay cells after a training, and
+0.15 ns covers duty-cycle distortion and jitter, which do not grow with time.
+A record that is read after the eye has drifted away from the setting in use
+arrives wrong, with nothing to mark it. ``TraceReader`` therefore checks the
+eye for every batch of records before it acknowledges the batch, and the
+check is a retrain. A retrain accepted below a full ring drops no record at
+any legal record rate, as the pause and drop tables of the trace chapter of
+the specification show.
 
-``TraceReader`` keeps the capture trained by itself. It runs the retrain
-procedure (``retrain``) before its first trace read after it was made or
-after ``recover_after_unplug`` reconnected it, and again before the first
-trace read that comes ``retrain_interval`` seconds or more after the last
-retrain. Time is counted on the transport's clock, so in a simulation it is
-simulated time. A retrain that fails has disabled capture, as the retrain
-procedure requires, and the trace read raises ``TrainingFailed``.
+The reader keeps the DQ delay setting s at which the ring reads
+(``reader.setting``). It is the setting field of ``HRAM_CAPTURE`` after the
+last training that passed, taken from the reader's own retrains or, after a
+ring reset, from the first training that the resynchronization waits for.
+The reader retrains once before its first trace read after it is made or
+after ``recover_after_unplug`` reconnected it, so s is known before any
+record is read. The ``run`` command makes that retrain before it starts
+capture.
 
-A retrain stops the ring's writes for about 60 us, so at the worst record
-rate it drops records, which are counted. The ``run`` command therefore
-calls ``reader.keep_trained()`` after it resynchronizes the ring and before
-it starts capture, so that the first retrain falls while nothing is
-written. A program that starts capture itself and reads while the channels
-play should do the same. Without it, a drain of 120,000 cycles at the worst
-rate dropped 36 to 38 records per channel in its first retrain.
+Records read from the upload FIFO are held as the pending batch. When the
+batch reaches B records, or when a drain ends with records pending, the
+reader runs the retrain procedure before the ``TRACE_READ_POINTER`` write of
+the batch and reads the first and last settings of the new passing run. It
+keeps the batch only if first + m <= s <= last - m, with the margin m. It
+then acknowledges the batch by the ring procedure, in which a ring reset or
+a read time-out still leads to a resynchronization. Otherwise it discards
+the batch, writes ``TRACE_REWIND`` through a resynchronization, which also
+empties the upload FIFO of the records that the ring read ahead at s, and
+reads the same records again. In both cases the setting s' of the check's
+training becomes the setting of the records read after it, and the next
+check judges them. A retrain that you start with ``retrain(reader)`` while
+records are pending judges them in the same way. A check waits until 40 us
+have passed since the reader's last retrain, because the trace chapter
+allows a second retrain at the worst record rate only once the backlog of
+the first has fallen (33.8 us after ``ready``).
+
+A passing check covers every record that the ring read from the memory
+before the check's retrain, including the records still in the upload FIFO
+that belong to the next batch. This rests on one assumption. Between two
+trainings the edges of the eye must move monotonically, as drift does, and
+not wander back and forth. Each edge then lay between its positions at the two
+trainings at every read in between. s had the centre's margin at the first
+training and at least m at the check, so it had at least the smaller of the
+two at every read. An eye that moves out and back within one batch is not
+caught.
+
+Margin and batch length
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A record read at s is inside the budget when s keeps the share of M that is
+not drift, 0.15 ns, from each edge of the eye. With a DQ delay step of 25 ps
+*(assumed)* that is 6 steps, which the sweep's grid of 4 steps rounds up to
+m = 8 steps (0.20 ns, ``EYE_MARGIN``). The first and last settings lie on
+that grid, inside the true edges, so the margin is never overstated. Note
+that at the short end of the step's assumed range, 17.5 ps, 8 steps are
+0.14 ns, 0.01 ns short of that share.
+
+Under the assumption above the rule holds at any batch length, so B only
+sets the cost. A check is a retrain, which pauses the ring for 56.2 to
+69.8 us and stops the upload for up to 143 us, and about a dozen register
+frames. B = 262,144 records (2^18, ``EYE_BATCH``, one eighth of the ring)
+takes 26.2 ms to upload at the assumed 40 MB/s. At a register round trip of
+125 us *(assumed, one USB microframe)* a check then costs about 1.7 ms, or
+6% of the upload time, and the pending batch and the records that arrive
+during one check, 31,000 at the worst legal rate, stay far below the ring's
+2,097,152 records. At the assumed drift of 20 ps per minute (about 10 ps per
+degree over the capture path and a board that warms by up to 2 degrees per
+minute after power-up) the eye moves about 9 fs during one batch, so the
+assumption concerns a span of milliseconds.
+
+Release 1.3 retrained every 300 s instead (``retrain_interval`` and the
+program's ``--retrain-interval``), half the time in which the assumed drift
+uses up its 0.20 ns. That interval rested on the assumed drift rate, and a
+record read between two retrains was never checked. The eye check replaces
+it. Every batch is checked, so the interval retrain and both options are
+gone, and only the retrain before the first read stays.
+
+Full ring and failed checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On a full ring the check's ``HRAM_RETRAIN`` write is refused for lack of
+room (fewer than 16 free slots), and the ring sets its retrain-wanted flag.
+The reader then acknowledges exactly the first 16 records of the pending
+batch with a ``TRACE_READ_POINTER`` write, which frees the room that the flag
+keeps, and writes ``HRAM_RETRAIN`` again. Those 16 records are released
+without a check. They are counted in ``reader.unchecked``, and their indices
+in ``reader.records`` are kept in ``reader.unchecked_ranges``. Nothing else
+is released unchecked, and this happens only on a full ring, where records
+are being dropped and counted anyway. The retrain procedure makes room in
+the same way whenever the reader checks the eye, also for a retrain that
+you start yourself, because a drain would start a check inside the retrain.
+
+A check whose retrain fails has disabled capture, as the retrain procedure
+requires. The reader raises ``TrainingFailed``, keeps the batch
+unacknowledged, and refuses to read or retrain by itself until a retrain
+passes (``retrain``) or a ``clk_hram`` reset has trained the capture. You
+can turn the check off with ``TraceReader(..., eye_check=False)`` or the
+program's ``--no-eye-check``, for tests and debugging. Records are then
+acknowledged without a check, as in release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Library
      - Meaning
-   * - ``TraceReader(port, origin=0, retrain_interval=300.0)``
-     - Seconds between retrains, ``None`` for no automatic retrain
+   * - ``TraceReader(port, origin=0, eye_check=True, batch=EYE_BATCH, margin=EYE_MARGIN)``
+     - Check every batch of ``batch`` records (262,144) with a margin of ``margin`` steps (8)
+   * - ``reader.validate(final=True)``
+     - Check and acknowledge the pending records now
+   * - ``reader.setting``
+     - The setting s at which the ring reads, ``None`` until known
+   * - ``reader.checks``
+     - Checks made, each a retrain that judged pending records
+   * - ``reader.rereads``, ``reader.reread_records``
+     - Batches read again, and the records discarded to be read again
+   * - ``reader.unchecked``, ``reader.unchecked_ranges``
+     - Records released without a check, and their indices in ``reader.records`` as ``range`` objects
    * - ``reader.retrains``
-     - The ``Retrain`` result of every retrain, in order
+     - The ``Retrain`` result of every retrain of the reader, the first and the checks, in order
    * - ``reader.retrain_dropped(first=0)``
      - Records that each channel dropped in the retrains from index ``first`` on, the sum of their ``dropped`` lists
    * - ``reader.retrain_due``
      - Set by a reconnection, cleared by a retrain that passed
 
-The program's ``drain`` takes ``--retrain-interval TIME`` and prints the
-retrains of the drain and the records they dropped:
+The program's ``drain`` takes ``--batch N`` and ``--no-eye-check`` for that
+drain alone. It prints the retrains of the drain with the records they
+dropped, and its checks:
 
 .. code-block:: text
 
-   read capture retrains 2, records dropped in them, channels 0 to 3: 0 0 0 0
+   read capture retrains 1, records dropped in them, channels 0 to 3: 0 0 0 0
+   eye checks 1, batches read again 0 (0 records), records released without a check 0
 
-A co-simulation can use a short interval, such as 250 us, together with
-``SimulationTransport.move_eye`` to move the HyperRAM model's eye between
-retrains. One drain of 4,000 records from a channel that repeats a 64-sample
-segment was run so on the simulation, with the interval at 250 us and the
-eye moved after each retrain to 0.2, 0.4, 0.2, 0.0 and 0.2 ns. It retrained
-six times, at settings 12, 8, 4, 8, 12 and 8 (passing runs 0 to 28, 0 to 20
-and 0 to 12 for the three positions), dropped no record, saw no read
-time-out, and every one of its 4,195 events was the channel's loop boundary
-16 cycles after the one before. That run is not one of the co-simulation
-tests.
+These lines come from the first ``drain`` of the session above, run again
+through the program on commit ``3c6cc79`` with this reader in the tree. The
+``run`` before it trained the capture to setting 68 (passing run 44 to 96),
+and the drain's one retrain was its check.
+
+Runs in the simulation
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trace drain rate step of the release (``tests/cosim/drain_rate.py
+--cycles 120000``) reads the ring while all four channels play at the worst
+legal record rate, checks the eye once in the middle of play, which retrains
+at that rate, and drains the rest with a final check. It was run on commit
+``3c6cc79`` with this reader in the tree. Against the release 1.3 run
+(commit ``3b36579``, no check), the rate while playing fell by 4 to 6%,
+which is the 0.13 to 0.17 ms that the one check in play took out of 3.0 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bridge upload
+     - Records
+     - Rate while playing, 1.3
+     - Rate while playing
+     - Checks
+     - Batches read again
+     - ``TRACE_DROPPED``
+     - Equal to the model
+   * - One byte per 60 MHz clock
+     - 56,696
+     - 57.96 MB/s
+     - 54.63 MB/s
+     - 2, 1 in play
+     - 0
+     - 0 0 0 0
+     - Yes
+   * - 40 MB/s
+     - 56,792
+     - 39.02 MB/s
+     - 37.30 MB/s
+     - 2, 1 in play
+     - 0
+     - 0 0 0 0
+     - Yes
+
+A drain with moving eye was run once on the same tree with a script outside
+the repository. The four channels played for 20,000 cycles at the worst
+legal rate through the full bus, with B = 4,096, and the eye was moved with
+``SimulationTransport.move_eye`` to +0.3, +0.6 and +0.85 ns after every
+1,000 records received, while the ring went on reading at setting 68. The
+last move leaves 68 outside the eye (passing run 8 to 60).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eye check
+     - Records
+     - Checks
+     - Batches read again
+     - Settings of the retrains
+     - ``TRACE_DROPPED``
+     - Records unequal to the model
+   * - On
+     - 9,584
+     - 4
+     - 1 (4,096 records)
+     - 68, 32, 32, 32, 32
+     - 0 0 0 0
+     - 0
+   * - Off
+     - 9,464
+     - 0
+     - 0
+     - 68
+     - 0 0 0 0
+     - 5,328, from record 4,096 on
+
+With the check on, the check after the last move found the passing run 8 to
+60 and read the batch again at setting 32, and every record and event
+equalled the model's. With it off, the records read after the last move were
+wrong (record 4,096 read as ``0xfbfffd21``, the model's ``0x040002de``), and
+5,321 events differed. That run is not one of the co-simulation tests.
 
 Firmware
 --------

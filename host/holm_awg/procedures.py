@@ -97,7 +97,7 @@ def retrain_capture(reader, attempts=RETRAIN_ATTEMPTS, drains=4, restart=True):
     Clear restart when you know that capture was off before the retrain,
     because step 4 cannot tell that from a core reset during it.
     """
-    # Keep the reader's own retrain out of the ring reads below
+    # Keep the reader's own retrain and eye check out of the ring reads below
     outer = getattr(reader, "retraining", False)
     reader.retraining = True
     try:
@@ -107,6 +107,7 @@ def retrain_capture(reader, attempts=RETRAIN_ATTEMPTS, drains=4, restart=True):
     if result.passed:
         reader.retrain_due = False
         reader.last_retrain = reader.now()
+        reader.retrained(result)
     return result
 
 
@@ -146,7 +147,7 @@ def run_retrain(reader, attempts, drains, restart):
             if not drains:
                 raise TraceError("HRAM_RETRAIN refused although the ring was read to free its slots")
             drains -= 1
-            reader.drain()
+            make_room(reader)
 
         # Step 3: wait for the result and look for a clk_hram reset in between
         result.capture = wait_training_end(port)
@@ -176,6 +177,20 @@ def run_retrain(reader, attempts, drains, restart):
 
     # Step 5: three failed retrains stop capture
     return give_up()
+
+
+def make_room(reader):
+    """Free the slots of a refused HRAM_RETRAIN
+
+    A reader that checks the eye holds its records until a retrain has
+    judged them, so a drain would free nothing and would start a check
+    inside this retrain. It acknowledges the 16 records that the retrain
+    needs instead, counted as released without a check.
+    """
+    if getattr(reader, "eye_check", False):
+        reader.release_unchecked()
+    else:
+        reader.drain()
 
 
 def dropped_since(reader, before):

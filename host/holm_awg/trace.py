@@ -14,8 +14,19 @@ TRAINING_LIMIT = 2e-3
 RESYNC_LIMIT = 16
 QUIET = 20e-6
 
-# Interval between read capture retrains of a long drain, derived in the user guide
-RETRAIN_INTERVAL = 300.0
+# Records checked by one retrain, and the margin in DQ delay steps, both derived in the user guide
+EYE_BATCH = 1 << 18
+EYE_MARGIN = 8
+
+# Records acknowledged without a check to free the slots that a refused retrain needs
+RETRAIN_ROOM = 16
+
+# Seconds from a passed retrain to the next, by when the record FIFO's backlog of the first is down to what the
+# second can hold at the worst record rate (33.8 us after ready)
+RETRAIN_GAP = 40e-6
+
+# Checks in a row that may send their batch back before the eye is taken to wander
+REREAD_LIMIT = 8
 
 
 class TraceError(Exception):
@@ -37,11 +48,17 @@ class TraceReader:
     neither ring_reset nor the read time-out followed by an accepted
     TRACE_READ_POINTER write. position is the ring position of the next
     record to validate, which is the read pointer as far as the host knows.
+    With eye_check set, the pending records are acknowledged only in
+    batches of batch records, each after a retrain whose passing run holds
+    setting, the DQ delay they were read at, with margin steps on each side.
     """
 
-    def __init__(self, port, origin=0, retrain_interval=RETRAIN_INTERVAL):
+    def __init__(self, port, origin=0, eye_check=True, batch=EYE_BATCH, margin=EYE_MARGIN):
         self.port = port
-        self.retrain_interval = retrain_interval
+        self.eye_check = eye_check
+        self.batch = batch
+        self.margin = margin
+        self.setting = None
         self.retrain_due = True
         self.last_retrain = None
         self.retrains = []
@@ -55,6 +72,13 @@ class TraceReader:
         self.read_timeouts = 0
         self.resyncs = 0
         self.discarded = 0
+        self.checks = 0
+        self.rereads = 0
+        self.reread_records = 0
+        self.unchecked = 0
+        self.unchecked_ranges = []
+        self.rereads_in_row = 0
+        self.training_failed = False
 
     # Registers
 
@@ -100,6 +124,9 @@ class TraceReader:
     def stop_capture(self):
         self.port.write_word(reg.TRACE_CONTROL, 0)
 
+    def capturing(self):
+        return bool(self.port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK)
+
     def dropped(self):
         """TRACE_DROPPED of every channel, 32-bit wrapping counts"""
         return self.port.read(reg.TRACE_DROPPED, reg.TRACE_DROPPED_LENGTH)
@@ -119,6 +146,20 @@ class TraceReader:
         self.discarded += len(self.pending)
         self.pending = []
 
+    def reached(self):
+        """Ring position after the last record received"""
+        return (self.position + len(self.pending)) % POSITIONS
+
+    def receive(self, count):
+        """One trace read frame into the pending records; None when the frame was lost and the ring resynchronized"""
+        try:
+            records = self.port.read_trace(count)
+        except LinkError:
+            self.resynchronize()
+            return None
+        self.pending += records
+        return len(records)
+
     def resynchronize(self):
         """Step 1: rewind, clear ring_reset and the read time-out, and find the read pointer"""
         self.resyncs += 1
@@ -134,7 +175,8 @@ class TraceReader:
                 self.discard()
                 self.decoder.ring_reset()
                 self.position = None
-                self.wait_training()
+                self.setting = self.wait_training()["setting"]
+                self.training_failed = False
                 self.port.write_word(reg.TRACE_STATUS_CLEAR, reg.TRACE_STATUS_CLEAR_RING_RESET_MASK, check=False)
                 continue
             if status["read_timeout"]:
@@ -156,30 +198,33 @@ class TraceReader:
             return pointer
         raise TraceError(f"ring not resynchronized after {RESYNC_LIMIT} attempts")
 
-    # Read capture retrains of a long capture
+    # Read capture retrains
 
     def keep_trained(self):
-        """Retrain before the first trace read after power-up or a reconnection, and then at the interval
+        """Retrain before the first trace read after power-up or a reconnection
 
         A retrain that fails has disabled capture, so TrainingFailed stops
         the caller from reading the ring again.
         """
-        if self.retraining or self.retrain_interval is None:
+        if self.retraining or not self.retrain_due:
             return None
-        due = self.retrain_due or self.last_retrain is None
-        if not due and self.now() - self.last_retrain < self.retrain_interval:
-            return None
+        return self.retrain()
+
+    def retrain(self):
+        """The retrain procedure, leaving a capture that the user stopped stopped"""
         from .procedures import retrain_capture
 
-        # Leave a capture that the user stopped stopped
-        capturing = self.port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
-        result = retrain_capture(self, restart=bool(capturing))
+        result = retrain_capture(self, restart=self.capturing())
         self.retrains.append(result)
-        self.retrain_due = False
-        self.last_retrain = self.now()
         if not result.passed:
+            self.training_failed = True
             raise TrainingFailed(self.port.read_word(reg.HRAM_CAPTURE, check=False))
         return result
+
+    def stop_if_failed(self):
+        """Refuse to read or retrain by itself after its own retrain failed, as the retrain procedure asks"""
+        if self.training_failed:
+            raise TrainingFailed(self.port.read_word(reg.HRAM_CAPTURE, check=False))
 
     def retrain_dropped(self, first=0):
         """Records that each channel dropped in the retrains from index first on"""
@@ -188,27 +233,121 @@ class TraceReader:
             totals = [total + count for total, count in zip(totals, result.dropped)]
         return totals
 
+    def holds(self, setting, capture):
+        """True when setting lies inside the passing run of capture with the margin on each side"""
+        if setting is None:
+            return False
+        return capture["first_setting"] + self.margin <= setting <= capture["last_setting"] - self.margin
+
+    def retrained(self, result):
+        """Take the setting of a retrain that passed, and judge the records read before it
+
+        Called by the retrain procedure, inside a check or not. Pending
+        records were read at the old setting, so they are kept only if the
+        new passing run holds it with the margin, and are read again at the
+        new setting otherwise. Returns False when they are read again.
+        """
+        old, self.setting = self.setting, result.capture["setting"]
+        self.training_failed = False
+        if result.ring_reset or not self.pending or not self.eye_check:
+            return True
+        self.checks += 1
+        if self.holds(old, result.capture):
+            self.rereads_in_row = 0
+            return True
+
+        # Rewind to the read pointer, which also drops what the ring read ahead at the old setting
+        self.rereads += 1
+        self.rereads_in_row += 1
+        self.reread_records += len(self.pending)
+        self.pending = []
+        self.resynchronize()
+        if self.rereads_in_row > REREAD_LIMIT:
+            raise TraceError(f"{self.rereads_in_row} eye checks in a row found setting {old} within {self.margin} "
+                             f"steps of an edge, so the eye does not hold still between retrains")
+        return False
+
+    def check_eye(self):
+        """Retrain and keep the pending records if their setting held; False when they are gone"""
+        self.stop_if_failed()
+        rereads, resyncs = self.rereads, self.resyncs
+
+        # Let the backlog of a retrain just made drain before the next
+        if self.last_retrain is not None:
+            rest = self.last_retrain + RETRAIN_GAP - self.now()
+            if rest > 0:
+                self.wait(rest)
+        self.retrain()
+        return bool(self.pending) and self.rereads == rereads and self.resyncs == resyncs
+
+    def release_unchecked(self, count=RETRAIN_ROOM):
+        """Acknowledge the first count pending records without a check, to free the slots of a refused retrain
+
+        The retrain-wanted flag keeps the freed slots for the next
+        HRAM_RETRAIN write. The records are counted in unchecked and their
+        indices in records are kept in unchecked_ranges.
+        """
+        for _ in range(RESYNC_LIMIT * 16):
+            if len(self.pending) >= count:
+                break
+            if not self.receive(count - len(self.pending)):
+                self.wait(POLL)
+        else:
+            raise TraceError(f"the ring is full, but the upload gave fewer than {count} records")
+
+        # Validate them as any batch, and count those that a lost pointer response still made
+        first = len(self.records)
+        status = self.read_status()
+        if status["ring_reset"] or status["read_timeout"]:
+            self.resynchronize()
+        else:
+            after = (self.position + count) % POSITIONS
+            try:
+                accepted = self.port.write_word(reg.TRACE_READ_POINTER, after, check=False)
+            except LinkError:
+                accepted = False
+            if accepted:
+                self.accept(self.pending[:count])
+                self.pending = self.pending[count:]
+            else:
+                self.resynchronize()
+        if len(self.records) > first:
+            self.unchecked += len(self.records) - first
+            self.unchecked_ranges.append(range(first, len(self.records)))
+
     def read_records(self, count=255):
         """Step 2: one trace read frame; return the number of records received"""
+        self.stop_if_failed()
         self.keep_trained()
         if self.position is None:
             self.resynchronize()
-        try:
-            records = self.port.read_trace(count)
-        except LinkError:
-            self.resynchronize()
-            return 0
-        self.pending += records
-        return len(records)
+        if self.eye_check and self.setting is None:
+            self.setting = self.wait_training()["setting"]
 
-    def validate(self):
-        """Steps 3 and 4: check the status, then acknowledge with TRACE_READ_POINTER"""
+        # End the frame at the batch length, so that every check covers exactly one batch
+        if self.eye_check and 0 < self.batch - len(self.pending) < count:
+            count = self.batch - len(self.pending)
+        return self.receive(count) or 0
+
+    def validate(self, final=False):
+        """Steps 3 and 4: check the status, then acknowledge with TRACE_READ_POINTER
+
+        With eye_check set, the records stay pending until they fill a batch
+        or final is given, and are then checked before the write. Inside a
+        retrain they always stay pending. Returns False when the records
+        were discarded, to be read again.
+        """
         if not self.pending:
             return True
         status = self.read_status()
         if status["ring_reset"] or status["read_timeout"]:
             self.resynchronize()
             return False
+        if self.eye_check:
+            if self.retraining or len(self.pending) < self.batch and not final:
+                return True
+            if not self.check_eye():
+                return False
         after = (self.position + len(self.pending)) % POSITIONS
         try:
             accepted = self.port.write_word(reg.TRACE_READ_POINTER, after, check=False)
@@ -225,34 +364,43 @@ class TraceReader:
         """Read until the write pointer stays at the host's position, or limit records
 
         Returns the validated events. patience bounds the checks that find
-        new records in the ring but none in the upload FIFO.
+        new records in the ring but none in the upload FIFO. A drain ends
+        only once its last records are acknowledged, so a batch that its
+        final check sends back is read again first.
         """
         if self.position is None:
             self.resynchronize()
         start = len(self.records)
         idle = 0
         stalls = 0
-        while limit is None or len(self.records) - start < limit:
-            if self.read_records():
-                idle = 0
-                if len(self.pending) >= BATCH:
-                    self.validate()
-                continue
-            self.validate()
-            status = self.read_status()
-            if status["ring_reset"] or status["read_timeout"]:
-                self.resynchronize()
-                continue
-            if self.write_pointer() == self.position:
+        while True:
+            if limit is None or len(self.records) + len(self.pending) - start < limit:
+                if self.read_records():
+                    idle = 0
+                    if len(self.pending) >= (self.batch if self.eye_check else BATCH):
+                        self.validate()
+                    continue
+
+                # A held batch has just had its status read
+                self.validate()
+                if not self.pending:
+                    status = self.read_status()
+                    if status["ring_reset"] or status["read_timeout"]:
+                        self.resynchronize()
+                        continue
+                if self.write_pointer() != self.reached():
+                    idle = 0
+                    stalls += 1
+                    if stalls > patience:
+                        raise TraceError(f"ring holds records at {self.write_pointer()} that the upload does "
+                                         f"not give from {self.reached()}")
+                    self.wait(quiet)
+                    continue
                 idle += 1
-                if idle >= idle_checks:
-                    break
-            else:
-                idle = 0
-                stalls += 1
-                if stalls > patience:
-                    raise TraceError(f"ring holds records at {self.write_pointer()} that the upload does not "
-                                     f"give from {self.position}")
-            self.wait(quiet)
-        self.validate()
+                if idle < idle_checks:
+                    self.wait(quiet)
+                    continue
+            if self.validate(final=True):
+                break
+            idle = 0
         return self.events

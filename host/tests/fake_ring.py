@@ -11,9 +11,17 @@ HRAM_CAPTURE = 0x800016
 HRAM_RETRAIN = 0x80001C
 POSITIONS = 1 << 22
 
+# Training that passed with settings 44 to 96, centre 68, as the simulated board gives
+PASSING = 0x40602C44
+
 
 class FakeRing(FakeBridge):
-    """Ring pointers, ring_reset, the read time-out and training as the trace ring rules give them"""
+    """Ring pointers, ring_reset, the read time-out and training as the trace ring rules give them
+
+    While outside is set, the eye has moved past the setting in use and
+    every uploaded record comes back inverted, as the simulation's memory
+    model returns it. An accepted retrain clears it.
+    """
 
     def __init__(self, records=(), trained_after=2):
         super().__init__()
@@ -24,7 +32,7 @@ class FakeRing(FakeBridge):
         self.ring_reset = True
         self.read_timeout = False
         self.training_polls = trained_after
-        self.training_result = 0x40000000
+        self.training_result = PASSING
         self.trainings = 0
         self.retrains = []
         self.retrain_results = []
@@ -34,6 +42,7 @@ class FakeRing(FakeBridge):
         self.lose_pointer_responses = 0
         self.full = False
         self.ignore_retrain = False
+        self.outside = False
 
     @property
     def write_pointer(self):
@@ -94,8 +103,9 @@ class FakeRing(FakeBridge):
                 return True
             counted = (value >> 26 & 15) == self.trainings
             if value & 1 and counted and self.training_polls <= 0 and not self.ignore_retrain:
-                self.training_result = self.retrain_results.pop(0) if self.retrain_results else 0x40000000
+                self.training_result = self.retrain_results.pop(0) if self.retrain_results else PASSING
                 self.training_polls = 2
+                self.outside = False
             return False
         return super().write(address, value)
 
@@ -110,6 +120,8 @@ class FakeRing(FakeBridge):
                     self.timeout_at = None
                     self.read_timeout = True
                     self.trace.append(0xFFFFFFFF)
+                elif self.outside:
+                    self.trace.append(self.ring[self.upload - self.base] ^ 0xFFFFFFFF)
                 else:
                     self.trace.append(self.ring[self.upload - self.base])
                 self.upload += 1

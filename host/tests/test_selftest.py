@@ -55,39 +55,20 @@ def test_selftest_stops_at_a_failed_link():
     assert report.lines()[-1] == "self-test FAILED at step link, not run: " + ", ".join(STEPS[1:])
 
 
-class Clock:
-    def __init__(self):
-        self.time = 0.0
-
-    def __call__(self):
-        return self.time
-
-
-def clocked_reader(ring, interval):
-    reader = TraceReader(HostPort(ring), retrain_interval=interval)
-    reader.now = Clock()
-    return reader
-
-
-def test_drain_retrains_first_and_at_the_interval():
+def test_drain_retrains_before_its_first_read_only():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
-    reader = clocked_reader(ring, 10.0)
+    reader = TraceReader(HostPort(ring), eye_check=False)
     reader.drain()
     assert len(reader.retrains) == 1 and len(ring.retrains) == 1
     ring.add([0x00000006] * 4)
-    reader.now.time = 9.0
     reader.drain()
-    assert len(reader.retrains) == 1
-    ring.add([0x00000007] * 4)
-    reader.now.time = 10.5
-    reader.drain()
-    assert len(reader.retrains) == 2 and reader.records == ring.ring
+    assert len(reader.retrains) == 1 and reader.records == ring.ring
     assert reader.retrain_dropped() == [0, 0, 0, 0]
 
 
 def test_reconnection_makes_a_retrain_due():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
-    reader = clocked_reader(ring, 100.0)
+    reader = TraceReader(HostPort(ring), eye_check=False)
     reader.drain()
     ring.registers.update({0x800000: reg.SHELL_ID_RESET})
     recover_after_unplug(reader.port, reader)
@@ -97,26 +78,26 @@ def test_reconnection_makes_a_retrain_due():
     assert len(reader.retrains) == 2 and not reader.retrain_due
 
 
-def test_failed_interval_retrain_stops_the_drain():
+def test_failed_check_retrain_stops_the_drain():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
-    reader = clocked_reader(ring, 10.0)
+    reader = TraceReader(HostPort(ring))
     reader.drain()
     ring.retrain_results = [0x80000000] * 3
-    reader.now.time = 20.0
+    ring.add([0x00000006] * 4)
     with pytest.raises(TrainingFailed):
         reader.drain()
     assert not reader.retrains[-1].passed and ring.registers.get(reg.TRACE_CONTROL, 0) == 0
+    assert reader.records == ring.ring[:8]
 
 
-def test_interval_retrain_leaves_a_stopped_capture_stopped():
+def test_check_retrain_leaves_a_stopped_capture_stopped():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
-    reader = clocked_reader(ring, 10.0)
+    reader = TraceReader(HostPort(ring))
     reader.start_capture()
     reader.drain()
     assert ring.registers[reg.TRACE_CONTROL] == 1
     reader.stop_capture()
-    reader.now.time = 20.0
     ring.add([0x00000006] * 4)
     reader.drain()
-    assert len(reader.retrains) == 2 and not reader.retrains[-1].capture_restarted
+    assert len(reader.retrains) == 3 and not reader.retrains[-1].capture_restarted
     assert ring.registers[reg.TRACE_CONTROL] == 0

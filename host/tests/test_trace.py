@@ -68,7 +68,7 @@ def test_lost_pointer_write_response_keeps_its_records():
     reader.resynchronize()
     reader.read_records()
     ring.lose_pointer_responses = 3
-    assert reader.validate() is False
+    assert reader.validate(final=True) is False
     assert ring.pointer_writes[:1] == [255]
     assert reader.records == records[:255] and reader.discarded == 0
     assert reader.drain() == events
@@ -90,7 +90,7 @@ def test_ring_reset_mid_drain():
     reader = reader_for(ring)
     reader.resynchronize()
     reader.read_records()
-    reader.validate()
+    reader.validate(final=True)
     ring.reset_at = 255
     reader.drain()
     assert reader.ring_resets == 2

@@ -1,6 +1,8 @@
-"""Long drain with read capture retrains and a moving data eye"""
+"""Long drain with eye checks while the data eye moves"""
 
+import math
 import os
+import re
 import subprocess
 import sys
 
@@ -8,105 +10,62 @@ import pytest
 
 from holm_awg import registers as reg
 from holm_awg.simulation import SimulationTransport
-from holm_awg.trace import BATCH
+from holm_awg.trace import EYE_MARGIN
 
 import expected as ex
-from scenario import BUILD_RUNS, ROOT, Playback, say
+from scenario import BUILD_RUNS, CASES, ROOT, Playback, say
 
-sys.path.insert(0, str(ROOT / "tb"))
-from trace_check import derive, drop_list, first_difference  # noqa: E402
-
-sys.path.insert(0, str(ROOT / "model"))
-from awg.sequencer import Event  # noqa: E402
-
-# Pin 0 edges every 17 cycles, the worst legal record rate, which fills the 1,024-record FIFO in 54 us, less
-# than a retrain takes, so every retrain drops records
+# Pin 0 edges every 17 cycles, the worst legal record rate
 PERIOD = 17
 FIRST = 20
-
-# The eye starts 0.5 ns early (passing run 0 to 48, setting 24) and moves to 0.15 ns (run 0 to 20, setting 8)
-# and then to 0.55 ns (run 0 to 4, setting 0), each time past the setting in use
-START_SHIFT = -0.5
-SHIFTS = (0.15, 0.55)
-
-# Retrain interval of the reader, and the time between eye moves
-INTERVAL = 150e-6
-
-# Cycles of play: the first retrain, two intervals and reads after the last retrain
 CYCLES = 20000
 
-# Cycles after a retrain ends in which a record still waiting for the FIFO may be dropped
-RETRAIN_TAIL = 64
+# Records of one checked batch, so that one drain makes several checks
+BATCH = 2048
+
+# Eye position at power-up, where training gives the run 76 to 124 and the setting 100
+START_SHIFT = -0.85
+
+# Eye position in ns from the moment the host has received a number of records. The second batch sees six
+# steps of 0.15 ns, 0.9 ns in all, which take the eye past the setting that the first check chose.
+MOVES = ((700, -0.75), (1400, -0.65),
+         (2300, -0.5), (2600, -0.35), (2900, -0.2), (3200, -0.05), (3500, 0.1), (3800, 0.25),
+         (6600, 0.35), (7300, 0.45))
 
 
-class EyeDrift:
-    """Moves the eye by the next shift whenever INTERVAL has passed since the last retrain or move
+class EyeMoves:
+    """Moves the eye between two trace read frames once the host has received enough records
 
-    It runs in the reader's own retrain check. When the reader retrains there, the eye moves once
-    HRAM_RETRAIN has been accepted, which stops the ring's reads, and otherwise it moves as the check
-    returns, so a reader without retrains reads on at the old setting. It also dates every retrain in
-    core cycles.
-
-    A move made before HRAM_RETRAIN is accepted lets the ring read ahead at the old setting during the
-    first steps of the retrain procedure, and the model returns those records inverted.
+    Trace reads are never made inside a retrain, so no training sweep sees
+    two eye positions. The count includes records that are later discarded.
     """
 
-    def __init__(self, reader, transport, shifts, interval):
-        self.reader = reader
+    def __init__(self, reader, transport, moves):
         self.transport = transport
-        self.shifts = list(shifts)
-        self.interval = interval
-        self.check = reader.keep_trained
-        self.write_word = reader.port.write_word
-        self.armed = None
-        self.last_move = None
-        self.moves = []
+        self.moves = list(moves)
+        self.received = 0
+        self.made = []
+        self.read_trace = reader.port.read_trace
+        reader.port.read_trace = self
 
-        # Date the retrains made before this point, at the reader's first resynchronization, where
-        # nothing was written, so that this list pairs with the reader's
-        self.retrains = [(transport.cycle, transport.cycle)] * len(reader.retrains)
-        reader.keep_trained = self
-        reader.port.write_word = self.write
-
-    def move(self):
-        shift, self.armed = self.armed, None
-        self.transport.move_eye(shift)
-        self.last_move = self.reader.now()
-        self.moves.append((self.transport.cycle, shift))
-        say(f"eye moved to {shift:+.2f} ns at {self.transport.time * 1e6:.1f} us")
-
-    def write(self, address, value, check=True):
-        accepted = self.write_word(address, value, check)
-        if address == reg.HRAM_RETRAIN and accepted and self.armed is not None:
-            self.move()
-        return accepted
-
-    def __call__(self):
-        reader = self.reader
-        anchors = [t for t in (reader.last_retrain, self.last_move) if t is not None]
-        if self.shifts and anchors and reader.now() - max(anchors) >= self.interval:
-            self.armed = self.shifts.pop(0)
-        count = len(reader.retrains)
-        started = self.transport.cycle
-        try:
-            return self.check()
-        finally:
-            if self.armed is not None:
-                self.move()
-            if len(reader.retrains) > count:
-                result = reader.retrains[-1]
-                capture = result.capture or {}
-                self.retrains.append((started, self.transport.cycle))
-                verdict = "passed" if result.passed else "FAILED"
-                say(f"retrain {count + 1} {verdict} at {self.transport.time * 1e6:.1f} us: "
-                    f"run {capture.get('first_setting')} to {capture.get('last_setting')}, setting "
-                    f"{capture.get('setting')}, dropped {result.dropped}")
+    def __call__(self, count):
+        records = self.read_trace(count)
+        self.received += len(records)
+        while self.moves and self.received >= self.moves[0][0]:
+            _, shift = self.moves.pop(0)
+            self.transport.move_eye(shift)
+            self.made.append((self.received, shift))
+            say(f"eye moved to {shift:+.2f} ns after {self.received} records received, at "
+                f"{self.transport.time * 1e6:.1f} us")
+        return records
 
 
-def drain_with_drift(harness, name, retrain_interval):
+def drain_with_moves(harness, name, eye_check):
+    """Play the worst rate, read while the channels play and the eye moves, then drain the rest"""
     directory = BUILD_RUNS / name
     transport = SimulationTransport(directory, binary=harness, arguments=[f"+hram_eye_shift_ns={START_SHIFT}"])
-    say(f"{name}: powered up at {transport.time * 1e6:.1f} us, files in {directory}")
+    say(f"{name}: powered up at {transport.time * 1e6:.1f} us, eye check {'on' if eye_check else 'off'}, "
+        f"files in {directory}")
     try:
         pulses = {0: list(range(FIRST, CYCLES, PERIOD))}
         run = Playback(transport, "worst_rate.json", pulses, CYCLES, (0, 1), directory)
@@ -115,139 +74,135 @@ def drain_with_drift(harness, name, retrain_interval):
         dropped_before = run.port.read(reg.TRACE_DROPPED, reg.TRACE_DROPPED_LENGTH)
         run.start()
         reader = run.reader
+        reader.eye_check = eye_check
+        reader.batch = BATCH
         trace_start = run.trace_start()
-
-        # The first resynchronization finds the ring reset of power-up
         ring_resets = reader.ring_resets
-        reader.retrain_interval = retrain_interval
-        drift = EyeDrift(reader, transport, SHIFTS, INTERVAL)
+        moves = EyeMoves(reader, transport, MOVES)
 
-        # Read while the channels write, then drain the backlog once capture stops
+        # Read while the channels write, acknowledging each whole batch
         while run.model_cycle() < CYCLES:
             reader.read_records(255)
             if len(reader.pending) >= BATCH:
                 reader.validate()
-        reader.validate()
-        say(f"{len(reader.records)} records read while the channels play, at {transport.time * 1e6:.1f} us")
+        say(f"{len(reader.records)} records kept while the channels play, {moves.received} received, "
+            f"at {transport.time * 1e6:.1f} us")
+
+        # Drain the backlog once capture stops
         run.end_play()
         reader.drain()
         dropped_after = reader.dropped()
-        say(f"drained {len(reader.records)} records at {transport.time * 1e6:.1f} us, {len(reader.retrains)} "
-            f"retrains, read time-outs {reader.read_timeouts}, ring resets {reader.ring_resets}")
+        say(f"drained {len(reader.records)} records at {transport.time * 1e6:.1f} us, {reader.checks} eye checks, "
+            f"{reader.rereads} batches read again ({reader.reread_records} records), {reader.unchecked} released "
+            f"without a check, {len(reader.retrains)} retrains")
 
         # Run the model to the cycle before the write that stopped capture
         stops = [cycle for cycle, address, data, _ in transport.bus_writes()
                  if address == reg.TRACE_CONTROL and not data & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK]
         horizon = stops[-1] - run.origin
         case = ex.model_case(run.sequence, pulses, horizon, (0, 1), trace_start)
-        model_dir = ex.run_model(case, directory / "plain")
+        model_dir = ex.run_model(case, directory / "model_run")
         faults = transport.faults()
     finally:
         transport.close()
-    return {"run": run, "drift": drift, "case": case, "model": model_dir, "horizon": horizon, "faults": faults,
-            "ring_resets": reader.ring_resets - ring_resets,
+    return {"run": run, "reader": reader, "moves": moves, "model": model_dir, "faults": faults,
+            "trace_start": trace_start, "horizon": horizon, "ring_resets": reader.ring_resets - ring_resets,
             "dropped": [(after - before) % (1 << 32) for before, after in zip(dropped_before, dropped_after)]}
 
 
-def derive_drops(result):
-    """The offered records that the ring must have dropped to hold what was read, by the model's record rules"""
-    run = result["run"]
-    trace_start = result["case"]["trace_start"]
-    items = [(Event(channel, cycle, code, entry, offset, ecc, condition), trace_start, False)
-             for cycle, channel, code, entry, offset, ecc, condition in ex.model_events(result["model"])]
-    records = dict(enumerate(run.reader.records))
-    found = derive(items, records, True, len(records))
-    assert found, first_difference(0, items, records)
-    return drop_list(found[0].drops), items
+def checks_of(reader):
+    """The setting in use before each retrain after the first, with the run that the retrain found"""
+    found = []
+    for before, after in zip(reader.retrains, reader.retrains[1:]):
+        found.append((before.capture["setting"], after.capture["first_setting"], after.capture["last_setting"],
+                      after.capture["setting"]))
+    return found
 
 
-def record_cycles(items, case, drops):
-    """Core cycle of the event behind every offered record, in write order"""
-    cycles = []
-    pending = [True] * 4
-    last_upper = [None] * 4
-    trace_start = case["trace_start"]
-    for event, _, _ in sorted(items, key=lambda item: (item[0].cycle, item[0].channel)):
-        timestamp = event.cycle - trace_start
-        if timestamp < 0:
-            continue
-        if pending[event.channel] or last_upper[event.channel] != timestamp >> 12:
-            lost = len(cycles) in drops
-            cycles.append(event.cycle)
-            if not lost:
-                pending[event.channel] = False
-        else:
-            lost = False
-        lost = lost or len(cycles) in drops
-        cycles.append(event.cycle)
-        if lost:
-            pending = [True] * 4
-        else:
-            last_upper[event.channel] = timestamp >> 12
-    return cycles
+def differences(received, expected):
+    return [index for index, (got, want) in enumerate(zip(received, expected)) if got != want]
 
 
 @pytest.fixture(scope="module")
-def drained(harness):
-    return drain_with_drift(harness, "long_drain", INTERVAL)
+def checked(harness):
+    return drain_with_moves(harness, "long_drain_checked", True)
 
 
-def test_retrains_follow_the_eye(drained):
-    drift = drained["drift"]
-    retrains = drained["run"].reader.retrains
-    assert len(retrains) >= 1 + len(SHIFTS), f"{len(retrains)} retrains"
-    assert all(result.passed and not result.capture_restarted for result in retrains)
-    assert [shift for _, shift in drift.moves] == list(SHIFTS)
-
-    # Each move leaves the setting in use outside the new passing run, and the next retrain finds it
-    for cycle, shift in drift.moves:
-        before = [result for (_, end), result in zip(drift.retrains, retrains) if end < cycle]
-        after = [result for (_, end), result in zip(drift.retrains, retrains) if end >= cycle]
-        old = before[-1].capture["setting"]
-        new = after[0].capture
-        say(f"move to {shift:+.2f} ns: setting {old} in use, retrain found run {new['first_setting']} to "
-            f"{new['last_setting']} and chose {new['setting']}")
-        assert not new["first_setting"] <= old <= new["last_setting"]
-    reader = drained["run"].reader
-    assert (reader.read_timeouts, drained["ring_resets"]) == (0, 0)
-    assert drained["faults"] == []
+@pytest.fixture(scope="module")
+def unchecked(harness):
+    return drain_with_moves(harness, "long_drain_unchecked", False)
 
 
-def test_ring_equals_model_with_every_drop_counted(drained):
-    run = drained["run"]
-    drops, items = derive_drops(drained)
-    case = dict(drained["case"], dropped_records=drops)
-    model_dir = ex.run_model(case, BUILD_RUNS / "long_drain" / "drops")
-    expected = ex.model_records(model_dir)
-    say(f"{len(run.reader.records)} records read, the model stores {len(expected)} with {len(drops)} dropped")
-    assert len(run.reader.records) == len(expected)
-    assert ex.compare_records(run.reader.records, expected) == []
+def test_a_move_leaves_the_setting_outside_the_eye(checked):
+    reader = checked["reader"]
+    assert [shift for _, shift in checked["moves"].made] == [shift for _, shift in MOVES]
+    assert all(result.passed and not result.capture_restarted for result in reader.retrains)
+    assert (reader.read_timeouts, checked["ring_resets"], checked["faults"]) == (0, 0, [])
 
-    # The model's missing records, TRACE_DROPPED and the retrains' counts agree channel by channel
-    missing = [0] * 4
-    for line in (model_dir / "trace.txt").read_text().splitlines():
-        word, stored = line.split()
-        if stored == "0":
-            missing[int(word, 16) >> 29 & 3] += 1
-    retrain_dropped = run.reader.retrain_dropped()
-    say(f"dropped per channel: model {missing}, TRACE_DROPPED {drained['dropped']}, retrains {retrain_dropped}")
-    assert sum(missing) > 0, "no record was dropped, so the counts are not tested"
-    assert missing == drained["dropped"] == retrain_dropped
-
-    # Every drop falls inside a retrain
-    cycles = record_cycles(items, case, set(drops))
-    windows = [(start - run.origin, end - run.origin + RETRAIN_TAIL) for start, end in drained["drift"].retrains]
-    outside = [attempt for attempt in drops if not any(first <= cycles[attempt] <= last for first, last in windows)]
-    assert outside == [], f"drops outside the retrains, first offered record {outside[:1]}"
+    # Each retrain after the first is a check of the setting that the one before chose
+    outside = []
+    judged = []
+    for old, first, last, new in checks_of(reader):
+        kept = first + EYE_MARGIN <= old <= last - EYE_MARGIN
+        judged.append(kept)
+        if not first <= old <= last:
+            outside.append(old)
+        say(f"check: setting {old} in use, run {first} to {last}, {'kept' if kept else 'read again'}, "
+            f"new setting {new}")
+    assert outside, "no move left the setting in use outside the run of the next check"
+    assert judged.count(False) == reader.rereads
 
 
-def test_program_drain_reports_retrains(harness):
-    """The bench program's drain retrains first, then once the interval has passed, and prints each drain's retrains"""
+def test_drain_equals_the_model_with_no_drop(checked):
+    reader = checked["reader"]
+    expected = ex.model_records(checked["model"])
+    say(f"{len(reader.records)} records read, the model stores {len(expected)}")
+    assert len(reader.records) == len(expected)
+    assert ex.compare_records(reader.records, expected) == []
+
+    # Every event of the capture, decoded by the reader
+    events = [(e.cycle, e.channel, e.code, e.entry, e.offset, e.ecc, e.condition) for e in reader.events]
+    model = [e for e in ex.model_events(checked["model"]) if checked["trace_start"] <= e[0] < checked["horizon"]]
+    assert ex.compare_events(events, model) == []
+
+    say(f"TRACE_DROPPED rise per channel {checked['dropped']}, retrains {reader.retrain_dropped()}")
+    assert checked["dropped"] == [0] * 4
+    assert reader.retrain_dropped() == [0] * 4
+
+
+def test_eye_checks_are_counted(checked):
+    reader = checked["reader"]
+    batches = math.ceil(len(reader.records) / BATCH)
+    assert reader.rereads >= 1
+    assert reader.checks == batches + reader.rereads
+    assert reader.reread_records == BATCH * reader.rereads
+    assert (reader.unchecked, list(reader.unchecked_ranges)) == (0, [])
+    assert len(reader.retrains) == 1 + reader.checks
+
+
+def test_without_the_check_the_drain_differs_from_the_model(unchecked):
+    reader = unchecked["reader"]
+    expected = ex.model_records(unchecked["model"])
+    wrong = differences(reader.records, expected)
+    say(f"eye check off: {len(reader.records)} records read, the model stores {len(expected)}, {len(wrong)} "
+        f"differ, the first at record {wrong[0] if wrong else None}")
+    assert (reader.checks, reader.rereads, len(reader.retrains)) == (0, 0, 1)
+    assert len(reader.records) == len(expected)
+    assert unchecked["dropped"] == [0] * 4
+    assert wrong, "the eye moved past the setting, yet every record equals the model's"
+    assert wrong[0] >= BATCH
+
+
+def test_program_drain_reports_eye_checks(harness):
+    """The bench program's drain checks each batch and prints its counts, and --no-eye-check turns that off"""
     directory = BUILD_RUNS / "program_drain"
     directory.mkdir(parents=True, exist_ok=True)
-    # The third drain starts about 40 us after the second, whose idle checks wait 20 us each
-    commands = "\n".join([f"drain {directory / 'first.txt'} --retrain-interval 100us", "wait 100us",
-                          f"drain {directory / 'second.txt'}", f"drain {directory / 'third.txt'}"])
+    commands = "\n".join([
+        f"load {CASES / 'worst_rate.json'}", "run", "pulse 0", "wait 100us", "stop",
+        f"drain {directory / 'checked.txt'} --batch 256",
+        "run", "pulse 0", "wait 50us", "stop",
+        f"drain {directory / 'unchecked.txt'} --batch 256 --no-eye-check",
+    ])
     command = [sys.executable, "-m", "holm_awg", "--sim", "--sim-binary", str(harness), "--sim-dir", str(directory),
                "shell"]
     environment = dict(os.environ, PYTHONPATH=str(ROOT / "host"))
@@ -257,5 +212,15 @@ def test_program_drain_reports_retrains(harness):
     for line in output:
         say(f"program: {line}")
     assert result.returncode == 0
+
+    drained = [int(re.match(r"drained (\d+) records", line).group(1)) for line in output
+               if line.startswith("drained ")]
+    assert len(drained) == 2 and min(drained) > 256
+    checks = [line for line in output if line.startswith("eye checks")]
+    assert checks == [
+        f"eye checks {math.ceil(drained[0] / 256)}, batches read again 0 (0 records), "
+        "records released without a check 0",
+        "eye checks 0, batches read again 0 (0 records), records released without a check 0"]
     assert [line for line in output if line.startswith("read capture retrains")] == [
-        f"read capture retrains {count}, records dropped in them, channels 0 to 3: 0 0 0 0" for count in (1, 1, 0)]
+        f"read capture retrains {count}, records dropped in them, channels 0 to 3: 0 0 0 0"
+        for count in (math.ceil(drained[0] / 256), 0)]
