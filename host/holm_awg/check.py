@@ -46,8 +46,22 @@ PIN_SOURCES = {2: [0], 3: [1], 4: [2], 5: [3], 6: [0, 1, 2, 3]}
 SOFTWARE = 1
 
 
+# Windows aimed at a goal before it is taken to be out of reach
+AIMED_LIMIT = 2
+
+# Counted windows of a channel not identified before the channel gets no more of them
+UNIDENTIFIED_LIMIT = 2
+
+REASONS = {"compared": "not reached again", "not identified": "window not identified",
+           "abandoned": "not reached in the play time"}
+
+
 class ModelError(Exception):
     """The bit-exact model did not run"""
+
+
+class CheckArgumentError(ValueError):
+    """An argument of the check out of range, refused before anything is written to the device"""
 
 
 @dataclass
@@ -74,15 +88,34 @@ class BoundaryResult:
     offset: int
     residue: object
     window_start: int
-    passed: bool
+    verdict: str
     difference: object = None
     window: int = 0
+    unobservable: list = field(default_factory=list)
+
+    @property
+    def passed(self):
+        return self.verdict == "pass"
 
     def line(self):
         text = (f"run {self.run} channel {self.channel} boundary {self.index} cycle {self.cycle} {self.event} "
                 f"entry {dash(self.entry)} next {dash(self.next_entry)} offset {self.offset} "
                 f"residue {dash(self.residue)} window {self.window} ")
-        return text + ("pass" if self.passed else "fail " + self.difference.text())
+        if self.verdict == "fail":
+            return text + "fail " + self.difference.text()
+        if self.verdict == "unobservable":
+            return text + unobservable_text(self.unobservable)
+        return text + "pass"
+
+
+def unobservable_text(names):
+    """unobservable shift 1 2 3 stale 0, from the names of the wrong splices"""
+    text = "unobservable"
+    for kind in ("shift", "stale"):
+        values = [name.split()[1] for name in names if name.split()[0] == kind]
+        if values:
+            text += f" {kind} " + " ".join(values)
+    return text
 
 
 @dataclass
@@ -117,13 +150,23 @@ class Goal:
     offset: object = None
     residue: object = None
     met: bool = False
+    aimed: int = 0
+    reason: object = None
+
+    @property
+    def key(self):
+        return (self.channel, self.kind, self.index, self.offset, self.residue)
+
+    def name(self):
+        if self.kind == "started":
+            return "started"
+        if self.kind == "index":
+            return f"boundary {self.index}"
+        return f"offset {self.offset} residue {dash(self.residue)}"
 
     def line(self):
-        if self.kind == "started":
-            return f"goal channel {self.channel} started not met"
-        if self.kind == "index":
-            return f"goal channel {self.channel} boundary {self.index} not covered"
-        return f"goal channel {self.channel} offset {self.offset} residue {dash(self.residue)} not covered"
+        verb = "not met" if self.kind == "started" else "not covered"
+        return f"goal channel {self.channel} {self.name()} {verb}, {self.reason}"
 
 
 @dataclass
@@ -138,7 +181,11 @@ class CheckReport:
     failures: list = field(default_factory=list)
     reasons: list = field(default_factory=list)
     runs: int = 0
+    bound: int = 0
     events_compared: int = 0
+    rereads: int = 0
+    reread_records: int = 0
+    unchecked: int = 0
     report_lines: list = field(default_factory=list)
 
     @property
@@ -147,12 +194,14 @@ class CheckReport:
 
     @property
     def summary(self):
-        failed = sum(1 for b in self.boundaries if not b.passed)
+        failed = sum(1 for b in self.boundaries if b.verdict == "fail")
+        hidden = sum(1 for b in self.boundaries if b.verdict == "unobservable")
         other = len(self.failures) - failed
         met = sum(1 for g in self.goals if g.met)
-        return (f"summary {self.verdict}, {self.runs} runs, {len(self.windows)} windows, "
-                f"{len(self.boundaries)} boundaries compared, {failed} failed, {self.events_compared} events "
-                f"compared, {other} other failures, {met} of {len(self.goals)} goals met")
+        return (f"summary {self.verdict}, {self.runs} runs of at most {self.bound}, {len(self.windows)} windows, "
+                f"{len(self.boundaries)} boundaries compared, {failed} failed, {hidden} unobservable, "
+                f"{self.events_compared} events compared, {other} other failures, {met} of {len(self.goals)} "
+                f"goals met, {self.rereads} batches read again")
 
     def lines(self):
         return list(self.report_lines) + [self.summary]
@@ -256,35 +305,68 @@ def end_failures(events, end):
     return failed
 
 
-def event_goals(run_events, lengths, compare_ends, boundaries):
-    """Goals of one channel from the model's events of each run so far"""
+def counting_boundaries(events, lengths, end, judged=None, last=None):
+    """(index, event, residue) of the boundaries of one channel's run that count for the goals
+
+    judged maps a cycle to True for an observable boundary; without it every
+    boundary is taken as observable. last, when given, is the first cycle
+    after the play time.
+    """
+    own = [e for e in events if e[0] < end]
+    counted = []
+    for index, (event, (_, _, residue)) in enumerate(zip(own, boundary_columns(own, lengths)), 1):
+        if event[0] + SPAN_AFTER >= end or last is not None and event[0] >= last:
+            continue
+        if judged is not None and judged.get(event[0]) is not True:
+            continue
+        counted.append((index, event, residue))
+    return counted
+
+
+def class_order(item):
+    offset, residue = item
+    return offset, -1 if residue is None else residue
+
+
+def event_goals(run_events, lengths, compare_ends, boundaries, judged=None, last=None):
+    """Goals of one channel from the model's events of each run so far, judged per run when given"""
     goals = [("started", None, None, None)]
-    most = 0
+    indices = set()
     classes = set()
-    for events, end in zip(run_events, compare_ends):
-        own = [e for e in events if e[0] < end]
-        most = max(most, len(own))
-        for event, (_, _, residue) in zip(own, boundary_columns(own, lengths)):
+    for run, (events, end) in enumerate(zip(run_events, compare_ends)):
+        for index, event, residue in counting_boundaries(events, lengths, end, judged[run] if judged else None,
+                                                         last):
+            if index <= boundaries:
+                indices.add(index)
             classes.add((event[4], residue))
-    goals += [("index", k, None, None) for k in range(1, min(boundaries, most) + 1)]
-    goals += [("class", None, offset, residue)
-              for offset, residue in sorted(classes, key=lambda c: (c[0], -1 if c[1] is None else c[1]))]
+    goals += [("index", k, None, None) for k in sorted(indices)]
+    goals += [("class", None, offset, residue) for offset, residue in sorted(classes, key=class_order)]
     return goals
 
 
+def run_bound(sequence, channels, boundaries):
+    """Most runs of a check: two aimed windows for each goal that a played channel can have"""
+    total = 0
+    for item in sequence.channels:
+        if item.channel in channels:
+            residues = {entry.length % 4 for entry in item.entries.values() if entry.valid}
+            total += 2 + boundaries + 4 * len(residues)
+    return AIMED_LIMIT * total
+
+
 def check_arguments(runs, play, trigger_period, depth, entries, boundaries):
-    if runs < 1:
-        raise ValueError(f"runs {runs} is below 1")
+    if runs is not None and runs < 1:
+        raise CheckArgumentError(f"runs {runs} is below 1")
     if not 0 < play <= MAX_PLAY:
-        raise ValueError(f"play time {play} s is outside above 0 to {MAX_PLAY} s")
+        raise CheckArgumentError(f"play time {play} s is outside above 0 to {MAX_PLAY} s")
     if trigger_period <= 0:
-        raise ValueError(f"trigger period {trigger_period} s is not above 0")
+        raise CheckArgumentError(f"trigger period {trigger_period} s is not above 0")
     if not 0 <= depth <= MAX_DEPTH:
-        raise ValueError(f"depth {depth} is outside 0 to {MAX_DEPTH}")
+        raise CheckArgumentError(f"depth {depth} is outside 0 to {MAX_DEPTH}")
     if not depth + 16 <= entries <= WINDOW_ENTRIES:
-        raise ValueError(f"entries {entries} is outside {depth + 16} to {WINDOW_ENTRIES}")
+        raise CheckArgumentError(f"entries {entries} is outside {depth + 16} to {WINDOW_ENTRIES}")
     if boundaries < 1:
-        raise ValueError(f"boundaries {boundaries} is below 1")
+        raise CheckArgumentError(f"boundaries {boundaries} is below 1")
 
 
 # Model
@@ -309,9 +391,9 @@ def model_case(sequence, triggers, cycles):
 
 
 class ModelRun:
-    """Outputs of one run of python3 -m awg.expect"""
+    """Outputs of one run of python3 -m awg.expect, with the judgement of python3 -m awg.observe"""
 
-    def __init__(self, case, directory, model):
+    def __init__(self, case, directory, model, observe=True):
         self.directory = pathlib.Path(directory).resolve()
         self.directory.mkdir(parents=True, exist_ok=True)
         case_file = self.directory / "model_case.json"
@@ -320,12 +402,19 @@ class ModelRun:
         environment = dict(os.environ, PYTHONPATH=str(model))
         result = subprocess.run([sys.executable, "-m", "awg.expect", str(case_file), str(out)], cwd=model,
                                 capture_output=True, text=True, env=environment)
-        (self.directory / "model.log").write_text(result.stdout + result.stderr)
+        log = result.stdout + result.stderr
+        if result.returncode == 0 and observe:
+            judged = subprocess.run([sys.executable, "-m", "awg.observe", str(case_file), str(out)], cwd=model,
+                                    capture_output=True, text=True, env=environment)
+            log += judged.stdout + judged.stderr
+            result = judged
+        (self.directory / "model.log").write_text(log)
         if result.returncode != 0:
             last = (result.stderr.strip().splitlines() or ["no output"])[-1]
             raise ModelError(f"model failed: {last}")
         self.out = out
         self.streams = {}
+        self.judged = None
 
     def events(self):
         return [tuple(int(v) for v in line.split()) for line in (self.out / "events.txt").read_text().splitlines()]
@@ -337,6 +426,24 @@ class ModelRun:
             if kept == "1":
                 stored.append(int(word, 16))
         return stored
+
+    def judgements(self):
+        """{(channel, cycle): (True, False or None, names of the wrong splices that the span cannot tell)}"""
+        if self.judged is None:
+            self.judged = {}
+            for line in (self.out / "observable.txt").read_text().splitlines():
+                fields = line.split()
+                flag = None if fields[4] == "-" else fields[4] == "1"
+                names = [" ".join(fields[k:k + 2]) for k in range(5, len(fields), 2)]
+                self.judged[(int(fields[1]), int(fields[0]))] = (flag, names)
+        return self.judged
+
+    def judgement(self, channel, cycle):
+        return self.judgements().get((channel, cycle), (None, []))
+
+    def observable_cycles(self, channel):
+        """Cycle of every judged boundary of a channel, mapped to True when it is observable"""
+        return {cycle: flag for (c, cycle), (flag, _) in self.judgements().items() if c == channel}
 
     def commit_results(self):
         results = {}
@@ -378,7 +485,6 @@ class Check:
         self.sequence = sequence
         self.described = {item.channel: item for item in sequence.channels}
         self.channels = sorted(channels)
-        self.runs = runs
         self.play = play
         self.trigger_period = trigger_period
         self.depth = depth
@@ -392,11 +498,17 @@ class Check:
         self.report = CheckReport()
         self.lengths = {c: {i: e.length for i, e in item.entries.items()} for c, item in self.described.items()}
         self.model_events = {c: [] for c in self.channels}
+        self.model_judged = {c: [] for c in self.channels}
         self.model_ends = []
         self.compared = set()
         self.led = {c: 0 for c in self.channels}
+        self.unidentified = {c: 0 for c in self.channels}
         self.started_channels = set()
-        self.last_retrain = None
+        self.book = {}
+        self.play_cycles = round(play / CYCLE)
+        self.bound = run_bound(sequence, self.channels, boundaries)
+        self.limit = self.bound if runs is None else min(runs, self.bound)
+        self.report.bound = self.limit
 
     def say(self, text):
         self.progress(text)
@@ -505,9 +617,9 @@ class Check:
         states = self.stop_all()
         if not self.committed(states):
             return None
+
+        # Give every run a reader of the library's defaults, so that each drain retrains first and checks the eye
         reader = TraceReader(self.port)
-        reader.retrain_due = self.last_retrain is None
-        reader.last_retrain = self.last_retrain
         reader.stop_capture()
         pointer = self.stable_write_pointer(reader)
         reader.resynchronize()
@@ -516,6 +628,7 @@ class Check:
             reader.resynchronize()
         reader.wait_training()
         reader.ring_resets = reader.read_timeouts = reader.discarded = 0
+        self.eye_before = eye_counts(reader)
         self.dropped_before = reader.dropped()
         self.cycle_before = self.read_cycle()
         return reader
@@ -523,7 +636,8 @@ class Check:
     def start_capture(self, reader):
         """Step 4, with the pulses of the simulation scheduled from timestamp 0"""
         reader.start_capture()
-        self.play_end = self.now() + self.play
+        self.capture_time = self.now()
+        self.play_end = self.capture_time + self.play
         self.origin = None
         self.driven = {}
         if not self.simulation:
@@ -549,13 +663,28 @@ class Check:
         return arms[-1] - self.origin
 
     def run_channels(self, channels):
-        if not channels:
-            return True
         answered = self.write_once(reg.SYNC_RUN, channel_mask(channels) << reg.SYNC_RUN_CHANNELS_SHIFT)
         if not answered:
             self.say(f"run {self.run}: SYNC_RUN response lost, not sent again")
-        self.triggering = sorted(set(self.triggering or []) | set(channels))
         return answered
+
+    def wait_for_lead(self, channel, answered):
+        """Step 5: wait until the lead channel shows armed or playing, or has counted a boundary"""
+        while self.now() < self.play_end:
+            status = self.channel(channel).read(reg.CHANNEL_STATUS)
+            if status & (reg.CHANNEL_STATUS_ARMED_MASK | reg.CHANNEL_STATUS_PLAYING_MASK):
+                return
+
+            # The count is cleared only when the channel arms, so it is stale after a lost RUN
+            if answered and self.boundary_count(channel) >= 1:
+                return
+            self.transport.wait(POLL)
+
+    def start_triggers(self):
+        self.triggering = list(self.channels)
+        self.trigger_count = 0
+        self.next_trigger = self.now()
+        self.tick()
 
     def configure_window(self, channel):
         value = (channel << reg.WINDOW_CONTROL_CHANNEL_SHIFT | 1 << reg.WINDOW_CONTROL_START_ON_EVENT_SHIFT
@@ -576,27 +705,12 @@ class Check:
     def boundary_count(self, channel):
         return self.channel(channel).read(reg.CHANNEL_BOUNDARY_COUNT)
 
-    def take_start_window(self, window):
-        channel = window.channel
-        self.configure_window(channel)
+    def arm_start_window(self, window):
+        """Configure and arm a start window before the run's SYNC_RUN"""
+        self.configure_window(window.channel)
         self.port.write_word(reg.WINDOW_COMMAND, reg.WINDOW_COMMAND_COMMAND_ARM)
         window.arm = self.arm_cycle() if self.simulation else None
         window.count = 0
-
-        # The count is cleared only when the channel arms, so it is stale after a lost RUN
-        counted = self.run_channels([channel])
-        software = [k for k in (0, 1) if source_number(self.described[channel].triggers[k][0]) == SOFTWARE]
-        while self.now() < self.play_end:
-            status = self.channel(channel).read(reg.CHANNEL_STATUS)
-            if status & reg.CHANNEL_STATUS_ARMED_MASK:
-                if software:
-                    self.port.write_word(reg.SYNC_TRIGGER, 1 << channel << (
-                        reg.SYNC_TRIGGER_CONDITION_0_SHIFT if software[0] == 0 else reg.SYNC_TRIGGER_CONDITION_1_SHIFT))
-                break
-            if status & reg.CHANNEL_STATUS_PLAYING_MASK or (counted and self.boundary_count(channel) >= 1):
-                break
-            self.pause(POLL)
-        return self.finish_window(window)
 
     def take_counted_window(self, window):
         channel = window.channel
@@ -640,7 +754,7 @@ class Check:
                 count = self.boundary_count(window.channel)
                 if self.window_status() & reg.WINDOW_STATUS_STARTED_MASK:
                     continue
-                gave = count > window.count if window.kind == "counted" else count >= 1
+                gave = count > window.count if window.kind == "counted" else self.run_answered and count >= 1
                 window.outcome = "not started" if gave else "abandoned"
                 self.abandon_window()
                 return window
@@ -660,47 +774,7 @@ class Check:
         window.outcome = "read"
         return window
 
-    def plan(self):
-        """Targets of a run, the first being its lead channel"""
-        unmet = {c: [g for g in self.goals.get(c, []) if not g.met] for c in self.channels}
-        wanted = [c for c in self.channels if unmet[c] or self.run == 1]
-        wanted.sort(key=lambda c: (self.led[c], c))
-        targets = []
-        for position, channel in enumerate(wanted):
-            lead = 1
-            if self.run > 1 and any(g.kind == "started" for g in unmet[channel]):
-                lead = 1
-            elif self.run > 1:
-                indices = [g.index for g in unmet[channel] if g.kind == "index"]
-                if indices:
-                    lead = min(indices)
-                else:
-                    lead = self.class_lead(channel, unmet[channel])
-            kind = "counted"
-            if position == 0 and (lead == 1 or self.reachable_from_start(channel, lead)):
-                kind = "start"
-            targets.append((channel, kind, lead))
-        return targets
-
-    def class_lead(self, channel, unmet):
-        wanted = {(g.offset, g.residue) for g in unmet if g.kind == "class"}
-        best = None
-        for events, end in zip(self.model_events[channel], self.model_ends):
-            own = [e for e in events if e[0] < end]
-            for index, (event, (_, _, residue)) in enumerate(zip(own, boundary_columns(own, self.lengths[channel])), 1):
-                if (event[4], residue) in wanted and (best is None or index < best):
-                    best = index
-        return best or 1
-
-    def reachable_from_start(self, channel, lead):
-        reach = self.entries - self.depth - 16
-        for events, end in zip(self.model_events[channel], self.model_ends):
-            own = [e for e in events if e[0] < end]
-            if len(own) >= lead and own[lead - 1][0] - own[0][0] <= reach:
-                return True
-        return False
-
-    def play_run(self):
+    def play_run(self, targets):
         """Steps 2 to 8 of one run; return the reader, windows and the lost-record causes"""
         causes = []
         reader = self.prepare()
@@ -708,35 +782,42 @@ class Check:
             return None, [], ["core reset"]
         self.stopped = False
         self.triggering = None
-        self.trigger_count = 0
-        self.period = self.trigger_period + (self.run - 1) * 7 * CYCLE
+        self.period = self.trigger_period
         self.start_capture(reader)
-        self.next_trigger = self.now()
 
-        targets = self.plan()
-        held = targets[0][0] if targets and targets[0][1] == "start" else None
-        self.run_channels([c for c in self.channels if c != held])
-        self.tick()
-        self.say(f"run {self.run}: capture started at {self.now() * 1e6:.1f} us, plan "
-                 + ", ".join(f"{kind} window on channel {c} lead {lead}" for c, kind, lead in targets))
-
+        # Step 5: the start window is armed before the one SYNC_RUN of the run
         windows = []
-        for channel, kind, lead in targets:
-            if self.stopped or self.now() >= self.play_end:
+        lead = targets[0][0]
+        for channel, kind, index, goal in targets:
+            number = len(self.report.windows) + len(windows) + 1
+            windows.append(WindowResult(self.run, number, channel, kind, lead=index))
+            windows[-1].goal = goal
+        if windows[0].kind == "start":
+            self.arm_start_window(windows[0])
+        self.run_answered = self.run_channels(self.channels)
+        self.wait_for_lead(lead, self.run_answered)
+        self.start_triggers()
+        self.led[lead] += 1
+        self.say(f"run {self.run}: capture started at {self.capture_time * 1e6:.1f} us, plan "
+                 + ", ".join(f"{w.kind} window on channel {w.channel} lead {w.lead} for {w.goal.name()}"
+                             for w in windows))
+
+        # Step 6, the lead's window always taken and the others while the play time lasts
+        taken = []
+        for position, window in enumerate(windows):
+            if position and (self.stopped or self.now() >= self.play_end):
                 break
-            window = WindowResult(self.run, len(self.report.windows) + len(windows) + 1, channel, kind, lead=lead)
-            if kind == "start":
-                self.led[channel] += 1
-                self.take_start_window(window)
+            if window.kind == "start":
+                self.finish_window(window)
             else:
-                if channel == targets[0][0]:
-                    self.led[channel] += 1
                 self.take_counted_window(window)
-            windows.append(window)
-            self.say(f"run {self.run}: window {window.number} on channel {channel} {window.outcome}"
-                     + (f" after count {window.count}" if kind == "counted" and window.outcome == "read" else ""))
+            taken.append(window)
+            self.say(f"run {self.run}: window {window.number} on channel {window.channel} {window.outcome}"
+                     + (f" after count {window.count}" if window.kind == "counted" and window.outcome == "read"
+                        else ""))
             if window.outcome == "timed out":
                 break
+        windows = taken
 
         # Step 7
         while not self.stopped:
@@ -755,20 +836,30 @@ class Check:
             reader.drain()
         except TraceError as error:
             causes.append(f"trace {error}")
-        self.last_retrain = reader.last_retrain
+        self.eye = [after - before for after, before in zip(eye_counts(reader), self.eye_before)]
+        checks, rereads, reread_records, unchecked = self.eye
+        self.report.rereads += rereads
+        self.report.reread_records += reread_records
+        self.report.unchecked += unchecked
         dropped = reader.dropped()
         for channel, (after, before) in enumerate(zip(dropped, self.dropped_before)):
             if (after - before) % (1 << 32):
                 causes.append(f"records dropped channel {channel} {(after - before) % (1 << 32)}")
         for name, count in (("ring resets", reader.ring_resets), ("read time-outs", reader.read_timeouts),
-                            ("records discarded", reader.discarded), ("undated records", reader.decoder.undated)):
+                            ("records discarded", reader.discarded), ("undated records", reader.decoder.undated),
+                            ("records released without a check", unchecked)):
             if count:
                 causes.append(f"{name} {count}")
         self.cycle_after = self.read_cycle()
         self.states_after = {c: self.channel(c).read(reg.CHANNEL_STATUS) for c in self.described}
         self.say(f"run {self.run}: drained {len(reader.records)} records, {len(reader.events)} events at "
-                 f"{self.now() * 1e6:.1f} us")
+                 f"{self.now() * 1e6:.1f} us, eye checks {checks}, batches read again {rereads}")
         return reader, windows, causes
+
+    def drain_line(self):
+        checks, rereads, reread_records, unchecked = self.eye
+        self.line(f"run {self.run} drain eye checks {checks}, batches read again {rereads} ({reread_records} "
+                  f"records), records released without a check {unchecked}")
 
     # Comparisons of a run
 
@@ -858,6 +949,7 @@ class Check:
         # Count a cycle counter that ran fewer than C3 + E cycles as a core reset
         if self.cycle_after < self.cycle_before + end:
             self.line(f"run {self.run} ended at cycle {end}")
+            self.drain_line()
             self.fail(f"run {self.run} failure core reset")
             return
         stopped_channels = sorted({e[1] for e in events if e[2] == CODE_STOP})
@@ -865,6 +957,7 @@ class Check:
             self.line(f"run {self.run} stopped at cycle {end} with channels {' '.join(map(str, stopped_channels))}")
         else:
             self.line(f"run {self.run} ended at cycle {end}")
+        self.drain_line()
         for channel in end_failures(events, end):
             self.fail(f"run {self.run} channel {channel} failure no end record")
         self.started_channels |= {e[1] for e in events if e[2] == CODE_START}
@@ -937,14 +1030,15 @@ class Check:
         found.sort(key=lambda b: (b.channel, b.cycle))
         self.report.boundaries[first_boundary:] = found
         for boundary in found:
-            if boundary.passed:
-                self.line(boundary.line())
-            else:
+            if boundary.verdict == "fail":
                 self.fail(boundary.line())
+            else:
+                self.line(boundary.line())
 
-        # Goals from the model's events
+        # Goals from the model's events and their judgement
         for channel in self.channels:
             self.model_events[channel].append([e for e in expected if e[1] == channel])
+            self.model_judged[channel].append(model.observable_cycles(channel))
         self.model_ends.append(end)
 
     def compare_window(self, window, events, model, end):
@@ -982,24 +1076,37 @@ class Check:
                 continue
             in_span |= set(span)
             difference = next((differences[i] for i in span if i in differences), None)
+            observable, hidden = model.judgement(channel, event[0])
+            observable = observable is not False
+            verdict = "fail" if difference is not None else "pass" if observable else "unobservable"
             result = BoundaryResult(self.run, channel, index, event[0], EVENT_NAMES[event[2]], ending, following,
-                                    event[4], residue, start, difference is None, difference, window.number)
+                                    event[4], residue, start, verdict, difference, window.number,
+                                    [] if observable else hidden)
             self.report.boundaries.append(result)
-            self.compared.add((channel, index, event[4], residue))
+            if observable:
+                self.compared.add((channel, index, event[4], residue))
         outside = [i for i in sorted(differences) if i not in in_span]
         if outside:
             window.failures.append(f"run {self.run} window {window.number} failure {differences[outside[0]].text()}")
 
     # Goals
 
+    def counting(self, channel):
+        """The channel's boundaries that count for the goals, per run"""
+        return [counting_boundaries(events, self.lengths[channel], end, judged, self.play_cycles)
+                for events, end, judged in zip(self.model_events[channel], self.model_ends,
+                                               self.model_judged[channel])]
+
     def update_goals(self):
+        """Set the goals from every run so far, each keeping its aimed windows from earlier runs"""
         goals = {}
         for channel in self.channels:
             wanted = event_goals(self.model_events[channel], self.lengths[channel], self.model_ends,
-                                 self.boundaries)
+                                 self.boundaries, self.model_judged[channel], self.play_cycles)
             goals[channel] = []
             for kind, index, offset, residue in wanted:
-                goal = Goal(channel, kind, index, offset, residue)
+                goal = self.book.setdefault((channel, kind, index, offset, residue),
+                                            Goal(channel, kind, index, offset, residue))
                 if kind == "started":
                     goal.met = channel in self.started_channels
                 elif kind == "index":
@@ -1008,6 +1115,94 @@ class Check:
                     goal.met = any(c == channel and (o, q) == (offset, residue) for c, _, o, q in self.compared)
                 goals[channel].append(goal)
         self.goals = goals
+
+    def meets(self, goal, index, event, residue):
+        if goal.kind == "index":
+            return index == goal.index
+        return goal.kind == "class" and (event[4], residue) == (goal.offset, goal.residue)
+
+    def lead_index(self, goal):
+        if goal.kind != "class":
+            return goal.index or 1
+        return min(index for run in self.counting(goal.channel) for index, event, residue in run
+                   if self.meets(goal, index, event, residue))
+
+    def counted_lead(self, goal, lead):
+        """Lowest index whose boundary came within a window's reach before the goal's boundary of index lead
+
+        Leading there lets the window hold the goal's boundary although the
+        count is polled and the window may start some boundaries later.
+        """
+        reach = self.entries - self.depth - 16
+        for events, run in zip(self.model_events[goal.channel], self.counting(goal.channel)):
+            if any(index == lead and self.meets(goal, index, event, residue) or goal.kind == "started"
+                   for index, event, residue in run):
+                if lead > len(events):
+                    return lead
+                cycle = events[lead - 1][0]
+                return next(i for i, event in enumerate(events, 1) if event[0] >= cycle - reach)
+        return lead
+
+    def start_reaches(self, goal, lead):
+        """True when a window started on the channel's start reached a boundary that meets the goal"""
+        if lead == 1:
+            return True
+        reach = self.entries - self.depth - 16
+        for events, run in zip(self.model_events[goal.channel], self.counting(goal.channel)):
+            if not events or events[0][2] != CODE_START:
+                continue
+            if any(self.meets(goal, index, event, residue) and event[0] - events[0][0] <= reach
+                   for index, event, residue in run):
+                return True
+        return False
+
+    def aimed_goal(self, channel, lead):
+        """(goal, window kind, lead index) of a channel's aimed goal, or None"""
+        def order(goal):
+            if goal.kind == "started":
+                return (0,)
+            if goal.kind == "index":
+                return (1, goal.index)
+            return (2, self.lead_index(goal)) + class_order((goal.offset, goal.residue))
+
+        open_goals = sorted((g for g in self.goals.get(channel, []) if self.open(g)), key=order)
+        for goal in open_goals:
+            index = self.lead_index(goal)
+            if lead and self.start_reaches(goal, index):
+                return goal, "start", index
+            if self.unidentified[channel] >= UNIDENTIFIED_LIMIT:
+                if not lead:
+                    return None
+                goal.reason = "counted windows not identified"
+                continue
+            return goal, "counted", self.counted_lead(goal, index)
+        return None
+
+    def open(self, goal):
+        return not goal.met and goal.reason is None and goal.aimed < AIMED_LIMIT
+
+    def plan(self):
+        """Targets (channel, kind, lead index, goal) of a run, the first being its lead channel"""
+        candidates = [c for c in self.channels if any(self.open(g) for g in self.goals.get(c, []))]
+        candidates.sort(key=lambda c: (self.led[c], c))
+        targets = []
+        for channel in candidates:
+            aimed = self.aimed_goal(channel, lead=not targets)
+            if aimed is not None:
+                targets.append((channel, aimed[1], aimed[2], aimed[0]))
+        return targets
+
+    def account(self, windows):
+        """Count the run's windows against the goals that they did not meet"""
+        for window in windows:
+            if window.kind == "counted" and window.outcome == "not identified":
+                self.unidentified[window.channel] += 1
+            goal = window.goal
+            if goal.met or window.outcome not in REASONS:
+                continue
+            goal.aimed += 1
+            if goal.aimed >= AIMED_LIMIT:
+                goal.reason = REASONS[window.outcome]
 
     # Whole check
 
@@ -1031,6 +1226,7 @@ class Check:
         report = self.report
         self.goals = {}
         self.triggering = None
+        self.stopped_by = "not reached again"
         reasons = self.checkable_before()
 
         # Load
@@ -1043,7 +1239,7 @@ class Check:
         results = apply_sequence(self.port, self.sequence)
         self.commit_results = {c: self.channel(c).read(reg.CHANNEL_COMMIT_RESULT) for c in self.described}
         self.say("loaded: " + ", ".join(f"channel {c} {r.text}" for c, r in sorted(results.items())))
-        model = ModelRun(model_case(self.sequence, {}, 1), self.directory / "commit", self.model)
+        model = ModelRun(model_case(self.sequence, {}, 1), self.directory / "commit", self.model, observe=False)
         for channel, value in sorted(model.commit_results().items()):
             read = self.commit_results.get(channel)
             if read is None:
@@ -1059,13 +1255,24 @@ class Check:
         if reasons or report.failures:
             return self.finish()
 
-        for self.run in range(1, self.runs + 1):
+        self.update_goals()
+        self.run = 0
+        while True:
+            targets = self.plan()
+            if not targets:
+                break
+            if self.run >= self.limit:
+                self.stopped_by = f"run limit {self.limit}"
+                break
+            self.run += 1
             report.runs = self.run
-            reader, windows, causes = self.play_run()
+            reader, windows, causes = self.play_run(targets)
             if reader is not None and (self.cycle_after < self.cycle_before or not self.committed(self.states_after)):
                 causes.append("core reset")
             if causes:
                 self.line(f"run {self.run} ended")
+                if reader is not None:
+                    self.drain_line()
                 for cause in causes:
                     self.fail(f"run {self.run} failure {cause}")
                 for window in windows:
@@ -1077,14 +1284,19 @@ class Check:
             failures = len(report.failures)
             self.compare_run(reader, windows)
             self.update_goals()
+            self.account(windows)
             if len(report.failures) > failures:
-                break
-            if all(g.met for goals in self.goals.values() for g in goals):
                 break
 
         for channel in self.channels:
-            if channel not in self.started_channels and report.runs and not report.failures:
+            if not report.runs or report.failures:
+                break
+            reason = None
+            if channel not in self.started_channels:
                 reason = f"channel {channel} started in no run"
+            elif not any(self.counting(channel)):
+                reason = f"channel {channel} has no boundary that counts for the goals"
+            if reason:
                 report.reasons.append(reason)
                 self.line(f"not checkable {reason}")
         return self.finish()
@@ -1099,6 +1311,8 @@ class Check:
         report.coverage_met = bool(report.goals) and all(g.met for g in report.goals)
         for goal in report.goals:
             if not goal.met:
+                if goal.reason is None:
+                    goal.reason = "check failed" if report.failures else self.stopped_by
                 self.line(goal.line())
         report.checkable = not report.reasons
         if report.failures:
@@ -1113,12 +1327,17 @@ class Check:
         return report
 
 
+def eye_counts(reader):
+    """Eye checks, batches read again, their records, and records released without a check"""
+    return [reader.checks, reader.rereads, reader.reread_records, reader.unchecked]
+
+
 def simulated(transport):
     """True for the simulation transport, whose bus log and pin pulses the check uses"""
     return hasattr(transport, "bus_writes") and hasattr(transport, "pulse_pin")
 
 
-def check_sequence(port, sequence, channels=None, runs=8, play=None, trigger_period=5e-6, depth=0, entries=2048,
+def check_sequence(port, sequence, channels=None, runs=None, play=None, trigger_period=5e-6, depth=0, entries=2048,
                    boundaries=16, pulses=None, directory=None, model=None, progress=None):
     """Play a sequence file and compare its trace and windows with the bit-exact model; return a CheckReport"""
     if not hasattr(sequence, "channels"):
@@ -1131,19 +1350,22 @@ def check_sequence(port, sequence, channels=None, runs=8, play=None, trigger_per
     channels = described if channels is None else list(channels)
     for channel in channels:
         if channel not in described:
-            raise ValueError(f"channel {channel} is not described by the sequence")
+            raise CheckArgumentError(f"channel {channel} is not described by the sequence")
     if not channels:
-        raise ValueError("no channel to play")
-    pulses = {int(pin): sorted(int(t) for t in cycles) for pin, cycles in (pulses or {}).items()}
+        raise CheckArgumentError("no channel to play")
+    try:
+        pulses = {int(pin): sorted(int(t) for t in cycles) for pin, cycles in (pulses or {}).items()}
+    except (AttributeError, TypeError, ValueError):
+        raise CheckArgumentError("pulses must map pin numbers to lists of cycles") from None
     if pulses and not simulation:
-        raise ValueError("pulses need the simulation transport")
+        raise CheckArgumentError("pulses need the simulation transport")
     edges = {pin: edge for pin, edge, _ in sequence.pins}
     for pin in pulses:
         if not 0 <= pin < reg.PIN_CONFIG_LENGTH or edges.get(pin) != "rising":
-            raise ValueError(f"pulsed pin {pin} must have the rising edge in the sequence file")
+            raise CheckArgumentError(f"pulsed pin {pin} must have the rising edge in the sequence file")
     model = pathlib.Path(model) if model else MODEL
-    if not (model / "awg" / "expect.py").exists():
-        raise ValueError(f"no model package in {model}")
+    if not all((model / "awg" / name).exists() for name in ("expect.py", "observe.py")):
+        raise CheckArgumentError(f"no model package in {model}")
     directory = pathlib.Path(directory) if directory else pathlib.Path(tempfile.mkdtemp(prefix="check_"))
     directory.mkdir(parents=True, exist_ok=True)
     check = Check(port, sequence, channels, runs, play, trigger_period, depth, entries, boundaries, pulses,

@@ -11,10 +11,11 @@ from .procedures import recover_after_unplug, retrain
 from .records import write_events
 from .sequence import apply_sequence, load_sequence
 from .status import decode, read_snapshot
-from .trace import TraceReader
+from .trace import EYE_BATCH, TraceReader
 from .window import Window, write_window
 
 UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9}
+USAGE_STATUS = 2
 
 
 class CommandFailed(Exception):
@@ -136,14 +137,22 @@ def do_wait(session, args):
 
 
 def do_drain(session, args):
+    if args.batch < 1:
+        raise CommandFailed("--batch must be at least 1")
     reader = session.reader
     reader.decoder.origin = args.origin
-    if args.retrain_interval is not None:
-        reader.retrain_interval = args.retrain_interval
     first_record, first_event = len(reader.records), len(reader.events)
     first_retrain = len(reader.retrains)
     undated = reader.decoder.undated
-    reader.drain(limit=args.limit)
+    counts = reader.checks, reader.rereads, reader.reread_records, reader.unchecked
+
+    # Apply the options to this drain alone
+    eye_check, batch = reader.eye_check, reader.batch
+    reader.eye_check, reader.batch = not args.no_eye_check, args.batch
+    try:
+        reader.drain(limit=args.limit)
+    finally:
+        reader.eye_check, reader.batch = eye_check, batch
     records = reader.records[first_record:]
     events = reader.events[first_event:]
     write_events(args.out, events)
@@ -162,6 +171,10 @@ def do_drain(session, args):
     retrains = reader.retrains[first_retrain:]
     session.say(f"read capture retrains {len(retrains)}, records dropped in them, channels 0 to 3: "
                 f"{' '.join(map(str, reader.retrain_dropped(first_retrain)))}")
+    checks, rereads, reread_records, unchecked = (now - then for now, then in zip(
+        (reader.checks, reader.rereads, reader.reread_records, reader.unchecked), counts))
+    session.say(f"eye checks {checks}, batches read again {rereads} ({reread_records} records), "
+                f"records released without a check {unchecked}")
 
 
 def do_window(session, args):
@@ -206,18 +219,26 @@ def do_selftest(session, args):
 def do_check(session, args):
     import json
 
-    from .check import check_sequence
+    from .check import CheckArgumentError, check_sequence
 
+    # Refuse arguments out of range with the usage status, before anything is written to the device
     pulses = None
-    if args.pulses:
-        if not hasattr(session.transport, "pulse_pin"):
-            raise CommandFailed("--pulses drives the trigger pins of the simulation and needs --sim")
-        with open(args.pulses) as source:
-            pulses = json.load(source)
-    report = check_sequence(session.port, args.file, channels=args.channels, runs=args.runs, play=args.play,
-                            trigger_period=args.trigger_period, depth=args.depth, entries=args.entries,
-                            boundaries=args.boundaries, pulses=pulses, directory=args.out, model=args.model,
-                            progress=session.say)
+    try:
+        if args.pulses:
+            if not hasattr(session.transport, "pulse_pin"):
+                raise CheckArgumentError("--pulses drives the trigger pins of the simulation and needs --sim")
+            try:
+                with open(args.pulses) as source:
+                    pulses = json.load(source)
+            except (OSError, ValueError) as error:
+                raise CheckArgumentError(f"--pulses {args.pulses}: {error}") from None
+        report = check_sequence(session.port, args.file, channels=args.channels, runs=args.runs, play=args.play,
+                                trigger_period=args.trigger_period, depth=args.depth, entries=args.entries,
+                                boundaries=args.boundaries, pulses=pulses, directory=args.out, model=args.model,
+                                progress=session.say)
+    except CheckArgumentError as error:
+        session.exit_status = USAGE_STATUS
+        raise CommandFailed(str(error)) from None
     for line in report.lines():
         session.say(line)
     session.exit_status = report.status
@@ -292,8 +313,10 @@ def add_commands(parser):
     sub.add_argument("out")
     sub.add_argument("--origin", type=int, default=0, help="cycle that timestamp 0 stands for")
     sub.add_argument("--limit", type=int, default=None, help="stop after this many records")
-    sub.add_argument("--retrain-interval", type=seconds, default=None,
-                     help="time between read capture retrains (default 300 s)")
+    sub.add_argument("--no-eye-check", action="store_true",
+                     help="acknowledge records without the retrain that checks each batch")
+    sub.add_argument("--batch", type=int, default=EYE_BATCH, metavar="N",
+                     help=f"records checked by one retrain (default {EYE_BATCH})")
     sub = command("window", do_window, "capture a window of output samples and read it")
     sub.add_argument("-c", "--channel", type=int, default=0, choices=range(4))
     sub.add_argument("--depth", type=int, default=0, help="pre-trigger depth P, 0 to 2047")
@@ -307,11 +330,12 @@ def add_commands(parser):
     channel_option(sub)
     sub.add_argument("--hold", type=seconds, default=1.0, help="time each DAC test pattern is held (default 1 s)")
     sub.add_argument("--memory-words", type=int, default=reg.CHANNEL_WAVE_LENGTH,
-                     help="waveform words tested from word 0 (default all 4096)")
+                     help="waveform words of patterns A and B from word 0 (default all 4096)")
     sub = command("check", do_check, "play a sequence file and compare its splices with the bit-exact model")
     sub.add_argument("file")
     channel_option(sub)
-    sub.add_argument("--runs", type=int, default=8, help="most runs (default 8)")
+    sub.add_argument("--runs", type=int, default=None,
+                     help="most runs (default the bound that the check derives from its goals)")
     sub.add_argument("--play", type=seconds, default=None,
                      help="play time of a run (default 100us in simulation, 10ms on a board)")
     sub.add_argument("--trigger-period", type=seconds, default=5e-6, help="time between software triggers")
