@@ -8,10 +8,11 @@ mkdir -p "$logs"
 passed=0
 failed=0
 missed=()
+times=()
 
-# Count one finished check from its log and exit code
+# Count one finished check from its log, exit code and time
 count() {
-  local name=$1 rc=$2 summary counted_passed counted_failed
+  local name=$1 rc=$2 seconds=$3 summary counted_passed counted_failed
   summary=$(grep -E '[0-9]+ (passed|failed)' "$logs/$name.log" | grep -vE '^=== ' | tail -1)
   if [ -n "$summary" ]; then
     counted_passed=$(echo "$summary" | grep -oE '[0-9]+ passed' | grep -oE '[0-9]+' || echo 0)
@@ -31,34 +32,114 @@ count() {
   failed=$((failed + counted_failed))
   if [ "$counted_failed" -ne 0 ]; then
     missed+=("$name ($counted_failed)")
-    echo "=== $name: FAIL, exit $rc, $counted_passed passed, $counted_failed failed"
+    echo "=== $name: FAIL, exit $rc, $counted_passed passed, $counted_failed failed, $seconds s"
   else
-    echo "=== $name: PASS, $counted_passed passed"
+    echo "=== $name: PASS, $counted_passed passed, $seconds s"
   fi
+  times+=("$name $seconds")
 }
 
 # Run one check in the foreground and show its output as it runs
 check() {
-  local name=$1
+  local name=$1 start=$SECONDS
   shift
   echo
   echo "=== $name: $*"
   "$@" 2>&1 | tee "$logs/$name.log"
   last_rc=${PIPESTATUS[0]}
-  count "$name" "$last_rc"
+  count "$name" "$last_rc" $((SECONDS - start))
 }
 
-# Run the synthesis chain beside the simulations, since it uses one core
-# Its steps run in order, and their logs are shown when the chain ends.
-flow_steps=(flow-settings synth lpf pack)
-(
+# Start one check in the background, with its log, exit code and time in the log folder
+declare -A background
+start_check() {
+  local name=$1
+  shift
+  rm -f "$logs/$name.rc" "$logs/$name.seconds"
+  echo "=== $name started in the background, log in $logs/$name.log: $*"
+  (
+    start=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    echo $? > "$logs/$name.rc"
+    echo $((SECONDS - start)) > "$logs/$name.seconds"
+  ) &
+  background[$name]=$!
+}
+
+# Wait for a background check, then show its log and count it
+collect() {
+  local name=$1
+  wait "${background[$name]}"
+  echo
+  echo "=== $name: collected from the background"
+  cat "$logs/$name.log"
+  last_rc=$(cat "$logs/$name.rc" 2> /dev/null || echo 1)
+  count "$name" "$last_rc" "$(cat "$logs/$name.seconds" 2> /dev/null || echo 0)"
+}
+
+# Run the synthesis chain, whose steps run in order on one core
+flow_chain() {
   for step in "${flow_steps[@]}"; do
+    start=$SECONDS
     make -s "$step" > "$logs/$step.log" 2>&1
     echo $? > "$logs/$step.rc"
+    echo $((SECONDS - start)) > "$logs/$step.seconds"
   done
-) &
+}
+
+# Build the co-simulation harness once, then let several pytest processes claim its tests in turn
+cosim() {
+  local build=${COSIM_BUILD:-build/cosim} number rc status=0 line tally
+  echo "cosim: building the harness into $build/model"
+  if ! python3 tb/cosim/build.py --output "$build/model"; then
+    echo "0 passed, 1 failed"
+    return 1
+  fi
+  rm -rf "$build/claims"
+  declare -A process
+  for number in $(seq "$cosim_processes"); do
+    COSIM_CLAIMS=$build/claims python3 -m pytest -v -p no:cacheprovider tests/cosim > "$logs/cosim_$number.log" 2>&1 &
+    process[$number]=$!
+  done
+  tally=()
+  for number in $(seq "$cosim_processes"); do
+    wait "${process[$number]}"
+    rc=$?
+    echo
+    echo "cosim: process $number of $cosim_processes, exit $rc"
+    cat "$logs/cosim_$number.log"
+    [ -z "$(tail -c 1 "$logs/cosim_$number.log")" ] || echo
+    line=$(grep -E '^=+ .* in [0-9.]+s' "$logs/cosim_$number.log" | tail -1)
+
+    # Count a process that crashed or ended without its summary as one failure
+    if [ -z "$line" ] || [ "$rc" -gt 1 ]; then
+      echo "cosim: FAIL process $number exited $rc, summary '${line:-none}'"
+      tally+=("1 failed")
+      status=1
+    else
+      tally+=("$line")
+      [ "$rc" -eq 0 ] || status=1
+    fi
+  done
+  printf '%s\n' "${tally[@]}" | awk '
+    { for (i = 2; i <= NF; i++) { if ($i ~ /^passed/) p += $(i - 1); if ($i ~ /^(failed|errors?)/) f += $(i - 1) } }
+    END { printf "%d passed, %d failed\n", p, f }'
+  return "$status"
+}
+
+# Start the long checks beside the short ones: the synthesis chain, the testbench short run, the
+# co-simulation in four processes and the unit benches
+flow_steps=(flow-settings synth lpf pack)
+for step in "${flow_steps[@]}"; do
+  rm -f "$logs/$step.rc" "$logs/$step.seconds"
+done
+flow_chain &
 flow_job=$!
-echo "=== flow chain started beside the other checks: ${flow_steps[*]}"
+echo "=== flow chain started in the background: ${flow_steps[*]}"
+start_check tb-short make -s tb-short
+cosim_processes=4
+start_check cosim cosim
+start_check tb-unit bash scripts/tb_unit.sh
 
 check filelists make -s lint-files
 check lint-silicon make -s lint-silicon
@@ -66,35 +147,22 @@ check lint-fpga make -s lint-fpga
 check generated make -s generated
 check flow-checks python3 -m pytest -q -p no:cacheprovider tests/flow
 check unit-utilization python3 scripts/unit_utilization.py --self-test
-check tb-unit bash scripts/tb_unit.sh
 check shell-tb bash scripts/shell_tb.sh
 check model-test make -s model-test
 check host-lib python3 -m pytest -q -p no:cacheprovider host/tests
 check host-planted python3 host/tests/planted.py
-# Run the co-simulation of the host library beside the short run, which leaves cores free
-echo
-echo "=== cosim started beside the short run: python3 -m pytest -v -p no:cacheprovider tests/cosim"
-python3 -m pytest -v -p no:cacheprovider tests/cosim > "$logs/cosim.log" 2>&1 &
-cosim_job=$!
 
-check tb-short make -s tb-short
-short_rc=$last_rc
-
-# Collect the co-simulation
-wait "$cosim_job"
-cosim_rc=$?
-echo
-echo "=== cosim: python3 -m pytest -v -p no:cacheprovider tests/cosim"
-cat "$logs/cosim.log"
-count cosim "$cosim_rc"
-last_rc=$short_rc
-
-# Take the short run just made as the fault check's baseline of it, since the tree is the same
+# Plant the faults once the short run has ended, and take it as the fault check's baseline of the
+# short run when it passed, since the tree is the same
+collect tb-short
 short_baseline=()
 if [ "$last_rc" -eq 0 ]; then
   short_baseline=(--baseline-passed tb-short)
 fi
-check faults python3 scripts/faults.py check "${short_baseline[@]}"
+check faults python3 scripts/faults.py check --jobs 12 "${short_baseline[@]}"
+
+collect cosim
+collect tb-unit
 
 # Collect the synthesis chain
 wait "$flow_job"
@@ -102,10 +170,12 @@ for step in "${flow_steps[@]}"; do
   echo
   echo "=== $step: make -s $step"
   cat "$logs/$step.log"
-  count "$step" "$(cat "$logs/$step.rc" 2> /dev/null || echo 1)"
+  count "$step" "$(cat "$logs/$step.rc" 2> /dev/null || echo 1)" "$(cat "$logs/$step.seconds" 2> /dev/null || echo 0)"
 done
 
 echo
+echo "check times in seconds, $SECONDS s in all:"
+printf '  %s\n' "${times[@]}"
 if [ "${#missed[@]}" -ne 0 ]; then
   echo "failed checks: ${missed[*]}"
 fi

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Top-level testbench runner
 
-Usage: python3 tb/run.py [--full] [--coverage] [--jobs N] [--keep-going] [CASE ...]
+Usage: python3 tb/run.py [--full] [--coverage] [--jobs N] [--stop-at-failure] [--first CASE,...] [CASE ...]
        python3 tb/run.py --icarus
        python3 tb/run.py --mutant NAME
 """
@@ -15,6 +15,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -50,6 +51,33 @@ VERILATOR_FLAGS = [
     "--top-module", "awg_tb", "-j", "0",
     "-CFLAGS", "-O1",
 ]
+
+
+# Start the longest short cases first, so that none of them is the last to start (over 20 s each in a
+# make test run on 15 cores, longest first)
+LONG_CASES = [
+    "reg_usb_reset_mid_request", "usb_clock_stop_drift", "trace_rp_write_meets_hram_reset",
+    "reg_usb_loss_mid_request", "conditions_same_cycle", "window_capture_event", "conditions_every_lane",
+    "trace_retrain_host_read", "conditions_deadline_sweep", "window_capture_software",
+    "trace_unplug_with_rp_write", "trace_retrain_status_masked", "trace_retrain_read_timeout",
+    "trace_extension_dropped", "register_walk", "trace_start_extension", "trace_retrain_mid_traffic",
+]
+
+# Exit status of a run whose only failures are cases that reached the wall-clock limit
+UNDECIDED_EXIT = 3
+
+# Simulations still running, which a stop at the first failure ends
+STOP = threading.Event()
+RUNNING = set()
+RUNNING_LOCK = threading.Lock()
+
+
+class Undecided(Exception):
+    """A simulation reached the wall-clock limit, so it neither passed nor failed"""
+
+
+class Stopped(Exception):
+    """A simulation was ended because another case had failed"""
 
 
 def log(message):
@@ -672,7 +700,8 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
                 "rate_begin", "rate_end", "usb_unplug", "wait_timestamp", "trace_ack", "trace_status",
                 "trace_fetch", "trace_resync", "trace_validate", "expect_withdrawal", "deadline", "cycle_mark",
                 "since_mark", "hram_eye_shift", "hram_retrain", "hram_retrain_again", "hram_retrain_wait",
-                "trace_settle_retrain", "hram_wait_read", "hram_withhold", "hram_withheld"):
+                "trace_settle_retrain", "hram_wait_read", "hram_withhold", "hram_withheld", "retrain_spacing",
+                "trace_dropped_change"):
         stimulus.add(f"{op} " + " ".join(str(v) for v in step.get("args", [])))
 
     elif op == "wave_write":
@@ -815,15 +844,41 @@ def apply_stops(model_dir, stops, dac_setting):
 
 def run_simulation(binary, directory, timeout_us, wall_limit, plusargs=()):
     command = [str(binary), f"+case={directory}", f"+timeout_us={timeout_us}", *plusargs]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=wall_limit)
-        output = result.stdout + result.stderr
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
-            else (expired.stdout or "")
+    if STOP.is_set():
+        raise Stopped()
+    timed_out = False
+    with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True) as process:
+        with RUNNING_LOCK:
+            RUNNING.add(process)
+            if STOP.is_set():
+                process.kill()
+        try:
+            stdout, stderr = process.communicate(timeout=wall_limit)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            stdout, stderr = process.communicate()
+            timed_out = True
+        finally:
+            with RUNNING_LOCK:
+                RUNNING.discard(process)
+    output = stdout + stderr
+    if timed_out:
         output += f"\nFAIL wall-clock limit of {wall_limit} s reached\n"
     (directory / "sim.log").write_text(output)
+    if STOP.is_set() and process.returncode < 0:
+        raise Stopped()
+    if timed_out:
+        raise Undecided(f"wall-clock limit of {wall_limit} s reached")
     return output
+
+
+def stop_running():
+    """Keep further simulations from starting and end the running ones"""
+    STOP.set()
+    with RUNNING_LOCK:
+        for process in RUNNING:
+            process.kill()
+        return len(RUNNING)
 
 
 def verdict(output, name):
@@ -870,6 +925,8 @@ def run_case(path, binary, full, wall_limit, base=None, extra=()):
             passed, line = compare_window(case, directory, passed, line)
         if "spec_events" in case:
             passed, line = compare_spec_events(case, model_dir, output, directory, passed, line)
+    except Undecided as error:
+        passed, line, rates = None, f"FAIL {name}: undecided, {error}", []
     except (RuntimeError, KeyError, ValueError, OSError) as error:
         passed, line, rates = False, f"FAIL {name}: {error}", []
     summary = f"{line} ({time.time() - started:.0f} s, log {os.path.relpath(directory, ROOT)}/sim.log)"
@@ -1000,9 +1057,19 @@ def run_self_test(binary, wall_limit):
         result = (f"PASS self_test: the bench failed on a planted wrong sample and a planted wrong event condition "
                   f"({line.strip()})" if caught
                   else f"FAIL self_test: the planted wrong sample or event condition was not reported ({line.strip()})")
+    except Undecided as error:
+        caught, result = None, f"FAIL self_test: undecided, {error}"
     except (RuntimeError, KeyError, ValueError, OSError) as error:
         caught, result = False, f"FAIL self_test: {error}"
     return caught, f"{result} ({time.time() - started:.0f} s, log {os.path.relpath(directory, ROOT)}/sim.log)"
+
+
+def schedule(paths, first):
+    """Order the cases: those named first, then the long ones, then the rest by name"""
+    rank = {name: index for index, name in enumerate(LONG_CASES)}
+    leading = [p for p in paths if p.stem in first]
+    others = sorted((p for p in paths if p.stem not in first), key=lambda p: (rank.get(p.stem, len(rank)), p.stem))
+    return leading, others
 
 
 def select_cases(names, full):
@@ -1025,6 +1092,8 @@ def main(argv):
     parser.add_argument("--wall-limit", type=int, default=1200, help="seconds per case")
     parser.add_argument("--stop-at-failure", action="store_true",
                         help="run no further case once one has failed, as a planted-fault check needs")
+    parser.add_argument("--first", default="",
+                        help="comma-separated cases to run before the others, alone when stopping at a failure")
     parser.add_argument("--icarus", action="store_true", help="four-state run in Icarus Verilog")
     parser.add_argument("--plant-unknown", action="store_true",
                         help="with --icarus, force one X onto a control output to show the check failing")
@@ -1045,6 +1114,10 @@ def main(argv):
 
     paths = select_cases(args.cases, args.full)
     log(f"tb: {len(paths)} cases, {'full' if args.full else 'short'} length")
+    first = [name for name in args.first.split(",") if name]
+    unknown = set(first) - {p.stem for p in paths}
+    if unknown:
+        log(f"tb: --first names cases outside this run, run in their usual place: {' '.join(sorted(unknown))}")
 
     # Check that the committed cases match their generator
     generator = subprocess.run([sys.executable, str(ROOT / "tb" / "gen_cases.py"), "--check"],
@@ -1086,24 +1159,48 @@ def main(argv):
         log(f"build: FAIL {build_error}")
 
     results = []
+    leading, others = schedule(paths, first)
+    stopped = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         base = BUILD / "mutant" / args.mutant if args.mutant else None
         extra = ["+verilator+coverage+file+{directory}/coverage.dat"] if args.coverage else []
-        futures = {pool.submit(run_case, p, binary, args.full, args.wall_limit, base, extra): p for p in paths}
-        if not args.cases and not args.mutant:
-            futures[pool.submit(run_self_test, binary, args.wall_limit)] = None
-            futures[pool.submit(run_trace_self_test)] = None
-        for future in concurrent.futures.as_completed(futures):
-            if future.cancelled():
-                continue
-            passed, line = future.result()
-            log(line)
-            results.append(passed)
 
-            # Leave the queued cases once one has failed
-            if args.stop_at_failure and passed is False:
-                cancelled = sum(other.cancel() for other in futures)
-                log(f"stop: a case failed, {cancelled} queued cases not run")
+        def submit(chosen, self_tests):
+            futures = {pool.submit(run_case, p, binary, args.full, args.wall_limit, base, extra): p.stem
+                       for p in chosen}
+            if self_tests:
+                futures[pool.submit(run_self_test, binary, args.wall_limit)] = "self_test"
+                futures[pool.submit(run_trace_self_test)] = "trace_self_test"
+            return futures
+
+        # Run the first cases on their own when a failure stops the run, so that a catch by one of them
+        # does not wait for other cases
+        waves = [leading, others] if args.stop_at_failure and leading else [leading + others]
+        for number, chosen in enumerate(waves):
+            last = number == len(waves) - 1
+            if STOP.is_set():
+                log(f"stop: {len(chosen)} further cases not run")
+                break
+            futures = submit(chosen, last and not args.cases and not args.mutant)
+            for future in concurrent.futures.as_completed(futures):
+                if future.cancelled():
+                    continue
+                try:
+                    passed, line = future.result()
+                except Stopped:
+                    stopped += 1
+                    continue
+                log(line)
+                results.append(passed)
+
+                # Leave the queued cases and end the running ones once one has failed
+                if args.stop_at_failure and passed is False and not STOP.is_set():
+                    cancelled = sum(other.cancel() for other in futures)
+                    running = stop_running()
+                    log(f"stop: {futures[future]} failed, {cancelled} queued cases not run, "
+                        f"{running} running cases ended")
+    if stopped:
+        log(f"stop: {stopped} cases ended before their verdict, not counted")
 
     if args.coverage and binary is not None:
         import coverage_report
@@ -1119,8 +1216,13 @@ def main(argv):
 
     results.append(cases_current)
     passed = sum(1 for r in results if r is True)
-    failed = sum(1 for r in results if r is False) + (1 if build_error else 0)
+    undecided = sum(1 for r in results if r is None)
+    failed = sum(1 for r in results if r is False) + undecided + (1 if build_error else 0)
+    if undecided:
+        log(f"undecided: {undecided} cases reached the wall-clock limit, counted as failed")
     log(f"{passed} passed, {failed} failed")
+    if failed == undecided and undecided:
+        return UNDECIDED_EXIT
     return 0 if failed == 0 and passed > 0 else 1
 
 
