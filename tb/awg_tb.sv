@@ -363,15 +363,35 @@ module awg_tb;
   realtime read_timeout_time = -1;
   realtime first_take_time = -1;
   bit take_watch = 1'b0;
+
+  // Time each training's end in the controller, and the host poll that first showed each result
+  realtime training_end_time = -1;
+  realtime result_poll_time = -1;
+  int result_poll_count = -1;
+  realtime retrain_after_poll = -1;
+  realtime retrain_after_end = -1;
+  int end_level = -1;
+  int retrain_levels[2] = '{-1, -1};
+  int unsigned dropped_mark[4] = '{default: 0};
 `ifndef AWG_NETLIST
   always @(posedge dut.clk_hram) begin
     #0.5ns;
-    if (dut.trace.ring.retrain_accepted === 1'b1) retrain_accepted_time = $realtime - 0.5ns;
+    if (dut.trace.ring.retrain_accepted === 1'b1) begin
+      retrain_accepted_time = $realtime - 0.5ns;
+      retrain_after_poll = result_poll_time < 0 ? -1 : retrain_accepted_time - result_poll_time;
+      retrain_after_end = training_end_time < 0 ? -1 : retrain_accepted_time - training_end_time;
+      retrain_levels = '{end_level, dut.trace.ring.record_level};
+    end
     if (dut.hram.read_timeout === 1'b1) read_timeout_time = $realtime - 0.5ns;
     if (dut.hram.capture_status[31:30] == 2'b00) take_watch = 1'b1;
     else if (take_watch && dut.hram.write_take === 1'b1) begin
       first_take_time = $realtime - 0.5ns;
       take_watch = 1'b0;
+    end
+    if (dut.hram.capture_status[31:30] == 2'b00) training_end_time = -1;
+    else if (training_end_time < 0) begin
+      training_end_time = $realtime - 0.5ns;
+      end_level = dut.trace.ring.record_level;
     end
   end
 `endif
@@ -965,6 +985,12 @@ module awg_tb;
     do register_read(24'h800016, value, 0);
     while (until_ended && value[31:30] == 2'b00 && $realtime < deadline);
     if (until_ended && value[31:30] == 2'b00) fail("HRAM_CAPTURE shows no result 1 ms into the training");
+
+    // Keep the time of the first read that shows a training's result
+    if (value[31:30] != 2'b00 && int'(value[29:26]) != result_poll_count) begin
+      result_poll_count = value[29:26];
+      result_poll_time = $realtime;
+    end
   endtask
 
   function automatic string capture_fields(input logic [31:0] value);
@@ -1457,6 +1483,48 @@ module awg_tb;
           int delta;
           void'($sscanf(line, "hram_retrain_wait %s %d", outcome, delta));
           await_retrain(outcome, (retrain_count + delta) % 16);
+        end
+
+        // Require the last accepted retrain to lie between two times after the host poll that first showed the
+        // previous training's result
+        "retrain_spacing": begin
+          int unsigned low_ns, high_ns;
+          void'($sscanf(line, "retrain_spacing %d %d", low_ns, high_ns));
+`ifndef AWG_NETLIST
+          if (retrain_after_poll < 0) fail("no retrain accepted after a poll that showed a result");
+          else begin
+            note($sformatf("retrain accepted %0.1f ns after the poll that showed the previous result and %0.1f ns after that training ended, record FIFO level %0d at its end and %0d at the acceptance",
+                           retrain_after_poll, retrain_after_end, retrain_levels[0], retrain_levels[1]));
+            if (retrain_after_poll < low_ns * 1ns || retrain_after_poll > high_ns * 1ns)
+              fail($sformatf("retrain accepted %0.1f ns after the poll that showed the previous result, expected %0d to %0d ns",
+                             retrain_after_poll, low_ns, high_ns));
+          end
+`else
+          fail("retrain_spacing needs the trace ring, which the netlist build does not observe");
+`endif
+        end
+
+        // Read the four TRACE_DROPPED counters and require each to have risen by low to high since the last such step
+        "trace_dropped_change": begin
+          int unsigned low, high, total;
+          int unsigned rise[4];
+          byte unsigned read_status;
+          void'($sscanf(line, "trace_dropped_change %d %d", low, high));
+          total = 0;
+          for (int c = 0; c < 4; c++) begin
+            host.read(24'h800018 + c, 1, data, read_status);
+            if (read_status != 0 || data.size() != 1) begin
+              fail($sformatf("TRACE_DROPPED %0d read: status %0d", c, read_status));
+              rise[c] = 0;
+            end else begin
+              rise[c] = data[0] - dropped_mark[c];
+              dropped_mark[c] = data[0];
+              total += rise[c];
+              if (rise[c] < low || rise[c] > high)
+                fail($sformatf("TRACE_DROPPED %0d rose by %0d, expected %0d to %0d", c, rise[c], low, high));
+            end
+          end
+          note($sformatf("TRACE_DROPPED rose by %0d %0d %0d %0d, %0d in all", rise[0], rise[1], rise[2], rise[3], total));
         end
 
         // Let the ring settle after a retrain: wait for the training, then for two equal write pointers 10 us apart

@@ -1083,6 +1083,11 @@ UPLOAD_MBPS = 40
 PLAYING = [{"op": "setup"}, {"op": "load"}, {"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"}]
 
 
+def dropped_rise(low, high=1 << 24):
+    """Step that requires every channel's TRACE_DROPPED to rise by low to high since the last such step."""
+    return {"op": "trace_dropped_change", "args": [low, high]}
+
+
 def jump_every_17(seed, count):
     """Four channels cutting a 64-sample jump-mode entry every 17 cycles, two boundaries in 17 cycles."""
     channels = []
@@ -1172,19 +1177,23 @@ def trace_minimum_segments(full=False, dac=(0, 1)):
 def trace_extension_dropped():
     cycles = 14000
     channels, trains = jump_every_17(3200, cycles // 17 + 20)
+
+    # The 2,048-record FIFO fills about 4,350 cycles into a hold at this rate, and the upper timestamp bits
+    # change every 4,096 cycles, so the change that the hold drops is the second one in it
+    lead = 4800
     steps = PLAYING + [
-        # Stall the ring writer across a change of the upper timestamp bits, so the record FIFO fills
-        # and drops the extension that the change calls for
-        {"op": "wait_timestamp", "args": [4096, 4096 - 2600]},
-        {"op": "hold_hram_clock", "args": [100000, 0]},
+        {"op": "wait_timestamp", "args": [4096, -lead % 4096]},
+        {"op": "hold_hram_clock", "args": [150000, 0]},
+        dropped_rise(1),
         {"op": "finish"},
     ]
     return trace_case("trace_extension_dropped", ["R19"],
                       "Four channels at two boundaries in 17 cycles while the HyperRAM clocks are held low for "
-                      "100 us, from 2,600 cycles before a change of timestamp bits 40:12. The record FIFO fills, "
-                      "the extension of the change is dropped with hundreds of records, and every channel owes an "
-                      "extension. The drops derived from the ring equal TRACE_DROPPED, every stored record is dated "
-                      "correctly by the model's reading, and playback is unchanged.",
+                      f"150 us, from {lead:,} cycles before a change of timestamp bits 40:12. The record FIFO of "
+                      "2,048 records is full about 4,350 cycles into the hold, so the extension of that change is "
+                      "dropped with hundreds of records, TRACE_DROPPED must rise on every channel during the hold, "
+                      "and every channel owes an extension. The drops derived from the ring equal TRACE_DROPPED, "
+                      "every stored record is dated correctly by the model's reading, and playback is unchanged.",
                       cycles, channels, steps, trains)
 
 
@@ -1665,9 +1674,9 @@ def trace_retrain_host_read():
     return retrain_case("trace_retrain_host_read", ["R82", "R83"],
                         "Four channels at the worst legal rate with the upload at 40 MB/s. Four retrains are "
                         "started 0, 0.3, 0.7 and 1.1 us after an upload read begins at the HyperRAM pins, and the "
-                        "host reads the ring with trace read frames for 90 us through each retrain, through the "
-                        "gap of up to 125 us in the upload. Every frame returns only records the upload FIFO holds, "
-                        "and the ring must equal the model's list exactly with every drop counted.",
+                        "host reads the ring with trace read frames for 90 us through each retrain, inside the gap "
+                        "of up to 154 us in the upload. Every frame returns only records the upload FIFO holds, "
+                        "and the ring must equal the model's list exactly, with any drop counted.",
                         20000, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
                         timeout_us=40000)
 
@@ -1731,7 +1740,8 @@ def trace_retrain_idempotent():
 
 def trace_retrain_failed():
     """A retrain that fails holds the ring, keeps the setting, and a later retrain recovers it."""
-    channels = looping(6700)
+    cycles = 12000
+    channels, trains = jump_every_17(6700, cycles // 17)
     steps = PLAYING + [
         {"op": "trace_follow", "args": [20000, 255, 4]},
         {"op": "hram_retrain", "args": [0, 0, "none"]},
@@ -1742,26 +1752,31 @@ def trace_retrain_failed():
         {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 16, "width": 7, "low": 127, "high": 127},
         {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 24, "width": 1, "low": 0, "high": 0},
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
+        dropped_rise(0, 0),
 
         # The ring takes no record while failed, so the record FIFO fills and later records are dropped
         {"op": "trace_follow", "args": [60000, 255, 4]},
+        dropped_rise(1),
         {"op": "hram_retrain", "args": [0, 0, "none"]},
         {"op": "hram_eye_shift", "args": [0]},
         {"op": "hram_retrain_wait", "args": ["done", 1]},
         *capture_fields((0, 28, 12), count=3),
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 0, "high": 0},
+        {"op": "deadline", "args": [cycles]},
         {"op": "trace_follow", "args": [60000, 255, 4]},
         {"op": "finish"},
     ]
     return retrain_case("trace_retrain_failed", ["R80", "R86"],
-                        "Loops of 64 to 67 samples with the upload at 40 MB/s and no insertion delay, where the "
-                        "capture trains to settings 0 to 28 and the centre 12. The eye moves 0.8 ns later just "
-                        "after a retrain is accepted, so no setting passes: HRAM_CAPTURE must read failed with "
-                        "first and last 127, no edge 0, the setting 12 kept and the count 2, and TRACE_STATUS bit "
-                        "29 set. The ring takes no record for 60 us, so the record FIFO fills and later records are "
-                        "dropped and counted. With the eye back, a retrain after the failure passes at 0 to 28 and "
-                        "12, bit 29 clears, and the ring equals the model's list for the drops it shows.",
-                        12000, channels, steps, ["+hram_eye=1"], timeout_us=40000)
+                        "Four channels cut a 64-sample entry every 17 cycles (two boundaries in 17 cycles, the worst "
+                        "legal rate) with the upload at 40 MB/s and no insertion delay, where the capture trains to "
+                        "settings 0 to 28 and the centre 12. The eye moves 0.8 ns later just after a retrain is "
+                        "accepted, so no setting passes: HRAM_CAPTURE must read failed with first and last 127, no "
+                        "edge 0, the setting 12 kept and the count 2, TRACE_STATUS bit 29 set, and TRACE_DROPPED "
+                        "unchanged on every channel. The ring then takes no record, so the record FIFO of 2,048 "
+                        "records fills, and after 60 us TRACE_DROPPED must have risen on every channel. With the eye "
+                        "back, a retrain after the failure passes at 0 to 28 and 12 before the pin train ends, bit 29 "
+                        "clears, and the ring equals the model's list for the drops it shows, each counted.",
+                        cycles, channels, steps, ["+hram_eye=1"], trains, timeout_us=40000)
 
 
 def trace_retrain_core_reset():
@@ -1920,6 +1935,130 @@ def trace_retrain_read_timeout():
                         f"setting {split[2]} kept, and a fourth passes. The ring equals the model's list for the "
                         "drops it shows, with no position missing or read twice.",
                         16000, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=40000)
+
+
+def trace_retrain_no_drop():
+    """Retrains in the middle of play at the worst legal rate, the first with a timed-out 64-record upload
+    read in flight, must drop nothing."""
+    insertion = RETRAIN_INSERTION_NS
+    cycles = 26000
+    channels, trains = jump_every_17(7400, cycles // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+    pause_ns = (249 + 4 + 6700 + 4 + 16) * 10
+    retrain = {"op": "raw_frame", "opcode": 1, "tag": 41, "register": "HRAM_RETRAIN", "data": [1 | 1 << 26]}
+    no_drop = [{"op": "expect", "register": "TRACE_DROPPED", "offset": c, "value": 0} for c in range(4)]
+    steps = PLAYING + [
+        {"op": "config", "args": ["host_status_before_ack", 1]},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+
+        # Follow until the ring is far ahead of a full upload FIFO, then rewind the upload, so that the ring
+        # makes whole 64-record upload reads back to back from the read pointer
+        {"op": "trace_follow", "args": [150000, 255, 4]},
+        {"op": "trace_resync", "args": [200]},
+
+        # Withhold the next upload read and start a retrain while it is in flight
+        {"op": "hram_withhold", "args": [1, 0]},
+        {"op": "hram_wait_read", "args": [0]},
+        retrain,
+        {"op": "await_response", "opcode": 1, "tag": 41, "status": 0, "timeout_us": 50},
+        {"op": "hram_withheld", "args": ["retrain", pause_ns]},
+        {"op": "hram_retrain_wait", "args": ["done", 2]},
+        *capture_fields(start, count=2),
+        *no_drop,
+        {"op": "trace_follow", "args": [60000, 255, 4]},
+        {"op": "trace_resync", "args": [200]},
+
+        # Retrain by the host procedure with the upload running
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        *capture_fields(start, count=3),
+        *no_drop,
+        {"op": "trace_follow", "args": [60000, 255, 4]},
+
+        # Retrain while a whole upload read is in flight, after a rewind that restarts the upload reads
+        {"op": "trace_resync", "args": [200]},
+        {"op": "hram_wait_read", "args": [300]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        *capture_fields(start, count=4),
+        *no_drop,
+        {"op": "deadline", "args": [cycles]},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["read_timeouts", 1, 1]},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+        *no_drop,
+    ]
+    return retrain_case("trace_retrain_no_drop", ["R75", "R76"],
+                        "Four channels cut a 64-sample entry every 17 cycles (two boundaries in 17 cycles, the worst "
+                        "legal rate) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. After 150 us "
+                        "of reads the ring is far ahead of a full upload FIFO, and the host rewinds the upload, so "
+                        "that the ring reads whole 64-record bursts back to back. The HyperRAM model withholds RWDS "
+                        "in the next upload read and an HRAM_RETRAIN write reaches the ring while that read is in "
+                        "flight. The read must time out, the retrain must pass with the count 2 and take its first "
+                        "record within 69.73 us of the acceptance. Two more retrains follow, one by the host "
+                        "procedure and one started 0.3 us after an upload read begins, each passing with the "
+                        f"settings of the eye ({start[0]} to {start[1]}, trained {start[2]}, within one setting), "
+                        "all of them before the pin train ends. TRACE_DROPPED must read 0 on every channel after "
+                        "each retrain and after the drain, and the ring must equal the model's list with no drop, "
+                        "no position missing and none read twice.",
+                        cycles, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=40000)
+
+
+def trace_retrain_back_to_back():
+    """A retrain 10 us after the previous one is done drops records, and one 80 us after it drops none."""
+    insertion = RETRAIN_INSERTION_NS
+    cycles = 20000
+    channels, trains = jump_every_17(7600, cycles // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+
+    # The bench's register reads take 0.95 us, so these waits place the second acceptance 10 us and the third
+    # 80.2 us after the poll that showed the previous result, which retrain_spacing then checks
+    soon_ns, spaced_follow_ns, spaced_wait_ns = 4520, 69000, 1400
+    steps = PLAYING + [
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+
+        # First retrain by the host procedure, with fewer than 64 records in the record FIFO
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        dropped_rise(0, 0),
+
+        # Second retrain about 10 us after the poll that showed the first done, on most of its backlog
+        {"op": "wait_ns", "args": [soon_ns]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        {"op": "retrain_spacing", "args": [9500, 10500]},
+        *capture_fields(start, count=3),
+        dropped_rise(1),
+
+        # Third retrain 80 us after the poll that showed the second done, which left a full record FIFO
+        {"op": "trace_follow", "args": [spaced_follow_ns, 255, 4]},
+        {"op": "wait_ns", "args": [spaced_wait_ns]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        {"op": "retrain_spacing", "args": [80000, 81000]},
+        dropped_rise(0, 0),
+        *capture_fields(start, count=4),
+        {"op": "deadline", "args": [cycles]},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+    ]
+    return retrain_case("trace_retrain_back_to_back", ["R97"],
+                        "Four channels cut a 64-sample entry every 17 cycles (two boundaries in 17 cycles, the worst "
+                        "legal rate) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. A retrain by "
+                        "the host procedure must drop nothing. A second one, accepted 9.5 to 10.5 us after the poll "
+                        "that showed the first done, starts while most of the first one's backlog is still in the "
+                        "record FIFO, and TRACE_DROPPED must rise on every channel. A third one, accepted 80 to 81 us "
+                        "after the poll that showed the second done, is the spacing that the host procedure of the "
+                        "interface specification requires after a full record FIFO, and TRACE_DROPPED must not "
+                        "change. Each retrain passes with the settings of the eye "
+                        f"({start[0]} to {start[1]}, trained {start[2]}, within one setting), all before the pin "
+                        "train ends, and the ring must equal the model's list for the drops it shows, with no "
+                        "position missing or read twice.",
+                        cycles, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
                         timeout_us=40000)
 
 
@@ -2084,6 +2223,7 @@ def trace_ring_full_drops():
         *[{"op": "trace_fetch", "args": [255]}] * 4,
         {"op": "trace_validate"},
         {"op": "wait_ns", "args": [(fill + 40_000) * 25]},
+        dropped_rise(1),
         {"op": "trace_skip", "args": [2048]},
         {"op": "trace_follow", "args": [400000, 255, 4]},
         {"op": "finish"},
@@ -2094,7 +2234,8 @@ def trace_ring_full_drops():
                       "then frees the ring up to 2,048 records before its end and reads on. The first records, the "
                       "last records before the ring filled and every record after it equal the model's list for the "
                       "drops derived from the ring, each channel's first record after the drops is an extension, "
-                      "and TRACE_DROPPED equals the model's count.",
+                      "and TRACE_DROPPED, which must have risen on every channel before the ring is freed, equals "
+                      "the model's count.",
                       2000, channels, steps, trains)
     body["full_only"] = True
     body["timeout_us"] = 200000
@@ -3178,6 +3319,7 @@ def main(argv):
         trace_retrain_pattern_slots(), trace_retrain_idempotent(), trace_retrain_failed(), trace_retrain_core_reset(),
         trace_retrain_status_masked(), trace_retrain_room_limit(), trace_retrain_refused_refill(),
         trace_retrain_refused_not_reset(), trace_retrain_read_timeout(), trace_upload_read_timeout(),
+        trace_retrain_no_drop(), trace_retrain_back_to_back(),
     ]
     stale = []
     for body in cases:

@@ -58,7 +58,7 @@ VERILATOR_FLAGS = [
 LONG_CASES = [
     "reg_usb_reset_mid_request", "usb_clock_stop_drift", "trace_rp_write_meets_hram_reset",
     "reg_usb_loss_mid_request", "conditions_same_cycle", "window_capture_event", "conditions_every_lane",
-    "trace_retrain_host_read", "conditions_deadline_sweep", "window_capture_software",
+    "trace_retrain_host_read", "trace_retrain_no_drop", "conditions_deadline_sweep", "window_capture_software",
     "trace_unplug_with_rp_write", "trace_retrain_status_masked", "trace_retrain_read_timeout",
     "trace_extension_dropped", "register_walk", "trace_start_extension", "trace_retrain_mid_traffic",
 ]
