@@ -182,13 +182,34 @@ Tests
        both unplugs
    * - ``test_check``, ``test_residues_pass``
      - The ``check`` command on ``splice_residues.json`` with pin pulses and
-       software triggers and 1,024-entry windows. It must exit with 0 and
-       report boundaries 1 to 16 of both channels and all 16 pairs of splice
-       offset and length residue on channel 0
+       software triggers and 1,024-entry windows. It must exit with 0, pass
+       boundaries 1 to 16 of both channels and all 16 pairs of splice offset
+       and length residue on channel 0, print a drain line with an eye check
+       for every run, and list only the boundaries into the constant entry
+       of channel 1 and its end as unobservable
    * - ``test_jump_cut_pass``
      - ``check_sequence`` on ``splice_jumps.json``, with pin 0 edges mostly
        17 cycles apart, must pass with every goal met and compare a loop and
        the jump one cycle after it inside a window started earlier
+   * - ``test_example_sequence_complete``
+     - The ``check`` command on ``example_sequence.json`` with the defaults
+       must exit with 0 with every goal met, within its bound of 112 runs,
+       and list the boundaries into the constant entry of channel 0 as
+       unobservable, never as passed
+   * - ``test_trigger_phase_complete_with_a_batch_read_again``
+     - ``check_trigger_phase.json`` with the defaults must pass with every
+       goal met, within its bound of 136 runs. The eye moves 0.6 ns after the
+       reader's own retrain in the drain of run 2, which must then read its
+       batch again, and the summary must add up the batches read again
+   * - ``test_constant_head_unobservable``
+     - ``check_constant_head.json`` on the build that shifts the head lanes
+       at offset 2 after residue 1. The successor into the constant entry,
+       where the fault falls, must be listed as ``unobservable shift 1 2 3``
+       and not passed, and the boundaries into the ramp after it must pass
+   * - ``test_unreachable_goal_named``
+     - ``worst_rate.json`` on channel 0 with 64 entries and 8 boundaries
+       must end incomplete (status 3) within its bound of 28 runs, with a
+       reason for every unmet goal and ``window not identified`` among them
    * - ``test_planted_splice_offset_fails``
      - The residue case on a build whose funnel shifts the head lanes by one
        at boundaries of offset 2 after a pass of residue 1. It must fail, and
@@ -197,10 +218,12 @@ Tests
      - The jump case on a build whose refilled jump-target head buffer keeps
        lane 0 from its previous entry. It must fail on jump boundaries
    * - ``test_dropped_records_fail``
-     - ``worst_rate.json`` on all four channels with a read capture retrain
-       that fails before the channels run (read data eye shifted 0.8 ns), so
-       the record FIFO overflows. The run must fail with ``records dropped``
-       and compare no boundary
+     - ``worst_rate.json`` on all four channels with the read data eye
+       narrowed to 2.0 to 3.0 ns (``+hram_eye_open_ns=2.0``, which trains to
+       44 to 72). Once capture is on and before the channels run, the eye
+       moves 1.95 ns and a read capture retrain fails, so the record FIFO
+       overflows. The run must fail with ``records dropped`` and compare no
+       boundary
    * - ``test_unidentified_window_abandoned``
      - A counted window on a channel cut every 17 cycles is not identified,
        must be armed eight times and then abandoned with a write of 2 before
@@ -209,46 +232,86 @@ Tests
      - The residue case on a build that gives no end record must fail with
        ``no end record`` on both channels (release run only)
    * - ``test_argument_out_of_range``
-     - Ten arguments out of range, a depth of 2,033 and 2,047 among them,
-       must raise ``ValueError`` with no byte sent
+     - Thirteen argument sets out of range, a depth of 2,033 and 2,047 among
+       them, must raise ``CheckArgumentError`` (a ``ValueError``) with no
+       byte sent
+   * - ``test_range_error_exit_status``
+     - Eight option sets of the ``check`` command out of range must exit with
+       2 and one ``error:`` line, before anything is written to the device
+   * - ``test_review_rows``, ``test_mixed_conditions_pass``
+     - ``review_mixed_conditions.json``, whose channel 0 has a software and a
+       pin condition, with pin 0 edges at drifting gaps. The board must hold
+       off a pin edge that follows a software trigger without a record, and
+       the check must pass
+   * - ``test_start_window_wait_ends_on_the_count``
+     - ``review_short_start.json`` with the ``SYNC_RUN`` response 10 us late.
+       The end record must come before the first ``STATUS`` read, the window
+       must be read before ``SYNC_STOP``, and start and end must pass
+   * - ``test_lost_sync_run_response``
+     - The ``SYNC_RUN`` response taken from the bridge after the write has
+       reached the core. ``SYNC_RUN`` must be sent once, the channel must
+       start once, the wait must end at the play time, and the check must
+       pass
+   * - ``test_lost_sync_run_request_abandons_the_start_window``
+     - The ``SYNC_RUN`` request of run 2 dropped before the bridge. No channel
+       may play in run 2, its start window must be abandoned without a
+       failure, and a later run must meet the goal
+   * - ``test_core_reset_after_the_capture_read_fails``,
+       ``test_core_reset_between_runs_fails``
+     - A core reset alone, on a build whose trigger pin 3 holds the lock input
+       of the reset block low, just before the step 8 ``TRACE_CONTROL`` write
+       and after the step 8 reads of run 1. The run, or run 2, must fail with
+       ``core reset``
    * - ``test_selftest``, ``test_selftest_passes``
      - The self-test on channel 0 with the first 64 waveform words and a
        20 us hold must pass every step, each line in order with its figures
-       (training run 0 to 28 at setting 12, 512 samples, 280 table entries,
-       INJECT counts 1 and 1, DAC words of all three patterns, splice check
-       with no failed boundary). With ``COSIM_FULL=1``,
+       (training run 44 to 96 at setting 68 with margins of 24 and 28
+       steps, read back from ``HRAM_CAPTURE``, 12 and 9 address lines, 32
+       bit-pattern words, 3 table tests, 512 samples, INJECT counts 1 and 1,
+       DAC words of all three patterns, splice check with no failed
+       boundary). With ``COSIM_FULL=1``,
        ``test_selftest_passes_all_channels`` runs all four channels and the
        whole memory
-   * - ``test_selftest_fails_at_training_with_the_eye_outside``,
+   * - ``test_selftest_fails_at_training_with_a_narrow_eye``,
        ``test_selftest_program_exit_status``
-     - With ``+hram_eye_shift_ns=0.8`` the self-test must fail at the
-       training step after three attempts, no setting passing, and report
-       the memory, DAC and playback steps as not run. The bench program must
-       exit with 1 and end with the ``error:`` line
-   * - ``test_stuck_bit_breaks_the_memory``,
-       ``test_selftest_fails_at_memory_with_a_stuck_bit``
+     - With ``+hram_eye_close_ns=2.4`` the retrain passes with the run 68 to
+       96, and the self-test must fail at the training step on the width and
+       the first margin and report the memory, DAC and playback steps as not
+       run. The bench program must exit with 1 and end with the ``error:``
+       line
+   * - ``test_selftest_fails_at_training_with_the_eye_outside``
+     - With the eye at 3.9 to 4.5 ns, after the latest sampling point, no
+       setting passes, and the self-test must fail at the training step after
+       three attempts
+   * - ``test_stuck_bit_breaks_the_memory``
      - A build whose waveform memories hold codeword bit 20 at 1 in words 0
-       to 1,023. One play of 64 zero samples must raise
-       ``CORRECTED_COUNT`` on that build and not on the unchanged one, and
-       the self-test must fail at the memory step on the SECDED count of
-       pattern A, with the DAC and playback steps not run
-   * - ``test_long_drain``, ``test_retrains_follow_the_eye``
-     - ``worst_rate.json`` for 20,000 cycles, drained with a retrain
-       interval of 150 us. The eye starts at -0.5 ns and moves to 0.15 and
-       then 0.55 ns, each time once ``HRAM_RETRAIN`` of an interval retrain
-       has been accepted, and each move must leave the setting in use outside
-       the passing run that the retrain then finds
-   * - ``test_ring_equals_model_with_every_drop_counted``
-     - The same drain. The drops that explain the ring by the model's record
-       rules (``tb/trace_check.py``) are given to the model, whose stored
-       records must equal the records read. Its missing records,
-       the rise of ``TRACE_DROPPED`` and the retrains' dropped counts must
-       agree on every channel, and every drop must come from an event inside a
-       retrain
-   * - ``test_program_drain_reports_retrains``
-     - Three ``drain`` commands of the bench program, the first with
-       ``--retrain-interval 100us`` and 100 us before the second, must print
-       1, 1 and 0 retrains with no record dropped
+       to 1,023. One play of 64 zero samples must raise ``CORRECTED_COUNT``
+       on that build and not on the unchanged one
+   * - ``test_selftest_names_a_planted_memory_fault``
+     - Four builds with a memory fault: data bit 20 stuck at 1 in words 0 to
+       1,023, check bit 6 (codeword bit 70) stuck at 0 in words 2048 to
+       4095, waveform address line 10 stuck at 0, and table data bit 8
+       (``start_word`` bit 3) stuck at 1. The self-test must fail at the
+       memory step with the channel, the memory and the bit or line named,
+       keep the figures of the checks before the failing one only, and leave
+       the DAC and playback steps not run
+   * - ``test_long_drain``, ``test_a_move_leaves_the_setting_outside_the_eye``
+     - ``worst_rate.json`` for 20,000 cycles, read while the channels play
+       and drained after, with an eye check of every 2,048 records. The eye
+       starts at -0.85 ns and moves in steps of 0.1 and 0.15 ns between
+       trace reads, 0.9 ns inside the second batch, so that the check of
+       that batch finds the setting in use outside its passing run
+   * - ``test_drain_equals_the_model_with_no_drop``,
+       ``test_eye_checks_are_counted``
+     - The same drain must equal the model's records and events with no
+       drop on any channel, with at least one batch read again and one check
+       per batch and per batch read again
+   * - ``test_without_the_check_the_drain_differs_from_the_model``
+     - The same scenario with ``eye_check=False`` must keep records that
+       differ from the model's, with the same count and no drop
+   * - ``test_program_drain_reports_eye_checks``
+     - The bench program's ``drain --batch 256`` must print one eye check
+       per 256 records and as many retrains, and ``--no-eye-check`` none
 
 Each comparison is also run on a planted fault (a wrong event entry, a wrong
 extension record, a wrong DAC sample, a window one word late, a wrong byte, a

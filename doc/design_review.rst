@@ -19,10 +19,16 @@ to R88 come from a review of the specification of the read capture retrain
 before its RTL, worked by reading against the requirements and the
 specification alone, with nothing run. Rows R89 to R96 come from a review
 of the specification of the splice check before its code, worked by reading
-against the requirements and the specification alone, with nothing run. A
-covering test named here is listed
-with its status in the test plan, and a case marked as not written does not
-exist.
+against the requirements and the specification alone, with nothing run.
+Rows R97 to R103 come from a review of the 2,048-record record FIFO and of
+the host's eye check on every batch of trace records. It was worked by
+reading against the requirements and the specification, with the RTL read
+only to confirm the ring's write period and the FIFO's pointer width, and
+nothing was run. Rows R104 to R107 and R108 to R110 did not come from a
+separate review. They were found in the work itself, on the coverage of the
+splice check and on the self-test's training and memory steps, and were
+fixed in that work. A covering test named here is listed with its status in
+the test plan, and a case marked as not written does not exist.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +488,7 @@ exist.
      - In co-simulation a channel with one software and one pin condition got exact pulses for the pin, but a software trigger that left no record still opened the shared holdoff, so the model took a pulse 10 cycles later that the board held off and the run failed. Trigger recovery also required software jumps to be pulses.
      - Serious
      - Exact triggers apply only to channels with no software condition, and trigger recovery only to those channels and the pins of the record's condition.
-     - not written as a test. A check of ``example_sequence.json`` with pin 0 pulses on its mixed channel found no difference
+     - ``test_mixed_conditions_pass`` on ``review_mixed_conditions.json``, whose channel 0 has a software condition 0 and a pin condition 1 that each leave one of its two entries unchanged, so their triggers there leave no record. The board holds off six pin edges that follow such a trigger, and the check passes with 24 of 24 goals. With exact pulses for the pin condition, as before the fix, the test fails at the first of them
    * - R91
      - A pulse was driven with a 7(r - 1) cycle shift in run r but given to the model at its unshifted cycle, so every pin-started run from the second on failed by 7 cycles.
      - Serious
@@ -492,12 +498,12 @@ exist.
      - A core reset after the step 8 ``TRACE_CONTROL`` read lost the stop records in the record FIFO and cleared the drop counters, so the run passed. A reset between runs left a channel that never arms.
      - Minor
      - The core cycle counter is read in step 3 and after the drain and must have run at least C3 + E cycles, and ``COMMIT_PASSED`` is read in steps 2 and 8, or the run fails with ``core reset``.
-     - not written, because no co-simulation test resets the core inside a check
+     - ``test_core_reset_after_the_capture_read_fails`` and ``test_core_reset_between_runs_fails`` on the harness build ``core_reset_on_pin_3``, which holds the lock input of the reset block low while trigger pin 3 is high. That resets the core domain alone, as a loss of lock of PLL A does, which neither the library nor the simulation controls can do. A reset just before the step 8 ``TRACE_CONTROL`` write fails the run with ``core reset``, and one after the step 8 reads of run 1 fails run 2 with ``core reset``. A loss of lock that stops or slips ``clk_core`` and a reset while accesses of the check are in flight are not tested
    * - R93
      - A lost response to ``SYNC_RUN`` made the port send it again after 10 ms, and a 64-sample sequence that had already ended armed again, cleared ``BOUNDARY_COUNT`` and gave a second start.
      - Minor
      - ``SYNC_RUN`` is sent once without a resend. On a lost response the run goes on and the trace shows whether the channel started.
-     - not written, because the simulation transport loses no response
+     - ``test_lost_sync_run_response`` and ``test_lost_sync_run_request_abandons_the_start_window``, whose transport takes the ``SYNC_RUN`` response after the write has reached the core, or drops the request before the bridge. ``SYNC_RUN`` is sent once in each run, the channel starts once and the check passes. With the port's resend the channel, which had already ended, arms again and starts a second time, and the check fails with ``event unexpected``
    * - R94
      - The stop waited for any window read in progress, and at the worst record rate a read with one resend could push it past the 111.2 ms in which the ring fills, so a legal sequence lost records.
      - Minor
@@ -506,10 +512,80 @@ exist.
    * - R95
      - A window not identified after eight attempts was left armed, and the next window wrote ``WINDOW_CONTROL`` while armed. The wait of a start window for armed had no bound and never ended when a pin had already started or ended the channel.
      - Minor
-     - A window that is not identified is abandoned with a write of 2 and a wait for done. The start window waits for armed, playing or a count of 1 or more, for at most the play time.
-     - ``test_unidentified_window_abandoned``. The bound on the start window's wait is not tested
+     - A window that is not identified is abandoned with a write of 2 and a wait for done. The start window is armed before the run's one ``SYNC_RUN``, and its wait is step 5's wait on the lead channel after that ``SYNC_RUN`` for armed, playing or a count of 1 or more, for at most the play time.
+     - ``test_unidentified_window_abandoned`` for the abandon. ``test_start_window_wait_ends_on_the_count``, in which a channel that a pin started and ended before the first ``STATUS`` read ends the wait by its count. ``test_lost_sync_run_response``, in which the count is not used after a lost response and the wait ends at the play time (``SYNC_STOP`` 110 us after the capture start for 100 us of play). ``test_lost_sync_run_request_abandons_the_start_window``, in which a start window whose ``SYNC_RUN`` was lost is abandoned without a failure
    * - R96
      - A depth above 2,032 left no legal number of entries, because entries must be at least P + 16 and at most 2,048.
      - Minor
      - The depth is 0 to 2,032.
      - ``test_argument_out_of_range`` and the host unit test ``test_check_depth_range``
+   * - R97
+     - Two retrains in a row at the worst legal rate still drop records, although the budgets chapter says that a retrain at that rate drops none. A second retrain accepted 10 us after the first one's ``ready`` finds 1,183 to 1,208 records in the FIFO and drops 405 to 430. The host gave no spacing. The batch check at the end of a drain could follow the one before after 56 records (``--limit 262,200`` with the default batch), and an explicit retrain, the retrain after a reconnection and step 2 of the interface procedure right after the first training that follows a ``clk_hram`` reset (up to 1,300 records held, about 430 dropped 5 us later) had no spacing at all.
+     - Serious
+     - The trace chapter and the retrain procedure of the interface specification start a retrain only 80 us or more after the poll that showed the previous training ended, or once 1,088 records have been received since that poll, for every training including the first after a reset. 80 us covers the 2,048-record backlog after a failed training, which is down to 731 records after 78.9 us. The host library keeps this spacing before every ``HRAM_RETRAIN`` write, the check at the end of a drain included.
+     - ``trace_retrain_back_to_back`` (a retrain 9.5 to 10.5 us after the poll must drop records, one 80 to 81 us after it must not), ``test_drain_equals_the_model_with_no_drop`` (checks 2,048 records apart at the worst rate, no drop). Host unit tests ``test_every_retrain_keeps_its_spacing_after_the_training_before``, ``test_a_check_waits_unless_1088_records_came_after_the_training_before``, ``test_every_retrain_of_a_drain_keeps_its_spacing`` and ``test_retrain_after_a_ring_reset_keeps_its_spacing``. Not written: a co-simulation drain at the worst rate with checks 1,088 records apart
+   * - R98
+     - The backlog after a retrain was taken as written at 38.1 million records per second, the controller's 84-cycle write burst. The ring's choice and its request flop add 6 cycles, so bursts come every 90 cycles (35.6 million per second) and the FIFO empties at 16.7 rather than 19.24 million per second. It is down to 731 records 38.9 us after ``ready``, not 33.8 us, so a host spaced by the old figure drops about 30 records. The backlog of 1,381 records takes 82.7 us (not 71.8), the upload gap is 154 us (not 143), a host waits 52 us from a full upload FIFO (not 41), and the 2,048-record backlog after a failed training (122.7 us) was not given.
+     - Minor
+     - The backlog, the upload gap and the spacing of R97 are derived from the ring's 90-cycle write burst (142.2 MB/s, still above the 140 MB/s that the requirements call usable), with the 2,048-record case after a failed training.
+     - ``trace_retrain_back_to_back`` rests on the figure, because its third retrain follows a full FIFO by 80 us. Not written: a check of the 90-cycle period of back-to-back ring writes and of the time from ``ready`` to the first upload read at the pins
+   * - R99
+     - Figures of the 1,024-record FIFO remained. The interface gave an upload gap of 125 us for a retrain and drops above 13.7 million records per second, and up to 1,381 records lost at a ``clk_core`` reset, where a failed training leaves 2,048. The FIFO row of the budgets still named the 4.2 us stall, the host guide said that a retrain at the worst rate drops records, and case texts still gave 125 us and a FIFO full in 54 us.
+     - Minor
+     - The stale figures were corrected once each: no drop below a full ring for one retrain, no drop up to 14.5 million per second for two with no time between them, a gap of up to 154 us, 2,048 records at a ``clk_core`` reset, and the FIFO sized by the 69.8 us pause.
+     - Reading
+   * - R100
+     - The deeper FIFO voided three drop tests, which still passed. ``trace_extension_dropped`` held the HyperRAM clocks for 100 us, in which the FIFO reaches at most 1,950 records, so the dropped extension of R19 was no longer made. ``trace_retrain_failed`` most likely no longer dropped (2,048 records last 210 us at its 9.77 million per second), and ``test_long_drain`` required drops that no longer came.
+     - Minor
+     - The cases that exist to drop records fill the FIFO again and require ``TRACE_DROPPED`` to rise on every channel, so a deeper FIFO cannot void them unseen. ``test_long_drain`` expects no drop.
+     - ``trace_extension_dropped``, ``trace_retrain_failed`` and ``trace_ring_full_drops``, each with its rise of ``TRACE_DROPPED``, and ``test_drain_equals_the_model_with_no_drop``
+   * - R101
+     - A resent ``HRAM_RETRAIN`` is harmless only while the training count moves on, and a ``clk_hram`` reset sets it back to 0. The first retrain after power-up carries c = 1, is accepted and loses its answer, so the count becomes 2. A reset before the port's resend 10 ms later brings the count back to 1 after the first training, and the resend starts a retrain that nobody asked for. Accepted 5 us after that training's ``ready`` at the worst rate, it drops about 430 records.
+     - Minor
+     - The library writes ``HRAM_RETRAIN`` without the port's resend. After a lost or refused answer it reads ``TRACE_STATUS`` and ``HRAM_CAPTURE`` and sends the write again only while ``ring_reset`` is clear and the count and done or failed show that it was not made.
+     - Host unit tests ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset``, ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again`` and ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again``. Not written: a top-level case with the answer of a c = 1 write lost and a ``clk_hram`` reset before the host decides
+   * - R102
+     - With the batch check, a ``clk_hram`` reset discards the whole pending batch, up to 262,143 records that a clear ``TRACE_STATUS`` read had found valid, and so does a ``TRACE_READ_POINTER`` write refused for ``ring_reset`` after a passed check. The records are lost without any count, and the ring cannot give them again. Before the check the loss was at most the 4,096 records since the last status read.
+     - Minor
+     - The batch that a ring reset takes away is counted as lost, and the drain prints the count (``records lost at ring resets``).
+     - Host unit tests ``test_batch_pending_at_a_ring_reset_is_counted_as_lost`` and ``test_drain_prints_the_records_lost_at_a_ring_reset``. Not written: a co-simulation drain with a ``clk_hram`` reset
+   * - R103
+     - The batch check released 16 records unchecked on any refused retrain with ``ring_reset`` clear and the count unchanged, taking it for a refusal for room. A ``clk_core`` reset that meets the write before it crosses, or a timed-out access still waiting for its late answer, gives the same error response, so with 100,000 of 2,097,152 slots in use the reader acknowledged 16 records that were never checked.
+     - Minor
+     - The library releases records only when ``TRACE_WRITE_POINTER`` shows 48 or fewer free slots (the 16 that a retrain needs and one 32-record write burst between the write position and the pointer). Otherwise it sends the write again, and enables capture again first when ``TRACE_CONTROL`` reads 0.
+     - Host unit tests ``test_refusal_with_room_releases_nothing`` (100,000 records in use), ``test_refusal_after_a_core_reset_restarts_capture``, and for a full ring ``test_full_ring_releases_exactly_16_records_unchecked``
+   * - R104
+     - ``example_sequence.json`` and ``check_trigger_phase.json`` ended incomplete (status 3) after 8 runs. A start window held its lead channel back from RUN and started it by a trigger of its own, so the channel met the software trigger schedule at another phase and played other boundaries (channel 0 of ``example_sequence.json`` started at cycle 218 and played 12 to 15 boundaries, against 17 from cycle 64 when not held back). A goal set by a run without a window on that channel was never reached again.
+     - Serious
+     - The start window is armed before one ``SYNC_RUN`` of every played channel, the software triggers start after a bounded wait on the lead channel, and every run uses the same schedule. Goals count only observable boundaries within the play time, each goal gets at most two aimed windows, the check derives and prints its bound on runs, and every unmet goal is named with a reason.
+     - ``test_example_sequence_complete`` and ``test_trigger_phase_complete_with_a_batch_read_again``, each complete in 2 runs, and ``test_unreachable_goal_named``
+   * - R105
+     - A boundary into a constant segment passed with a wrong lane offset, because the shifted head gives the same samples.
+     - Serious
+     - The model judges every boundary against six shifts and up to four stale head samples (``awg.observe``). A boundary whose window cannot tell one of them apart is reported unobservable, is never passed and sets no goal, and a played channel without an observable boundary is not checkable.
+     - ``test_constant_head_unobservable``
+   * - R106
+     - Only the first run's trace reader retrained before its first read. The readers of later runs were made with that retrain switched off.
+     - Minor
+     - Every run makes its reader with the library's defaults, so every drain retrains first and checks each batch by the drain rule. The report has a drain line per run and the batches read again in the summary.
+     - ``test_trigger_phase_complete_with_a_batch_read_again``, whose eye moves in the drain of run 2, so that drain reads its batch again, and the drain line that the passing check tests require of every run
+   * - R107
+     - An argument out of range of the ``check`` command exited with status 1, like a failed check.
+     - Minor
+     - ``CheckArgumentError`` (a ``ValueError``) exits with the usage status 2 before anything is written to the device.
+     - ``test_range_error_exit_status``, ``test_argument_out_of_range``
+   * - R108
+     - The self-test's training step passed any run that training accepted. A run of 68 to 96 (28 steps) leaves the chosen setting 12 steps (0.30 ns at 25 ps) from its first edge, less than the allowance M of 0.35 ns of the HyperRAM timing budget, and the simulation's old run of 0 to 28 passed with one edge unseen.
+     - Serious
+     - The step fails a run narrower than W = 32 steps and a margin below 16 steps on either side, derived from M in the self-test chapter. An unseen edge alone does not fail, because a board inside the budget can train to 0 to 72 or 48 to 124.
+     - ``test_selftest_fails_at_training_with_a_narrow_eye`` (68 to 96 fails), ``test_selftest_passes`` (44 to 96), and the host unit tests ``test_run_judged_by_width_and_margins`` (64 to 96 passes at the minimum, 0 to 72 and 48 to 124 pass) and ``test_training_step_gives_an_unseen_edge_as_a_lower_bound``. The self-test with the eye closing at 2.5 ns (64 to 96) and shifted by -0.85 ns (76 to 124) was run by hand
+   * - R109
+     - A stuck data or check bit of the waveform memory showed only as a rise of the SECDED counts of patterns A and B, and a stuck waveform address line only as a wrong sample, so no failure named the bit or the line.
+     - Serious
+     - A bit pattern of 16 words that drives every codeword bit to 0 and 1, at words 0 and 2048 (one per block RAM half) and judged by ``CORRECTED_COUNT``, and 18 walking-ones and walking-zeros segments of pattern A over all 12 address lines. A search by probes names the stuck bit.
+     - ``test_selftest_names_a_planted_memory_fault`` with data bit 20 stuck at 1, check bit 6 (codeword bit 70) stuck at 0 in words 2048 to 4095 and address line 10 stuck at 0, each named, and the host unit tests ``test_bit_pattern_drives_every_codeword_bit_both_ways`` and ``test_search_names_every_stuck_waveform_bit``. Check bit 66 stuck at 1 and address lines 6 and 11 were run by hand on planted builds
+   * - R110
+     - A corrected table read is counted nowhere, so a stuck bit of the sequence table memory never showed, and the walk of 280 entries took three full window captures.
+     - Serious
+     - Three COMMIT tests of entry 0, each with one codeword bit flipped by ``INJECT``, so that a stuck bit makes the entry uncorrectable (reason 7), and a walk of 21 entries over the 9 address lines.
+     - ``test_selftest_names_a_planted_memory_fault`` with data bit 8 (``start_word`` bit 3) stuck at 1, and the host unit tests ``test_table_tests_show_every_stuck_bit`` and ``test_search_names_every_stuck_table_bit``. Data bit 10 stuck at 0, check bit 69 stuck at 1 and address line 8 stuck at 0 were run by hand on planted builds

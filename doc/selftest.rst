@@ -550,7 +550,7 @@ number, and record these figures, which later runs are compared with.
      - Not modelled beyond the words checked
    * - Splice check summary
      - ``playback`` line
-     - Channel 0: 8 boundaries compared, 0 failed, 15 of 15 goals met
+     - Channel 0: 1 run of at most 2, 8 boundaries compared, 0 failed, 1 unobservable, 15 of 15 goals met, 0 batches read again
 
 Compare the training run of a later self-test of the same board with the
 first. A run that has narrowed points at the HyperRAM's joints or its 1.8 V

@@ -667,7 +667,7 @@ Cases
      - Pass, 1 s
    * - ``trace_retrain_mid_traffic``
      - R75, R76, R84
-     - Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. The eye moves 0.5 ns later while uploads run and a retrain by the host procedure must find 0 to 100, trained 48, then the eye moves 1 ns earlier and a second retrain must find 24 to 124, trained 72, each within one setting and with the training count 2 and 3. The ring must equal the model's list for the drops it shows, each counted in ``TRACE_DROPPED``. On ``be2d4d5`` the two retrains dropped 125, 126, 126 and 125 records per channel, and 7,612 records matched
+     - Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. The eye moves 0.5 ns later while uploads run and a retrain by the host procedure must find 0 to 100, trained 48, then the eye moves 1 ns earlier and a second retrain must find 24 to 124, trained 72, each within one setting and with the training count 2 and 3. The ring must equal the model's list for the drops it shows, each counted in ``TRACE_DROPPED``. With the 1,024-record FIFO of ``be2d4d5`` the two retrains dropped 125, 126, 126 and 125 records per channel. With the 2,048-record FIFO they drop none, and on ``a72465a`` and ``48d5af5`` 7,848 records matched
      - Pass
    * - ``trace_retrain_eye_moved``
      - R75
@@ -683,7 +683,7 @@ Cases
      - Pass
    * - ``trace_retrain_host_read``
      - R82, R83
-     - Worst legal rate with the upload at 40 MB/s. Four retrains start 0, 0.3, 0.7 and 1.1 us after an upload read begins at the HyperRAM pins, and the host reads the ring with trace read frames for 90 us through each one. The ring equals the model's list with every drop counted (274 to 276 per channel on ``be2d4d5``). The bench cannot see whether the ring accepted each write during the read, so the timing against the burst is not confirmed
+     - Worst legal rate with the upload at 40 MB/s. Four retrains start 0, 0.3, 0.7 and 1.1 us after an upload read begins at the HyperRAM pins, and the host reads the ring with trace read frames for 90 us through each one. The ring equals the model's list, with no drop on ``a72465a`` and ``48d5af5`` (274 to 276 per channel with the 1,024-record FIFO of ``be2d4d5``). The bench cannot see whether the ring accepted each write during the read, so the timing against the burst is not confirmed
      - Pass
    * - ``trace_retrain_pattern_slots``
      - R75
@@ -707,8 +707,12 @@ Cases
      - Pass
    * - ``trace_retrain_read_timeout``
      - R44, R76
-     - Worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write is sent as a raw frame as soon as that read starts at the pins. The ring must accept it while the read is in flight (after CS# falls and before ``read_timeout``), the read must time out, and the retrain must then pass with the count 2. The first record taken after the training must come within 69.73 us of the acceptance, the pause of the trace chapter with a timed-out 64-record read less the ``record_ready`` part. ``TRACE_STATUS`` keeps the read time-out bit until the host's procedure sees it and resynchronizes. A second retrain loses the first sweep read of setting 40 (read 41 after the acceptance), which must fail alone, so the retrain reports 44 to 120, trained 80, and the read time-out bit stays clear. A third loses its second verify read and must fail with its own run, 4 to 120, the setting 80 kept and ``TRACE_STATUS`` bit 29 set, and a fourth passes at 4 to 120, trained 60. No position is missing or read twice, and the ring equals the model's list for the drops it shows. On the RTL of ``1453501`` the write was accepted 530 ns into the 32-record read, which timed out 330 ns after CS# rose, the first record was taken 60.78 us after the acceptance, and 5,310 records matched with 1,259 to 1,261 drops per channel. The write sent 3 us after the read starts fails the case, and so does a pause limit of 55 us
+     - Worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write is sent as a raw frame as soon as that read starts at the pins. The ring must accept it while the read is in flight (after CS# falls and before ``read_timeout``), the read must time out, and the retrain must then pass with the count 2. The first record taken after the training must come within 69.73 us of the acceptance, the pause of the trace chapter with a timed-out 64-record read less the ``record_ready`` part. ``TRACE_STATUS`` keeps the read time-out bit until the host's procedure sees it and resynchronizes. A second retrain loses the first sweep read of setting 40 (read 41 after the acceptance), which must fail alone, so the retrain reports 44 to 120, trained 80, and the read time-out bit stays clear. A third loses its second verify read and must fail with its own run, 4 to 120, the setting 80 kept and ``TRACE_STATUS`` bit 29 set, and a fourth passes at 4 to 120, trained 60. No position is missing or read twice, and the ring equals the model's list for the drops it shows. On the RTL of ``1453501`` the write was accepted 530 ns into the 32-record read, which timed out 330 ns after CS# rose, the first record was taken 60.78 us after the acceptance, and 5,310 records matched with 1,259 to 1,261 drops per channel. On ``a72465a`` and ``48d5af5``, with the 2,048-record FIFO, 6,494 records matched with 664 to 666 drops per channel, all after its failed third retrain. The write sent 3 us after the read starts fails the case, and so does a pause limit of 55 us
      - Pass, 27 s
+   * - ``trace_retrain_no_drop``
+     - R75, R76
+     - Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at 40 MB/s and the buffer 2.3 ns late. After 150 us of reads the ring is far ahead of a full upload FIFO, and the host rewinds the upload, so that the ring reads whole 64-record bursts back to back. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write sent as a raw frame as soon as that read starts must be accepted while it is in flight. The read must time out, and the retrain must pass with the count 2 and take its first record within 69.73 us of the acceptance. A retrain by the host procedure and one started 0.3 us after an upload read begins follow, each passing at the settings of the eye, all before the pin train ends (``deadline``). ``TRACE_DROPPED`` must read 0 on all four channels after each retrain and after the drain, no position may be missing or read twice, and the ring must equal the model's list with no drop. On ``a72465a``, and again on ``48d5af5``, the withheld read was 64 records (128 words, CS# low for 1.44 us), the write was accepted 510 ns into it, the read timed out 330 ns after CS# rose, the first record was taken 61.76 us after the acceptance, and 12,272 records matched with no drop. With the record FIFO of 1,024 records (the ``trace_path`` and ``trace_ring`` of ``e1e0e96`` in a copy of the RTL) the case fails with 16 errors: ``TRACE_DROPPED`` of channel 0 reads 87 after the first retrain, 165 after the second and 234 after the third
+     - Pass, 20 s
    * - ``trace_retrain_room_limit``, ``trace_retrain_refused_refill``, ``trace_retrain_refused_not_reset``
      - R74, R75
      - The ring fills at the worst legal rate with no read-pointer write, and a retrain is refused with the error response, ``ring_reset`` clear and the count unchanged. ``_room_limit`` frees 8 slots (refused again) and then 16 (accepted), ``_refused_refill`` frees 32 and waits 30 us, ten times the refill time, and the retrain-wanted flag must keep 16 free, and ``_refused_not_reset`` frees the ring to 2,048 records before its end and reads on, and the refusal, with ``ring_reset`` clear, is not a ring reset. Each retrain then passes and the ring equals the model's list
@@ -1223,70 +1227,146 @@ Trace path and window, not checked:
 Splice check in co-simulation
 -----------------------------
 
-The splice check (``holm_awg.check``) is tested by ``tests/cosim/test_check.py``
-on the co-simulation harness, from its specification. Two of its tests play
-on harness builds with a fault planted in a copy of the splice path, and a
-third, in the release run only, on a build without end records. The findings
-are those of the design review of the splice check. The times are wall-clock
-times of one run on the build machine with the builds already made.
+The splice check (``holm_awg.check``) is tested by
+``tests/cosim/test_check.py`` and ``tests/cosim/test_review_rows.py`` on the
+co-simulation harness, from its specification. Some tests play on harness
+builds with a fault planted in a copy of the RTL, and ``test_review_rows.py``
+adds a transport that logs every request and can drop a request, lose a
+response or answer late. Where the fourth column gives a bad input, the
+test was run once on it and failed. Those variants (copies of the library
+with one rule changed, or earlier inputs) are not kept. The statuses are from
+one run of both files on a clean export of commit ``c364284`` (37 passed and
+1 skipped in 436 s, on one processor that other jobs shared), and the times
+are those of the check alone, without the builds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 44 18
+   :widths: 26 7 37 18 12
 
    * - Test
      - Finding
      - What it checks
+     - Failed on
      - Status
    * - ``test_residues_pass``
      - R91
-     - ``splice_residues.json``, pin pulses and software triggers, exit status 0, boundaries 1 to 16 of both channels and all 16 offset and residue pairs of channel 0 reported
-     - Pass, 25 s
+     - ``splice_residues.json``, pin pulses and software triggers, exit status 0, boundaries 1 to 16 of both channels and all 16 offset and residue pairs of channel 0 passed, a drain line with an eye check for every run, and only the boundaries into the constant entry of channel 1 unobservable (2)
+     - The earlier input, with constant segments on channel 0: four of its boundaries are unobservable, and the pairs (0, 3) and (2, 0) are reached only there
+     - Pass, 26 s
    * - ``test_jump_cut_pass``
      - R91
      - ``splice_jumps.json``, jumps on pin 0 edges 17 cycles apart, every goal met, a loop and the jump a cycle later compared inside one window
+     - Not run on a bad input
      - Pass, 22 s
+   * - ``test_example_sequence_complete``
+     - R104
+     - ``example_sequence.json`` with the defaults through the bench program: exit status 0 in 2 runs of at most 112, 33 of 33 goals, the jump into the constant entry and its loops listed as ``unobservable shift 1 2 3``, a drain line for every run
+     - The check of release 1.3: status 3 after 8 runs
+     - Pass, 41 s
+   * - ``test_trigger_phase_complete_with_a_batch_read_again``
+     - R104, R106
+     - ``check_trigger_phase.json`` with the defaults: status 0 in 2 runs of at most 136, 48 of 48 goals. The eye moves 0.6 ns after the reader's own retrain in the drain of run 2, and that drain reads its batch again (``batches read again 1``), which the summary adds up
+     - Eye checks in the drain of run 1 only: run 2 shows 0 checks
+     - Pass, 49 s
+   * - ``test_constant_head_unobservable``
+     - R105
+     - ``check_constant_head.json`` on the build with head lanes shifted at offset 2 after residue 1: the successor into the constant entry, which carries the fault, is listed as ``unobservable shift 1 2 3`` and not passed, and the successor into the ramp that follows passes
+     - Every boundary judged observable: the faulty successor passes
+     - Pass, 10 s
+   * - ``test_unreachable_goal_named``
+     - R104
+     - ``worst_rate.json`` on channel 0, 64 entries, K = 8: status 3 after 3 runs of at most 28, boundaries 6 to 8 not covered with the reasons ``window not identified`` and ``counted windows not identified``
+     - The reason ``not reached again`` for an unidentified window
+     - Pass, 19 s
    * - ``test_planted_splice_offset_fails``
      -
-     - Head lanes shifted by one at offset 2 after residue 1. Fails, naming boundary 3 of channel 0 (offset 2, residue 1) and no other
-     - Pass, 13 s
+     - Head lanes shifted by one at offset 2 after residue 1. Fails, naming boundaries 3 and 22 of channel 0 (offset 2, residue 1) and no other
+     - Not run on a bad input in this release
+     - Pass, 23 s
    * - ``test_planted_stale_history_fails``
      -
      - Lane 0 of the refilled jump-target head buffer kept stale. Fails on 32 boundaries, every jump and the loop one cycle before it
-     - Pass, 8 s
+     - Not run on a bad input in this release
+     - Pass, 10 s
    * - ``test_dropped_records_fail``
      -
-     - Failed retrain at the worst record rate. Fails with ``records dropped`` on all four channels (1,297 to 1,298 each) and compares no boundary
-     - Pass, 8 s
+     - Read data eye narrowed to 2.0 to 3.0 ns (settings 44 to 72) and moved 1.95 ns for one retrain, which fails, at the worst record rate. Fails with ``records dropped`` (523 or 524 on each channel) and compares no boundary
+     - The simulated board's own eye moved 0.8 ns, whose retrain passes
+     - Pass, 10 s
    * - ``test_idle_without_end_record_fails``
      - R89
      - No end record on a planted build. Fails with ``no end record`` on both channels (``COSIM_FULL=1`` only)
-     - Pass, 14 s
+     - Not run in this release
+     - Not run on the present check. It passed in 14 s on ``cb3b4c4``
    * - ``test_unidentified_window_abandoned``
      - R95
      - A counted window on a channel cut every 17 cycles, not identified, armed eight times and abandoned with a write of 2, and the check passes
-     - Pass, 15 s
+     - Not run on a bad input in this release
+     - Pass, 22 s
    * - ``test_argument_out_of_range``
-     - R96
-     - Ten arguments out of range raise ``ValueError`` with no byte sent
+     - R96, R107
+     - Thirteen argument sets (ranges, a channel not described, pulses without the simulation, a folder without the model) raise ``CheckArgumentError`` with no byte sent
+     - A plain ``ValueError``, as in release 1.3: all 13 fail
      - Pass
+   * - ``test_range_error_exit_status``
+     - R107
+     - Eight option sets through the bench program (depth, entries, runs, play, boundaries, a channel not described, a pulse file that is not JSON, a pulse pin without the rising edge): exit status 2, one ``error:`` line, no bus log
+     - The bench program of release 1.3: status 1
+     - Pass, 3 s in all
+   * - ``test_mixed_conditions_pass``
+     - R90
+     - ``review_mixed_conditions.json``: the board holds off six pin edges that follow a software trigger without a record, and the check passes with 69 boundaries compared and 24 of 24 goals (see the design review row)
+     - Exact pin pulses for the pin condition of a mixed channel: fails at word 535
+     - Pass, 14 s
+   * - ``test_start_window_wait_ends_on_the_count``
+     - R95
+     - ``review_short_start.json`` channel 0, ``SYNC_RUN`` answered 10 us late: the end record (cycle 140) comes before the first ``STATUS`` read (cycle 465), the window is read before ``SYNC_STOP``, and start and end pass
+     - A wait without the count: the window is read after ``SYNC_STOP``
+     - Pass, 6 s
+   * - ``test_lost_sync_run_response``
+     - R93, R95
+     - ``SYNC_RUN`` response lost: one ``SYNC_RUN`` request and one core bus write, one start, status 0, ``SYNC_STOP`` 110 us after the capture start and before the window read
+     - The port's resend: two requests and a second start. The count used after the loss: the wait ends at once. No bound on the wait: stopped at 20 ms of simulated time
+     - Pass, 6 s
+   * - ``test_lost_sync_run_request_abandons_the_start_window``
+     - R93, R95
+     - The ``SYNC_RUN`` request of run 2 lost: no channel plays in run 2, its start window on channel 1, which still holds its count of run 1, is abandoned without failing, and run 3 meets the goal, status 0 in 3 runs
+     - The stale count taken after the loss: ``not started``
+     - Pass, 19 s
+   * - ``test_core_reset_after_the_capture_read_fails``
+     - R92
+     - Core reset on the build ``core_reset_on_pin_3`` just before the step 8 ``TRACE_CONTROL`` write: ``run 1 failure core reset``, not ``capture disabled``, no boundary compared
+     - The rules of a core reset removed: status 3 with the run compared
+     - Pass, 9 s
+   * - ``test_core_reset_between_runs_fails``
+     - R92
+     - Core reset after the step 8 reads of run 1: run 1 compared and passed, ``run 2 failure core reset``
+     - The rules of a core reset removed: status 3 after 3 runs
+     - Pass, 9 s
 
-Not tested: lost records by ring resets, read time-outs, records discarded
-by the reader, undated records and core resets (R92), a lost ``SYNC_RUN``
-response (R93), the bound of a start window's wait (R95), and mixed pin and
-software conditions on one channel (R90).
+Not tested: ring resets, read time-outs, records discarded by a
+resynchronization, records released without a check and undated records as
+causes of a failed run, a core reset while accesses of the check are in
+flight, a loss of lock in which ``clk_core`` stops, a played channel without
+any observable boundary (not checkable), the bench program's status 2 for
+``--pulses`` without ``--sim``, which cannot be told from the status 2 of a
+missing device on a machine without one, and the check on a board.
 
 Self-test and long drain in co-simulation
 -----------------------------------------
 
 The bring-up self-test (``holm_awg.selftest``) is tested by
-``tests/cosim/test_selftest.py``, and the read capture retrains of a long
-drain (``TraceReader``) by ``tests/cosim/test_long_drain.py``, both on the
+``tests/cosim/test_selftest.py``, and the eye checks of a long drain
+(``TraceReader``) by ``tests/cosim/test_long_drain.py``, both on the
 co-simulation harness, from the self-test chapter and the long-capture
-section of the host guide. Each test was run once on a bad input, given in
-the third column, and failed. Those variants are not kept. The times are
-wall-clock times of one run beside other simulations, with the builds
-already made. A fresh stuck-bit build adds 16 s.
+section of the host guide. The memory faults are planted by
+``tests/cosim/planted.py`` in a copy of the RTL, one build each. Where the
+third column gives a bad input, the test was run once on it and failed.
+Those variants are not kept. The statuses are from one run on a clean export of
+commit ``c364284``, each file on one processor that other jobs shared (9
+passed and 1 skipped in 278 s, and 5 passed in 158 s). The times of the
+self-test are those of the self-test itself, and a fresh planted build adds
+29 to 44 s.
 
 .. list-table::
    :header-rows: 1
@@ -1297,46 +1377,161 @@ already made. A fresh stuck-bit build adds 16 s.
      - Failed on
      - Status
    * - ``test_selftest_passes``
-     - Channel 0, 64 words, 20 us hold: every step passes, each line in order with its figures
-     - The stuck-bit build
-     - Pass, 97 s
+     - Channel 0, 64 words, 20 us hold: every step passes, each line in order with its figures. The training run read from ``HRAM_CAPTURE`` straight after the step (44 to 96, chosen 68) has both edges inside the sweep, the centre setting, a width of at least 32 steps and margins of at least 16 steps, and the line gives them in steps and in ns. The memory step leaves 12 and 9 address lines, 32 bit-pattern words, 3 table tests, 512 samples, no probe, INJECT counts of 1 and 1, and the channel's progress line
+     - The check-bit build, whose memory step fails
+     - Pass, 41 s
+   * - ``test_selftest_fails_at_training_with_a_narrow_eye``
+     - Eye closing at 2.4 ns, given as a caller's plusarg over the simulated board's 3.0 ns: the retrain passes with 68 to 96, both edges seen, and the step fails on the width and the first margin, with memory, DAC and playback not run and no model fault
+     - The board's own eye (3.0 ns), where the self-test passes
+     - Pass, 1 s
    * - ``test_selftest_fails_at_training_with_the_eye_outside``
-     - Eye at 0.8 ns: fails at training after three attempts, memory, DAC and playback not run
-     - Eye at 0.3 ns, where the self-test passes
+     - Eye of 3.9 to 4.5 ns, opening after the latest sampling point: three failed attempts, no setting passed, no model fault
+     - Eye opening at 1.4 ns, where the self-test passes
      - Pass, 2 s
    * - ``test_selftest_program_exit_status``
-     - The same through the bench program: exit status 1 and the ``error:`` line
-     - Eye at 0.3 ns, exit status 0
-     - Pass, 2 s
+     - The narrow eye through the bench program: exit status 1, the training line names the width rule, and the ``error:`` line
+     - The board's own eye, exit status 0
+     - Pass, 1 s
    * - ``test_stuck_bit_breaks_the_memory``
      - 64 zero samples played once raise ``CORRECTED_COUNT`` by 16 on the stuck-bit build and by 0 on the unchanged one
      - The unchanged build in place of the planted one
      - Pass, 1 s
-   * - ``test_selftest_fails_at_memory_with_a_stuck_bit``
-     - Fails at the memory step on the SECDED count of pattern A, DAC and playback not run
+   * - ``test_selftest_names_a_planted_memory_fault[wave_bit_20_stuck]``
+     - Codeword bit 20 stuck at 1 in words 0 to 1,023: the memory step fails at the first bit-pattern play through the corrected count, naming ``data bit 20 (sample 1 bit 4) stuck at 1, seen in words 0 to 15`` after a search of at most 16 probes (10)
      - The unchanged build, whose memory step passes
-     - Pass, 4 s
-   * - ``test_retrains_follow_the_eye``
-     - Five retrains pass, and each eye move leaves the setting in use (24, then 8) outside the next run (0 to 20, then 0 to 4)
-     - A retrain interval of 1 s: one retrain only
-     - Pass, 14 s with the drain
-   * - ``test_ring_equals_model_with_every_drop_counted``
-     - 9,513 records equal the model's with 419 drops, which equal the rise of ``TRACE_DROPPED`` and the retrains' counts per channel (105, 106, 106 and 102), all inside retrains
-     - A retrain interval of 1 s: the records read after each move come back inverted and no set of drops explains the ring
-     - Pass, 2 s
-   * - ``test_program_drain_reports_retrains``
-     - Three ``drain`` commands print 1, 1 and 0 retrains
-     - An interval of 50 us, at which the third drain retrains as well
-     - Pass, 2 s
+     - Pass, 11 s
+   * - ``test_selftest_names_a_planted_memory_fault[wave_check_bit_70_stuck_low]``
+     - Check bit 6 stuck at 0 in words 2048 to 4095, which patterns A and B over 64 words never reach: the second bit-pattern play fails, naming ``check bit 6 (codeword bit 70) stuck at 0, seen in words 2048 to 2063`` (9 probes), and the failed check leaves no bit-pattern figure
+     - The unchanged build
+     - Pass, 12 s
+   * - ``test_selftest_names_a_planted_memory_fault[wave_address_line_10_stuck_low]``
+     - Waveform address line 10 stuck at 0: the address walk fails, naming ``address line 10 stuck or shorted, word 0 read back as word 1024`` without a search
+     - The check-bit build, which gives another fault
+     - Pass, 15 s
+   * - ``test_selftest_names_a_planted_memory_fault[table_start_word_bit_3_stuck_high]``
+     - Codeword bit 8 of every table entry stuck at 1, which the decoder corrects on every read: the table tests fail, naming ``sequence table: data bit 8 (start_word bit 3) stuck at 1`` (8 probes)
+     - The unchanged build, whose memory step passes
+     - Pass, 50 s
    * - ``test_selftest_passes_all_channels``
      - All four channels and the whole memory (``COSIM_FULL=1`` only)
      - Not run on a bad input
-     - Fails, 787 s: the playback step's splice check windows only channels 0 and 1 in its two runs and reports ``summary incomplete``, 36 of 68 goals met
+     - Not run with the present memory step and splice check
+   * - ``test_a_move_leaves_the_setting_outside_the_eye``
+     - ``worst_rate.json`` for 20,000 cycles, read while the channels play and then drained, with eye checks of 2,048-record batches. The eye starts at -0.85 ns (run 76 to 124, setting 100) and moves in ten steps of 0.1 and 0.15 ns between trace reads, six of them (0.9 ns) inside the second batch. Every retrain passes, and the check after those six finds the setting in use (92) outside its run (32 to 84)
+     - Only the first two moves: no setting outside a run
+     - Pass, 66 s with the drain
+   * - ``test_drain_equals_the_model_with_no_drop``
+     - The same drain: 9,432 records equal the model's stored records and events, ``TRACE_DROPPED`` rises by 0 on every channel, and the seven retrains drop nothing
+     - A check that keeps every batch: the records read outside the eye differ
+     - Pass
+   * - ``test_eye_checks_are_counted``
+     - One batch read again (2,048 records), six checks for five batches, no record released without a check, one retrain per check and one before the first read
+     - A check that keeps every batch: no batch read again
+     - Pass
+   * - ``test_without_the_check_the_drain_differs_from_the_model``
+     - The same moves with ``eye_check=False``: one retrain only, no drop, 9,484 records of which 5,068 differ from the model's, the first at record 4,416
+     - Only the first two moves: every record equals the model's
+     - Pass, 51 s with the drain
+   * - ``test_program_drain_reports_eye_checks``
+     - The bench program plays the worst-rate sequence for 100 us and drains with ``--batch 256``: 1,016 records, ``eye checks 4, batches read again 0 (0 records), records released without a check 0`` and four retrains. A second play of 50 us drained with ``--no-eye-check`` prints no check and no retrain
+     - The second drain without ``--no-eye-check``: it prints two checks
+     - Pass, 41 s
+   * - ``tests/cosim/drain_rate.py --cycles 120000`` (release step, trace drain rate)
+     - Four channels at the worst legal record rate for 120,000 cycles through both bridge settings, with one eye check in the middle of play and one at the end of the drain. It fails on any ``TRACE_DROPPED``, a drop in a retrain, a failed retrain, a record released without a check, a missing check in play, or an event, record or DAC word unequal to the model. 54.63 MB/s with the bridge at one byte per clock and 37.30 MB/s at 40 MB/s while playing, 2 checks each, none read again, 56,460 events equal to the model
+     - None recorded
+     - Pass, 239 s
 
-The eye moves in steps, each once ``HRAM_RETRAIN`` has been accepted. A
-first version of the drain test moved it just before the retrain procedure
-started, and 192 records that the ring read at the old setting in the
-procedure's first steps came back inverted and were kept by the reader
-without any flag. Not tested: a slow drift between retrains, a stuck bit
-that gives a wrong sample rather than a corrected one, a fault in the
-sequence table memory, and the self-test on a board.
+The eye moves between two trace read frames, never inside a retrain, so no
+training sweep sees two positions. Not tested: a slow drift of the eye
+inside one upload read or between retrains, a stuck bit that gives a wrong
+sample rather than a corrected one, two stuck bits in one word or entry, a
+stuck cell outside the bit-pattern words and entry 0, and the self-test on a
+board.
+
+Host library unit tests
+-----------------------
+
+The host library's own tests run without a simulation. Those below test the
+eye check of the trace reader and the training and memory rules of the
+self-test. Each was seen to fail on a planted copy of the library, given in
+the third column. All 204 passed on a clean export of commit ``c364284`` in
+3 s.
+
+The eye check tests (``host/tests/test_eye_check.py``) run the reader against
+a fake ring whose upload reads pass a data eye, where a record read at a
+setting outside it comes back inverted, and whose trainings report that eye,
+with 64-record batches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - What it checks
+     - Failed on
+   * - ``test_batches_inside_the_margin_are_kept_after_a_check``
+     - Three batches kept, each ``TRACE_READ_POINTER`` write after its own retrain, and one retrain before the first read
+     - No check in ``validate``
+   * - ``test_batch_read_outside_the_eye_is_read_again``
+     - The eye passes the setting in the second batch: that batch is discarded, rewound and read again at the new setting, and every record equals the ring
+     - No margin test, the setting never updated
+   * - ``test_without_the_check_records_read_outside_the_eye_are_kept``
+     - With ``eye_check=False`` the inverted records are kept from the move on, no retrain follows the first, and the records are acknowledged in one write
+     - A check made with the option off
+   * - ``test_margin_boundary`` (four cases)
+     - Setting 68 kept at first = 60 and at last = 76, read again at first = 61 and at last = 75
+     - ``<`` in place of ``<=``, a margin of 7
+   * - ``test_records_after_a_check_take_its_setting``
+     - A second check is judged against the setting that the first chose (80), which it holds, not the 68 before it
+     - The setting never updated, ``<`` in place of ``<=``
+   * - ``test_setting_after_a_ring_reset_comes_from_the_first_training``
+     - After a ring reset the first training's setting (44) is the one that the next check judges
+     - The old setting kept through the reset
+   * - ``test_two_moves_in_one_batch_are_judged_at_its_check``
+     - Two moves in one batch give one batch read again
+     - No margin test
+   * - ``test_full_ring_releases_exactly_16_records_unchecked``
+     - A check refused for room acknowledges exactly the first 16 records, which are counted in ``unchecked`` and listed in ``unchecked_ranges``, and writes ``HRAM_RETRAIN`` again, and nothing else is released unchecked
+     - 17 records released
+   * - ``test_full_ring_unchecked_records_are_counted_when_the_batch_is_read_again``
+     - The 16 records stay released when the rest of their batch is read again (48 records)
+     - 17 records released, no margin test
+   * - ``test_failed_check_raises_training_failed``
+     - Three failed retrains in a check raise ``TrainingFailed``, acknowledge nothing and stop capture
+     - The failure not raised
+
+The self-test rules (``host/tests/test_selftest_steps.py``, 191 cases) take
+the SECDED code from the bit-exact model. Their planted copies of the
+library were loaded through ``HOLM_AWG_HOST``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - What it checks
+     - Failed on
+   * - ``test_run_judged_by_width_and_margins``
+     - Ten runs, among them 64 to 96 at exactly the minimum, 68 to 96, one-sided runs and a run with no edge, give the broken rules of the chapter in order
+     - A minimum run of 28 steps, a minimum margin of 12, ``last <= 124`` taken as an edge seen
+   * - ``test_centre_rule_breaks_a_margin_only_below_the_minimum_width``
+     - Every run on the sweep grid with the centre setting: the first margin fails exactly when the run is narrower than 32 steps, and the second only then
+     - A minimum run of 28 steps
+   * - ``test_training_step_*`` (five)
+     - The training line and figures through ``run_selftest`` on a fake board for the usual run, a run with an edge at 124 not seen, a narrow run, no edge and no setting passed
+     - A minimum run of 28 steps, a minimum margin of 12
+   * - ``test_memory_patterns_are_those_of_the_chapter``, ``test_check_bits_follow_the_code_of_the_specification``
+     - ``BIT_PATTERN``, ``TABLE_TESTS``, ``ADDRESS_SEGMENTS`` and ``TABLE_PROBES`` as the chapter lists them, and the check bits of its table from the model's code
+     - Word 14 changed in one bit, the top address segment starting a word early
+   * - ``test_bit_pattern_drives_every_codeword_bit_both_ways``, ``test_table_test_shows_the_bits_of_its_row``, ``test_table_tests_show_every_stuck_bit``
+     - Every one of the 144 stuck bits shows in the bit pattern and in the three table tests, each test showing exactly its row of the chapter
+     - The flipped bit counted as shown
+   * - ``test_search_names_every_stuck_waveform_bit``, ``test_search_names_every_stuck_table_bit``
+     - Each of the 144 stuck bits, read through the model's decoder, is named alone within 16 probes, from probe words of the bit pattern and ``random.Random(26)``
+     - Word 14 changed in one bit
+   * - ``test_search_names_no_bit_for_a_fault_that_is_not_one_stuck_bit``
+     - A fault that always shows, never shows or shows more than one bit leaves no candidate
+     - The two confirming probes left out
+   * - ``test_address_lines_are_those_that_differ``, ``test_fault_texts_name_channel_memory_and_bit``
+     - The lines of two addresses, and the text of every kind of fault in the chapter's table, table fields named by the table entry of the specification
+     - A field bit off by one, a list of lines joined without "and"
