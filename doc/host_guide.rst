@@ -130,7 +130,9 @@ require. A COMMIT or RUN made twice is refused the second time and sets
 ``REFUSED``. ``commit()`` clears that refusal when its own command was sent
 again, and ``run()`` leaves it to you. A trace read frame is never sent again, because the records of a
 lost response have already left the upload FIFO. ``LinkError`` then tells
-the trace reader to resynchronize.
+the trace reader to resynchronize. The retrain procedure also sends its
+``HRAM_RETRAIN`` write only once, with ``attempts=1``, and decides itself
+whether to send it again (see After a failed training).
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +141,8 @@ the trace reader to resynchronize.
      - Result
    * - ``read(address, count=1, check=True)``
      - List of words, in frames of up to 256 words, the address wrapping at 24 bits
-   * - ``write(address, words, check=True)``
-     - True when no access got the error response
+   * - ``write(address, words, check=True, attempts=None)``
+     - True when no access got the error response. ``attempts`` replaces the port's own for these frames
    * - ``read_word(address)``, ``write_word(address, value)``
      - One register
    * - ``read_window(word, count)``
@@ -397,7 +399,7 @@ and of channels 1 to 3 is left out here.
    channel 0: 3 segment(s), 3 entries, COMMIT passed
    channel 1: 2 segment(s), 2 entries, COMMIT passed
    > run
-   trace ring resynchronized at position 0, read capture trained at setting 12 (passing run 0 to 28)
+   trace ring resynchronized at position 0, read capture trained at setting 68 (passing run 44 to 96)
    trace capture started at timestamp 0
    channel 0: armed
    channel 1: armed
@@ -414,8 +416,9 @@ and of channels 1 to 3 is left out here.
    records dropped since RUN, channels 0 to 3: 0 0 0 0
    ring resets 1, read time-outs 0, records discarded and read again 0
    read capture retrains 1, records dropped in them, channels 0 to 3: 0 0 0 0
+   eye checks 1, batches read again 0 (0 records), records released without a check 0
    > run
-   trace ring resynchronized at position 21, read capture trained at setting 12 (passing run 0 to 28)
+   trace ring resynchronized at position 21, read capture trained at setting 68 (passing run 44 to 96)
    trace capture started at timestamp 0
    channel 0: armed
    channel 1: armed
@@ -450,7 +453,7 @@ and of channels 1 to 3 is left out here.
      TRACE_CONTROL        0x00000001  capture_enable
      TRACE_STATUS         0x00000015  read_pointer=21
      TRACE_WRITE_POINTER  0x00001172  pointer=4466
-     HRAM_CAPTURE         0x441c000c  setting=12 first_setting=0 last_setting=28 trainings=1 done
+     HRAM_CAPTURE         0x4c602c44  setting=68 first_setting=44 last_setting=96 trainings=3 done
      TRACE_DROPPED_0      0x00000000  count=0
      TRACE_DROPPED_1      0x00000000  count=0
      TRACE_DROPPED_2      0x00000000  count=0
@@ -458,13 +461,12 @@ and of channels 1 to 3 is left out here.
      WINDOW_CONTROL       0x00400010  channel=0 start_on_event depth=64
      WINDOW_STATUS        0x00000006  started done
 
-The session took 29 s to run. The retrain line of ``drain`` comes from the
-retrain that the trace reader made at its first trace read (see Long
-captures below), and was added by a second run of the same session, whose
-output and event list were otherwise the same. The ``run`` command now makes
-that retrain itself before it starts capture, so the same session gives 0
-retrains in the ``drain`` line. It was not run again after that change. The event list holds the
-model's columns.
+The session was run on commit ``c364284`` with the retrain spacing of Long
+captures in the tree, and took 42 s. The first ``run`` retrains the read
+capture before it starts capture. The one retrain of ``drain`` is the eye
+check of its 21 records at the end of the drain, and the second ``run``
+needs no retrain, so ``HRAM_CAPTURE`` shows three trainings. The event list
+holds the model's columns.
 Channel 0 starts in cycle 326 with the trigger taken in cycle 322, plays
 its ramp twice, repeats its sine with splice offsets 2 and 0, and branches
 on condition 1 (last column) in cycle 586 into entry 2, which ends in cycle
@@ -532,14 +534,37 @@ failed read capture training. ``retrain`` (or ``retrain(reader)``) follows
 the retrain procedure of the interface specification. It clears
 ``ring_reset`` through the ring procedure, waits for a running training to
 end, keeps the training count c and writes ``HRAM_RETRAIN`` with bit 0 and
-c in bits 29:26, so that a write sent again after a lost response starts
-nothing more. It reads records to free the ring while the write is refused
-for lack of free slots, waits at most 1 ms for the result and goes through
-the ring procedure when a ``clk_hram`` reset came in between. After a
-retrain that passed it reads ``TRACE_CONTROL`` and enables capture again
-if a core reset cleared it (``capture_restarted`` in the result). After
-three failed attempts, or a poll that finds no result within 1 ms, it
-disables capture and reports the fields of ``HRAM_CAPTURE``.
+c in bits 29:26, once the spacing after the previous training has passed
+(see Long captures below).
+
+The port sends that write only once. When its response is lost, the
+procedure reads ``TRACE_STATUS``. With ``ring_reset`` set, a ``clk_hram``
+reset came, and the procedure follows the ring procedure as after any ring
+reset without sending the write again. A copy sent after the reset could
+carry the count of the first training after it and start a retrain that
+nobody asked for. With ``ring_reset`` clear, it reads ``HRAM_CAPTURE``. A
+training that runs, or a count other than c, shows that the write was made.
+The count c with done or failed set shows that it was not, and the write is
+sent again, at most three times in all.
+
+A write that gets the error response is judged in the same way, and when it
+was not made, the ring may be short of room. The procedure reads
+``TRACE_WRITE_POINTER`` to find out. With 48 free slots or fewer between it
+and the read pointer (the 16 that a retrain needs and one 32-record write
+burst, which the ring's write position can be ahead of the pointer), it
+frees room and writes again. With the eye check off it drains the ring, and
+with the check on it acknowledges 16 records unchecked (see Full ring and
+failed checks below). With more free slots, the refusal came from a
+``clk_core`` reset or from a late answer to an access that timed out. The
+procedure then reads ``TRACE_CONTROL``, enables capture again if the reset
+cleared it, and sends the write again without freeing anything.
+
+It waits at most 1 ms for the result and goes through the ring procedure
+when a ``clk_hram`` reset came in between. After a retrain that passed it
+reads ``TRACE_CONTROL`` and enables capture again if a core reset cleared
+it (``capture_restarted`` in the result). After three failed attempts, or a
+poll that finds no result within 1 ms, it disables capture and reports the
+fields of ``HRAM_CAPTURE``.
 ``recover_after_failed_training(reader)`` runs the same steps after a
 failed first training and then resynchronizes the ring. The result gives
 the records that each channel dropped during the retrain.
@@ -549,15 +574,19 @@ unplug has also been run against the simulation, with the bridge clock
 stopped for 3 us during a trace read frame: the port counted one clock
 loss, the reader discarded the 8 records it had not yet validated and read
 them again, and the drained event list equalled the model's. The retrain
-procedure, with the training count in its write, was run once against the
-simulation through the program on commit ``274c10f``, with the commands
+procedure was run against the simulation through the program on commit
+``c364284`` with the retrain spacing in the tree, with the commands
 ``status``, ``retrain``, ``retrain`` and ``read 0x800016`` in a ``shell``
 file just after power-up. The first retrain waited for the first training,
-and each retrain passed with setting 12, a passing run of 0 to 28 and no
-record dropped. ``HRAM_CAPTURE`` then read ``0x4c1c000c``, a training count
-of 3. That run is not one of the co-simulation tests, which do not retrain.
-The top-level testbench runs the retrain at the pins with its own host
-steps.
+and each retrain passed with setting 68, a passing run of 44 to 96 and no
+record dropped. ``HRAM_CAPTURE`` then read ``0x4c602c44``, a training count
+of 3. The same two retrains, made through the library by a script outside
+the repository on the same tree, wrote ``HRAM_RETRAIN`` 80.00 us after the
+poll that showed the previous training ended, with no record received in
+between. Neither run is one of the co-simulation tests. The lost response,
+the refusal with room and the ring reset after a lost response are
+unit-tested against the fake ring only. The top-level testbench runs the
+retrain at the pins with its own host steps.
 
 Long captures
 ~~~~~~~~~~~~~
@@ -595,10 +624,23 @@ empties the upload FIFO of the records that the ring read ahead at s, and
 reads the same records again. In both cases the setting s' of the check's
 training becomes the setting of the records read after it, and the next
 check judges them. A retrain that you start with ``retrain(reader)`` while
-records are pending judges them in the same way. A check waits until 40 us
-have passed since the reader's last retrain, because the trace chapter
-allows a second retrain at the worst record rate only once the backlog of
-the first has fallen (33.8 us after ``ready``).
+records are pending judges them in the same way.
+
+Every retrain that the library starts keeps the spacing that the retrain
+procedure of the interface specification asks for, so that two retrains in
+a row drop nothing at the worst legal record rate. Its ``HRAM_RETRAIN``
+write waits until 80 us have passed since the poll of ``HRAM_CAPTURE``
+that showed the previous training ended, unless the reader has received
+1,088 records since that poll. Both figures are derived in Read capture
+retrain of the trace chapter. The rule sits in the retrain procedure, so it
+covers the retrain before the first read, every check, the check at the end
+of a drain, a retrain that you start yourself and the self-test's retrain.
+The previous training can be the first one after a ``clk_hram`` reset,
+which the resynchronization waits for, or one that the library did not
+start, whose end the poll in step 1 of the procedure then dates. A check in
+the middle of a drain follows a whole batch and does not wait. The check at
+the end of a drain, and a retrain after fewer than 1,088 records, wait for
+the rest of the 80 us.
 
 A passing check covers every record that the ring read from the memory
 before the check's retrain, including the records still in the upload FIFO
@@ -623,7 +665,7 @@ that at the short end of the step's assumed range, 17.5 ps, 8 steps are
 
 Under the assumption above the rule holds at any batch length, so B only
 sets the cost. A check is a retrain, which pauses the ring for 56.2 to
-69.8 us and stops the upload for up to 143 us, and about a dozen register
+69.8 us and stops the upload for up to 154 us, and about a dozen register
 frames. B = 262,144 records (2^18, ``EYE_BATCH``, one eighth of the ring)
 takes 26.2 ms to upload at the assumed 40 MB/s. At a register round trip of
 125 us *(assumed, one USB microframe)* a check then costs about 1.7 ms, or
@@ -652,9 +694,20 @@ keeps, and writes ``HRAM_RETRAIN`` again. Those 16 records are released
 without a check. They are counted in ``reader.unchecked``, and their indices
 in ``reader.records`` are kept in ``reader.unchecked_ranges``. Nothing else
 is released unchecked, and this happens only on a full ring, where records
-are being dropped and counted anyway. The retrain procedure makes room in
-the same way whenever the reader checks the eye, also for a retrain that
-you start yourself, because a drain would start a check inside the retrain.
+are being dropped and counted anyway. Before it releases them, the procedure
+confirms by ``TRACE_WRITE_POINTER`` that at most 48 slots are free, as
+After a failed training describes, and otherwise sends the write again
+without releasing anything. The retrain procedure makes room in the same
+way whenever the reader checks the eye, also for a retrain that you start
+yourself, because a drain would start a check inside the retrain.
+
+A ``clk_hram`` reset empties the ring, so the pending batch cannot be read
+again. The reader drops it at the resynchronization and counts its records
+in ``reader.lost``, apart from ``reader.discarded``, which counts records
+that are read again. It does not try to keep them, because records that
+were pending at the reset can include words of a trace read that the reset
+cut. The drain's line of eye checks then ends with that count, for example
+``records lost at ring resets 255``.
 
 A check whose retrain fails has disabled capture, as the retrain procedure
 requires. The reader raises ``TrainingFailed``, keeps the batch
@@ -681,6 +734,8 @@ acknowledged without a check, as in release 1.3.
      - Batches read again, and the records discarded to be read again
    * - ``reader.unchecked``, ``reader.unchecked_ranges``
      - Records released without a check, and their indices in ``reader.records`` as ``range`` objects
+   * - ``reader.lost``
+     - Records received and lost with the ring at a ``clk_hram`` reset
    * - ``reader.retrains``
      - The ``Retrain`` result of every retrain of the reader, the first and the checks, in order
    * - ``reader.retrain_dropped(first=0)``
@@ -690,17 +745,12 @@ acknowledged without a check, as in release 1.3.
 
 The program's ``drain`` takes ``--batch N`` and ``--no-eye-check`` for that
 drain alone. It prints the retrains of the drain with the records they
-dropped, and its checks:
+dropped, and its checks, as in the first ``drain`` of the session above:
 
 .. code-block:: text
 
    read capture retrains 1, records dropped in them, channels 0 to 3: 0 0 0 0
    eye checks 1, batches read again 0 (0 records), records released without a check 0
-
-These lines come from the first ``drain`` of the session above, run again
-through the program on commit ``3c6cc79`` with this reader in the tree. The
-``run`` before it trained the capture to setting 68 (passing run 44 to 96),
-and the drain's one retrain was its check.
 
 Runs in the simulation
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -712,6 +762,10 @@ at that rate, and drains the rest with a final check. It was run on commit
 ``3c6cc79`` with this reader in the tree. Against the release 1.3 run
 (commit ``3b36579``, no check), the rate while playing fell by 4 to 6%,
 which is the 0.13 to 0.17 ms that the one check in play took out of 3.0 ms.
+It was run again on commit ``48d5af5`` with the retrain spacing in the
+tree. Both checks followed far more than 1,088 records and did not wait,
+and the table below holds for that run too, except that the rate while
+playing on the full bus was 54.64 MB/s.
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,7 @@ def do_drain(session, args):
     first_record, first_event = len(reader.records), len(reader.events)
     first_retrain = len(reader.retrains)
     undated = reader.decoder.undated
-    counts = reader.checks, reader.rereads, reader.reread_records, reader.unchecked
+    counts = reader.checks, reader.rereads, reader.reread_records, reader.unchecked, reader.lost
 
     # Apply the options to this drain alone
     eye_check, batch = reader.eye_check, reader.batch
@@ -171,10 +171,11 @@ def do_drain(session, args):
     retrains = reader.retrains[first_retrain:]
     session.say(f"read capture retrains {len(retrains)}, records dropped in them, channels 0 to 3: "
                 f"{' '.join(map(str, reader.retrain_dropped(first_retrain)))}")
-    checks, rereads, reread_records, unchecked = (now - then for now, then in zip(
-        (reader.checks, reader.rereads, reader.reread_records, reader.unchecked), counts))
+    checks, rereads, reread_records, unchecked, lost = (now - then for now, then in zip(
+        (reader.checks, reader.rereads, reader.reread_records, reader.unchecked, reader.lost), counts))
+    lost_text = f", records lost at ring resets {lost}" if lost else ""
     session.say(f"eye checks {checks}, batches read again {rereads} ({reread_records} records), "
-                f"records released without a check {unchecked}")
+                f"records released without a check {unchecked}{lost_text}")
 
 
 def do_window(session, args):

@@ -139,13 +139,17 @@ class HostPort:
         """Read count registers from consecutive addresses, wrapping at 24 bits"""
         return self._read_burst(Opcode.READ, address, count, check)
 
-    def write(self, address, words, check=True):
-        """Write words to consecutive addresses; return False on an error response"""
+    def write(self, address, words, check=True, attempts=None):
+        """Write words to consecutive addresses; return False on an error response
+
+        attempts=1 sends each frame once and raises LinkError when its
+        response is lost, for a write that must not be made twice blindly.
+        """
         words = list(words)
         failed = False
         for offset in range(0, len(words), MAX_WORDS):
             chunk = words[offset:offset + MAX_WORDS]
-            response = self.exchange(Opcode.WRITE, len(chunk), (address + offset) & ADDRESS_MASK, chunk)
+            response = self.exchange(Opcode.WRITE, len(chunk), (address + offset) & ADDRESS_MASK, chunk, attempts)
             failed |= response.status != 0
         if failed and check:
             raise AccessError("write", address, len(words))
@@ -154,8 +158,8 @@ class HostPort:
     def read_word(self, address, check=True):
         return self.read(address, 1, check)[0]
 
-    def write_word(self, address, value, check=True):
-        return self.write(address, [value], check)
+    def write_word(self, address, value, check=True, attempts=None):
+        return self.write(address, [value], check, attempts)
 
     def read_window(self, word, count, check=True):
         """Read count words of the window buffer from window word address word"""

@@ -12,6 +12,10 @@ TRAINING_POLL = 5e-6
 TRAINING_LIMIT = 1e-3
 COUNT_MODULO = 16
 
+# Error responses to HRAM_RETRAIN on a ring with room before giving up. A late answer to a timed-out access holds
+# the port off for at most 1,024 core cycles.
+REFUSALS = 16
+
 
 @dataclass
 class Reconnection:
@@ -59,23 +63,21 @@ class Retrain:
     capture_restarted: bool = False
 
 
-def read_capture(port):
-    try:
-        return decode("HRAM_CAPTURE", port.read_word(reg.HRAM_CAPTURE))
-    except AccessError:
-        return None
+def read_capture(reader):
+    value = reader.read_capture()
+    return None if value is None else decode("HRAM_CAPTURE", value)
 
 
-def wait_training_end(port, limit=TRAINING_LIMIT, poll=TRAINING_POLL):
+def wait_training_end(reader, limit=TRAINING_LIMIT, poll=TRAINING_POLL):
     """Poll HRAM_CAPTURE until done or failed is set, or return None after limit seconds"""
     waited = 0.0
     while True:
-        capture = read_capture(port)
+        capture = read_capture(reader)
         if capture is not None and (capture["done"] or capture["failed"]):
             return capture
         if waited >= limit:
             return None
-        port.transport.wait(poll)
+        reader.wait(poll)
         waited += poll
 
 
@@ -86,7 +88,8 @@ def retrain(reader, attempts=RETRAIN_ATTEMPTS, drains=4):
     1 ms, capture is disabled, and the ring must not be read again until a
     retrain passes or a clk_hram reset has trained the capture. drains
     bounds the times the ring is read to free the 16 slots that a retrain
-    needs.
+    needs. Every HRAM_RETRAIN write keeps the reader's spacing after the
+    training before it.
     """
     return retrain_capture(reader, attempts, drains, restart=True)
 
@@ -106,7 +109,6 @@ def retrain_capture(reader, attempts=RETRAIN_ATTEMPTS, drains=4, restart=True):
         reader.retraining = outer
     if result.passed:
         reader.retrain_due = False
-        reader.last_retrain = reader.now()
         reader.retrained(result)
     return result
 
@@ -131,31 +133,21 @@ def run_retrain(reader, attempts, drains, restart):
                 reader.resynchronize()
             except TrainingFailed:
                 pass
-        capture = wait_training_end(port)
+        capture = wait_training_end(reader)
         if capture is None:
             return give_up()
         count = capture["trainings"]
-        command = reg.HRAM_RETRAIN_START_MASK | count << reg.HRAM_RETRAIN_TRAININGS_SHIFT
 
-        # Step 2: start the retrain, making room while the ring is short of slots
-        while not port.write_word(reg.HRAM_RETRAIN, command, check=False):
-            if reader.read_status()["ring_reset"]:
-                break
-            now = read_capture(port)
-            if now is not None and (now["trainings"] != count or not (now["done"] or now["failed"])):
-                break
-            if not drains:
-                raise TraceError("HRAM_RETRAIN refused although the ring was read to free its slots")
-            drains -= 1
-            make_room(reader)
+        # Step 2: start the retrain
+        drains = send_retrain(reader, count, drains, restart, result)
 
         # Step 3: wait for the result and look for a clk_hram reset in between
-        result.capture = wait_training_end(port)
+        result.capture = wait_training_end(reader)
         if result.capture is None:
             return give_up()
         if reader.read_status()["ring_reset"]:
             result.ring_reset = True
-            result.capture = wait_training_end(port)
+            result.capture = wait_training_end(reader)
             if result.capture is None:
                 return give_up()
             try:
@@ -177,6 +169,76 @@ def run_retrain(reader, attempts, drains, restart):
 
     # Step 5: three failed retrains stop capture
     return give_up()
+
+
+def send_retrain(reader, count, drains, restart, result):
+    """Step 2: write HRAM_RETRAIN with count until it is made or a clk_hram reset is seen; return drains left
+
+    The port does not send the write again by itself. A copy resent after
+    a clk_hram reset could carry the count of the first training after it
+    and start a retrain that nobody asked for, so HRAM_CAPTURE decides
+    whether the write was made before it is sent again.
+    """
+    port = reader.port
+    command = reg.HRAM_RETRAIN_START_MASK | count << reg.HRAM_RETRAIN_TRAININGS_SHIFT
+    losses = refusals = 0
+    while True:
+        reader.space_retrain()
+        try:
+            if port.write_word(reg.HRAM_RETRAIN, command, check=False, attempts=1):
+                return drains
+            lost = False
+        except LinkError:
+            losses += 1
+            lost = True
+
+        # Tell a write that was made from one that was not
+        status, made = retrain_made(reader, count)
+        if status["ring_reset"] or made:
+            return drains
+        if lost:
+            if losses >= port.attempts:
+                raise LinkError(f"no response to HRAM_RETRAIN after {losses} attempt(s)")
+            continue
+
+        # Free 16 slots only when the ring is really short of them
+        if reader.short_of_room(status):
+            if not drains:
+                raise TraceError("HRAM_RETRAIN refused although the ring was read to free its slots")
+            drains -= 1
+            make_room(reader)
+            continue
+
+        # Send it again after a refusal with room, which a core reset or a late answer gave
+        refusals += 1
+        if refusals > REFUSALS:
+            raise TraceError(f"HRAM_RETRAIN got the error response {refusals} times with room in the ring")
+        if restart and capture_stopped(port):
+            reader.start_capture()
+            result.capture_restarted = True
+        reader.wait(TRAINING_POLL)
+
+
+def capture_stopped(port):
+    """True when TRACE_CONTROL answers without error and reads capture off, as after a core reset"""
+    try:
+        return not port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
+    except AccessError:
+        return False
+
+
+def retrain_made(reader, count):
+    """TRACE_STATUS after an HRAM_RETRAIN write without a clear answer, and whether HRAM_CAPTURE shows it made"""
+    for _ in range(REFUSALS):
+        status = reader.read_status()
+        if status["ring_reset"]:
+            return status, False
+        capture = read_capture(reader)
+        if capture is not None:
+            running = not (capture["done"] or capture["failed"])
+            return status, running or capture["trainings"] != count
+        reader.wait(TRAINING_POLL)
+    raise TraceError(f"HRAM_CAPTURE got the error response {REFUSALS} times with ring_reset clear")
 
 
 def make_room(reader):

@@ -21,9 +21,15 @@ EYE_MARGIN = 8
 # Records acknowledged without a check to free the slots that a refused retrain needs
 RETRAIN_ROOM = 16
 
-# Seconds from a passed retrain to the next, by when the record FIFO's backlog of the first is down to what the
-# second can hold at the worst record rate (33.8 us after ready)
-RETRAIN_GAP = 40e-6
+# Ring slots, and the free slots by TRACE_WRITE_POINTER at or below which a refused retrain was short of room
+# (the 16 it needs and a 32-record write burst between the write position and the pointer)
+RING_RECORDS = 1 << 21
+ROOM_SLACK = 48
+
+# Time and records received after the poll that showed a training ended, either of which lets the next retrain
+# start without a drop at the worst record rate
+RETRAIN_SPACING = 80e-6
+RETRAIN_SPACING_RECORDS = 1088
 
 # Checks in a row that may send their batch back before the eye is taken to wander
 REREAD_LIMIT = 8
@@ -60,7 +66,8 @@ class TraceReader:
         self.margin = margin
         self.setting = None
         self.retrain_due = True
-        self.last_retrain = None
+        self.training_end = None
+        self.received = 0
         self.retrains = []
         self.retraining = False
         self.decoder = EventDecoder(origin)
@@ -72,6 +79,7 @@ class TraceReader:
         self.read_timeouts = 0
         self.resyncs = 0
         self.discarded = 0
+        self.lost = 0
         self.checks = 0
         self.rereads = 0
         self.reread_records = 0
@@ -99,14 +107,48 @@ class TraceReader:
                 self.wait(POLL)
         raise TraceError(f"TRACE_STATUS got the error response {RESYNC_LIMIT} times")
 
+    def read_capture(self):
+        """HRAM_CAPTURE, or None on the error response
+
+        The first read that shows a training ended, told from the one before
+        by its count, dates that end for the spacing of the next retrain.
+        """
+        try:
+            value = self.port.read_word(reg.HRAM_CAPTURE)
+        except AccessError:
+            return None
+        capture = decode("HRAM_CAPTURE", value)
+        ended = capture["done"] or capture["failed"]
+        if ended and (self.training_end is None or self.training_end[2] != capture["trainings"]):
+            self.training_end = (self.now(), self.received, capture["trainings"])
+        return value
+
+    def space_retrain(self):
+        """Wait before an HRAM_RETRAIN write until the backlog of the training before it has been written
+
+        The wait runs from the poll that showed that training ended, unless
+        enough records have been received since, because the last of them
+        was then read from the ring after the backlog.
+        """
+        rest = RETRAIN_SPACING
+        if self.training_end is not None:
+            seen, received, _ = self.training_end
+            if self.received - received >= RETRAIN_SPACING_RECORDS:
+                return
+            rest = seen + RETRAIN_SPACING - self.now()
+        if rest > 0:
+            self.wait(rest)
+
+    def short_of_room(self, status):
+        """True when the ring leaves a refused retrain too few free slots, judged by TRACE_WRITE_POINTER"""
+        used = (self.write_pointer() - status["read_pointer"]) % POSITIONS
+        return RING_RECORDS - used <= ROOM_SLACK
+
     def wait_training(self, limit=TRAINING_LIMIT):
         """Poll HRAM_CAPTURE until a training ends; return its fields or raise TrainingFailed"""
         waited = 0.0
         while True:
-            try:
-                value = self.port.read_word(reg.HRAM_CAPTURE)
-            except AccessError:
-                value = 0
+            value = self.read_capture() or 0
             capture = decode("HRAM_CAPTURE", value)
             if capture["failed"]:
                 raise TrainingFailed(value)
@@ -146,6 +188,11 @@ class TraceReader:
         self.discarded += len(self.pending)
         self.pending = []
 
+    def lose(self):
+        """Drop the pending records with the ring that a clk_hram reset emptied, so they cannot be read again"""
+        self.lost += len(self.pending)
+        self.pending = []
+
     def reached(self):
         """Ring position after the last record received"""
         return (self.position + len(self.pending)) % POSITIONS
@@ -158,6 +205,7 @@ class TraceReader:
             self.resynchronize()
             return None
         self.pending += records
+        self.received += len(records)
         return len(records)
 
     def resynchronize(self):
@@ -172,9 +220,10 @@ class TraceReader:
             status = self.read_status()
             if status["ring_reset"]:
                 self.ring_resets += 1
-                self.discard()
+                self.lose()
                 self.decoder.ring_reset()
                 self.position = None
+                self.training_end = None
                 self.setting = self.wait_training()["setting"]
                 self.training_failed = False
                 self.port.write_word(reg.TRACE_STATUS_CLEAR, reg.TRACE_STATUS_CLEAR_RING_RESET_MASK, check=False)
@@ -271,12 +320,6 @@ class TraceReader:
         """Retrain and keep the pending records if their setting held; False when they are gone"""
         self.stop_if_failed()
         rereads, resyncs = self.rereads, self.resyncs
-
-        # Let the backlog of a retrain just made drain before the next
-        if self.last_retrain is not None:
-            rest = self.last_retrain + RETRAIN_GAP - self.now()
-            if rest > 0:
-                self.wait(rest)
         self.retrain()
         return bool(self.pending) and self.rereads == rereads and self.resyncs == resyncs
 

@@ -10,6 +10,7 @@ TRACE_REWIND = 0x800015
 HRAM_CAPTURE = 0x800016
 HRAM_RETRAIN = 0x80001C
 POSITIONS = 1 << 22
+SLOTS = 1 << 21
 
 # Training that passed with settings 44 to 96, centre 68, as the simulated board gives
 PASSING = 0x40602C44
@@ -20,7 +21,9 @@ class FakeRing(FakeBridge):
 
     While outside is set, the eye has moved past the setting in use and
     every uploaded record comes back inverted, as the simulation's memory
-    model returns it. An accepted retrain clears it.
+    model returns it. An accepted retrain clears it. A training ends at the
+    poll that first shows it ended, and every HRAM_RETRAIN write notes the
+    time and the records uploaded since then in spacings.
     """
 
     def __init__(self, records=(), trained_after=2):
@@ -43,6 +46,9 @@ class FakeRing(FakeBridge):
         self.full = False
         self.ignore_retrain = False
         self.outside = False
+        self.uploaded = 0
+        self.ended = None
+        self.spacings = []
 
     @property
     def write_pointer(self):
@@ -51,13 +57,21 @@ class FakeRing(FakeBridge):
     def add(self, records):
         self.ring += list(records)
 
+    def now(self):
+        return self.time
+
     def capture(self):
         if self.training_polls > 0:
             self.training_polls -= 1
             if self.training_polls:
                 return self.trainings << 26
             self.trainings = (self.trainings + 1) % 16
+            self.ended = (self.time, self.uploaded)
         return self.training_result | self.trainings << 26
+
+    def note_retrain(self):
+        """Note the time and the records uploaded since the last training ended, at an HRAM_RETRAIN write"""
+        self.spacings.append(None if self.ended is None else (self.time - self.ended[0], self.uploaded - self.ended[1]))
 
     def ring_reset_now(self, records=()):
         self.base = 0
@@ -73,6 +87,8 @@ class FakeRing(FakeBridge):
             return (self.ring_reset << 31 | self.read_timeout << 30 | training_failed << 29
                     | self.read_pointer % POSITIONS), False
         if address == TRACE_WRITE_POINTER:
+            if self.full:
+                return (self.read_pointer + SLOTS - 16) % POSITIONS, False
             return self.write_pointer % POSITIONS, False
         if address == HRAM_CAPTURE:
             return self.capture(), False
@@ -99,6 +115,7 @@ class FakeRing(FakeBridge):
             return False
         if address == HRAM_RETRAIN:
             self.retrains.append(value)
+            self.note_retrain()
             if self.full:
                 return True
             counted = (value >> 26 & 15) == self.trainings
@@ -125,4 +142,5 @@ class FakeRing(FakeBridge):
                 else:
                     self.trace.append(self.ring[self.upload - self.base])
                 self.upload += 1
+            self.uploaded += len(self.trace)
         super().answer(opcode, tag, length, count, address, payload)

@@ -1,11 +1,15 @@
 """Eye check of the trace reader against a fake ring"""
 
+import io
+
 import pytest
 
 from fake_bridge import FakeBridge
 from fake_ring import HRAM_RETRAIN, TRACE_READ_POINTER, TRACE_REWIND, FakeRing
+from holm_awg import cli, trace
 from holm_awg import registers as reg
 from holm_awg.port import HostPort
+from holm_awg.procedures import retrain
 from holm_awg.trace import EYE_MARGIN, TraceReader, TrainingFailed
 
 BATCH = 64
@@ -31,7 +35,9 @@ class EyeRing(FakeRing):
     read at a setting outside it returns the record inverted, as the
     simulation's memory model does. A training reports the eye of the
     moment with its centre as the new setting, and a retrain is refused
-    with fewer than 16 free slots in a ring of capacity records.
+    with fewer than 16 free slots in a ring of capacity records. The write
+    numbered refuse_at is refused with room, after a core reset that stops
+    capture when core_reset_at_refusal is set.
     """
 
     def __init__(self, records=(), eye=(44, 96), capacity=1 << 21):
@@ -44,6 +50,8 @@ class EyeRing(FakeRing):
         self.failures = 0
         self.refused = 0
         self.accepted = 0
+        self.refuse_at = None
+        self.core_reset_at_refusal = False
 
     def move_at(self, position, first, last):
         """Move the eye just before the upload reads the record at position"""
@@ -58,8 +66,15 @@ class EyeRing(FakeRing):
         if address != HRAM_RETRAIN:
             return super().write(address, value)
         self.retrains.append(value)
+        self.note_retrain()
         if self.write_pointer - self.read_pointer > self.capacity - 16:
             self.refused += 1
+            return True
+
+        # Refuse one write with room, as a core reset or a late answer does
+        if self.refuse_at == len(self.retrains):
+            if self.core_reset_at_refusal:
+                self.registers[reg.TRACE_CONTROL] = 0
             return True
         counted = (value >> 26 & 15) == self.trainings
         if value & 1 and counted and self.training_polls <= 0:
@@ -83,6 +98,7 @@ class EyeRing(FakeRing):
             first, last = self.eye
             self.trace.append(word if first <= self.setting <= last else word ^ 0xFFFFFFFF)
             self.upload += 1
+        self.uploaded += len(self.trace)
         return FakeBridge.answer(self, opcode, tag, length, count, address, payload)
 
 
@@ -121,6 +137,12 @@ def drained(ring, **options):
     reader = reader_for(ring, **options)
     reader.drain()
     return reader
+
+
+def spaced(ring):
+    """True when every HRAM_RETRAIN write came 80 us or 1,088 records after the poll that showed a training ended"""
+    return all(spacing is not None and (spacing[0] >= 80e-6 - 1e-12 or spacing[1] >= 1088)
+               for spacing in ring.spacings)
 
 
 # Keep or read again
@@ -229,9 +251,10 @@ def test_two_moves_in_one_batch_are_judged_at_its_check():
 
 # Full ring
 
-def test_full_ring_releases_exactly_16_records_unchecked():
+def test_full_ring_releases_exactly_16_records_unchecked(monkeypatch):
     records = ring_records(3 * BATCH)
     ring = EyeRing([], capacity=len(records) + 10)
+    monkeypatch.setattr(trace, "RING_RECORDS", ring.capacity)
     reader = reader_for(ring)
     reader.read_records()
     ring.add(records)
@@ -247,9 +270,10 @@ def test_full_ring_releases_exactly_16_records_unchecked():
     assert order(ring)[:5] == ["retrain", "retrain", "pointer", "retrain", "pointer"]
 
 
-def test_full_ring_unchecked_records_are_counted_when_the_batch_is_read_again():
+def test_full_ring_unchecked_records_are_counted_when_the_batch_is_read_again(monkeypatch):
     records = ring_records(2 * BATCH)
     ring = EyeRing([], capacity=len(records) + 10)
+    monkeypatch.setattr(trace, "RING_RECORDS", ring.capacity)
     reader = reader_for(ring)
     reader.read_records()
     ring.add(records)
@@ -281,3 +305,87 @@ def test_failed_check_raises_training_failed():
     assert reader.records == []
     assert ring.registers[reg.TRACE_CONTROL] == 0
     assert reader.unchecked == 0
+
+
+
+def test_refusal_with_room_releases_nothing():
+    records = ring_records(100_000)
+    ring = EyeRing(records)
+
+    # Refuse the check's retrain, the second write, with 100,000 of 2,097,152 slots in use
+    ring.refuse_at = 2
+    reader = reader_for(ring)
+    reader.drain(limit=BATCH)
+    assert reader.unchecked == 0 and reader.unchecked_ranges == []
+    assert reader.records == records[:BATCH]
+    assert order(ring) == ["retrain", "retrain", "retrain", "pointer"]
+    assert writes(ring, TRACE_READ_POINTER) == [BATCH]
+    assert ring.accepted == 2 and reader.checks == 1
+
+
+def test_refusal_after_a_core_reset_restarts_capture():
+    ring = EyeRing(ring_records(1000))
+    ring.registers[reg.TRACE_CONTROL] = reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
+    ring.refuse_at = 2
+    ring.core_reset_at_refusal = True
+    reader = reader_for(ring)
+    reader.drain(limit=BATCH)
+    assert reader.unchecked == 0 and writes(ring, TRACE_READ_POINTER) == [BATCH]
+    assert ring.registers[reg.TRACE_CONTROL] == reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
+    assert reader.retrains[-1].capture_restarted
+
+
+# Ring reset with a batch pending
+
+def test_batch_pending_at_a_ring_reset_is_counted_as_lost():
+    records = ring_records(3 * BATCH)
+    ring = EyeRing(records)
+    reader = reader_for(ring)
+    reader.read_records(40)
+    reader.read_records(20)
+    assert reader.validate() and len(reader.pending) == 60
+
+    # Find the reset at the next status read, with nothing left in the ring to read again
+    ring.ring_reset_now()
+    assert reader.validate() is False
+    assert (reader.lost, reader.discarded, reader.ring_resets, reader.records) == (60, 0, 2, [])
+
+
+def test_drain_prints_the_records_lost_at_a_ring_reset(monkeypatch, tmp_path):
+    ring = FakeRing(ring_records(300))
+    ring.reset_at = 200
+    monkeypatch.setattr(cli, "open_transport", lambda args: ring)
+    out = io.StringIO()
+    monkeypatch.setattr(cli.sys, "stdout", out)
+    assert cli.main(["--sim", "drain", str(tmp_path / "events.txt"), "--batch", "256"]) == 0
+    assert ("eye checks 0, batches read again 0 (0 records), records released without a check 0, "
+            "records lost at ring resets 255") in out.getvalue().splitlines()
+
+
+# Spacing of retrains
+
+def test_every_retrain_keeps_its_spacing_after_the_training_before():
+    records = ring_records(3 * BATCH)
+    ring = EyeRing(records)
+
+    # Retrain before the first read, a check, the check at the end of a drain 5 records later, and a retrain
+    reader = reader_for(ring)
+    reader.drain(limit=BATCH + 5)
+    retrain(reader)
+
+    # Check after the first training of a ring reset, which the resynchronization waits for
+    ring.ring_reset_now(records[:BATCH // 2])
+    reader.drain()
+    assert reader.ring_resets == 2 and reader.records[-(BATCH // 2):] == records[:BATCH // 2]
+    assert len(ring.spacings) == 5
+    assert spaced(ring), ring.spacings
+
+
+@pytest.mark.parametrize("batch, waits", [(1087, True), (1088, False)])
+def test_a_check_waits_unless_1088_records_came_after_the_training_before(batch, waits):
+    ring = EyeRing(ring_records(3 * batch))
+    reader = reader_for(ring, batch=batch)
+    reader.drain()
+    assert spaced(ring), ring.spacings
+    assert [records for _, records in ring.spacings] == [0, batch, batch, batch]
+    assert all((seconds > 0) == waits for seconds, _ in ring.spacings[1:])

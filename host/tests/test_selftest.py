@@ -2,10 +2,10 @@
 
 import pytest
 
-from fake_ring import FakeRing
+from fake_ring import HRAM_RETRAIN, FakeRing
 from holm_awg import registers as reg
 from holm_awg.port import HostPort
-from holm_awg.procedures import recover_after_unplug
+from holm_awg.procedures import recover_after_unplug, retrain
 from holm_awg.selftest import STEPS, align, check_dac_words, run_selftest
 from holm_awg.trace import TraceReader, TrainingFailed
 
@@ -23,6 +23,41 @@ class Registers:
     def write_word(self, address, value, check=True):
         self.values[address] = value
         return True
+
+
+class LosingRing(FakeRing):
+    """A fake ring that loses the response to its first HRAM_RETRAIN write
+
+    made tells whether the write is carried out. With reset, a clk_hram
+    reset follows the write, and its first training has ended with the
+    count 1 by the time a copy could be sent again.
+    """
+
+    def __init__(self, made=True, reset=False):
+        super().__init__([0x80000000, 0x00000005] * 4)
+        self.made = made
+        self.reset = reset
+
+    def write(self, address, value):
+        if address != HRAM_RETRAIN or self.retrains:
+            return super().write(address, value)
+        self.lose_next = 1
+        if not self.made:
+            self.retrains.append(value)
+            self.note_retrain()
+            return False
+        refused = super().write(address, value)
+        if self.reset:
+            self.ring_reset_now(self.ring)
+            self.trainings, self.training_polls = 1, 0
+            self.ended = (self.time, self.uploaded)
+        return refused
+
+
+def trained(ring):
+    reader = TraceReader(HostPort(ring))
+    reader.resynchronize()
+    return reader
 
 
 def test_align_finds_a_wrong_sample():
@@ -101,3 +136,54 @@ def test_check_retrain_leaves_a_stopped_capture_stopped():
     reader.drain()
     assert len(reader.retrains) == 3 and not reader.retrains[-1].capture_restarted
     assert ring.registers[reg.TRACE_CONTROL] == 0
+
+
+def test_every_retrain_of_a_drain_keeps_its_spacing():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = TraceReader(HostPort(ring))
+    reader.drain()
+    ring.registers.update({0x800000: reg.SHELL_ID_RESET})
+    recover_after_unplug(reader.port, reader)
+    ring.add([0x00000006] * 4)
+    reader.drain()
+
+    # Retrain and check of each drain, none less than 80 us after the poll that showed the training before ended
+    assert len(ring.spacings) == 4
+    assert all(seconds > 80e-6 - 1e-12 for seconds, _ in ring.spacings), ring.spacings
+
+
+def test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset():
+    ring = LosingRing(reset=True)
+    reader = trained(ring)
+    result = retrain(reader)
+    assert ring.retrains == [1 | 1 << 26]
+    assert result.passed and result.ring_reset and reader.port.frames_resent == 0
+    assert reader.ring_resets == 2 and not ring.ring_reset
+
+
+def test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again():
+    ring = LosingRing()
+    reader = trained(ring)
+    result = retrain(reader)
+    assert ring.retrains == [1 | 1 << 26]
+    assert result.passed and not result.ring_reset and result.capture["trainings"] == 2
+
+
+def test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again():
+    ring = LosingRing(made=False)
+    reader = trained(ring)
+    result = retrain(reader)
+    assert ring.retrains == [1 | 1 << 26] * 2
+    assert result.passed and result.capture["trainings"] == 2
+
+
+def test_retrain_after_a_ring_reset_keeps_its_spacing():
+    ring = FakeRing([0x80000000, 0x00000005] * 4)
+    reader = trained(ring)
+    reader.wait(1e-3)
+
+    # The first training after the reset ends with the count 1 again, as the one at power-up did
+    ring.ring_reset_now()
+    result = retrain(reader)
+    assert result.passed and ring.retrains == [1 | 1 << 26]
+    assert ring.spacings[0][0] > 80e-6 - 1e-12, ring.spacings

@@ -103,6 +103,7 @@ def measure(binary, name, cycles, host_rate, batch, results):
             "rereads": reader.rereads,
             "reread_records": reader.reread_records,
             "unchecked": reader.unchecked,
+            "lost": reader.lost,
             "retrains": len(reader.retrains) - first_retrain,
             "retrains_during": retrains_during,
             "retrains_failed": sum(1 for result in reader.retrains if not result.passed),
@@ -163,6 +164,8 @@ def report_lines(results, cycles, batch):
             problems.append(f"{item['retrains_failed']} retrains failed, retrains dropped {item['retrain_dropped']}")
         if item["unchecked"]:
             problems.append(f"{item['unchecked']} records released without a check below a full ring")
+        if item["lost"]:
+            problems.append(f"{item['lost']} records lost with the pending batch at a ring reset")
         failed |= not events_ok or not dac_ok or any(item["dropped"]) or bool(problems)
         for line in problems:
             lines.append(f"\n{name}: {line}")
