@@ -33,19 +33,23 @@ fails with a clear message when one is missing.
 
 ## Running the checks
 
-`make test` is the CI test command. It runs, in order, the file-list check,
-lint of the silicon and FPGA file sets, the generated-file check (which also
-compares the register description with the interface specification and
-compiles the C header), the flow checks' self-tests, the unit benches (side
-by side), the DAC path bench, the model's unit tests, the host library's
-unit tests and its planted-fault check, the testbench short run with the
-co-simulation of the host library against `awg_top` beside it (`tests/cosim`, described in `doc/cosim.rst`), and the planted-fault check.
-Beside them it runs the flow-settings check, synthesis, the LPF check and
-packing, whose logs it shows at the end. Each step prints its progress, and
-the run ends with one line such as `41 passed, 3 failed`, which sums every
-check. The command exits
-non-zero if any check failed. `.ci/run` installs the Python packages, checks
-the tools and then calls `make test`.
+`make test` is the CI test command. It starts four long checks in the
+background: the flow chain (the flow-settings check, synthesis, the LPF check
+and packing, in that order), the testbench short run, the co-simulation of
+the host library against `awg_top` (`tests/cosim`, described in
+`doc/cosim.rst`) and the unit benches (side by side). Meanwhile it runs the
+file-list check, lint of the silicon and FPGA file sets, the generated-file
+check (which also compares the register description with the interface
+specification and compiles the C header), the flow checks' self-tests, the
+utilization self-test, the DAC path bench, the model's unit tests, and the
+host library's unit tests and planted-fault check. The planted-fault check of
+the design starts when the short run has ended. The co-simulation builds its
+harness once and then runs in four pytest processes, which claim its tests in
+turn, and tests that share a module fixture run in one process. Each check
+prints its time in seconds, and the run ends with a table of those times and
+one line such as `41 passed, 3 failed`, which sums every check. The command
+exits non-zero if any check failed. `.ci/run` installs the Python packages,
+checks the tools and then calls `make test`.
 
 ```sh
 make test
@@ -133,6 +137,15 @@ cannot catch anything, and the report names it. New rows are drawn with
 be limited to chosen files and operators. `scripts/faults.py show N` prints a
 fault as a before-and-after line.
 
+`tests/faults_caught.csv`, which `python3 scripts/faults.py check --record`
+writes, gives the check and the short-run case that last caught each fault.
+The fault check runs that check first and that case on its own before the
+rest of the short run, so a copy whose fault the case still catches runs one
+case. If the case no longer catches the fault, the rest of the short run
+follows in full. A short run that ends without its closing line, or whose
+only failures are cases past the wall-clock limit, is undecided and never a
+catch.
+
 Faults 9, 10, 13, 16 and 17 (in the sequencer and the register file), 11 (in
 `trace_capture`) and 12 (in the write-pointer crossing of the trace path) are
 caught only by the testbench short run. Fault 9 was equivalent while the top
@@ -149,7 +162,11 @@ cases of the short run, 18 by its first cases. Faults 20, 22 and 25 widen a
 signal or a constant that still holds the same values, so only the width
 warnings of the lint catch them, and no simulation can. Fault 23 is listed as
 equivalent by a cycle-by-cycle argument and a short run that passes with it,
-not by a proof, and fault 24 was removed because it does not build. A check
+not by a proof, and fault 24 was removed because it does not build.
+Faults 26 to 28 were drawn on the lines changed since `3b36579` in
+`trace_path` and `trace_ring`, the record FIFO's level. Fault 28 swaps the
+arms of the partial burst count and is caught by the short run, and 26 and 27
+change a width, which the lint catches. A check
 that runs past its time limit on a copy counts as undecided, which fails the
 row, never as a catch. The copies are made under `build/faults/`, or
 `$FAULTS_BUILD` when it is set, and each builds into its own folder.
