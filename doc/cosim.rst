@@ -62,7 +62,7 @@ its time-out has passed, and an unplug ends it at once.
        through the model's task ``move_eye``. The shift is absolute, in
        steps of 1 ps, and a window that leaves 0 to 5 ns is a model error
    * - ``now()``
-     - Simulated time, the clock of the trace reader's retrain interval
+     - Simulated time, on which the trace reader spaces the retrains of its batch checks 80 us after the poll that showed the training before ended
    * - ``cycle``, ``time``, ``faults()``
      - Core cycle count, simulated time, bridge protocol violations, HyperRAM
        model errors, DAC words off the latency and missed pin changes
@@ -330,19 +330,40 @@ instead of the first 2,560.
    python3 -m pytest -v -s -p no:cacheprovider tests/cosim
    python3 tests/cosim/drain_rate.py --report build/cosim/drain_rate.md
 
-The planted builds of ``test_check`` are made from a copy of ``rtl/`` with
-one text replaced (``tests/cosim/planted.py``), built with
-``tb/cosim/build.py --rtl-root`` into ``planted/NAME`` of the build folder.
-``make test`` runs every test of ``test_check`` but
-``test_idle_without_end_record_fails``, which needs a third planted build and
-runs only with ``COSIM_FULL=1``. Before the tests were written, the playback
-scenario of ``test_playback`` played both sequences on the two splice-path
-builds and on the unchanged one. The unchanged build gave DAC words equal to
-the model, and each planted build gave equal events but 7 and 84 different
-DAC words, the first at the planted boundary. The stuck-bit build of
-``test_selftest`` is made the same way, and ``make test`` runs it.
+The planted builds are made from a copy of ``rtl/`` with one text replaced
+(``tests/cosim/planted.py``) and built with ``tb/cosim/build.py --rtl-root``
+into ``planted/NAME`` of the build folder, by each test that uses one,
+unless an identical build is there. They serve the splice-path faults of
+``test_check``, the core reset on trigger pin 3 of ``test_review_rows`` and
+the memory faults of ``test_selftest``. Before the splice-path tests were
+written, the playback scenario of ``test_playback`` played both sequences on
+the two splice-path builds and on the unchanged one. The unchanged build gave
+DAC words equal to the model, and each planted build gave equal events but 7
+and 84 different DAC words, the first at the planted boundary.
 
-The second command measures the trace drain rate through the library at the
+``make test`` runs every co-simulation test but
+``test_idle_without_end_record_fails``, which needs a further planted build,
+and ``test_selftest_passes_all_channels``. Both run only with
+``COSIM_FULL=1``. It runs them beside its other checks in four processes.
+The harness is built once, and four pytest processes then start with
+``COSIM_CLAIMS`` naming a folder of the build. Every process collects every
+test and runs a group of tests only once it has claimed the group by
+creating a file in that folder, so the processes take the groups in turn as
+they become free. The tests of a module that share a module fixture (the
+scenarios of ``test_playback``, ``test_unplug`` and ``test_long_drain``)
+form one group, so that one process sets the fixture up once. Each process writes its own
+log, and their summaries are added up into one ``N passed, N failed`` line,
+in which a process that ends without its summary counts as a failure. You
+can share the tests out in the same way by hand. Remove the claims folder
+before each run, because a claimed group is not run again.
+
+.. code-block:: sh
+
+   python3 tb/cosim/build.py --output build/cosim/model
+   rm -rf build/cosim/claims
+   COSIM_CLAIMS=build/cosim/claims python3 -m pytest -v -p no:cacheprovider tests/cosim  # in each shell
+
+``drain_rate.py`` measures the trace drain rate through the library at the
 worst legal record rate (all four channels cut every 17 cycles) for 40,000
 cycles, once with the bridge moving one byte per clock and once with its
 upload limited to the assumed 40 MB/s, and compares the events and DAC words

@@ -523,12 +523,12 @@ the test plan, and a case marked as not written does not exist.
      - Two retrains in a row at the worst legal rate still drop records, although the budgets chapter says that a retrain at that rate drops none. A second retrain accepted 10 us after the first one's ``ready`` finds 1,183 to 1,208 records in the FIFO and drops 405 to 430. The host gave no spacing. The batch check at the end of a drain could follow the one before after 56 records (``--limit 262,200`` with the default batch), and an explicit retrain, the retrain after a reconnection and step 2 of the interface procedure right after the first training that follows a ``clk_hram`` reset (up to 1,300 records held, about 430 dropped 5 us later) had no spacing at all.
      - Serious
      - The trace chapter and the retrain procedure of the interface specification start a retrain only 80 us or more after the poll that showed the previous training ended, or once 1,088 records have been received since that poll, for every training including the first after a reset. 80 us covers the 2,048-record backlog after a failed training, which is down to 731 records after 78.9 us. The host library keeps this spacing before every ``HRAM_RETRAIN`` write, the check at the end of a drain included.
-     - ``trace_retrain_back_to_back`` (a retrain 9.5 to 10.5 us after the poll must drop records, one 80 to 81 us after it must not), ``test_drain_equals_the_model_with_no_drop`` (checks 2,048 records apart at the worst rate, no drop). Host unit tests ``test_every_retrain_keeps_its_spacing_after_the_training_before``, ``test_a_check_waits_unless_1088_records_came_after_the_training_before``, ``test_every_retrain_of_a_drain_keeps_its_spacing`` and ``test_retrain_after_a_ring_reset_keeps_its_spacing``. Not written: a co-simulation drain at the worst rate with checks 1,088 records apart
+     - ``trace_retrain_back_to_back``, in which a second retrain accepted 9.98 us after the poll that showed the first done dropped 147 records, each counted in ``TRACE_DROPPED``, and a third accepted 80.24 us after the poll that showed the second done dropped none. ``test_drain_equals_the_model_with_no_drop`` (checks 2,048 records apart at the worst rate, no drop). Host unit tests ``test_every_retrain_keeps_its_spacing_after_the_training_before``, ``test_a_check_waits_unless_1088_records_came_after_the_training_before``, ``test_every_retrain_of_a_drain_keeps_its_spacing`` and ``test_retrain_after_a_ring_reset_keeps_its_spacing``. Two retrains of the library against the simulation, run by hand, were each written 80.00 us after the poll that showed the training before ended. Not written: a co-simulation drain at the worst rate with checks 1,088 records apart
    * - R98
      - The backlog after a retrain was taken as written at 38.1 million records per second, the controller's 84-cycle write burst. The ring's choice and its request flop add 6 cycles, so bursts come every 90 cycles (35.6 million per second) and the FIFO empties at 16.7 rather than 19.24 million per second. It is down to 731 records 38.9 us after ``ready``, not 33.8 us, so a host spaced by the old figure drops about 30 records. The backlog of 1,381 records takes 82.7 us (not 71.8), the upload gap is 154 us (not 143), a host waits 52 us from a full upload FIFO (not 41), and the 2,048-record backlog after a failed training (122.7 us) was not given.
      - Minor
      - The backlog, the upload gap and the spacing of R97 are derived from the ring's 90-cycle write burst (142.2 MB/s, still above the 140 MB/s that the requirements call usable), with the 2,048-record case after a failed training.
-     - ``trace_retrain_back_to_back`` rests on the figure, because its third retrain follows a full FIFO by 80 us. Not written: a check of the 90-cycle period of back-to-back ring writes and of the time from ``ready`` to the first upload read at the pins
+     - ``trace_retrain_back_to_back``, whose second training ends with the record FIFO full. The third retrain, accepted 80.24 us after the poll that showed that end (81.46 us after the end itself), found 693 records held, below the 731 up to which a retrain drops nothing and which the 90-cycle burst reaches 78.9 us after a full FIFO, and dropped none. Not written: a check of the 90-cycle period of back-to-back ring writes and of the time from ``ready`` to the first upload read at the pins
    * - R99
      - Figures of the 1,024-record FIFO remained. The interface gave an upload gap of 125 us for a retrain and drops above 13.7 million records per second, and up to 1,381 records lost at a ``clk_core`` reset, where a failed training leaves 2,048. The FIFO row of the budgets still named the 4.2 us stall, the host guide said that a retrain at the worst rate drops records, and case texts still gave 125 us and a FIFO full in 54 us.
      - Minor
@@ -538,22 +538,22 @@ the test plan, and a case marked as not written does not exist.
      - The deeper FIFO voided three drop tests, which still passed. ``trace_extension_dropped`` held the HyperRAM clocks for 100 us, in which the FIFO reaches at most 1,950 records, so the dropped extension of R19 was no longer made. ``trace_retrain_failed`` most likely no longer dropped (2,048 records last 210 us at its 9.77 million per second), and ``test_long_drain`` required drops that no longer came.
      - Minor
      - The cases that exist to drop records fill the FIFO again and require ``TRACE_DROPPED`` to rise on every channel, so a deeper FIFO cannot void them unseen. ``test_long_drain`` expects no drop.
-     - ``trace_extension_dropped``, ``trace_retrain_failed`` and ``trace_ring_full_drops``, each with its rise of ``TRACE_DROPPED``, and ``test_drain_equals_the_model_with_no_drop``
+     - ``trace_extension_dropped`` (1,601 records dropped in the 150 us hold, the extension of the change among them on every channel), ``trace_retrain_failed`` (173 to 196 records per channel in 60 us of the failed training) and ``trace_ring_full_drops`` (14,881 to 14,900 per channel before the ring is freed, release run), each of which requires ``TRACE_DROPPED`` to rise on every channel. ``trace_extension_dropped`` with its earlier hold of 100 us and ``trace_retrain_failed`` with its earlier loops of 64 to 67 samples failed that check. ``test_drain_equals_the_model_with_no_drop`` expects no drop
    * - R101
      - A resent ``HRAM_RETRAIN`` is harmless only while the training count moves on, and a ``clk_hram`` reset sets it back to 0. The first retrain after power-up carries c = 1, is accepted and loses its answer, so the count becomes 2. A reset before the port's resend 10 ms later brings the count back to 1 after the first training, and the resend starts a retrain that nobody asked for. Accepted 5 us after that training's ``ready`` at the worst rate, it drops about 430 records.
      - Minor
-     - The library writes ``HRAM_RETRAIN`` without the port's resend. After a lost or refused answer it reads ``TRACE_STATUS`` and ``HRAM_CAPTURE`` and sends the write again only while ``ring_reset`` is clear and the count and done or failed show that it was not made.
-     - Host unit tests ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset``, ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again`` and ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again``. Not written: a top-level case with the answer of a c = 1 write lost and a ``clk_hram`` reset before the host decides
+     - The library writes ``HRAM_RETRAIN`` without the port's resend. After a lost or refused answer it reads ``TRACE_STATUS`` and ``HRAM_CAPTURE`` and sends the write again only while ``ring_reset`` is clear and the count and done or failed show that it was not made. Step 2 of the retrain procedure in the interface specification gives the same rule. The RTL rule that the review proposed, to ignore ``HRAM_RETRAIN`` while ``ring_reset`` is set, was not taken, because a host that sends the write once and checks ``ring_reset`` and the count before any resend leaves no window for it.
+     - Host unit tests ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset`` and ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again``, which fail with the port's resend, and ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again`` for the resend that is still needed. Not written: a top-level or co-simulation case with the answer of a c = 1 write lost and a ``clk_hram`` reset before the host decides
    * - R102
      - With the batch check, a ``clk_hram`` reset discards the whole pending batch, up to 262,143 records that a clear ``TRACE_STATUS`` read had found valid, and so does a ``TRACE_READ_POINTER`` write refused for ``ring_reset`` after a passed check. The records are lost without any count, and the ring cannot give them again. Before the check the loss was at most the 4,096 records since the last status read.
      - Minor
-     - The batch that a ring reset takes away is counted as lost, and the drain prints the count (``records lost at ring resets``).
-     - Host unit tests ``test_batch_pending_at_a_ring_reset_is_counted_as_lost`` and ``test_drain_prints_the_records_lost_at_a_ring_reset``. Not written: a co-simulation drain with a ``clk_hram`` reset
+     - Fixed by counting, not by keeping. The batch that a ring reset takes away is counted as lost (``lost`` of the reader), and the drain prints the count (``records lost at ring resets``). The review's proposal to keep the batch when the first training after the reset holds its setting was not taken, because records pending at a ``clk_hram`` reset can include words of a trace read that the reset cut.
+     - Host unit tests ``test_batch_pending_at_a_ring_reset_is_counted_as_lost`` and ``test_drain_prints_the_records_lost_at_a_ring_reset``, which fail without the count. Not written: a co-simulation drain with a ``clk_hram`` reset
    * - R103
      - The batch check released 16 records unchecked on any refused retrain with ``ring_reset`` clear and the count unchanged, taking it for a refusal for room. A ``clk_core`` reset that meets the write before it crosses, or a timed-out access still waiting for its late answer, gives the same error response, so with 100,000 of 2,097,152 slots in use the reader acknowledged 16 records that were never checked.
      - Minor
      - The library releases records only when ``TRACE_WRITE_POINTER`` shows 48 or fewer free slots (the 16 that a retrain needs and one 32-record write burst between the write position and the pointer). Otherwise it sends the write again, and enables capture again first when ``TRACE_CONTROL`` reads 0.
-     - Host unit tests ``test_refusal_with_room_releases_nothing`` (100,000 records in use), ``test_refusal_after_a_core_reset_restarts_capture``, and for a full ring ``test_full_ring_releases_exactly_16_records_unchecked``
+     - Host unit tests ``test_refusal_with_room_releases_nothing`` (100,000 records in use) and ``test_refusal_after_a_core_reset_restarts_capture``, which fail without the check of ``TRACE_WRITE_POINTER``, and for a full ring ``test_full_ring_releases_exactly_16_records_unchecked``. Not written: a top-level or co-simulation case in which a ``clk_core`` reset or a late answer meets the ``HRAM_RETRAIN`` write of a check
    * - R104
      - ``example_sequence.json`` and ``check_trigger_phase.json`` ended incomplete (status 3) after 8 runs. A start window held its lead channel back from RUN and started it by a trigger of its own, so the channel met the software trigger schedule at another phase and played other boundaries (channel 0 of ``example_sequence.json`` started at cycle 218 and played 12 to 15 boundaries, against 17 from cycle 64 when not held back). A goal set by a run without a window on that channel was never reached again.
      - Serious

@@ -635,16 +635,25 @@ chapter). This holds for the first training after a ``clk_hram`` reset too.
    Read ``HRAM_CAPTURE``. If bits 30 and 31 are both 0, a training runs, so
    poll it as in step 3 until one of them is set. Keep the training count c
    (bits 29:26), and read the four ``TRACE_DROPPED`` counters.
-2. Write ``HRAM_RETRAIN`` with bit 0 set and c in bits 29:26. If the write is
-   answered without error, go to step 3. If it gets the error response, read
-   ``TRACE_STATUS``. With ``ring_reset`` set, a ``clk_hram`` reset came, so
-   wait for the first training and follow the trace ring procedure as after
-   any ring reset, and start again at step 1 if you still want a retrain.
-   With ``ring_reset`` clear, read ``HRAM_CAPTURE``. A count other than c, or
-   bits 30 and 31 both 0, means that your write was made, so go to step 3.
-   Otherwise the ring had fewer than 16 free slots. Read at least 16 records,
-   write ``TRACE_READ_POINTER`` past them, and write ``HRAM_RETRAIN`` again
-   with the same c. The retrain-wanted flag keeps that room free for you.
+2. Write ``HRAM_RETRAIN`` with bit 0 set and c in bits 29:26. Send this
+   write once, without the automatic resend of a lost response. If it is
+   answered without error, go to step 3. If it gets the error response or its
+   response is lost, read ``TRACE_STATUS``. With ``ring_reset`` set, a
+   ``clk_hram`` reset came, so do not send the write again. Wait for the
+   first training and follow the trace ring procedure as after any ring
+   reset, and start again at step 1 if you still want a retrain. With
+   ``ring_reset`` clear, read ``HRAM_CAPTURE``. A count other than c, or bits
+   30 and 31 both 0, means that your write was made, so go to step 3.
+   Otherwise it was not made. After a lost response, send it again. After
+   the error response, read ``TRACE_WRITE_POINTER``. If more than 48 slots
+   are free between it and the read pointer (the 16 that a retrain needs and
+   one 32-record write burst, by which the write pointer can trail the
+   write position), the write met a ``clk_core`` reset or the late answer of a
+   timed-out access. Read ``TRACE_CONTROL``, enable capture again if it reads
+   0, and send the write again after 5 us. Otherwise the write was refused
+   for room. Read at least 16 records, write ``TRACE_READ_POINTER`` past
+   them, and write ``HRAM_RETRAIN`` again with the same c. The retrain-wanted
+   flag keeps that room free for you.
 3. Poll ``HRAM_CAPTURE`` until bit 30 or bit 31 is set, for at most 1 ms,
    and then read ``TRACE_STATUS``. With ``ring_reset`` clear, the result is
    that of the retrain that your write started, and its count differs from

@@ -618,9 +618,9 @@ Cases
      - 64-sample entries back to back on all four channels with the 40 MB/s upload and tCKDS at 5.5 ns, no drop
      - Pass
    * - ``trace_extension_dropped``
-     - R19
-     - The HyperRAM clocks held low for 100 us from 2,600 cycles before a change of timestamp bits 40:12, at two boundaries in 17 cycles per channel. The record FIFO fills, 1,825 records are dropped with the extension of the change, the derived drops equal ``TRACE_DROPPED``, and every stored record is dated correctly
-     - Pass
+     - R19, R100
+     - The HyperRAM clocks held low for 150 us from 4,800 cycles before a change of timestamp bits 40:12, at two boundaries in 17 cycles per channel. The record FIFO of 2,048 records fills during the hold, the extension of the change is dropped with the records around it, ``TRACE_DROPPED`` must have risen on every channel when the hold ends, the derived drops equal ``TRACE_DROPPED``, and every stored record is dated correctly. On ``593deee`` the hold began at timestamp 11,584, the first drop came at timestamp 15,909, 475 cycles before the change from 3 to 4 at 16,384, and the first extension of every channel after that change was dropped. 1,601 records were dropped (401, 400, 400 and 400 per channel) and 5,823 matched. With the earlier hold of 100 us from 2,600 cycles before the change the FIFO never filled, and the case failed on its ``TRACE_DROPPED`` check
+     - Pass, 13 s
    * - ``trace_start_extension``
      - R19
      - A second capture start between boundaries. After each start every channel's first record is an extension, and later records carry the new timestamp
@@ -683,8 +683,8 @@ Cases
      - Pass
    * - ``trace_retrain_host_read``
      - R82, R83
-     - Worst legal rate with the upload at 40 MB/s. Four retrains start 0, 0.3, 0.7 and 1.1 us after an upload read begins at the HyperRAM pins, and the host reads the ring with trace read frames for 90 us through each one. The ring equals the model's list, with no drop on ``a72465a`` and ``48d5af5`` (274 to 276 per channel with the 1,024-record FIFO of ``be2d4d5``). The bench cannot see whether the ring accepted each write during the read, so the timing against the burst is not confirmed
-     - Pass
+     - Worst legal rate with the upload at 40 MB/s. Four retrains start 0, 0.3, 0.7 and 1.1 us after an upload read begins at the HyperRAM pins, and the host reads the ring with trace read frames for 90 us through each one, inside the upload gap of up to 154 us. The ring equals the model's list with any drop counted. On ``593deee`` the retrains dropped nothing and 10,388 records matched (274 to 276 drops per channel with the 1,024-record FIFO of ``be2d4d5``). The bench cannot see whether the ring accepted each write during the read, so the timing against the burst is not confirmed
+     - Pass, 19 s
    * - ``trace_retrain_pattern_slots``
      - R75
      - No read-pointer write until the finish, two retrains while the ring writer runs, then a rewind, so the host reads the ring again from slot 0 in the memory rather than the upload FIFO. Every record, slots 0 to 7 included, equals the model's list. The pattern planted at slots 0 to 7 fails it
@@ -698,9 +698,9 @@ Cases
      - Two ``HRAM_RETRAIN`` writes with one count and an ``HRAM_CAPTURE`` read sent back to back, 0, 0.4 and 0.9 us after an upload read begins. Both writes are answered without error, the read shows the training running, and each pair starts one training. A ring that does not mask done and failed passes it too, because a read from the pins comes after the controller has cleared them
      - Pass
    * - ``trace_retrain_failed``
-     - R80, R86
-     - No insertion delay, so the capture trains to 0 to 28 and 12. The eye moves 0.8 ns later just after a retrain is accepted, and the retrain must fail with first and last 127, no edge 0, the setting 12 kept, the count 2 and ``TRACE_STATUS`` bit 29 set. The ring takes nothing for 60 us and the record FIFO drops (370 to 389 per channel), and a retrain with the eye back passes at 0 to 28 and 12. The ring equals the model's list for the drops it shows
-     - Pass
+     - R80, R86, R100
+     - Worst legal rate, with no insertion delay, so the capture trains to 0 to 28 and 12. The eye moves 0.8 ns later just after a retrain is accepted, and the retrain must fail with first and last 127, no edge 0, the setting 12 kept, the count 2, ``TRACE_STATUS`` bit 29 set and ``TRACE_DROPPED`` unchanged. The ring takes nothing while the training stays failed, and after 60 us ``TRACE_DROPPED`` must have risen on every channel. A retrain with the eye back passes at 0 to 28 and 12 before the pin train ends, and the ring equals the model's list for the drops it shows. On ``593deee`` the failed state dropped 173, 182, 188 and 196 records per channel in its 60 us, the run dropped 747, 748, 748 and 746 in all, and 4,169 records matched. With the earlier loops of 64 to 67 samples the 2,048-record FIFO did not fill, and the case failed on its ``TRACE_DROPPED`` check
+     - Pass, 11 s
    * - ``trace_retrain_core_reset``
      - R5, R85
      - A ``clk_core`` reset just after a retrain is accepted: ``TRACE_CONTROL`` reads 0, the retrain goes on and passes with the count 2, ``ring_reset`` stays clear and ``TRACE_DROPPED`` reads 0. The ring is not compared, because the record FIFO is cleared without a count
@@ -713,14 +713,18 @@ Cases
      - R75, R76
      - Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at 40 MB/s and the buffer 2.3 ns late. After 150 us of reads the ring is far ahead of a full upload FIFO, and the host rewinds the upload, so that the ring reads whole 64-record bursts back to back. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write sent as a raw frame as soon as that read starts must be accepted while it is in flight. The read must time out, and the retrain must pass with the count 2 and take its first record within 69.73 us of the acceptance. A retrain by the host procedure and one started 0.3 us after an upload read begins follow, each passing at the settings of the eye, all before the pin train ends (``deadline``). ``TRACE_DROPPED`` must read 0 on all four channels after each retrain and after the drain, no position may be missing or read twice, and the ring must equal the model's list with no drop. On ``a72465a``, and again on ``48d5af5``, the withheld read was 64 records (128 words, CS# low for 1.44 us), the write was accepted 510 ns into it, the read timed out 330 ns after CS# rose, the first record was taken 61.76 us after the acceptance, and 12,272 records matched with no drop. With the record FIFO of 1,024 records (the ``trace_path`` and ``trace_ring`` of ``e1e0e96`` in a copy of the RTL) the case fails with 16 errors: ``TRACE_DROPPED`` of channel 0 reads 87 after the first retrain, 165 after the second and 234 after the third
      - Pass, 20 s
+   * - ``trace_retrain_back_to_back``
+     - R97, R98
+     - Four channels at the worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. A retrain by the host procedure must leave ``TRACE_DROPPED`` unchanged. A second one, accepted 9.5 to 10.5 us after the poll that showed the first done (``retrain_spacing``), must raise ``TRACE_DROPPED`` on every channel. A third one, accepted 80 to 81 us after the poll that showed the second done, which is the spacing of the interface's retrain procedure after a full record FIFO, must leave it unchanged. Each passes at the settings of the eye before the pin train ends, no position is missing or read twice, and the ring equals the model's list for the drops it shows. On ``593deee`` the record FIFO held 1,172 records when the first training ended. The second retrain was accepted 9.98 us after the poll (10.50 us after that training ended) with 1,003 records held, and it dropped 37, 38, 36 and 36 records. The trace chapter's longest pause (1,317 records at this rate) bounds that at 1,003 + 1,317 - 2,048 = 272, and R97 works the longest pauses to 405 to 430 drops at 10 us. The measured pause added 1,192 records, so 1,003 + 1,192 - 2,048 = 147. The second training ended with the FIFO full, and the third retrain was accepted 80.24 us after the poll (81.46 us after that end) with 693 records held, below the 731 of the trace chapter, and dropped none. 9,370 records matched. With the record FIFO of 1,024 records (``trace_path`` and ``trace_ring`` of ``e1e0e96`` in a copy of the RTL) the case fails with 9 errors: the first retrain drops 301 records and the third 269, where none may drop, and the third is accepted 98.2 us after the poll, outside 80 to 81 us
+     - Pass, 24 s
    * - ``trace_retrain_room_limit``, ``trace_retrain_refused_refill``, ``trace_retrain_refused_not_reset``
      - R74, R75
      - The ring fills at the worst legal rate with no read-pointer write, and a retrain is refused with the error response, ``ring_reset`` clear and the count unchanged. ``_room_limit`` frees 8 slots (refused again) and then 16 (accepted), ``_refused_refill`` frees 32 and waits 30 us, ten times the refill time, and the retrain-wanted flag must keep 16 free, and ``_refused_not_reset`` frees the ring to 2,048 records before its end and reads on, and the refusal, with ``ring_reset`` clear, is not a ring reset. Each retrain then passes and the ring equals the model's list
      - Release run only, pass (2,263 to 2,425 s)
    * - ``trace_ring_full_drops``
-     - R19
-     - Two boundaries in 17 cycles on four channels with no read-pointer write, until the ring holds 2,097,152 records and the record FIFO drops for 40,000 cycles. The host then frees the ring up to 2,048 records before its end and reads on. The first 1,020 records, the last 2,048 before the ring filled and every record after it equal the model's list for the derived drops, and ``TRACE_DROPPED`` equals the model's count
-     - Release run only, pass
+     - R19, R100
+     - Two boundaries in 17 cycles on four channels with no read-pointer write, until the ring holds 2,097,152 records and the record FIFO drops for 40,000 cycles. ``TRACE_DROPPED`` must then have risen on every channel, before the host frees the ring up to 2,048 records before its end and reads on. The first 1,020 records, the last 2,048 before the ring filled and every record after it equal the model's list for the derived drops, and ``TRACE_DROPPED`` equals the model's count. Figures of the run with the 2,048-record FIFO below the table
+     - Release run only, pass (1,113 s)
    * - ``rate_worst_case``, ``rate_minimum_segments``, ``rate_minimum_segments_dac_23``
      - R3
      - The two trace cases above for 80,000 cycles (2 ms) with the 40 MB/s upload, DAC A and B on channels 0 and 1, and on 2 and 3 in the last. Rate figures below
@@ -799,7 +803,31 @@ model's events and the events at the ports. The full run passed 90 of 90 in
 ``trace_ring_full_drops`` took 2,022 s there, and the 61,613 drops derived
 from its 11,957 records read equal ``TRACE_DROPPED``. With extensions every
 4,096 cycles ``trace_extension_dropped`` drops 1,825 records, the extensions
-of the change of the upper bits from 2 to 3 among them.
+of the change of the upper bits from 2 to 3 among them. The figures of
+``trace_ring_full_drops`` and ``trace_extension_dropped`` in this paragraph
+and the one above are those of the 1,024-record FIFO.
+
+On ``175affc`` with the bench changes of ``48d5af5`` (the RTL of
+``b00417e``, record FIFO of 2,048 records) the 28 trace and retrain cases
+of the short set passed 29 of 29 with ``cases_current`` in 2 min 55 s of
+wall time on two cores and 5 min 42 s of processor time,
+``trace_rp_write_meets_hram_reset`` (60 s) the longest. The cases that exist
+to drop records now require ``TRACE_DROPPED`` to rise
+(``trace_extension_dropped``, ``trace_retrain_failed``,
+``trace_retrain_back_to_back``, ``trace_ring_full_drops``), so that a deeper
+FIFO cannot void them unseen. On ``593deee``, whose RTL and bench are those
+of ``48d5af5``, ``trace_retrain_back_to_back``, ``trace_extension_dropped``,
+``trace_retrain_failed`` and ``trace_retrain_host_read`` passed again with
+``cases_current`` (5 of 5) and gave the figures of their rows.
+
+``trace_ring_full_drops`` was run alone on the same tree as the short set
+and passed in 1,113 s on one core. ``TRACE_DROPPED`` had risen by 14,881 to
+14,900 per channel when the host freed the ring, the first record dropped is
+offered record 2,099,200, which is the ring's 2,097,152 records and the
+record FIFO's 2,048, and the 59,671 drops derived from the 12,736 records
+read (14,917, 14,918, 14,918 and 14,918 per channel) equal the four
+counters. The three full-ring retrain cases were not run with the
+2,048-record FIFO.
 
 Faults were planted by hand, one at a time, in a copy of the RTL of
 ``fff5ed8`` to show that the new cases fail on them. The unchanged copy
@@ -1036,6 +1064,18 @@ until two reads 10 us apart are equal, before it drains the ring.
      - Waits for the withheld read to end and checks the controller: ``upload`` needs ``read_timeout`` within 40 cycles of CS# rising, ``retrain`` also needs the ring to have accepted a retrain between CS# falling and ``read_timeout`` and to take its first record within the limit in ns after the acceptance, and ``training`` needs no ``read_timeout`` at the ring. It reads ``read_timeout``, ``write_take`` and the ring's acceptance inside ``awg_top``
    * - ``trace_settle_retrain``
      - The finish wait above
+   * - ``retrain_spacing`` low, high
+     - Requires the last retrain that the ring accepted to lie low to high ns after the first ``HRAM_CAPTURE`` read of a step that showed the previous training's result, and prints its time after the controller's end of that training and the record FIFO's level (``record_level`` of the ring) at that end and at the acceptance. It reads the ring's acceptance and ``capture_status`` inside ``awg_top``
+   * - ``trace_dropped_change`` low, high
+     - Reads the four ``TRACE_DROPPED`` counters and requires each to have risen by low to high since the last such step (from 0 at the first)
+
+The steps ``retrain_spacing`` and ``trace_dropped_change`` were each seen to
+fail. ``retrain_spacing`` failed on the first timing of
+``trace_retrain_back_to_back`` (9.28 and 78.84 us). ``trace_dropped_change``
+failed with a rise of 0 where it asks for at least 1 in
+``trace_extension_dropped`` and ``trace_retrain_failed`` with their earlier
+timing, and with rises of 66 to 76 per channel where it asks for 0 in
+``trace_retrain_back_to_back`` on the 1,024-record FIFO.
 
 The expected settings come from the budget's window as for the first
 training, with the eye shift and the alternate shift of the HyperRAM device
@@ -1452,10 +1492,12 @@ Host library unit tests
 -----------------------
 
 The host library's own tests run without a simulation. Those below test the
-eye check of the trace reader and the training and memory rules of the
-self-test. Each was seen to fail on a planted copy of the library, given in
-the third column. All 204 passed on a clean export of commit ``c364284`` in
-3 s.
+eye check of the trace reader, the retrain procedure, the training and
+memory rules of the self-test and the argument limits of the splice check.
+Each was seen to fail on a planted copy of the library, given in the third
+column, unless that column says otherwise. On ``593deee`` the whole suite
+(``host/tests``) passed 349 of 349 in 4 s, among them 20 eye check tests,
+12 in ``test_selftest.py``, 191 self-test rules and 7 splice check units.
 
 The eye check tests (``host/tests/test_eye_check.py``) run the reader against
 a fake ring whose upload reads pass a data eye, where a record read at a
@@ -1499,6 +1541,60 @@ with 64-record batches.
    * - ``test_failed_check_raises_training_failed``
      - Three failed retrains in a check raise ``TrainingFailed``, acknowledge nothing and stop capture
      - The failure not raised
+   * - ``test_refusal_with_room_releases_nothing``
+     - The check's ``HRAM_RETRAIN`` refused once with 100,000 of 2,097,152 slots in use: no record released unchecked, the write sent again, and the batch acknowledged after it (R103)
+     - Records released on every refusal (the check of ``TRACE_WRITE_POINTER`` removed): 16 released unchecked
+   * - ``test_refusal_after_a_core_reset_restarts_capture``
+     - The same refusal with ``TRACE_CONTROL`` cleared as by a core reset: capture enabled again (``capture_restarted``), nothing released (R103)
+     - The check of ``TRACE_WRITE_POINTER`` removed
+   * - ``test_batch_pending_at_a_ring_reset_is_counted_as_lost``
+     - 60 records pending after a clear status read, then a ring reset: ``lost`` 60, ``discarded`` 0 (R102)
+     - The count of lost records removed
+   * - ``test_drain_prints_the_records_lost_at_a_ring_reset``
+     - The program's ``drain`` ends its eye check line with ``records lost at ring resets 255`` after a reset that cut a pending batch (R102)
+     - The count of lost records removed
+   * - ``test_every_retrain_keeps_its_spacing_after_the_training_before``
+     - Every ``HRAM_RETRAIN`` write (the retrain before the first read, a check, the check at the end of a drain 5 records later, an explicit ``retrain`` and the check after the first training of a ring reset) comes 80 us or 1,088 uploaded records after the poll that showed the training before ended (R97)
+     - No spacing, and a spacing of 40 us
+   * - ``test_a_check_waits_unless_1088_records_came_after_the_training_before`` (two cases)
+     - A check 1,087 records after the training before waits for the rest of 80 us, and one 1,088 records after it does not (R97)
+     - No spacing, 40 us, and 1,024 records in place of 1,088 (the 1,087-record case)
+
+The retrain tests of ``host/tests/test_selftest.py`` run the retrain
+procedure and the drain of the library against the fake ring, whose
+trainings end at the poll that first shows them ended and whose clock moves
+only when the reader waits or a response times out. Their planted copies
+of the library, like those of the eye check tests for R97, R102 and R103,
+were loaded through ``HOLM_AWG_HOST``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - What it checks
+     - Failed on
+   * - ``test_every_retrain_of_a_drain_keeps_its_spacing``
+     - The retrain and the check of a drain, and of a drain after ``recover_after_unplug``, each 80 us or more after the poll that showed the training before ended (R97)
+     - No spacing, and a spacing of 40 us
+   * - ``test_retrain_after_a_ring_reset_keeps_its_spacing``
+     - The first training after a ring reset gives the count 1 again, as the one at power-up did, and the retrain after it still waits 80 us from the poll that showed it ended (R97)
+     - No spacing, 40 us, and a reader that keeps the end of the training before the reset
+   * - ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset``
+     - ``HRAM_RETRAIN`` made with c = 1 and its answer lost, then a ``clk_hram`` reset whose first training gives the count 1 before a resend: one write only, and the retrain ends through the ring procedure (R101)
+     - The port's own resend, which starts a second training
+   * - ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again``
+     - Answer lost and the write made: ``HRAM_CAPTURE`` shows the training running, and the write is not sent again (R101)
+     - The port's own resend
+   * - ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again``
+     - Answer lost and the write not made (count c, done): sent again once, and the retrain passes (R101)
+     - Not seen to fail. It is the complement of the two above, and the port's own resend passes it too
+
+One planted change passed every test and is equivalent: the first training
+after a ring reset left out of the reader's record of training ends
+(``wait_training`` reading ``HRAM_CAPTURE`` directly). Step 1 of the
+retrain procedure polls ``HRAM_CAPTURE`` before every write, so the end is
+then dated at that later poll and the wait is longer, never shorter.
 
 The self-test rules (``host/tests/test_selftest_steps.py``, 191 cases) take
 the SECDED code from the bit-exact model. Their planted copies of the
@@ -1517,7 +1613,7 @@ library were loaded through ``HOLM_AWG_HOST``.
    * - ``test_centre_rule_breaks_a_margin_only_below_the_minimum_width``
      - Every run on the sweep grid with the centre setting: the first margin fails exactly when the run is narrower than 32 steps, and the second only then
      - A minimum run of 28 steps
-   * - ``test_training_step_*`` (five)
+   * - ``test_training_step_passes_the_usual_eye``, ``test_training_step_gives_an_unseen_edge_as_a_lower_bound``, ``test_training_step_fails_a_narrow_run``, ``test_training_step_fails_without_an_edge``, ``test_training_step_fails_when_no_setting_passes``
      - The training line and figures through ``run_selftest`` on a fake board for the usual run, a run with an edge at 124 not seen, a narrow run, no edge and no setting passed
      - A minimum run of 28 steps, a minimum margin of 12
    * - ``test_memory_patterns_are_those_of_the_chapter``, ``test_check_bits_follow_the_code_of_the_specification``
@@ -1535,3 +1631,48 @@ library were loaded through ``HOLM_AWG_HOST``.
    * - ``test_address_lines_are_those_that_differ``, ``test_fault_texts_name_channel_memory_and_bit``
      - The lines of two addresses, and the text of every kind of fault in the chapter's table, table fields named by the table entry of the specification
      - A field bit off by one, a list of lines joined without "and"
+
+The argument limits of the splice check are tested in
+``host/tests/test_check_units.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - What it checks
+     - Failed on
+   * - ``test_check_depth_range``
+     - A depth of 2,032 with 2,048 entries is accepted, and a depth of 2,033 and entries below the depth plus 16 are refused (R96)
+     - Entries allowed down to the depth. A depth limit of 2,033 passes it, because the rule on entries alone then refuses a depth of 2,033
+   * - ``test_check_play_range``
+     - A play time of 60 ms is accepted, and 0 and 60.1 ms are refused (R94)
+     - A limit of 70 ms
+
+Model tests
+-----------
+
+The bit-exact model's own tests run with ``make model-test``. The trace
+record tests that the design review names are in ``model/tests/test_trace.py``,
+which passed 5 of 5 on ``593deee``. Each was seen to fail on a planted copy
+of the model loaded through ``AWG_MODEL_PATH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Test
+     - What it checks
+     - Failed on
+   * - ``test_record_fields``
+     - The words of a boundary record and of its extension, with the trigger condition in bit 12 (R3)
+     - The condition written to bit 13
+   * - ``test_extension_when_upper_bits_change``
+     - An extension before each record whose timestamp bits 40:12 differ from those of its channel's last stored record, and a trace start that shifts every timestamp (R3)
+     - No extension on a change of the upper bits
+   * - ``test_extension_after_drop``
+     - After a dropped record every channel's next record follows an extension, also where its upper bits did not change (R19)
+     - The extension forced only on the channel of the drop
+   * - ``test_dropped_extension_drops_its_record``
+     - A boundary record whose extension was dropped is dropped too (R19)
+     - The record kept after its dropped extension

@@ -172,10 +172,10 @@ fi
 
 # Run the host library against the top level at full window length, and measure its trace drain rate
 echo "release: co-simulation"
-if (cd "$work" && COSIM_FULL=1 python3 -m pytest -v -p no:cacheprovider tests/cosim) > "$work/cosim.log" 2>&1; then
-  result "co-simulation" pass "$(note_of "$work/cosim.log" '[0-9]+ passed in')"
+if (cd "$work" && COSIM_FULL=1 bash scripts/cosim.sh 4 "$work/cosim_logs") > "$work/cosim.log" 2>&1; then
+  result "co-simulation" pass "$(note_of "$work/cosim.log" '^[0-9]+ passed, [0-9]+ failed$')"
 else
-  result "co-simulation" fail "$(fail_note "$work/cosim.log" '^FAILED|[0-9]+ (passed|failed)')"
+  result "co-simulation" fail "$(fail_note "$work/cosim.log" '^FAILED|^[0-9]+ passed, [0-9]+ failed$')"
 fi
 echo "release: trace drain rate through the host library"
 if (cd "$work" && python3 tests/cosim/drain_rate.py --cycles 120000 --report "$records/drain_rate.md") \

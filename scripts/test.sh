@@ -87,46 +87,6 @@ flow_chain() {
   done
 }
 
-# Build the co-simulation harness once, then let several pytest processes claim its tests in turn
-cosim() {
-  local build=${COSIM_BUILD:-build/cosim} number rc status=0 line tally
-  echo "cosim: building the harness into $build/model"
-  if ! python3 tb/cosim/build.py --output "$build/model"; then
-    echo "0 passed, 1 failed"
-    return 1
-  fi
-  rm -rf "$build/claims"
-  declare -A process
-  for number in $(seq "$cosim_processes"); do
-    COSIM_CLAIMS=$build/claims python3 -m pytest -v -p no:cacheprovider tests/cosim > "$logs/cosim_$number.log" 2>&1 &
-    process[$number]=$!
-  done
-  tally=()
-  for number in $(seq "$cosim_processes"); do
-    wait "${process[$number]}"
-    rc=$?
-    echo
-    echo "cosim: process $number of $cosim_processes, exit $rc"
-    cat "$logs/cosim_$number.log"
-    [ -z "$(tail -c 1 "$logs/cosim_$number.log")" ] || echo
-    line=$(grep -E '^=+ .* in [0-9.]+s' "$logs/cosim_$number.log" | tail -1)
-
-    # Count a process that crashed or ended without its summary as one failure
-    if [ -z "$line" ] || [ "$rc" -gt 1 ]; then
-      echo "cosim: FAIL process $number exited $rc, summary '${line:-none}'"
-      tally+=("1 failed")
-      status=1
-    else
-      tally+=("$line")
-      [ "$rc" -eq 0 ] || status=1
-    fi
-  done
-  printf '%s\n' "${tally[@]}" | awk '
-    { for (i = 2; i <= NF; i++) { if ($i ~ /^passed/) p += $(i - 1); if ($i ~ /^(failed|errors?)/) f += $(i - 1) } }
-    END { printf "%d passed, %d failed\n", p, f }'
-  return "$status"
-}
-
 # Start the long checks beside the short ones: the synthesis chain, the testbench short run, the
 # co-simulation in four processes and the unit benches
 flow_steps=(flow-settings synth lpf pack)
@@ -137,8 +97,7 @@ flow_chain &
 flow_job=$!
 echo "=== flow chain started in the background: ${flow_steps[*]}"
 start_check tb-short make -s tb-short
-cosim_processes=4
-start_check cosim cosim
+start_check cosim bash scripts/cosim.sh 4 "$logs"
 start_check tb-unit bash scripts/tb_unit.sh
 
 check filelists make -s lint-files

@@ -1,5 +1,6 @@
 """Harness builds with a fault planted in a copy of the RTL"""
 
+import fcntl
 import os
 import pathlib
 import sys
@@ -68,6 +69,12 @@ def build_planted(name):
     """Build the harness from a planted copy under the build folder and return its binary"""
     import build
     destination = BUILD / "planted" / name
-    tree = plant(name, destination)
-    print(f"cosim: building the harness with {name} planted into {destination / 'model'}", flush=True)
-    return build.build(destination / "model", rtl_root=tree)
+    destination.mkdir(parents=True, exist_ok=True)
+
+    # Hold a lock on the folder, because tests in other processes of the run may want the same build,
+    # and two builds into one folder corrupt each other
+    with open(BUILD / "planted" / f"{name}.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        tree = plant(name, destination)
+        print(f"cosim: building the harness with {name} planted into {destination / 'model'}", flush=True)
+        return build.build(destination / "model", rtl_root=tree)
