@@ -260,7 +260,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No document read gives the insertion delay of the edge clock or of the `CLKDIVF` path. The pages of the high-speed I/O technical note that could be read give only the `ALIGNWD` rotation, and no copy of the family data sheet was found. The Trellis database has no entry for these cells, nextpnr gives them no delay, and there has been no board run. The `ALIGNWD` pulse width and sampling clock are modelled on the vendor's alignment logic (`runs/device_figures.md`) |
 | The read capture training rests on an assumed behaviour and step of `DELAYF` | No document read gives the step of `DELAYF`, how it moves, or how it takes LOADN and MOVE, which nextpnr times against `clk_hram_90` with a fixed 0.10 ns setup. Only the range of 0 to 127 steps is known, from the 7-bit setting in the Trellis database. The check covers 30% of step error either way. A cell that stepped on every clock edge while MOVE is high would take two or more steps per move and void the covered ranges |
-| Drift of the capture delays is corrected only by the host library's retrains | The design does not retrain on its own. The library's trace reader retrains before its first read after power-up or a reconnection and then every 300 s, an interval derived in the host guide from an assumed drift of 20 ps per minute against the 0.20 ns of the 0.35 ns allowance that the budget gives to drift. Records read at a setting that the eye has already left come back corrupted without any flag: in co-simulation a move of the eye just before a retrain gave 192 inverted records that the reader accepted |
+| The host library's eye check rests on assumed figures and an assumed kind of drift | The design does not retrain on its own. The library retrains before it acknowledges each batch of 262,144 records and reads a batch again when its setting has left the new passing run by the 8-step margin. The rule needs the eye to move monotonically between two trainings, and the margin comes from the assumed 25 ps step: at 17.5 ps (the step less 30%) 8 steps are 0.14 ns, 0.01 ns short of the 0.15 ns that the budget gives to duty-cycle distortion and jitter. The check is tested with the eye moved in steps of 0.1 to 0.15 ns between trace reads, never with a slow continuous drift. Records pending at a `clk_hram` reset are discarded and counted (`reader.lost`), not kept, because a trace read cut by the reset can leave words that are not records among them. On a full ring each check releases 16 records without a check, counted and indexed in `reader.unchecked_ranges` |
 | The latencies of the real `ODDRX1F` and `ODDR71B` cells are not known from a document read | The PHY works for 0, 1 and 2 extra cycles of the model, the same in every cell. A different latency on the `clk_hram_90` cells than on the `clk_hram` cells is not covered. The DAC latency of 27u (48.214 ns) is that of the `ODDR71B` model and can differ on the board by whole bit periods, the same on every lane |
 | Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr gives neither pad nor clock insertion delays, so only the fabric legs of TXE# and of the HyperRAM PHY are measured, and slew rate and drive strength are left at their defaults. No document read gives the FPGA pin figures. With the Trellis legs, the clock insertion that the assumed 2.7 ns input hold implies gives up to 6.574 ns of clock-to-out, which leaves 1.096 ns of setup at the bridge |
 | The DAC lane eye rests on assumed skew and jitter figures | No document read gives the `ODDR71B` lane skew, the skew between the bank 6 and 7 edge clocks, the PLL jitter or the package skew (`runs/device_figures.md`) |
@@ -296,16 +296,17 @@ transport on a board, and the cases that the pins cannot provoke.
 | Parts of the retrain procedure are not run at the pins, and the read time-out cases look inside `awg_top` | The stop after three failed retrains and the re-poll after a `ring_reset` seen in step 3 are unit-tested in the host library against a fake ring only, and `trace_retrain_core_reset` compares no ring, because the record FIFO is cleared without a count. `trace_retrain_read_timeout` and `trace_upload_read_timeout` withhold RWDS through the HyperRAM model and read signals inside the top level, so they cannot run on the netlist. The protocols chapter makes the host's status read before a read-pointer write optional, yet without it a read-pointer write accepts the all-ones words of a timed-out read, which only the trace chapter's rule on bit 30 excludes. The library always reads the status first, but on a time-out it discards every record not yet validated, including those whose read-pointer write was made and not answered, which is not tested |
 | The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,438 to 1,456 s each side by side in the release 1.3 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
+| The spacing of retrains is the host's duty | A retrain accepted less than about 39 us after the previous training ended can drop records at the worst legal rate (`trace_retrain_back_to_back` drops 147 with a second retrain 10 us after the first). The interface procedure and the host library keep 80 us or 1,088 records between trainings, and the ring does not enforce it. The review's rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because the library's single send closes the window in which a resent write could start a second training; a host that resends the write itself does not get that protection |
+| A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to about 37.3 MB/s through the 40 MB/s bridge. With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
 | The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
 | The co-simulation harness reaches inside `awg_top` and takes some figures from the specification | It reads the core clock, the core bus and the USB data release of the top level directly, so it cannot run on a netlist, and it takes the trace start cycle from its core bus log and the DAC and interpolator latencies from the specification. The playback tests use pin triggers only, and the splice check and self-test tests software triggers as well. Events and samples after the model's last cycle are not compared, and `make test` reads 512 of the 2,048 window entries (`make release` reads all) |
-| The co-simulation unplug drops the bridge's buffered bytes | So the library's flush of stale bytes is never exercised, and a clock stop that keeps the buffers was not run. The simulation transport ends a receive at an unplug and raises `TransportError`, which a board's transport may do differently. The interval retrains of a long drain are tested in co-simulation with the eye moved in steps after a retrain was accepted, never with a slow drift between retrains |
+| The co-simulation unplug drops the bridge's buffered bytes | So the library's flush of stale bytes is never exercised, and a clock stop that keeps the buffers was not run. The simulation transport ends a receive at an unplug and raises `TransportError`, which a board's transport may do differently. |
 | The port equivalence of `host_crossing` with its version before `toggle_crossing` is proved only with the access time-out cut to 4 cycles | At 1,024 cycles abc pdr did not finish in 25 minutes. Both crossing proofs (`make -C tb/unit/host crossing_equivalence`, `make -C tb/unit/trace_path equivalence`) take the previous version from commit `4bc0b83` through git, so they fail in a shallow clone, and they are not in `make test` |
-| The splice check has been run against the simulation only, and its coverage can end incomplete | The device transport has not run on a board, so the window read time, the round trip of a counted window and the time the model takes on 60 ms of play are not known. In the simulation a window read takes about 3.5 ms of simulated time, so a run covers little more than its lead channel and a sequence needs about one run per channel. Goals come from the boundaries of every run, so a software-triggered channel that reaches a boundary only in a run where it had no window can leave the check incomplete (status 3), as `example_sequence` and `check_trigger_phase` do in 8 runs. That `BOUNDARY_COUNT` and a start-on-event window both count stop events is taken from the RTL, not from the interface specification. A planted fault that changes only samples of a constant segment head passes, so sequences for the check need segment heads that change. Rows R90, R92, R93 and R95 of the design review (mixed pin and software conditions, a core reset between runs, a lost `SYNC_RUN` response, the bound on a start window's wait) have no test. A range error of the `check` command exits with 1, not with the usage status 2. Only the first run's drain retrains the read capture |
-| The self-test has been run against the simulation only, and some of its steps are weak | The training step passes on any passing run, with no minimum width, so an eye 0.3 ns off passes. The memory patterns do not drive every check bit of the SECDED code to both values, and a stuck bit is caught only by the corrected count, because the code corrects it, so no plant breaks a sample or the table memory. On a board the DAC step checks the register read-back only. In the simulation a passing run always starts at setting 0, so only one edge of the eye is seen. The whole self-test of four channels takes about 15 minutes of simulation and runs only in the release |
-| Three planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22 and 25 widen a signal or constant that keeps its values, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
+| The splice check has been run against the simulation only, and some sequences cannot be checked in full | The device transport has not run on a board, so the window read time, the round trip of a counted window and the time the model takes on 60 ms of play are not known. `playback.json` with the playback test's pin pulses ends incomplete (`goal channel 2 offset 1 residue 1 not covered, window not identified`), because the only boundary of that class comes 2,766 cycles after the channel's start and 16 to 50 cycles after the boundary before it, and `worst_rate.json` is not checkable, because channel 2 plays only a constant segment. That `BOUNDARY_COUNT` and a start-on-event window both count stop events is taken from the RTL, not from the interface specification. A core reset alone cannot be provoked from the library or the simulation controls, so the two tests of R92 use a harness build in which trigger pin 3 holds the lock input of PLL A low. The chapter gives no rule for a host that falls more than one trigger period behind its software trigger schedule, and the code's restart of the schedule is not tested |
+| The self-test has been run against the simulation only, and some of its rules rest on assumed figures | The training step's minimum width of 32 steps and margin of 16 hold the allowance of 0.35 ns only at the assumed 25 ps step, and at 17.5 ps 16 steps are 0.28 ns. A run that reaches setting 0 or 124 has an edge that was not seen, and the step then judges only the margin that it can see. The bit pattern drives every bit line of the block RAMs to both values but not every cell, and two stuck table bits can pass the three table tests or be named as a third bit (69 and 118 of 400 random pairs in a model of the tests). On a board the DAC step checks the register read-back only. The whole self-test of four channels takes about 17 minutes of simulation and runs only in the release |
+| Five planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22, 25, 26 and 27 widen or narrow a signal or constant without changing the values that it carries in any run, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
 | The PLL model wakes only at output changes | It steps the time through the other half periods with the same rounding, and its edges matched those of the model that woke at every half period in Verilator and Icarus, across a reset, and for 20 ms of co-simulation without a DAC fault. A reset shorter than the gap to the next output change (about 7 ns) would restart it late, which the filtered board reset never gives |
 | The protocol models run in series in `make release` | `trace_ring_dating` took 179 s on an idle machine and ran past its 300 s limit once under a load of about 29, so the release runs the models before the routing loads the machine |
-| `make test` is at the top of its twenty-minute aim | It took 1,103 s in a clean clone of `1eec9a9` and 1,345 s in a clean clone of `d4a1774` with a release run beside it. The fault check's copies for faults 19 and 21 run most of the short set, because only its retrain cases catch them |
 | The clear-skew check finds the core release flops of the register and trace crossings by names that synthesis takes from the wires `core_end_rst_n` and `core_end_running` | Renaming either wire makes the check fail until its table in `scripts/check_shell_timing.py` is updated |
 | Most reset values of the register description come from the RTL | The interface specification states reset values only for `ID`, `CONFIG`, `CHANNEL_ENABLE` and two bits of `TRACE_STATUS`, so for the other registers `register_walk` guards the RTL against the description. Volatile fields are masked, write-only registers are never written by it, the memories are read at a few words only, and the reset values are read once after power-up, not after a reset of each domain alone |
 
