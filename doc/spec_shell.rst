@@ -847,12 +847,12 @@ Placement picture
 ^^^^^^^^^^^^^^^^^
 
 .. figure:: ../runs/full_design_static_seed1_placement.png
-   :alt: Static placement of the full design on seed 1 of commit ee78713
+   :alt: Static placement of the full design on seed 1 of commit 790cde8
 
-   Placement of ``awg_top`` on seed 1 of commit ``ee78713`` (release 1.2), static placer
+   Placement of ``awg_top`` on seed 1 of commit ``790cde8`` (release 1.4), static placer
    with the three scripts
 
-The picture is seed 1 of the release run of commit ``ee78713``, written by ``make pnr SEED=1``
+The picture is seed 1 of the release run of commit ``790cde8``, written by ``make pnr SEED=1``
 through ``scripts/flow_report.py``. Every grid tile is drawn as a square of
 6 pixels, X to the right and Y downwards as in the tables above. Blue tiles
 hold logic, purple ones distributed RAM, green ones block RAM, red ones

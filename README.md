@@ -188,60 +188,59 @@ data sheet can give are marked *(assumed)* where they are used.
 
 ## Status
 
-Release 1.3 is commit `3b36579`. The figures of this section and of the
+Release 1.4 is commit `790cde8`. The figures of this section and of the
 table below come from one run of `make release` on a clean clone of that
-commit, whose records are in `runs/release_3b36579e70/` (summary, notes,
-timing and utilization of each seed, rates, drain rate and coverage), unless
-a row says otherwise. The commits after it change documents and run records,
-except `34ac08a`, which makes the co-simulation's planted builds use the
-testbench's copy-and-replace in `tb/mutants.py` and names the simulation
-test of `check.py` once, with no change of behaviour (host unit tests 133 of
-133, the planted and argument tests of the splice check and self-test 14 of
-14 after it; `make release` was not run again). The run took 67 min 33 s. On seeds 1 to 4 it meets every clock with no
-hold violation and every routed check (26 of 26 crossing bounds, 16 of 16
-HyperRAM, 44 of 44 I/O registers, TXE# legs 1.167 to 3.309 ns). The protocol
-models pass with every fault switch caught, the full-length run passed 109
-of 109, line coverage is 99.3%, the four-state run found no unknown output,
-the training sweep passed 104 of 104, the netlist smoke test 11 of 11, the
-co-simulation at full length 44 of 44 (the splice check, the four-channel
-self-test and the long drain with interval retrains among them), and the
-trace drains through the host library at 39.02 MB/s through a bridge
-limited to the assumed 40 MB/s, with nothing dropped.
+commit, whose records are in `runs/release_790cde87b9/` (summary, notes with
+the before-and-after tables against release 1.3, timing and utilization of
+each seed, rates, drain rate and coverage), unless a row says otherwise. The
+commits after it change documents and run records only. The run took 60 min
+42 s. On seeds 1 to 4 it meets every clock with no hold violation and every
+routed check (28 of 28 shell bounds, the record FIFO's two Gray pointers
+among them, 16 of 16 HyperRAM, 44 of 44 I/O registers, TXE# legs 1.160 to
+3.436 ns). The protocol models pass with every fault switch caught, the
+full-length run passed 111 of 111, line coverage is 99.3%, the four-state run
+found no unknown output, the training sweep passed 104 of 104, the netlist
+smoke test 11 of 11, the co-simulation at full length 71 of 71, and the trace
+drains through the host library with an eye check at the worst record rate
+in the middle of play and nothing dropped. CI on the release commit in a
+clean clone passed 803 of 803 checks, with `make test` at 404 s.
 
-Release 1.3 adds the splice check and the bring-up self-test of the bench
-program, which have been run against the simulation only, read capture
-retrains through long drains, the HyperRAM model's withheld RWDS with the
-two read time-out cases, planted faults 18 to 25, and the protocol models in
-the release run. Its RTL, constraints and flow settings are those of release
-1.2, so synthesis, packing and every seed gave the figures of release 1.2
-(`runs/release_3b36579e70/notes.md`), and `doc/pins.csv`, `doc/clocks.csv`
-and the LPF are unchanged. Two earlier runs of the release 1.3 tree are not
-the release (`runs/release_b389172842/`). Release 1.2 is commit `ee78713`
-(`runs/release_ee787137c2/`), release 1.1 commit `ba18837`
+Release 1.4 deepens the record FIFO to 2,048 records, so that a read capture
+retrain drops no record below a full ring at any legal rate when retrains
+are spaced by the rule of the interface specification. The host library
+checks the eye with a retrain before it acknowledges each batch of trace
+records and reads a batch again when its setting has left the new passing
+run. The self-test fails an eye narrower than the budget allows and drives
+every memory bit and address line, and the splice check plans runs until
+every goal is met and reports boundaries that it cannot observe. Faults 26
+to 28 were drawn on the changed RTL, and `make test` runs its long checks
+side by side. `doc/pins.csv`, `doc/clocks.csv` and the LPF are unchanged.
+Release 1.3 is commit `3b36579` (`runs/release_3b36579e70/`), release 1.2
+commit `ee78713` (`runs/release_ee787137c2/`), release 1.1 commit `ba18837`
 (`runs/release_ba18837717/`) and release 1.0 commit `ed588b7`
 (`runs/release_ed588b7879/`).
 
 | Requirement | Status | Record |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 66.30 to 68.60 MHz against 40, `clk_hram` 128.01 to 135.54 MHz against 100, `clk_word` 214.45 to 242.19 MHz against 80, `usb_clock` 89.89 to 97.96 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 289 MHz against 100. nextpnr reports no hold violation. The worst `clk_core` path starts at a waveform or history SRAM on every seed, never in the decision loop | `runs/release_3b36579e70/` |
-| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_3b36579e70/summary.md` |
-| The sequencers grow by at most a tenth | 8,593 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders in the release run, against the limit of 10,474 LUT (a tenth above the 9,522 LUT of release 1.0). The comparison with release 1.0 and the figure with its COMMIT engine (9,871 LUT) are from the record of that change, which the release run does not make | `runs/release_3b36579e70/utilization.md`, `runs/sequencer_growth.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | All 26 bounds of the shell check met on seeds 1 to 4, the skew between the clears of the two ends of every paired crossing included (worst 6.79 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.71 to 0.96 ns against 1.04 ns | `runs/release_3b36579e70/summary.md`, `runs/crossing_resets.md` |
-| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_3b36579e70/summary.md`, `runs/usb_pins.md` |
-| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.167 to 3.309 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.081 to -0.001 ns up to 3.593 to 3.631 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_3b36579e70/summary.md`, `runs/hram_training.md` |
+| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 65.07 to 66.94 MHz against 40, `clk_hram` 123.46 to 129.58 MHz against 100, `clk_word` 207.30 to 246.00 MHz against 80, `usb_clock` 96.50 to 100.27 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 275 MHz against 100. nextpnr reports no hold violation | `runs/release_790cde87b9/` |
+| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_790cde87b9/summary.md` |
+| The sequencers grow by at most a tenth | 8,593 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders in the release run, against the limit of 10,474 LUT (a tenth above the 9,522 LUT of release 1.0). The comparison with release 1.0 and the figure with its COMMIT engine (9,871 LUT) are from the record of that change, which the release run does not make | `runs/release_790cde87b9/utilization.md`, `runs/sequencer_growth.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | All 28 bounds of the shell check met on seeds 1 to 4, each of the 12 Gray bits of the record FIFO's two pointers and the skew between the clears of the two ends of every paired crossing included (worst 6.12 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.70 to 0.99 ns against 1.04 ns. The notes compare every bound with release 1.3 | `runs/release_790cde87b9/notes.md`, `runs/crossing_resets.md` |
+| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_790cde87b9/summary.md`, `runs/usb_pins.md` |
+| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.160 to 3.436 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.077 to 0.009 ns up to 3.591 to 3.641 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_790cde87b9/summary.md`, `runs/hram_training.md` |
 | Each unit alone, a third faster than its clock | Not made by the release run; the figures come from the out-of-context runs that each record names. Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
-| LUT, EBR and multiplier use | 31,353 LUT (TRELLIS_COMB), 23,723 FF, 125 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,329 LUT, 23,815 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_3b36579e70/summary.md`, `runs/release_3b36579e70/utilization.md` |
+| LUT, EBR and multiplier use | 31,287 LUT (TRELLIS_COMB), 23,734 FF, 127 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,353 LUT, 23,826 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_790cde87b9/summary.md`, `runs/release_790cde87b9/utilization.md` |
 | Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath. Not made by the release run; the model and the filter are unchanged since that record | `runs/filter_response.md` |
-| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (109 of 109) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
-| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full cases | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
-| Fixed trigger latency, identical on all channels | Measured on all four channels at the seven start phases for both conditions (`latency_condition_1_d0` to `_d6` with the latency of condition 0), 14 latency cases of the full-length run | `runs/release_3b36579e70/summary.md`, `doc/testplan.rst` |
-| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_3b36579e70/rates.txt`, `runs/rates.md` |
-| Testbench line coverage of 90% | 99.3% of Verilator's RTL line points (2,359 of 2,376) over the 93 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 96.3% (262 of 272) against 88.3% in release 1.1 and 90.1% in release 1.2, because the read time-out cases now reach it. Its 10 missed points are the body of `pattern_record`, which Verilator never counts, and two `default` branches that cannot be reached. The coverage report fails below 90% | `runs/release_3b36579e70/coverage.txt` |
-| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_3b36579e70/summary.md` |
-| Netlist smoke test | Passes 11 of 11: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `runs/release_3b36579e70/summary.md` |
-| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_3b36579e70/summary.md` |
-| Protocol models | Both pass in the release run (`reg_crossing` 854,224 states, `trace_ring` 4,944,191 and `trace_ring_dating` 14,663,917), and all 21 fault switches are caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | `runs/release_3b36579e70/summary.md`, Protocol chapter of the specification |
-| `make release` from a clean checkout | Every step passes on `3b36579` in one run of 67 min 33 s | `runs/release_3b36579e70/` |
+| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (111 of 111) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_790cde87b9/summary.md`, `doc/testplan.rst` |
+| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full cases. Retrains at the worst legal rate drop nothing (`trace_retrain_no_drop`), and a host library drain whose eye moves past the setting in use while it reads equals the model, with the batch read again, where the same drain with the check off does not | `runs/release_790cde87b9/summary.md`, `doc/testplan.rst` |
+| Fixed trigger latency, identical on all channels | Measured on all four channels at the seven start phases for both conditions (`latency_condition_1_d0` to `_d6` with the latency of condition 0), 14 latency cases of the full-length run | `runs/release_790cde87b9/summary.md`, `doc/testplan.rst` |
+| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_790cde87b9/rates.txt`, `runs/rates.md` |
+| Testbench line coverage of 90% | 99.3% of Verilator's RTL line points (2,359 of 2,376) over the 95 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 96.3% (262 of 272) as in release 1.3, against 88.3% in release 1.1 and 90.1% in release 1.2. Its 10 missed points are the body of `pattern_record`, which Verilator never counts, and two `default` branches that cannot be reached. The coverage report fails below 90% | `runs/release_790cde87b9/coverage.txt` |
+| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_790cde87b9/summary.md` |
+| Netlist smoke test | Passes 11 of 11: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `runs/release_790cde87b9/summary.md` |
+| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_790cde87b9/summary.md` |
+| Protocol models | Both pass in the release run (`reg_crossing` 854,224 states, `trace_ring` 4,944,191 and `trace_ring_dating` 14,663,917), and all 21 fault switches are caught, the access time-out and the shell's fence included. The training of the read capture and the trigger conditions are not in them | `runs/release_790cde87b9/summary.md`, Protocol chapter of the specification |
+| `make release` from a clean checkout | Every step passes on `790cde8` in one run of 60 min 42 s | `runs/release_790cde87b9/` |
 
 ### Open
 
@@ -294,16 +293,16 @@ transport on a board, and the cases that the pins cannot provoke.
 | The hold of COMMIT by a memory write accepted during it is not seen at the pins | `commit_register_accesses` passes with the hold removed from a copy of the RTL. `holdoff_across_core_reset` ends a window thousands of cycles old, because COMMIT must pass again after the reset, and only idle channels can be stopped in `trigger_stopped_channel` |
 | Two retrain rules of the ring are not caught at the pins | A ring that does not mask done and failed while its training flag is set, and one that requests bursts while training, pass every retrain case, because a read from the pins arrives after the controller has cleared the bits and the controller ignores requests until ready. The trace model covers the mask (`FAULT_STATUS_LATE`) |
 | Parts of the retrain procedure are not run at the pins, and the read time-out cases look inside `awg_top` | The stop after three failed retrains and the re-poll after a `ring_reset` seen in step 3 are unit-tested in the host library against a fake ring only, and `trace_retrain_core_reset` compares no ring, because the record FIFO is cleared without a count. `trace_retrain_read_timeout` and `trace_upload_read_timeout` withhold RWDS through the HyperRAM model and read signals inside the top level, so they cannot run on the netlist. The protocols chapter makes the host's status read before a read-pointer write optional, yet without it a read-pointer write accepts the all-ones words of a timed-out read, which only the trace chapter's rule on bit 30 excludes. The library always reads the status first, but on a time-out it discards every record not yet validated, including those whose read-pointer write was made and not answered, which is not tested |
-| The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,438 to 1,456 s each side by side in the release 1.3 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
+| The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,322 to 1,341 s each side by side in the release 1.4 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
 | The spacing of retrains is the host's duty | A retrain accepted less than about 39 us after the previous training ended can drop records at the worst legal rate (`trace_retrain_back_to_back` drops 147 with a second retrain 10 us after the first). The interface procedure and the host library keep 80 us or 1,088 records between trainings, and the ring does not enforce it. The review's rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because the library's single send closes the window in which a resent write could start a second training; a host that resends the write itself does not get that protection |
-| A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to about 37.3 MB/s through the 40 MB/s bridge. With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
+| A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to 37.30 MB/s through the 40 MB/s bridge (`runs/release_790cde87b9/drain_rate.md`). With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
 | The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
 | The co-simulation harness reaches inside `awg_top` and takes some figures from the specification | It reads the core clock, the core bus and the USB data release of the top level directly, so it cannot run on a netlist, and it takes the trace start cycle from its core bus log and the DAC and interpolator latencies from the specification. The playback tests use pin triggers only, and the splice check and self-test tests software triggers as well. Events and samples after the model's last cycle are not compared, and `make test` reads 512 of the 2,048 window entries (`make release` reads all) |
 | The co-simulation unplug drops the bridge's buffered bytes | So the library's flush of stale bytes is never exercised, and a clock stop that keeps the buffers was not run. The simulation transport ends a receive at an unplug and raises `TransportError`, which a board's transport may do differently. |
 | The port equivalence of `host_crossing` with its version before `toggle_crossing` is proved only with the access time-out cut to 4 cycles | At 1,024 cycles abc pdr did not finish in 25 minutes. Both crossing proofs (`make -C tb/unit/host crossing_equivalence`, `make -C tb/unit/trace_path equivalence`) take the previous version from commit `4bc0b83` through git, so they fail in a shallow clone, and they are not in `make test` |
 | The splice check has been run against the simulation only, and some sequences cannot be checked in full | The device transport has not run on a board, so the window read time, the round trip of a counted window and the time the model takes on 60 ms of play are not known. `playback.json` with the playback test's pin pulses ends incomplete (`goal channel 2 offset 1 residue 1 not covered, window not identified`), because the only boundary of that class comes 2,766 cycles after the channel's start and 16 to 50 cycles after the boundary before it, and `worst_rate.json` is not checkable, because channel 2 plays only a constant segment. That `BOUNDARY_COUNT` and a start-on-event window both count stop events is taken from the RTL, not from the interface specification. A core reset alone cannot be provoked from the library or the simulation controls, so the two tests of R92 use a harness build in which trigger pin 3 holds the lock input of PLL A low. The chapter gives no rule for a host that falls more than one trigger period behind its software trigger schedule, and the code's restart of the schedule is not tested |
-| The self-test has been run against the simulation only, and some of its rules rest on assumed figures | The training step's minimum width of 32 steps and margin of 16 hold the allowance of 0.35 ns only at the assumed 25 ps step, and at 17.5 ps 16 steps are 0.28 ns. A run that reaches setting 0 or 124 has an edge that was not seen, and the step then judges only the margin that it can see. The bit pattern drives every bit line of the block RAMs to both values but not every cell, and two stuck table bits can pass the three table tests or be named as a third bit (69 and 118 of 400 random pairs in a model of the tests). On a board the DAC step checks the register read-back only. The whole self-test of four channels takes about 17 minutes of simulation and runs only in the release |
+| The self-test has been run against the simulation only, and some of its rules rest on assumed figures | The training step's minimum width of 32 steps and margin of 16 hold the allowance of 0.35 ns only at the assumed 25 ps step, and at 17.5 ps 16 steps are 0.28 ns. A run that reaches setting 0 or 124 has an edge that was not seen, and the step then judges only the margin that it can see. The bit pattern drives every bit line of the block RAMs to both values but not every cell, and two stuck table bits can pass the three table tests or be named as a third bit (69 and 118 of 400 random pairs in a model of the tests). On a board the DAC step checks the register read-back only. The whole self-test of four channels runs only in the release, where the co-simulation process that ran it took 775 s |
 | Five planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22, 25, 26 and 27 widen or narrow a signal or constant without changing the values that it carries in any run, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
 | The PLL model wakes only at output changes | It steps the time through the other half periods with the same rounding, and its edges matched those of the model that woke at every half period in Verilator and Icarus, across a reset, and for 20 ms of co-simulation without a DAC fault. A reset shorter than the gap to the next output change (about 7 ns) would restart it late, which the filtered board reset never gives |
 | The protocol models run in series in `make release` | `trace_ring_dating` took 179 s on an idle machine and ran past its 300 s limit once under a load of about 29, so the release runs the models before the routing loads the machine |
