@@ -228,7 +228,7 @@ commit `ee78713` (`runs/release_ee787137c2/`), release 1.1 commit `ba18837`
 | Every clock crossing listed, synchronized and bounded in the routed delays | All 28 bounds of the shell check met on seeds 1 to 4, each of the 12 Gray bits of the record FIFO's two pointers and the skew between the clears of the two ends of every paired crossing included (worst 6.12 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.70 to 0.99 ns against 1.04 ns. The notes compare every bound with release 1.3 | `runs/release_790cde87b9/notes.md`, `runs/crossing_resets.md` |
 | Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_790cde87b9/summary.md`, `runs/usb_pins.md` |
 | Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.160 to 3.436 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.077 to 0.009 ns up to 3.591 to 3.641 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_790cde87b9/summary.md`, `runs/hram_training.md` |
-| Each unit alone, a third faster than its clock | Not made by the release run; the figures come from the out-of-context runs that each record names. Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path 139.2 MHz on `clk_hram` against 133.3 MHz (heap placer). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
+| Each unit alone, a third faster than its clock | Not made by the release run; the figures come from the out-of-context runs that each record names. Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path with the 2,048-record FIFO 140.92 to 159.18 MHz on `clk_hram` against 133.3 MHz (heap placer, seeds 1 to 4 on the RTL of `790cde8`). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
 | LUT, EBR and multiplier use | 31,287 LUT (TRELLIS_COMB), 23,734 FF, 127 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,353 LUT, 23,826 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_790cde87b9/summary.md`, `runs/release_790cde87b9/utilization.md` |
 | Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath. Not made by the release run; the model and the filter are unchanged since that record | `runs/filter_response.md` |
 | Stitched output equal to the model, sample for sample | Met on every case of the full-length run (111 of 111) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_790cde87b9/summary.md`, `doc/testplan.rst` |

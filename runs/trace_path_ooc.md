@@ -4,6 +4,17 @@ This record covers `make ooc` and `make` in `tb/unit/trace_path` on the RTL of c
 
 `ooc_clocks.py` adds `clk_hram` at 133.33 MHz, `clk_core` at 53.33 MHz and `usb_clock` at 80 MHz, a third above 100, 40 and 60 MHz. `ooc_check.py` fails unless every clock is met at that constraint and every cross-domain delay that nextpnr prints is inside the bound of its crossing. Fed a copy of the seed 1 report with `clk_hram` at 130 MHz and the usb to hram delay at 20 ns, it fails on both.
 
+## Release 1.4 RTL
+
+`tb/unit/trace_path/ooc.sh` was run again on the RTL of commit `790cde8`, whose record FIFO holds 2,048 records in four DP16KD with 12-bit Gray pointers. All three clocks are met on all four seeds and every crossing is inside its bound, and the check failed on its spoiled copy as before. The results below replace none of the tables that follow, which are those of `322f164`.
+
+| Seed | `clk_hram` Fmax | `clk_core` Fmax | `usb_clock` Fmax | core to hram | hram to core | hram to usb | usb to hram |
+|---|---|---|---|---|---|---|---|
+| 1 | 159.18 MHz | 198.81 MHz | 172.68 MHz | 2.52 ns | 1.74 ns | 1.77 ns | 0.97 ns |
+| 2 | 152.04 MHz | 187.90 MHz | 148.10 MHz | 2.49 ns | 1.59 ns | 2.01 ns | 0.97 ns |
+| 3 | 140.92 MHz | 186.67 MHz | 161.81 MHz | 2.51 ns | 1.74 ns | 1.47 ns | 0.97 ns |
+| 4 | 156.89 MHz | 186.05 MHz | 163.83 MHz | 2.43 ns | 1.55 ns | 1.78 ns | 1.13 ns |
+
 ## Result
 
 All three clocks are met on all four seeds, and every crossing is inside its bound.
