@@ -287,11 +287,16 @@ def candidates(root, group, files=None, operators=None):
 
 # Table
 
-def read_table():
-    if not TABLE.is_file():
+def read_rows(path):
+    """Rows of a CSV table whose comment lines begin with #, none when it does not exist"""
+    if not path.is_file():
         return []
-    lines = [line for line in TABLE.read_text().splitlines() if not line.startswith("#")]
+    lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
     return list(csv.DictReader(io.StringIO("\n".join(lines))))
+
+
+def read_table():
+    return read_rows(TABLE)
 
 
 def write_table(rows, note=None):
@@ -494,10 +499,7 @@ def elaboration_errors(copy):
 
 def read_caught():
     """Return the check and the short-run case that last caught each fault, by fault id"""
-    if not CAUGHT.is_file():
-        return {}
-    lines = [line for line in CAUGHT.read_text().splitlines() if not line.startswith("#")]
-    return {row["id"]: (row["check"], row["case"]) for row in csv.DictReader(io.StringIO("\n".join(lines)))}
+    return {row["id"]: (row["check"], row["case"]) for row in read_rows(CAUGHT)}
 
 
 def write_caught(path, caught):

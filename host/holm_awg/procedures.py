@@ -160,7 +160,7 @@ def run_retrain(reader, attempts, drains, restart):
 
         # Step 4: a core reset during the retrain cleared TRACE_CONTROL and the record FIFO
         if result.capture["done"]:
-            if restart and not port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK:
+            if restart and not reader.capturing():
                 reader.start_capture()
                 result.capture_restarted = True
             result.passed = True
@@ -213,16 +213,16 @@ def send_retrain(reader, count, drains, restart, result):
         refusals += 1
         if refusals > REFUSALS:
             raise TraceError(f"HRAM_RETRAIN got the error response {refusals} times with room in the ring")
-        if restart and capture_stopped(port):
+        if restart and capture_stopped(reader):
             reader.start_capture()
             result.capture_restarted = True
         reader.wait(TRAINING_POLL)
 
 
-def capture_stopped(port):
+def capture_stopped(reader):
     """True when TRACE_CONTROL answers without error and reads capture off, as after a core reset"""
     try:
-        return not port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
+        return not reader.capturing()
     except AccessError:
         return False
 

@@ -313,8 +313,7 @@ def judge_run(first, last, setting):
 
 
 def check_training(reader, step):
-    capturing = reader.port.read_word(reg.TRACE_CONTROL) & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK
-    result = retrain_capture(reader, restart=bool(capturing))
+    result = retrain_capture(reader, restart=reader.capturing())
     capture = result.capture or {}
     step.figures.update(capture)
     step.figures.update(attempts=result.attempts, dropped=result.dropped)
@@ -678,18 +677,24 @@ def check_waveform_addresses(tester, figures):
     return fault
 
 
+def play_words(tester, kind, first, count, expected, figures):
+    """Play count words from word first in one capture, and judge the samples and then the SECDED counts"""
+    tester.channel.write_table({0: Entry(first, WORD_SAMPLES * count)})
+    before = tester.counts()
+    played = tester.capture(count)
+    rise = tester.rise(before)
+    fault = compare_words(kind, list(range(first, first + count)), played, expected)
+    if fault is None and any(rise):
+        fault = count_fault(tester, first, count, rise, figures)
+    return fault
+
+
 def check_waveform_bits(tester, figures):
     samples = [sample for data in BIT_PATTERN for sample in word_samples(data)]
     checked = 0
     for first in BIT_BLOCKS:
         tester.channel.write_waveform(first, samples)
-        tester.channel.write_table({0: Entry(first, len(samples))})
-        before = tester.counts()
-        played = tester.capture(SEGMENT_WORDS)
-        rise = tester.rise(before)
-        fault = compare_words(None, list(range(first, first + SEGMENT_WORDS)), played, samples)
-        if fault is None and any(rise):
-            fault = count_fault(tester, first, SEGMENT_WORDS, rise, figures)
+        fault = play_words(tester, None, first, len(BIT_PATTERN), samples, figures)
         if fault:
             return fault
         checked += SEGMENT_WORDS
@@ -704,14 +709,8 @@ def check_patterns(tester, words, figures):
         tester.channel.write_waveform(0, samples)
         for first in range(0, words, CAPTURE_WORDS):
             count = min(CAPTURE_WORDS, words - first)
-            tester.channel.write_table({0: Entry(first, WORD_SAMPLES * count)})
             expected = samples[WORD_SAMPLES * first:WORD_SAMPLES * (first + count)]
-            before = tester.counts()
-            played = tester.capture(count)
-            rise = tester.rise(before)
-            fault = compare_words(kind, list(range(first, first + count)), played, expected)
-            if fault is None and any(rise):
-                fault = count_fault(tester, first, count, rise, figures)
+            fault = play_words(tester, kind, first, count, expected, figures)
             if fault:
                 return fault
             checked += len(expected)

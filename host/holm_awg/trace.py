@@ -344,16 +344,7 @@ class TraceReader:
         if status["ring_reset"] or status["read_timeout"]:
             self.resynchronize()
         else:
-            after = (self.position + count) % POSITIONS
-            try:
-                accepted = self.port.write_word(reg.TRACE_READ_POINTER, after, check=False)
-            except LinkError:
-                accepted = False
-            if accepted:
-                self.accept(self.pending[:count])
-                self.pending = self.pending[count:]
-            else:
-                self.resynchronize()
+            self.acknowledge(count)
         if len(self.records) > first:
             self.unchecked += len(self.records) - first
             self.unchecked_ranges.append(range(first, len(self.records)))
@@ -391,7 +382,14 @@ class TraceReader:
                 return True
             if not self.check_eye():
                 return False
-        after = (self.position + len(self.pending)) % POSITIONS
+        return self.acknowledge(len(self.pending))
+
+    def acknowledge(self, count):
+        """Step 4: write TRACE_READ_POINTER past the first count pending records and keep them
+
+        Resynchronizes and returns False when the write is not accepted.
+        """
+        after = (self.position + count) % POSITIONS
         try:
             accepted = self.port.write_word(reg.TRACE_READ_POINTER, after, check=False)
         except LinkError:
@@ -399,7 +397,7 @@ class TraceReader:
         if not accepted:
             self.resynchronize()
             return False
-        records, self.pending = self.pending, []
+        records, self.pending = self.pending[:count], self.pending[count:]
         self.accept(records)
         return True
 

@@ -26,6 +26,15 @@ DAC_TAIL = 16
 STARTED = time.monotonic()
 
 
+def edges(first, last, gaps):
+    """Pin edge cycles from first to below last, the gaps between them taken from gaps in turn"""
+    cycles, cycle = [], first
+    while cycle < last:
+        cycles.append(cycle)
+        cycle += gaps[len(cycles) % len(gaps)]
+    return cycles
+
+
 def say(message):
     print(f"cosim {time.monotonic() - STARTED:6.1f} s: {message}", flush=True)
 

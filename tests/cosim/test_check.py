@@ -18,7 +18,7 @@ from holm_awg.simulation import SimulationTransport
 from holm_awg.transport import Transport
 
 import planted
-from scenario import BUILD_RUNS, CASES, ROOT, say
+from scenario import BUILD_RUNS, CASES, ROOT, edges, say
 from test_review_rows import BenchTransport
 
 FULL = os.environ.get("COSIM_FULL") == "1"
@@ -28,14 +28,6 @@ RESIDUE_PULSES = {"0": list(range(400, 6000, 310)), "1": list(range(555, 6000, 3
 
 # Pin 0 edges mostly 17 cycles apart, with gaps of 23 and 40 cycles that cut passes at other positions
 JUMP_GAPS = [17, 17, 17, 17, 23, 17, 17, 40, 17, 23]
-
-
-def edges(first, last, gaps):
-    cycles, cycle = [], first
-    while cycle < last:
-        cycles.append(cycle)
-        cycle += gaps[len(cycles) % len(gaps)]
-    return cycles
 
 
 JUMP_PULSES = {"0": edges(400, 6000, JUMP_GAPS)}

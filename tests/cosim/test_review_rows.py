@@ -10,7 +10,7 @@ from holm_awg.port import HostPort
 from holm_awg.simulation import SimulationTransport
 
 import planted
-from scenario import BUILD_RUNS, CASES, say
+from scenario import BUILD_RUNS, CASES, edges, say
 
 PLAY = 100e-6
 
@@ -25,14 +25,6 @@ DENSE_PULSES = {"0": list(range(120, 3900, 17))}
 
 # Pin 0 edges at gaps that drift against the software trigger period
 MIXED_GAPS = [61, 29, 83, 47, 107, 37, 71]
-
-
-def edges(first, last, gaps):
-    cycles, cycle = [], first
-    while cycle < last:
-        cycles.append(cycle)
-        cycle += gaps[len(cycles) % len(gaps)]
-    return cycles
 
 
 MIXED_PULSES = {"0": edges(150, 3900, MIXED_GAPS)}
