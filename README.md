@@ -193,7 +193,12 @@ table below come from one run of `make release` on a clean clone of that
 commit, whose records are in `runs/release_790cde87b9/` (summary, notes with
 the before-and-after tables against release 1.3, timing and utilization of
 each seed, rates, drain rate and coverage), unless a row says otherwise. The
-commits after it change documents and run records only. The run took 60 min
+commits after it change documents and run records, except `f2ede35`, which
+folds repeated code of the host library, the fault check and the
+co-simulation tests into shared functions with no change of behaviour (host
+unit tests 349 of 349, planted host faults 26 of 26, flow self-tests 100 of
+100 and the co-simulation 69 of 69 after it; `make release` was not run
+again). The run took 60 min
 42 s. On seeds 1 to 4 it meets every clock with no hold violation and every
 routed check (28 of 28 shell bounds, the record FIFO's two Gray pointers
 among them, 16 of 16 HyperRAM, 44 of 44 I/O registers, TXE# legs 1.160 to
