@@ -443,7 +443,7 @@ that ``HRAM_CAPTURE`` reports are described in the trace chapter.
    * - ``0x800016``
      - ``HRAM_CAPTURE``
      - R
-     - Read capture training of the HyperRAM controller: DQ delay setting of the last training that passed (6:0), first (14:8) and last (22:16) setting of the passing run of the last training, 127 in both when no setting passed, no edge found (24), trainings ended since the ``clk_hram`` reset (29:26, modulo 16), last training passed (30), last training failed (31). Bits 30 and 31 are 0 while a training runs, from the release of the ``clk_hram`` reset, or from the cycle in which a retrain is accepted until the training ends. The other fields keep the previous result until the training ends, and all fields that change do so in one cycle at its end. A failed training writes first, last, no edge and the count, and keeps the setting. A ``clk_hram`` reset clears the register
+     - Read capture training of the HyperRAM controller: DQ delay setting of the last training that passed (6:0), first (14:8) and last (22:16) setting of the passing run of the last training, 127 in both when no setting passed, no edge found (24), an accepted retrain held until the record FIFO can absorb its training (25), trainings ended since the ``clk_hram`` reset (29:26, modulo 16), last training passed (30), last training failed (31). Bits 30 and 31 are 0 while a training runs, from the release of the ``clk_hram`` reset, or from the cycle in which a retrain is accepted, through its hold, until the training ends. The other fields keep the previous result until the training ends, and all fields that change do so in one cycle at its end. A failed training writes first, last, no edge and the count, and keeps the setting. A ``clk_hram`` reset clears the register
    * - ``0x800018`` + c
      - ``TRACE_DROPPED`` c
      - R
@@ -451,7 +451,7 @@ that ``HRAM_CAPTURE`` reports are described in the trace chapter.
    * - ``0x80001C``
      - ``HRAM_RETRAIN``
      - W
-     - Bit 0 set, with the training count last read in ``HRAM_CAPTURE`` in bits 29:26, starts a read capture retrain. The ring pauses, keeps its pointers and contents and resumes when the training passes. No effect with bit 0 clear. Ignored without error while a training runs or when bits 29:26 differ from the current count. Error response with fewer than 16 free ring slots, which also sets the retrain-wanted flag that keeps 16 slots free until a retrain is accepted or a ``clk_hram`` reset. Other bits are ignored
+     - Bit 0 set, with the training count last read in ``HRAM_CAPTURE`` in bits 29:26, starts a read capture retrain. The ring holds it until the record FIFO is down to 720 records, then pauses, keeps its pointers and contents and resumes when the training passes. No effect with bit 0 clear. Ignored without error while a training runs or a retrain is held, or when bits 29:26 differ from the current count. Error response with fewer than 16 free ring slots, which also sets the retrain-wanted flag that keeps 16 slots free until a retrain is accepted or a ``clk_hram`` reset. Other bits are ignored
 
 Window registers
 ~~~~~~~~~~~~~~~~
@@ -581,29 +581,31 @@ Requests that meet
      - STOP wins, the channel goes idle and writes a stop record
    * - Register access while the subsystem is in reset
      - Error response from the shell, no access made
-   * - Trace register access while the HyperRAM read capture trains, after a reset or in a retrain
-     - Answered as usual. ``HRAM_CAPTURE`` reads 0 in bits 30 and 31 and keeps its other fields, ``TRACE_STATUS`` reads 0 in bit 29, and the ring requests no write burst and no upload read until training has passed. ``TRACE_READ_POINTER``, ``TRACE_REWIND`` and ``TRACE_STATUS_CLEAR`` change the pointers and bits as at any other time
+   * - Trace register access while the HyperRAM read capture trains, after a reset or in a retrain, or while a retrain is held
+     - Answered as usual. ``HRAM_CAPTURE`` reads 0 in bits 30 and 31 and keeps its other fields, bit 25 reads 1 while the retrain is held, ``TRACE_STATUS`` reads 0 in bit 29, and from the end of the hold the ring requests no write burst and no upload read until training has passed. ``TRACE_READ_POINTER``, ``TRACE_REWIND`` and ``TRACE_STATUS_CLEAR`` change the pointers and bits as at any other time
    * - ``HRAM_RETRAIN`` write while the ``clk_hram`` domain is in reset
      - Error response, no effect. The training after the reset runs as usual
-   * - ``HRAM_RETRAIN`` write from the release of a ``clk_hram`` reset until the first training ends (memory reset and CR0 included), or from an accepted retrain until ``capture_status`` shows done or failed again
-     - Answered without error and ignored. The running training gives the next result, and the training count rises by one
+   * - ``HRAM_RETRAIN`` write from the release of a ``clk_hram`` reset until the first training ends (memory reset and CR0 included), or from an accepted retrain, through its hold, until ``capture_status`` shows done or failed again
+     - Answered without error and ignored. The held or running training gives the next result, and the training count rises by one
    * - ``HRAM_RETRAIN`` write whose bits 29:26 differ from the training count, for example a resent write whose first copy started a retrain
      - Answered without error and ignored
    * - ``HRAM_RETRAIN`` write with fewer than 16 free ring slots (write position more than 2,097,136 records ahead of the read pointer)
      - Error response, nothing started, and the retrain-wanted flag is set. From then on the ring writer leaves at least 16 slots free, so a ``TRACE_READ_POINTER`` write that frees 16 or more makes room that stays for the next write. An accepted retrain or a ``clk_hram`` reset clears the flag
+   * - ``HRAM_RETRAIN`` write accepted while the record FIFO holds more than 720 records
+     - Held. ``HRAM_CAPTURE`` bit 25 reads 1 and bits 30 and 31 read 0. The ring goes on writing records, and making upload reads unless the last training failed, while it keeps 16 slots free, until the FIFO is down to 720 records or fewer than 48 slots are free. The training then starts as below. A hold lasts at most 92 us at a legal rate
    * - ``HRAM_RETRAIN`` write after a failed training
-     - Starts a retrain, as after a passed one
+     - Starts a retrain, as after a passed one. The ring has gone on writing records since the failure, so the hold is as long as at any other time
    * - ``HRAM_RETRAIN`` write while a write or read burst of the ring runs
-     - The burst ends as usual. A write burst is published, and a read burst fills the upload FIFO. The training starts after it
+     - The burst ends as usual. A write burst is published, and a read burst fills the upload FIFO. The training starts after it and after any hold
    * - Trace read frame during a retrain
-     - Answered with the records that the upload FIFO holds, as at any other time. No upload read is requested from the acceptance until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 154 us (see Read capture retrain in the trace chapter)
-   * - ``clk_hram`` reset during a retrain, at any step
-     - A reset like any other. The ring is emptied, ``ring_reset`` set, ``HRAM_CAPTURE`` cleared with a training count of 0, the retrain-wanted flag cleared, and the first training runs after the release. The cut retrain gives no result
+     - Answered with the records that the upload FIFO holds, as at any other time. Few or no upload reads are made during a hold, because whole write bursts come first. No upload read is requested from the end of the hold until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 154 us, or 286 us for a retrain held behind the backlog of the one before (see Read capture retrain in the trace chapter)
+   * - ``clk_hram`` reset during a retrain, at any step, its hold included
+     - A reset like any other. The ring is emptied, ``ring_reset`` set, ``HRAM_CAPTURE`` cleared with a training count of 0, the hold and the retrain-wanted flag cleared, and the first training runs after the release. The cut retrain gives no result
    * - ``clk_core`` reset during a retrain
-     - The retrain goes on. The record FIFO, with up to 2,048 records held during the pause, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
+     - The retrain goes on, and a hold ends at once because the record FIFO is empty. The record FIFO, with up to 2,048 records held during the pause, is cleared without a count, the drop counters are cleared and ``TRACE_CONTROL`` reads 0, so capture stays off until you enable it again. The difference of ``TRACE_DROPPED`` across the retrain then does not count the loss, and step 4 of the procedure below finds it by ``TRACE_CONTROL``. An ``HRAM_RETRAIN`` write that the reset meets may be made although it is answered with the error response, which ``HRAM_CAPTURE`` shows
    * - USB unplug during a retrain
      - The retrain goes on. The upload FIFO is cleared and the upload rewound to the read pointer as at any unplug. A resent ``HRAM_RETRAIN`` write carries the same count and is ignored, and the retrain that its first copy started is found in ``HRAM_CAPTURE``
-   * - Record arriving while a retrain holds the ring writer off
+   * - Record arriving while a training holds the ring writer off
      - Kept in the record FIFO, or dropped and counted in its channel's ``TRACE_DROPPED`` when the FIFO is full, as at any other time
    * - Register access that the subsystem or the trace control crossing does not answer within 1,024 core cycles
      - Error response (status 1, read data 0) 1,024 cycles after the access reached the core bus. The late answer is dropped, and a write may still be made by it. Accesses to the same port get the error response at once until it comes or the core reset clears the wait.
@@ -625,15 +627,15 @@ protocols chapter, and the wait for the first training after a ring reset in
 the read capture training of the trace chapter. A read capture retrain runs
 as follows. You can start one at any time, for example after the board
 temperature has changed, but note that it holds the ring writer off for up to
-69.8 us and stops the upload for up to 154 us. Below a full ring it drops no
-record at any legal rate, provided that you start it 80 us or more after the
-poll that showed the previous training ended, or once you have received
-1,088 records since that poll (see Read capture retrain in the trace
-chapter). This holds for the first training after a ``clk_hram`` reset too.
+69.8 us and stops the upload for up to 154 us, or 286 us when it is held
+behind the backlog of the training before. Below a full ring it drops no
+record at any legal rate, whenever you start it, because the ring holds the
+retrain until its record FIFO can absorb the training (see Read capture
+retrain in the trace chapter). You need not space your retrains.
 
 1. Run step 1 of the trace ring procedure, so that ``ring_reset`` is clear.
-   Read ``HRAM_CAPTURE``. If bits 30 and 31 are both 0, a training runs, so
-   poll it as in step 3 until one of them is set. Keep the training count c
+   Read ``HRAM_CAPTURE``. If bits 30 and 31 are both 0, a training runs or a
+   retrain is held, so poll it as in step 3 until one of them is set. Keep the training count c
    (bits 29:26), and read the four ``TRACE_DROPPED`` counters.
 2. Write ``HRAM_RETRAIN`` with bit 0 set and c in bits 29:26. Send this
    write once, without the automatic resend of a lost response. If it is
@@ -643,7 +645,8 @@ chapter). This holds for the first training after a ``clk_hram`` reset too.
    first training and follow the trace ring procedure as after any ring
    reset, and start again at step 1 if you still want a retrain. With
    ``ring_reset`` clear, read ``HRAM_CAPTURE``. A count other than c, or bits
-   30 and 31 both 0, means that your write was made, so go to step 3.
+   30 and 31 both 0 (bit 25 set or not), means that your write was made, so
+   go to step 3.
    Otherwise it was not made. After a lost response, send it again. After
    the error response, read ``TRACE_WRITE_POINTER``. If more than 48 slots
    are free between it and the read pointer (the 16 that a retrain needs and
@@ -655,7 +658,9 @@ chapter). This holds for the first training after a ``clk_hram`` reset too.
    them, and write ``HRAM_RETRAIN`` again with the same c. The retrain-wanted
    flag keeps that room free for you.
 3. Poll ``HRAM_CAPTURE`` until bit 30 or bit 31 is set, for at most 1 ms,
-   and then read ``TRACE_STATUS``. With ``ring_reset`` clear, the result is
+   and then read ``TRACE_STATUS``. The hold and the training take at most
+   162 us together at a legal rate, and bit 25 tells you which of the two
+   runs. With ``ring_reset`` clear, the result is
    that of the retrain that your write started, and its count differs from
    c (it is c + 1 modulo 16). With ``ring_reset`` set, a ``clk_hram`` reset
    came in between and the result you saw may predate it. Poll
@@ -670,9 +675,9 @@ chapter). This holds for the first training after a ``clk_hram`` reset too.
    Records kept in the ring during the retrain arrive with the next trace
    reads, and the difference of ``TRACE_DROPPED`` across the retrain counts
    the records it dropped.
-5. If bit 31 (failed) is set, the ring takes no record and makes no upload
-   read, and every record beyond the 2,048 in the record FIFO is dropped and
-   counted. Go back to step 1, at most three retrains in all. After three
+5. If bit 31 (failed) is set, the ring goes on writing records but makes no
+   upload read, so the ring fills, and once it is full every record beyond
+   the 2,048 in the record FIFO is dropped and counted. Go back to step 1, at most three retrains in all. After three
    failed retrains, write 0 to ``TRACE_CONTROL`` and report the HyperRAM
    capture as failed with the fields of ``HRAM_CAPTURE``, whose first and
    last settings are those of the last failed training. Start a further

@@ -156,8 +156,8 @@ transaction, 4.2 us in all.
      - 4 records
      - 16 records
    * - Trace records, ``clk_core`` to ``clk_hram``
-     - A read capture retrain, 69.8 us at 18.86 million records per second (1,317 records), plus the 64 records that a partial write burst and a read burst leave in it
-     - 1,381 records
+     - A read capture retrain, 69.8 us at 18.86 million records per second (1,317 records), on top of the 720 records of the hold level and the 3 that its comparison lags by
+     - 2,040 records
      - 2,048 records (4 EBR)
    * - Upload data, ``clk_hram`` to ``clk_usb``
      - 4.2 us at 40 MB/s (42 words), plus one 256-byte read burst in flight (64 words)
@@ -166,10 +166,13 @@ transaction, 4.2 us in all.
 
 A read capture retrain holds the trace FIFO for up to 69.8 us, far longer
 than the memory's own stall of 4.2 us (80 records and a write burst being
-assembled), and sets its size. The trace FIFO of 2,048
-records rides out 108.6 us of stall at the worst legal rate, so a retrain
-at that rate drops no record, with 667 entries to spare (the trace chapter
-derives the retrain time and the drop table). A full trace FIFO drops
+assembled), and sets its size. The ring holds an accepted retrain until the
+FIFO is down to 720 records, so a training always starts with room for
+1,325 records, and the trace FIFO of 2,048 records rides out the 69.8 us at
+the worst legal rate with 8 entries to spare, however close together the
+retrains come (the trace chapter derives the retrain time, the hold level
+and the drop table). A single retrain while the ring keeps up starts with
+fewer than 64 records and leaves 667 entries free. A full trace FIFO drops
 records and counts them, and playback never waits for it. When the host stops reading, the upload FIFO fills and the
 HyperRAM reader stops, so no data is lost there.
 

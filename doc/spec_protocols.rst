@@ -526,15 +526,19 @@ a write completes, never when it is issued. While the ring is full the ring
 writer waits, the record FIFO fills, and the record writer drops records.
 
 The ring writer and the read engine also pause while the read capture of the
-HyperRAM trains, from the release of a ``clk_hram`` reset, or from the cycle
-in which an ``HRAM_RETRAIN`` write is accepted, until the training has
-passed. A burst already requested finishes first. Records meanwhile wait in
-the record FIFO or are dropped as on a full ring, and the ring keeps its
-pointers and contents through a retrain. After a retrain refused for room,
-the ring writer leaves at least 16 slots free (it stops at 2,097,136 records
-ahead of the read pointer) until a retrain is accepted or a ``clk_hram``
-reset comes. The trace chapter gives the training, the retrain and its
-pause.
+HyperRAM trains, from the release of a ``clk_hram`` reset until the first
+training has passed, and for a retrain. An accepted ``HRAM_RETRAIN`` write is
+first held, while both go on, until the record FIFO is down to the hold
+level or the ring is full, and the pause runs from the end of the hold until
+the training has passed. A burst already requested finishes first. Records
+meanwhile wait in the record FIFO or are dropped as on a full ring, and the
+ring keeps its pointers and contents through a retrain. After a failed
+training the ring writer goes on and the read engine stays paused. While a
+retrain is held, and after a retrain refused for room, the ring writer
+leaves at least 16 slots free (it stops at 2,097,136 records ahead of the
+read pointer). The flag of a refusal stays until a retrain is accepted or a
+``clk_hram`` reset comes. The trace chapter gives the training, the retrain,
+its hold and its pause.
 
 The read engine reads the record at the upload pointer while the upload
 pointer differs from the write pointer and the upload FIFO to ``clk_usb`` has

@@ -174,10 +174,11 @@ A read burst holds 1 to 64 records, never crosses a boundary of 64 records,
 never passes the write pointer, and is requested only while the upload FIFO
 has room for it and for the records already in flight. A full write burst
 is served before a read. Otherwise the two alternate. No burst is requested
-while a read capture retrain runs, from the cycle in which the ring accepts
-the command until the training has passed. While the retrain-wanted flag is
-set (see Read capture retrain), a write burst is requested only if at least
-16 slots stay free after it.
+while a read capture training runs, from the end of the retrain's hold until
+the training has passed, and no upload read after a failed training. While
+a retrain is held or the retrain-wanted flag is set (see Read capture
+retrain), a write burst is requested only if at least 16 slots stay free
+after it.
 
 ``trace_path`` holds both FIFOs, ``trace_ring``, the control crossing
 (``trace_control``, built on ``toggle_crossing`` like the register crossing)
@@ -723,9 +724,10 @@ training runs, the controller keeps ``write_take``, ``write_done``,
 sees no burst and no read time-out, and a training read never sets the read
 time-out bit of ``TRACE_STATUS``. The controller leaves its idle state only
 for a request of the ring after a training has passed, or for a retrain,
-which it takes while ready or after a failure. After a failure
-``ready`` stays low until a retrain passes or the next ``clk_hram`` reset
-trains again.
+which it takes while ready or after a failure. After a failure it raises
+``ready`` again but takes write requests only, since a write does not use the
+read capture, and it ignores a read request. The ring asks for no upload read
+after a failure (see Read capture retrain).
 
 The result is held in ``capture_status`` and read as ``HRAM_CAPTURE``. The
 fields of a result and its done or failed bit all change in the cycle in
@@ -761,6 +763,9 @@ failure too. ``TRACE_STATUS_CLEAR`` clears neither. The next training or
    * - 24
      - No edge
      - All 32 settings of the last training passed
+   * - 25
+     - Held
+     - An accepted retrain waits for the record FIFO (see Read capture retrain)
    * - 29:26
      - Trainings
      - Trainings ended since the ``clk_hram`` reset, passed or failed, modulo 16
@@ -771,7 +776,7 @@ failure too. ``TRACE_STATUS_CLEAR`` clears neither. The next training or
      - Failed
      - The last training failed. 0 while a training runs
 
-Bits 7, 15, 23 and 25 read 0. A failed training whose verify reads failed
+Bits 7, 15 and 23 read 0. A failed training whose verify reads failed
 thus shows failed with the run that it found and the setting that was in use
 before it.
 
@@ -839,10 +844,10 @@ FIFO, because the ring writer takes none before training has passed. Its
 2,048 records last 108.6 us at the worst legal rate, longer than the
 longest first training of 68.3 us, so a capture enabled before training has
 passed drops no record at a legal rate. After a
-failed training the ring takes no record. The record FIFO fills, and every
-later record is dropped and counted, as when the ring is full, until you
-start a retrain that passes (see the host procedures in the interface
-specification).
+failed training the ring goes on writing records but makes no upload read.
+The ring fills, and once it is full every record that finds the record FIFO
+full is dropped and counted, until you start a retrain that passes (see the
+host procedures in the interface specification).
 
 Read capture retrain
 ^^^^^^^^^^^^^^^^^^^^
@@ -850,23 +855,26 @@ Read capture retrain
 tCKDS, the insertion delay of the RWDS clock and the delay cells drift while
 the design runs, and the allowance M of the HyperRAM timing budget covers
 that drift only from one training to the next. A write of ``HRAM_RETRAIN``
-with bit 0 set trains the capture again without a reset. The ring stops
-taking records and making upload reads at a burst boundary, keeps its
-pointers and contents, and resumes when the training has passed. Records in
-the record FIFO wait there. A record that arrives while the FIFO is full is
-dropped and counted in its channel's ``TRACE_DROPPED``, exactly as when the
-ring falls behind, so the ring still holds every record that the model's
-event list gives, except those counted as dropped. A retrain is no reset.
-``ring_reset`` stays as it is and ``hram_reset_seen`` stays low, so the
-channels owe an extension only after a dropped record, by the usual rule.
+with bit 0 set trains the capture again without a reset. The ring first
+holds the retrain until the record FIFO can absorb a whole training, going on
+with its bursts meanwhile. It then stops taking records and making upload
+reads at a burst boundary, keeps its pointers and contents, and resumes when
+the training has passed. Records in the record FIFO wait there. A record that
+arrives while the FIFO is full is dropped and counted in its channel's
+``TRACE_DROPPED``, exactly as when the ring falls behind, so the ring still
+holds every record that the model's event list gives, except those counted
+as dropped. Below a full ring no record is dropped at a legal rate, however
+close together the retrains come. A retrain is no reset. ``ring_reset``
+stays as it is and ``hram_reset_seen`` stays low, so the channels owe an
+extension only after a dropped record, by the usual rule.
 
 The write data of ``HRAM_RETRAIN`` carries bit 0 set and, in bits 29:26,
 the training count c that you last read in ``HRAM_CAPTURE``. Every other bit
 is ignored. The count makes the write idempotent. A write that is resent
 because its response was lost finds the count moved on by the retrain that
-its first copy started, and is ignored. ``trace_ring`` runs the write in the
-two cycles of any command, and its second cycle decides by the first of
-these conditions that holds.
+its first copy started, or finds that retrain held or running, and is
+ignored. ``trace_ring`` runs the write in the two cycles of any command, and
+its second cycle decides by the first of these conditions that holds.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +885,7 @@ these conditions that holds.
    * - Bit 0 clear
      - No effect, answered without error
    * - A training runs, that is the training flag below is set or ``capture_status`` has bits 30 and 31 both 0 (from the release of the ``clk_hram`` reset, the memory reset and CR0 included, to the end of the first training)
-     - Ignored and answered without error. The running training gives the next result.
+     - Ignored and answered without error. The held or running training gives the next result.
    * - Bits 29:26 differ from the training count of ``capture_status``
      - Ignored and answered without error
    * - Fewer than 16 free slots, that is the write position more than 2^SlotBits - 16 records ahead of the read pointer
@@ -898,30 +906,42 @@ reset, and by nothing else. Upload reads go on as usual while it is set.
 
 A retrain that is accepted in cycle a runs these steps.
 
-1. In cycle a the ring takes the pattern slot P, the low SlotBits bits of its
-   write position rounded up to a multiple of 8, and sets its training flag.
-   From cycle a on the ring requests no burst, neither a write nor an upload
-   read.
-2. A burst that was requested before cycle a runs to its end as usual. A
-   write burst completes with ``write_done`` and its records are published. A
-   read burst returns its records into the upload FIFO under the position
-   rule. The publication counter then catches up with the write pointer, so
-   ``TRACE_WRITE_POINTER`` shows every record written before the retrain.
-3. In cycle b, the first cycle with no burst outstanding and ``ready`` high
-   (or the last training failed), the ring raises ``retrain`` for one cycle
-   with ``retrain_slot`` set to P. The controller takes it, drops ``ready``,
-   clears bits 30 and 31 of ``capture_status`` from cycle b + 1, and trains
-   as above, with the pattern in slots P to P + 7.
-4. The training ends in the cycle in which ``capture_status`` shows bit 30 or
+1. In cycle a the ring sets its training flag and its hold flag. While the
+   hold flag is set, the ring chooses bursts by its usual rules, upload reads
+   included unless the last training failed, except that a write burst must
+   leave at least 16 slots free after it, as under the retrain-wanted flag.
+   Whole write bursts come first, so the record FIFO is written down at the
+   ring's full write rate.
+2. The hold ends in cycle h, the first cycle in which the record FIFO level
+   that the ring sees is at most the hold level of 720 records, or in which
+   fewer than 48 slots are free (a full ring, with no room for a whole write
+   burst beside the pattern's 16). Cycle h is cycle a itself when the FIFO
+   is already at or below the level. The ring clears its hold flag in cycle
+   h + 1 and requests no burst from then on, neither a write nor an upload
+   read. A burst requested up to cycle h runs to its end as usual.
+3. A write burst completes with ``write_done`` and its records are
+   published. A read burst returns its records into the upload FIFO under
+   the position rule. The publication counter then catches up with the write
+   pointer, so ``TRACE_WRITE_POINTER`` shows every record written before the
+   training.
+4. In cycle b, the first cycle after cycle h with no burst outstanding and
+   ``ready`` high, the ring raises ``retrain`` for one cycle with
+   ``retrain_slot`` set to the pattern slot P, the low SlotBits bits of its
+   write position in cycle b rounded up to a multiple of 8. The controller
+   takes it, drops ``ready``, clears bits 30 and 31 of ``capture_status``
+   from cycle b + 1, and trains as above, with the pattern in slots P to
+   P + 7.
+5. The training ends in the cycle in which ``capture_status`` shows bit 30 or
    bit 31 set again. The ring clears its training flag in the first cycle
    after cycle b in which ``capture_status`` has bit 30 or 31 set.
-5. When the training passes, ``ready`` rises and the ring chooses bursts
-   again by its usual rules. The record FIFO then holds up to 1,381 records
-   at the worst legal rate, and 2,048 after a failed training, so full write
-   bursts come first.
-6. When the training fails, ``ready`` stays low and the ring requests no
-   burst. The ring, its pointers, ``ring_reset`` and the records in the
-   record FIFO are kept, and later records are dropped and counted. Only a
+6. When the training passes, ``ready`` rises and the ring chooses bursts
+   again by its usual rules. The record FIFO then holds up to 2,040 records
+   at the worst legal rate, so full write bursts come first.
+7. When the training fails, ``ready`` rises and the controller takes write
+   requests only. The ring goes on writing records, but requests no upload
+   read, so the host receives no record. The ring, its pointers,
+   ``ring_reset`` and its records are kept. Once the ring is full, records
+   collect in the record FIFO and are then dropped and counted. Only a
    retrain that passes or a ``clk_hram`` reset ends this state.
 
 While the training flag is set, from cycle a to the cycle in which it is
@@ -930,39 +950,61 @@ answers bits 30 and 31 of ``HRAM_CAPTURE`` and bit 29 of ``TRACE_STATUS`` as
 0 whatever ``capture_status`` shows. The answer to the accepted write, and
 every read that follows it, thus shows the training as running, including in
 cycle b, when ``capture_status`` still holds the previous done or failed.
-The other fields of ``HRAM_CAPTURE`` are passed through unchanged.
+Bit 25 (held) of ``HRAM_CAPTURE`` repeats the hold flag, so it reads 1 from
+cycle a to cycle h and 0 otherwise, and you can tell a held retrain (bit 25
+set) from a training in progress (bits 25, 30 and 31 all 0). The other
+fields of ``HRAM_CAPTURE`` are passed through unchanged.
 
 The pattern slots lie beyond the write position and within the ring's 2^21
 records ahead of the read pointer, which is why at least 16 free slots are
-required (up to 7 to reach a multiple of 8, and 8 for the pattern). They
-never hold a record between the read pointer and the write position, and
-the ring writer overwrites them before the write pointer can pass them, so
-the pattern is never uploaded. The ring keeps its full capacity of
-2,097,152 records. A pattern at fixed slots 0 to 7, as the first training
-after a reset uses, would overwrite 8 records of a running ring, and a
-reserved area outside the ring would cost 8 of its records and every rule
-that uses the ring size. A ``TRACE_READ_POINTER`` write during the retrain
-only moves the read pointer forward, so the slots stay free.
+required at the acceptance and kept free by the hold (up to 7 to reach a
+multiple of 8, and 8 for the pattern). They never hold a record between the
+read pointer and the write position, and the ring writer overwrites them
+before the write pointer can pass them, so the pattern is never uploaded.
+The ring keeps its full capacity of 2,097,152 records. A pattern at fixed
+slots 0 to 7, as the first training after a reset uses, would overwrite 8
+records of a running ring, and a reserved area outside the ring would cost 8
+of its records and every rule that uses the ring size. A
+``TRACE_READ_POINTER`` write during the retrain only moves the read pointer
+forward, so the slots stay free.
 
 Every other trace register is answered as usual during a retrain.
 ``TRACE_READ_POINTER``, ``TRACE_REWIND`` and ``TRACE_STATUS_CLEAR`` change the
 pointers and bits as at any other time, a reset of the ``clk_usb`` domain
 rewinds the upload as at any other time, and a trace read frame returns the
 records that the upload FIFO already holds (and none once it is empty). No
-upload read is requested from cycle a until the training has passed, and a
-read already in flight in cycle a still fills the upload FIFO. A reset of the
-``clk_core`` domain alone clears the record FIFO without a count, as at any
-other time, and the retrain goes on. A reset of the ``clk_hram`` domain
-during a retrain, at any step, is a reset like any other: the ring is
-emptied, ``ring_reset`` is set, the training flag and the retrain-wanted
-flag are cleared, ``HRAM_CAPTURE`` reads 0 with a training count of 0, and
-the first training after the release runs. No result of the
-cut retrain is ever shown.
+upload read is requested from cycle h + 1 until the training has passed, and
+a read already in flight in cycle h still fills the upload FIFO. A second
+``HRAM_RETRAIN`` during the hold or the training is ignored by the table
+above. These events meet a held or running retrain as follows.
 
-A retrain pauses the record FIFO from cycle a until the first record taken
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``clk_core`` reset during the hold
+     - The record FIFO is cleared without a count and the ring sees a level of 0, so the hold ends in the next cycle and the training runs
+   * - ``clk_core`` reset during the training
+     - The record FIFO is cleared without a count, as at any other time, and the training goes on
+   * - ``TRACE_CONTROL`` written 0 during the hold
+     - No new record arrives. The ring writes the FIFO down, and the hold ends at the hold level as usual
+   * - Ring full during the hold
+     - The hold ends once fewer than 48 slots are free, and the training runs with the record FIFO as it is. Records that then find it full are dropped and counted, as on any full ring
+   * - ``clk_hram`` reset during the hold or the training, at any step
+     - A reset like any other. The ring is emptied, ``ring_reset`` is set, the training flag, the hold flag and the retrain-wanted flag are cleared, ``HRAM_CAPTURE`` reads 0 with a training count of 0, and the first training after the release runs. No result of the cut retrain is ever shown
+
+The first training after a ``clk_hram`` reset is not held, because the reset
+empties the record FIFO with the ring. Records that the channels give
+meanwhile wait in the FIFO, and 2,048 records last longer than the first
+training (see Training time above).
+
+A retrain pauses the record FIFO from cycle h until the first record taken
 out of it after the training has freed an entry that ``record_ready`` shows
 in ``clk_core``. Records are dropped only while the FIFO is full, so this
-pause, not the time to ``ready``, sets the drops. Its parts are these.
+pause and the level in cycle h, not the time to ``ready``, set the drops. The
+parts of the pause are these.
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +1012,7 @@ pause, not the time to ``ready``, sets the drops. Its parts are these.
 
    * - Part of the pause
      - ``clk_hram`` cycles
-   * - Burst in flight in cycle a, at most a 64-record read that times out (153, 32 more cycles of wait and 64 cycles of fill)
+   * - Burst in flight in cycle h, at most a 64-record read that times out (153, 32 more cycles of wait and 64 cycles of fill)
      - 0 to 249
    * - Choice of the ring before ``retrain``
      - 4
@@ -985,86 +1027,91 @@ pause, not the time to ``ready``, sets the drops. Its parts are these.
    * - Pause
      - 5,624 to 6,983 (56.2 to 69.8 us)
 
-At a record rate r the record FIFO receives r x 69.8 us records in the
-longest pause, on top of the records it holds in cycle a. While the ring
-keeps up with the records, the FIFO holds fewer than 64 in cycle a (a partial
-write burst and the records of one read burst). A retrain therefore drops
-records only when r x pause + fill > 2,048, which takes more than 28.4
-million records per second. The worst legal rate is 18.86 million records
-per second (75.5 MB/s), four channels at two boundary records in 17 cycles
-and their extensions.
+The worst legal rate is 18.86 million records per second (75.5 MB/s), four
+channels at two boundary records in 17 cycles and their extensions. In the
+longest pause the record FIFO receives 1,317 records at that rate. The level
+that the ring compares lags the FIFO by up to five ``clk_hram`` cycles (the
+FIFO's write pointer flop in ``clk_core``, its two synchronizer flops and
+its binary flop, and the ring's own level flop), in which at most 3 records
+arrive at one record per ``clk_core`` cycle. A FIFO that the ring sees at the
+hold level L in cycle h therefore holds at most L + 3 + 1,317 records at the
+end of the pause, and no record is dropped while that is at most 2,048, that
+is for L up to 728. The hold level is 720, which leaves 8 entries. The
+drops of a retrain are then these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 24 24
 
    * - Record rate
      - Received in 56.2 to 69.8 us
-     - Held at most, 64 in cycle a
-     - Dropped
+     - Held at most, FIFO low in cycle a (64)
+     - Held at most, after a hold (723)
    * - Minimum segments, 10.0 million per second (40.0 MB/s)
      - 562 to 698
      - 762
-     - 0
+     - 1,421
    * - 13.7 million per second (54.8 MB/s)
      - 770 to 957
      - 1,021
-     - 0
+     - 1,680
    * - Worst legal rate, 18.86 million per second (75.5 MB/s)
      - 1,061 to 1,317
      - 1,381
-     - 0
+     - 2,040
 
-A retrain accepted below a full ring thus drops no record at any legal
-rate, and at the worst legal rate 667 entries stay free. A record FIFO of
-1,024 entries, which the 4.2 us stall of the trace budget alone would allow,
-drops up to 357 records in such a retrain, so the FIFO holds 2,048. On a
-full ring the record FIFO fills in cycle a or soon after, and every record
-that finds it full is dropped and counted, as it would be without the
-retrain.
+No retrain accepted below a full ring therefore drops a record at a legal
+rate. While the ring keeps up with the records, the FIFO holds fewer than 64
+in cycle a (a partial write burst and the records of one read burst), so a
+single retrain is not held at all and its pause starts in cycle a. A record
+FIFO of 1,024 entries, which the 4.2 us stall of the trace budget alone would
+allow, drops up to 357 records in such a retrain and could hold no retrain
+back, so the FIFO holds 2,048. On a full ring the record FIFO fills and
+every record that finds it full is dropped and counted, held retrain or not.
 
-After a passed retrain the ring writes the backlog in full bursts, one every
+The hold is longest for a retrain that is accepted just after a training
+ended with the FIFO at 2,040 records. The ring writes full bursts, one every
 90 cycles (the controller's 84 cycles for 32 records and 6 of the ring's
-choice and request), that is 35.6 million records per second (142.2 MB/s)
-against at most 18.86 million of new records. A full write burst is served
-before a read, so a backlog of 1,381 records is written in about 82.7 us
-before the read engine starts. No upload read is therefore made for up to
-69.8 + 82.7 us, and the first read takes 1.5 us more, so the upload FIFO
-receives no record for up to 154 us. A host that keeps the upload FIFO nearly
-empty receives no record for that long. From a full upload FIFO of 1,024
-records, which lasts 102.4 us at 40 MB/s, the host waits about 52 us.
-Nothing is lost in either case. After a failed training and a retrain that
-passes, the backlog is the full 2,048 records, which takes 122.7 us.
+choice and request), and each trace register command can delay the next
+choice by its 2 cycles and the 4 of the settling count, which gives 96
+cycles for 32 records when you poll at every burst. The FIFO then falls by at
+least 33.3 - 18.86 = 14.5 million records per second, from 2,048 to 720 in
+91.8 us, so a hold lasts at most 92 us, and the whole retrain from the
+acceptance to done or failed at most 92 + 69.8 = 162 us. The host polls
+``HRAM_CAPTURE`` for 1 ms before it gives up (see the host procedures in the
+interface specification), six times that time. A retrain after a full ring,
+whose FIFO may hold 2,048 records in cycle a, is held as long, or ends its
+hold at once on fewer than 48 free slots.
 
-A second retrain that is accepted while the backlog of the first is still
-being written starts with a fuller FIFO. At the worst legal rate it drops
-nothing while the FIFO holds at most 731 records in its cycle a. A backlog of
-1,381 records is down to 731 records 38.9 us after the first retrain's
-``ready``, and one of 2,048 records after 78.9 us. Two retrains with no time
-between them drop nothing up to 14.5 million records per second. The host
-procedure of the interface specification therefore starts a retrain only
-80 us or more after the poll that showed the previous training ended, or
-once it has received 1,088 records since that poll (the upload FIFO and one
-read burst), because at least one of them was then read after the backlog was
-written. The rule holds for every training, the first one after a
-``clk_hram`` reset included.
+After a passed retrain the ring writes the backlog in full bursts at 35.6
+million records per second (142.2 MB/s) against at most 18.86 million of new
+records. A full write burst is served before a read, so a backlog of 1,381
+records is written in about 82.7 us before the read engine starts. A single
+retrain at the worst legal rate therefore gives no upload read for up to
+69.8 + 82.7 us, and the first read takes 1.5 us more, so the upload FIFO
+receives no record for up to 154 us. A retrain that is held behind the
+backlog of the one before adds its hold, up to 92 us, and a backlog of
+2,040 records, which takes 122 us, so the upload FIFO then receives no
+record for up to 286 us. From a full upload FIFO of 1,024 records, which
+lasts 102.4 us at 40 MB/s, the host waits about 52 us after a single retrain.
+Nothing is lost in either case.
 
 The write pointer also moves for longer than usual after capture stops. The
-record FIFO can hold 2,048 records after a retrain, which take 57.6 us to
-write, and a retrain that still runs adds up to 69.8 us. A test that stops
-capture and then compares the whole ring therefore polls ``HRAM_CAPTURE``
-until done or failed, and then reads ``TRACE_WRITE_POINTER`` until two reads
-10 us apart give the same value. While records remain, the ring writer
-completes a burst at least every 3.4 us (the 256-cycle wait of a partial
-burst and its write of at most 84 cycles), so two equal reads 10 us apart
-mean that the record FIFO is empty.
+record FIFO can hold 2,040 records after a retrain, which take 57.4 us to
+write, and a retrain that is still held or running adds up to 162 us. A test
+that stops capture and then compares the whole ring therefore polls
+``HRAM_CAPTURE`` until done or failed, and then reads
+``TRACE_WRITE_POINTER`` until two reads 10 us apart give the same value.
+While records remain, the ring writer completes a burst at least every 3.4
+us (the 256-cycle wait of a partial burst and its write of at most 84
+cycles), so two equal reads 10 us apart mean that the record FIFO is empty.
 
 Retrain model
 ^^^^^^^^^^^^^
 
-The trace model of the protocols chapter carries the training and the
-retrain, and its properties, results and omissions are given there with the
-other trace model results. The model found in its own host that a host
+The trace model of the protocols chapter carries the training, the retrain
+and its hold, and its properties, results and omissions are given there with
+the other trace model results. The model found in its own host that a host
 that takes a refused retrain for a ring reset forgets the timestamp
 extension it holds, so the procedure tells the two apart by ``ring_reset``.
 It also shows, with the retrain-wanted flag switched off, a ring writer
@@ -1076,24 +1123,38 @@ The following had to be decided.
 * The pattern lies beyond the write position, so the ring keeps its size and
   no record is ever overwritten. A retrain on a nearly full ring is refused
   with the error response rather than held until room appears, because the
-  host might wait for the retrain before it frees the ring.
+  host might wait for the retrain before it frees the ring. For the same
+  reason a hold ends on a full ring instead of waiting for room.
+* The ring, not the host, spaces the retrains. Release 1.4 asked the host to
+  wait 80 us or 1,088 records after the previous training, which a driver
+  that resends a write, or that does not know the rule, breaks. The hold
+  costs the ring a level comparison and a flag, and makes every accepted
+  retrain lossless below a full ring.
+* The hold level is compared with the level that the ring already
+  registers for its burst choice, and the lag of that level is part of the
+  derivation above, so no second crossing of the FIFO level is needed.
 * The training starts only after the burst in flight, so no burst is cut
   and no returned record is dropped.
-* A failed training holds the ring instead of resuming at the old setting,
-  because the failure says that the old setting can no longer be trusted
-  and a wrong upload would break the order of the records the host
-  receives. Writes alone could go on, but the failed state then had two
-  kinds of burst rules, and the record FIFO already holds 2,048 records for
-  the host's next retrain.
+* A failed training stops the upload instead of resuming at the old
+  setting, because the failure says that the old setting can no longer be
+  trusted and a wrong upload would break the order of the records the host
+  receives. Writes do not use the read capture, so they go on. The record
+  FIFO is then emptied into the ring, which a held retrain after a failure
+  needs, and a failure drops no record until the ring is full.
 * Done and failed read 0 from the cycle that accepts the command, before
   its answer, so the answer already shows the training as running. The count
   that the write carries makes a resent write harmless, because the first
-  copy's retrain has moved the count on.
+  copy's retrain is held, running or has moved the count on.
 * A retrain refused for room sets the retrain-wanted flag, which keeps 16
   slots free, because at a record rate above the upload rate the ring writer
   refills any freed room long before the next write arrives.
-* A command during a running training is ignored, not queued, so a retrain
-  never runs longer than one training.
+* A command during a held or running training is ignored, not queued, so a
+  retrain never runs longer than one hold and one training.
+* An ``HRAM_RETRAIN`` is not ignored while ``ring_reset`` is set. That rule
+  would stop a resent write from starting a second training after a
+  ``clk_hram`` reset, but with the hold such a training costs upload time
+  only, never a record, and the rule would make a retrain that you want
+  after a reset wait for your ``TRACE_STATUS_CLEAR``.
 
 Output cell latency
 ^^^^^^^^^^^^^^^^^^^

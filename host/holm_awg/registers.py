@@ -349,6 +349,8 @@ HRAM_CAPTURE_LAST_SETTING_SHIFT = 16
 HRAM_CAPTURE_LAST_SETTING_MASK = 0x007F0000
 HRAM_CAPTURE_NO_EDGE_SHIFT = 24
 HRAM_CAPTURE_NO_EDGE_MASK = 0x01000000
+HRAM_CAPTURE_HELD_SHIFT = 25
+HRAM_CAPTURE_HELD_MASK = 0x02000000
 HRAM_CAPTURE_TRAININGS_SHIFT = 26
 HRAM_CAPTURE_TRAININGS_MASK = 0x3C000000
 HRAM_CAPTURE_DONE_SHIFT = 30
@@ -803,7 +805,7 @@ REGISTERS = [
     {
         "name": "HRAM_CAPTURE", "block": "trace", "address": 0x800016, "width": 32, "access": "R", "reset": 0x0,
         "count": 1, "stride": 1, "reset_error": False,
-        "meaning": 'Read capture training of the HyperRAM controller. Bits 30 and 31 are 0 while a training runs, from the release of the clk_hram reset or from the cycle in which a retrain is accepted, and the other fields keep the previous result until the training ends. All fields change in one cycle at its end. A clk_hram reset clears the register',
+        "meaning": 'Read capture training of the HyperRAM controller. Bits 30 and 31 are 0 while a training runs or an accepted retrain is held, from the release of the clk_hram reset or from the cycle in which a retrain is accepted, and the other fields keep the previous result until the training ends. All fields change in one cycle at its end. A clk_hram reset clears the register',
         "fields": [
             {"name": "SETTING", "msb": 6, "lsb": 0, "access": "R", "reset": 0x0, "volatile": True,
              "values": {}, "meaning": 'Trained DQ delay setting'},
@@ -813,6 +815,8 @@ REGISTERS = [
              "values": {}, "meaning": 'Last setting of the passing run'},
             {"name": "NO_EDGE", "msb": 24, "lsb": 24, "access": "R", "reset": 0x0, "volatile": True,
              "values": {}, "meaning": 'No edge found'},
+            {"name": "HELD", "msb": 25, "lsb": 25, "access": "R", "reset": 0x0, "volatile": True,
+             "values": {}, "meaning": 'An accepted retrain is held until the record FIFO can absorb its training'},
             {"name": "TRAININGS", "msb": 29, "lsb": 26, "access": "R", "reset": 0x0, "volatile": True,
              "values": {}, "meaning": 'Trainings ended since the clk_hram reset, modulo 16'},
             {"name": "DONE", "msb": 30, "lsb": 30, "access": "R", "reset": 0x0, "volatile": True,
@@ -836,7 +840,7 @@ REGISTERS = [
         "meaning": 'Read capture retrain command',
         "fields": [
             {"name": "START", "msb": 0, "lsb": 0, "access": "W", "reset": 0x0, "volatile": False,
-             "values": {}, "meaning": 'A write with bit 0 set starts a read capture retrain when bits 29:26 equal the training count and no training runs. The ring pauses, keeps its pointers and contents and resumes when the training passes. The error response with fewer than 16 free ring slots, which sets the retrain-wanted flag'},
+             "values": {}, "meaning": 'A write with bit 0 set starts a read capture retrain when bits 29:26 equal the training count and no training runs. The ring holds the retrain until the record FIFO can absorb the training, then pauses, keeps its pointers and contents and resumes when the training passes. The error response with fewer than 16 free ring slots, which sets the retrain-wanted flag'},
             {"name": "TRAININGS", "msb": 29, "lsb": 26, "access": "W", "reset": 0x0, "volatile": False,
              "values": {}, "meaning": 'The training count last read in HRAM_CAPTURE bits 29:26. A write whose count differs, such as a resent write whose first copy started a retrain, is ignored without error'},
         ],
