@@ -27,7 +27,10 @@ only to confirm the ring's write period and the FIFO's pointer width, and
 nothing was run. Rows R104 to R107 and R108 to R110 did not come from a
 separate review. They were found in the work itself, on the coverage of the
 splice check and on the self-test's training and memory steps, and were
-fixed in that work. A covering test named here is listed with its status in
+fixed in that work. Rows R111 to R117 come from a review of the
+specification of the held retrain before its RTL, worked by reading
+against the requirements and the specification alone, with nothing run.
+A covering test named here is listed with its status in
 the test plan, and a case marked as not written does not exist.
 
 .. list-table::
@@ -589,3 +592,38 @@ the test plan, and a case marked as not written does not exist.
      - Serious
      - Three COMMIT tests of entry 0, each with one codeword bit flipped by ``INJECT``, so that a stuck bit makes the entry uncorrectable (reason 7), and a walk of 21 entries over the 9 address lines.
      - ``test_selftest_names_a_planted_memory_fault`` with data bit 8 (``start_word`` bit 3) stuck at 1, and the host unit tests ``test_table_tests_show_every_stuck_bit`` and ``test_search_names_every_stuck_table_bit``. Data bit 10 stuck at 0, check bit 69 stuck at 1 and address line 8 stuck at 0 were run by hand on planted builds
+   * - R111
+     - A training fails while the ring is within about 2,000 slots of full, which is normal at the worst legal rate. The ring writes its backlog but makes no upload read, so it fills, and the next ``HRAM_RETRAIN`` is refused for room. Step 2 of the retrain procedure then asks for 16 records to be read, but no trace read returns any, and the retrain-wanted flag holds the ring at its limit, so no retrain can be made without a ``clk_hram`` reset.
+     - Serious
+     - After a failed training the ring writer keeps 16 slots free, as under the retrain-wanted flag, so a retrain after a failure is never refused for room. Its hold then ends at once on the full ring, and the training drops what the FIFO cannot take, counted.
+     - The trace model's failed training on a full ring, and the top-level case of a retrain after a failed training
+   * - R112
+     - A retrain accepted with 2,000 free slots and the FIFO at 2,034 records fills the ring during the hold, which ends on fewer than 48 free slots with 1,186 records in the FIFO. The pause then drops 455 records, which the same traffic without the retrain would not drop if the host freed room within about 100 us. That contradicted "below a full ring no record is dropped".
+     - Serious
+     - The guarantee is stated exactly: a retrain accepted with at least 3,160 free slots ends its hold at the level and drops nothing. Within 3,160 slots of full (0.15% of the ring) the hold may end on the full ring, and its drops are counted. The hold still ends on a full ring, because a host may wait for the retrain before it frees room.
+     - Derivation in the trace chapter, the full-ring retrain cases, which drop and count
+   * - R113
+     - The protocols chapter still said that the ring writer requests nothing after a failed training, and the trace model had not been run on the hold, the writes after a failure or the pattern slot taken at the start of the training.
+     - Serious
+     - The trace model carries the hold, the writes after a failure with their 16 free slots, and a fault switch for a training started above the level, and was run before the RTL. The protocols chapter describes the model as it now is.
+     - ``make model``, trace model with ``FAULT_RETRAIN_NO_HOLD``
+   * - R114
+     - Two retrains back to back stop the upload for up to 309 us counted from the last read before the first, not 286 us, and each further one adds about 161 us, so the gap has no bound.
+     - Minor
+     - The trace chapter and the interface specification give the gap from the last upload read, 309 us for two retrains and about 161 us for each further one.
+     - Figures only
+   * - R115
+     - A read burst in flight when a retrain is accepted on a full FIFO delays the first write of the hold by up to 249 cycles, so the longest hold is 94.3 us, not 92 us.
+     - Minor
+     - The longest hold is 94.3 us and the whole retrain at most 164.1 us, inside the host's poll limit of 1 ms.
+     - Top-level case that measures the longest hold
+   * - R116
+     - The controller's ``ready`` port, its idle rule and three sentences on the ring still said that nothing runs until a training has passed, against the writes after a failure.
+     - Minor
+     - ``ready`` means that the last training has ended and no burst is in progress, and after a failure only a write request is taken. The sentences say "until the training ends".
+     - HyperRAM training unit bench, which checks a write taken and a read refused after a failure
+   * - R117
+     - The table of trace register commands of ``trace_ring`` gave ``HRAM_CAPTURE`` as ``capture_status`` with bits 30 and 31 masked, so bit 25 was not specified there.
+     - Minor
+     - The row says that the ring puts its hold flag into bit 25, which the controller drives 0.
+     - Top-level cases that read bit 25 during a hold

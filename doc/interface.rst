@@ -592,13 +592,13 @@ Requests that meet
    * - ``HRAM_RETRAIN`` write with fewer than 16 free ring slots (write position more than 2,097,136 records ahead of the read pointer)
      - Error response, nothing started, and the retrain-wanted flag is set. From then on the ring writer leaves at least 16 slots free, so a ``TRACE_READ_POINTER`` write that frees 16 or more makes room that stays for the next write. An accepted retrain or a ``clk_hram`` reset clears the flag
    * - ``HRAM_RETRAIN`` write accepted while the record FIFO holds more than 720 records
-     - Held. ``HRAM_CAPTURE`` bit 25 reads 1 and bits 30 and 31 read 0. The ring goes on writing records, and making upload reads unless the last training failed, while it keeps 16 slots free, until the FIFO is down to 720 records or fewer than 48 slots are free. The training then starts as below. A hold lasts at most 92 us at a legal rate
+     - Held. ``HRAM_CAPTURE`` bit 25 reads 1 and bits 30 and 31 read 0. The ring goes on writing records, and making upload reads unless the last training failed, while it keeps 16 slots free, until the FIFO is down to 720 records or fewer than 48 slots are free. The training then starts as below. A hold lasts at most 94.3 us at a legal rate. A retrain accepted with at least 3,160 free slots drops no record, and one accepted nearer to a full ring may end its hold on a full ring and drop records, counted
    * - ``HRAM_RETRAIN`` write after a failed training
      - Starts a retrain, as after a passed one. The ring has gone on writing records since the failure, so the hold is as long as at any other time
    * - ``HRAM_RETRAIN`` write while a write or read burst of the ring runs
      - The burst ends as usual. A write burst is published, and a read burst fills the upload FIFO. The training starts after it and after any hold
    * - Trace read frame during a retrain
-     - Answered with the records that the upload FIFO holds, as at any other time. Few or no upload reads are made during a hold, because whole write bursts come first. No upload read is requested from the end of the hold until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 154 us, or 286 us for a retrain held behind the backlog of the one before (see Read capture retrain in the trace chapter)
+     - Answered with the records that the upload FIFO holds, as at any other time. Few or no upload reads are made during a hold, because whole write bursts come first. No upload read is requested from the end of the hold until the retrain has passed, and a read already in flight still fills the FIFO, so later frames return fewer records and then none for up to 154 us. Each further retrain accepted before the backlog of the one before is written keeps the upload stopped, 309 us for two and about 161 us more for each further one (see Read capture retrain in the trace chapter)
    * - ``clk_hram`` reset during a retrain, at any step, its hold included
      - A reset like any other. The ring is emptied, ``ring_reset`` set, ``HRAM_CAPTURE`` cleared with a training count of 0, the hold and the retrain-wanted flag cleared, and the first training runs after the release. The cut retrain gives no result
    * - ``clk_core`` reset during a retrain
@@ -627,11 +627,12 @@ protocols chapter, and the wait for the first training after a ring reset in
 the read capture training of the trace chapter. A read capture retrain runs
 as follows. You can start one at any time, for example after the board
 temperature has changed, but note that it holds the ring writer off for up to
-69.8 us and stops the upload for up to 154 us, or 286 us when it is held
-behind the backlog of the training before. Below a full ring it drops no
-record at any legal rate, whenever you start it, because the ring holds the
-retrain until its record FIFO can absorb the training (see Read capture
-retrain in the trace chapter). You need not space your retrains.
+69.8 us and stops the upload for up to 154 us, and retrains one after the
+other without reads in between keep the upload stopped for about 161 us
+more each. With at least 3,160 free ring slots it drops no record at any
+legal rate, whenever you start it, because the ring holds the retrain until
+its record FIFO can absorb the training (see Read capture retrain in the
+trace chapter). You need not space your retrains.
 
 1. Run step 1 of the trace ring procedure, so that ``ring_reset`` is clear.
    Read ``HRAM_CAPTURE``. If bits 30 and 31 are both 0, a training runs or a
@@ -659,7 +660,7 @@ retrain in the trace chapter). You need not space your retrains.
    flag keeps that room free for you.
 3. Poll ``HRAM_CAPTURE`` until bit 30 or bit 31 is set, for at most 1 ms,
    and then read ``TRACE_STATUS``. The hold and the training take at most
-   162 us together at a legal rate, and bit 25 tells you which of the two
+   164.1 us together at a legal rate, and bit 25 tells you which of the two
    runs. With ``ring_reset`` clear, the result is
    that of the retrain that your write started, and its count differs from
    c (it is c + 1 modulo 16). With ``ring_reset`` set, a ``clk_hram`` reset
@@ -676,8 +677,9 @@ retrain in the trace chapter). You need not space your retrains.
    reads, and the difference of ``TRACE_DROPPED`` across the retrain counts
    the records it dropped.
 5. If bit 31 (failed) is set, the ring goes on writing records but makes no
-   upload read, so the ring fills, and once it is full every record beyond
-   the 2,048 in the record FIFO is dropped and counted. Go back to step 1, at most three retrains in all. After three
+   upload read, so the ring fills up to 16 free slots, which it keeps for
+   your next retrain, and then every record beyond the 2,048 in the record
+   FIFO is dropped and counted. Go back to step 1, at most three retrains in all. After three
    failed retrains, write 0 to ``TRACE_CONTROL`` and report the HyperRAM
    capture as failed with the fields of ``HRAM_CAPTURE``, whose first and
    last settings are those of the last failed training. Start a further

@@ -167,11 +167,12 @@ transaction, 4.2 us in all.
 A read capture retrain holds the trace FIFO for up to 69.8 us, far longer
 than the memory's own stall of 4.2 us (80 records and a write burst being
 assembled), and sets its size. The ring holds an accepted retrain until the
-FIFO is down to 720 records, so a training always starts with room for
+FIFO is down to 720 records, so a training that starts there has room for
 1,325 records, and the trace FIFO of 2,048 records rides out the 69.8 us at
 the worst legal rate with 8 entries to spare, however close together the
-retrains come (the trace chapter derives the retrain time, the hold level
-and the drop table). A single retrain while the ring keeps up starts with
+retrains come. A hold ends early only on a ring within 3,160 slots of full
+(the trace chapter derives the retrain time, the hold level and the drop
+table). A single retrain while the ring keeps up starts with
 fewer than 64 records and leaves 667 entries free. A full trace FIFO drops
 records and counts them, and playback never waits for it. When the host stops reading, the upload FIFO fills and the
 HyperRAM reader stops, so no data is lost there.

@@ -175,7 +175,8 @@ never passes the write pointer, and is requested only while the upload FIFO
 has room for it and for the records already in flight. A full write burst
 is served before a read. Otherwise the two alternate. No burst is requested
 while a read capture training runs, from the end of the retrain's hold until
-the training has passed, and no upload read after a failed training. While
+the training ends, and after a failed training only write bursts are
+requested. While
 a retrain is held or the retrain-wanted flag is set (see Read capture
 retrain), a write burst is requested only if at least 16 slots stay free
 after it.
@@ -397,7 +398,8 @@ request and the answer, the core end answers with the error response.
        sets the upload pointer to the read pointer
    * - ``HRAM_CAPTURE`` read
      - ``capture_status`` of the controller, with bits 30 and 31 read as 0
-       while the training flag of a retrain is set
+       while the training flag of a retrain is set, and bit 25, which the
+       controller drives 0, replaced by the ring's hold flag
    * - ``HRAM_RETRAIN`` write
      - Starts a retrain, ignores the write or gives the error response, and
        sets or clears the retrain-wanted flag, as the table under Read
@@ -465,7 +467,7 @@ HyperRAM controller
    * - ``ready``
      - out
      - 1
-     - The memory is configured, the last read capture training has passed and no burst is in progress
+     - The memory is configured, the last read capture training has ended and no burst is in progress. After a failed training only a write request is taken
    * - ``request``
      - in
      - 1
@@ -512,8 +514,8 @@ HyperRAM controller
    * - ``retrain``
      - in
      - 1
-     - Starts a retrain, one cycle, taken only while ``ready`` is high or the
-       last training has failed, ignored otherwise
+     - Starts a retrain, one cycle, taken only while ``ready`` is high,
+       ignored otherwise
    * - ``retrain_slot``
      - in
      - 21
@@ -588,7 +590,7 @@ latency: three command clocks and one data clock. The value is 8F1Fh: normal
 operation, default drive strength, latency code 6 (0001b), fixed latency and
 legacy wrapped bursts, which the linear bursts of the controller do not use.
 The controller then trains the read capture, as given below, and ``ready``
-first rises when training has passed. The RESET# pulse clears the memory,
+first rises when that training has ended. The RESET# pulse clears the memory,
 which the ring rules already assume after a ``clk_hram`` reset.
 
 Read capture
@@ -723,10 +725,10 @@ training runs, the controller keeps ``write_take``, ``write_done``,
 ``read_valid``, ``read_done``, ``read_timeout`` and ``ready`` low, so the ring
 sees no burst and no read time-out, and a training read never sets the read
 time-out bit of ``TRACE_STATUS``. The controller leaves its idle state only
-for a request of the ring after a training has passed, or for a retrain,
-which it takes while ready or after a failure. After a failure it raises
-``ready`` again but takes write requests only, since a write does not use the
-read capture, and it ignores a read request. The ring asks for no upload read
+for a request of the ring or for a retrain, once the training has ended.
+After a failure it raises ``ready`` again but takes write requests only,
+since a write does not use the read capture, and it ignores a read
+request. The ring asks for no upload read
 after a failure (see Read capture retrain).
 
 The result is held in ``capture_status`` and read as ``HRAM_CAPTURE``. The
@@ -840,7 +842,7 @@ You follow the procedure of the trace ring in the protocols chapter with one
 more rule. Once you have seen ``ring_reset`` set, poll ``HRAM_CAPTURE`` until
 bit 30 (done) or bit 31 (failed) is set before you enable capture or start
 trace reads. Records that the channels give meanwhile collect in the record
-FIFO, because the ring writer takes none before training has passed. Its
+FIFO, because the ring writer takes none before that training has ended. Its
 2,048 records last 108.6 us at the worst legal rate, longer than the
 longest first training of 68.3 us, so a capture enabled before training has
 passed drops no record at a legal rate. After a
@@ -863,8 +865,9 @@ the training has passed. Records in the record FIFO wait there. A record that
 arrives while the FIFO is full is dropped and counted in its channel's
 ``TRACE_DROPPED``, exactly as when the ring falls behind, so the ring still
 holds every record that the model's event list gives, except those counted
-as dropped. Below a full ring no record is dropped at a legal rate, however
-close together the retrains come. A retrain is no reset. ``ring_reset``
+as dropped. With at least 3,160 free slots in the ring when the retrain is
+accepted, no record is dropped at a legal rate, however close together the
+retrains come. A retrain is no reset. ``ring_reset``
 stays as it is and ``hram_reset_seen`` stays low, so the channels owe an
 extension only after a dropped record, by the usual rule.
 
@@ -901,7 +904,8 @@ within a few microseconds, long before your next ``HRAM_RETRAIN`` write can
 cross. The retrain-wanted flag stops that. While it is set, the ring writer
 requests a write burst only if at least 16 slots stay free after it, so the
 room that your next read-pointer write makes stays until a retrain is
-accepted. The flag is cleared by an accepted retrain and by a ``clk_hram``
+accepted. The ring keeps the same 16 slots free while a retrain is held and
+after a failed training. The flag is cleared by an accepted retrain and by a ``clk_hram``
 reset, and by nothing else. Upload reads go on as usual while it is set.
 
 A retrain that is accepted in cycle a runs these steps.
@@ -940,8 +944,12 @@ A retrain that is accepted in cycle a runs these steps.
 7. When the training fails, ``ready`` rises and the controller takes write
    requests only. The ring goes on writing records, but requests no upload
    read, so the host receives no record. The ring, its pointers,
-   ``ring_reset`` and its records are kept. Once the ring is full, records
-   collect in the record FIFO and are then dropped and counted. Only a
+   ``ring_reset`` and its records are kept. A write burst must leave at
+   least 16 slots free after it, as under the retrain-wanted flag, because
+   no upload read can free room for the next retrain, which would otherwise
+   be refused for room with no way for you to make any. Once the ring is
+   full to those 16 slots, records collect in the record FIFO and are then
+   dropped and counted, and the next retrain ends its hold at once. Only a
    retrain that passes or a ``clk_hram`` reset ends this state.
 
 While the training flag is set, from cycle a to the cycle in which it is
@@ -1060,14 +1068,26 @@ drops of a retrain are then these.
      - 1,381
      - 2,040
 
-No retrain accepted below a full ring therefore drops a record at a legal
-rate. While the ring keeps up with the records, the FIFO holds fewer than 64
+While the hold ends at the hold level, no retrain therefore drops a record
+at a legal rate. While the ring keeps up with the records, the FIFO holds fewer than 64
 in cycle a (a partial write burst and the records of one read burst), so a
 single retrain is not held at all and its pause starts in cycle a. A record
 FIFO of 1,024 entries, which the 4.2 us stall of the trace budget alone would
 allow, drops up to 357 records in such a retrain and could hold no retrain
-back, so the FIFO holds 2,048. On a full ring the record FIFO fills and
-every record that finds it full is dropped and counted, held retrain or not.
+back, so the FIFO holds 2,048.
+
+A hold that ends on fewer than 48 free slots instead starts the training
+with the FIFO as full as the hold left it, and the pause then drops what the
+FIFO cannot take, counted. The hold writes at most the 2,048 records of a
+full FIFO, plus 1,779 that arrive in the longest hold below, less the 720
+that it leaves, that is 3,107 records, into the ring. A retrain accepted with
+at least 3,160 free slots (3,107 and the 48 of the hold's end, rounded up)
+therefore always ends its hold at the level and drops nothing, while one
+accepted on a ring that is within 3,160 slots of full can drop records that
+the same traffic without a retrain would have dropped a little later or not
+at all, if you free room meanwhile. That is 0.15% of the ring. On a full
+ring the record FIFO fills and every record that finds it full is dropped
+and counted, held retrain or not.
 
 The hold is longest for a retrain that is accepted just after a training
 ended with the FIFO at 2,040 records. The ring writes full bursts, one every
@@ -1076,8 +1096,9 @@ choice and request), and each trace register command can delay the next
 choice by its 2 cycles and the 4 of the settling count, which gives 96
 cycles for 32 records when you poll at every burst. The FIFO then falls by at
 least 33.3 - 18.86 = 14.5 million records per second, from 2,048 to 720 in
-91.8 us, so a hold lasts at most 92 us, and the whole retrain from the
-acceptance to done or failed at most 92 + 69.8 = 162 us. The host polls
+91.8 us. A read burst in flight in cycle a delays the first write by up to
+249 cycles, so a hold lasts at most 94.3 us, and the whole retrain from the
+acceptance to done or failed at most 94.3 + 69.8 = 164.1 us. The host polls
 ``HRAM_CAPTURE`` for 1 ms before it gives up (see the host procedures in the
 interface specification), six times that time. A retrain after a full ring,
 whose FIFO may hold 2,048 records in cycle a, is held as long, or ends its
@@ -1089,16 +1110,20 @@ records. A full write burst is served before a read, so a backlog of 1,381
 records is written in about 82.7 us before the read engine starts. A single
 retrain at the worst legal rate therefore gives no upload read for up to
 69.8 + 82.7 us, and the first read takes 1.5 us more, so the upload FIFO
-receives no record for up to 154 us. A retrain that is held behind the
-backlog of the one before adds its hold, up to 92 us, and a backlog of
-2,040 records, which takes 122 us, so the upload FIFO then receives no
-record for up to 286 us. From a full upload FIFO of 1,024 records, which
+receives no record for up to 154 us. Every further retrain that is
+accepted before the backlog of the one before is written keeps the upload
+stopped, because the hold writes whole bursts only. Counted from the last
+upload read before the first retrain, two such retrains stop the upload for
+up to 309 us (69.8 us, a hold of 45.7 us, 69.8 us, a backlog of 2,040
+records in 122.2 us and the first read), and each further one adds about
+161 us, so the gap has no bound while you keep retraining without reading.
+From a full upload FIFO of 1,024 records, which
 lasts 102.4 us at 40 MB/s, the host waits about 52 us after a single retrain.
 Nothing is lost in either case.
 
 The write pointer also moves for longer than usual after capture stops. The
 record FIFO can hold 2,040 records after a retrain, which take 57.4 us to
-write, and a retrain that is still held or running adds up to 162 us. A test
+write, and a retrain that is still held or running adds up to 164.1 us. A test
 that stops capture and then compares the whole ring therefore polls
 ``HRAM_CAPTURE`` until done or failed, and then reads
 ``TRACE_WRITE_POINTER`` until two reads 10 us apart give the same value.
@@ -1129,7 +1154,7 @@ The following had to be decided.
   wait 80 us or 1,088 records after the previous training, which a driver
   that resends a write, or that does not know the rule, breaks. The hold
   costs the ring a level comparison and a flag, and makes every accepted
-  retrain lossless below a full ring.
+  retrain lossless while the ring has 3,160 free slots.
 * The hold level is compared with the level that the ring already
   registers for its burst choice, and the lag of that level is part of the
   derivation above, so no second crossing of the FIFO level is needed.
