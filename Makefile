@@ -225,6 +225,13 @@ model-test:
 tb-short:
 	bash tb/run.sh
 
+# C library of the host port, its fake board and example
+
+.PHONY: clib
+
+clib:
+	$(MAKE) -C host/c C_BUILD=build/c
+
 # CI test command
 
 test:

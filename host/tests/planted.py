@@ -43,8 +43,12 @@ PLANTS = [
     ("holm_awg/procedures.py", "command = reg.HRAM_RETRAIN_START_MASK | count << reg.HRAM_RETRAIN_TRAININGS_SHIFT",
      "command = reg.HRAM_RETRAIN_START_MASK"),
     ("holm_awg/cli.py", "reader.decoder.origin = args.origin", "reader.decoder.origin = 0"),
-    ("examples/firmware_example.c", "awg_write(address, (uint32_t)payload);\n    awg_write(address + 1u, (uint32_t)(payload >> 32));",
-     "awg_write(address + 1u, (uint32_t)(payload >> 32));\n    awg_write(address, (uint32_t)payload);"),
+    ("c/src/awg.c", "awg_status status = awg_register_write(awg, address, (uint32_t)payload);\n    if (status == AWG_OK)\n        status = awg_register_write(awg, address + 1u, (uint32_t)(payload >> 32));",
+     "awg_status status = awg_register_write(awg, address + 1u, (uint32_t)(payload >> 32));\n    if (status == AWG_OK)\n        status = awg_register_write(awg, address, (uint32_t)payload);"),
+    ("holm_awg/trace.py", 'capture["first_setting"] + self.margin <= setting', 'capture["first_setting"] <= setting'),
+    ("holm_awg/trace.py", "            if not self.check_eye():", "            if False:"),
+    ("holm_awg/trace.py", "self.unchecked += len(self.records) - first", "self.unchecked += 0"),
+    ("holm_awg/trace.py", '                self.setting = self.wait_training()["setting"]', "                self.wait_training()"),
 ]
 
 
