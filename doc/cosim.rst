@@ -62,7 +62,11 @@ its time-out has passed, and an unplug ends it at once.
        through the model's task ``move_eye``. The shift is absolute, in
        steps of 1 ps, and a window that leaves 0 to 5 ns is a model error
    * - ``now()``
-     - Simulated time, on which the trace reader spaces the retrains of its batch checks 80 us after the poll that showed the training before ended
+     - Simulated time, which the trace reader takes as its clock
+   * - ``SimulationTransport(..., eye_drift=rate)``
+     - Drifts the read data eye by ``rate`` ns per ms of simulated time
+       through the model's ``+hram_eye_drift_ns_per_ms``, from its start
+       position at time zero, and after a ``move_eye`` from the new position
    * - ``cycle``, ``time``, ``faults()``
      - Core cycle count, simulated time, bridge protocol violations, HyperRAM
        model errors, DAC words off the latency and missed pin changes
@@ -100,7 +104,12 @@ and 6:0) rather than assume it.
 RWDS, later when the shift is positive. The shift is absolute and counts
 from the board's window, so 0 gives 44 to 96 again, and the model accepts
 shifts of -0.9 to +0.9 ns. The first training gave these runs, and retrains
-after ``move_eye`` give the same.
+after ``move_eye`` give the same. ``+hram_eye_drift_ns_per_ms`` adds a shift
+that grows linearly with simulated time, rounded to 1 ps at the start of each
+memory read, so that no burst sees two positions. The model reports the
+first read that the drift takes outside 0 to 5 ns. Without the plusarg the
+eye does not drift, in the co-simulation as in the top-level testbench,
+which uses the same model.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +145,8 @@ not seen. No shift inside the model's range makes the training fail,
 because the run stays 48 to 52 steps wide. To narrow the run or make the
 training fail, close the window earlier. With ``+hram_eye_close_ns`` of
 2.5, 2.4 and 2.2 the first training gave 64 to 96, 68 to 96 and 76 to 96,
-and at 1.5 no setting passed.
+with 2.7 and 2.6 it gave 56 to 96 and 60 to 96, and at 1.5 no setting
+passed.
 
 Alignment with the model
 ------------------------
@@ -274,10 +284,11 @@ Tests
        whole memory
    * - ``test_selftest_fails_at_training_with_a_narrow_eye``,
        ``test_selftest_program_exit_status``
-     - With ``+hram_eye_close_ns=2.4`` the retrain passes with the run 68 to
-       96, and the self-test must fail at the training step on the width and
-       the first margin and report the memory, DAC and playback steps as not
-       run. The bench program must exit with 1 and end with the ``error:``
+     - With ``+hram_eye_close_ns=2.6`` the retrain passes with the run 60 to
+       96, 36 steps, and the self-test must fail at the training step on the
+       width and the first margin and report the memory, DAC and playback
+       steps as not run. The run must be at least 32 steps wide, so that only
+       the rules of the shortest delay step fail it. The bench program must exit with 1 and end with the ``error:``
        line
    * - ``test_selftest_fails_at_training_with_the_eye_outside``
      - With the eye at 3.9 to 4.5 ns, after the latest sampling point, no
@@ -312,6 +323,20 @@ Tests
    * - ``test_program_drain_reports_eye_checks``
      - The bench program's ``drain --batch 256`` must print one eye check
        per 256 records and as many retrains, and ``--no-eye-check`` none
+   * - ``test_eye_drift``, ``test_checked_drain_equals_the_model`` (five
+       cases)
+     - ``worst_rate.json`` for 20,000 cycles with the upload at 40 MB/s and
+       an eye check of every 2,048 records, while the eye drifts at 1, 8,
+       128, -128 and 144 times the 7.2 ps per ms that the budget allows,
+       from -0.85 ns (+0.85 ns for a falling drift). The drain must equal the
+       model's records and events with no drop, make one check per batch and
+       per batch read again, move the setting with the drift, and keep the
+       eye within +/-0.9 ns
+   * - ``test_without_the_check_the_drain_differs_from_the_model`` (two
+       cases)
+     - The same drain at 128 and -128 times with ``eye_check=False`` must
+       keep records that differ from the model's, with the same count and no
+       drop
 
 Each comparison is also run on a planted fault (a wrong event entry, a wrong
 extension record, a wrong DAC sample, a window one word late, a wrong byte, a

@@ -461,8 +461,8 @@ and of channels 1 to 3 is left out here.
      WINDOW_CONTROL       0x00400010  channel=0 start_on_event depth=64
      WINDOW_STATUS        0x00000006  started done
 
-The session was run on commit ``c364284`` with the retrain spacing of Long
-captures in the tree, and took 42 s. The first ``run`` retrains the read
+The session was run on commit ``c364284``, with the retrain spacing that
+the library then kept, and took 42 s. The first ``run`` retrains the read
 capture before it starts capture. The one retrain of ``drain`` is the eye
 check of its 21 records at the end of the drain, and the second ``run``
 needs no retrain, so ``HRAM_CAPTURE`` shows three trainings. The event list
@@ -534,8 +534,9 @@ failed read capture training. ``retrain`` (or ``retrain(reader)``) follows
 the retrain procedure of the interface specification. It clears
 ``ring_reset`` through the ring procedure, waits for a running training to
 end, keeps the training count c and writes ``HRAM_RETRAIN`` with bit 0 and
-c in bits 29:26, once the spacing after the previous training has passed
-(see Long captures below).
+c in bits 29:26 at once. Every poll of ``HRAM_CAPTURE`` takes a retrain that
+the ring holds (bit 25 set) for a running training, even if done or failed
+were set beside it.
 
 The port sends that write only once. When its response is lost, the
 procedure reads ``TRACE_STATUS``. With ``ring_reset`` set, a ``clk_hram``
@@ -626,21 +627,17 @@ training becomes the setting of the records read after it, and the next
 check judges them. A retrain that you start with ``retrain(reader)`` while
 records are pending judges them in the same way.
 
-Every retrain that the library starts keeps the spacing that the retrain
-procedure of the interface specification asks for, so that two retrains in
-a row drop nothing at the worst legal record rate. Its ``HRAM_RETRAIN``
-write waits until 80 us have passed since the poll of ``HRAM_CAPTURE``
-that showed the previous training ended, unless the reader has received
-1,088 records since that poll. Both figures are derived in Read capture
-retrain of the trace chapter. The rule sits in the retrain procedure, so it
-covers the retrain before the first read, every check, the check at the end
-of a drain, a retrain that you start yourself and the self-test's retrain.
-The previous training can be the first one after a ``clk_hram`` reset,
-which the resynchronization waits for, or one that the library did not
-start, whose end the poll in step 1 of the procedure then dates. A check in
-the middle of a drain follows a whole batch and does not wait. The check at
-the end of a drain, and a retrain after fewer than 1,088 records, wait for
-the rest of the 80 us.
+The library does not space its retrains. The ring holds an accepted
+retrain, with ``HRAM_CAPTURE`` bit 25 set, until its record FIFO can take
+the records that arrive during the training, so retrains at any spacing drop
+nothing below a full ring (Read capture retrain in the trace chapter). The
+retrain procedure therefore writes ``HRAM_RETRAIN`` as soon as its first
+step has seen the training before end. This holds for the retrain before
+the first read, every check, the check at the end of a drain, a retrain
+that you start just after another one and the self-test's retrain. A held
+retrain reads with done and failed clear, and the poll waits through the
+hold as through the training. The hold and the training together end well
+inside the poll limit of 1 ms.
 
 A passing check covers every record that the ring read from the memory
 before the check's retrain, including the records still in the upload FIFO
@@ -656,12 +653,22 @@ Margin and batch length
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 A record read at s is inside the budget when s keeps the share of M that is
-not drift, 0.15 ns, from each edge of the eye. With a DQ delay step of 25 ps
-*(assumed)* that is 6 steps, which the sweep's grid of 4 steps rounds up to
-m = 8 steps (0.20 ns, ``EYE_MARGIN``). The first and last settings lie on
-that grid, inside the true edges, so the margin is never overstated. Note
-that at the short end of the step's assumed range, 17.5 ps, 8 steps are
-0.14 ns, 0.01 ns short of that share.
+not drift, 0.15 ns, from each edge of the eye. The budget covers DQ delay
+steps from 17.5 ps to 32.5 ps (25 ps *(assumed)* and 30% either way), so the
+margin must keep that share at the shortest step, where 0.15 ns is 8.6
+steps. The sweep's grid of 4 steps rounds that up to m = 12 steps
+(``EYE_MARGIN``), which is 0.21 ns at 17.5 ps, 0.30 ns at 25 ps and 0.39 ns
+at 32.5 ps. The first and last settings lie on that grid, inside the true
+edges, so the margin is never overstated.
+
+The larger margin fails no good eye at the long step. A board that passes
+the self-test trains to a run of at least 40 steps, so without drift a
+check finds the setting in use at least 20 steps from each end, 8 more than
+m. A board at that minimum has its batch read again only once the eye has
+drifted 8 steps between two trainings, which is 0.26 ns at 32.5 ps and
+0.14 ns at 17.5 ps. At the short step that is 0.06 ns less than the drift
+share of the budget, because the grid rounds the margin up, and such a batch
+costs a second read but no record. A wider run leaves more room.
 
 Under the assumption above the rule holds at any batch length, so B only
 sets the cost. A check is a retrain, which pauses the ring for 56.2 to
@@ -671,10 +678,22 @@ takes 26.2 ms to upload at the assumed 40 MB/s. At a register round trip of
 125 us *(assumed, one USB microframe)* a check then costs about 1.7 ms, or
 6% of the upload time, and the pending batch and the records that arrive
 during one check, 31,000 at the worst legal rate, stay far below the ring's
-2,097,152 records. At the assumed drift of 20 ps per minute (about 10 ps per
-degree over the capture path and a board that warms by up to 2 degrees per
-minute after power-up) the eye moves about 9 fs during one batch, so the
-assumption concerns a span of milliseconds.
+2,097,152 records.
+
+The drift that the budget allows follows from the same figures. M gives
+0.20 ns to drift between two trainings. At the worst legal rate of 18.86
+million records per second the channels write a batch in 13.9 ms, faster
+than the upload of 10 million records per second reads it, so the ring
+keeps a backlog and each batch takes the 26.2 ms of the upload. With its
+check, trainings come 27.9 ms apart, and the budget allows 0.20 ns in
+27.9 ms, a drift of 7.2 ps per ms (7.2 ns per second). A slower record rate
+stretches a batch to B divided by that rate and lowers the allowed drift in
+proportion, which is why the check rests on the monotonic edges above and
+not on a rate. The assumed drift of 20 ps per minute (about 10 ps per degree
+over the capture path and a board that warms by up to 2 degrees per minute
+after power-up) is 0.33 ps per second, about 21,500 times less, and moves
+the eye about 9 fs during one batch, so the assumption concerns a span of
+milliseconds.
 
 Release 1.3 retrained every 300 s instead (``retrain_interval`` and the
 program's ``--retrain-interval``), half the time in which the assumed drift
@@ -723,7 +742,7 @@ acknowledged without a check, as in release 1.3.
    * - Library
      - Meaning
    * - ``TraceReader(port, origin=0, eye_check=True, batch=EYE_BATCH, margin=EYE_MARGIN)``
-     - Check every batch of ``batch`` records (262,144) with a margin of ``margin`` steps (8)
+     - Check every batch of ``batch`` records (262,144) with a margin of ``margin`` steps (12)
    * - ``reader.validate(final=True)``
      - Check and acknowledge the pending records now
    * - ``reader.setting``
@@ -833,6 +852,97 @@ equalled the model's. With it off, the records read after the last move were
 wrong (record 4,096 read as ``0xfbfffd21``, the model's ``0x040002de``), and
 5,321 events differed. That run is not one of the co-simulation tests.
 
+The co-simulation test ``tests/cosim/test_eye_drift.py`` drifts the eye
+instead. The HyperRAM model moves its read data eye linearly with simulated
+time (``+hram_eye_drift_ns_per_ms``, or ``SimulationTransport(...,
+eye_drift=rate)`` in ns per ms), and the test puts the eye at -0.85 ns, or at
++0.85 ns for a falling drift, once the sequence is loaded. The four channels
+then play at the worst legal rate for 20,000 cycles with the upload limited
+to 40 MB/s and B = 2,048, so a batch and its check take about 0.3 ms and a
+drain covers five batches in about 1.5 ms. Within the eye shifts of about
++/-0.9 ns that keep both edges of the simulated board's eye near the sweep,
+that allows up to about 150 times the budget's 7.2 ps per ms. At 128 and 144
+times it the eye moves 8 to 12 steps (0.20 to 0.30 ns) between two
+trainings, as much as and more than the budget allows, and every check keeps
+its batch and follows the eye with its new setting. With the check off, the
+single setting of the first retrain leaves the eye, and the records read
+after that are wrong. The table gives the run on commit ``cdab7b8`` with
+this reader and the RTL of the held retrain, not yet committed, in the tree.
+Each case took 13 to 18 s of wall-clock time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drift, times 7.2 ps per ms
+     - Eye check
+     - Eye, ns
+     - Records
+     - Checks
+     - Batches read again
+     - Settings of the retrains
+     - Equal to the model
+   * - 1
+     - On
+     - -0.85 to -0.84
+     - 10,200
+     - 5
+     - 0
+     - 100 in all six
+     - Yes
+   * - 8
+     - On
+     - -0.85 to -0.76
+     - 10,200
+     - 5
+     - 0
+     - 100 five times, then 96
+     - Yes
+   * - 128
+     - On
+     - -0.85 to +0.55
+     - 10,200
+     - 5
+     - 0
+     - 100, 88, 80, 68, 60, 48
+     - Yes
+   * - -128
+     - On
+     - +0.85 to -0.53
+     - 10,080
+     - 5
+     - 0
+     - 32, 44, 56, 64, 76, 88
+     - Yes
+   * - 144
+     - On
+     - -0.85 to +0.71
+     - 10,140
+     - 5
+     - 0
+     - 100, 88, 76, 64, 52, 40
+     - Yes
+   * - 128
+     - Off
+     - -0.85 to +0.16
+     - 9,584
+     - 0
+     - 0
+     - 100
+     - No, 1,520 records from record 8,064 on
+   * - -128
+     - Off
+     - +0.85 to -0.16
+     - 9,584
+     - 0
+     - 0
+     - 32
+     - No, 2,864 records from record 6,720 on
+
+Every checked drain also equalled the model's events, with no drop on any
+channel. The checked case at 128 times, run with the check turned off in a
+copy of the test outside the repository, failed at its comparison with the
+model, at record 8,064 (``0xfbfffc34`` for the model's ``0x040003cb``).
+
 Firmware
 --------
 
@@ -841,7 +951,8 @@ which gives every address, field shift and mask and named value of the
 register map as ``AWG_`` macros, with ``AWG_CHANNEL_BASE(c)`` for the
 channel blocks. The addresses are word addresses, so your platform maps
 them onto its bus, for example as byte address base + 4 x address. The
-example ``host/examples/firmware_example.c`` loads a ramp and one looping
+example ``host/examples/firmware_example.c`` runs on the subsystem layer of
+the C library (see the C library chapter). It loads a ramp and one looping
 entry into channel 0, selects the software trigger, runs COMMIT and starts
 the channel.
 
@@ -849,8 +960,9 @@ the channel.
    :code: c
 
 Note that the high word of a ``TABLE`` or ``WAVE`` pair writes the entry or
-word, so it goes after the low word. The example compiles with
-``gcc -std=c99 -Wall -Werror -I host/include -c
-host/examples/firmware_example.c``, and the unit tests compile it with a
-harness that logs its register accesses and require them to equal the
-writes of the Python library for the same channel.
+word, so the library writes it after the low word. The example compiles with
+``gcc -std=c99 -Wall -Werror -I host/include -I host/c/include -c
+host/examples/firmware_example.c``, and the unit tests compile it with
+``host/c/src/awg.c`` and a harness that logs its register accesses and
+require them to equal the writes of the Python library for the same
+channel.

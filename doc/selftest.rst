@@ -64,28 +64,51 @@ Minimum width
 The HyperRAM timing section of the budgets chapter asks that the trained
 setting keep the allowance M of 0.35 ns to each end of the passing range. M
 covers what training cannot see: drift after training, duty-cycle distortion
-of the RWDS clock and clock jitter. The delay step is not known, and the
-budget takes it at 25 ps *(assumed)*, so M is 14 steps. The smallest margin
-on the sweep's grid that keeps 14 steps is 16 steps (0.40 ns). The smaller
-margin reaches 16 steps when last - first is at least 32 steps, which is
-the minimum width W of the budget. A run of 28 steps, for example, gives
-margins of 12 and 16 steps, and 12 steps are 0.30 ns, less than M.
+of the RWDS clock and clock jitter. The delay step is not known. The budget
+takes it at 25 ps *(assumed)* and covers steps from 17.5 ps to 32.5 ps, so
+the rules must keep M at the shortest step, where it is 20 steps. That is a
+margin of 20 steps on the sweep's grid, which the smaller margin reaches
+when last - first is at least 40 steps, the minimum width. A run of 36 steps,
+for example, gives margins of 16 and 20 steps, and 16 steps of 17.5 ps are
+0.28 ns, less than M.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Steps
-     - ns at the assumed 25 ps step
+     - ns at 17.5 ps
+     - ns at 25 ps
+     - ns at 32.5 ps
    * - Allowance M of the budget
-     - 14
+     - 20 at 17.5 ps
+     - 0.35
+     - 0.35
      - 0.35
    * - Minimum margin on each side of the chosen setting
-     - 16
-     - 0.40
-   * - Minimum width W, last - first
-     - 32
-     - 0.80
+     - 20
+     - 0.35
+     - 0.50
+     - 0.65
+   * - Minimum width, last - first
+     - 40
+     - 0.70
+     - 1.00
+     - 1.30
+
+At the longer steps the same rules ask for more than M in ns, so they fail
+some boards that the budget covers. The budget's width of 32 steps and its
+M in ns give at 32.5 ps a covered insertion delay G of -0.317 to 3.837 ns
+for the controller alone on seed 1, and the rules of this step, applied to
+the same routed figures as the budget's check, pass only G from -0.057 to
+3.577 ns there (0.124 to 3.427 ns at 25 ps, 0.303 to 3.277 ns at 17.5 ps,
+against the budget's 0.233 to 3.277 ns). Every one of these ranges holds
+the assumed G of 1.0 to 2.5 ns with more than 0.69 ns to spare. The step
+therefore keeps the rules of the shortest step, because a board that it
+passes keeps M at every step that the budget covers, and one that it fails
+only at a longer step has a G far outside the assumed range. With the rules
+of 32 and 16 steps that the nominal step gave, the step passed boards at
+17.5 ps whose setting kept only 0.28 ns to an edge.
 
 The margins are measured to passing settings, and each real edge of the eye
 lies less than 4 steps beyond them, so the rules err on the side of failing
@@ -101,16 +124,16 @@ a board. The step passes only when all of the following hold.
      - The line reads ``retrain failed N time(s)`` or ``HRAM_CAPTURE gave no result`` in place of the run
    * - Not every setting passed (no-edge bit 24 clear)
      - ``all 32 settings passed, no edge of the eye found``
-   * - last - first >= 32
-     - ``passing run narrower than 32 steps``
-   * - setting - first >= 16
-     - ``margin to the first passing setting below 16 steps``
-   * - last - setting >= 16
-     - ``margin to the last passing setting below 16 steps``
+   * - last - first >= 40
+     - ``passing run narrower than 40 steps``
+   * - setting - first >= 20
+     - ``margin to the first passing setting below 20 steps``
+   * - last - setting >= 20
+     - ``margin to the last passing setting below 20 steps``
 
 With the centre rule of training, the margin to the first setting is the
-smaller one, and it is below 16 steps exactly when the run is narrower than
-32 steps, so a narrow run breaks that rule as well. A margin failure on a run of 32
+smaller one, and it is below 20 steps exactly when the run is narrower than
+40 steps, so a narrow run breaks that rule as well. A margin failure on a run of 40
 steps or more means that the chosen setting is not the centre that training
 should give.
 
@@ -134,15 +157,15 @@ Training lines
 ~~~~~~~~~~~~~~
 
 The line gives the run, its width against the minimum, the chosen setting,
-both margins in steps and in ns at the assumed step, and the training
-count. These lines come from the simulation (see the co-simulation chapter
+both margins in steps and in ns at the assumed step of 25 ps (not at the
+short step of the rules), and the training count. These lines come from the simulation (see the co-simulation chapter
 for its board and eye).
 
 .. code-block:: text
 
-   training  pass    retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 32), chosen 68, margins 24 and 28 steps (0.60 and 0.70 ns at the assumed 25 ps), trainings 2
-   training  pass    retrain passed after 1 attempt(s): passing run 76 to 124 (48 steps, minimum 32), chosen 100, margins 24 and at least 24 steps (0.60 and at least 0.60 ns at the assumed 25 ps), edge at 124 not seen, trainings 2
-   training  FAIL    retrain passed after 1 attempt(s): passing run 68 to 96 (28 steps, minimum 32), chosen 80, margins 12 and 16 steps (0.30 and 0.40 ns at the assumed 25 ps), trainings 2: passing run narrower than 32 steps; margin to the first passing setting below 16 steps
+   training  pass    retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 40), chosen 68, margins 24 and 28 steps (0.60 and 0.70 ns at the assumed 25 ps), trainings 2
+   training  pass    retrain passed after 1 attempt(s): passing run 76 to 124 (48 steps, minimum 40), chosen 100, margins 24 and at least 24 steps (0.60 and at least 0.60 ns at the assumed 25 ps), edge at 124 not seen, trainings 2
+   training  FAIL    retrain passed after 1 attempt(s): passing run 60 to 96 (36 steps, minimum 40), chosen 76, margins 16 and 20 steps (0.40 and 0.50 ns at the assumed 25 ps), trainings 2: passing run narrower than 40 steps; margin to the first passing setting below 20 steps
    training  FAIL    retrain failed 3 time(s), no setting passed, capture disabled
 
 The step's figures are the fields of ``HRAM_CAPTURE`` decoded
@@ -476,7 +499,7 @@ memory step and the splice check's own progress lines in the playback step.
 
    link      pass    SHELL_ID 0x53484c31, ID 0x41574731, CONFIG 0x00861184, SCRATCH 36/36 patterns
    clocks    pass    PLL A locked, PLL B locked, word phase passed after 5 attempt(s), dropped frames 0, clock losses 0, access time-outs 0
-   training  pass    retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 32), chosen 68, margins 24 and 28 steps (0.60 and 0.70 ns at the assumed 25 ps), trainings 2
+   training  pass    retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 40), chosen 68, margins 24 and 28 steps (0.60 and 0.70 ns at the assumed 25 ps), trainings 2
      channel 0: 12 waveform and 9 table address lines, 32 bit-pattern words, 3 table tests, 512 samples of patterns A and B, single-bit error counted 1, double-bit counted 1
    memory    pass    channels 0: address lines, data and check bits of the waveform memory and the sequence table, waveform words 0 to 63 in patterns A and B, INJECT single and double
    dac       pass    ramp, constant 0x2aaa, constant 0x1555 held 20 us each, DAC_CONTROL restored to 0x00000000, 4800 DAC words checked
@@ -490,7 +513,9 @@ memory step and the splice check's own progress lines in the playback step.
    self-test passed, 6 steps
 
 The session took 44 s of wall-clock time beside two other simulations and
-exited with 0. The
+exited with 0. It was run with the rules of 32 and 16 steps, and its
+training line is the one that the self-test's co-simulation test printed
+for the same eye with the rules of 40 and 20 steps. The
 playback step asks the splice check for one run per channel and one more,
 because each run can start only one channel's start window, and every
 boundary of the short playback lies inside that window. In the DAC step the
@@ -500,26 +525,28 @@ both DACs and that each constant holds (1,600 words of each pattern at
 20 us).
 
 To see the training step fail, you narrow the HyperRAM model's read data
-eye with ``--sim-arg``. The eye of 1.4 to 2.4 ns after each RWDS edge trains
-to 68 to 96, which is 28 steps wide. The self-test stops after the training
-step, because the playback needs the trace, and the program exits with 1.
-An eye closing at 2.5 ns trains to 64 to 96 and passes at exactly the
-minimum, and one closing at 1.5 ns passes no setting.
+eye with ``--sim-arg``. The eye of 1.4 to 2.6 ns after each RWDS edge trains
+to 60 to 96, which is 36 steps wide, so it fails the minimum width and the
+first margin although it is wider than the 32 steps of the nominal step.
+The self-test stops after the training step, because the playback needs the
+trace, and the program exits with 1. An eye closing at 2.7 ns trains to 56
+to 96 and passes at exactly the minimum, one closing at 2.4 ns trains to 68
+to 96, and one closing at 1.5 ns passes no setting.
 
 .. code-block:: sh
 
-   PYTHONPATH=host python3 -m holm_awg --sim --sim-arg=+hram_eye_close_ns=2.4 selftest --hold 20us
+   PYTHONPATH=host python3 -m holm_awg --sim --sim-arg=+hram_eye_close_ns=2.6 selftest --hold 20us
 
 .. code-block:: text
 
    link      pass    SHELL_ID 0x53484c31, ID 0x41574731, CONFIG 0x00861184, SCRATCH 36/36 patterns
    clocks    pass    PLL A locked, PLL B locked, word phase passed after 5 attempt(s), dropped frames 0, clock losses 0, access time-outs 0
-   training  FAIL    retrain passed after 1 attempt(s): passing run 68 to 96 (28 steps, minimum 32), chosen 80, margins 12 and 16 steps (0.30 and 0.40 ns at the assumed 25 ps), trainings 2: passing run narrower than 32 steps; margin to the first passing setting below 16 steps
+   training  FAIL    retrain passed after 1 attempt(s): passing run 60 to 96 (36 steps, minimum 40), chosen 76, margins 16 and 20 steps (0.40 and 0.50 ns at the assumed 25 ps), trainings 2: passing run narrower than 40 steps; margin to the first passing setting below 20 steps
    self-test FAILED at step training, not run: memory, dac, playback
    error: self-test failed at step training
 
 From Python the same run is
-``run_selftest(HostPort(SimulationTransport(arguments=["+hram_eye_close_ns=2.4"])))``.
+``run_selftest(HostPort(SimulationTransport(arguments=["+hram_eye_close_ns=2.6"])))``.
 
 Figures to record
 -----------------
@@ -591,10 +618,10 @@ When a step fails
      - No setting passed (first and last 127)
      - The HyperRAM itself: its 1.8 V supply, CS#, CK, RESET#, RWDS and the DQ lines, or a memory that does not answer (read time-outs)
    * - ``training``
-     - A run narrower than 32 steps, or a run that failed its verify reads
+     - A run narrower than 40 steps, or a run that failed its verify reads
      - Skew between the DQ lines and RWDS, a DQ line with a poor joint, noise on the 1.8 V supply
    * - ``training``
-     - A margin below 16 steps on a run of 32 steps or more
+     - A margin below 20 steps on a run of 40 steps or more
      - The centre rule of the training logic, so the bitstream
    * - ``training``
      - No edge found
@@ -622,9 +649,10 @@ The self-test has been run against the simulation only. The DAC step there
 checks the words of the DAC board model, which a board cannot do. On a
 board only the DAC board's own checker judges the patterns.
 
-The minimum width and margins hold at the assumed step of 25 ps. The
-self-test cannot measure the step, and if it is 30% short, as the budget
-allows, 16 steps are only 0.28 ns, less than M.
+The self-test cannot measure the delay step. Its minimum width and margins
+keep M at the shortest step that the budget covers, and at longer steps they
+fail boards whose insertion delay lies near the ends of the budget's covered
+range (see Minimum width).
 
 The bit pattern drives every codeword bit to 0 and to 1 only in words 0 to
 15 and 2048 to 2063 and in entry 0, which reaches every bit line of the

@@ -96,6 +96,11 @@ module hyperram_model #(
   longint unsigned memory_reads = 0;
   logic [7:0] stuck_mask = 8'hFF;
 
+  // Eye drift, linear in time from time zero or from the last move, applied at each memory read
+  real eye_drift_ns_per_ms = 0.0;
+  realtime eye_drift_origin = 0.0;
+  bit eye_drift_reported = 1'b0;
+
   // Withheld read: one chosen memory read drives no RWDS data edges from a word on, as a lost strobe
   // would, so that the controller's read time-out fires
   longint unsigned withhold_target = 0;
@@ -234,10 +239,12 @@ module hyperram_model #(
                                eye_close_ns + shift + alternate * eye_alternate_ns));
   endfunction
 
-  // Move the eye from the next memory read on, so that no burst sees two positions
+  // Move the eye from the next memory read on, so that no burst sees two positions. A drift goes on
+  // from the new position.
   task automatic move_eye(input real shift);
     check_eye_shift(shift);
     eye_shift_next_ns = shift;
+    eye_drift_origin = $realtime;
     $display("HYPERRAM: read data eye moves to %0.3f ns from the next memory read, after %0d reads (%s at %0.3f ns)",
              shift, memory_reads, instance_name, $realtime);
   endtask
@@ -286,6 +293,8 @@ module hyperram_model #(
     eye_offset_ns = eye_shift_ns;
     if ($value$plusargs("hram_eye_alternate_ns=%f", value))
       eye_alternate_ns = value;
+    if ($value$plusargs("hram_eye_drift_ns_per_ms=%f", value))
+      eye_drift_ns_per_ms = value;
     if ($value$plusargs("hram_capture_hold_ns=%f", value))
       capture_hold_ns = value;
 
@@ -340,6 +349,9 @@ module hyperram_model #(
                eye_shift_ns, eye_alternate_ns, instance_name);
     else
       $display("HYPERRAM: read data eye off (%s)", instance_name);
+    if (eye_drift_ns_per_ms != 0.0)
+      $display("HYPERRAM: read data eye drifts %0.6f ns per ms from %0.3f ns at time zero (%s)",
+               eye_drift_ns_per_ms, eye_shift_ns, instance_name);
   end
 
   // Array access
@@ -734,6 +746,7 @@ module hyperram_model #(
   task automatic decode_command();
     logic [31:0] address;
     real offset;
+    int unsigned errors;
     is_read = command[47];
     is_register = command[46];
     address = {command[44:16], command[2:0]};
@@ -763,6 +776,19 @@ module hyperram_model #(
     if (is_read && !is_register) begin
       memory_reads++;
       eye_shift_ns = eye_shift_next_ns;
+
+      // Drift the eye to this read's time in whole ps, because the eye's wake times resolve no finer
+      // than the time precision and would otherwise miss its edges. Report the first read that the drift
+      // takes outside 0 to 5 ns.
+      if (eye_drift_ns_per_ms != 0.0) begin
+        eye_shift_ns = eye_shift_next_ns + eye_drift_ns_per_ms * ($realtime - eye_drift_origin) / 1.0e6;
+        eye_shift_ns = $floor(eye_shift_ns * 1000.0 + 0.5) / 1000.0;
+        if (!eye_drift_reported) begin
+          errors = error_count;
+          check_eye_shift(eye_shift_ns);
+          eye_drift_reported = error_count != errors;
+        end
+      end
       offset = eye_shift_ns + (memory_reads % 2 == 0 ? eye_alternate_ns : 0.0);
       if (offset != eye_offset_ns) begin
         eye_offset_ns = offset;

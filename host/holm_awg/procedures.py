@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 from . import registers as reg
 from .port import AccessError, LinkError
 from .status import decode, host_counters
-from .trace import TraceError, TrainingFailed
+from .trace import TraceError, TrainingFailed, training_ended
 
 RETRAIN_ATTEMPTS = 3
 TRAINING_POLL = 5e-6
@@ -69,11 +69,11 @@ def read_capture(reader):
 
 
 def wait_training_end(reader, limit=TRAINING_LIMIT, poll=TRAINING_POLL):
-    """Poll HRAM_CAPTURE until done or failed is set, or return None after limit seconds"""
+    """Poll HRAM_CAPTURE until done or failed is set with no retrain held, or return None after limit seconds"""
     waited = 0.0
     while True:
         capture = read_capture(reader)
-        if capture is not None and (capture["done"] or capture["failed"]):
+        if capture is not None and training_ended(capture):
             return capture
         if waited >= limit:
             return None
@@ -88,8 +88,7 @@ def retrain(reader, attempts=RETRAIN_ATTEMPTS, drains=4):
     1 ms, capture is disabled, and the ring must not be read again until a
     retrain passes or a clk_hram reset has trained the capture. drains
     bounds the times the ring is read to free the 16 slots that a retrain
-    needs. Every HRAM_RETRAIN write keeps the reader's spacing after the
-    training before it.
+    needs.
     """
     return retrain_capture(reader, attempts, drains, restart=True)
 
@@ -183,7 +182,6 @@ def send_retrain(reader, count, drains, restart, result):
     command = reg.HRAM_RETRAIN_START_MASK | count << reg.HRAM_RETRAIN_TRAININGS_SHIFT
     losses = refusals = 0
     while True:
-        reader.space_retrain()
         try:
             if port.write_word(reg.HRAM_RETRAIN, command, check=False, attempts=1):
                 return drains
@@ -235,8 +233,7 @@ def retrain_made(reader, count):
             return status, False
         capture = read_capture(reader)
         if capture is not None:
-            running = not (capture["done"] or capture["failed"])
-            return status, running or capture["trainings"] != count
+            return status, not training_ended(capture) or capture["trainings"] != count
         reader.wait(TRAINING_POLL)
     raise TraceError(f"HRAM_CAPTURE got the error response {REFUSALS} times with ring_reset clear")
 

@@ -18,13 +18,14 @@ SCRATCH_PATTERNS = [0x00000000, 0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A] + [1 << bit 
 LINK_READS = 32
 STARTUP_ATTEMPTS = range(1, 8)
 
-# Training sweep and the minimum run of the HyperRAM timing budget. The allowance M of 0.35 ns is 14
-# steps at the assumed 25 ps, 16 steps on the sweep's grid, which the centre rule keeps from 32 steps on.
+# Training sweep and the minimum run, derived in the self-test chapter at the shortest delay step of the
+# HyperRAM timing budget. The allowance M of 0.35 ns is 20 steps of 17.5 ps, which the centre rule keeps
+# from a run of 40 steps on. Margins are still printed in ns at the assumed step.
 SWEEP_LAST = 124
 SWEEP_STRIDE = 4
 ASSUMED_STEP = 25e-12
-MINIMUM_MARGIN = 16
-MINIMUM_RUN = 32
+MINIMUM_MARGIN = 20
+MINIMUM_RUN = 40
 NO_EDGE = f"all {SWEEP_LAST // SWEEP_STRIDE + 1} settings passed, no edge of the eye found"
 
 # Idle sample that no memory pattern holds, so that the first played sample can be found

@@ -50,11 +50,13 @@ class SimulationTransport(Transport):
     """Byte stream through the bridge model of a Verilator simulation of awg_top
 
     The simulator advances only inside a call of this object, so a run is
-    repeatable. Times are simulated seconds.
+    repeatable. Times are simulated seconds. eye_drift moves the HyperRAM
+    model's read data eye linearly with simulated time, in ns per ms, from
+    its start position (+hram_eye_shift_ns, 0 by default) at time zero.
     """
 
     def __init__(self, directory=None, binary=None, usb_period=USB_PERIOD, power_up=POWER_UP, host_rate=None,
-                 stalls=0, arguments=(), wall_limit=WALL_LIMIT):
+                 stalls=0, arguments=(), wall_limit=WALL_LIMIT, eye_drift=None):
         self.binary = pathlib.Path(binary or os.environ.get("COSIM_BINARY", DEFAULT_BINARY))
         if not self.binary.exists():
             raise SimulationError(f"no simulation binary at {self.binary}, build it with tb/cosim/build.py")
@@ -88,6 +90,10 @@ class SimulationTransport(Transport):
         # Limit the bridge's upload to the host to host_rate bytes per second, one byte per clock without it
         if host_rate:
             command.append(f"+usb_host_mbps={round(host_rate / 1e6)}")
+
+        # Drift the read data eye by eye_drift ns per ms of simulated time, later for a positive rate
+        if eye_drift:
+            command.append(f"+hram_eye_drift_ns_per_ms={eye_drift:.9f}")
 
         # Hold RXF# and TXE# high in this percentage of bridge cycles, from a fixed seed
         if stalls:
@@ -232,6 +238,7 @@ class SimulationTransport(Transport):
         The shift is absolute, later for a positive value, and replaces the
         start position of +hram_eye_shift_ns. The model takes it in steps of
         1 ps and reports a window that leaves 0 to 5 ns as a model error.
+        With eye_drift given, the eye drifts on from the new position.
         """
         self._command("move_eye", round(shift_ns * 1000))
 

@@ -15,8 +15,9 @@ RESYNC_LIMIT = 16
 QUIET = 20e-6
 
 # Records checked by one retrain, and the margin in DQ delay steps, both derived in the user guide
+# (the margin at the shortest delay step of the HyperRAM timing budget)
 EYE_BATCH = 1 << 18
-EYE_MARGIN = 8
+EYE_MARGIN = 12
 
 # Records acknowledged without a check to free the slots that a refused retrain needs
 RETRAIN_ROOM = 16
@@ -26,13 +27,13 @@ RETRAIN_ROOM = 16
 RING_RECORDS = 1 << 21
 ROOM_SLACK = 48
 
-# Time and records received after the poll that showed a training ended, either of which lets the next retrain
-# start without a drop at the worst record rate
-RETRAIN_SPACING = 80e-6
-RETRAIN_SPACING_RECORDS = 1088
-
 # Checks in a row that may send their batch back before the eye is taken to wander
 REREAD_LIMIT = 8
+
+
+def training_ended(capture):
+    """True when the HRAM_CAPTURE fields show done or failed, a held retrain (bit 25) counting as running"""
+    return bool(capture["done"] or capture["failed"]) and not capture["held"]
 
 
 class TraceError(Exception):
@@ -66,8 +67,6 @@ class TraceReader:
         self.margin = margin
         self.setting = None
         self.retrain_due = True
-        self.training_end = None
-        self.received = 0
         self.retrains = []
         self.retraining = False
         self.decoder = EventDecoder(origin)
@@ -108,36 +107,11 @@ class TraceReader:
         raise TraceError(f"TRACE_STATUS got the error response {RESYNC_LIMIT} times")
 
     def read_capture(self):
-        """HRAM_CAPTURE, or None on the error response
-
-        The first read that shows a training ended, told from the one before
-        by its count, dates that end for the spacing of the next retrain.
-        """
+        """HRAM_CAPTURE, or None on the error response"""
         try:
-            value = self.port.read_word(reg.HRAM_CAPTURE)
+            return self.port.read_word(reg.HRAM_CAPTURE)
         except AccessError:
             return None
-        capture = decode("HRAM_CAPTURE", value)
-        ended = capture["done"] or capture["failed"]
-        if ended and (self.training_end is None or self.training_end[2] != capture["trainings"]):
-            self.training_end = (self.now(), self.received, capture["trainings"])
-        return value
-
-    def space_retrain(self):
-        """Wait before an HRAM_RETRAIN write until the backlog of the training before it has been written
-
-        The wait runs from the poll that showed that training ended, unless
-        enough records have been received since, because the last of them
-        was then read from the ring after the backlog.
-        """
-        rest = RETRAIN_SPACING
-        if self.training_end is not None:
-            seen, received, _ = self.training_end
-            if self.received - received >= RETRAIN_SPACING_RECORDS:
-                return
-            rest = seen + RETRAIN_SPACING - self.now()
-        if rest > 0:
-            self.wait(rest)
 
     def short_of_room(self, status):
         """True when the ring leaves a refused retrain too few free slots, judged by TRACE_WRITE_POINTER"""
@@ -150,9 +124,9 @@ class TraceReader:
         while True:
             value = self.read_capture() or 0
             capture = decode("HRAM_CAPTURE", value)
-            if capture["failed"]:
+            if training_ended(capture) and capture["failed"]:
                 raise TrainingFailed(value)
-            if capture["done"]:
+            if training_ended(capture):
                 return capture
             if waited >= limit:
                 raise TraceError(f"HyperRAM read capture training not ended after {limit * 1e6:.0f} us")
@@ -205,7 +179,6 @@ class TraceReader:
             self.resynchronize()
             return None
         self.pending += records
-        self.received += len(records)
         return len(records)
 
     def resynchronize(self):
@@ -223,7 +196,6 @@ class TraceReader:
                 self.lose()
                 self.decoder.ring_reset()
                 self.position = None
-                self.training_end = None
                 self.setting = self.wait_training()["setting"]
                 self.training_failed = False
                 self.port.write_word(reg.TRACE_STATUS_CLEAR, reg.TRACE_STATUS_CLEAR_RING_RESET_MASK, check=False)

@@ -15,15 +15,20 @@ SLOTS = 1 << 21
 # Training that passed with settings 44 to 96, centre 68, as the simulated board gives
 PASSING = 0x40602C44
 
+# HRAM_CAPTURE bit 25, a retrain held by the ring
+HELD = 1 << 25
+
 
 class FakeRing(FakeBridge):
     """Ring pointers, ring_reset, the read time-out and training as the trace ring rules give them
 
     While outside is set, the eye has moved past the setting in use and
     every uploaded record comes back inverted, as the simulation's memory
-    model returns it. An accepted retrain clears it. A training ends at the
-    poll that first shows it ended, and every HRAM_RETRAIN write notes the
-    time and the records uploaded since then in spacings.
+    model returns it. An accepted retrain clears it. An accepted retrain is
+    held for hold_polls polls of HRAM_CAPTURE, which read held with done
+    and failed clear, and its training then ends at the poll that first
+    shows it ended. Every HRAM_RETRAIN write notes the time and the records
+    uploaded since the end of the training before in spacings.
     """
 
     def __init__(self, records=(), trained_after=2):
@@ -35,6 +40,9 @@ class FakeRing(FakeBridge):
         self.ring_reset = True
         self.read_timeout = False
         self.training_polls = trained_after
+        self.hold_polls = 0
+        self.holding = 0
+        self.held_polls = 0
         self.training_result = PASSING
         self.trainings = 0
         self.retrains = []
@@ -61,6 +69,10 @@ class FakeRing(FakeBridge):
         return self.time
 
     def capture(self):
+        if self.holding > 0:
+            self.holding -= 1
+            self.held_polls += 1
+            return HELD | self.trainings << 26
         if self.training_polls > 0:
             self.training_polls -= 1
             if self.training_polls:
@@ -68,6 +80,11 @@ class FakeRing(FakeBridge):
             self.trainings = (self.trainings + 1) % 16
             self.ended = (self.time, self.uploaded)
         return self.training_result | self.trainings << 26
+
+    def start_training(self):
+        """Hold an accepted retrain for hold_polls polls, then run its training for two"""
+        self.training_polls = 2
+        self.holding = self.hold_polls
 
     def note_retrain(self):
         """Note the time and the records uploaded since the last training ended, at an HRAM_RETRAIN write"""
@@ -121,7 +138,7 @@ class FakeRing(FakeBridge):
             counted = (value >> 26 & 15) == self.trainings
             if value & 1 and counted and self.training_polls <= 0 and not self.ignore_retrain:
                 self.training_result = self.retrain_results.pop(0) if self.retrain_results else PASSING
-                self.training_polls = 2
+                self.start_training()
                 self.outside = False
             return False
         return super().write(address, value)

@@ -9,11 +9,15 @@ from fake_ring import HRAM_RETRAIN, TRACE_READ_POINTER, TRACE_REWIND, FakeRing
 from holm_awg import cli, trace
 from holm_awg import registers as reg
 from holm_awg.port import HostPort
+from holm_awg.status import decode
 from holm_awg.procedures import retrain
 from holm_awg.trace import EYE_MARGIN, TraceReader, TrainingFailed
 
 BATCH = 64
 WRITE = 1
+
+# Settings 44 to 96 at 68, HRAM_CAPTURE bits 22:0
+PASSING_FIELDS = 96 << 16 | 44 << 8 | 68
 
 
 def centre(first, last):
@@ -85,7 +89,7 @@ class EyeRing(FakeRing):
             else:
                 self.setting = centre(*self.eye)
                 self.training_result = passed(*self.eye, self.setting)
-            self.training_polls = 2
+            self.start_training()
         return False
 
     def answer(self, opcode, tag, length, count, address, payload):
@@ -139,12 +143,6 @@ def drained(ring, **options):
     return reader
 
 
-def spaced(ring):
-    """True when every HRAM_RETRAIN write came 80 us or 1,088 records after the poll that showed a training ended"""
-    return all(spacing is not None and (spacing[0] >= 80e-6 - 1e-12 or spacing[1] >= 1088)
-               for spacing in ring.spacings)
-
-
 # Keep or read again
 
 def test_batches_inside_the_margin_are_kept_after_a_check():
@@ -190,6 +188,12 @@ def test_without_the_check_records_read_outside_the_eye_are_kept():
     assert order(ring) == ["retrain", "pointer"]
 
 
+def test_margin_keeps_the_share_that_is_not_drift_at_the_shortest_step():
+    """0.15 ns of M at the budget's shortest DQ delay step of 17.5 ps, on the sweep's grid of 4 steps"""
+    assert EYE_MARGIN % 4 == 0
+    assert EYE_MARGIN * 17.5 >= 150 > (EYE_MARGIN - 4) * 17.5
+
+
 @pytest.mark.parametrize("first, last, kept", [
     (68 - EYE_MARGIN, 112, True),
     (68 - EYE_MARGIN + 1, 112, False),
@@ -215,7 +219,7 @@ def test_records_after_a_check_take_its_setting():
 
     # The first check keeps 68 and moves to 80, and the second check holds 80 but not 68
     ring.move_at(BATCH - 1, 56, 108)
-    ring.move_at(2 * BATCH - 1, 72, 124)
+    ring.move_at(2 * BATCH - 1, 64, 124)
     reader = drained(ring)
     assert reader.records == records
     assert (reader.checks, reader.rereads) == (3, 0)
@@ -362,30 +366,48 @@ def test_drain_prints_the_records_lost_at_a_ring_reset(monkeypatch, tmp_path):
             "records lost at ring resets 255") in out.getvalue().splitlines()
 
 
-# Spacing of retrains
+# Retrains in a row
 
-def test_every_retrain_keeps_its_spacing_after_the_training_before():
-    records = ring_records(3 * BATCH)
-    ring = EyeRing(records)
+def test_a_second_retrain_is_sent_without_waiting():
+    ring = EyeRing(ring_records(BATCH // 2))
+    reader = drained(ring)
 
-    # Retrain before the first read, a check, the check at the end of a drain 5 records later, and a retrain
-    reader = reader_for(ring)
-    reader.drain(limit=BATCH + 5)
-    retrain(reader)
-
-    # Check after the first training of a ring reset, which the resynchronization waits for
-    ring.ring_reset_now(records[:BATCH // 2])
-    reader.drain()
-    assert reader.ring_resets == 2 and reader.records[-(BATCH // 2):] == records[:BATCH // 2]
-    assert len(ring.spacings) == 5
-    assert spaced(ring), ring.spacings
+    # Each HRAM_RETRAIN write follows the poll that showed the training before ended, with no time between
+    before = ring.time
+    assert retrain(reader).passed and retrain(reader).passed
+    assert ring.spacings[-2:] == [(0.0, 0), (0.0, 0)]
+    assert ring.accepted == 4 and reader.records == ring_records(BATCH // 2)
+    assert ring.time - before == pytest.approx(2 * 5e-6)
 
 
-@pytest.mark.parametrize("batch, waits", [(1087, True), (1088, False)])
-def test_a_check_waits_unless_1088_records_came_after_the_training_before(batch, waits):
+@pytest.mark.parametrize("batch", [64, 1087])
+def test_a_check_follows_its_batch_without_waiting(batch):
     ring = EyeRing(ring_records(3 * batch))
     reader = reader_for(ring, batch=batch)
     reader.drain()
-    assert spaced(ring), ring.spacings
     assert [records for _, records in ring.spacings] == [0, batch, batch, batch]
-    assert all((seconds > 0) == waits for seconds, _ in ring.spacings[1:])
+    assert [seconds for seconds, _ in ring.spacings[1:]] == [0.0] * 3
+    assert (reader.checks, reader.rereads) == (3, 0)
+
+
+def test_a_held_retrain_is_polled_as_a_running_training():
+    ring = EyeRing(ring_records(3 * BATCH))
+    ring.hold_polls = 5
+    reader = drained(ring)
+    assert reader.records == ring_records(3 * BATCH)
+    assert (reader.checks, reader.rereads) == (3, 0)
+
+    # Every accepted retrain was held for its five polls, and the count rose by one each time
+    assert ring.held_polls == 5 * ring.accepted
+    assert [result.capture["trainings"] for result in reader.retrains] == [2, 3, 4, 5]
+    assert all(result.attempts == 1 for result in reader.retrains)
+
+
+def test_held_counts_as_running_even_beside_done():
+    def ended(value):
+        return trace.training_ended(decode("HRAM_CAPTURE", value))
+
+    held = reg.HRAM_CAPTURE_HELD_MASK
+    assert not ended(held | reg.HRAM_CAPTURE_DONE_MASK | PASSING_FIELDS)
+    assert not ended(held | reg.HRAM_CAPTURE_FAILED_MASK)
+    assert ended(reg.HRAM_CAPTURE_DONE_MASK | PASSING_FIELDS) and ended(reg.HRAM_CAPTURE_FAILED_MASK)

@@ -138,7 +138,7 @@ def test_check_retrain_leaves_a_stopped_capture_stopped():
     assert ring.registers[reg.TRACE_CONTROL] == 0
 
 
-def test_every_retrain_of_a_drain_keeps_its_spacing():
+def test_retrains_of_a_drain_wait_for_nothing():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
     reader = TraceReader(HostPort(ring))
     reader.drain()
@@ -147,9 +147,10 @@ def test_every_retrain_of_a_drain_keeps_its_spacing():
     ring.add([0x00000006] * 4)
     reader.drain()
 
-    # Retrain and check of each drain, none less than 80 us after the poll that showed the training before ended
-    assert len(ring.spacings) == 4
-    assert all(seconds > 80e-6 - 1e-12 for seconds, _ in ring.spacings), ring.spacings
+    # Retrain and check of each drain, after the training before with only the drain's quiet wait or the
+    # reconnection's flush between
+    assert [seconds for seconds, _ in ring.spacings] == pytest.approx([0.0, 20e-6, 1e-3, 20e-6])
+    assert reader.records == ring.ring
 
 
 def test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset():
@@ -177,7 +178,7 @@ def test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again():
     assert result.passed and result.capture["trainings"] == 2
 
 
-def test_retrain_after_a_ring_reset_keeps_its_spacing():
+def test_retrain_after_a_ring_reset_is_sent_at_once():
     ring = FakeRing([0x80000000, 0x00000005] * 4)
     reader = trained(ring)
     reader.wait(1e-3)
@@ -186,4 +187,14 @@ def test_retrain_after_a_ring_reset_keeps_its_spacing():
     ring.ring_reset_now()
     result = retrain(reader)
     assert result.passed and ring.retrains == [1 | 1 << 26]
-    assert ring.spacings[0][0] > 80e-6 - 1e-12, ring.spacings
+    assert ring.spacings == [(0.0, 0)]
+
+
+def test_retrain_with_a_lost_answer_during_the_hold_is_not_sent_again():
+    ring = LosingRing()
+    ring.hold_polls = 3
+    reader = trained(ring)
+    result = retrain(reader)
+    assert ring.retrains == [1 | 1 << 26]
+    assert ring.held_polls == 3
+    assert result.passed and result.capture["trainings"] == 2

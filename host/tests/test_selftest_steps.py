@@ -18,14 +18,14 @@ from paths import ROOT
 sys.path.insert(0, str(ROOT / "model"))
 from awg import secded  # noqa: E402
 
-MINIMUM_RUN = 32
-MINIMUM_MARGIN = 16
+MINIMUM_RUN = 40
+MINIMUM_MARGIN = 20
 PROBE_LIMIT = 16
 ALL_STUCK = {(bit, value) for bit in range(72) for value in (0, 1)}
 
-WIDTH_RULE = "passing run narrower than 32 steps"
-FIRST_RULE = "margin to the first passing setting below 16 steps"
-LAST_RULE = "margin to the last passing setting below 16 steps"
+WIDTH_RULE = "passing run narrower than 40 steps"
+FIRST_RULE = "margin to the first passing setting below 20 steps"
+LAST_RULE = "margin to the last passing setting below 20 steps"
 NO_EDGE = "all 32 settings passed, no edge of the eye found"
 
 # Bit pattern of the waveform check: data and check bits of words 0 to 15
@@ -62,14 +62,14 @@ TABLE_TESTS = [
 
 @pytest.mark.parametrize("first, last, setting, broken", [
     (44, 96, 68, []),
-    (64, 96, 80, []),
-    (68, 96, 80, [WIDTH_RULE, FIRST_RULE]),
-    (72, 96, 84, [WIDTH_RULE, FIRST_RULE, LAST_RULE]),
-    (44, 96, 52, [FIRST_RULE]),
-    (44, 96, 84, [LAST_RULE]),
+    (56, 96, 76, []),
+    (60, 96, 76, [WIDTH_RULE, FIRST_RULE]),
+    (64, 96, 80, [WIDTH_RULE, FIRST_RULE, LAST_RULE]),
+    (44, 96, 60, [FIRST_RULE]),
+    (44, 96, 80, [LAST_RULE]),
     (0, 72, 36, []),
     (48, 124, 84, []),
-    (0, 28, 12, [WIDTH_RULE, FIRST_RULE]),
+    (0, 36, 16, [WIDTH_RULE, FIRST_RULE]),
     (0, 124, 60, [NO_EDGE]),
 ])
 def test_run_judged_by_width_and_margins(first, last, setting, broken):
@@ -120,7 +120,7 @@ def training_step(capture):
 def test_training_step_passes_the_usual_eye():
     step = training_step(capture_value(44, 96, 68))
     assert step.passed is True
-    assert step.text.startswith("retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 32), "
+    assert step.text.startswith("retrain passed after 1 attempt(s): passing run 44 to 96 (52 steps, minimum 40), "
                                 "chosen 68, margins 24 and 28 steps (0.60 and 0.70 ns at the assumed 25 ps), "
                                 "trainings ")
     assert ":" not in step.text.split("trainings ")[1]
@@ -131,20 +131,20 @@ def test_training_step_passes_the_usual_eye():
 def test_training_step_gives_an_unseen_edge_as_a_lower_bound():
     step = training_step(capture_value(76, 124, 100))
     assert step.passed is True
-    assert step.text.startswith("retrain passed after 1 attempt(s): passing run 76 to 124 (48 steps, minimum 32), "
+    assert step.text.startswith("retrain passed after 1 attempt(s): passing run 76 to 124 (48 steps, minimum 40), "
                                 "chosen 100, margins 24 and at least 24 steps (0.60 and at least 0.60 ns at the "
                                 "assumed 25 ps), edge at 124 not seen, trainings ")
     assert step.figures["first_edge_seen"] is True and step.figures["last_edge_seen"] is False
 
 
 def test_training_step_fails_a_narrow_run():
-    step = training_step(capture_value(68, 96, 80))
+    step = training_step(capture_value(60, 96, 76))
     assert step.passed is False
-    assert step.line().startswith("training  FAIL    retrain passed after 1 attempt(s): passing run 68 to 96 "
-                                  "(28 steps, minimum 32), chosen 80, margins 12 and 16 steps (0.30 and 0.40 ns "
+    assert step.line().startswith("training  FAIL    retrain passed after 1 attempt(s): passing run 60 to 96 "
+                                  "(36 steps, minimum 40), chosen 76, margins 16 and 20 steps (0.40 and 0.50 ns "
                                   "at the assumed 25 ps), trainings ")
     assert step.text.split(": ", 2)[2].split("; ") == [WIDTH_RULE, FIRST_RULE]
-    assert (step.figures["width"], step.figures["margin_first"], step.figures["margin_last"]) == (28, 12, 16)
+    assert (step.figures["width"], step.figures["margin_first"], step.figures["margin_last"]) == (36, 16, 20)
 
 
 def test_training_step_fails_without_an_edge():

@@ -25,16 +25,19 @@ HOLD = 20e-6
 CHANNELS = (0,)
 WORDS = 64
 
-# Training rules of the self-test chapter, in DQ delay steps
+# Training rules of the self-test chapter, in DQ delay steps, and the width that the rules at the nominal
+# step asked for
 SWEEP_LAST = 124
-MINIMUM_RUN = 32
-MINIMUM_MARGIN = 16
+MINIMUM_RUN = 40
+MINIMUM_MARGIN = 20
+NOMINAL_RUN = 32
 STEP_NS = 0.025
 PROBE_LIMIT = 16
 
-# Read data eye of the simulated board closed early at 2.4 ns, a caller's plusarg in place of the board's
-# 3.0 ns, so that the passing run is narrower than the minimum with both edges inside the sweep
-EYE_NARROW = "+hram_eye_close_ns=2.4"
+# Read data eye of the simulated board closed early at 2.6 ns, a caller's plusarg in place of the board's
+# 3.0 ns, so that the passing run (60 to 96) is narrower than the minimum but not than the nominal step's
+# width, with both edges inside the sweep
+EYE_NARROW = "+hram_eye_close_ns=2.6"
 
 # Read data eye opening after the latest sampling point of the delay range, which is about 3.8 ns at setting 0
 EYE_OUTSIDE = ("+hram_eye_open_ns=3.9", "+hram_eye_close_ns=4.5")
@@ -245,7 +248,7 @@ def test_selftest_fails_at_training_with_a_narrow_eye(harness):
     assert training.figures["done"] and not training.figures["failed"] and training.figures["attempts"] == 1
     assert training.text.startswith("retrain passed after 1 attempt(s): ")
     broken = check_trained_run(training, capture)
-    assert capture["last_setting"] - capture["first_setting"] < MINIMUM_RUN
+    assert NOMINAL_RUN <= capture["last_setting"] - capture["first_setting"] < MINIMUM_RUN
     assert broken[0] == f"passing run narrower than {MINIMUM_RUN} steps"
     assert training.line().split()[:2] == ["training", "FAIL"]
 
