@@ -52,8 +52,11 @@ undefined-behaviour sanitizers, through ``host/c/Makefile`` itself. A relative
    make clib
    make -C host/c C_BUILD=/tmp/awg_c            # into another folder
    make -C host/c C_BUILD=/tmp/awg_c SANITIZE=1 # into /tmp/awg_c/sanitize
+   make -C host/c C_BUILD=/tmp/awg_c test       # unit tests, into /tmp/awg_c/tests
 
-Every file is compiled with ``cc -std=c11 -O2 -Wall -Wextra -Werror``.
+Every file is compiled with ``cc -std=c11 -O2 -Wall -Wextra -Werror``. The
+``test`` target builds the unit tests of ``host/c/tests`` with the address
+and undefined-behaviour sanitizers and runs them against the fake board.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +123,23 @@ resend, and ``awg_commit`` then clears the ``REFUSED`` bit that the second
 COMMIT sets while the first one runs. Firmware on a bus that never repeats a
 write just returns ``AWG_OK``.
 
+A repeated RUN can change what a channel does, so ``awg_run`` and
+``awg_sync_run`` return ``AWG_REPEATED`` to you instead of hiding it. A
+second RUN that reaches an armed or playing channel is refused and sets
+``REFUSED``, but one that reaches a channel that has already played and
+ended arms it again and clears its ``BOUNDARY_COUNT``. Read ``STATUS``
+after ``AWG_REPEATED``. With ``REFUSED`` set, the first copy armed the
+channel and the second was refused, so clear ``REFUSED``. With it clear,
+either only one copy was made or the channel had already played and ended
+when the second one armed it again, which the trace shows as a start and an
+end record before the arm. On the prototype you can also send ``SYNC_RUN``
+once with ``awg_port_write_once``, as the splice check of the Python library
+does, and take ``AWG_ERROR_LINK`` as a RUN that may or may not have been
+made. ``awg_stop`` and ``awg_sync_stop`` give ``AWG_OK``
+after a resend, because a second STOP finds the channel idle. Note that
+``awg_software_trigger`` also gives ``AWG_OK`` after a resend, although a
+resent ``SYNC_TRIGGER`` is one more software trigger.
+
 The subsystem layer has no clock. It bounds its polls by counts instead,
 2,000 ``STATUS`` reads for COMMIT (which ends within 2,521 core cycles) and
 20,000 ``WINDOW_STATUS`` reads for a window, and ``awg_set_poll_limits``
@@ -168,9 +188,9 @@ functions of the back ends write their error into the buffer you give them.
    * - ``awg_commit``, ``awg_commit_result_decode``, ``awg_commit_reason_text``
      - COMMIT and its result, ``AWG_ERROR_COMMIT_FAILED`` with the entry and reason when it fails
    * - ``awg_run``, ``awg_stop``
-     - ``COMMAND`` of one channel
+     - ``COMMAND`` of one channel, ``AWG_REPEATED`` from ``awg_run`` when RUN went out twice
    * - ``awg_sync_run``, ``awg_sync_stop``, ``awg_software_trigger``
-     - ``SYNC_RUN``, ``SYNC_STOP`` and ``SYNC_TRIGGER`` with a channel mask per condition
+     - ``SYNC_RUN``, ``SYNC_STOP`` and ``SYNC_TRIGGER`` with a channel mask per condition, ``AWG_REPEATED`` from ``awg_sync_run`` when it went out twice
    * - ``awg_channel_enable``
      - ``CHANNEL_ENABLE``, giving the channels that then run
    * - ``awg_trigger_set``, ``awg_pin_configure``
@@ -223,8 +243,8 @@ functions of the back ends write their error into the buffer you give them.
      - Validated records, their events, the event list file and the reader's counts
    * - ``awg_record_decode``, ``awg_decoder_feed``, ``awg_event_line``, ``awg_events_write``
      - Trace records, their dating and the event list
-   * - ``awg_trace_status_decode``, ``awg_capture_decode``, ``awg_window_write_file``
-     - ``TRACE_STATUS`` and ``HRAM_CAPTURE`` fields, and the window file
+   * - ``awg_trace_status_decode``, ``awg_capture_decode``, ``awg_training_ended``, ``awg_window_write_file``
+     - ``TRACE_STATUS`` and ``HRAM_CAPTURE`` fields, whether a training has ended (done or failed with no retrain held), and the window file
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -237,7 +257,7 @@ functions of the back ends write their error into the buffer you give them.
      - Success
    * - ``AWG_REPEATED``
      - 1
-     - A register write made, possibly twice (register access interface only)
+     - A register write made, possibly twice (register access interface, ``awg_run`` and ``awg_sync_run``)
    * - ``AWG_ERROR_ARGUMENT``
      - -1
      - An argument outside its range or field
@@ -313,6 +333,9 @@ again, because the records of a lost response have left the upload FIFO, so
 ``AWG_ERROR_LINK`` sends the reader through step 1 of the ring procedure. The
 retrain procedure sends ``HRAM_RETRAIN`` with ``awg_port_write_once`` and
 decides from ``TRACE_STATUS`` and ``HRAM_CAPTURE`` whether to send it again.
+A RUN or ``SYNC_RUN`` write is resent as any other, and the subsystem layer
+reports the repeat with ``AWG_REPEATED`` (see Porting the subsystem layer
+to silicon).
 
 The trace reader follows the trace ring procedure of the protocols chapter
 and the eye check of the Python reader, with the same figures.
@@ -325,7 +348,7 @@ and the eye check of the Python reader, with the same figures.
    * - Batch checked by one retrain (``AWG_EYE_BATCH``)
      - 262,144 records
    * - Margin in DQ delay steps (``AWG_EYE_MARGIN``)
-     - 8
+     - 12
    * - Batches read again in a row before the eye is taken to wander (``AWG_REREAD_LIMIT``)
      - 8
    * - Records released without a check on a full ring (``AWG_RETRAIN_ROOM``)
@@ -336,14 +359,27 @@ and the eye check of the Python reader, with the same figures.
      - 1 ms
    * - Poll limit of the first training after a ring reset (``AWG_FIRST_TRAINING_LIMIT``)
      - 2 ms
+   * - Wait between two polls of ``HRAM_CAPTURE`` (``AWG_TRAINING_POLL``)
+     - 5 us
+
+The margin is the one derived for the Python reader at the shortest DQ
+delay step of the HyperRAM timing budget, 17.5 ps, in Margin and batch
+length of the host library chapter. The poll limits are measured on the
+stream's clock (``awg_stream_now``), from the first read of the poll, so
+the time that the reads take counts as well as the waits. A poll that sees
+no result gives up at most one read and one wait after its limit, however
+long the round trip of the link is.
 
 The retrain procedure is that of the interface specification. The ring
 holds an accepted retrain until its record FIFO can absorb the training, so
 the library does not space its retrains. A poll of ``HRAM_CAPTURE`` that
-reads bit 25 (held) set and bits 30 and 31 clear is a running retrain, and
-the result counts those polls in ``held_polls``. Every ``awg_trace_retrain``
-is kept in ``awg_trace_retrains`` with the records each channel dropped
-during it.
+reads bit 25 (held) set is a running retrain whatever bits 30 and 31 read,
+as ``training_ended`` of the Python library decides, and the result counts
+those polls in ``held_polls``. Every poll of ``HRAM_CAPTURE`` in the library
+(the first training after a ring reset, steps 1 and 3 of the retrain and
+the check of a write without a clear answer in step 2) applies that rule
+through ``awg_training_ended``. Every ``awg_trace_retrain`` is kept in
+``awg_trace_retrains`` with the records each channel dropped during it.
 
 ``awg_trace_write_events`` writes one line per event, ``cycle channel code
 entry offset ecc condition``, exactly as ``write_events`` of the Python
@@ -381,8 +417,14 @@ on a chosen frame: a lost request or response, an error response, an access
 time-out, a delayed response, a ``clk_hram`` or ``clk_core`` reset before or
 after the frame, an unplug in the middle of the request or the response, and
 records pushed after it. It can also fill the ring, move the eye, fail
-trainings and pulse trigger pins. ``holm_awg_fake.h`` gives the rules of
-the model and an example for each case.
+trainings and pulse trigger pins. A failed training reads first and last
+127 and no-edge 0, as the specification gives for a sweep in which no
+setting passed, and keeps the setting of the last training that passed.
+``awg_fake_time_out_reads(fake, count)`` makes the next count records that
+the read engine reads ahead arrive as the all-ones fill of a timed-out read
+and sets the read time-out bit of ``TRACE_STATUS``, so that you can test the
+reader's resynchronization after a read time-out. ``holm_awg_fake.h`` gives
+the rules of the model and an example for each case.
 
 The example
 -----------

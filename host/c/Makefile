@@ -35,10 +35,14 @@ LIBRARY_OBJECTS := $(addprefix $(OUT)/obj/,$(LIBRARY_SOURCES:.c=.o))
 FAKE_OBJECTS := $(OUT)/obj/fake.o
 EXAMPLE_OBJECTS := $(OUT)/obj/example.o
 
-.PHONY: all check-libftdi clean
+.PHONY: all test check-libftdi clean
 
 all: $(OUT)/libholm_awg.a $(OUT)/libholm_awg_fake.a $(OUT)/holm_awg_example
 	@echo "clib: library, fake and example in $(OUT)"
+
+# Unit tests, built with the sanitizers into $(C_BUILD)/tests
+test:
+	$(MAKE) -C tests C_BUILD=$(C_BUILD)
 
 check-libftdi:
 	@pkg-config --exists libftdi1 || { echo "clib: FAIL pkg-config does not find libftdi1, which the device back end needs; install the apt package libftdi1-dev"; exit 1; }

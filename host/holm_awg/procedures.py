@@ -69,16 +69,18 @@ def read_capture(reader):
 
 
 def wait_training_end(reader, limit=TRAINING_LIMIT, poll=TRAINING_POLL):
-    """Poll HRAM_CAPTURE until done or failed is set with no retrain held, or return None after limit seconds"""
-    waited = 0.0
+    """Poll HRAM_CAPTURE until done or failed is set with no retrain held, or return None after limit seconds
+
+    The limit runs on the reader's clock, so the time of the reads counts as well as the waits.
+    """
+    start = reader.now()
     while True:
         capture = read_capture(reader)
         if capture is not None and training_ended(capture):
             return capture
-        if waited >= limit:
+        if reader.now() - start >= limit:
             return None
         reader.wait(poll)
-        waited += poll
 
 
 def retrain(reader, attempts=RETRAIN_ATTEMPTS, drains=4):

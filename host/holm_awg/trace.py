@@ -119,8 +119,11 @@ class TraceReader:
         return RING_RECORDS - used <= ROOM_SLACK
 
     def wait_training(self, limit=TRAINING_LIMIT):
-        """Poll HRAM_CAPTURE until a training ends; return its fields or raise TrainingFailed"""
-        waited = 0.0
+        """Poll HRAM_CAPTURE until a training ends; return its fields or raise TrainingFailed
+
+        The limit runs on the transport's clock, so the time of the reads counts as well as the waits.
+        """
+        start = self.now()
         while True:
             value = self.read_capture() or 0
             capture = decode("HRAM_CAPTURE", value)
@@ -128,10 +131,9 @@ class TraceReader:
                 raise TrainingFailed(value)
             if training_ended(capture):
                 return capture
-            if waited >= limit:
+            if self.now() - start >= limit:
                 raise TraceError(f"HyperRAM read capture training not ended after {limit * 1e6:.0f} us")
             self.wait(POLL)
-            waited += POLL
 
     def start_capture(self):
         """Enable capture and restart the timestamp at 0"""

@@ -155,6 +155,7 @@ int main(int argc, char **argv)
     awg_trace_counts counts;
     awg_port_counts port_counts;
     awg_access access;
+    awg_status armed;
     uint32_t dropped[AWG_TRACE_CHANNELS];
     const awg_event *events;
     size_t event_count;
@@ -215,7 +216,14 @@ int main(int argc, char **argv)
     /* Arm a window on the channel's first boundary, then arm the channel and trigger it */
     CHECK("window", awg_window_configure(&run.awg, CHANNEL, true, WINDOW_DEPTH), awg_last_error(&run.awg));
     CHECK("window", awg_window_arm(&run.awg), awg_last_error(&run.awg));
-    CHECK("RUN", awg_sync_run(&run.awg, 1u << CHANNEL), awg_last_error(&run.awg));
+    armed = awg_sync_run(&run.awg, 1u << CHANNEL);
+
+    /* Clear the refusal of a resent SYNC_RUN, which found the channel armed by the first copy */
+    if (armed == AWG_REPEATED) {
+        printf("example: SYNC_RUN was sent again after a lost response\n");
+        armed = awg_channel_status_clear(&run.awg, CHANNEL, AWG_CHANNEL_STATUS_CLEAR_REFUSED_MASK);
+    }
+    CHECK("RUN", armed, awg_last_error(&run.awg));
     CHECK("pulse", pulse(&run), awg_stream_error(run.stream));
     printf("example: armed channel %u and pulsed pin %u\n", CHANNEL, PIN);
     CHECK("play", wait_played(&run), "channel still armed or playing");

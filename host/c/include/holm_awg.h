@@ -23,7 +23,7 @@ extern "C" {
 /* Status codes of every call */
 typedef enum awg_status {
     AWG_OK = 0,
-    AWG_REPEATED = 1,            /* register write made, possibly twice (access interface only) */
+    AWG_REPEATED = 1,            /* register write made, possibly twice (access interface, awg_run, awg_sync_run) */
     AWG_ERROR_ARGUMENT = -1,     /* an argument outside its range */
     AWG_ERROR_REFUSED = -2,      /* error response to a register access */
     AWG_ERROR_TIMEOUT = -3,      /* a poll did not see its condition within its limit */
@@ -130,7 +130,16 @@ awg_status awg_commit(awg_handle *awg, unsigned channel, awg_commit_result *resu
 void awg_commit_result_decode(uint32_t value, awg_commit_result *result);
 const char *awg_commit_reason_text(unsigned reason);
 
-/* Playback, one channel or several in one cycle (bit c of a mask selects channel c) */
+/*
+ * Playback, one channel or several in one cycle (bit c of a mask selects
+ * channel c). awg_run and awg_sync_run return AWG_REPEATED when the write
+ * went out more than once, because RUN is not idempotent. The second copy
+ * is refused and sets REFUSED when the first armed the channel, but arms
+ * the channel again, clearing BOUNDARY_COUNT, when it had already played
+ * and ended. Read STATUS then, and clear REFUSED if it is set. On the
+ * prototype, awg_port_write_once sends SYNC_RUN once instead. A second
+ * STOP finds the channel idle, so STOP and SYNC_STOP give AWG_OK.
+ */
 awg_status awg_run(awg_handle *awg, unsigned channel);
 awg_status awg_stop(awg_handle *awg, unsigned channel);
 awg_status awg_sync_run(awg_handle *awg, unsigned channels);

@@ -52,9 +52,14 @@ extern "C" {
  * - Read capture eye: a training passes with the eye's passing run (44 to
  *   96 by default, setting 68, as the simulated board) and takes the
  *   setting nearest below its centre on a grid of 4 steps from its first
- *   setting. Every record that the read engine reads while the setting lies
- *   outside the eye reaches the upload FIFO inverted, as a read past the
- *   eye edge would be.
+ *   setting, with no-edge set only for a run of 0 to 124. A failed training
+ *   reads first and last 127 and no-edge 0, as when no setting passed, and
+ *   keeps the setting. Every record that the read engine reads while the
+ *   setting lies outside the eye reaches the upload FIFO inverted, as a
+ *   read past the eye edge would be.
+ * - Read time-out: awg_fake_time_out_reads makes the next reads ahead give
+ *   the all-ones fill of a timed-out read and set the read time-out bit of
+ *   TRACE_STATUS, which TRACE_STATUS_CLEAR or a clk_hram reset clears.
  * - Window: WINDOW_CONTROL, WINDOW_COMMAND and WINDOW_STATUS, done at once
  *   after a start, and words that hold the channel's idle sample with no
  *   marker. Window words read with the error response until done.
@@ -86,6 +91,9 @@ extern "C" {
  *   read at setting 68, so the next eye check reads the batch again.
  * - A full ring: awg_fake_fill_ring, then a retrain that is refused for
  *   room and releases 16 records without a check.
+ * - A read time-out: awg_fake_time_out_reads(fake, 10), then push records,
+ *   and the reader discards what it received, clears the bit and reads the
+ *   records again after a rewind.
  * - An unplug in the middle of a trace read frame: {AWG_OPCODE_TRACE,
  *   AWG_FAKE_ANY_ADDRESS, 0, AWG_FAKE_UNPLUG_IN_RESPONSE}, then
  *   awg_fake_replug and awg_recover_after_unplug.
@@ -176,6 +184,9 @@ void awg_fake_set_eye(awg_fake *fake, unsigned first, unsigned last);
 void awg_fake_fail_trainings(awg_fake *fake, unsigned count);
 /* The setting in use is outside the eye from now on, until a training passes */
 void awg_fake_move_eye_off(awg_fake *fake);
+/* The next count records that the read engine reads ahead arrive as FFFFFFFFh, as the fill of a read burst that
+   timed out, and the first of them sets the read time-out bit of TRACE_STATUS until the host clears it */
+void awg_fake_time_out_reads(awg_fake *fake, size_t count);
 
 /* Inspection, with no effect on the board */
 uint32_t awg_fake_peek(const awg_fake *fake, uint32_t address);

@@ -251,16 +251,19 @@ typedef struct awg_capture {
 
 void awg_trace_status_decode(uint32_t value, awg_trace_status *status);
 void awg_capture_decode(uint32_t value, awg_capture *capture);
+/* True when done or failed is set and no retrain is held; a held retrain counts as running */
+bool awg_training_ended(const awg_capture *capture);
 
 /*
  * Trace reader: the host procedure of the trace ring, with the eye check.
  * Records are kept once validated. With the eye check on, pending records
  * are acknowledged in batches, each after a retrain whose passing run holds
  * the setting they were read at with the margin on each side, and read
- * again otherwise.
+ * again otherwise. The poll limits of the trainings are measured on the
+ * stream's clock, so the time of the HRAM_CAPTURE reads counts as well.
  */
 #define AWG_EYE_BATCH (1u << 18)
-#define AWG_EYE_MARGIN 8u
+#define AWG_EYE_MARGIN 12u
 #define AWG_REREAD_LIMIT 8u
 #define AWG_RETRAIN_ROOM 16u
 #define AWG_ROOM_SLACK 48u

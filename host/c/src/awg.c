@@ -102,7 +102,7 @@ awg_status awg_register_read(awg_handle *awg, uint32_t address, uint32_t *value)
     return AWG_OK;
 }
 
-/* Return AWG_REPEATED as it comes, for COMMIT */
+/* Return AWG_REPEATED as it comes, for COMMIT and the RUN commands */
 static awg_status write_register(awg_handle *awg, uint32_t address, uint32_t value)
 {
     awg_status status = awg->access.write(awg->access.context, address, value);
@@ -505,9 +505,14 @@ static awg_status command(awg_handle *awg, unsigned channel, uint32_t value)
     return awg_register_write(awg, AWG_CHANNEL_BASE(channel) + AWG_CHANNEL_COMMAND, value);
 }
 
+/* Pass AWG_REPEATED on, because a second RUN arms a channel that has already ended */
 awg_status awg_run(awg_handle *awg, unsigned channel)
 {
-    return command(awg, channel, AWG_CHANNEL_COMMAND_COMMAND_RUN);
+    awg_status status = check_channel(awg, channel);
+
+    if (status != AWG_OK)
+        return status;
+    return write_register(awg, AWG_CHANNEL_BASE(channel) + AWG_CHANNEL_COMMAND, AWG_CHANNEL_COMMAND_COMMAND_RUN);
 }
 
 awg_status awg_stop(awg_handle *awg, unsigned channel)
@@ -521,7 +526,7 @@ awg_status awg_sync_run(awg_handle *awg, unsigned channels)
 
     if (status != AWG_OK)
         return status;
-    return awg_register_write(awg, AWG_SYNC_RUN, channels << AWG_SYNC_RUN_CHANNELS_SHIFT);
+    return write_register(awg, AWG_SYNC_RUN, channels << AWG_SYNC_RUN_CHANNELS_SHIFT);
 }
 
 awg_status awg_sync_stop(awg_handle *awg, unsigned channels)

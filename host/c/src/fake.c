@@ -20,6 +20,7 @@
 #define EYE_FIRST 44u
 #define EYE_LAST 96u
 #define NO_SETTING 127u
+#define NO_EDGE_LAST 124u
 #define INPUT_LIMIT (1u << 20)
 
 enum training { TRAINED, HELD, RUNNING };
@@ -125,6 +126,7 @@ struct awg_fake {
     size_t upload_level;
     bool ring_reset;
     bool read_timeout;
+    size_t timed_out_reads;
     bool retrain_wanted;
 
     /* Read capture */
@@ -287,7 +289,15 @@ static void move_records(awg_fake *fake)
     while (fake->upload_level < UPLOAD_FIFO && fake->upload_pointer != fake->write_position) {
         uint32_t record = fake->slots[fake->upload_pointer % RING_SLOTS];
 
-        fake->upload[fake->upload_level++] = outside ? ~record : record;
+        /* Give the fill of a timed-out read, all ones, and set the read time-out bit with it */
+        if (fake->timed_out_reads) {
+            fake->timed_out_reads--;
+            fake->read_timeout = true;
+            record = 0xFFFFFFFFu;
+        } else if (outside) {
+            record = ~record;
+        }
+        fake->upload[fake->upload_level++] = record;
         fake->upload_pointer = (fake->upload_pointer + 1u) % POSITIONS;
     }
 }
@@ -311,12 +321,12 @@ static void end_training(awg_fake *fake)
         fake->done = false;
         fake->failed = true;
         fake->first_setting = fake->last_setting = NO_SETTING;
-        fake->no_edge = true;
+        fake->no_edge = false;
         return;
     }
     fake->done = true;
     fake->failed = false;
-    fake->no_edge = false;
+    fake->no_edge = fake->eye_first == 0u && fake->eye_last >= NO_EDGE_LAST;
     fake->first_setting = fake->eye_first;
     fake->last_setting = fake->eye_last;
     fake->setting = fake->eye_first + (fake->eye_last - fake->eye_first) / 8u * 4u;
@@ -1250,6 +1260,7 @@ void awg_fake_hram_reset(awg_fake *fake)
     fake->upload_level = 0;
     fake->ring_reset = true;
     fake->read_timeout = false;
+    fake->timed_out_reads = 0;
     fake->retrain_wanted = false;
     fake->setting = fake->first_setting = fake->last_setting = 0;
     fake->no_edge = fake->done = fake->failed = false;
@@ -1341,6 +1352,11 @@ void awg_fake_fail_trainings(awg_fake *fake, unsigned count)
 void awg_fake_move_eye_off(awg_fake *fake)
 {
     fake->eye_off = true;
+}
+
+void awg_fake_time_out_reads(awg_fake *fake, size_t count)
+{
+    fake->timed_out_reads = count;
 }
 
 /* Inspection */

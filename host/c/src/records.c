@@ -133,3 +133,8 @@ void awg_capture_decode(uint32_t value, awg_capture *capture)
     capture->done = value & AWG_HRAM_CAPTURE_DONE_MASK;
     capture->failed = value & AWG_HRAM_CAPTURE_FAILED_MASK;
 }
+
+bool awg_training_ended(const awg_capture *capture)
+{
+    return (capture->done || capture->failed) && !capture->held;
+}

@@ -183,6 +183,12 @@ static awg_status wait(awg_trace *trace, double seconds)
     return AWG_OK;
 }
 
+/* Seconds on the stream's clock, which poll limits use so that the reads count too */
+static double now(awg_trace *trace)
+{
+    return awg_stream_now(awg_port_stream(trace->port));
+}
+
 static awg_status read_word(awg_trace *trace, uint32_t address, uint32_t *value)
 {
     return from_port(trace, awg_port_read(trace->port, address, 1, value));
@@ -249,9 +255,9 @@ static awg_status short_of_room(awg_trace *trace, const awg_trace_status *status
 /* Poll HRAM_CAPTURE until the first training after a ring reset ends, and take its setting */
 static awg_status wait_training(awg_trace *trace, double limit)
 {
+    double start = now(trace);
     awg_capture capture;
     uint32_t value;
-    double waited = 0;
     bool answered;
     awg_status status;
 
@@ -259,19 +265,18 @@ static awg_status wait_training(awg_trace *trace, double limit)
         if ((status = read_capture(trace, &value, &answered)) != AWG_OK)
             return status;
         awg_capture_decode(answered ? value : 0u, &capture);
-        if (capture.failed)
+        if (awg_training_ended(&capture) && capture.failed)
             return fail(trace, AWG_ERROR_TRAINING_FAILED, "HyperRAM read capture training failed (HRAM_CAPTURE 0x%08x)",
                         (unsigned)value);
-        if (capture.done) {
+        if (awg_training_ended(&capture)) {
             trace->setting = (int)capture.setting;
             return AWG_OK;
         }
-        if (waited >= limit)
+        if (now(trace) - start >= limit)
             return fail(trace, AWG_ERROR_TRACE, "HyperRAM read capture training not ended after %.0f us",
                         limit * 1e6);
         if ((status = wait(trace, POLL)) != AWG_OK)
             return status;
-        waited += POLL;
     }
 }
 
@@ -739,11 +744,12 @@ void awg_trace_retrain_dropped(const awg_trace *trace, size_t first, uint32_t to
 
 /* Retrain procedure of the interface specification */
 
-/* Poll HRAM_CAPTURE until done or failed, for at most 1 ms; ended is false when neither came */
+/* Poll HRAM_CAPTURE until done or failed with no retrain held, for at most 1 ms on the stream's clock; ended is
+   false when neither came */
 static awg_status wait_training_end(awg_trace *trace, uint32_t *value, bool *ended, unsigned *held_polls)
 {
+    double start = now(trace);
     awg_capture capture;
-    double waited = 0;
     bool answered;
     awg_status status;
 
@@ -753,18 +759,17 @@ static awg_status wait_training_end(awg_trace *trace, uint32_t *value, bool *end
             return status;
         if (answered) {
             awg_capture_decode(*value, &capture);
-            if (capture.done || capture.failed) {
+            if (awg_training_ended(&capture)) {
                 *ended = true;
                 return AWG_OK;
             }
             if (capture.held && held_polls)
                 (*held_polls)++;
         }
-        if (waited >= AWG_RETRAIN_LIMIT)
+        if (now(trace) - start >= AWG_RETRAIN_LIMIT)
             return AWG_OK;
         if ((status = wait(trace, AWG_TRAINING_POLL)) != AWG_OK)
             return status;
-        waited += AWG_TRAINING_POLL;
     }
 }
 
@@ -789,7 +794,7 @@ static awg_status retrain_made(awg_trace *trace, unsigned count, awg_trace_statu
             return status;
         if (answered) {
             awg_capture_decode(value, &capture);
-            *made = !(capture.done || capture.failed) || capture.trainings != count;
+            *made = !awg_training_ended(&capture) || capture.trainings != count;
             return AWG_OK;
         }
         if ((status = wait(trace, AWG_TRAINING_POLL)) != AWG_OK)
