@@ -660,41 +660,67 @@ record contents does not fit in the time limit at four slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 15 35
+   :widths: 16 12 12 12 18 30
 
    * - Configuration
      - Ring
      - Record FIFO
      - Upload FIFO
+     - Hold level, records per retrain
      - Records carry
    * - Ring
      - 4 slots
      - 2
      - 2
+     - 1, at most 1
      - Position only
    * - Dating
      - 2 slots
      - 2
      - 1
+     - 1, no bound
      - Position, kind and a two-valued upper timestamp
 
-The model also carries the read capture training and the retrain. Every
-reset of the ``clk_hram`` domain starts a first training with its pattern at
-slot 0. The host can start a retrain from its run state. It reads the
-training count in ``HRAM_CAPTURE``, writes ``HRAM_RETRAIN`` with it, polls
-``HRAM_CAPTURE`` until done or failed, and then reads ``TRACE_STATUS`` as an
-access of its own, whose ``ring_reset`` tells it whether a reset came in
-between. After an error response to the write it reads ``TRACE_STATUS``, and
-with ``ring_reset`` clear it frees room by its usual reads and read-pointer
-writes before it starts again. The response to the write can be lost, and
-the host then sends the same write again. In the ``clk_hram`` domain the
-write is accepted, ignored or refused as the trace chapter gives, and a
-refusal for room sets the retrain-wanted flag. The training starts once no
-burst is outstanding, writes its pattern and ends with a pass or a failure,
-which the environment chooses. Each step is a rule of its own, so resets,
-unplugs and host commands fall between any two of them. The ring writer and
-the read engine request nothing while a training is pending, running or has
-failed.
+The model also carries the read capture training, the retrain and its hold.
+Every reset of the ``clk_hram`` domain starts a first training with its
+pattern at slot 0. The host can start a retrain from its run state at any
+time, with no spacing, so also right after a training has passed or failed.
+It reads the training count in ``HRAM_CAPTURE``, writes ``HRAM_RETRAIN`` with
+it, polls ``HRAM_CAPTURE`` until done or failed, and then reads
+``TRACE_STATUS`` as an access of its own, whose ``ring_reset`` tells it
+whether a reset came in between. After an error response to the write it
+reads ``TRACE_STATUS``, and with ``ring_reset`` clear it frees room by its
+usual reads and read-pointer writes before it starts again. The response to
+the write can be lost, and the host then sends the same write again.
+
+In the ``clk_hram`` domain the write is accepted, ignored or refused as the
+trace chapter gives, and a refusal for room sets the retrain-wanted flag. An
+accepted write is held. During the hold the ring writer goes on but leaves
+the pattern's slot free, and the read engine goes on unless the last
+training failed. A write that arrives during the hold is ignored, as during
+the training. The hold ends once the record FIFO holds at most the hold
+level, or once the ring has no room for a record beside the pattern's slot.
+The training then starts once no burst is outstanding, takes its pattern
+slot at the write position, writes its pattern and ends with a pass or a
+failure, which the environment chooses. Each step is a rule of its own, so
+resets of the ``clk_hram`` domain, unplugs, host commands and records fall
+between any two of them, the hold included. From the end of the hold the
+ring writer and the read engine request nothing until the training ends.
+After a pass both go on. After a failure the ring writer goes on, leaving
+the pattern's slot free, and the read engine requests nothing until a
+retrain passes.
+
+The model has no time, so the ring configuration bounds the records of a
+retrain instead of their rate. From the end of a hold to the end of its
+training the record writer gives at most one record, which stands for the
+1,317 records of the longest pause at the worst legal rate and the 3 of the
+level's lag in the trace chapter. With a record FIFO of 2 and a hold level of
+1, a training that starts at the level can fill the FIFO but never overflow
+it, and one that starts with 2 records overflows it when its record arrives.
+Outside that window records arrive with no bound, so the FIFO can be full
+when a retrain is accepted, and the ring then writes it down during the
+hold. The first training after a ``clk_hram`` reset starts on an empty FIFO
+and is not bounded.
 
 The model checks these properties.
 
@@ -718,12 +744,18 @@ The model checks these properties.
   applied.
 * Retrain room: after a refusal for room, a read-pointer write that frees a
   slot is followed by no further refusal for room until a retrain is
-  accepted or the ring is reset.
+  accepted or the ring is reset. After a failed training no retrain is
+  refused for room, because no upload read could then free any.
 * Retrain count (ring configuration): one retrain of the host, its resent
   writes included, starts at most one training.
+* Retrain drops (ring configuration): the record FIFO never overflows from
+  the end of a retrain's hold to the end of its training, unless the ring
+  had no room beside the pattern's slot when the hold ended. This is the
+  model's form of the rule that a retrain drops no record below a full ring.
 * A response with no request outstanding is an error.
-* Deadlock: from every reachable state the host can catch up, with all
-  records acknowledged and the writer idle (a rumur liveness property).
+* Deadlock (ring configuration): from every reachable state the host can
+  catch up, with all records acknowledged and the writer idle (a rumur
+  liveness property).
 
 The model leaves out the following.
 
@@ -741,12 +773,19 @@ The model leaves out the following.
 * The drop counter's value and the range check of read-pointer writes. The
   model's host never writes an out-of-range value, and the model asserts
   that the design never applies one.
-* Bandwidth and HyperRAM timing.
+* Bandwidth and HyperRAM timing, apart from the record bound of a retrain
+  above. The ring compares the exact FIFO level with the hold level, and the
+  lag of the level that it sees is part of the one record of the bound. The
+  hold can end at any step in which its condition holds, not only the first.
 * The training itself. Its reads, settings and window edges are one step
   that passes or fails, and the HyperRAM unit benches cover them.
 * The pattern is one slot at model size, so a retrain needs one free slot
-  instead of 16 and the retrain-wanted flag keeps one free. The alignment to
-  8 slots is not modelled.
+  instead of 16, and the retrain-wanted flag and the hold keep one free. The
+  hold ends on a full ring when no slot is free beside the pattern's
+  (fewer than 48 free in the design). The alignment to 8 slots is not
+  modelled.
+* Bit 25 (held) of ``HRAM_CAPTURE``. The host reads only done, failed and
+  the count, and done and failed read 0 through the hold.
 * The training count runs modulo 2 in the ring configuration, which tells
   the count before a training from the count after it, and writes with bit
   0 clear are not modelled. The dating configuration keeps no count, its
@@ -754,21 +793,32 @@ The model leaves out the following.
 * The host's own policy. It does not read ``HRAM_CAPTURE`` after an error
   response, because in the model such an error comes only from a refusal or
   from a reset before the write was served, and ``TRACE_STATUS`` tells those
-  apart. A ``clk_core`` reset, which can make a write that gets the error
-  response, is not in the model. After seeing ``ring_reset`` set in step 3 the
-  host resynchronizes at once instead of first polling for the first
-  training, which changes nothing that the model checks, because the ring
-  requests no burst before that training has passed. It starts a retrain
+  apart. After seeing ``ring_reset`` set in step 3 the host resynchronizes
+  at once instead of first polling for the first training, which changes
+  nothing that the model checks, because the ring makes no upload read
+  before that training has passed. It starts a retrain
   from its run state without reading ``ring_reset`` first, because the read
   of step 3 finds any reset since its last resynchronization. The 1 ms poll
   bound, the ``TRACE_CONTROL`` check and the rule after three failures are
   not modelled.
+* A ``clk_core`` reset, which can make a write that gets the error response
+  and stops capture until the host enables it again. Its clear of the
+  record FIFO matters to the hold. In the ring configuration, whose records
+  carry nothing, the state after such a clear is one that the model reaches
+  by dropping the same records on arrival, so the model reaches the hold
+  that then ends at once.
 * The dating configuration writes the pattern and ends the training in one
   step. With the steps apart, an earlier version of the model without the
   count, the separate status read and the retrain-wanted flag took 193 s and
   18.9 million states in that configuration. Every retrain fault switch
   except ``FAULT_REFUSAL_AS_RESET`` runs in the ring configuration, which
   keeps the steps apart.
+* The dating configuration bounds no record of a retrain and checks no
+  progress property. With the hold and the writes after a failure it
+  reaches 20.4 million states, and with the liveness proof it took 240 s on
+  three threads, too close to the limit. The ring configuration proves
+  progress. Nothing that the host or the ring waits for depends on what the
+  records carry, so the proof is not repeated with timestamps.
 
 Its writer had to decide the following.
 
@@ -792,16 +842,25 @@ Its writer had to decide the following.
 * The two configurations are needed because the dating configuration at
   four slots passed 164 million states without finishing in 10 minutes, and
   at three slots its liveness proof did not finish in 6.7 minutes.
+* The record FIFO keeps its 2 entries of the earlier model. With them, a
+  hold level of 1 and one record per retrain are the only sizes at which the
+  level is above 0, a training that starts at the level fits, and one that
+  starts above it overflows. They keep the rule of the trace chapter that
+  the level plus the records of a pause fit the FIFO. With a hold level of 2
+  the model fails the retrain drops property, as ``FAULT_RETRAIN_NO_HOLD``
+  does.
 
 Trace model results
 ^^^^^^^^^^^^^^^^^^^
 
 The figures come from one run of ``make model`` with rumur v2025.02.02 on
-the project machine (15 cores), with the design runs on every core and the
-fault runs on one thread, as for the register model. The register model gave
-its figures above in the same run. The dating configuration is the longest
-run, at about half of the five-minute limit, and took 167 s in a separate run
-on the same machine.
+the project machine (15 cores, shared with other jobs), with
+``FORMAL_THREADS=3``, so that the design runs used three threads, and with
+the fault runs on one thread, as for the register model. Without
+``FORMAL_THREADS`` the design runs use every core. Each design run finished
+within half of the five-minute limit, and the whole run took about 5
+minutes. Earlier runs of the dating configuration on a busier machine took
+up to 146 s.
 
 .. list-table::
    :header-rows: 1
@@ -812,76 +871,88 @@ on the same machine.
      - Time
      - Result
    * - Ring
-     - 4,944,191 (41,745,187 rules fired)
-     - 55.9 s
+     - 10,078,085 (77,661,325 rules fired)
+     - 118.8 s
      - No error, liveness holds
    * - Dating
-     - 14,663,917 (135,530,069 rules fired)
-     - 153.7 s
-     - No error, liveness holds
+     - 17,380,703 (161,169,625 rules fired)
+     - 118.5 s
+     - No error, no liveness property
    * - ``FAULT_R5_UPLOAD``
-     - 5,998
-     - 0.16 s
+     - 7,025
+     - 0.13 s
      - Upload entry read while empty
    * - ``FAULT_R5_HRAM``
-     - 163
-     - 0.02 s
+     - 188
+     - 0.01 s
      - Pointers out of order
    * - ``FAULT_RP_NO_CHECK``
-     - 4,611
+     - 5,688
      - 0.10 s
      - Read pointer moved past the written records
    * - ``FAULT_RP_CHECK_IN_CORE``
-     - 8,922
-     - 0.15 s
+     - 11,274
+     - 0.19 s
      - Read pointer moved past the written records
    * - ``FAULT_EARLY_PUBLISH``
-     - 49
-     - 0.01 s
+     - 48
+     - 0.00 s
      - A position between the pointers holds no record
    * - ``FAULT_NO_REWIND``
-     - 18,119
-     - 0.39 s
+     - 24,709
+     - 0.38 s
      - Record out of order
    * - ``FAULT_PATTERN_AT_ZERO``
-     - 3,964
-     - 0.08 s
+     - 5,606
+     - 0.10 s
      - A position between the pointers holds no record
    * - ``FAULT_RETRAIN_NO_ROOM``
-     - 17,035
-     - 0.46 s
+     - 28,166
+     - 0.42 s
      - A position between the pointers holds no record
    * - ``FAULT_RETRAIN_NO_PAUSE``
      - 62
      - 0.01 s
      - A position between the pointers holds no record
    * - ``FAULT_RETRAIN_NO_DRAIN``
-     - 21,761
-     - 0.38 s
+     - 35,623
+     - 0.53 s
      - Record out of order
    * - ``FAULT_STATUS_LATE``
-     - 4,104
-     - 0.15 s
+     - 5,010
+     - 0.08 s
      - Result of an earlier training taken as the retrain's
    * - ``FAULT_NO_RETRAIN_WANTED``
-     - 120,462
-     - 2.6 s
+     - 180,019
+     - 2.93 s
      - Retrain refused again after the host made room
    * - ``FAULT_RETRAIN_NO_COUNT``
-     - 4,039
-     - 0.08 s
+     - 5,837
+     - 0.09 s
      - One retrain write started two trainings
+   * - ``FAULT_RETRAIN_NO_HOLD``
+     - 3,221
+     - 0.05 s
+     - Record FIFO overflow in a training below a full ring
+   * - ``FAULT_HOLD_NO_RESERVE``
+     - 27,486
+     - 0.41 s
+     - A position between the pointers holds no record
+   * - ``FAULT_FAILED_NO_RESERVE``
+     - 13,043
+     - 0.21 s
+     - Retrain refused for room after a failed training
    * - ``FAULT_NO_RESET_EXT`` (dating)
-     - 44,759
-     - 0.87 s
+     - 50,678
+     - 0.73 s
      - Record with no timestamp extension
    * - ``FAULT_EXT_NOT_PENDING`` (dating)
-     - 67,761
-     - 1.2 s
+     - 74,418
+     - 1.10 s
      - Record with no timestamp extension
    * - ``FAULT_REFUSAL_AS_RESET`` (dating)
-     - 411,126
-     - 7.1 s
+     - 460,404
+     - 7.01 s
      - Record with no timestamp extension
 
 The switches re-introduce these faults and show each one found.
@@ -916,15 +987,16 @@ The switches re-introduce these faults and show each one found.
   the first training does. It overwrites a record of the running ring.
 * ``FAULT_RETRAIN_NO_ROOM`` accepts a retrain on a full ring. The pattern
   slot is then the slot of the read pointer.
-* ``FAULT_RETRAIN_NO_PAUSE`` lets the ring writer go on after the write is
-  accepted. Its next record lands in the pattern slot, is published, and is
-  then overwritten by the pattern.
+* ``FAULT_RETRAIN_NO_PAUSE`` lets the ring writer go on while a training
+  runs. In the shortest trace a record written during the first training
+  lands in the pattern slot, is published, and is then overwritten by the
+  pattern.
 * ``FAULT_RETRAIN_NO_DRAIN`` starts the training with an upload read in
   flight, whose record then comes back wrong.
 * ``FAULT_STATUS_LATE`` clears done and failed when the training starts
-  instead of when the write is accepted. With a burst in flight, the host's
-  first poll after the answer still shows the old result, and its status
-  read then finds ``ring_reset`` clear.
+  instead of when the write is accepted. While the retrain is held, the
+  host's first poll after the answer still shows the old result, and its
+  status read then finds ``ring_reset`` clear.
 * ``FAULT_NO_RETRAIN_WANTED`` lets the ring writer refill the room after a
   refusal. In the shortest trace the ring is full, the retrain is refused,
   the host writes the read pointer one record on, the ring writer takes
@@ -936,6 +1008,26 @@ The switches re-introduce these faults and show each one found.
   ring reset without reading ``TRACE_STATUS``. It forgets the timestamp
   extension it holds, and the boundary records at its read pointer can no
   longer be dated, although the ring lost none of them.
+* ``FAULT_RETRAIN_NO_HOLD`` starts the training at the acceptance, whatever
+  the record FIFO holds, as release 1.4 did. In the shortest trace two
+  records arrive during the first training, which fails, and the ring
+  writer takes neither. The host resynchronizes, reads the count and
+  writes ``HRAM_RETRAIN``, which is accepted with the FIFO full and the ring
+  empty. The training starts, and the next record finds the FIFO full.
+* ``FAULT_HOLD_NO_RESERVE`` lets the ring writer take the pattern's slot
+  during the hold. In the shortest trace the first training fails, and the
+  ring writer, which goes on after the failure, fills three of the four
+  slots. The host's retrain is accepted with one slot free, the ring writer
+  takes it during the hold, the hold ends on the full ring, and the pattern
+  slot at the write position is the slot of the read pointer, whose record
+  the pattern overwrites.
+* ``FAULT_FAILED_NO_RESERVE`` lets the ring writer fill the pattern's room
+  after a failed training. In the shortest trace the first training fails
+  with records in the FIFO, the ring writer fills all four slots, and the
+  host's retrain is refused for room. No upload read follows a failure, so
+  the host could free no room, and only a ``clk_hram`` reset would end the
+  state. The deadlock property does not see it for that reason, so the
+  refusal itself is the error.
 
 Trace testbench cases
 ^^^^^^^^^^^^^^^^^^^^^

@@ -36,10 +36,11 @@ verify() {
   return "$rc"
 }
 
-# Demand a full pass
+# Demand a full pass, on FORMAL_THREADS threads (0 takes every core)
+threads=${FORMAL_THREADS:-0}
 check_pass() {
   local name=$1 model=$2 rc
-  if ! build "$name" "$model"; then
+  if ! build "$name" "$model" --threads "$threads"; then
     echo "FAIL: [$name] did not build"
     failures=$((failures + 1))
     return
@@ -121,6 +122,9 @@ check_fault trace_ring "$ring" FAULT_RETRAIN_NO_DRAIN "record out of order"
 check_fault trace_ring "$ring" FAULT_STATUS_LATE "result of an earlier training taken as the retrain's"
 check_fault trace_ring "$ring" FAULT_NO_RETRAIN_WANTED "retrain refused again after the host made room"
 check_fault trace_ring "$ring" FAULT_RETRAIN_NO_COUNT "one retrain write started two trainings"
+check_fault trace_ring "$ring" FAULT_RETRAIN_NO_HOLD "record FIFO overflow in a training below a full ring"
+check_fault trace_ring "$ring" FAULT_HOLD_NO_RESERVE 'invariant "every record between the pointers is current" failed'
+check_fault trace_ring "$ring" FAULT_FAILED_NO_RESERVE "retrain refused for room after a failed training"
 
 # Trace ring, two slots with timestamp fields
 dating=$out/trace_ring_dating.m

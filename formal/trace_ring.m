@@ -10,12 +10,22 @@ const
   UPLOAD_DEPTH : DATING ? 1 : 2;
 
   -- The dating configuration writes the pattern and ends the training in
-  -- one step and keeps no training count, to stay inside the time limit.
+  -- one step, keeps no training count and leaves the progress proof to the
+  -- ring configuration, to stay inside the time limit.
   SHORT_TRAINING : DATING;
   COUNTS         : DATING ? 1 : 2;
+  PROGRESS       : !DATING;
 
   -- Free slots that a retrain needs, the one-slot pattern at this size
   RESERVE : 1;
+
+  -- The hold ends at HOLD_LEVEL records, and the ring configuration lets at
+  -- most PAUSE_RECORDS records arrive from the end of a hold to the end of
+  -- its training. HOLD_LEVEL + PAUSE_RECORDS = RECORD_DEPTH, so a training
+  -- that starts at the level cannot overflow the record FIFO.
+  HOLD_LEVEL    : 1;
+  PAUSE_RECORDS : 1;
+  PAUSE_BOUND   : !DATING;
 
   -- Fault switches, false in the design. R5_UPLOAD resets only the usb end
   -- of the upload FIFO, and R5_HRAM leaves the read side of the ring out of
@@ -45,6 +55,14 @@ const
   FAULT_NO_RETRAIN_WANTED : false;
   FAULT_RETRAIN_NO_COUNT  : false;
 
+  -- Hold faults. NO_HOLD starts the training at acceptance whatever the
+  -- record FIFO holds, HOLD_NO_RESERVE lets the ring writer fill the
+  -- pattern's room during the hold, and FAILED_NO_RESERVE lets it fill that
+  -- room after a failed training.
+  FAULT_RETRAIN_NO_HOLD   : false;
+  FAULT_HOLD_NO_RESERVE   : false;
+  FAULT_FAILED_NO_RESERVE : false;
+
 type
   Pos        : 0..POSITIONS - 1;
   Slot       : 0..SLOTS - 1;
@@ -55,7 +73,7 @@ type
   TrainCount : 0..COUNTS - 1;
   Kind       : enum { REC_EXT, REC_BND };
   Op         : enum { OP_STATUS, OP_CLEAR, OP_RP, OP_REWIND, OP_RETRAIN, OP_CAPTURE };
-  Training   : enum { TRAIN_IDLE, TRAIN_PENDING, TRAIN_PATTERN, TRAIN_SWEEP, TRAIN_FAILED };
+  Training   : enum { TRAIN_IDLE, TRAIN_HELD, TRAIN_PENDING, TRAIN_PATTERN, TRAIN_SWEEP };
   Channel    : enum { CTL_IDLE, CTL_REQUEST, CTL_RESPONSE };
   HostMode   : enum { H_OFFLINE, H_RUN, H_STATUS, H_RP,
                       H_SYNC_REWIND, H_SYNC_READ, H_SYNC_CLEAR,
@@ -106,6 +124,7 @@ var
   read_pos     : Pos;
   status_reset : boolean;
   training     : Training;
+  last_failed  : boolean;
   pattern_pos  : Pos;
   result_shown : boolean;
   train_count  : TrainCount;
@@ -141,6 +160,9 @@ var
   ended_since   : boolean;
   room_made     : boolean;
   write_accepted : boolean;
+  retrain_pause  : boolean;
+  pause_arrivals : 0..PAUSE_RECORDS;
+  hold_full      : boolean;
 
 -- distance helpers on ring positions
 function distance(origin : Pos; target : Pos) : Pos;
@@ -158,10 +180,34 @@ begin
   return (upload_write + 2 * UPLOAD_DEPTH - upload_read) % (2 * UPLOAD_DEPTH);
 end;
 
--- bursts wait while the capture trains or has failed
-function bursts_allowed() : boolean;
+-- write bursts go on through a hold and after a failed training, reads
+-- only while the capture is trusted
+function writes_allowed() : boolean;
 begin
-  return training = TRAIN_IDLE | FAULT_RETRAIN_NO_PAUSE;
+  return training = TRAIN_IDLE | training = TRAIN_HELD | FAULT_RETRAIN_NO_PAUSE;
+end;
+
+function reads_allowed() : boolean;
+begin
+  return ((training = TRAIN_IDLE | training = TRAIN_HELD) & !last_failed) |
+         FAULT_RETRAIN_NO_PAUSE;
+end;
+
+function ring_room() : 0..SLOTS;
+begin
+  return SLOTS - distance(rp, wq_pos);
+end;
+
+-- slots that the ring writer leaves free for a pattern
+function kept_free() : 0..RESERVE;
+begin
+  if (retrain_wanted & !FAULT_NO_RETRAIN_WANTED) |
+     (training = TRAIN_HELD & !FAULT_HOLD_NO_RESERVE) |
+     (training = TRAIN_IDLE & last_failed & !FAULT_FAILED_NO_RESERVE) then
+    return RESERVE;
+  else
+    return 0;
+  end;
 end;
 
 -- a training step spoils a read that is still in flight
@@ -169,6 +215,26 @@ procedure training_step();
 begin
   if read_valid then
     read_garbled := true;
+  end;
+end;
+
+-- close the record budget of a retrain
+procedure end_pause();
+begin
+  retrain_pause := false;
+  undefine pause_arrivals;
+  undefine hold_full;
+end;
+
+-- end the hold, after which no burst is requested
+procedure end_hold();
+begin
+  training := TRAIN_PENDING;
+  last_failed := false;
+  if PAUSE_BOUND then
+    retrain_pause := true;
+    pause_arrivals := 0;
+    hold_full := ring_room() <= RESERVE;
   end;
 end;
 
@@ -221,12 +287,14 @@ begin
 
   -- the first training writes its pattern at slot 0
   training := TRAIN_PATTERN;
+  last_failed := false;
   pattern_pos := 0;
   result_shown := false;
   train_count := 0;
   retrain_wanted := false;
   room_made := false;
   write_accepted := false;
+  end_pause();
 
   -- core end of the record FIFO
   undefine record_fifo;
@@ -346,6 +414,7 @@ ruleset initial : Upper do
     undefine read_pos;
     status_reset := true;
     training := TRAIN_PATTERN;
+    last_failed := false;
     pattern_pos := 0;
     result_shown := false;
     train_count := 0;
@@ -376,6 +445,9 @@ ruleset initial : Upper do
     ended_since := true;
     room_made := false;
     write_accepted := false;
+    retrain_pause := false;
+    undefine pause_arrivals;
+    undefine hold_full;
   end;
 end;
 
@@ -418,8 +490,15 @@ end;
 -- core domain
 ruleset look_full_ext : boolean; look_full_boundary : boolean do
   rule "boundary event"
-    true ==>
+    !retrain_pause | pause_arrivals < PAUSE_RECORDS ==>
   begin
+    -- count the record against the retrain's budget
+    if retrain_pause then
+      assert record_count < RECORD_DEPTH | hold_full
+        "record FIFO overflow in a training below a full ring";
+      pause_arrivals := pause_arrivals + 1;
+    end;
+
     -- store the extension first
     if ext_needed then
       if writer_space(look_full_ext) then
@@ -447,8 +526,8 @@ end;
 
 -- hram domain
 rule "ring writer takes a record"
-  !hram_reset_in & bursts_allowed() & record_count > 0 & !write_valid &
-  distance(rp, wq_pos) < SLOTS - (retrain_wanted & !FAULT_NO_RETRAIN_WANTED ? RESERVE : 0) ==>
+  !hram_reset_in & writes_allowed() & record_count > 0 & !write_valid &
+  ring_room() > kept_free() ==>
 begin
   write_record := record_fifo[0];
   write_record.pos := wq_pos;
@@ -479,12 +558,12 @@ begin
 end;
 
 rule "read engine issues a read"
-  !hram_reset_in & !usb_reset_in & bursts_allowed() & !read_valid & up != wp &
+  !hram_reset_in & !usb_reset_in & reads_allowed() & !read_valid & up != wp &
   upload_count() < UPLOAD_DEPTH ==>
 begin
   read_valid := true;
   read_dropped := false;
-  read_garbled := training != TRAIN_IDLE & training != TRAIN_PENDING;
+  read_garbled := training = TRAIN_PATTERN | training = TRAIN_SWEEP | last_failed;
   read_pos := up;
   up := next(up);
 end;
@@ -534,24 +613,28 @@ begin
     ctl_response.shown := result_shown;
     ctl_response.count := train_count;
   case OP_RETRAIN:
-    if training != TRAIN_IDLE & training != TRAIN_FAILED then
-      -- a running training gives the next result
+    if training != TRAIN_IDLE then
+      -- a held or running training gives the next result
       ended_since := false;
     elsif ctl_request.value != train_count & !FAULT_RETRAIN_NO_COUNT then
       -- a resent write whose first copy has already trained
-    elsif SLOTS - distance(rp, wq_pos) >= RESERVE | FAULT_RETRAIN_NO_ROOM then
+    elsif ring_room() >= RESERVE | FAULT_RETRAIN_NO_ROOM then
       assert !write_accepted "one retrain write started two trainings";
       write_accepted := COUNTS > 1;
       ended_since := false;
       retrain_wanted := false;
       room_made := false;
-      training := TRAIN_PENDING;
-      pattern_pos := FAULT_PATTERN_AT_ZERO ? 0 : wq_pos;
+      if FAULT_RETRAIN_NO_HOLD then
+        end_hold();
+      else
+        training := TRAIN_HELD;
+      end;
       if !FAULT_STATUS_LATE then
         result_shown := false;
       end;
     else
       assert !room_made "retrain refused again after the host made room";
+      assert !last_failed "retrain refused for room after a failed training";
       retrain_wanted := true;
       ctl_response.failed := true;
     end;
@@ -587,12 +670,20 @@ begin
 end;
 
 -- read capture retrain in the hram domain
+rule "hold ends"
+  !hram_reset_in & training = TRAIN_HELD &
+  (record_count <= HOLD_LEVEL | ring_room() <= RESERVE) ==>
+begin
+  end_hold();
+end;
+
 rule "training starts after the burst in flight"
   !hram_reset_in & training = TRAIN_PENDING &
   ((!write_valid & !read_valid) | FAULT_RETRAIN_NO_DRAIN) ==>
 begin
   training_step();
   training := TRAIN_PATTERN;
+  pattern_pos := FAULT_PATTERN_AT_ZERO ? 0 : wq_pos;
   if FAULT_STATUS_LATE then
     result_shown := false;
   end;
@@ -617,7 +708,9 @@ ruleset passed : boolean do
       undefine ring[pattern_pos % SLOTS];
       undefine pattern_pos;
     end;
-    training := passed ? TRAIN_IDLE : TRAIN_FAILED;
+    training := TRAIN_IDLE;
+    last_failed := !passed;
+    end_pause();
     result_shown := true;
     train_count := (train_count + 1) % COUNTS;
     ended_since := true;
@@ -850,4 +943,4 @@ invariant "upload FIFO within its depth"
 
 -- progress
 liveness "host catches up with the writer"
-  host = H_RUN & rp = wp & host_pos = rp & record_count = 0 & !write_valid;
+  !PROGRESS | (host = H_RUN & rp = wp & host_pos = rp & record_count = 0 & !write_valid);
