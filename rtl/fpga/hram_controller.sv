@@ -184,7 +184,7 @@ module hram_controller #(
   assign write_take = record_step && !training;
 
   // Idle is reached only through a passed training
-  assign ready = state == StateIdle;
+  assign ready = state == StateIdle || state == StateFailed;
 
   // Pattern of the training reads
   // Word i is Ai followed by its complement, so every bit toggles between
@@ -400,12 +400,14 @@ module hram_controller #(
             if (drain_count == 6'd1) begin
               if (!register_write && !training) write_done <= 1'b1;
               if (training) state <= StateTrain;
+              else if (result_failed) state <= StateFailed;
               else state <= StateIdle;
             end
           end else if (records_seen == record_count) begin
             read_done <= !training;
             capture_enable <= 1'b0;
             if (training) state <= StateTrain;
+            else if (result_failed) state <= StateFailed;
             else state <= StateIdle;
           end else if (drain_count == 6'(ReadTimeoutCycles)) begin
             capture_enable <= 1'b0;
@@ -422,6 +424,7 @@ module hram_controller #(
           if (records_seen == record_count) begin
             read_done <= !training;
             if (training) state <= StateTrain;
+            else if (result_failed) state <= StateFailed;
             else state <= StateIdle;
           end else begin
             read_valid <= !training;
@@ -548,8 +551,13 @@ module hram_controller #(
           end
         end
 
-        // Stay here after a failed training, never raising ready, until a retrain
-        StateFailed: if (retrain) start_training(retrain_slot);
+        // Stay here after a failed training until a retrain, taking write
+        // requests only, because a read would use the failed capture
+        StateFailed: begin
+          if (retrain) start_training(retrain_slot);
+          else if (request && request_write && request_count != '0 && request_count <= 7'd64)
+            start_burst(1'b0, request_slot, request_count);
+        end
 
         default: state <= StateResetPulse;
       endcase

@@ -43,7 +43,10 @@ module trace_ring #(
   input  logic        hram_read_timeout,
   output logic        hram_retrain,
   output logic [20:0] hram_retrain_slot,
+  // Bit 25 of the controller's status is reserved, and the ring shows its hold there
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] hram_capture
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam logic [21:0] RingRecords = 22'd1 << SlotBits;
@@ -51,6 +54,12 @@ module trace_ring #(
   localparam logic [8:0]  WriteWaitCycles = 9'd256;
 
   localparam logic [21:0] RetrainRoom = 22'd16;
+
+  // Hold a retrain until the record FIFO can take the longest training pause
+  // at the worst legal rate, or until the ring has no room for a whole write
+  // burst beside the pattern
+  localparam logic [11:0] RetrainLevel = 12'd720;
+  localparam logic [21:0] HoldRoom = 22'd48;
 
   localparam logic [3:0] AddressStatus = 4'd1;
   localparam logic [3:0] AddressStatusClear = 4'd2;
@@ -73,12 +82,18 @@ module trace_ring #(
   // A training runs from the reset release, and from an accepted retrain,
   // until the controller shows done or failed again. The controller clears
   // both in the cycle after it takes retrain, so the pending flag and the
-  // retrain pulse cover the cycles before.
+  // retrain pulse cover the cycles before. Bursts go on while the retrain is
+  // held.
   logic        retrain_pending;
+  logic        retrain_held;
   logic        retrain_wanted;
   logic        training_running;
+  logic        training_blocks;
+  logic        capture_failed;
 
   assign training_running = retrain_pending || hram_retrain || hram_capture[31:30] == 2'b00;
+  assign training_blocks = (retrain_pending && !retrain_held) || hram_retrain || hram_capture[31:30] == 2'b00;
+  assign capture_failed = hram_capture[31];
 
   // Burst in progress
   logic        busy;
@@ -98,7 +113,8 @@ module trace_ring #(
   logic [8:0]  record_age;
 
   // Stage 2, room and burst lengths
-  // After a refused retrain the writer keeps room for the retrain's pattern.
+  // While a retrain is held or wanted, and after a failed training, the
+  // writer keeps room for the pattern of the next retrain.
   logic [21:0] write_reserve;
   logic [21:0] ring_free;
   logic        record_whole;
@@ -148,7 +164,7 @@ module trace_ring #(
       boundary_count <= 6'd32 - {1'b0, write_position[4:0]};
       read_boundary <= 7'd64 - {1'b0, upload_pointer[5:0]};
 
-      write_reserve <= retrain_wanted ? RetrainRoom : '0;
+      write_reserve <= retrain_wanted || retrain_pending || capture_failed ? RetrainRoom : '0;
       ring_free <= RingRecords - ring_used;
       record_whole <= record_count >= 12'(boundary_count);
       whole_count <= boundary_count;
@@ -168,22 +184,26 @@ module trace_ring #(
 
   // Choose a burst
   // A whole write burst goes first, otherwise writes and reads alternate.
+  // After a failed training the writes go on, since they do not use the read
+  // capture, but no upload read is made.
   logic issue_allowed;
   logic issue_write;
   logic issue_read;
+  logic reads_allowed;
 
-  assign issue_allowed = hram_ready && !busy && settle == 0 && !command_valid && !command_pending && !training_running;
+  assign issue_allowed = hram_ready && !busy && settle == 0 && !command_valid && !command_pending && !training_blocks;
+  assign reads_allowed = upload_open && !capture_failed;
 
   always_comb begin
     issue_write = 1'b0;
     issue_read = 1'b0;
     if (issue_allowed) begin
       if (write_whole && record_open) issue_write = 1'b1;
-      else if (write_timed && record_open && read_ready && upload_open) begin
+      else if (write_timed && record_open && read_ready && reads_allowed) begin
         issue_write = last_was_read;
         issue_read = !last_was_read;
       end else if (write_timed && record_open) issue_write = 1'b1;
-      else if (read_ready && upload_open) issue_read = 1'b1;
+      else if (read_ready && reads_allowed) issue_read = 1'b1;
     end
   end
 
@@ -267,8 +287,9 @@ module trace_ring #(
   assign retrain_accepted = retrain_write && retrain_room;
   assign retrain_refused = retrain_write && !retrain_room;
 
-  // Show done and failed only once the running training has ended
-  assign capture_shown = {hram_capture[31:30] & {2{!training_running}}, hram_capture[29:0]};
+  // Show done and failed only once the running training has ended, and the hold in bit 25
+  assign capture_shown = {hram_capture[31:30] & {2{!training_running}}, hram_capture[29:26], retrain_held,
+                          hram_capture[24:0]};
 
   always_comb begin
     read_pointer_next = read_pointer;
@@ -365,6 +386,7 @@ module trace_ring #(
       settle <= 3'd4;
       upload_rewind <= 1'b0;
       retrain_pending <= 1'b0;
+      retrain_held <= 1'b0;
       retrain_wanted <= 1'b0;
       hram_retrain <= 1'b0;
       hram_retrain_slot <= '0;
@@ -372,19 +394,24 @@ module trace_ring #(
       upload_rewind <= 1'b0;
       if (settle != 0) settle <= settle - 1'b1;
 
-      // Take the pattern slots beyond the write position, rounded up to 8
-      // No burst starts from here on, and the retrain goes to the controller
-      // once the burst in flight has ended.
+      // Hold an accepted retrain while the record FIFO is above the level and
+      // the ring has room
       hram_retrain <= 1'b0;
       if (retrain_accepted) begin
         retrain_pending <= 1'b1;
-        hram_retrain_slot <= 21'({pattern_group, 3'd0});
+        retrain_held <= record_count > RetrainLevel && ring_free >= HoldRoom;
+      end else if (retrain_held && (record_count <= RetrainLevel || ring_free < HoldRoom)) begin
+        retrain_held <= 1'b0;
       end
       if (retrain_refused) retrain_wanted <= 1'b1;
       else if (retrain_accepted) retrain_wanted <= 1'b0;
-      if (retrain_pending && !busy && (hram_ready || hram_capture[31])) begin
+
+      // Start the training once the burst in flight has ended, with the
+      // pattern slots beyond the write position, rounded up to 8
+      if (retrain_pending && !retrain_held && !busy && (hram_ready || capture_failed)) begin
         retrain_pending <= 1'b0;
         hram_retrain <= 1'b1;
+        hram_retrain_slot <= 21'({pattern_group, 3'd0});
       end
       if (hram_retrain || hram_capture[31:30] == 2'b00) settle <= 3'd4;
 
