@@ -134,6 +134,7 @@ module awg_tb;
     case (domain)
       // A core reset runs the word-clock start-up again, which must settle at the same phase
       "core": begin
+        core_reset_time = $realtime;
         force dut.core_rst_n = 1'b0;
         repeat (cycles) @(posedge dut.clk_core);
         #1ns release dut.core_rst_n;
@@ -392,6 +393,116 @@ module awg_tb;
     else if (training_end_time < 0) begin
       training_end_time = $realtime - 0.5ns;
       end_level = dut.trace.ring.record_level;
+    end
+  end
+`endif
+
+  // Time the hold of the last accepted retrain by HRAM_CAPTURE bit 25 as the ring answers it, the start
+  // of its training at the controller's retrain port and its end, with the record FIFO level at the
+  // acceptance and at the first edge that shows the hold over
+  realtime hold_end_time = -1;
+  realtime hold_training_time = -1;
+  realtime hold_retrain_end_time = -1;
+  int hold_levels[2] = '{-1, -1};
+  bit hold_watch = 1'b0;
+  bit hold_training_seen = 1'b0;
+  bit hold_cut = 1'b0;
+  realtime core_reset_time = -1;
+  int eye_shift_at_training = 0;
+  bit eye_shift_pending = 1'b0;
+
+  // Watch the backlog after a retrain that passes: the CS# fall of every write from ready to the first
+  // memory read, decoded at the pins
+  longint hram_cycle = 0;
+  bit backlog_armed = 1'b0;
+  bit backlog_watch = 1'b0;
+  realtime backlog_ready_time = -1;
+  longint backlog_ready_cycle = -1;
+  int backlog_ready_level = -1;
+  longint backlog_writes[$];
+  realtime backlog_read_time = -1;
+  longint backlog_read_cycle = -1;
+  longint unsigned backlog_model_reads = 0;
+  int backlog_model_agrees = -1;
+`ifndef AWG_NETLIST
+  always @(posedge dut.clk_hram) begin
+    hram_cycle <= hram_cycle + 1;
+    #0.5ns;
+    if (dut.hram_rst_n !== 1'b1) begin
+      if (hold_watch) hold_cut = 1'b1;
+      hold_watch = 1'b0;
+      backlog_armed = 1'b0;
+      backlog_watch = 1'b0;
+    end else if (dut.trace.ring.retrain_accepted === 1'b1) begin
+      hold_end_time = -1;
+      hold_training_time = -1;
+      hold_retrain_end_time = -1;
+      hold_levels = '{dut.trace.ring.record_level, -1};
+      hold_watch = 1'b1;
+      hold_training_seen = 1'b0;
+      hold_cut = 1'b0;
+      backlog_armed = 1'b0;
+    end else if (hold_watch) begin
+      if (hold_end_time < 0 && dut.trace.ring.capture_shown[25] !== 1'b1) begin
+        hold_end_time = $realtime - 0.5ns;
+        hold_levels[1] = dut.trace.ring.record_level;
+      end
+      if (dut.hram.retrain === 1'b1 && hold_training_time < 0) begin
+        hold_training_time = $realtime - 0.5ns;
+`ifdef AWG_HYPERRAM_MODEL
+        if (eye_shift_pending) begin
+          hyperram.move_eye(eye_shift_at_training / 1000.0);
+          note($sformatf("HyperRAM read data eye moved to %0d ps as the training starts", eye_shift_at_training));
+          eye_shift_pending = 1'b0;
+        end
+`endif
+      end
+      if (hold_training_time >= 0 && dut.hram.capture_status[31:30] == 2'b00) hold_training_seen = 1'b1;
+      else if (hold_training_seen && hold_retrain_end_time < 0) begin
+        hold_retrain_end_time = $realtime - 0.5ns;
+        backlog_armed = dut.hram.capture_status[31:30] == 2'b01;
+        hold_watch = 1'b0;
+      end
+    end
+
+    // Start the backlog watch at ready after a passed retrain
+    if (backlog_armed && dut.hram.ready === 1'b1) begin
+      backlog_armed = 1'b0;
+      backlog_watch = 1'b1;
+      backlog_ready_time = $realtime - 0.5ns;
+      backlog_ready_cycle = hram_cycle;
+      backlog_ready_level = dut.trace.ring.record_level;
+      backlog_writes = {};
+      backlog_read_time = -1;
+      backlog_read_cycle = -1;
+      backlog_model_agrees = -1;
+`ifdef AWG_HYPERRAM_MODEL
+      backlog_model_reads = hyperram.memory_reads;
+`endif
+    end
+  end
+
+  // Decode the command at the first CK rising edge: DQ7 carries CA47 (read) and DQ6 CA46 (register space)
+  longint command_fall_cycle;
+  realtime command_fall_time;
+  logic [7:0] command_first_byte;
+  always @(negedge hram_cs_n) begin
+    command_fall_cycle = hram_cycle;
+    command_fall_time = $realtime;
+    @(posedge hram_ck);
+    command_first_byte = hram_dq;
+    if (backlog_watch && command_first_byte[6] === 1'b0) begin
+      if (command_first_byte[7] === 1'b1) begin
+        backlog_watch = 1'b0;
+        backlog_read_time = command_fall_time;
+        backlog_read_cycle = command_fall_cycle;
+
+        // Check the decoding against the model, which counts the memory reads that it decodes
+        @(posedge hram_cs_n);
+`ifdef AWG_HYPERRAM_MODEL
+        backlog_model_agrees = hyperram.memory_reads == backlog_model_reads + 1;
+`endif
+      end else backlog_writes.push_back(command_fall_cycle);
     end
   end
 `endif
@@ -1501,6 +1612,110 @@ module awg_tb;
           end
 `else
           fail("retrain_spacing needs the trace ring, which the netlist build does not observe");
+`endif
+        end
+
+        // Move the HyperRAM model's read data eye when the next training starts at the controller's retrain
+        // port, after the last upload read that the hold allows
+        "hram_eye_shift_training": begin
+          void'($sscanf(line, "hram_eye_shift_training %d", eye_shift_at_training));
+          eye_shift_pending = 1'b1;
+        end
+
+        // Wait for the last accepted retrain to end, and require its hold (from the acceptance to the first
+        // edge at which HRAM_CAPTURE bit 25 reads 0) and the whole retrain to lie inside limits, the record
+        // FIFO level at the hold's end inside a range (none when low is -1), and, when a bound is given, the
+        // hold to end within that bound after a clk_core reset asserted during it
+        "retrain_hold": begin
+          int low_ns, high_ns, whole_ns, level_low, level_high, reset_ns;
+          realtime deadline;
+          void'($sscanf(line, "retrain_hold %d %d %d %d %d %d", low_ns, high_ns, whole_ns, level_low, level_high,
+                        reset_ns));
+`ifndef AWG_NETLIST
+          deadline = $realtime + 1ms;
+          while (hold_watch && $realtime < deadline) #100ns;
+          if (retrain_accepted_time < 0 || hold_end_time < 0 || hold_retrain_end_time < 0)
+            fail($sformatf("retrain_hold: no whole retrain seen (accepted at %0.1f ns, hold end %0.1f ns, end %0.1f ns%s)",
+                           retrain_accepted_time, hold_end_time, hold_retrain_end_time,
+                           hold_cut ? ", cut by a clk_hram reset" : ""));
+          else begin
+            realtime hold = hold_end_time - retrain_accepted_time;
+            realtime whole = hold_retrain_end_time - retrain_accepted_time;
+            note($sformatf("retrain held %0.2f us, record FIFO level %0d at the acceptance and %0d at the hold's end, training from %0.2f us, done or failed %0.2f us after the acceptance",
+                           hold / 1us, hold_levels[0], hold_levels[1], (hold_training_time - retrain_accepted_time) / 1us,
+                           whole / 1us));
+            if (hold < low_ns * 1ns || hold > high_ns * 1ns)
+              fail($sformatf("retrain held %0.1f ns, expected %0d to %0d ns", hold, low_ns, high_ns));
+            if (whole > whole_ns * 1ns)
+              fail($sformatf("retrain ended %0.1f ns after the acceptance, at most %0d ns", whole, whole_ns));
+            if (level_low >= 0 && (hold_levels[1] < level_low || hold_levels[1] > level_high))
+              fail($sformatf("record FIFO level %0d at the hold's end, expected %0d to %0d", hold_levels[1], level_low,
+                             level_high));
+            if (reset_ns >= 0) begin
+              if (core_reset_time < retrain_accepted_time || core_reset_time > hold_end_time)
+                fail($sformatf("retrain_hold: the clk_core reset at %0.1f ns is not inside the hold, %0.1f to %0.1f ns",
+                               core_reset_time, retrain_accepted_time, hold_end_time));
+              else if (hold_end_time - core_reset_time > reset_ns * 1ns)
+                fail($sformatf("hold ended %0.1f ns after the clk_core reset, at most %0d ns",
+                               hold_end_time - core_reset_time, reset_ns));
+              else note($sformatf("hold ended %0.1f ns after the clk_core reset", hold_end_time - core_reset_time));
+            end
+          end
+`else
+          fail("retrain_hold needs the trace ring, which the netlist build does not observe");
+`endif
+        end
+
+        // Judge the backlog of the last retrain that passed at the HyperRAM pins: the write bursts from the
+        // second on must come every period cycles (the most common interval, and none outside low to high),
+        // and the first memory read must start within a tolerance in percent of L / (w - r) after ready, L
+        // being the record FIFO level at ready, w the write rate of the period and r a record rate in
+        // records per ms
+        "hram_backlog": begin
+          int period, low, high, tolerance, rate;
+          realtime deadline;
+          void'($sscanf(line, "hram_backlog %d %d %d %d %d", period, low, high, tolerance, rate));
+`ifndef AWG_NETLIST
+          deadline = $realtime + 500us;
+          while (backlog_read_time < 0 && $realtime < deadline) #100ns;
+`ifdef AWG_HYPERRAM_MODEL
+          while (backlog_read_time >= 0 && backlog_model_agrees < 0 && $realtime < deadline) #100ns;
+`endif
+          if (backlog_model_agrees == 0)
+            fail("the read decoded at the pins is not the HyperRAM model's next memory read");
+          if (backlog_ready_time < 0 || backlog_read_time < 0)
+            fail($sformatf("hram_backlog: ready at %0.1f ns and no memory read after it", backlog_ready_time));
+          else if (backlog_writes.size() < 3)
+            fail($sformatf("hram_backlog: %0d write bursts before the first read, too few to judge",
+                           backlog_writes.size()));
+          else begin
+            int counts[int];
+            int mode = -1, smallest = 1 << 30, largest = 0;
+            real cycle_ns = (backlog_read_time - backlog_ready_time) / 1ns / (backlog_read_cycle - backlog_ready_cycle);
+            real write_rate = 32.0 / (period * cycle_ns);
+            real expected_ns = backlog_ready_level / (write_rate - rate * 1.0e-6);
+            real taken_ns = (backlog_read_time - backlog_ready_time) / 1ns;
+            for (int i = 2; i < backlog_writes.size(); i++) begin
+              int interval = int'(backlog_writes[i] - backlog_writes[i - 1]);
+              counts[interval] = counts.exists(interval) ? counts[interval] + 1 : 1;
+              if (interval < smallest) smallest = interval;
+              if (interval > largest) largest = interval;
+            end
+            foreach (counts[interval]) if (mode < 0 || counts[interval] > counts[mode]) mode = interval;
+            note($sformatf("backlog: %0d write bursts from ready, every %0d cycles mostly (%0d of %0d intervals), %0d to %0d cycles, clk_hram period %0.3f ns",
+                           backlog_writes.size(), mode, counts[mode], backlog_writes.size() - 2, smallest, largest, cycle_ns));
+            note($sformatf("backlog: record FIFO level %0d at ready, first memory read %0.2f us after ready, %0.2f us expected within %0d%%",
+                           backlog_ready_level, taken_ns / 1000.0, expected_ns / 1000.0, tolerance));
+            if (mode != period) fail($sformatf("backlog write bursts mostly every %0d cycles, %0d expected", mode, period));
+            if (smallest < low || largest > high)
+              fail($sformatf("backlog write bursts %0d to %0d cycles apart, expected %0d to %0d", smallest, largest,
+                             low, high));
+            if (taken_ns < expected_ns * (100 - tolerance) / 100.0 || taken_ns > expected_ns * (100 + tolerance) / 100.0)
+              fail($sformatf("first memory read %0.1f ns after ready, %0.1f ns expected within %0d%%", taken_ns,
+                             expected_ns, tolerance));
+          end
+`else
+          fail("hram_backlog needs the controller, which the netlist build does not observe");
 `endif
         end
 

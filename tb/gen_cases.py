@@ -1739,7 +1739,7 @@ def trace_retrain_idempotent():
 
 
 def trace_retrain_failed():
-    """A retrain that fails holds the ring, keeps the setting, and a later retrain recovers it."""
+    """A retrain that fails stops the upload, keeps the setting, and a later retrain recovers it."""
     cycles = 12000
     channels, trains = jump_every_17(6700, cycles // 17)
     steps = PLAYING + [
@@ -1754,9 +1754,9 @@ def trace_retrain_failed():
         {"op": "expect_field", "register": "TRACE_STATUS", "shift": 29, "width": 1, "low": 1, "high": 1},
         dropped_rise(0, 0),
 
-        # The ring takes no record while failed, so the record FIFO fills and later records are dropped
+        # The ring goes on writing records while failed, so nothing is dropped below a full ring
         {"op": "trace_follow", "args": [60000, 255, 4]},
-        dropped_rise(1),
+        dropped_rise(0, 0),
         {"op": "hram_retrain", "args": [0, 0, "none"]},
         {"op": "hram_eye_shift", "args": [0]},
         {"op": "hram_retrain_wait", "args": ["done", 1]},
@@ -1772,10 +1772,11 @@ def trace_retrain_failed():
                         "settings 0 to 28 and the centre 12. The eye moves 0.8 ns later just after a retrain is "
                         "accepted, so no setting passes: HRAM_CAPTURE must read failed with first and last 127, no "
                         "edge 0, the setting 12 kept and the count 2, TRACE_STATUS bit 29 set, and TRACE_DROPPED "
-                        "unchanged on every channel. The ring then takes no record, so the record FIFO of 2,048 "
-                        "records fills, and after 60 us TRACE_DROPPED must have risen on every channel. With the eye "
-                        "back, a retrain after the failure passes at 0 to 28 and 12 before the pin train ends, bit 29 "
-                        "clears, and the ring equals the model's list for the drops it shows, each counted.",
+                        "unchanged on every channel. The ring then goes on writing records but makes no upload "
+                        "read, so after 60 us TRACE_DROPPED must still be unchanged on every channel (release 1.4 "
+                        "took no record after a failure and expected drops here). With the eye back, a retrain "
+                        "after the failure passes at 0 to 28 and 12 before the pin train ends, bit 29 clears, and "
+                        "the ring equals the model's list with no drop.",
                         cycles, channels, steps, ["+hram_eye=1"], trains, timeout_us=40000)
 
 
@@ -2007,10 +2008,36 @@ def trace_retrain_no_drop():
                         timeout_us=40000)
 
 
+def held(fields=True):
+    """Steps that read HRAM_CAPTURE right after an accepted write and require the retrain held."""
+    steps = [{"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 25, "width": 1, "low": 1, "high": 1}]
+    if fields:
+        steps.append({"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 0, "high": 0})
+    return steps
+
+
+# Hold from the acceptance and whole retrain in ns, and the record FIFO level at the end of a hold, from the
+# trace chapter: at most 94.3 us and 164.1 us, and the hold level of 720 records with the lag of its comparison
+HOLD_LIMIT_NS = 94300
+RETRAIN_LIMIT_NS = 164100
+HOLD_LEVEL = (700, 730)
+
+
+def retrain_hold(low_ns, high_ns=HOLD_LIMIT_NS, level=HOLD_LEVEL, reset_ns=-1):
+    """Step that waits for the last accepted retrain and judges its hold and its length."""
+    return {"op": "retrain_hold", "args": [low_ns, high_ns, RETRAIN_LIMIT_NS, *(level or (-1, -1)), reset_ns]}
+
+
+# The backlog at the pins after a passed retrain: whole write bursts every 90 cycles (96 with a trace register
+# command in between), and the first upload read after ready within 10% of L / (35.6 - 18.86 million records
+# per second), L being the record FIFO level at ready
+BACKLOG = {"op": "hram_backlog", "args": [90, 90, 96, 10, 18860]}
+
+
 def trace_retrain_back_to_back():
-    """A retrain 10 us after the previous one is done drops records, and one 80 us after it drops none."""
+    """Retrains 10 us and 0 us after the poll that showed the previous one done are held and drop nothing."""
     insertion = RETRAIN_INSERTION_NS
-    cycles = 20000
+    cycles = 24000
     channels, trains = jump_every_17(7600, cycles // 17)
     start = hram_capture_prediction(insertion, {}, 0.0)
 
@@ -2022,44 +2049,248 @@ def trace_retrain_back_to_back():
          "timeout_us": 200},
         {"op": "trace_follow", "args": [40000, 255, 4]},
 
-        # First retrain by the host procedure, with fewer than 64 records in the record FIFO
+        # First retrain by the host procedure, with fewer than 64 records in the record FIFO, so not held
         {"op": "hram_retrain", "args": [0, 1, "done"]},
+        retrain_hold(0, 20, None),
         dropped_rise(0, 0),
 
-        # Second retrain about 10 us after the poll that showed the first done, on most of its backlog
+        # Second retrain about 10 us after the poll that showed the first done, held on most of its backlog
         {"op": "wait_ns", "args": [soon_ns]},
         {"op": "hram_retrain", "args": [0, 1, "done"]},
         {"op": "retrain_spacing", "args": [9500, 10500]},
+        retrain_hold(1000),
         *capture_fields(start, count=3),
-        dropped_rise(1),
+        dropped_rise(0, 0),
 
-        # Third retrain 80 us after the poll that showed the second done, which left a full record FIFO
+        # Third retrain 80 us after the poll that showed the second done, and a fourth written right after the
+        # poll that shows the third done, on a record FIFO of about 1,800 records
         {"op": "trace_follow", "args": [spaced_follow_ns, 255, 4]},
         {"op": "wait_ns", "args": [spaced_wait_ns]},
-        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        {"op": "hram_retrain_wait", "args": ["done", 1]},
         {"op": "retrain_spacing", "args": [80000, 81000]},
+        retrain_hold(0, level=None),
+        {"op": "hram_retrain_again", "args": [0, 1]},
+        {"op": "retrain_spacing", "args": [0, 3000]},
+        {"op": "hram_retrain_wait", "args": ["done", 2]},
+        retrain_hold(1000),
         dropped_rise(0, 0),
+        *capture_fields(start, count=5),
+        {"op": "deadline", "args": [cycles]},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+        dropped_rise(0, 0),
+    ]
+    return retrain_case("trace_retrain_back_to_back", ["R97", "R117"],
+                        "Four channels cut a 64-sample entry every 17 cycles (two boundaries in 17 cycles, the worst "
+                        "legal rate) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. A retrain by "
+                        "the host procedure with the record FIFO nearly empty is not held and drops nothing. A "
+                        "second one, accepted 9.5 to 10.5 us after the poll that showed the first done, finds most "
+                        "of the first one's backlog in the record FIFO, must be held (HRAM_CAPTURE bit 25) for at "
+                        "most 94.3 us until the FIFO is down to the hold level of 720 records, and TRACE_DROPPED must "
+                        "not change. A third one follows 80 to 81 us after the poll that showed the second done, "
+                        "and a fourth is written right after the poll that shows the third done (0 to 3 us), on "
+                        "about 1,800 records, and must be held as long and drop nothing. Release 1.4 had no hold, "
+                        "and this case then expected TRACE_DROPPED to rise on every channel at the 10 us spacing. "
+                        "Each retrain passes with the settings of the eye "
+                        f"({start[0]} to {start[1]}, trained {start[2]}, within one setting) and ends within 164.1 us "
+                        "of its acceptance, all before the pin train ends, and the ring must equal the model's list "
+                        "with no drop and no position missing or read twice.",
+                        cycles, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=40000)
+
+
+def trace_retrain_after_failure():
+    """A retrain held on its predecessor's backlog fails, and one written at once after it is held longest."""
+    cycles = 26000
+    channels, trains = jump_every_17(7700, cycles // 17)
+    start = hram_capture_prediction(0.0, {}, 0.0)
+    if hram_capture_prediction(0.0, {}, 0.0, 0.8) is not None:
+        raise SystemExit("trace_retrain_after_failure: the budget's window passes a setting with the eye moved")
+    steps = PLAYING + [
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+
+        # Start a second retrain at once on the first one's backlog, and fail its training by moving the eye
+        # as the training starts, after the hold
+        {"op": "hram_eye_shift_training", "args": [800]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        *held(),
+        {"op": "hram_retrain_wait", "args": ["failed", 1]},
+        retrain_hold(1000),
+
+        # Retrain at once after the failure, with the eye back for its training. The failed result stays in
+        # the other fields until that training ends.
+        {"op": "hram_eye_shift_training", "args": [0]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        {"op": "retrain_spacing", "args": [0, 3500]},
+        *held(),
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 0, "width": 7, "low": 12, "high": 12},
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 8, "width": 7, "low": 127, "high": 127},
+        {"op": "hram_retrain_wait", "args": ["done", 1]},
+        retrain_hold(30000),
+        {"op": "trace_follow", "args": [150000, 255, 4]},
+        BACKLOG,
         *capture_fields(start, count=4),
+        dropped_rise(0, 0),
+        {"op": "deadline", "args": [cycles]},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["missing", 0, 0]},
+        {"op": "trace_expect", "args": ["repeated", 0, 0]},
+        dropped_rise(0, 0),
+    ]
+    return retrain_case("trace_retrain_after_failure", ["R97", "R98"],
+                        "Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at "
+                        "40 MB/s and no insertion delay, where the capture trains to 0 to 28 and 12. A retrain by "
+                        "the host procedure passes, and a second one written at once is held on its backlog "
+                        "(HRAM_CAPTURE bit 25 set, bits 31:30 clear). The eye moves 0.8 ns later as its training "
+                        "starts, so it fails with the setting 12 kept and first 127, and the record FIFO is then "
+                        "as full as a held retrain leaves it. A third retrain, accepted within 3.5 us of the poll "
+                        "that shows the failure, must be held at least 30 us and at most 94.3 us while the ring writes the "
+                        "FIFO down to the hold level, pass with the eye back within 164.1 us of its acceptance and "
+                        "drop nothing. After it, the write bursts at the HyperRAM pins must come every 90 cycles "
+                        "and the first upload read must start within 10% of the time that the trace chapter gives "
+                        "for the record FIFO level at ready. TRACE_DROPPED must never change, and the ring must "
+                        "equal the model's list with no drop and no position missing or read twice.",
+                        cycles, channels, steps, ["+hram_eye=1"], trains, timeout_us=40000)
+
+
+def trace_retrain_longest_hold():
+    """A full record FIFO, then a retrain at once: the longest hold, and the backlog at the pins."""
+    insertion = RETRAIN_INSERTION_NS
+    cycles = 24000
+    channels, trains = jump_every_17(7800, cycles // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+    steps = PLAYING + [
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        {"op": "trace_follow", "args": [30000, 255, 4]},
+
+        # Fill the record FIFO of 2,048 records by holding the HyperRAM clocks, then retrain at once
+        {"op": "hold_hram_clock", "args": [150000, 0]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        *held(),
+        dropped_rise(1),
+        {"op": "hram_retrain_wait", "args": ["done", 1]},
+        retrain_hold(60000),
+        {"op": "trace_follow", "args": [150000, 255, 4]},
+        BACKLOG,
+        dropped_rise(0, 0),
+        *capture_fields(start, count=2),
         {"op": "deadline", "args": [cycles]},
         {"op": "trace_follow", "args": [40000, 255, 4]},
         {"op": "finish"},
         {"op": "trace_expect", "args": ["missing", 0, 0]},
         {"op": "trace_expect", "args": ["repeated", 0, 0]},
     ]
-    return retrain_case("trace_retrain_back_to_back", ["R97"],
-                        "Four channels cut a 64-sample entry every 17 cycles (two boundaries in 17 cycles, the worst "
-                        "legal rate) with the upload at 40 MB/s and the RWDS clock buffer 2.3 ns late. A retrain by "
-                        "the host procedure must drop nothing. A second one, accepted 9.5 to 10.5 us after the poll "
-                        "that showed the first done, starts while most of the first one's backlog is still in the "
-                        "record FIFO, and TRACE_DROPPED must rise on every channel. A third one, accepted 80 to 81 us "
-                        "after the poll that showed the second done, is the spacing that the host procedure of the "
-                        "interface specification requires after a full record FIFO, and TRACE_DROPPED must not "
-                        "change. Each retrain passes with the settings of the eye "
-                        f"({start[0]} to {start[1]}, trained {start[2]}, within one setting), all before the pin "
-                        "train ends, and the ring must equal the model's list for the drops it shows, with no "
-                        "position missing or read twice.",
+    return retrain_case("trace_retrain_longest_hold", ["R98", "R115"],
+                        "Four channels at the worst legal rate with the upload at 40 MB/s and the RWDS clock buffer "
+                        "2.3 ns late. The HyperRAM clocks are held low for 150 us, so the record FIFO of 2,048 "
+                        "records fills and TRACE_DROPPED rises on every channel, and a retrain by the host "
+                        "procedure is written as soon as they run again. It must be held (HRAM_CAPTURE bit 25) "
+                        "from the acceptance until the ring sees the record FIFO at the hold level of 720 records, "
+                        "at least 60 us and at most the 94.3 us that the trace chapter derives, while the host polls "
+                        "HRAM_CAPTURE at every burst, and must end within 164.1 us of its acceptance, passing with "
+                        f"the settings of the eye ({start[0]} to {start[1]}, trained {start[2]}, within one "
+                        "setting). No record may be dropped after the first TRACE_DROPPED read that follows the "
+                        "acceptance. After ready the write bursts at the HyperRAM pins must come every 90 cycles "
+                        "(96 at most, with a trace register command between them), and the first upload read must "
+                        "start within 10% of the time that the trace chapter gives for the record FIFO level at "
+                        "ready. The ring must equal the model's list for the drops it shows.",
                         cycles, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
                         timeout_us=40000)
+
+
+def trace_retrain_hram_reset_held():
+    """A clk_hram reset while a retrain is held cuts it, and the first training runs."""
+    insertion = RETRAIN_INSERTION_NS
+    cycles = 16000
+    channels, trains = jump_every_17(7900, cycles // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+    steps = PLAYING + [
+        {"op": "config", "args": ["host_timeout_us", 100]},
+        {"op": "config", "args": ["host_attempts", 2]},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        {"op": "trace_follow", "args": [40000, 255, 4]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        *held(),
+
+        # Reset the domain alone in the hold, and expect the register cleared while the first training runs
+        {"op": "force_reset", "domain": "hram", "cycles": 6},
+        {"op": "wait_ns", "args": [2000]},
+        {"op": "expect", "register": "HRAM_CAPTURE", "value": 0},
+        {"op": "trace_status", "args": [0, 1, -1]},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        *capture_fields(start, count=1),
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 25, "width": 1, "low": 0, "high": 0},
+        {"op": "trace_resync", "args": [200]},
+        {"op": "trace_follow", "args": [100000, 255, 4]},
+
+        # No training of the cut retrain follows
+        {"op": "expect_field", "register": "HRAM_CAPTURE", "shift": 25, "width": 7, "low": 0x22, "high": 0x22},
+        {"op": "deadline", "args": [cycles]},
+        {"op": "trace_follow", "args": [20000, 255, 4]},
+        {"op": "finish"},
+        {"op": "trace_expect", "args": ["ring_resets", 2, 2]},
+    ]
+    return retrain_case("trace_retrain_hram_reset_held", ["R5", "R75", "R117"],
+                        "Four channels at the worst legal rate with the upload at 40 MB/s and the RWDS clock buffer "
+                        "2.3 ns late. A retrain by the host procedure passes, and a second one written at once is "
+                        "held on its backlog (HRAM_CAPTURE bit 25 set, bits 31:30 clear). A reset of the clk_hram "
+                        "domain alone comes during the hold. HRAM_CAPTURE must then read 0 while the first training "
+                        "runs, ring_reset must read 1, the first training must pass with the count 1 and bit 25 "
+                        "clear, and 100 us later HRAM_CAPTURE must still show done with the count 1, so that no "
+                        "training and no result of the cut retrain follow. After resynchronization every record "
+                        "equals the model's list of its ring epoch.",
+                        cycles, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=40000)
+
+
+def trace_retrain_core_reset_held():
+    """A clk_core reset while a retrain is held ends the hold at once, and the training runs."""
+    insertion = RETRAIN_INSERTION_NS
+    channels, trains = jump_every_17(8000, 16000 // 17)
+    start = hram_capture_prediction(insertion, {}, 0.0)
+    steps = PLAYING + [
+        {"op": "trace_start", "args": [500]},
+        {"op": "finish"},
+        {"op": "poll_field", "register": "HRAM_CAPTURE", "shift": 30, "width": 2, "low": 1, "high": 1,
+         "timeout_us": 200},
+        {"op": "wait_ns", "args": [40000]},
+        {"op": "hram_retrain", "args": [0, 1, "done"]},
+        {"op": "hram_retrain", "args": [0, 0, "none"]},
+        *held(),
+
+        # A clk_core reset clears the record FIFO, so the hold must end within 1 us of its assertion
+        {"op": "force_reset", "domain": "core", "cycles": 40},
+        retrain_hold(0, level=(0, 0), reset_ns=1000),
+        {"op": "expect", "register": "TRACE_CONTROL", "value": 0, "mask": 1},
+        {"op": "hram_retrain_wait", "args": ["done", 1]},
+        *capture_fields(start, count=3),
+        {"op": "trace_status", "args": [0, 0, -1]},
+        *[{"op": "expect", "register": "TRACE_DROPPED", "offset": c, "value": 0} for c in range(4)],
+    ]
+    body = retrain_case("trace_retrain_core_reset_held", ["R5", "R85", "R117"],
+                        "Four channels at the worst legal rate with capture on and the RWDS clock buffer 2.3 ns "
+                        "late. A retrain by the host procedure passes, and a second one written at once is held on "
+                        "its backlog (HRAM_CAPTURE bit 25 set, bits 31:30 clear). A reset of the clk_core domain "
+                        "alone comes during the hold. The record FIFO is cleared, so the ring must see a level of 0 "
+                        "and end the hold within 1 us of the reset's assertion, and the training must then pass "
+                        "with the count 3 within 164.1 us of the acceptance. TRACE_CONTROL must read 0, ring_reset "
+                        "must stay clear and the four TRACE_DROPPED counters read 0. The ring is not compared, "
+                        "because the specification clears the record FIFO without a count.",
+                        600, channels, steps, hram_model_plusargs(insertion, 3.0, {}, 0.0), trains,
+                        timeout_us=20000)
+    body["trace"] = False
+    return body
 
 
 def trace_upload_read_timeout():
@@ -3319,7 +3550,8 @@ def main(argv):
         trace_retrain_pattern_slots(), trace_retrain_idempotent(), trace_retrain_failed(), trace_retrain_core_reset(),
         trace_retrain_status_masked(), trace_retrain_room_limit(), trace_retrain_refused_refill(),
         trace_retrain_refused_not_reset(), trace_retrain_read_timeout(), trace_upload_read_timeout(),
-        trace_retrain_no_drop(), trace_retrain_back_to_back(),
+        trace_retrain_no_drop(), trace_retrain_back_to_back(), trace_retrain_after_failure(),
+        trace_retrain_longest_hold(), trace_retrain_hram_reset_held(), trace_retrain_core_reset_held(),
     ]
     stale = []
     for body in cases:

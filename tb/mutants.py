@@ -15,6 +15,14 @@ MUTANTS = {
                         "{sample[0][i][15:2], marker[0][i]}",
                         "{sample[0][i][15:2], marker[1][i]}",
                         "marker_single_sample"),
+    "retrain_never_held": ("rtl/fpga/trace_ring.sv",
+                           "retrain_held <= record_count > RetrainLevel && ring_free >= HoldRoom;",
+                           "retrain_held <= 1'b0;",
+                           "trace_retrain_back_to_back"),
+    "retrain_hold_level_low": ("rtl/fpga/trace_ring.sv",
+                               "localparam logic [11:0] RetrainLevel = 12'd720;",
+                               "localparam logic [11:0] RetrainLevel = 12'd100;",
+                               "trace_retrain_longest_hold"),
 }
 
 

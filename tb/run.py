@@ -701,7 +701,7 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
                 "trace_fetch", "trace_resync", "trace_validate", "expect_withdrawal", "deadline", "cycle_mark",
                 "since_mark", "hram_eye_shift", "hram_retrain", "hram_retrain_again", "hram_retrain_wait",
                 "trace_settle_retrain", "hram_wait_read", "hram_withhold", "hram_withheld", "retrain_spacing",
-                "trace_dropped_change"):
+                "trace_dropped_change", "hram_eye_shift_training", "retrain_hold", "hram_backlog"):
         stimulus.add(f"{op} " + " ".join(str(v) for v in step.get("args", [])))
 
     elif op == "wave_write":

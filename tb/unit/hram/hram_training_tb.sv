@@ -199,8 +199,10 @@ module hram_training_tb #(
 
   // Isolation from the ring during training
   // Every ring-facing output stays low until ready first rises after a
-  // release, ready rises only with training done and not failed, and the
-  // status reads neither done nor failed until training ends.
+  // release, ready rises only with done or failed shown, never both, and the
+  // status reads neither done nor failed until training ends. After a failure
+  // no read output may appear, because the controller takes write requests
+  // only.
   bit   ready_seen = 1'b0;
   bit   training_ended = 1'b0;
   int   cycle = 0;
@@ -221,11 +223,17 @@ module hram_training_tb #(
       if (!ready_seen && (write_take || write_done || read_valid || read_done || read_timeout))
         fail($sformatf("ring-facing output before ready first rose: take %b done %b valid %b read_done %b timeout %b",
                        write_take, write_done, read_valid, read_done, read_timeout));
-      if (ready && capture_status[31:30] !== 2'b01)
-        fail($sformatf("ready with HRAM_CAPTURE %h, training not done or failed", capture_status));
-      if (ready && !ready_seen && transactions_since_release < training_transactions)
+      if (ready && capture_status[31:30] !== 2'b01 && capture_status[31:30] !== 2'b10)
+        fail($sformatf("ready with HRAM_CAPTURE %h, training neither done nor failed", capture_status));
+
+      // A failed sweep ends without its verify reads
+      if (ready && !ready_seen && transactions_since_release
+          < training_transactions - (capture_status[31] === 1'b1 ? TrainReads : 0))
         fail($sformatf("ready rose after %0d transactions, training takes %0d", transactions_since_release,
                        training_transactions));
+      if (capture_status[31] === 1'b1 && (read_valid || read_done || read_timeout))
+        fail($sformatf("read output after a failed training: valid %b read_done %b timeout %b", read_valid,
+                       read_done, read_timeout));
       if (!training_ended && !retrain && capture_status[31:30] != 2'b00) begin
         if (transactions_since_release < training_transactions - TrainReads)
           fail($sformatf("HRAM_CAPTURE %h after %0d transactions, a sweep takes %0d", capture_status,
@@ -250,7 +258,7 @@ module hram_training_tb #(
   bit tempting = 1'b0;
 
   always @(negedge clk_hram)
-    if (tempting && capture_status[30] == 1'b0) begin
+    if (tempting && capture_status[31:30] == 2'b00) begin
       request = 1'($urandom_range(0, 1));
       request_write = 1'($urandom_range(0, 1));
       request_slot = 21'($urandom_range(0, 64));
@@ -264,7 +272,7 @@ module hram_training_tb #(
 
   initial begin
     void'($value$plusargs("plant=%s", plant));
-    if (plant != "") begin
+    if (plant == "ready" || plant == "ready_done" || plant == "take" || plant == "status") begin
       wait (hram_rst_n === 1'b1);
       repeat (1000) @(negedge clk_hram);
       $display("hram_training_tb: planting a %s pulse at %0.1f ns", plant, $realtime);
@@ -275,6 +283,21 @@ module hram_training_tb #(
       release ready;
       release write_take;
       release capture_status;
+    end
+  end
+
+  // Plant a read taken after a failure, as a read_valid pulse while the bench offers reads
+  bit offering_reads = 1'b0;
+
+  initial begin
+    #1;
+    if (plant == "read_after_failure") begin
+      wait (offering_reads);
+      repeat (100) @(negedge clk_hram);
+      $display("hram_training_tb: planting a read_valid pulse after the failure at %0.1f ns", $realtime);
+      force read_valid = 1'b1;
+      @(negedge clk_hram);
+      release read_valid;
     end
   end
 
@@ -537,17 +560,86 @@ module hram_training_tb #(
     burst_read(RetrainSlot, 8);
   endtask
 
-  // A failed training never raises ready and never touches the memory again
+  // After a failed training ready rises again, a read request is never taken
+  // and a write request is, with its records in the memory
+  logic [31:0] failed_records [$];
+  int          failed_slots [$];
+  int          failed_writes = 0;
+
   task automatic stay_failed();
     int falls;
+    int guard;
+    int slot;
+    int count;
+    int written;
+    logic [31:0] stored;
+
+    // Wait for ready
+    guard = 0;
+    while (!ready && guard < 100) begin
+      @(negedge clk_hram);
+      guard++;
+    end
+    if (!ready) fail("ready did not rise within 100 cycles of a failed training");
+
+    // Offer only reads
     falls = transactions_since_release;
-    tempting = 1'b1;
-    repeat (2000) @(negedge clk_hram);
-    tempting = 1'b0;
+    offering_reads = 1'b1;
+    for (int cycles = 0; cycles < 2000; cycles++) begin
+      request = 1'($urandom_range(0, 1));
+      request_write = 1'b0;
+      request_slot = 21'($urandom_range(0, 4095));
+      request_count = 7'($urandom_range(1, 64));
+      @(negedge clk_hram);
+      if (!ready) begin
+        fail("ready fell while a failed controller was offered reads");
+        break;
+      end
+    end
     request = 1'b0;
-    if (ready_seen) fail("ready rose after a failed training");
+    offering_reads = 1'b0;
     if (transactions_since_release != falls)
-      fail($sformatf("%0d transactions after a failed training", transactions_since_release - falls));
+      fail($sformatf("%0d transactions for read requests after a failed training", transactions_since_release - falls));
+
+    // Write two bursts, away from the slots that the other steps use
+    written = 0;
+    for (int burst = 0; burst < 2; burst++) begin
+      slot = 16384 + 64 * failed_writes + (burst == 0 ? 0 : 37);
+      count = burst == 0 ? 32 : 5;
+      falls = transactions_since_release;
+      burst_write(slot, count);
+      if (transactions_since_release != falls + 1)
+        fail($sformatf("a write of %0d records after a failed training made %0d transactions", count,
+                       transactions_since_release - falls));
+      if (plant == "failed_write" && burst == 1) memory.write_byte(22'(2 * slot), 1'b0, 8'h5A ^ wanted[0][31:24]);
+      for (int record = 0; record < count; record++) begin
+        stored = {memory.peek_word(64'(2 * (slot + record))), memory.peek_word(64'(2 * (slot + record) + 1))};
+        checks++;
+        if (stored !== wanted[record])
+          fail($sformatf("slot %0d holds %h after a write in the failed state, %h written", slot + record, stored,
+                         wanted[record]));
+        failed_slots.push_back(slot + record);
+        failed_records.push_back(wanted[record]);
+        written++;
+      end
+    end
+    failed_writes++;
+    if (capture_status[31:30] !== 2'b10)
+      fail($sformatf("HRAM_CAPTURE %h after writes in the failed state, failed expected", capture_status));
+    $display("hram_training_tb: %0d records written after the failed training and found in the memory", written);
+  endtask
+
+  // Read the records written in the failed state back once a retrain has passed
+  task automatic check_failed_writes();
+    for (int index = 0; index < failed_slots.size(); index++) begin
+      wanted[0] = failed_records[index];
+      burst_read(failed_slots[index], 1);
+    end
+    if (failed_slots.size() != 0)
+      $display("hram_training_tb: %0d records written in the failed state read back after the passed retrain",
+               failed_slots.size());
+    failed_slots = {};
+    failed_records = {};
   endtask
 
   string retrain_expectation = "";
@@ -606,7 +698,10 @@ module hram_training_tb #(
       run_retrain("retrain after the eye moved back");
       judge(expectation);
       if (expectation == "fail") stay_failed();
-      else traffic(RetrainSlot);
+      else begin
+        check_failed_writes();
+        traffic(RetrainSlot);
+      end
     end
 
     repeat (20) @(posedge clk_hram);

@@ -178,6 +178,10 @@ run_fault v_plant_status "a sweep takes" verilator_run +rwds_insertion_ns=1.013 
 run_fault v_plant_ready_done "ready rose after" verilator_run +rwds_insertion_ns=1.013 +plant=ready_done
 run_fault v_plant_retrain_status "in the cycle after retrain was taken" verilator_run +rwds_insertion_ns=1.013 \
   +plant=retrain_status
+run_fault v_plant_read_after_failure "read output after a failed training" verilator_run +rwds_insertion_ns=0.0 \
+  +hram_tckds_ns=3.0 +retrain_eye_shift_ns=0.8 +retrain_expect=fail +recover_eye_shift_ns=0.0 +plant=read_after_failure
+run_fault v_plant_failed_write "after a write in the failed state" verilator_run +rwds_insertion_ns=6.5 \
+  +hram_tckds_ns=3.0 +expect=fail +plant=failed_write
 run_fault v_retrain_limit_5000 "retrain took" verilator_run +rwds_insertion_ns=1.013 +retrain_limit=5000
 run_fault v_alternate_ignored "last passing setting" verilator_run +rwds_insertion_ns=2.298 +hram_tckds_ns=3.0 \
   +hram_eye_alternate_ns=0.15 +exact=1 +prediction_offset=4
