@@ -7,9 +7,40 @@
 
 /* Tap */
 
+static void stale_append(tap *through, const uint8_t *bytes, size_t size)
+{
+    if (size > sizeof through->stale - through->stale_size)
+        size = sizeof through->stale - through->stale_size;
+    memcpy(through->stale + through->stale_size, bytes, size);
+    through->stale_size += size;
+}
+
+/* Take the board's answer to an HRAM_CAPTURE read at once and give it back with the bits set */
+static void change_capture(tap *through, unsigned tag)
+{
+    uint8_t frame[AWG_FRAME_HEADER + 4u + AWG_FRAME_CRC];
+    const uint32_t result = AWG_HRAM_CAPTURE_DONE_MASK | AWG_HRAM_CAPTURE_FAILED_MASK;
+    awg_response response;
+    size_t received = 0, size;
+
+    /* The fake queues an answer when it takes the request, so a zero time-out finds it unless it was lost */
+    if (awg_stream_receive(through->inner, frame, sizeof frame, 0, &received) != AWG_OK || !received)
+        return;
+    if (received == sizeof frame && awg_frame_response_decode(frame, received, &response) == AWG_OK
+        && response.opcode == AWG_OPCODE_READ && response.tag == tag && response.status == 0u
+        && !(response.words[0] & result)) {
+        response.words[0] |= through->capture_bits;
+        if (awg_frame_response_encode(AWG_OPCODE_READ, tag, 0, response.words, 1, frame, sizeof frame, &size)
+            == AWG_OK)
+            through->captures_changed++;
+    }
+    stale_append(through, frame, received);
+}
+
 static awg_status tap_send(void *context, const uint8_t *data, size_t size)
 {
     tap *through = context;
+    awg_status status;
 
     /* Note the header of every request frame, which the port sends in one call */
     if (size >= 7u && data[0] == AWG_FRAME_SYNC) {
@@ -32,7 +63,14 @@ static awg_status tap_send(void *context, const uint8_t *data, size_t size)
         through->frames[through->count].time = awg_stream_now(through->inner);
         through->count++;
     }
-    return awg_stream_send(through->inner, data, size);
+    status = awg_stream_send(through->inner, data, size);
+
+    /* Change a single read of HRAM_CAPTURE when asked to */
+    if (status == AWG_OK && through->capture_bits && size >= 7u && data[0] == AWG_FRAME_SYNC
+        && data[1] == AWG_OPCODE_READ && data[3] == 1u
+        && ((uint32_t)data[4] | (uint32_t)data[5] << 8 | (uint32_t)data[6] << 16) == AWG_HRAM_CAPTURE)
+        change_capture(through, data[2]);
+    return status;
 }
 
 static awg_status tap_receive(void *context, uint8_t *data, size_t size, double timeout, size_t *received)
@@ -162,10 +200,12 @@ bool add_rule(bench *bench, unsigned opcode, uint32_t address, unsigned skip, un
 
 void put_stale(bench *bench, const uint8_t *bytes, size_t size)
 {
-    if (size > sizeof bench->tap.stale - bench->tap.stale_size)
-        size = sizeof bench->tap.stale - bench->tap.stale_size;
-    memcpy(bench->tap.stale + bench->tap.stale_size, bytes, size);
-    bench->tap.stale_size += size;
+    stale_append(&bench->tap, bytes, size);
+}
+
+void set_capture_bits(bench *bench, uint32_t bits)
+{
+    bench->tap.capture_bits = bits;
 }
 
 uint32_t peek(const bench *bench, uint32_t address)

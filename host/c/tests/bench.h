@@ -30,6 +30,8 @@ typedef struct tap {
     size_t capacity;
     uint8_t stale[2048];            /* bytes given to the port ahead of the board's */
     size_t stale_size;
+    uint32_t capture_bits;          /* set in HRAM_CAPTURE answers that show no result */
+    size_t captures_changed;
 } tap;
 
 typedef struct bench {
@@ -56,6 +58,10 @@ uint32_t peek(const bench *bench, uint32_t address);
 
 /* Put bytes in the stream ahead of the next response of the board */
 void put_stale(bench *bench, const uint8_t *bytes, size_t size);
+
+/* Set bits in every answered HRAM_CAPTURE read whose bits 30 and 31 are both 0 (0 stops it), so that a poll of a
+   held or running training shows done or failed as well */
+void set_capture_bits(bench *bench, uint32_t bits);
 
 /* Records of channel c: an extension, then boundary records numbered from first in their entry and low bits */
 void make_records(uint32_t *records, size_t count, unsigned channel, uint32_t first);

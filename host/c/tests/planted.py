@@ -36,6 +36,26 @@ PLANTS = [
      "for (lane = 0; lane < AWG_WORD_SAMPLES; lane++)"),
     ("src/trace.c", "    free(trace->events);\n", ""),
     ("src/device.c", "ftdi_set_bitmode(bridge->ftdi, 0xFF, BITMODE_SYNCFF)", "ftdi_set_bitmode(bridge->ftdi, 0xFF, BITMODE_RESET)"),
+    ("src/records.c", "return (capture->done || capture->failed) && !capture->held;",
+     "return capture->done || capture->failed;"),
+    ("src/trace.c", "*made = !awg_training_ended(&capture) || capture.trainings != count;",
+     "*made = !(capture.done || capture.failed) || capture.trainings != count;"),
+    ("src/trace.c", "if (awg_training_ended(&capture) && capture.failed)", "if (capture.failed)"),
+    ("src/trace.c", "if (now(trace) - start >= AWG_RETRAIN_LIMIT)", "if (now(trace) - start >= 3 * AWG_RETRAIN_LIMIT)"),
+    ("src/trace.c", "if (now(trace) - start >= limit)", "if (now(trace) - start >= 3 * limit)"),
+    ("src/awg.c", "return write_register(awg, AWG_SYNC_RUN, channels << AWG_SYNC_RUN_CHANNELS_SHIFT);",
+     "return awg_register_write(awg, AWG_SYNC_RUN, channels << AWG_SYNC_RUN_CHANNELS_SHIFT);"),
+    ("src/awg.c", "return write_register(awg, AWG_CHANNEL_BASE(channel) + AWG_CHANNEL_COMMAND, "
+     "AWG_CHANNEL_COMMAND_COMMAND_RUN);",
+     "return awg_register_write(awg, AWG_CHANNEL_BASE(channel) + AWG_CHANNEL_COMMAND, "
+     "AWG_CHANNEL_COMMAND_COMMAND_RUN);"),
+    ("src/trace.c", "    if (ring.ring_reset || ring.read_timeout) {\n        if (kept_out)",
+     "    if (ring.ring_reset) {\n        if (kept_out)"),
+    ("src/trace.c",
+     "status = write_word(trace, AWG_TRACE_STATUS_CLEAR, AWG_TRACE_STATUS_CLEAR_READ_TIMEOUT_MASK);",
+     "status = write_word(trace, AWG_TRACE_STATUS_CLEAR, AWG_TRACE_STATUS_CLEAR_RING_RESET_MASK\n"
+     "                            | AWG_TRACE_STATUS_CLEAR_READ_TIMEOUT_MASK);"),
+    ("src/fake.c", "        fake->no_edge = false;\n        return;", "        fake->no_edge = true;\n        return;"),
 ]
 
 

@@ -1,5 +1,6 @@
 /* Trace records and register fields */
 
+#include <stdio.h>
 #include <string.h>
 
 #include "holm_awg_proto.h"
@@ -131,10 +132,33 @@ static void capture_and_status_fields_decode(void)
     CHECK(!status.ring_reset && !status.read_timeout && !status.training_failed);
 }
 
+/* Done or failed ends a training only with bit 25 clear, because a held retrain counts as running */
+static void training_ends_only_with_no_retrain_held(void)
+{
+    static const struct {
+        uint32_t value;
+        bool ended;
+    } polls[] = {
+        {0x40000000u, true}, {0x80000000u, true}, {0x4c602c44u, true}, {0x817f7f44u, true},
+        {0x00000000u, false}, {0x02000000u, false}, {0x04602c44u, false},
+        {0x42000000u, false}, {0x82000000u, false}, {0x4e602c44u, false}, {0x837f7f44u, false},
+    };
+    awg_capture capture;
+    size_t index;
+
+    for (index = 0; index < sizeof polls / sizeof polls[0]; index++) {
+        awg_capture_decode(polls[index].value, &capture);
+        if (awg_training_ended(&capture) != polls[index].ended)
+            printf("    HRAM_CAPTURE 0x%08x\n", (unsigned)polls[index].value);
+        CHECK_EQUAL(awg_training_ended(&capture), polls[index].ended);
+    }
+}
+
 static const test_case cases[] = {
     {"records: records_decode_as_the_python_library", records_decode_as_the_python_library},
     {"records: events_are_dated_as_the_python_library", events_are_dated_as_the_python_library},
     {"records: capture_and_status_fields_decode", capture_and_status_fields_decode},
+    {"records: training_ends_only_with_no_retrain_held", training_ends_only_with_no_retrain_held},
 };
 
 const test_group record_tests = GROUP(cases);

@@ -290,6 +290,227 @@ static void failed_first_training_is_retrained(void)
     bench_close(&bench);
 }
 
+#define HELD_DONE (AWG_HRAM_CAPTURE_HELD_MASK | AWG_HRAM_CAPTURE_DONE_MASK)
+#define HELD_FAILED (AWG_HRAM_CAPTURE_HELD_MASK | AWG_HRAM_CAPTURE_FAILED_MASK)
+
+static awg_capture capture_now(const bench *bench)
+{
+    awg_capture capture;
+
+    awg_capture_decode(peek(bench, AWG_HRAM_CAPTURE), &capture);
+    return capture;
+}
+
+/* Step 3: polls of the hold and of the training that show a result beside bit 25 are polled on */
+static void held_poll_with_a_result_is_polled_on_in_step_3(void)
+{
+    static const uint32_t changes[] = {HELD_DONE, HELD_FAILED};
+    awg_fake_times times = {10e-6, 2521.0 / 40e6, 60e-6, 100e-6};
+    size_t index;
+
+    for (index = 0; index < sizeof changes / sizeof changes[0]; index++) {
+        awg_retrain_result result;
+        awg_capture capture;
+        bench bench;
+
+        REQUIRE(open_reader(&bench));
+        REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+        awg_fake_set_times(bench.fake, &times);
+        set_capture_bits(&bench, changes[index]);
+        CHECK(awg_trace_retrain(bench.trace, &result) == AWG_OK);
+        CHECK(result.passed);
+        CHECK(bench.tap.captures_changed >= 5u);
+        CHECK_EQUAL(result.held_polls, bench.tap.captures_changed);
+        awg_capture_decode(result.capture, &capture);
+        CHECK(capture.done && !capture.held && capture.trainings == 2u);
+        CHECK_EQUAL(sent_count(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN), 1);
+        CHECK_EQUAL(fake_counts(&bench).retrains_accepted, 1);
+        CHECK_EQUAL(trainings(&bench), 2);
+        printf("    0x%08x set in %zu polls, all counted as held\n", (unsigned)changes[index],
+               bench.tap.captures_changed);
+        bench_close(&bench);
+    }
+}
+
+/* Step 1: a retrain of another client whose polls show done beside bit 25 is waited out before the count is kept */
+static void held_poll_with_a_result_is_waited_out_in_step_1(void)
+{
+    awg_fake_times times = {10e-6, 2521.0 / 40e6, 60e-6, 200e-6};
+    awg_retrain_result result;
+    bench bench;
+
+    REQUIRE(open_reader(&bench));
+    REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+    awg_fake_set_times(bench.fake, &times);
+    REQUIRE(awg_port_write_once(bench.port, AWG_HRAM_RETRAIN, RETRAIN_WORD(1)) == AWG_OK);
+    set_capture_bits(&bench, HELD_DONE);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_OK);
+    CHECK(result.passed);
+    CHECK(bench.tap.captures_changed > 0u);
+    CHECK_EQUAL(sent_last(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN)->first_word, RETRAIN_WORD(2));
+    CHECK_EQUAL(fake_counts(&bench).retrains_accepted, 2);
+    CHECK_EQUAL(fake_counts(&bench).retrains_ignored, 0);
+    CHECK_EQUAL(trainings(&bench), 3);
+    bench_close(&bench);
+}
+
+/* Step 2: after a lost answer, a poll that shows done beside bit 25 with the old count shows the write made */
+static void held_poll_with_a_result_shows_a_lost_write_made(void)
+{
+    awg_fake_times times = {10e-6, 2521.0 / 40e6, 60e-6, AWG_RESPONSE_TIMEOUT + 500e-6};
+    awg_retrain_result result;
+    bench bench;
+
+    REQUIRE(open_reader(&bench));
+    REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+    awg_fake_set_times(bench.fake, &times);
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN, 0, AWG_FAKE_LOSE_RESPONSE));
+    set_capture_bits(&bench, HELD_DONE);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_OK);
+    CHECK(result.passed);
+    CHECK(bench.tap.captures_changed > 0u);
+    CHECK_EQUAL(sent_count(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN), 1);
+    CHECK_EQUAL(fake_counts(&bench).retrains_accepted, 1);
+    CHECK_EQUAL(fake_counts(&bench).retrains_ignored, 0);
+    CHECK_EQUAL(trainings(&bench), 2);
+    bench_close(&bench);
+}
+
+/* The first training after a ring reset is waited for while its polls show done or failed beside bit 25 */
+static void held_poll_with_a_result_holds_the_first_training(void)
+{
+    static const uint32_t changes[] = {HELD_DONE, HELD_FAILED};
+    awg_fake_times times = {10e-6, 2521.0 / 40e6, 200e-6, 0};
+    size_t index;
+
+    for (index = 0; index < sizeof changes / sizeof changes[0]; index++) {
+        awg_trace_counts counts;
+        awg_capture capture;
+        bench bench;
+
+        REQUIRE(open_reader(&bench));
+        REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+        awg_fake_set_times(bench.fake, &times);
+        awg_fake_hram_reset(bench.fake);
+        set_capture_bits(&bench, changes[index]);
+        CHECK(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+        CHECK(bench.tap.captures_changed >= 5u);
+        capture = capture_now(&bench);
+        CHECK(capture.done && capture.trainings == 1u);
+        awg_trace_counts_get(bench.trace, &counts);
+        CHECK_EQUAL(counts.setting, 68);
+        CHECK(!(peek(&bench, AWG_TRACE_STATUS) & AWG_TRACE_STATUS_RING_RESET_MASK));
+        bench_close(&bench);
+    }
+}
+
+/* Step 3 on a link whose reads take 40 us: the limit runs on the stream's clock, so the procedure gives up
+   after 1 ms and before 1 ms plus two reads and one poll wait from the write (the answer to the write, the read
+   in flight at the limit and the wait before it), 1.085 ms */
+static void retrain_poll_limit_counts_the_time_of_the_reads(void)
+{
+    awg_fake_times times = {40e-6, 2521.0 / 40e6, 50e-3, 0};
+    awg_retrain_result result;
+    const sent_frame *write, *stop;
+    double bound = AWG_RETRAIN_LIMIT + 2.0 * times.frame + AWG_TRAINING_POLL;
+    bench bench;
+
+    REQUIRE(open_reader(&bench));
+    REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+    REQUIRE(awg_trace_start_capture(bench.trace) == AWG_OK);
+    awg_fake_set_times(bench.fake, &times);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_ERROR_TRAINING_FAILED);
+    CHECK(!result.passed);
+    CHECK_EQUAL(sent_count(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN), 1);
+    CHECK_EQUAL(peek(&bench, AWG_TRACE_CONTROL), 0);
+    write = sent_last(&bench, AWG_OPCODE_WRITE, AWG_HRAM_RETRAIN);
+    stop = sent_last(&bench, AWG_OPCODE_WRITE, AWG_TRACE_CONTROL);
+    REQUIRE(write && stop && stop->first_word == 0u);
+    CHECK(stop->time - write->time >= AWG_RETRAIN_LIMIT);
+    CHECK(stop->time - write->time < bound);
+    printf("    gave up %.3f ms after the HRAM_RETRAIN write, bound %.3f ms\n", (stop->time - write->time) * 1e3,
+           bound * 1e3);
+    bench_close(&bench);
+}
+
+/* The first training after a ring reset, by the same rule with its own limit, from the TRACE_STATUS read that
+   showed ring_reset: after 2 ms and before 2.085 ms */
+static void first_training_poll_limit_counts_the_time_of_the_reads(void)
+{
+    awg_fake_times times = {40e-6, 2521.0 / 40e6, 50e-3, 0};
+    const sent_frame *status;
+    double bound = AWG_FIRST_TRAINING_LIMIT + 2.0 * times.frame + AWG_TRAINING_POLL, waited;
+    bench bench;
+
+    REQUIRE(open_reader(&bench));
+    REQUIRE(awg_trace_resynchronize(bench.trace, NULL) == AWG_OK);
+    awg_fake_set_times(bench.fake, &times);
+    awg_fake_hram_reset(bench.fake);
+    CHECK(awg_trace_resynchronize(bench.trace, NULL) == AWG_ERROR_TRACE);
+    status = sent_last(&bench, AWG_OPCODE_READ, AWG_TRACE_STATUS);
+    REQUIRE(status);
+    waited = awg_fake_now(bench.fake) - status->time;
+    CHECK(waited >= AWG_FIRST_TRAINING_LIMIT);
+    CHECK(waited < bound);
+    CHECK(sent_count(&bench, AWG_OPCODE_READ, AWG_HRAM_CAPTURE) > 0u);
+    printf("    gave up %.3f ms after the TRACE_STATUS read, bound %.3f ms\n", waited * 1e3, bound * 1e3);
+    bench_close(&bench);
+}
+
+/* A failed training reads first and last 127 and no-edge 0, and keeps the setting of the last one that passed */
+static void failed_training_reads_no_run_and_keeps_its_setting(void)
+{
+    awg_retrain_result result;
+    awg_capture capture;
+    bench bench;
+
+    REQUIRE(open_reader(&bench));
+
+    /* Pass with every setting of the sweep, which sets no-edge */
+    awg_fake_set_eye(bench.fake, 0, 124);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_OK);
+    capture = capture_now(&bench);
+    CHECK(capture.done && capture.no_edge);
+    CHECK_EQUAL(capture.first_setting, 0);
+    CHECK_EQUAL(capture.last_setting, 124);
+    CHECK_EQUAL(capture.setting, 60);
+
+    /* Fail three trainings by the fake's control, the eye unchanged */
+    awg_fake_fail_trainings(bench.fake, 3);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_ERROR_TRAINING_FAILED);
+    CHECK(result.capture_valid);
+    CHECK_EQUAL(result.capture, peek(&bench, AWG_HRAM_CAPTURE));
+    awg_capture_decode(result.capture, &capture);
+    CHECK(capture.failed && !capture.done && !capture.no_edge && !capture.held);
+    CHECK_EQUAL(capture.first_setting, 127);
+    CHECK_EQUAL(capture.last_setting, 127);
+    CHECK_EQUAL(capture.setting, 60);
+    CHECK_EQUAL(capture.trainings, 5);
+
+    /* Fail by an eye in which no setting passes */
+    awg_fake_set_eye(bench.fake, 1, 0);
+    CHECK(awg_trace_retrain(bench.trace, &result) == AWG_ERROR_TRAINING_FAILED);
+    capture = capture_now(&bench);
+    CHECK(capture.failed && !capture.done && !capture.no_edge);
+    CHECK_EQUAL(capture.first_setting, 127);
+    CHECK_EQUAL(capture.last_setting, 127);
+    CHECK_EQUAL(capture.setting, 60);
+    CHECK_EQUAL(capture.trainings, 8);
+
+    /* A failed first training after a reset keeps the setting of 0 that the reset gave */
+    awg_fake_set_eye(bench.fake, 0, 124);
+    awg_fake_fail_trainings(bench.fake, 1);
+    awg_fake_hram_reset(bench.fake);
+    CHECK(awg_stream_wait(awg_fake_stream(bench.fake), 100e-6) == AWG_OK);
+    capture = capture_now(&bench);
+    CHECK(capture.failed && !capture.done && !capture.no_edge);
+    CHECK_EQUAL(capture.first_setting, 127);
+    CHECK_EQUAL(capture.last_setting, 127);
+    CHECK_EQUAL(capture.setting, 0);
+    CHECK_EQUAL(capture.trainings, 1);
+    bench_close(&bench);
+}
+
 static const test_case cases[] = {
     {"retrain: retrains_carry_the_count_and_are_not_spaced", retrains_carry_the_count_and_are_not_spaced},
     {"retrain: lost_answer_of_a_made_retrain_is_not_sent_again", lost_answer_of_a_made_retrain_is_not_sent_again},
@@ -303,6 +524,14 @@ static const test_case cases[] = {
     {"retrain: retrain_after_two_failures_passes", retrain_after_two_failures_passes},
     {"retrain: retrain_without_a_result_in_1_ms_stops_capture", retrain_without_a_result_in_1_ms_stops_capture},
     {"retrain: failed_first_training_is_retrained", failed_first_training_is_retrained},
+    {"retrain: held_poll_with_a_result_is_polled_on_in_step_3", held_poll_with_a_result_is_polled_on_in_step_3},
+    {"retrain: held_poll_with_a_result_is_waited_out_in_step_1", held_poll_with_a_result_is_waited_out_in_step_1},
+    {"retrain: held_poll_with_a_result_shows_a_lost_write_made", held_poll_with_a_result_shows_a_lost_write_made},
+    {"retrain: held_poll_with_a_result_holds_the_first_training", held_poll_with_a_result_holds_the_first_training},
+    {"retrain: retrain_poll_limit_counts_the_time_of_the_reads", retrain_poll_limit_counts_the_time_of_the_reads},
+    {"retrain: first_training_poll_limit_counts_the_time_of_the_reads",
+     first_training_poll_limit_counts_the_time_of_the_reads},
+    {"retrain: failed_training_reads_no_run_and_keeps_its_setting", failed_training_reads_no_run_and_keeps_its_setting},
 };
 
 const test_group retrain_tests = GROUP(cases);

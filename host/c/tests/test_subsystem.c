@@ -255,6 +255,59 @@ static void trigger_plays_and_enable_keeps_a_busy_channel(void)
     bench_close(&bench);
 }
 
+/* RUN and SYNC_RUN give AWG_REPEATED when a lost frame made them go out twice, and STOP gives AWG_OK */
+static void repeated_run_is_reported(void)
+{
+    uint32_t command = CHANNEL_ADDRESS(0, AWG_CHANNEL_COMMAND);
+    awg_commit_result result;
+    awg_channel_state state;
+    bench bench;
+
+    REQUIRE(bench_open(&bench, NULL));
+    REQUIRE(load(&bench, true));
+    REQUIRE(awg_commit(&bench.awg, 0, &result) == AWG_OK);
+
+    /* Send RUN once */
+    CHECK(awg_run(&bench.awg, 0) == AWG_OK);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, command), 2);
+    CHECK(awg_stop(&bench.awg, 0) == AWG_OK);
+
+    /* Lose the response, so that the second copy finds the channel armed and is refused */
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, command, 0, AWG_FAKE_LOSE_RESPONSE));
+    CHECK(awg_run(&bench.awg, 0) == AWG_REPEATED);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, command), 5);
+    CHECK(awg_channel_status(&bench.awg, 0, NULL, &state) == AWG_OK);
+    CHECK(state.armed && state.refused);
+
+    /* Lose the response of STOP, whose second copy finds the channel idle */
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, command, 0, AWG_FAKE_LOSE_RESPONSE));
+    CHECK(awg_stop(&bench.awg, 0) == AWG_OK);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, command), 7);
+    CHECK(awg_channel_status_clear(&bench.awg, 0, AWG_STICKY_ALL) == AWG_OK);
+
+    /* Lose the request, so that RUN goes out twice and is made once */
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, command, 0, AWG_FAKE_LOSE_REQUEST));
+    CHECK(awg_run(&bench.awg, 0) == AWG_REPEATED);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, command), 8);
+    CHECK(awg_channel_status(&bench.awg, 0, NULL, &state) == AWG_OK);
+    CHECK(state.armed && !state.refused);
+    CHECK(awg_stop(&bench.awg, 0) == AWG_OK);
+
+    /* Send SYNC_RUN once, then with its response lost */
+    CHECK(awg_sync_run(&bench.awg, 1u) == AWG_OK);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, AWG_SYNC_RUN), 1);
+    CHECK(awg_sync_stop(&bench.awg, 1u) == AWG_OK);
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, AWG_SYNC_RUN, 0, AWG_FAKE_LOSE_RESPONSE));
+    CHECK(awg_sync_run(&bench.awg, 1u) == AWG_REPEATED);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, AWG_SYNC_RUN), 3);
+    CHECK(awg_channel_status(&bench.awg, 0, NULL, &state) == AWG_OK);
+    CHECK(state.armed && state.refused);
+    REQUIRE(add_rule(&bench, AWG_OPCODE_WRITE, AWG_SYNC_STOP, 0, AWG_FAKE_LOSE_RESPONSE));
+    CHECK(awg_sync_stop(&bench.awg, 1u) == AWG_OK);
+    CHECK_EQUAL(awg_fake_writes_at(bench.fake, AWG_SYNC_STOP), 3);
+    bench_close(&bench);
+}
+
 /* A COMMIT that never ends stops at the poll limit */
 static void commit_poll_limit_gives_a_time_out(void)
 {
@@ -301,6 +354,7 @@ static const test_case cases[] = {
     {"subsystem: commit_with_a_lost_request_passes", commit_with_a_lost_request_passes},
     {"subsystem: commit_and_memory_writes_while_armed_are_refused", commit_and_memory_writes_while_armed_are_refused},
     {"subsystem: trigger_plays_and_enable_keeps_a_busy_channel", trigger_plays_and_enable_keeps_a_busy_channel},
+    {"subsystem: repeated_run_is_reported", repeated_run_is_reported},
     {"subsystem: commit_poll_limit_gives_a_time_out", commit_poll_limit_gives_a_time_out},
     {"subsystem: window_capture_reads_the_idle_sample", window_capture_reads_the_idle_sample},
 };

@@ -294,6 +294,45 @@ static void refusal_with_room_releases_nothing(void)
     bench_close(&bench);
 }
 
+/* Records that a read time-out filled with ones are discarded, the bit is cleared alone and the records read again */
+static void read_time_out_resynchronizes_and_keeps_no_fill(void)
+{
+    uint32_t records[300];
+    const uint32_t *kept;
+    const sent_frame *clear;
+    awg_trace_counts counts;
+    size_t count, index, cleared, ones = 0;
+    bench bench;
+
+    REQUIRE(start(&bench, false, 0, records, 0));
+    awg_fake_time_out_reads(bench.fake, 10);
+    make_records(records, 300, 0, 0);
+    REQUIRE(awg_fake_push_records(bench.fake, records, 300) == 300);
+    CHECK(peek(&bench, AWG_TRACE_STATUS) & AWG_TRACE_STATUS_READ_TIMEOUT_MASK);
+
+    CHECK(awg_trace_drain(bench.trace, 0) == AWG_OK);
+    CHECK(kept_exactly(&bench, records, 300));
+    awg_trace_records(bench.trace, &kept, &count);
+    for (index = 0; index < count; index++)
+        ones += kept[index] == 0xFFFFFFFFu;
+    CHECK_EQUAL(ones, 0);
+    awg_trace_counts_get(bench.trace, &counts);
+    CHECK_EQUAL(counts.read_timeouts, 1);
+    CHECK_EQUAL(counts.discarded, 300);
+    CHECK_EQUAL(counts.received, 600);
+    CHECK_EQUAL(awg_fake_read_pointer(bench.fake), 300);
+
+    /* Clear bit 30 alone, ahead of a rewind and of the first read-pointer write */
+    CHECK(!(peek(&bench, AWG_TRACE_STATUS) & AWG_TRACE_STATUS_READ_TIMEOUT_MASK));
+    clear = sent_last(&bench, AWG_OPCODE_WRITE, AWG_TRACE_STATUS_CLEAR);
+    REQUIRE(clear);
+    cleared = (size_t)(clear - bench.tap.frames);
+    CHECK_EQUAL(clear->first_word, AWG_TRACE_STATUS_CLEAR_READ_TIMEOUT_MASK);
+    CHECK(sent_last(&bench, AWG_OPCODE_WRITE, AWG_TRACE_REWIND) > clear);
+    CHECK(sent_index(&bench, AWG_OPCODE_WRITE, AWG_TRACE_READ_POINTER, 0) > cleared);
+    bench_close(&bench);
+}
+
 static const test_case cases[] = {
     {"trace: drain_keeps_every_record_once", drain_keeps_every_record_once},
     {"trace: lost_trace_response_is_read_again", lost_trace_response_is_read_again},
@@ -305,6 +344,7 @@ static const test_case cases[] = {
     {"trace: eye_check_margin_boundary", eye_check_margin_boundary},
     {"trace: full_ring_releases_exactly_16_records_unchecked", full_ring_releases_exactly_16_records_unchecked},
     {"trace: refusal_with_room_releases_nothing", refusal_with_room_releases_nothing},
+    {"trace: read_time_out_resynchronizes_and_keeps_no_fill", read_time_out_resynchronizes_and_keeps_no_fill},
 };
 
 const test_group trace_tests = GROUP(cases);
