@@ -31,6 +31,14 @@ PLANTS = {
     "core_reset_on_pin_3": ("rtl/fpga/awg_top.sv",
                             ".pll_a_lock,\n    .pll_b_lock,\n    .clk_core,",
                             ".pll_a_lock(pll_a_lock && !trigger_pin[3]),\n    .pll_b_lock,\n    .clk_core,"),
+    # Take PLL B as unlocked while trigger pin 2 is high, so that the simulation can reset the clk_hram domain alone
+    "hram_reset_on_pin_2": ("rtl/fpga/awg_top.sv",
+                            ".pll_a_lock,\n    .pll_b_lock,\n    .clk_core,",
+                            ".pll_a_lock,\n    .pll_b_lock(pll_b_lock && !trigger_pin[2]),\n    .clk_core,"),
+    # End the hold of an accepted retrain at once, whatever the record FIFO holds
+    "retrain_not_held": ("rtl/fpga/trace_ring.sv",
+                         "localparam logic [11:0] RetrainLevel = 12'd720;",
+                         "localparam logic [11:0] RetrainLevel = 12'd4095;"),
     # Stick check bit 6 (codeword bit 70) of the waveform memory at 0 in words 2048 to 4095, one data line
     # of a block RAM of the upper half
     "wave_check_bit_70_stuck_low": (
