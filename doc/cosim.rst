@@ -248,6 +248,28 @@ Tests
    * - ``test_range_error_exit_status``
      - Eight option sets of the ``check`` command out of range must exit with
        2 and one ``error:`` line, before anything is written to the device
+   * - ``test_review_rows_retrain``, ``test_small_batch_drain_at_the_worst_rate_drops_nothing``
+     - ``worst_rate.json`` for 40,000 cycles at 40 MB/s upload, with eye
+       checks of 64-record batches while the channels play and 1,024 in the
+       drain. Some retrains must be held by the ring, and the drain must
+       equal the model with no drop on any channel and in any retrain. With
+       ``COSIM_FULL=1``, ``test_small_batch_drain_drops_without_the_hold``
+       runs the drain on a build without the hold, which must drop on every
+       channel
+   * - ``test_lost_first_retrain_answer_across_a_ring_reset``
+     - On a build whose trigger pin 2 resets ``clk_hram`` alone, the answer
+       of the first ``HRAM_RETRAIN`` (c = 1) is lost, and ``clk_hram`` is
+       reset before the host decides. The write must be sent once. The
+       pending batch must be counted lost, and the drain must equal the model
+       before and after the reset
+   * - ``test_ring_reset_in_a_drain_counts_the_pending_batch``
+     - A ``clk_hram`` reset in the middle of a drain. The pending batch must
+       be counted lost, and everything else must equal the model
+   * - ``test_core_reset_meets_the_retrain_write_of_a_check``
+     - A core reset, on the build of pin 3, meets the ``HRAM_RETRAIN`` write
+       of a check. The library must enable capture again and send the write
+       again, release no record unchecked, and keep the model's records up to
+       the reset
    * - ``test_review_rows``, ``test_mixed_conditions_pass``
      - ``review_mixed_conditions.json``, whose channel 0 has a software and a
        pin condition, with pin 0 edges at drifting gaps. The board must hold
@@ -342,6 +364,113 @@ Each comparison is also run on a planted fault (a wrong event entry, a wrong
 extension record, a wrong DAC sample, a window one word late, a wrong byte, a
 wrong COMMIT entry) and must report it.
 
+C library
+---------
+
+``tests/cosim/test_clib.py`` runs the C library (``host/c``) against the
+same harness and compares what it reads back with the bit-exact model
+through ``expected.py``, as the tests above do for the Python library. The
+test builds the library with its own Makefile into ``clib`` of the build
+folder, under a lock because every process of ``scripts/cosim.sh`` builds
+it, and links the scenario driver ``tests/cosim/clib/driver.c`` against it.
+The build needs libftdi1 (apt package ``libftdi1-dev``) for the device back
+end, and without it the test fails with the Makefile's message.
+
+The driver reads a script of one step a line (``open``, ``pin``,
+``wave``, ``entry``, ``commit``, ``run``, ``pulse``, ``window_arm``,
+``read_in_play``, ``unplug_trace``, ``drain`` and so on) and makes each step
+through the library alone. It writes the event list with
+``awg_trace_write_events``, the records, the windows with
+``awg_window_write_file`` and ``result`` lines with its counts into the run
+folder, and the harness writes the DAC words and the bus log. The test
+writes the script from a sequence file of ``tests/cases/cosim``, read by the
+Python library's sequence loader, and drives the pins and dates model cycle
+0 and trace timestamp 0 as given in Alignment with the model. The driver
+loads a sequence as ``apply_sequence`` does, except that it writes only the
+table entries that the sequence gives. The C library makes every register
+write a frame of its own, so a whole table of 280 entries would cost 560
+frames a channel, and the table holds no valid entry after power-up.
+
+The example program ``holm_awg_example`` runs unchanged with ``--sim``. Its
+simulation binary is ``tests/cosim/clib/relay.py``, which passes every
+command to the harness and logs it, and opens the bus log once the power-up
+has run. The test takes the cycle of the pin pulse from that log, sets model
+cycle 0 60 cycles before it, and models the example's two segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``test_playback_*``
+     - ``playback.json`` on all four channels with the pin pulses of
+       ``test_playback`` (every length residue on every channel, 64-sample
+       segments, loops, and every splice offset on every channel), loaded,
+       committed and played through the C library. The 4,385 events and 4,407
+       records of the drain, 49,402 DAC words of channels 0 and 1 and two
+       windows of 128 entries must equal the model. The windows are armed on
+       channels 2 and 3 with a depth of 32 and started by the next boundary,
+       so each holds six boundaries. Each window is read with window read
+       frames, and its first 40 words again through single register reads,
+       which must agree
+   * - ``test_worst_rate_*``
+     - ``worst_rate.json`` on all four channels with pin 0 edges every 17
+       cycles for 8,000 cycles, read while the channels play with eye checks
+       of 512-record batches. The eye starts at -0.85 ns (setting 100) and
+       moves to 0 ns (run 44 to 96) after 600 records, so the second check in
+       play must read its batch again. ``TRACE_DROPPED`` must stay 0 and no
+       retrain may drop a record, and the 4,472 records and their events must
+       equal the model's, with one check per batch and per batch read again
+   * - ``test_unplug_*``
+     - ``playback.json`` with the pulses of ``test_unplug``, the bridge
+       unplugged 5 bytes into a register read frame and then 100 bytes into a
+       trace read response, each followed by ``awg_recover_after_unplug``.
+       The clock loss count of ``HOST_STATUS`` must rise by 2 and
+       ``HOST_TIMEOUTS`` not at all, and
+       the 14,830 events and the records up to model cycle 86,000 must equal
+       the model
+   * - ``test_event_file_equals_python``
+     - ``clib_events.json``, whose four channels end by themselves, played
+       once through the C library and once through the Python library
+       (``Playback``, ``TraceReader.drain`` and ``write_events``). Both event
+       list files must be equal byte for byte, and the C library's must hold
+       the model's 35 events, the end of every channel among them
+   * - ``test_example_program_equals_model``
+     - The example program must pass with no record dropped. Its 4 events,
+       dated from trace timestamp 0, and its whole window of 2,048 entries
+       must equal the model
+
+Each comparison is also run on a planted wrong value in the C library's
+output (an event entry, a record bit, a DAC sample, a window one word late,
+a byte of the event file) and must report it. ``CLIB_SOURCE`` names another
+copy of ``host/c`` to test, which builds into its own folder. Each test was
+seen to fail once on a copy with one planted fault. Those copies are not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted in the library copy
+     - Failed
+   * - Trace timestamp low field cut to 11 bits (``awg_record_decode``)
+     - ``test_playback_events_equal_model``
+   * - Boundary entry field taken one bit too high
+     - ``test_example_program_equals_model`` (events)
+   * - Window samples of even lanes taken from the high half (``awg_window_decode``)
+     - ``test_playback_window_equals_model`` (both), ``test_example_program_equals_model``
+   * - Waveform lanes 0 and 1 swapped (``awg_waveform_pack``)
+     - ``test_playback_dac_equals_model``, ``test_playback_window_equals_model`` (both)
+   * - Eye check that keeps every batch (``holds``)
+     - ``test_worst_rate_eye_checked_in_play``, ``test_worst_rate_records_equal_model``
+   * - Recovery after an unplug without step 1 of the ring procedure
+     - ``test_unplug_recovered`` and ``test_unplug_events_and_records_equal_model``
+       (the drain stops, the ring holds records that the upload does not give)
+   * - A space before each line end of the event list file
+     - ``test_event_file_equals_python`` (the model comparison passes)
+
+The timestamp fault was not caught by the event file test or the example,
+whose runs end before timestamp bit 11 is set.
+
 Running
 -------
 
@@ -360,7 +489,9 @@ The planted builds are made from a copy of ``rtl/`` with one text replaced
 into ``planted/NAME`` of the build folder, by each test that uses one,
 unless an identical build is there. They serve the splice-path faults of
 ``test_check``, the core reset on trigger pin 3 of ``test_review_rows`` and
-the memory faults of ``test_selftest``. Before the splice-path tests were
+``test_review_rows_retrain``, the ``clk_hram`` reset on trigger pin 2 and
+the ring without its retrain hold of ``test_review_rows_retrain``, and the
+memory faults of ``test_selftest``. Before the splice-path tests were
 written, the playback scenario of ``test_playback`` played both sequences on
 the two splice-path builds and on the unchanged one. The unchanged build gave
 DAC words equal to the model, and each planted build gave equal events but 7
@@ -368,7 +499,9 @@ and 84 different DAC words, the first at the planted boundary.
 
 ``make test`` runs every co-simulation test but
 ``test_idle_without_end_record_fails``, which needs a further planted build,
-and ``test_selftest_passes_all_channels``. Both run only with
+``test_selftest_passes_all_channels`` and
+``test_small_batch_drain_drops_without_the_hold`` (the build
+``retrain_not_held``). They run only with
 ``COSIM_FULL=1``. It runs them beside its other checks in four processes.
 The harness is built once, and four pytest processes then start with
 ``COSIM_CLAIMS`` naming a folder of the build. Every process collects every

@@ -2,8 +2,9 @@
 # Tool and Python package check
 set -u -o pipefail
 
-tools="yosys nextpnr-ecp5 ecppack verilator iverilog python3 make git"
+tools="yosys nextpnr-ecp5 ecppack verilator iverilog python3 make git cc pkg-config"
 packages="numpy pytest pyftdi==0.57.2"
+libraries="libftdi1"
 passed=0
 failed=0
 missing=()
@@ -37,6 +38,16 @@ if [ "$mode" = release ] && ! command -v rumur > /dev/null; then
     apt-get update -qq && apt-get install -y -qq rumur
   else
     echo "tools: rumur cannot be installed here, apt-get install rumur needs root"
+  fi
+fi
+
+# Install the development files of the C libraries that the host C library links, where this machine allows it
+if ! pkg-config --exists $libraries 2> /dev/null; then
+  if [ "$(id -u)" -eq 0 ] && command -v apt-get > /dev/null; then
+    echo "tools: installing libftdi1-dev with apt-get"
+    apt-get update -qq && apt-get install -y -qq libftdi1-dev pkg-config
+  else
+    echo "tools: libftdi1-dev cannot be installed here, apt-get install libftdi1-dev needs root"
   fi
 fi
 
@@ -74,12 +85,27 @@ for package in $packages; do
   fi
 done
 
+# Check the C libraries through pkg-config, as the C library's Makefile finds them
+for library in $libraries; do
+  if version=$(pkg-config --modversion "$library" 2> /dev/null); then
+    echo "tools: found C library $library $version"
+    passed=$((passed + 1))
+  else
+    echo "tools: FAIL pkg-config does not find the C library $library, the device back end of the host C library cannot build without it"
+    missing+=("C library $library")
+    failed=$((failed + 1))
+  fi
+done
+
 # Name what is missing and how to install it
 if [ ${#missing[@]} -ne 0 ]; then
   echo "tools: missing: $(IFS=,; echo "${missing[*]}" | sed 's/,/, /g')"
 fi
 if printf '%s\n' "${missing[@]}" | grep -q '^Python package'; then
   echo "tools: install the Python packages with python3 -m pip install $packages"
+fi
+if printf '%s\n' "${missing[@]}" | grep -qx 'C library libftdi1'; then
+  echo "tools: install libftdi1 as root with apt-get install -y libftdi1-dev"
 fi
 if printf '%s\n' "${missing[@]}" | grep -qx rumur; then
   echo "tools: install rumur as root with apt-get install -y rumur"

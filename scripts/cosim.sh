@@ -17,9 +17,24 @@ if ! python3 tb/cosim/build.py --output "$build/model"; then
   exit 1
 fi
 rm -rf "$build/claims"
+
+# Hand out the files with the longest tests (the planted builds) first, then every other test file, so that
+# no long test is claimed last while the other processes stand idle
+first="tests/cosim/test_selftest.py tests/cosim/test_check.py"
+files=()
+for file in $first; do
+  [ -f "$file" ] && files+=("$file")
+done
+while read -r file; do
+  case " $first " in
+    *" $file "*) ;;
+    *) files+=("$file") ;;
+  esac
+done < <(find tests/cosim -name 'test_*.py' -o -name '*_test.py' | sort)
+
 declare -A process
 for number in $(seq "$processes"); do
-  COSIM_CLAIMS=$build/claims python3 -m pytest -v -p no:cacheprovider tests/cosim > "$logs/cosim_$number.log" 2>&1 &
+  COSIM_CLAIMS=$build/claims python3 -m pytest -v -p no:cacheprovider "${files[@]}" > "$logs/cosim_$number.log" 2>&1 &
   process[$number]=$!
 done
 

@@ -110,6 +110,9 @@ check shell-tb bash scripts/shell_tb.sh
 check model-test make -s model-test
 check host-lib python3 -m pytest -q -p no:cacheprovider host/tests
 check host-planted python3 host/tests/planted.py
+check clib make -s clib
+check clib-tests make -s -C host/c/tests test
+check clib-planted python3 host/c/tests/planted.py
 
 # Plant the faults once the short run has ended, and take it as the fault check's baseline of the
 # short run when it passed, since the tree is the same
