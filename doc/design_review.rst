@@ -29,7 +29,8 @@ separate review. They were found in the work itself, on the coverage of the
 splice check and on the self-test's training and memory steps, and were
 fixed in that work. Rows R111 to R117 come from a review of the
 specification of the held retrain before its RTL, worked by reading
-against the requirements and the specification alone, with nothing run.
+against the requirements and the specification alone, with nothing run. Row R118 was found in the tests of
+that work.
 A covering test named here is listed with its status in
 the test plan, and a case marked as not written does not exist.
 
@@ -525,13 +526,13 @@ the test plan, and a case marked as not written does not exist.
    * - R97
      - Two retrains in a row at the worst legal rate still drop records, although the budgets chapter says that a retrain at that rate drops none. A second retrain accepted 10 us after the first one's ``ready`` finds 1,183 to 1,208 records in the FIFO and drops 405 to 430. The host gave no spacing. The batch check at the end of a drain could follow the one before after 56 records (``--limit 262,200`` with the default batch), and an explicit retrain, the retrain after a reconnection and step 2 of the interface procedure right after the first training that follows a ``clk_hram`` reset (up to 1,300 records held, about 430 dropped 5 us later) had no spacing at all.
      - Serious
-     - The trace chapter and the retrain procedure of the interface specification start a retrain only 80 us or more after the poll that showed the previous training ended, or once 1,088 records have been received since that poll, for every training including the first after a reset. 80 us covers the 2,048-record backlog after a failed training, which is down to 731 records after 78.9 us. The host library keeps this spacing before every ``HRAM_RETRAIN`` write, the check at the end of a drain included.
-     - ``trace_retrain_back_to_back``, in which a second retrain accepted 9.98 us after the poll that showed the first done dropped 147 records, each counted in ``TRACE_DROPPED``, and a third accepted 80.24 us after the poll that showed the second done dropped none. ``test_drain_equals_the_model_with_no_drop`` (checks 2,048 records apart at the worst rate, no drop). Host unit tests ``test_every_retrain_keeps_its_spacing_after_the_training_before``, ``test_a_check_waits_unless_1088_records_came_after_the_training_before``, ``test_every_retrain_of_a_drain_keeps_its_spacing`` and ``test_retrain_after_a_ring_reset_keeps_its_spacing``. Two retrains of the library against the simulation, run by hand, were each written 80.00 us after the poll that showed the training before ended. Not written: a co-simulation drain at the worst rate with checks 1,088 records apart
+     - The trace chapter and the retrain procedure of the interface specification start a retrain only 80 us or more after the poll that showed the previous training ended, or once 1,088 records have been received since that poll, for every training including the first after a reset. 80 us covers the 2,048-record backlog after a failed training, which is down to 731 records after 78.9 us. The host library keeps this spacing before every ``HRAM_RETRAIN`` write, the check at the end of a drain included. Release 1.5 replaces the spacing by the ring's hold (rows R111 to R117), and the library no longer spaces its retrains.
+     - ``trace_retrain_back_to_back``, whose stimulus is kept from release 1.4, when its second retrain 10 us after the first dropped 147 records. With the hold it must drop nothing at 10 us and at 0 us, and the copy of the RTL that never holds drops 37 to 422 records per channel there. ``test_small_batch_drain_at_the_worst_rate_drops_nothing`` (co-simulation, eye checks of 64-record batches at the worst rate, seven of them 16.5 us after the training before, retrains seen held, 19,664 records equal to the model, no drop), which drops 1,910 to 1,913 records per channel on a build without the hold (``test_small_batch_drain_drops_without_the_hold``, release run)
    * - R98
      - The backlog after a retrain was taken as written at 38.1 million records per second, the controller's 84-cycle write burst. The ring's choice and its request flop add 6 cycles, so bursts come every 90 cycles (35.6 million per second) and the FIFO empties at 16.7 rather than 19.24 million per second. It is down to 731 records 38.9 us after ``ready``, not 33.8 us, so a host spaced by the old figure drops about 30 records. The backlog of 1,381 records takes 82.7 us (not 71.8), the upload gap is 154 us (not 143), a host waits 52 us from a full upload FIFO (not 41), and the 2,048-record backlog after a failed training (122.7 us) was not given.
      - Minor
      - The backlog, the upload gap and the spacing of R97 are derived from the ring's 90-cycle write burst (142.2 MB/s, still above the 140 MB/s that the requirements call usable), with the 2,048-record case after a failed training.
-     - ``trace_retrain_back_to_back``, whose second training ends with the record FIFO full. The third retrain, accepted 80.24 us after the poll that showed that end (81.46 us after the end itself), found 693 records held, below the 731 up to which a retrain drops nothing and which the 90-cycle burst reaches 78.9 us after a full FIFO, and dropped none. Not written: a check of the 90-cycle period of back-to-back ring writes and of the time from ``ready`` to the first upload read at the pins
+     - ``trace_retrain_after_failure`` and ``trace_retrain_longest_hold`` measure both at the HyperRAM pins (``hram_backlog``): every write burst of the backlog came 90 cycles after the one before, and the first upload read 105.38 and 108.98 us after ``ready`` against 106.56 and 110.57 us for 1,779 and 1,846 records
    * - R99
      - Figures of the 1,024-record FIFO remained. The interface gave an upload gap of 125 us for a retrain and drops above 13.7 million records per second, and up to 1,381 records lost at a ``clk_core`` reset, where a failed training leaves 2,048. The FIFO row of the budgets still named the 4.2 us stall, the host guide said that a retrain at the worst rate drops records, and case texts still gave 125 us and a FIFO full in 54 us.
      - Minor
@@ -546,17 +547,17 @@ the test plan, and a case marked as not written does not exist.
      - A resent ``HRAM_RETRAIN`` is harmless only while the training count moves on, and a ``clk_hram`` reset sets it back to 0. The first retrain after power-up carries c = 1, is accepted and loses its answer, so the count becomes 2. A reset before the port's resend 10 ms later brings the count back to 1 after the first training, and the resend starts a retrain that nobody asked for. Accepted 5 us after that training's ``ready`` at the worst rate, it drops about 430 records.
      - Minor
      - The library writes ``HRAM_RETRAIN`` without the port's resend. After a lost or refused answer it reads ``TRACE_STATUS`` and ``HRAM_CAPTURE`` and sends the write again only while ``ring_reset`` is clear and the count and done or failed show that it was not made. Step 2 of the retrain procedure in the interface specification gives the same rule. The RTL rule that the review proposed, to ignore ``HRAM_RETRAIN`` while ``ring_reset`` is set, was not taken, because a host that sends the write once and checks ``ring_reset`` and the count before any resend leaves no window for it.
-     - Host unit tests ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset`` and ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again``, which fail with the port's resend, and ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again`` for the resend that is still needed. Not written: a top-level or co-simulation case with the answer of a c = 1 write lost and a ``clk_hram`` reset before the host decides
+     - Host unit tests ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset`` and ``test_retrain_with_a_lost_answer_that_was_made_is_not_sent_again``, which fail with the port's resend, and ``test_retrain_with_a_lost_answer_that_was_not_made_is_sent_again`` for the resend that is still needed. ``test_lost_first_retrain_answer_across_a_ring_reset`` (co-simulation, on a build whose trigger pin 2 resets ``clk_hram`` alone): one write, the result of the first training after the reset, the pending batch counted lost and the events after the reset equal to the model. It fails on a library copy that resends without reading ``ring_reset``
    * - R102
      - With the batch check, a ``clk_hram`` reset discards the whole pending batch, up to 262,143 records that a clear ``TRACE_STATUS`` read had found valid, and so does a ``TRACE_READ_POINTER`` write refused for ``ring_reset`` after a passed check. The records are lost without any count, and the ring cannot give them again. Before the check the loss was at most the 4,096 records since the last status read.
      - Minor
      - Fixed by counting, not by keeping. The batch that a ring reset takes away is counted as lost (``lost`` of the reader), and the drain prints the count (``records lost at ring resets``). The review's proposal to keep the batch when the first training after the reset holds its setting was not taken, because records pending at a ``clk_hram`` reset can include words of a trace read that the reset cut.
-     - Host unit tests ``test_batch_pending_at_a_ring_reset_is_counted_as_lost`` and ``test_drain_prints_the_records_lost_at_a_ring_reset``, which fail without the count. Not written: a co-simulation drain with a ``clk_hram`` reset
+     - Host unit tests ``test_batch_pending_at_a_ring_reset_is_counted_as_lost`` and ``test_drain_prints_the_records_lost_at_a_ring_reset``, which fail without the count. ``test_ring_reset_in_a_drain_counts_the_pending_batch`` (co-simulation), in which the kept records and the events after the reset equal the model and the count overstates the loss (R118)
    * - R103
      - The batch check released 16 records unchecked on any refused retrain with ``ring_reset`` clear and the count unchanged, taking it for a refusal for room. A ``clk_core`` reset that meets the write before it crosses, or a timed-out access still waiting for its late answer, gives the same error response, so with 100,000 of 2,097,152 slots in use the reader acknowledged 16 records that were never checked.
      - Minor
      - The library releases records only when ``TRACE_WRITE_POINTER`` shows 48 or fewer free slots (the 16 that a retrain needs and one 32-record write burst between the write position and the pointer). Otherwise it sends the write again, and enables capture again first when ``TRACE_CONTROL`` reads 0.
-     - Host unit tests ``test_refusal_with_room_releases_nothing`` (100,000 records in use) and ``test_refusal_after_a_core_reset_restarts_capture``, which fail without the check of ``TRACE_WRITE_POINTER``, and for a full ring ``test_full_ring_releases_exactly_16_records_unchecked``. Not written: a top-level or co-simulation case in which a ``clk_core`` reset or a late answer meets the ``HRAM_RETRAIN`` write of a check
+     - Host unit tests ``test_refusal_with_room_releases_nothing`` (100,000 records in use) and ``test_refusal_after_a_core_reset_restarts_capture``, which fail without the check of ``TRACE_WRITE_POINTER``, and for a full ring ``test_full_ring_releases_exactly_16_records_unchecked``. ``test_core_reset_meets_the_retrain_write_of_a_check`` (co-simulation, a core reset on trigger pin 3 meets the write of a check), which fails with the rule of release 1.4. Not written: a late answer meeting the write, because the co-simulation harness has no control that stalls ``clk_hram`` between bursts
    * - R104
      - ``example_sequence.json`` and ``check_trigger_phase.json`` ended incomplete (status 3) after 8 runs. A start window held its lead channel back from RUN and started it by a trigger of its own, so the channel met the software trigger schedule at another phase and played other boundaries (channel 0 of ``example_sequence.json`` started at cycle 218 and played 12 to 15 boundaries, against 17 from cycle 64 when not held back). A goal set by a run without a window on that channel was never reached again.
      - Serious
@@ -627,3 +628,8 @@ the test plan, and a case marked as not written does not exist.
      - Minor
      - The row says that the ring puts its hold flag into bit 25, which the controller drives 0.
      - Top-level cases that read bit 25 during a hold
+   * - R118
+     - A ``clk_hram`` reset in a drain at the worst rate with 384 records pending. The reader read on until its batch of 1,024 was full, and only that batch's status read showed ``ring_reset``. ``reader.lost`` counted the 640 records received after the reset with the 384, and the rewind then read those 640 again and kept them, so the count overstates the loss by up to one batch.
+     - Minor
+     - Open. The reader could read ``TRACE_STATUS`` before it adds a frame to a batch it has not judged, or count only the records that it does not read again. Listed in the README known issues.
+     - ``test_ring_reset_in_a_drain_counts_the_pending_batch``, which accepts a count from 384 to 1,024

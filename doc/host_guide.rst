@@ -126,9 +126,14 @@ A frame whose response does not arrive within the time-out, or arrives with
 a bad CRC, is sent again with a new tag, and a response with an old tag is
 dropped. A write can therefore be made twice, so the writes of your
 application must be idempotent, as the host frames of the specification
-require. A COMMIT or RUN made twice is refused the second time and sets
-``REFUSED``. ``commit()`` clears that refusal when its own command was sent
-again, and ``run()`` leaves it to you. A trace read frame is never sent again, because the records of a
+require. A COMMIT made twice, or a RUN made twice while the channel still
+plays, is refused the second time and sets ``REFUSED``. ``commit()`` clears
+that refusal when its own command was sent again, and ``run()`` leaves it to
+you. A RUN or ``SYNC_RUN`` made twice after a short sequence has already
+ended arms the channel again, and a ``SYNC_TRIGGER`` made twice is two
+triggers. Where that matters, compare ``port.frames_resent`` before and after
+the write, or send it once with ``attempts=1``, as the splice check does for
+``SYNC_RUN``. A trace read frame is never sent again, because the records of a
 lost response have already left the upload FIFO. ``LinkError`` then tells
 the trace reader to resynchronize. The retrain procedure also sends its
 ``HRAM_RETRAIN`` write only once, with ``attempts=1``, and decides itself

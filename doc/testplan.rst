@@ -698,9 +698,9 @@ Cases
      - Two ``HRAM_RETRAIN`` writes with one count and an ``HRAM_CAPTURE`` read sent back to back, 0, 0.4 and 0.9 us after an upload read begins. Both writes are answered without error, the read shows the training running, and each pair starts one training. A ring that does not mask done and failed passes it too, because a read from the pins comes after the controller has cleared them
      - Pass
    * - ``trace_retrain_failed``
-     - R80, R86, R100
-     - Worst legal rate, with no insertion delay, so the capture trains to 0 to 28 and 12. The eye moves 0.8 ns later just after a retrain is accepted, and the retrain must fail with first and last 127, no edge 0, the setting 12 kept, the count 2, ``TRACE_STATUS`` bit 29 set and ``TRACE_DROPPED`` unchanged. The ring takes nothing while the training stays failed, and after 60 us ``TRACE_DROPPED`` must have risen on every channel. A retrain with the eye back passes at 0 to 28 and 12 before the pin train ends, and the ring equals the model's list for the drops it shows. On ``593deee`` the failed state dropped 173, 182, 188 and 196 records per channel in its 60 us, the run dropped 747, 748, 748 and 746 in all, and 4,169 records matched. With the earlier loops of 64 to 67 samples the 2,048-record FIFO did not fill, and the case failed on its ``TRACE_DROPPED`` check
-     - Pass, 11 s
+     - R80, R86
+     - Worst legal rate, with no insertion delay, so the capture trains to 0 to 28 and 12. The eye moves 0.8 ns later just after a retrain is accepted, and the retrain must fail with first and last 127, no edge 0, the setting 12 kept, the count 2, ``TRACE_STATUS`` bit 29 set and ``TRACE_DROPPED`` unchanged. The ring goes on writing records after the failure and makes no upload read, so after 60 us ``TRACE_DROPPED`` must still be unchanged. A retrain with the eye back passes at 0 to 28 and 12 before the pin train ends, and the ring equals the model's list with no drop. Release 1.4 took no record after a failure, and this case then required ``TRACE_DROPPED`` to rise in the 60 us. On the hold RTL 5,664 records matched with no drop. The 1.4 expectation fails on it with 4 errors (``TRACE_DROPPED`` rose by 0 where at least 1 was required)
+     - Pass, 17 to 29 s
    * - ``trace_retrain_core_reset``
      - R5, R85
      - A ``clk_core`` reset just after a retrain is accepted: ``TRACE_CONTROL`` reads 0, the retrain goes on and passes with the count 2, ``ring_reset`` stays clear and ``TRACE_DROPPED`` reads 0. The ring is not compared, because the record FIFO is cleared without a count
@@ -714,9 +714,25 @@ Cases
      - Four channels at the worst legal rate (two boundaries in 17 cycles) with the upload at 40 MB/s and the buffer 2.3 ns late. After 150 us of reads the ring is far ahead of a full upload FIFO, and the host rewinds the upload, so that the ring reads whole 64-record bursts back to back. The model withholds RWDS in the next upload read, and an ``HRAM_RETRAIN`` write sent as a raw frame as soon as that read starts must be accepted while it is in flight. The read must time out, and the retrain must pass with the count 2 and take its first record within 69.73 us of the acceptance. A retrain by the host procedure and one started 0.3 us after an upload read begins follow, each passing at the settings of the eye, all before the pin train ends (``deadline``). ``TRACE_DROPPED`` must read 0 on all four channels after each retrain and after the drain, no position may be missing or read twice, and the ring must equal the model's list with no drop. On ``a72465a``, and again on ``48d5af5``, the withheld read was 64 records (128 words, CS# low for 1.44 us), the write was accepted 510 ns into it, the read timed out 330 ns after CS# rose, the first record was taken 61.76 us after the acceptance, and 12,272 records matched with no drop. With the record FIFO of 1,024 records (the ``trace_path`` and ``trace_ring`` of ``e1e0e96`` in a copy of the RTL) the case fails with 16 errors: ``TRACE_DROPPED`` of channel 0 reads 87 after the first retrain, 165 after the second and 234 after the third
      - Pass, 20 s
    * - ``trace_retrain_back_to_back``
+     - R97, R117
+     - Four channels at the worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late, with the stimulus of release 1.4 and a fourth retrain. The first retrain, on fewer than 64 records, must not be held (``retrain_hold`` of at most 20 ns) and must drop nothing. The second, accepted 9.5 to 10.5 us after the poll that showed the first done, must be held 1 to 94.3 us, end its hold with the record FIFO at 700 to 730 records and drop nothing. The third follows 80 to 81 us after the poll that showed the second done, and the fourth is written right after the poll that shows the third done (``retrain_spacing`` 0 to 3 us) and must be held as the second. Each retrain passes at the settings of the eye within 164.1 us of its acceptance, all before the pin train ends, and the ring equals the model's list with no drop and no position missing or read twice. The expectation changed with the design: release 1.4 had no hold and required ``TRACE_DROPPED`` to rise on every channel at the 10 us spacing. On the hold RTL the second retrain was accepted 9.98 us after the poll with 1,003 records held, was held 17.70 us down to 719 records and ended 77.56 us after its acceptance. The third found 490 records and was not held. The fourth was accepted 1.43 us after the poll with 1,591 records, was held 55.86 us down to 720 and ended 115.56 us after its acceptance. 11,324 records matched with no drop. A copy of the RTL that never holds (mutant ``retrain_never_held``) fails it with 12 errors: the second and fourth retrains are held 10 ns and end the hold at 1,002 and 1,769 records, and they drop 37, 38, 36 and 36 and then 422, 420, 421 and 422 records per channel
+     - Pass, 24 to 49 s
+   * - ``trace_retrain_after_failure``
      - R97, R98
-     - Four channels at the worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. A retrain by the host procedure must leave ``TRACE_DROPPED`` unchanged. A second one, accepted 9.5 to 10.5 us after the poll that showed the first done (``retrain_spacing``), must raise ``TRACE_DROPPED`` on every channel. A third one, accepted 80 to 81 us after the poll that showed the second done, which is the spacing of the interface's retrain procedure after a full record FIFO, must leave it unchanged. Each passes at the settings of the eye before the pin train ends, no position is missing or read twice, and the ring equals the model's list for the drops it shows. On ``593deee`` the record FIFO held 1,172 records when the first training ended. The second retrain was accepted 9.98 us after the poll (10.50 us after that training ended) with 1,003 records held, and it dropped 37, 38, 36 and 36 records. The trace chapter's longest pause (1,317 records at this rate) bounds that at 1,003 + 1,317 - 2,048 = 272, and R97 works the longest pauses to 405 to 430 drops at 10 us. The measured pause added 1,192 records, so 1,003 + 1,192 - 2,048 = 147. The second training ended with the FIFO full, and the third retrain was accepted 80.24 us after the poll (81.46 us after that end) with 693 records held, below the 731 of the trace chapter, and dropped none. 9,370 records matched. With the record FIFO of 1,024 records (``trace_path`` and ``trace_ring`` of ``e1e0e96`` in a copy of the RTL) the case fails with 9 errors: the first retrain drops 301 records and the third 269, where none may drop, and the third is accepted 98.2 us after the poll, outside 80 to 81 us
-     - Pass, 24 s
+     - Worst legal rate with the upload at 40 MB/s and no insertion delay (0 to 28, centre 12). A retrain by the host procedure passes, and a second one written at once is held on its backlog (``HRAM_CAPTURE`` bit 25 set, bits 31:30 clear). The eye moves 0.8 ns later as its training starts at the controller's retrain port (``hram_eye_shift_training``), so it fails with the setting 12 kept. A third retrain, accepted within 3.5 us of the poll that shows the failure, must read held with the failed fields kept, be held 30 to 94.3 us down to 700 to 730 records, and pass within 164.1 us of its acceptance with the eye back. After it, ``hram_backlog`` requires the write bursts at the pins every 90 cycles (90 to 96) and the first upload read within 10% of L / (35.6 - 18.86 million records per second) after ``ready``. ``TRACE_DROPPED`` never changes and the ring equals the model's list with no drop. On the hold RTL the second retrain was held 21.66 us from 1,055 records to 721 and failed 76.07 us after its acceptance. The third was accepted 2.39 us after the poll that showed the failure, was held 65.10 us from 1,688 records to 719 and passed 121.80 us after its acceptance. 117 write bursts followed ready, all 115 judged intervals 90 cycles, and the first upload read started 105.38 us after ready against 106.56 us for 1,779 records. 12,272 records matched with no drop. The never-holding copy fails it with 10 errors, among them 504 to 506 records dropped per channel by the third retrain
+     - Pass, 29 to 51 s
+   * - ``trace_retrain_longest_hold``
+     - R98, R115
+     - Worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. The HyperRAM clocks are held low for 150 us, so the record FIFO fills and ``TRACE_DROPPED`` rises on every channel, and a retrain by the host procedure is written as soon as they run again. It must read held, be held 60 to 94.3 us while the host polls ``HRAM_CAPTURE``, end its hold at 700 to 730 records, pass within 164.1 us of its acceptance, and drop nothing after the first ``TRACE_DROPPED`` read that follows the acceptance. ``hram_backlog`` then judges the backlog as in ``trace_retrain_after_failure``. The ring equals the model's list for the drops it shows. On the hold RTL the retrain found the record FIFO at 2,048 records, was held 87.44 us down to 720 (bound 94.3 us) and passed 147.14 us after its acceptance (bound 164.1 us). 121 write bursts followed ready, all 119 judged intervals 90 cycles, and the first upload read started 108.98 us after ready against 110.57 us for 1,846 records. 10,496 records matched with 415 to 416 drops per channel, all from the clock hold. A copy with the hold level at 100 records (mutant ``retrain_hold_level_low``) fails it with 3 errors: held 129.24 us, ended 188.94 us after the acceptance and ended the hold at 100 records. The never-holding copy fails it with 7 errors, among them 518 to 540 drops per channel after the acceptance. The backlog expectations planted at a period of 89 cycles, a range of 91 to 89 and a record rate of 25 million per second each fail it
+     - Pass, 20 to 41 s
+   * - ``trace_retrain_hram_reset_held``
+     - R5, R75, R117
+     - Worst legal rate with the upload at 40 MB/s and the buffer 2.3 ns late. A retrain by the host procedure passes, and a second one written at once is held. A reset of the ``clk_hram`` domain alone comes during the hold. ``HRAM_CAPTURE`` must then read 0 while the first training runs, ``ring_reset`` must read 1, the first training must pass with the count 1 and bit 25 clear, and 100 us later ``HRAM_CAPTURE`` must still read done with the count 1, so no training and no result of the cut retrain follow. After resynchronization every record equals the model's list of its ring epoch. On the hold RTL 5,800 records matched, with 2 records per channel lost next to the reset. The never-holding copy fails it, because bit 25 reads 0 after the write
+     - Pass, 12 to 30 s
+   * - ``trace_retrain_core_reset_held``
+     - R5, R85, R117
+     - Worst legal rate with capture on and the buffer 2.3 ns late. A retrain by the host procedure passes, and a second one written at once is held. A reset of the ``clk_core`` domain alone comes during the hold, and the ring must see a record FIFO level of 0 and end the hold within 1 us of the reset's assertion. The training must then pass with the count 3 within 164.1 us of the acceptance, ``TRACE_CONTROL`` must read 0, ``ring_reset`` stay clear and the four ``TRACE_DROPPED`` counters read 0. The ring is not compared, because the record FIFO is cleared without a count and the core reset restarts playback. On the hold RTL the retrain was held 2.34 us from 1,120 records, the hold ended 20 ns after the reset's assertion and the retrain passed 62.58 us after its acceptance. The never-holding copy fails it with 3 errors, and a reset bound planted at 10 ns fails it
+     - Pass, 5 to 11 s
    * - ``trace_retrain_room_limit``, ``trace_retrain_refused_refill``, ``trace_retrain_refused_not_reset``
      - R74, R75
      - The ring fills at the worst legal rate with no read-pointer write, and a retrain is refused with the error response, ``ring_reset`` clear and the count unchanged. ``_room_limit`` frees 8 slots (refused again) and then 16 (accepted), ``_refused_refill`` frees 32 and waits 30 us, ten times the refill time, and the retrain-wanted flag must keep 16 free, and ``_refused_not_reset`` frees the ring to 2,048 records before its end and reads on, and the refusal, with ``ring_reset`` clear, is not a ring reset. Each retrain then passes and the ring equals the model's list
@@ -971,11 +987,25 @@ trained settings within one setting of the prediction, or failed where no
 setting can pass. The bench then reads the pattern from slots 0 to 7 and
 round trips of 1 to 64 records, resets the domain, trains again and repeats
 the checks. Throughout, every ring-facing output must stay low until
-``ready`` first rises, ``ready`` may rise only with training done and 36
+``ready`` first rises, ``ready`` may rise only with training ended and 36
 transactions after the release, ``HRAM_CAPTURE`` must read neither done nor
 failed before the sweep has ended, and it must not change after training.
 While training runs, the bench presents random requests, which the
 controller must leave.
+
+After a failed training the controller raises ``ready`` again and takes
+write requests only. ``hram_training_tb`` therefore requires ``ready`` only
+with done or failed shown (never neither, never both), ``ready`` within 100
+cycles of a failure, no transaction and no ``read_valid``, ``read_done`` or
+``read_timeout`` while it offers read requests for 2,000 cycles after a
+failure, and a write of 32 and one of 5 records after the failure to make
+one transaction each and to land in the model's array (slot s in words 2s
+and 2s + 1, bits 31:16 first). After a failed retrain that a passing one
+follows, every record written in the failed state reads back through the
+controller. ``training.sh`` plants a ``read_valid`` pulse while the bench
+offers reads (``v_plant_read_after_failure``) and a byte changed in the
+model after a failed-state write (``v_plant_failed_write``), and both fail
+as they must.
 
 ``make -C tb/unit/hram`` (and so ``make test``) runs the nine points below,
 and ``make -C tb/unit/hram training_sweep`` runs 82: G of 0, 0.213, 0.413,
@@ -1055,7 +1085,7 @@ until two reads 10 us apart are equal, before it drains the ring.
    * - ``hram_retrain_wait`` outcome, delta
      - Step 3 alone, for a retrain started without waiting
    * - ``hram_eye_shift`` ps
-     - Moves the HyperRAM model's read data eye from its next memory read on. Set right after an accepted write, it reaches only the training's own reads, because the ring requests no upload read from the acceptance on
+     - Moves the HyperRAM model's read data eye from its next memory read on. Set right after an accepted write that is not held, it reaches only the training's own reads, because the ring requests no upload read from the end of the hold on. Use ``hram_eye_shift_training`` for a retrain that may be held
    * - ``hram_wait_read`` ns
      - Waits for the next memory read to start at the HyperRAM pins, then the delay
    * - ``hram_withhold`` ahead, word
@@ -1068,6 +1098,12 @@ until two reads 10 us apart are equal, before it drains the ring.
      - Requires the last retrain that the ring accepted to lie low to high ns after the first ``HRAM_CAPTURE`` read of a step that showed the previous training's result, and prints its time after the controller's end of that training and the record FIFO's level (``record_level`` of the ring) at that end and at the acceptance. It reads the ring's acceptance and ``capture_status`` inside ``awg_top``
    * - ``trace_dropped_change`` low, high
      - Reads the four ``TRACE_DROPPED`` counters and requires each to have risen by low to high since the last such step (from 0 at the first)
+   * - ``hram_eye_shift_training`` ps
+     - Moves the HyperRAM model's read data eye when the next training starts at the controller's retrain port, after any hold, so that the upload reads of the hold see the old eye and the training sees the new one
+   * - ``retrain_hold`` low, high, whole, level low, level high, reset
+     - Waits for the last accepted retrain to end and requires its hold, from the acceptance to the first ``clk_hram`` edge at which the ring answers ``HRAM_CAPTURE`` with bit 25 clear, to last low to high ns, the retrain to end (``capture_status`` done or failed again) within whole ns of the acceptance, the record FIFO level (``record_level`` of the ring) at the hold's end to lie in the level range (not checked at -1), and, when reset is 0 or more, a ``clk_core`` reset to fall inside the hold and the hold to end within reset ns of its assertion. It reads the ring's acceptance, its ``HRAM_CAPTURE`` answer and the controller's ``retrain`` and ``capture_status`` inside ``awg_top``
+   * - ``hram_backlog`` period, low, high, tolerance, rate
+     - From ``ready`` after the last retrain that passed, takes the CS# fall of every transaction at the HyperRAM pins and decodes CA47 and CA46 from DQ at the first CK rising edge, until the first memory read. Intervals between the write bursts from the second on must mostly be period ``clk_hram`` cycles and all lie in low to high, and the first read must start within tolerance percent of L / (w - r) after ``ready``, with L the record FIFO level at ``ready``, w 32 records per period and r the rate in records per ms. The decoded read must be the HyperRAM model's next memory read
 
 The steps ``retrain_spacing`` and ``trace_dropped_change`` were each seen to
 fail. ``retrain_spacing`` failed on the first timing of
@@ -1076,6 +1112,24 @@ failed with a rise of 0 where it asks for at least 1 in
 ``trace_extension_dropped`` and ``trace_retrain_failed`` with their earlier
 timing, and with rises of 66 to 76 per channel where it asks for 0 in
 ``trace_retrain_back_to_back`` on the 1,024-record FIFO.
+
+The steps ``retrain_hold`` and ``hram_backlog`` were each seen to fail.
+``retrain_hold`` failed on the mutants ``retrain_never_held`` (held 10 ns
+where 1 to 94.3 us is required, and a level of 1,002 at the hold's end) and
+``retrain_hold_level_low`` (held 129.24 us, ended 188.94 us after the
+acceptance, level 100), and on a planted reset bound of 10 ns.
+``hram_backlog`` failed with its expectations planted at a period of 89
+cycles, a range of 91 to 89 and 25 million records per second (168.5 us
+expected against 108.98 us measured). The agreement of the decoded read
+with the model failed in a copy of the bench that decodes CA45, set in every
+command, as the read bit.
+
+``tb/mutants.py`` holds two faults in ``trace_ring`` for the hold:
+``retrain_never_held`` (the hold flag never set), caught by
+``trace_retrain_back_to_back``, ``trace_retrain_after_failure``,
+``trace_retrain_longest_hold`` and ``trace_retrain_hram_reset_held``, and
+``retrain_hold_level_low`` (a hold level of 100 records), caught by
+``trace_retrain_longest_hold``.
 
 The expected settings come from the budget's window as for the first
 training, with the eye shift and the alternate shift of the HyperRAM device
@@ -1421,8 +1475,8 @@ self-test are those of the self-test itself, and a fresh planted build adds
      - The check-bit build, whose memory step fails
      - Pass, 41 s
    * - ``test_selftest_fails_at_training_with_a_narrow_eye``
-     - Eye closing at 2.4 ns, given as a caller's plusarg over the simulated board's 3.0 ns: the retrain passes with 68 to 96, both edges seen, and the step fails on the width and the first margin, with memory, DAC and playback not run and no model fault
-     - The board's own eye (3.0 ns), where the self-test passes
+     - Eye closing at 2.6 ns: the retrain passes with 60 to 96 (36 steps, at least the 32 of the nominal step), both edges seen, and the step fails on the width (40) and the first margin (20), with memory, DAC and playback not run and no model fault
+     - The rules of 32 and 16 steps, under which this run passes
      - Pass, 1 s
    * - ``test_selftest_fails_at_training_with_the_eye_outside``
      - Eye of 3.9 to 4.5 ns, opening after the latest sampling point: three failed attempts, no setting passed, no model fault
@@ -1476,17 +1530,205 @@ self-test are those of the self-test itself, and a fresh planted build adds
      - The bench program plays the worst-rate sequence for 100 us and drains with ``--batch 256``: 1,016 records, ``eye checks 4, batches read again 0 (0 records), records released without a check 0`` and four retrains. A second play of 50 us drained with ``--no-eye-check`` prints no check and no retrain
      - The second drain without ``--no-eye-check``: it prints two checks
      - Pass, 41 s
+   * - ``test_checked_drain_equals_the_model`` (five cases, ``tests/cosim/test_eye_drift.py``)
+     - ``worst_rate.json`` for 20,000 cycles, upload 40 MB/s, a check every 2,048 records, while the HyperRAM model's eye drifts linearly (``eye_drift``) at 1, 8, 128, -128 and 144 times 7.2 ps per ms, the drift that the budget allows, from -0.85 ns (+0.85 ns falling). Records and events equal the model's, no drop, one check per batch and per batch read again (0 in every case), settings moving with the drift (100 to 48 at 128 times, 32 to 88 at -128), eye within +/-0.9 ns
+     - The 128 and 144 cases with ``eye_check=False`` forced in a copy of the test: compare_records failed at record 8,064 (``fbfffc34``, model ``040003cb``) and at record 7,168
+     - Pass, 16 to 18 s each
+   * - ``test_without_the_check_the_drain_differs_from_the_model`` (two cases, ``tests/cosim/test_eye_drift.py``)
+     - The same drain at 128 and -128 times with ``eye_check=False``: same record count as the model, no drop, and records that differ (1,520 from record 8,064; 2,864 from record 6,720)
+     - 64 times (an earlier run outside the tests), where the eye does not pass the setting and every record equals the model's
+     - Pass, 13 to 15 s each
    * - ``tests/cosim/drain_rate.py --cycles 120000`` (release step, trace drain rate)
      - Four channels at the worst legal record rate for 120,000 cycles through both bridge settings, with one eye check in the middle of play and one at the end of the drain. It fails on any ``TRACE_DROPPED``, a drop in a retrain, a failed retrain, a record released without a check, a missing check in play, or an event, record or DAC word unequal to the model. 54.63 MB/s with the bridge at one byte per clock and 37.30 MB/s at 40 MB/s while playing, 2 checks each, none read again, 56,460 events equal to the model
      - None recorded
      - Pass, 239 s
 
 The eye moves between two trace read frames, never inside a retrain, so no
-training sweep sees two positions. Not tested: a slow drift of the eye
-inside one upload read or between retrains, a stuck bit that gives a wrong
+training sweep sees two positions. The drift tests move it continuously instead. Not tested: a stuck bit that gives a wrong
 sample rather than a corrected one, two stuck bits in one word or entry, a
 stuck cell outside the bit-pattern words and entry 0, and the self-test on a
 board.
+
+Read capture retrain in co-simulation
+-------------------------------------
+
+The read capture retrain of the host library (``TraceReader`` and the
+retrain procedure) is tested against the ring's hold by
+``tests/cosim/test_review_rows_retrain.py`` on the co-simulation harness.
+The tests follow the read capture retrain of the trace chapter and the
+host procedures of the interface specification. The ``clk_hram`` reset
+and the core reset come from two builds planted by
+``tests/cosim/planted.py``. In ``hram_reset_on_pin_2``, trigger pin 2
+holds the PLL B lock input of the reset block low. In
+``core_reset_on_pin_3``, trigger pin 3 holds the PLL A lock input low.
+The transport of ``test_review_rows.py`` can also lose a response. Where
+the fourth column gives a bad input, the test was run once on it and
+failed. Those variants are not kept. The statuses come from one run of the
+file (4 passed and 1 skipped in 101 s on 3 shared processors). The times
+are those of each test with its model run and without the builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 37 18 12
+
+   * - Test
+     - Finding
+     - What it checks
+     - Failed on
+     - Status
+   * - ``test_small_batch_drain_at_the_worst_rate_drops_nothing``
+     - R97
+     - ``worst_rate.json`` for 40,000 cycles at 40 MB/s upload, with eye checks of 64 records while the channels play and of 1,024 in the drain. Seven of the nine checks in play come 16.5 to 16.6 us after the poll that showed the training before ended, and retrains are seen held. The 19,664 records and their events equal the model's, ``TRACE_DROPPED`` rises by 0, and no retrain drops a record
+     - The build ``retrain_not_held``: 1,910 to 1,913 records dropped per channel
+     - Pass, 46 s
+   * - ``test_small_batch_drain_drops_without_the_hold``
+     - R97
+     - The same drain on ``retrain_not_held``. Every channel must drop, and the judgement of the test above must fail (``COSIM_FULL=1`` only)
+     - Not run on a bad input
+     - Pass, 87 s
+   * - ``test_lost_first_retrain_answer_across_a_ring_reset``
+     - R101
+     - The first retrain (c = 1), a batch check. Its answer is lost after the write is made, ``clk_hram`` is reset, and the host decides 200 us later. One write is sent, and the result is that of the first training after the reset (count 1). The 1,024 pending records are counted lost, and from 1.1 us after the reset the events equal the model's
+     - A resend that ignores ``ring_reset``: two writes, count 2
+     - Pass, 19 s
+   * - ``test_ring_reset_in_a_drain_counts_the_pending_batch``
+     - R102
+     - A ``clk_hram`` reset with 2,048 records kept and 384 pending. The pending batch is counted lost (1,024, with the 640 received after the reset), and the kept records equal the model's. From 1.22 us after the reset the events equal the model's, and ``TRACE_DROPPED`` rises by no more than the records offered while the FIFO was closed
+     - No count of the pending batch: ``lost`` 0
+     - Pass, 17 s
+   * - ``test_core_reset_meets_the_retrain_write_of_a_check``
+     - R103
+     - A core reset meets the ``HRAM_RETRAIN`` write of a check while the channels play. The write gets the error response. ``TRACE_WRITE_POINTER`` and ``TRACE_CONTROL`` are read, capture is enabled again, and the write is sent again with the same count 15 us later. No record is released unchecked, and the kept records are the model's up to the reset, less the 48 in the cleared FIFO
+     - The release 1.4 rule: 16 records released unchecked
+     - Pass, 19 s
+
+Not tested: the late answer of a timed-out access that meets the write,
+because the harness has no control that stalls ``clk_hram``, and a
+``clk_core`` reset during a held retrain.
+
+C library in co-simulation
+--------------------------
+
+The C library (``host/c``) is tested on the co-simulation harness by
+``tests/cosim/test_clib.py``, through the scenario driver
+``tests/cosim/clib/driver.c`` and, for the example program, the logging relay
+``tests/cosim/clib/relay.py``. Where the third column gives a bad input, the
+test was run once on a copy of ``host/c`` with that fault (``CLIB_SOURCE``) and
+failed. Those copies are not kept. The statuses are from runs of
+``test_clib.py`` in three processes on three processors that other jobs shared,
+and the times are those of the scenario with its model run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 20 12
+
+   * - Test
+     - What it checks
+     - Failed on
+     - Status
+   * - ``test_playback_commit_passed``
+     - ``playback.json`` loaded through the C library, the table entries that it gives only: COMMIT passes on all four channels
+     - Not run on a bad input
+     - Pass, 23 to 37 s with the scenario
+   * - ``test_playback_events_equal_model``
+     - The same play with the pin pulses of ``test_playback``: 4,385 events equal the model's, every length residue and every splice offset on every channel, 64-sample entries on channels 1 and 2
+     - Timestamp low field cut to 11 bits in ``awg_record_decode``
+     - Pass
+   * - ``test_playback_records_equal_model``
+     - 4,407 records equal the model's stored records, none undated
+     - A planted record bit in the test (kept in the test)
+     - Pass
+   * - ``test_playback_dac_equals_model``
+     - 49,402 DAC words of channels 0 and 1, every word up to the end of the DAC capture, equal the model's DAC lanes
+     - Waveform lanes 0 and 1 swapped in ``awg_waveform_pack``
+     - Pass, 3 s
+   * - ``test_playback_window_equals_model[2]``, ``[3]``
+     - Windows of channels 2 and 3, depth 32, started by the next boundary after cycles 346 and 12,526, 128 entries each with six boundaries inside, equal the model's output words; the first 40 words read again by single register reads agree with the window read frames
+     - Even window lanes taken from the high half in ``awg_window_decode``; the waveform lane swap
+     - Pass
+   * - ``test_playback_no_model_faults``
+     - No bridge, HyperRAM, DAC or pin fault of the harness models
+     - Not run on a bad input
+     - Pass
+   * - ``test_worst_rate_eye_checked_in_play``
+     - ``worst_rate.json``, pin 0 every 17 cycles for 8,000 cycles, read in play with 512-record batches; the eye moves from -0.85 ns to 0 ns after 600 records, and the second check in play reads its batch again; checks equal batches plus batches read again, no record released unchecked or lost
+     - An eye check that keeps every batch (``holds``)
+     - Pass, 15 to 27 s with the scenario
+   * - ``test_worst_rate_no_drop``
+     - ``TRACE_DROPPED`` 0 on every channel before and after, and no record dropped in the 11 retrains
+     - Not run on a bad input
+     - Pass
+   * - ``test_worst_rate_records_equal_model``
+     - All 4,472 records and 4,460 events equal the model's up to the cycle before capture stopped
+     - The eye check that keeps every batch: record 832 on differs
+     - Pass
+   * - ``test_unplug_recovered``
+     - ``playback.json`` with the pulses of ``test_unplug``; the bridge unplugged 5 bytes into a register read and 100 bytes into a trace read response, each followed by ``awg_recover_after_unplug``; the clock loss count rises by 2, no access time-out
+     - Recovery without step 1 of the ring procedure: the drain stops with records that the upload does not give
+     - Pass, 30 to 64 s with the scenario
+   * - ``test_unplug_events_and_records_equal_model``
+     - 14,830 events and the records up to model cycle 86,000 equal the model's across both unplugs, 447 records discarded and read again
+     - The recovery without step 1
+     - Pass
+   * - ``test_event_file_equals_python``
+     - ``clib_events.json`` (four channels that end by themselves) through the C library and through the Python library: the two event list files are equal byte for byte (537 bytes), and the C library's holds the model's 35 events
+     - A space before each line end in ``awg_events_write`` (the model comparison alone passes)
+     - Pass, 17 to 28 s
+   * - ``test_example_program_equals_model``
+     - ``holm_awg_example --sim`` through the relay: exit status 0, no record dropped, its 4 events and its whole window of 2,048 entries equal the model
+     - Boundary entry field one bit too high; the window lane fault
+     - Pass, 21 to 39 s
+
+Not tested: the device back end on a board, a full 280-entry table load
+through the C library in co-simulation (the fake board tests write entries
+278 and 279), the C library's retrain procedure across a clk_hram or clk_core
+reset in co-simulation, and a failed training.
+
+C library unit tests
+--------------------
+
+``make -C host/c test`` builds the C library with its unit tests in
+``host/c/tests`` under AddressSanitizer and UndefinedBehaviorSanitizer and
+runs each test in a process of its own with a 120 s limit, so that a crash,
+a sanitizer report, a leak or a hang fails the test. The tests run against
+the fake board of ``holm_awg_fake.h``, through a tap stream that records
+every request frame and can change or delay answers, and the device back end
+runs against a fake of the 13 libftdi1 calls that it makes. The expected
+values of packing and decoding are typed in from the Python library and
+from the hand-worked frames of its tests. On ``c5639e9`` they passed 74 of
+74.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - What it checks
+   * - frames (7)
+     - CRC, request and response layouts of register, burst and trace frames, bad requests refused and damaged responses dropped
+   * - port (11)
+     - A lost request and a lost response sent again with a new tag, late responses with an old tag dropped, three lost responses giving a link error, refused accesses not sent again, the access time-out, trace reads and single writes sent once, long bursts split, junk and stale bytes dropped
+   * - subsystem (13)
+     - Table entries and waveform words packed as the Python library packs them, out-of-range fields refused, writes reaching the register map, COMMIT passing or failing with its reason, COMMIT with a lost response or request, refusals while armed, the COMMIT poll limit, window capture, and a repeated ``RUN`` or ``SYNC_RUN`` reported as ``AWG_REPEATED``
+   * - records (4)
+     - Record decoding and event dating as the Python library gives them, capture and status fields, and a training counted as ended only with bit 25 clear
+   * - trace (11)
+     - A drain that keeps every record once, lost trace and pointer responses, a refused read-pointer write, a ring reset losing the pending batch, the eye check keeping a batch, reading one again and at its margin boundary, a full ring releasing exactly 16 records unchecked, a refusal with room releasing none, and a read time-out that resynchronizes and keeps no all-ones record
+   * - retrain (19)
+     - Retrains carrying the count and sent without spacing, a lost answer of a made retrain not sent again, a lost request sent again, a lost answer across a ring reset not sent again, held retrains polled until their training ends in steps 1 to 3 and in the first training after a reset, a refusal after a core reset restarting capture, three failed retrains stopping capture, the 1 ms and 2 ms poll limits measured on the stream's clock, and a failed training's fields
+   * - unplug (4)
+     - An unplug during a trace read, during a write and during a retrain write, and the flush of stale bytes at reconnection
+   * - device (5)
+     - Channel A opened in synchronous 245 FIFO mode with its latency timer and flow control and purged, bytes of a register read moved, receive time-outs, another chip refused, errors reported and the device closed
+
+``python3 host/c/tests/planted.py`` plants 25 faults in copies of the
+library (the tag check, the resend of trace reads and of ``HRAM_RETRAIN``,
+the eye margin and result, the unchecked count, the word order of a
+waveform write, a record field, a buffer overrun and a leak that only the
+sanitizers see, the FIFO bit mode, the held bit in every poll, the poll
+limits, the ``AWG_REPEATED`` report, the read time-out and the fake's failed
+training) and requires the clean copy to pass and each planted copy to
+fail. It passed 25 of 25 on ``c5639e9``.
 
 Host library unit tests
 -----------------------
@@ -1553,12 +1795,21 @@ with 64-record batches.
    * - ``test_drain_prints_the_records_lost_at_a_ring_reset``
      - The program's ``drain`` ends its eye check line with ``records lost at ring resets 255`` after a reset that cut a pending batch (R102)
      - The count of lost records removed
-   * - ``test_every_retrain_keeps_its_spacing_after_the_training_before``
-     - Every ``HRAM_RETRAIN`` write (the retrain before the first read, a check, the check at the end of a drain 5 records later, an explicit ``retrain`` and the check after the first training of a ring reset) comes 80 us or 1,088 uploaded records after the poll that showed the training before ended (R97)
-     - No spacing, and a spacing of 40 us
-   * - ``test_a_check_waits_unless_1088_records_came_after_the_training_before`` (two cases)
-     - A check 1,087 records after the training before waits for the rest of 80 us, and one 1,088 records after it does not (R97)
-     - No spacing, 40 us, and 1,024 records in place of 1,088 (the 1,087-record case)
+   * - ``test_margin_keeps_the_share_that_is_not_drift_at_the_shortest_step``
+     - ``EYE_MARGIN`` is on the grid of 4 and the smallest such margin that keeps 0.15 ns at 17.5 ps (12 steps)
+     - The margin of 8 (library of commit cdab7b8)
+   * - ``test_a_second_retrain_is_sent_without_waiting``
+     - Two ``retrain`` calls after a drain: each ``HRAM_RETRAIN`` write follows the poll that showed the training before ended with no time and no record between, and both pass
+     - The library of commit cdab7b8, whose writes came 80 us after that poll
+   * - ``test_a_check_follows_its_batch_without_waiting`` (batches of 64 and 1,087)
+     - Every check of a drain is written with no wait after the training before
+     - The library of commit cdab7b8 (the 1,087 case waited for the rest of 80 us, the 64 case too)
+   * - ``test_a_held_retrain_is_polled_as_a_running_training``
+     - A fake ring that holds every accepted retrain for 5 polls (bit 25 set, done and failed clear): every batch kept, each retrain on its first attempt, the count rising by one per retrain, 5 held polls per accepted retrain
+     - Not seen to fail: the hold reads as a running training by done and failed alone, so it confirms the procedure rather than the mask
+   * - ``test_held_counts_as_running_even_beside_done``
+     - ``training_ended`` is false for bit 25 with done or failed set, true for done or failed alone
+     - ``training_ended`` without the held term (planted copy through ``HOLM_AWG_HOST``)
 
 The retrain tests of ``host/tests/test_selftest.py`` run the retrain
 procedure and the drain of the library against the fake ring, whose
@@ -1574,12 +1825,12 @@ were loaded through ``HOLM_AWG_HOST``.
    * - Test
      - What it checks
      - Failed on
-   * - ``test_every_retrain_of_a_drain_keeps_its_spacing``
-     - The retrain and the check of a drain, and of a drain after ``recover_after_unplug``, each 80 us or more after the poll that showed the training before ended (R97)
-     - No spacing, and a spacing of 40 us
-   * - ``test_retrain_after_a_ring_reset_keeps_its_spacing``
-     - The first training after a ring reset gives the count 1 again, as the one at power-up did, and the retrain after it still waits 80 us from the poll that showed it ended (R97)
-     - No spacing, 40 us, and a reader that keeps the end of the training before the reset
+   * - ``test_retrains_of_a_drain_wait_for_nothing``
+     - The retrain and the check of a drain, and of a drain after ``recover_after_unplug``, written 0, 20 us (the drain's quiet wait), 1 ms (the reconnection's flush) and 20 us after the poll that showed the training before ended, and every record kept
+     - The library of commit cdab7b8 (80 us each)
+   * - ``test_retrain_after_a_ring_reset_is_sent_at_once``
+     - The retrain after the first training of a ring reset is written with no wait after it
+     - The library of commit cdab7b8
    * - ``test_retrain_with_a_lost_answer_is_not_sent_again_across_a_ring_reset``
      - ``HRAM_RETRAIN`` made with c = 1 and its answer lost, then a ``clk_hram`` reset whose first training gives the count 1 before a resend: one write only, and the retrain ends through the ring procedure (R101)
      - The port's own resend, which starts a second training

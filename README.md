@@ -29,6 +29,7 @@ fails with a clear message when one is missing.
 | Verilator 5.046 | Lint, testbench, unit benches |
 | Icarus Verilog 13 | Four-state run |
 | Python 3.11 with NumPy and pytest | Model, scripts, self-tests |
+| A C compiler, pkg-config and libftdi1 1.5 (`libftdi1-dev`) | C library and its tests |
 | rumur | Protocol models (`make model` and `make release`, outside CI) |
 
 ## Running the checks
@@ -42,7 +43,8 @@ file-list check, lint of the silicon and FPGA file sets, the generated-file
 check (which also compares the register description with the interface
 specification and compiles the C header), the flow checks' self-tests, the
 utilization self-test, the DAC path bench, the model's unit tests, and the
-host library's unit tests and planted-fault check. The planted-fault check of
+host library's unit tests and planted-fault check, and the C library's
+build, unit tests and planted-fault check. The planted-fault check of
 the design starts when the short run has ended. The co-simulation builds its
 harness once and then runs in four pytest processes, which claim its tests in
 turn, and tests that share a module fixture run in one process. Each check
@@ -85,6 +87,22 @@ it and compare with the bit-exact model. The device transport
 FT2232H in synchronous 245 FIFO mode) cannot be run without a board and has
 not been run on one. It is tested only against a fake of pyftdi's `Ftdi`
 class.
+
+The C library in `host/c` gives firmware and driver teams the same
+operations in C11, in two layers. The subsystem layer (`holm_awg.h`,
+`host/c/src/awg.c`) loads memories and tables, runs COMMIT, playback and
+triggers, decodes status and captures windows through two register access
+functions that firmware supplies on silicon. The prototype layer
+(`holm_awg_proto.h`) supplies them over the USB FIFO frames with the resend
+rules, and adds the trace reader with its eye check, the retrain and unplug
+procedures and the event list, over a device back end (libftdi1), a
+simulation back end (the co-simulation harness) and a fake board for unit
+tests. `make clib` builds it and its example into `build/c`, and
+`doc/c_library.rst` is its user guide. `make test` builds it, runs its unit
+tests under AddressSanitizer and UndefinedBehaviorSanitizer, checks that its
+planted faults are caught and runs it against `awg_top` in co-simulation. It
+needs the development files of libftdi1 (`apt-get install libftdi1-dev`),
+which `.ci/run` installs.
 
 ## Flow targets
 
@@ -264,7 +282,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | The netlist smoke test runs few cases with zero delay | The netlist simulation uses primitive models written for the configurations the netlist uses. The DP16KD model returns the old data for a same-address read and write on one edge, which the device does not promise |
 | The word-clock phase check window and its routed sampler delay are only simulated and timed | No document read gives the insertion delay of the edge clock or of the `CLKDIVF` path. The pages of the high-speed I/O technical note that could be read give only the `ALIGNWD` rotation, and no copy of the family data sheet was found. The Trellis database has no entry for these cells, nextpnr gives them no delay, and there has been no board run. The `ALIGNWD` pulse width and sampling clock are modelled on the vendor's alignment logic (`runs/device_figures.md`) |
 | The read capture training rests on an assumed behaviour and step of `DELAYF` | No document read gives the step of `DELAYF`, how it moves, or how it takes LOADN and MOVE, which nextpnr times against `clk_hram_90` with a fixed 0.10 ns setup. Only the range of 0 to 127 steps is known, from the 7-bit setting in the Trellis database. The check covers 30% of step error either way. A cell that stepped on every clock edge while MOVE is high would take two or more steps per move and void the covered ranges |
-| The host library's eye check rests on assumed figures and an assumed kind of drift | The design does not retrain on its own. The library retrains before it acknowledges each batch of 262,144 records and reads a batch again when its setting has left the new passing run by the 8-step margin. The rule needs the eye to move monotonically between two trainings, and the margin comes from the assumed 25 ps step: at 17.5 ps (the step less 30%) 8 steps are 0.14 ns, 0.01 ns short of the 0.15 ns that the budget gives to duty-cycle distortion and jitter. The check is tested with the eye moved in steps of 0.1 to 0.15 ns between trace reads, never with a slow continuous drift. Records pending at a `clk_hram` reset are discarded and counted (`reader.lost`), not kept, because a trace read cut by the reset can leave words that are not records among them. On a full ring each check releases 16 records without a check, counted and indexed in `reader.unchecked_ranges` |
+| The host library's eye check rests on assumed figures and an assumed kind of drift | The design does not retrain on its own. The library retrains before it acknowledges each batch of 262,144 records and reads a batch again when its setting has left the new passing run by the 12-step margin, which keeps the 0.15 ns that the budget gives to duty-cycle distortion and jitter at the shortest covered step of 17.5 ps (0.39 ns at 32.5 ps). The rule needs the eye to move monotonically between two trainings. The check was run with a linear drift of 1 to 144 times the 7.2 ps per ms that the budget allows, and with steps between reads, in co-simulation only. Under a constant drift it either keeps every batch or reads every batch again, and no run read a batch again at up to 144 times. Records pending at a `clk_hram` reset are discarded and counted (`reader.lost`), not kept, because a trace read cut by the reset can leave words that are not records among them, and the count can overstate the loss by up to one batch (R118). On a full ring each check releases 16 records without a check, counted and indexed in `reader.unchecked_ranges` |
 | The latencies of the real `ODDRX1F` and `ODDR71B` cells are not known from a document read | The PHY works for 0, 1 and 2 extra cycles of the model, the same in every cell. A different latency on the `clk_hram_90` cells than on the `clk_hram` cells is not covered. The DAC latency of 27u (48.214 ns) is that of the `ODDR71B` model and can differ on the board by whole bit periods, the same on every lane |
 | Host FIFO and HyperRAM pin timing are paper budgets | The bridge chip and memory figures are assumed, nextpnr gives neither pad nor clock insertion delays, so only the fabric legs of TXE# and of the HyperRAM PHY are measured, and slew rate and drive strength are left at their defaults. No document read gives the FPGA pin figures. With the Trellis legs, the clock insertion that the assumed 2.7 ns input hold implies gives up to 6.574 ns of clock-to-out, which leaves 1.096 ns of setup at the bridge |
 | The DAC lane eye rests on assumed skew and jitter figures | No document read gives the `ODDR71B` lane skew, the skew between the bank 6 and 7 edge clocks, the PLL jitter or the package skew (`runs/device_figures.md`) |
@@ -291,7 +309,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | STOP is not in the bit-exact model | It is checked by the channel unit bench and by the testbench's two-run case `software_trigger_stop` |
 | A boundary record exactly 2^41 core cycles (15.3 hours) after a channel's last stored record gets no extension and is dated 2^41 cycles early | The writer compares timestamp bits 40:12, which wrap to the same value. The model does the same, and a host that reads the ring less often than every 15 hours cannot tell the wrap |
 | Merging the jump and branch hits of the two trigger conditions adds one LUT level to the decision | The sequencer alone reaches 123.1 to 140.8 MHz over eight seeds against 120.4 to 135.9 MHz before, and its worst path has 9 levels against 8. The channel's worst path is still the table read into COMMIT |
-| The trace-ring model checks timestamp dating only on a two-slot ring, its three-slot liveness proof did not finish, and it has no core reset | The state space grows past the five-minute limit. The register model abstracts the time-out, release count and synchronizer depth |
+| The trace-ring model checks timestamp dating only on a two-slot ring with no liveness property, its three-slot liveness proof did not finish, and it has no core reset | The state space grows past the five-minute limit. With the retrain hold the dating configuration reached 17.4 million states, so only the ring configuration proves that the host can always catch up. The model bounds the records of a retrain's pause by one and leaves out the lag of the FIFO level and bit 25 of `HRAM_CAPTURE`. The register model abstracts the time-out, release count and synchronizer depth |
 | The testbench forces reset nets, the subsystem's acknowledge and the HyperRAM clocks of the top level | The pins cannot reset one domain alone, except the USB domain through a stopped bridge clock, and cannot stall a subsystem or the memory |
 | Hold is judged by nextpnr's violation paths, not by a worst slack per clock | nextpnr 0.11.1 lists hold paths, with their slack, only when the slack is negative, its `timing_result` in the Python API gives only `clock_fmax`, and its JSON report gives arrival times at data pins but no clock arrival at the capturing register, so no positive worst hold slack can be read. The flow report reads the slack of every listed path, and a flow self-test shows both nextpnr and the report failing on a real planted violation of about -4 ns |
 | The model, its hand-worked tests and the trace comparison come from one reading of the specification | A misreading common to them would not be caught, although the RTL was written separately. For 13 cases of the trigger conditions the case generator writes its own event list from the playback rules, which the runner compares with both the model and the RTL's ports, but cases with injected errors and the two-run case have no such list |
@@ -300,14 +318,16 @@ transport on a board, and the cases that the pins cannot provoke.
 | Parts of the retrain procedure are not run at the pins, and the read time-out cases look inside `awg_top` | The stop after three failed retrains and the re-poll after a `ring_reset` seen in step 3 are unit-tested in the host library against a fake ring only, and `trace_retrain_core_reset` compares no ring, because the record FIFO is cleared without a count. `trace_retrain_read_timeout` and `trace_upload_read_timeout` withhold RWDS through the HyperRAM model and read signals inside the top level, so they cannot run on the netlist. The protocols chapter makes the host's status read before a read-pointer write optional, yet without it a read-pointer write accepts the all-ones words of a timed-out read, which only the trace chapter's rule on bit 30 excludes. The library always reads the status first, but on a time-out it discards every record not yet validated, including those whose read-pointer write was made and not answered, which is not tested |
 | The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,322 to 1,341 s each side by side in the release 1.4 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
-| The spacing of retrains is the host's duty | A retrain accepted less than about 39 us after the previous training ended can drop records at the worst legal rate (`trace_retrain_back_to_back` drops 147 with a second retrain 10 us after the first). The interface procedure and the host library keep 80 us or 1,088 records between trainings, and the ring does not enforce it. The review's rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because the library's single send closes the window in which a resent write could start a second training; a host that resends the write itself does not get that protection |
+| A retrain on a ring within 3,160 slots of full can drop records, and retrains without reads between them keep the upload stopped | The ring holds an accepted retrain until its record FIFO is down to 720 records, so retrains at any spacing drop nothing while 3,160 slots are free. Nearer to a full ring the hold ends on the full ring, and the training drops what the FIFO cannot take, counted in `TRACE_DROPPED`. The hold writes whole bursts only, so two retrains without a read between them stop the upload for up to 309 us, and each further one adds about 161 us. The rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because with the hold a retrain that a resent write starts after a `clk_hram` reset costs upload time only. The late answer of a timed-out access that meets an `HRAM_RETRAIN` write is unit-tested in the host library only, because the co-simulation harness cannot stall `clk_hram` |
 | A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to 37.30 MB/s through the 40 MB/s bridge (`runs/release_790cde87b9/drain_rate.md`). With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
-| The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
+| The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. A `RUN` or `SYNC_RUN` made twice after a short sequence has ended arms the channel again, and a `SYNC_TRIGGER` made twice is two triggers (the C library reports a repeated `RUN` as `AWG_REPEATED`, but not a repeated trigger). The poll limits of `commit()` and of the window wait count the waits between polls, not the time of the reads, so they wait longer than their figure on a slow link. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
+| The C library's device back end has not been run on a board | It is built in CI against libftdi1 and tested only against a fake of the 13 libftdi1 calls that it makes. It resets the chip and sets the reset bit mode before the synchronous FIFO mode, which the Python device transport does not do |
+| The C library is tested in co-simulation on fewer procedures than the Python library | Its co-simulation tests play, drain at the worst rate with an eye check in play, read windows and recover from an unplug. Its retrain across a `clk_hram` or `clk_core` reset, a failed training and a full 280-entry table load are tested only against its fake board, whose hold lasts a set time rather than following the record FIFO. The subsystem layer bounds its polls by read counts, because the register access interface has no clock, and it writes each table word and waveform word as its own access, so a full table costs 560 frames a channel on the prototype. The simulation back end waits up to 30 s for the simulator to leave after `finish` |
 | The co-simulation harness reaches inside `awg_top` and takes some figures from the specification | It reads the core clock, the core bus and the USB data release of the top level directly, so it cannot run on a netlist, and it takes the trace start cycle from its core bus log and the DAC and interpolator latencies from the specification. The playback tests use pin triggers only, and the splice check and self-test tests software triggers as well. Events and samples after the model's last cycle are not compared, and `make test` reads 512 of the 2,048 window entries (`make release` reads all) |
 | The co-simulation unplug drops the bridge's buffered bytes | So the library's flush of stale bytes is never exercised, and a clock stop that keeps the buffers was not run. The simulation transport ends a receive at an unplug and raises `TransportError`, which a board's transport may do differently. |
 | The port equivalence of `host_crossing` with its version before `toggle_crossing` is proved only with the access time-out cut to 4 cycles | At 1,024 cycles abc pdr did not finish in 25 minutes. Both crossing proofs (`make -C tb/unit/host crossing_equivalence`, `make -C tb/unit/trace_path equivalence`) take the previous version from commit `4bc0b83` through git, so they fail in a shallow clone, and they are not in `make test` |
 | The splice check has been run against the simulation only, and some sequences cannot be checked in full | The device transport has not run on a board, so the window read time, the round trip of a counted window and the time the model takes on 60 ms of play are not known. `playback.json` with the playback test's pin pulses ends incomplete (`goal channel 2 offset 1 residue 1 not covered, window not identified`), because the only boundary of that class comes 2,766 cycles after the channel's start and 16 to 50 cycles after the boundary before it, and `worst_rate.json` is not checkable, because channel 2 plays only a constant segment. That `BOUNDARY_COUNT` and a start-on-event window both count stop events is taken from the RTL, not from the interface specification. A core reset alone cannot be provoked from the library or the simulation controls, so the two tests of R92 use a harness build in which trigger pin 3 holds the lock input of PLL A low. The chapter gives no rule for a host that falls more than one trigger period behind its software trigger schedule, and the code's restart of the schedule is not tested |
-| The self-test has been run against the simulation only, and some of its rules rest on assumed figures | The training step's minimum width of 32 steps and margin of 16 hold the allowance of 0.35 ns only at the assumed 25 ps step, and at 17.5 ps 16 steps are 0.28 ns. A run that reaches setting 0 or 124 has an edge that was not seen, and the step then judges only the margin that it can see. The bit pattern drives every bit line of the block RAMs to both values but not every cell, and two stuck table bits can pass the three table tests or be named as a third bit (69 and 118 of 400 random pairs in a model of the tests). On a board the DAC step checks the register read-back only. The whole self-test of four channels runs only in the release, where the co-simulation process that ran it took 775 s |
+| The self-test has been run against the simulation only, and some of its rules rest on assumed figures | The training step's minimum width of 40 steps and margin of 20 hold the allowance of 0.35 ns at the shortest covered step of 17.5 ps, so at 32.5 ps they ask for 1.30 and 0.65 ns and narrow the insertion delays that pass to -0.057 to 3.577 ns, still around the assumed 1.0 to 2.5 ns. A run that reaches setting 0 or 124 has an edge that was not seen, and the step then judges only the margin that it can see. The bit pattern drives every bit line of the block RAMs to both values but not every cell, and two stuck table bits can pass the three table tests or be named as a third bit (69 and 118 of 400 random pairs in a model of the tests). On a board the DAC step checks the register read-back only. The whole self-test of four channels runs only in the release, where the co-simulation process that ran it took 775 s |
 | Five planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22, 25, 26 and 27 widen or narrow a signal or constant without changing the values that it carries in any run, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
 | The PLL model wakes only at output changes | It steps the time through the other half periods with the same rounding, and its edges matched those of the model that woke at every half period in Verilator and Icarus, across a reset, and for 20 ms of co-simulation without a DAC fault. A reset shorter than the gap to the next output change (about 7 ns) would restart it late, which the filtered board reset never gives |
 | The protocol models run in series in `make release` | `trace_ring_dating` took 179 s on an idle machine and ran past its 300 s limit once under a load of about 29, so the release runs the models before the routing loads the machine |
