@@ -4,6 +4,19 @@ This record covers `make ooc` and `make` in `tb/unit/trace_path` on the RTL of c
 
 `ooc_clocks.py` adds `clk_hram` at 133.33 MHz, `clk_core` at 53.33 MHz and `usb_clock` at 80 MHz, a third above 100, 40 and 60 MHz. `ooc_check.py` fails unless every clock is met at that constraint and every cross-domain delay that nextpnr prints is inside the bound of its crossing. Fed a copy of the seed 1 report with `clk_hram` at 130 MHz and the usb to hram delay at 20 ns, it fails on both.
 
+## Release 1.5 RTL
+
+`tb/unit/trace_path/ooc.sh` was run on the RTL of the held retrain (the `trace_ring` of commit `3f30a19`, run from a worktree before that commit with the same file), whose ring compares the record FIFO level with the hold level of 720 records, keeps 16 slots free while a retrain is held and after a failed training, and shows the hold in bit 25. All three clocks are met on all four seeds and every crossing is inside its bound, and the check failed on its spoiled copy as before (`clk_hram 130.00 MHz against 133.33 MHz`, `usb_clock to clk_hram 20.00 ns above 12.50 ns`).
+
+| Seed | `clk_hram` Fmax | `clk_core` Fmax | `usb_clock` Fmax | core to hram | hram to core | hram to usb | usb to hram |
+|---|---|---|---|---|---|---|---|
+| 1 | 159.11 MHz | 186.53 MHz | 157.65 MHz | 2.54 ns | 1.83 ns | 1.48 ns | 0.94 ns |
+| 2 | 151.93 MHz | 190.77 MHz | 173.34 MHz | 2.43 ns | 1.63 ns | 1.48 ns | 0.94 ns |
+| 3 | 149.63 MHz | 197.08 MHz | 152.84 MHz | 2.54 ns | 1.64 ns | 1.78 ns | 0.94 ns |
+| 4 | 156.62 MHz | 185.53 MHz | 164.02 MHz | 2.53 ns | 1.66 ns | 1.36 ns | 0.93 ns |
+
+Against release 1.4 the slowest `clk_hram` seed rose from 140.92 to 149.63 MHz and the fastest stayed at 159 MHz, so the hold comparison did not lengthen the ring's worst path. `hram_controller`, whose failed state now takes write requests, was not placed alone again. The full design met `clk_hram` at 128.07 and 135.12 MHz on seeds 1 and 2 of the same RTL before the release run.
+
 ## Release 1.4 RTL
 
 `tb/unit/trace_path/ooc.sh` was run again on the RTL of commit `790cde8`, whose record FIFO holds 2,048 records in four DP16KD with 12-bit Gray pointers. All three clocks are met on all four seeds and every crossing is inside its bound, and the check failed on its spoiled copy as before. The results below replace none of the tables that follow, which are those of `322f164`.
