@@ -597,7 +597,7 @@ the test plan, and a case marked as not written does not exist.
      - A training fails while the ring is within about 2,000 slots of full, which is normal at the worst legal rate. The ring writes its backlog but makes no upload read, so it fills, and the next ``HRAM_RETRAIN`` is refused for room. Step 2 of the retrain procedure then asks for 16 records to be read, but no trace read returns any, and the retrain-wanted flag holds the ring at its limit, so no retrain can be made without a ``clk_hram`` reset.
      - Serious
      - After a failed training the ring writer keeps 16 slots free, as under the retrain-wanted flag, so a retrain after a failure is never refused for room. Its hold then ends at once on the full ring, and the training drops what the FIFO cannot take, counted.
-     - The trace model's failed training on a full ring, and the top-level case of a retrain after a failed training
+     - ``FAULT_FAILED_NO_RESERVE`` of the trace model, caught as a retrain refused for room after a failed training. No top-level case fills the ring after a failure (it would run about 40 minutes in the release only), so the rule is not run at the pins. ``trace_retrain_after_failure`` runs a held retrain after a failed training below a full ring
    * - R112
      - A retrain accepted with 2,000 free slots and the FIFO at 2,034 records fills the ring during the hold, which ends on fewer than 48 free slots with 1,186 records in the FIFO. The pause then drops 455 records, which the same traffic without the retrain would not drop if the host freed room within about 100 us. That contradicted "below a full ring no record is dropped".
      - Serious
