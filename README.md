@@ -318,7 +318,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | Parts of the retrain procedure are not run at the pins, and the read time-out cases look inside `awg_top` | The stop after three failed retrains and the re-poll after a `ring_reset` seen in step 3 are unit-tested in the host library against a fake ring only, and `trace_retrain_core_reset` compares no ring, because the record FIFO is cleared without a count. `trace_retrain_read_timeout` and `trace_upload_read_timeout` withhold RWDS through the HyperRAM model and read signals inside the top level, so they cannot run on the netlist. The protocols chapter makes the host's status read before a read-pointer write optional, yet without it a read-pointer write accepts the all-ones words of a timed-out read, which only the trace chapter's rule on bit 30 excludes. The library always reads the status first, but on a time-out it discards every record not yet validated, including those whose read-pointer write was made and not answered, which is not tested |
 | The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,322 to 1,341 s each side by side in the release 1.4 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
-| A retrain on a ring within 3,160 slots of full can drop records, and retrains without reads between them keep the upload stopped | The ring holds an accepted retrain until its record FIFO is down to 720 records, so retrains at any spacing drop nothing while 3,160 slots are free. Nearer to a full ring the hold ends on the full ring, and the training drops what the FIFO cannot take, counted in `TRACE_DROPPED`. The hold writes whole bursts only, so two retrains without a read between them stop the upload for up to 309 us, and each further one adds about 161 us. The rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because with the hold a retrain that a resent write starts after a `clk_hram` reset costs upload time only. The late answer of a timed-out access that meets an `HRAM_RETRAIN` write is unit-tested in the host library only, because the co-simulation harness cannot stall `clk_hram` |
+| A retrain on a ring within 3,160 slots of full can drop records, and retrains without reads between them keep the upload stopped | The ring holds an accepted retrain until its record FIFO is down to 720 records, so retrains at any spacing drop nothing while 3,160 slots are free. Nearer to a full ring the hold ends on the full ring, and the training drops what the FIFO cannot take, counted in `TRACE_DROPPED`. The hold writes whole bursts only, so two retrains without a read between them stop the upload for up to 309 us, and each further one adds about 161 us. The rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because with the hold a retrain that a resent write starts after a `clk_hram` reset costs upload time only. The late answer of a timed-out access that meets an `HRAM_RETRAIN` write is unit-tested in the host library only, because the co-simulation harness cannot stall `clk_hram`. The 16 slots that the ring keeps free after a failed training, so that the next retrain is not refused for room, are checked by the trace model only, because no case fills the ring after a failure at the pins |
 | A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to 37.30 MB/s through the 40 MB/s bridge (`runs/release_790cde87b9/drain_rate.md`). With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
 | The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. A `RUN` or `SYNC_RUN` made twice after a short sequence has ended arms the channel again, and a `SYNC_TRIGGER` made twice is two triggers (the C library reports a repeated `RUN` as `AWG_REPEATED`, but not a repeated trigger). The poll limits of `commit()` and of the window wait count the waits between polls, not the time of the reads, so they wait longer than their figure on a slow link. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
 | The C library's device back end has not been run on a board | It is built in CI against libftdi1 and tested only against a fake of the 13 libftdi1 calls that it makes. It resets the chip and sets the reset bit mode before the synchronous FIFO mode, which the Python device transport does not do |
