@@ -228,12 +228,12 @@ Tests
      - The jump case on a build whose refilled jump-target head buffer keeps
        lane 0 from its previous entry. It must fail on jump boundaries
    * - ``test_dropped_records_fail``
-     - ``worst_rate.json`` on all four channels with the read data eye
-       narrowed to 2.0 to 3.0 ns (``+hram_eye_open_ns=2.0``, which trains to
-       44 to 72). Once capture is on and before the channels run, the eye
-       moves 1.95 ns and a read capture retrain fails, so the record FIFO
-       overflows. The run must fail with ``records dropped`` and compare no
-       boundary
+     - ``worst_rate.json`` on all four channels on the build whose trigger
+       pin 2 resets ``clk_hram`` alone. 2,000 cycles after capture is on,
+       pin 2 resets the domain for 40 cycles, and the records offered while
+       the reset holds the record FIFO closed are dropped. The run must fail
+       with ``records dropped`` and compare no boundary. A failed training
+       no longer drops records, because the ring goes on writing after it
    * - ``test_unidentified_window_abandoned``
      - A counted window on a channel cut every 17 cycles is not identified,
        must be armed eight times and then abandoned with a write of 2 before

@@ -1384,9 +1384,9 @@ are those of the check alone, without the builds.
      - Pass, 10 s
    * - ``test_dropped_records_fail``
      -
-     - Read data eye narrowed to 2.0 to 3.0 ns (settings 44 to 72) and moved 1.95 ns for one retrain, which fails, at the worst record rate. Fails with ``records dropped`` (523 or 524 on each channel) and compares no boundary
-     - The simulated board's own eye moved 0.8 ns, whose retrain passes
-     - Pass, 10 s
+     - On the build whose trigger pin 2 resets ``clk_hram`` alone, a reset of 40 cycles 2,000 cycles after capture is on, at the worst record rate. Fails with ``records dropped`` (8 to 10 on each channel) and a ring reset, and compares no boundary. Release 1.4 made the drops with a failed retrain, after which the ring then took no record
+     - The failed retrain of release 1.4 on the held-retrain RTL, whose ring goes on writing after a failure: no record dropped, and the check ended with status 3 in CI on ``270e790``
+     - Pass, 14 s
    * - ``test_idle_without_end_record_fails``
      - R89
      - No end record on a planted build. Fails with ``no end record`` on both channels (``COSIM_FULL=1`` only)

@@ -331,42 +331,31 @@ def test_planted_stale_history_fails(harness):
 
 # Lost records
 
-# Read data eye of this test, narrower than the simulated board's, so that an eye shift that the
-# HyperRAM model allows can move it out of the training sweep. It trains to settings 44 to 72.
-NARROW_EYE = ("+hram_eye_open_ns=2.0",)
-EYE_OUT = 1.95
+# Core cycles for which trigger pin 2 of the planted build holds the clk_hram domain in reset. A failed
+# training no longer drops records, because the ring goes on writing after it, so the records offered
+# while the reset holds the record FIFO closed are the ones that this test loses.
+HRAM_RESET_CYCLES = 40
+HRAM_RESET_AFTER = 2000
 
 
-def failed_retrain(transport, port):
-    """Move the read data eye out of the delay range and retrain, so that the ring stops taking records"""
-    capture = port.read_word(reg.HRAM_CAPTURE)
-    count = capture >> 26 & 0xF
-    transport.move_eye(EYE_OUT)
-    port.write_word(reg.HRAM_RETRAIN, 1 | count << 26)
-    for _ in range(400):
-        capture = port.read_word(reg.HRAM_CAPTURE)
-        if capture >> 30:
-            break
-        transport.wait(5e-6)
-    transport.move_eye(0.0)
-    return capture
-
-
-def test_dropped_records_fail(harness):
+def test_dropped_records_fail():
+    binary = planted.build_planted("hram_reset_on_pin_2")
     directory = BUILD_RUNS / "check" / "dropped"
-    transport = SimulationTransport(directory / "sim", binary=harness, arguments=NARROW_EYE)
+    transport = SimulationTransport(directory / "sim", binary=binary)
     port = HostPort(transport)
-    retrain = {}
+    reset = {}
 
-    # Fail a retrain once capture is on, before the channels run, so that the record FIFO overflows in play
+    # Reset clk_hram alone once capture is on and the channels have played for 50 us
     def progress(line):
         say(f"check dropped: {line}")
-        if retrain or line.startswith("loaded"):
+        if reset or line.startswith("loaded"):
             return
         if any(address == reg.TRACE_CONTROL and data & 1 for _, address, data, _ in transport.bus_writes()):
-            retrain["capture"] = failed_retrain(transport, port)
-            say(f"check dropped: retrain with the eye shifted {EYE_OUT} ns ended with HRAM_CAPTURE "
-                f"0x{retrain['capture']:08x}")
+            reset["cycle"] = transport.cycle + HRAM_RESET_AFTER
+            transport.drive_pin(2, reset["cycle"], 1)
+            transport.drive_pin(2, reset["cycle"] + HRAM_RESET_CYCLES, 0)
+            say(f"check dropped: clk_hram reset through pin 2 from cycle {reset['cycle']} for "
+                f"{HRAM_RESET_CYCLES} cycles")
 
     try:
         report = check_sequence(port, CASES / "worst_rate.json", pulses=WORST_PULSES, entries=16, runs=1,
@@ -375,7 +364,7 @@ def test_dropped_records_fail(harness):
         transport.close()
     (directory / "report.txt").write_text("\n".join(report.lines()) + "\n")
     say(f"check dropped: status {report.status}, " + "; ".join(failure_lines(report)[:6]))
-    assert retrain and retrain["capture"] >> 31, "the retrain did not fail"
+    assert reset, "no clk_hram reset was made"
     assert report.status == 1
     assert any(line.startswith("run 1 failure records dropped channel ") for line in report.lines())
     assert not report.boundaries, "a run with lost records compared boundaries"
