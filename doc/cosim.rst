@@ -504,7 +504,9 @@ and 84 different DAC words, the first at the planted boundary.
 ``retrain_not_held``). They run only with
 ``COSIM_FULL=1``. It runs them beside its other checks in four processes.
 The harness is built once, and four pytest processes then start with
-``COSIM_CLAIMS`` naming a folder of the build. Every process collects every
+``COSIM_CLAIMS`` naming a folder of the build. ``scripts/cosim.sh`` gives them
+``test_selftest.py`` and ``test_check.py`` first, whose tests take longest,
+so that no long test is claimed last. Every process collects every
 test and runs a group of tests only once it has claimed the group by
 creating a file in that folder, so the processes take the groups in turn as
 they become free. The tests of a module that share a module fixture (the
