@@ -21,3 +21,24 @@ FAILED tests/cosim/test_selftest.py::test_selftest_names_a_planted_memory_fault[
 ```
 
 Two processes had built the same planted harness into one folder at once. `tests/cosim/planted.py` now holds a lock on each planted build (`790cde8`). A full-length co-simulation started before the fix failed two tests the same way (69 passed, 2 failed). After it, CI in clean clones passed 803 of 803 with `make test` at 404 s (`790cde8`, a full-length co-simulation running beside it) and 386 s (`8343e53`), and the release's full-length co-simulation passed 71 of 71.
+
+## Release 1.5 checks
+
+Release 1.5 adds the C library's build, unit tests (74, under the sanitizers) and planted faults (25) to the foreground of `make test`, and its 14 co-simulation tests to the four background processes, which now take `test_selftest.py` and `test_check.py` first. The first clean-clone CI of `270e790` took 547 s for `make test` and failed 1 of 947 checks:
+
+```
+FAILED tests/cosim/test_check.py::test_dropped_records_fail - AssertionError: assert 3 == 1
+```
+
+The test made its drops with a failed retrain, after which the ring of release 1.4 took no record. The ring of release 1.5 goes on writing after a failure, so nothing was dropped and the check ended undecided (status 3). The test now drops records through a 40-cycle `clk_hram` reset on the planted build whose trigger pin 2 resets that domain (`f57205d`), and passed in 14 s.
+
+| Check | Seconds on `270e790` |
+|---|---|
+| host-planted | 67 |
+| clib, clib-tests, clib-planted | 2, 12, 89 |
+| tb-short | 287, background |
+| faults | 217 |
+| cosim | 383, background, 4 processes |
+| tb-unit | 267, background |
+| synth | 184, background |
+| Total, wall clock | 547 |
