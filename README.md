@@ -51,7 +51,7 @@ turn, and tests that share a module fixture run in one process. Each check
 prints its time in seconds, and the run ends with a table of those times and
 one line such as `41 passed, 3 failed`, which sums every check. The command
 exits non-zero if any check failed. `.ci/run` installs the Python packages,
-checks the tools and then calls `make test`. In a clean clone of `790cde8` it took 404 s, with a co-simulation run of the release's length beside it.
+checks the tools and then calls `make test`. In a clean clone of `b4fe64a` it took 518 s, the C library's checks included (`runs/ci_time.md`).
 
 ```sh
 make test
@@ -220,7 +220,8 @@ coverage is 99.3%, the four-state run found no unknown output, the training
 sweep passed 106 of 106, the netlist smoke test 11 of 11, the co-simulation
 at full length 97 of 97, and the trace drains through the host library with
 an eye check at the worst record rate in the middle of play and nothing
-dropped. CI_LINE
+dropped. CI on `b4fe64a`, which records this run, passed 947 of 947 checks
+in a clean clone, with `make test` at 518 s.
 
 Release 1.5 holds a read capture retrain in the trace ring until the record
 FIFO is down to 720 records, so that retrains at any spacing drop nothing
