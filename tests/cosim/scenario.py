@@ -117,6 +117,14 @@ class Playback:
             raise AssertionError("no TRACE_CONTROL enable seen on the core bus")
         return enables[-1] + 1 - self.origin
 
+    def capture_stop(self):
+        """Model cycle of the last acknowledged TRACE_CONTROL write that stopped capture"""
+        stops = [cycle for cycle, address, data, _ in self.transport.bus_writes()
+                 if address == reg.TRACE_CONTROL and not data & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK]
+        if not stops:
+            raise AssertionError("no TRACE_CONTROL write that stops capture seen on the core bus")
+        return stops[-1] - self.origin
+
     def bus_write_cycle(self, address, value):
         """Model cycle of the last acknowledged core bus write of value to address"""
         cycles = [cycle for cycle, written, data, _ in self.transport.bus_writes()

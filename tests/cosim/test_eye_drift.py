@@ -75,9 +75,7 @@ def drain_drifting(harness, multiple, eye_check):
             f"({reader.reread_records} records), settings {[r.capture['setting'] for r in reader.retrains]}")
 
         # Run the model to the cycle before the write that stopped capture
-        stops = [cycle for cycle, address, data, _ in transport.bus_writes()
-                 if address == reg.TRACE_CONTROL and not data & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK]
-        horizon = stops[-1] - run.origin
+        horizon = run.capture_stop()
         case = ex.model_case(run.sequence, pulses, horizon, (0, 1), trace_start)
         model_dir = ex.run_model(case, directory / "model_run")
         faults = transport.faults()

@@ -97,9 +97,7 @@ def drain_with_moves(harness, name, eye_check):
             f"without a check, {len(reader.retrains)} retrains")
 
         # Run the model to the cycle before the write that stopped capture
-        stops = [cycle for cycle, address, data, _ in transport.bus_writes()
-                 if address == reg.TRACE_CONTROL and not data & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK]
-        horizon = stops[-1] - run.origin
+        horizon = run.capture_stop()
         case = ex.model_case(run.sequence, pulses, horizon, (0, 1), trace_start)
         model_dir = ex.run_model(case, directory / "model_run")
         faults = transport.faults()

@@ -189,9 +189,7 @@ def play(binary, name, cycles, batch, drain_batch, configure=None, during=None, 
             f"lost with them, {reader.unchecked} released without a check")
 
         # Run the model to the cycle before the write that stopped capture
-        stops = [cycle for cycle, address, data, _ in transport.bus_writes()
-                 if address == reg.TRACE_CONTROL and not data & reg.TRACE_CONTROL_CAPTURE_ENABLE_MASK]
-        horizon = (cut[0] if cut else stops[-1]) - run.origin
+        horizon = cut[0] - run.origin if cut else run.capture_stop()
         case = ex.model_case(run.sequence, pulses, horizon, (0, 1), trace_start)
         model_dir = ex.run_model(case, directory / "model_run")
         faults = transport.faults()
