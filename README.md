@@ -211,7 +211,10 @@ table below come from one run of `make release` on a clean clone of that
 commit, whose records are in `runs/release_f57205d541/` (summary, notes with
 the before-and-after tables against release 1.4, timing and utilization of
 each seed, rates, drain rate and coverage), unless a row says otherwise. The
-commits after it change documents and run records only. The run took 55 min
+commits after it change documents and run records, except `ef7e160`, which
+takes the capture-stop search of three co-simulation tests into one shared
+function with no change of behaviour (those tests passed 14 of 14 after
+it). The run took 55 min
 10 s. On seeds 1 to 4 it meets every clock with no hold violation and every
 routed check (28 of 28 shell bounds, 16 of 16 HyperRAM, 44 of 44 I/O
 registers, TXE# legs 1.160 to 3.395 ns). The protocol models pass with all
