@@ -175,7 +175,7 @@ acted on in ``reg_phase`` cycles.
    * - ``commit_entry``, ``commit_reason``
      - out
      - 9, 3
-     - First failing entry and reason
+     - First failing entry and reason, both 0 from the start of a COMMIT until it fails
    * - ``armed``, ``playing``, ``written_since_commit``
      - out
      - 1 each
@@ -313,7 +313,7 @@ below.
    * - ``0x0003``
      - ``COMMIT_RESULT``
      - R
-     - Failing entry (8:0), reason (18:16)
+     - Failing entry (8:0), reason (18:16). Both fields read 0 from the start of a COMMIT until it fails
    * - ``0x0004``
      - ``TRIGGER``
      - RW
@@ -396,7 +396,7 @@ Shell registers
 
 In ramp mode each DAC sample is the previous one plus 1, wrapping at 14
 bits, across word and core-cycle boundaries, and both DACs carry the same
-ramp. The first value of the ramp is not defined. Test patterns carry no markers.
+ramp. The ramp starts at 0 when ramp mode is entered. Test patterns carry no markers.
 
 Trace registers
 ~~~~~~~~~~~~~~~
@@ -578,7 +578,7 @@ Requests that meet
    * - Register access while COMMIT runs (2,521 cycles at most, plus one for each memory write accepted during it)
      - Reads are answered. COMMIT and RUN are refused and set ``REFUSED``. A memory write is accepted, holds COMMIT for its cycle and makes the next RUN refused. STOP ends COMMIT with neither pass nor fail
    * - STOP in the cycle a boundary or trigger takes effect
-     - STOP wins, the channel goes idle and writes a stop record
+     - STOP wins, the channel goes idle and writes a stop record if it was playing, so an armed channel whose start meets the STOP writes none
    * - Register access while the subsystem is in reset
      - Error response from the shell, no access made
    * - Trace register access while the HyperRAM read capture trains, after a reset or in a retrain, or while a retrain is held

@@ -523,8 +523,8 @@ delayed inputs and the even outputs use seven symmetric coefficient pairs.
    \left(x[k-r] + x[k-13+r]\right) + 2^{16}}{2^{17}} \right\rfloor\right)
 
 The coefficients C_r are 18-bit signed integers, the filter taps scaled by
-2^17 at an interpolation gain of two. They are written by
-``scripts/gen_halfband.py``. The sum is kept to full precision. The group
+2^17 at an interpolation gain of two. C_0 to C_6 are 242, -919, 2473, -5548,
+11425, -24327 and 82221, written by ``scripts/gen_halfband.py``. The sum is kept to full precision. The group
 delay is 13 output samples, so y[2k + 13] equals x[k]. Output y[j] carries the
 marker of input sample floor((j - 13) / 2), so each marker lands on the two
 outputs of its own input sample. Input word n gives outputs y[8n] to

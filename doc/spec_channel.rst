@@ -246,7 +246,7 @@ Commands and memory writes are acted on in ``reg_phase`` cycles only.
      - Starts arming
    * - STOP
      - Always
-     - Cuts like a trigger, so W[s + 4] is idle and carries the stop record when the channel was playing. A COMMIT in progress ends with neither pass nor fail.
+     - Cuts like a trigger, so W[s + 4] is idle and carries the stop record when the channel was playing, and when the sequence ends before W[s + 4], the end record is written and no stop record. A COMMIT in progress ends with neither pass nor fail.
    * - Memory write
      - Not arming, armed or playing
      - Writes the encoded word with ``memory_flip`` applied, and sets ``written_since_commit``

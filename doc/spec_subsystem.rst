@@ -270,6 +270,9 @@ with the payload formed by the high word and the low word held last for
 that kind, whichever address that low word named. A low word held at reset
 is 0.
 
+A new ``IDLE_VALUE`` is in the idle lanes of the stream from W[c + 3] on,
+c being cycle 0 of the write in the register port timing above.
+
 The ``INJECT`` arm bits select the next waveform write (bit 16) or table
 write (bit 17). The flip mask has bit A set and, with bit 15, bit B. A bit
 number of 72 or more flips nothing. The mask goes out with every high-word

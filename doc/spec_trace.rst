@@ -702,12 +702,12 @@ was. A training runs these steps.
    four up-moves follow before the next setting. A read passes when all 16
    words equal the pattern and it did not time out. A setting passes when
    all of its reads pass. Every read is made even after a miss at the same
-   setting, so every training has the same number of transactions.
+   setting, so every sweep has the same number of transactions.
 3. The longest run of consecutive passing settings, from first to last, is
    kept, and of two equal runs the first. Training fails when no setting
-   passes. When all 32 pass, the no-edge bit is set as a warning. At the
-   nominal step the eye of about 2.97 ns is narrower than the 3.1 ns of the
-   sweep, so that result points at a much smaller step or a delay that does
+   passes, and step 4 is then left out. When all 32 pass, the no-edge bit is
+   set as a warning. At the nominal step the eye of about 2.97 ns is
+   narrower than the 3.1 ns of the sweep, so that result points at a much smaller step or a delay that does
    not move. The capture is still correct at every setting reached, and the
    verify reads of step 4 still decide.
 4. The delay is loaded again and moved up to the centre, first + 4 x
@@ -718,7 +718,8 @@ was. A training runs these steps.
 The first training after a reset thus makes 2 + 33 x ``TrainReads``
 transactions from the release to ``ready`` (134 at 4 reads: CR0, the
 pattern, 128 sweep reads and 4 verify reads), and a retrain makes one fewer,
-because it writes no CR0.
+because it writes no CR0. A training in which no setting passes makes
+``TrainReads`` fewer again (129 for a retrain at 4 reads).
 
 The sweep reads use the normal read path, a read time-out included. While a
 training runs, the controller keeps ``write_take``, ``write_done``,
@@ -1271,7 +1272,8 @@ move down by exactly 4 steps. With the first of the four reads at the setting af
 clean run passing and the other three corrupted by the bench, that setting
 must fail. A run that forces every read of a training to fail must show
 failed with first and last 127, no-edge 0 and the setting of the training
-before, keep ``ready`` low and pass at the next retrain. A run that fails
+before, raise ``ready`` again with write requests taken and read requests
+refused, and pass at the next retrain. A run that fails
 only the verify reads must show failed with the first and last of its own
 sweep and the setting of the training before.
 Domain resets fall in the pattern write, the sweep, the move to the centre

@@ -1256,7 +1256,7 @@ uncorrectable played words and table errors, while ``STATUS`` bit 6 is set
 by uncorrectable played words alone, so the bench takes bit 6 from the
 model's uncorrectable count.
 
-What is not checked: the first value of the DAC ramp (not defined), the ECC
+What is not checked: the first value of the DAC ramp (0 by the interface, but the bench takes the first sample it sees as the start), the ECC
 flags of a stop record (``software_trigger_stop`` injects no errors), the
 DAC pins being low during a word-domain reset, and a register access in the
 exact first ``clk_usb`` cycle after a core reset. The bench sends the frames

@@ -553,7 +553,7 @@ REGISTERS = [
     {
         "name": "COMMIT_RESULT", "block": "channel", "offset": 0x000003, "width": 32, "access": "R", "reset": 0x0,
         "count": 1, "stride": 1, "reset_error": False,
-        "meaning": 'Result of the last COMMIT',
+        "meaning": 'Result of the last COMMIT. Both fields read 0 from the start of a COMMIT until it fails',
         "fields": [
             {"name": "ENTRY", "msb": 8, "lsb": 0, "access": "R", "reset": 0x0, "volatile": False,
              "values": {}, "meaning": 'First failing entry'},
