@@ -584,6 +584,12 @@ decides it as shown.
   met by the routing of that net. nextpnr does not time it as a clear, so
   ``scripts/check_shell_timing.py`` bounds it on every routed run (Crossing
   clears in the shell chapter).
+* Every path of the crossing from ``usb_clock`` to ``clk_core`` must arrive
+  within one ``usb_clock`` period (16.7 ns), each bit of the dropped-frame
+  Gray count included, and every path from ``clk_core`` to ``usb_clock``
+  within one ``clk_core`` period (25 ns). The shell chapter derives both
+  bounds (Clock crossings), and ``scripts/check_shell_timing.py`` checks
+  them on every routed run.
 
 Access time-out
 ^^^^^^^^^^^^^^^

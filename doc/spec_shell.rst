@@ -378,10 +378,10 @@ Clock crossings
      - Given by the subsystem
      - Asynchronous source, not timed
    * - usb, core and core, usb
-     - Register request and response, heartbeat
-     - Toggle with a held bundle (``toggle_crossing`` in ``host_crossing``), heartbeat in ``host_supervisor``
-     - Given by the host port
-     - Given by the host port
+     - Register request and response, dropped-frame count, heartbeat
+     - Toggle with a held bundle (``toggle_crossing`` in ``host_crossing``), 4-bit Gray count of dropped frames in ``host_crossing``, heartbeat in ``host_supervisor``
+     - 2 flops
+     - usb to core <= one ``usb_clock`` period (16.7 ns), and each bit of the dropped-frame Gray count at its first synchronizer flop as well. Core to usb <= one ``clk_core`` period (25 ns)
    * - usb and core
      - Clear of the register crossing
      - OR of the clock-loss hold and the usb and core resets, released by two flops at each end
@@ -461,12 +461,34 @@ any of the four Gray nets is missing from the report. The same script bounds
 the trace path rows by the largest delay that nextpnr reports between the two
 clocks of each direction, against the tightest bound of that direction (20 ns
 from ``clk_core`` to ``clk_hram``, 10 ns from ``clk_hram`` to ``clk_core``
-and to ``usb_clock``, and 16.7 ns from ``usb_clock`` to ``clk_hram``). A
+and to ``usb_clock``, and 16.7 ns from ``usb_clock`` to ``clk_hram``), and
+the register crossing the same way (16.7 ns from ``usb_clock`` to
+``clk_core`` and 25 ns from ``clk_core`` to ``usb_clock``). A
 delay within that bound also keeps the skew of a Gray bus within it. The
-two pointers of the record FIFO are also bounded bit by bit, from the launch
-flop to the first synchronizer flop, against the tightest bound of their
-direction, and the check fails when any of their 12 Gray bits is missing.
+two pointers of the record FIFO and the dropped-frame count are also bounded
+bit by bit, from the launch flop to the first synchronizer flop, against the
+tightest bound of their direction, and the check fails when any of their 12
+or 4 Gray bits is missing, or when the log has no delay line for one of the
+six directions. The delay and clock lines are read after the log's
+``Routing complete.`` line, because nextpnr prints the same lines earlier
+from its placement estimate, and a log without that line fails the check.
 ``make pnr`` runs both checks.
+
+The register crossing is bounded by one period of its launching clock, as
+the Gray pointers of the trace rows are. From ``usb_clock`` to ``clk_core``
+the tightest need is the dropped-frame count, whose Gray code can change at
+every ``usb_clock`` edge, so its bits must arrive within one ``usb_clock``
+period (16.7 ns) for the core end to read the old or the new count. The
+request bundle needs less: the core end reads it at the edge after the
+second synchronizer flop has taken the toggle, at least two ``clk_core``
+periods (50 ns) after the toggle reached the first flop. Each heartbeat level
+lasts 4 ``usb_clock`` cycles (66.7 ns). From ``clk_core`` to ``usb_clock``
+the response bundle is read at the edge after the second flop of the
+acknowledge synchronizer, at least two ``usb_clock`` periods (33.3 ns) after
+the toggle reached the first flop, so one ``clk_core`` period (25 ns) keeps
+it settled. The other paths of both directions, the toggles, the ready flag
+and the clear of the crossing, are single bits into synchronizers or clear
+pins, and the skew of the clear has its own row.
 
 The shell registers convert the captured Gray count g to the binary count b
 as b3 = g3, b2 = b3 XOR g2, b1 = b2 XOR g1 and b0 = b1 XOR g0. Because the

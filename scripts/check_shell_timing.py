@@ -18,10 +18,17 @@ TRACE_CORE_TO_HRAM_MAX = 20.0
 TRACE_HRAM_TO_CORE_MAX = 10.0
 TRACE_HRAM_TO_USB_MAX = 10.0
 TRACE_USB_TO_HRAM_MAX = 16.7
+REGISTER_USB_TO_CORE_MAX = 16.7
+REGISTER_CORE_TO_USB_MAX = 25.0
 ATTEMPTS_SKEW_MAX = 25.0
 RECORD_POINTER_BITS = 12
+DROP_COUNT_DRIVER = "host.crossing.usb_drop_gray_TRELLIS_FF_Q"
+DROP_COUNT_BITS = 4
 ATTEMPTS_DRIVER = "clocks.startup_attempts_gray_TRELLIS_FF_Q"
 ATTEMPTS_BITS = 4
+
+# Line of the nextpnr log after which its figures are those of the routed design
+ROUTED_MARKER = "Routing complete."
 
 # Skew between the clears of the two ends of a crossing, from the protocol chapter
 CROSSING_RESET_SKEW_MAX = 10.0
@@ -162,6 +169,14 @@ def main():
         print("shell_timing: FAIL the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
         return 1
 
+    # Read the clock and delay lines of the routed design only
+    # nextpnr prints the same lines earlier from its placement estimate.
+    routed = log.rfind(ROUTED_MARKER)
+    if routed < 0:
+        print(f"shell_timing: FAIL the log has no '{ROUTED_MARKER}' line, so it holds no routed figures")
+        return 1
+    log = log[routed:]
+
     # Every constrained clock must pass
     clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log)
     if not clocks:
@@ -224,7 +239,8 @@ def main():
         bound(f"{sampler} sample into the core synchronizer", [[None, value]] if value is not None else [],
               0.0, SYNCHRONIZER_MAX)
 
-    # Bound every path between two clocks of the trace path by the tightest row of its direction
+    # Bound every path between two clocks of the trace path and of the register
+    # crossing by the tightest row of its direction
     # A max delay within the bound also keeps the skew of a Gray bus and the
     # settling of a held bundle within it.
     hram = "posedge $glbnet$clk_hram"
@@ -232,7 +248,9 @@ def main():
     for name, pair, limit in (("trace crossings core to hram", (core, hram), TRACE_CORE_TO_HRAM_MAX),
                               ("trace crossings hram to core", (hram, core), TRACE_HRAM_TO_CORE_MAX),
                               ("trace crossings hram to usb", (hram, usb), TRACE_HRAM_TO_USB_MAX),
-                              ("trace crossings usb to hram", (usb, hram), TRACE_USB_TO_HRAM_MAX)):
+                              ("trace crossings usb to hram", (usb, hram), TRACE_USB_TO_HRAM_MAX),
+                              ("register crossing usb to core", (usb, core), REGISTER_USB_TO_CORE_MAX),
+                              ("register crossing core to usb", (core, usb), REGISTER_CORE_TO_USB_MAX)):
         value = delays.get(pair)
         bound(name, [[None, value]] if value is not None else [], 0.0, limit)
 
@@ -253,6 +271,26 @@ def main():
         else:
             bound(f"{name}, {RECORD_POINTER_BITS} bits", [[min(arrivals.values()), max(arrivals.values())]],
                   0.0, limit)
+
+    # Bound every bit of the dropped-frame Gray count at its clk_core synchronizer flop
+    # The flops of the count are found by their driver name and the capture
+    # clock, because synthesis names the synchronizer flops after their input nets.
+    # The arrival in the report already holds the launch flop's clock-to-output.
+    name = f"dropped-frame count into clk_core, {DROP_COUNT_BITS} bits"
+    arrivals = {}
+    for entry in report["detailed_net_timings"]:
+        if not entry["driver"].startswith(DROP_COUNT_DRIVER) or entry["port"] != "Q":
+            continue
+        for endpoint in entry["endpoints"]:
+            if endpoint["event"] == core and endpoint["port"] in ("M", "DI"):
+                arrivals.setdefault(entry["net"], []).append(endpoint["delay"][1])
+    if len(arrivals) != DROP_COUNT_BITS:
+        errors.append(f"{name}: {len(arrivals)} of {DROP_COUNT_BITS} nets driven by {DROP_COUNT_DRIVER}* "
+                      f"reach a clk_core flop")
+        results.append((name, "missing", f"0 to {REGISTER_USB_TO_CORE_MAX:g} ns", "FAIL"))
+    else:
+        values = [value for bit in arrivals.values() for value in bit]
+        bound(name, [[min(values), max(values)]], 0.0, REGISTER_USB_TO_CORE_MAX)
 
     # Bound the arrival skew of the Gray attempt count at the shell's capture flops
     # The nets exist only once the shell registers read startup_attempts_gray.
