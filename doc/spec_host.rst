@@ -167,9 +167,11 @@ bridge model can check cycle by cycle.
   with RD#, WR# and OE# high and the bus released. The bridge is assumed to
   send its buffered bytes at once on this pulse.
 * The FPGA leaves read mode when it has response bytes and TXE# was low at
-  the previous edge. From the edge at which OE# rises, the first byte is
-  written at the third edge. From the edge at which the FPGA releases the
-  bus, the first byte is read at the third edge.
+  the previous edge. When TXE# is low at the edge at which OE# rises, the
+  first byte is written at the third edge. Otherwise the FPGA waits, and can
+  read again first, until an edge at which TXE# is low, and writes the first
+  byte at the third edge after it. From the edge at which the FPGA releases
+  the bus, the first byte is read at the third edge.
 * After a reset of the USB domain ends, the first byte is read at the fourth
   edge, because the flag is registered and OE# leads RD# by one cycle.
 
@@ -443,10 +445,14 @@ The bus moves one byte per cycle in each direction inside a burst, which is
 60 MB/s, and each change of direction costs two idle cycles. A 256-word read
 response is 1,031 bytes and takes about 17.2 µs on the bus. The assumed USB
 upload rate of 40 MB/s is below the bus rate, so the bridge and not the pins
-limits an upload. Register bursts are limited by the crossing instead. The
-unit bench measured 423 ns per word for subsystem registers and 273 ns per
-word for shell registers, with a subsystem that acknowledges in its second
-``reg_phase`` cycle, which is 9.5 MB/s and 14.6 MB/s.
+limits an upload. Register bursts are limited by the crossing instead. At
+the pins of the whole design, a 256-word register read burst takes 300.5 ns
+per word from the subsystem and 201.6 ns per word from the shell registers,
+measured from the last request byte to the first response byte (13.3 MB/s
+and 19.8 MB/s). Each word is 18 or 12 ``usb_clock`` cycles, because the
+access loop locks to whole USB cycles at 60 MHz against the 40 MHz core. The
+figures come from the testbench case ``host_burst_rate``, which the Register
+burst rate at the bridge pins run record gives.
 
 Frame engine
 ~~~~~~~~~~~~
@@ -632,9 +638,9 @@ normal answer, so the two never meet. An acknowledge that comes later finds
      - 256 x 1,024 plus the crossing
      - 6.7 ms
    * - 256-word burst to a subsystem that never answers (one time-out, then
-       255 refusals at the shell's rate of 274 ns per word)
+       255 refusals at the shell's rate of 201.6 ns per word)
      - 
-     - 0.1 ms
+     - 77 µs
 
 The time-out is about 100 times the longest legal access, so no legal access
 comes near it, and it is short enough that a 256-word burst in which every

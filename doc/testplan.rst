@@ -533,6 +533,10 @@ Cases
      -
      - CONFIG, bursts, unmapped addresses (status 1, data 0) and write-only addresses (status 0, data 0), a bad CRC, bytes before a sync byte, the gap limit, a dropped opcode, an empty trace read (status 0, no record), a window read before any window (status 1) and a 256-word read with status 1 for its unmapped words, with stalls and the shortest bridge clock-to-out
      - Pass
+   * - ``host_burst_rate``
+     -
+     - Two 256-word register read bursts with a bridge that never stalls, the table words of channel 0 and the shell space from ``SHELL_ID``, each timed at the bridge pins from the last request byte to the first response byte and printed per word. It fails when an edge is missing, the link is busy at the start, a flag stalls or a word differs from the register map's power-up value
+     - Pass
    * - ``dac_pattern_constant``, ``dac_pattern_ramp``
      -
      - The constant pattern against the model, and the ramp sample against sample, both without markers

@@ -1136,6 +1136,95 @@ module awg_tb;
     if (status_word[29] !== value[31]) fail($sformatf("TRACE_STATUS bit 29 is %b with HRAM_CAPTURE failed %b", status_word[29], value[31]));
   endtask
 
+  // Bridge edges of one timed read burst: first and last request byte read, first and last response byte
+  // written. The watcher looks 0.5 ns after each edge, when the bridge has counted the edge's bytes and
+  // its flags still hold the levels that the edge saw.
+  bit burst_watch = 1'b0;
+  int unsigned burst_target[4];
+  realtime burst_edge[4];
+  int unsigned burst_receive_stalls;
+  int unsigned burst_transmit_stalls;
+  int unsigned burst_wait_edges;
+
+  always @(posedge usb_clock)
+    if (burst_watch) begin
+      #0.5ns;
+
+      // Count the flags held high while the bridge has request bytes or room for response bytes
+      if (burst_edge[0] >= 0 && burst_edge[1] < 0 && usb_rxf_n !== 1'b0) burst_receive_stalls++;
+      if (burst_edge[1] >= 0 && burst_edge[3] < 0 && usb_txe_n !== 1'b0) burst_transmit_stalls++;
+      if (burst_edge[1] >= 0 && burst_edge[2] < 0) burst_wait_edges++;
+
+      for (int k = 0; k < 4; k++)
+        if (burst_edge[k] < 0 && (k < 2 ? usb_bridge.bytes_to_fpga : usb_bridge.bytes_from_fpga) >= burst_target[k])
+          burst_edge[k] = $realtime - 0.5ns;
+    end
+
+  task automatic burst_rate(input string label, input int unsigned address, input int unsigned count,
+                            input int unsigned expected_status, input logic [31:0] expected[$],
+                            input logic [31:0] masks[$]);
+    logic [31:0] data[$];
+    byte unsigned status;
+    int unsigned attempts = host.max_attempts;
+    int unsigned response_bytes = 4 * count + 7;
+    string edge_names[4] = '{"first request byte", "last request byte", "first response byte",
+                             "last response byte"};
+    realtime wait_time, bus_time, response_time, request_time;
+    bit found = 1'b1;
+
+    // Start from an idle link, so that the byte counts name the burst's own bytes
+    if (usb_bridge.to_fpga.size() != 0 || usb_bridge.from_fpga.size() != 0) begin
+      fail($sformatf("register burst %s: the bridge still holds %0d bytes to the FPGA and %0d to the host", label,
+                     usb_bridge.to_fpga.size(), usb_bridge.from_fpga.size()));
+      return;
+    end
+    burst_target = '{usb_bridge.bytes_to_fpga + 1, usb_bridge.bytes_to_fpga + 9, usb_bridge.bytes_from_fpga + 1,
+                     usb_bridge.bytes_from_fpga + response_bytes};
+    burst_edge = '{-1, -1, -1, -1};
+    burst_receive_stalls = 0;
+    burst_transmit_stalls = 0;
+    burst_wait_edges = 0;
+    burst_watch = 1'b1;
+
+    // Send the request once, because a repeated frame would move the byte counts
+    host.max_attempts = 1;
+    host.read(address, count, data, status);
+    host.max_attempts = attempts;
+    #(usb_bridge.period + 1ns);
+    burst_watch = 1'b0;
+
+    // Check the response as expect_burst does
+    if (status != expected_status)
+      fail($sformatf("register burst %s at %06h: status %0d, expected %0d", label, address, status, expected_status));
+    else if (data.size() != count)
+      fail($sformatf("register burst %s at %06h: %0d words, expected %0d", label, address, data.size(), count));
+    else
+      foreach (expected[i])
+        if ((data[i] & masks[i]) !== (expected[i] & masks[i]))
+          fail($sformatf("register burst %s word %0d at %06h: %08h, expected %08h under mask %08h", label, i,
+                         address + i, data[i], expected[i], masks[i]));
+
+    foreach (burst_edge[k])
+      if (burst_edge[k] < 0) begin
+        fail($sformatf("register burst %s: no bridge edge found for the %s", label, edge_names[k]));
+        found = 1'b0;
+      end
+    if (burst_receive_stalls != 0 || burst_transmit_stalls != 0)
+      fail($sformatf("register burst %s: the bridge held RXF# high at %0d edges of the request and TXE# high at %0d edges after it",
+                     label, burst_receive_stalls, burst_transmit_stalls));
+    if (!found) return;
+
+    // Report the wait from the last request byte to the first response byte, per word
+    wait_time = burst_edge[2] - burst_edge[1];
+    request_time = burst_edge[1] - burst_edge[0];
+    response_time = burst_edge[3] - burst_edge[2];
+    bus_time = burst_edge[3] - burst_edge[0];
+    $display("RATE register burst: %s %0d words, %0.3f ns per word, %0.3f ns (%0d usb_clock cycles) from the last request byte to the first response byte",
+             label, count, wait_time / count / 1ns, wait_time / 1ns, burst_wait_edges);
+    $display("RATE register burst: %s on the bus %0.3f us from the first request byte to the last response byte, request 9 bytes in %0.3f ns, response %0d bytes in %0.3f us",
+             label, bus_time / 1us, request_time / 1ns, response_bytes, response_time / 1us);
+  endtask
+
   // Stimulus interpreter
 
   task automatic run_stimulus();
@@ -1253,6 +1342,22 @@ module awg_tb;
               if ((data[i] & masks[i]) !== (expected[i] & masks[i]))
                 fail($sformatf("burst read %06h word %0d: %08h, expected %08h under mask %08h", address, i,
                                data[i], expected[i], masks[i]));
+        end
+
+        // Timed burst read, with the expected words and masks of expect_burst
+        "burst_rate": begin
+          string label;
+          logic [31:0] expected[$];
+          logic [31:0] masks[$];
+          status = 0;
+          void'($sscanf(line, "burst_rate %s %h %d %d", label, address, count, status));
+          for (int i = 0; i < count; i++) begin
+            void'($fscanf(stimulus, "%h %h", word, mask));
+            expected.push_back(word);
+            masks.push_back(mask);
+          end
+          void'($fgets(line, stimulus));
+          burst_rate(label, address, count, status, expected, masks);
         end
 
         // Response to a frame sent raw

@@ -640,6 +640,41 @@ def burst_256():
     return body
 
 
+def power_up_word(address):
+    """Return the value and mask that a read of a shell address gives after power-up, 0 when it is unmapped."""
+    for register in reg.REGISTERS:
+        if "address" not in register:
+            continue
+        offset = address - register["address"]
+        if offset < 0 or offset >= register["count"] * register["stride"]:
+            continue
+        if offset % register["stride"] or register["access"] == "W":
+            return 0, 0xFFFFFFFF
+        mask = 0
+        for field in register["fields"]:
+            if not field["volatile"]:
+                mask |= (1 << field["msb"] + 1) - (1 << field["lsb"])
+        return register["reset"] & mask, mask
+    return 0, 0xFFFFFFFF
+
+
+def host_burst_rate():
+    shell = [power_up_word(reg.GLOBAL["SHELL_ID"] + k) for k in range(256)]
+    steps = [
+        {"op": "setup"},
+        {"op": "burst_rate", "label": "subsystem", "register": "TABLE", "channel": 0, "values": [0] * 256},
+        {"op": "burst_rate", "label": "shell", "register": "SHELL_ID", "values": [v for v, _ in shell],
+         "masks": [m for _, m in shell], "status": 1},
+        {"op": "host_expect", "args": ["retries", 0]},
+        {"op": "host_expect", "args": ["malformed", 0]},
+    ]
+    return case("host_burst_rate", [], "256-word register read bursts timed at the bridge pins, with a bridge "
+                "that never stalls: the table words of channel 0, which read 0 with no error, and the shell "
+                "space from SHELL_ID, whose unmapped addresses get the error response. Each burst prints its "
+                "time from the last request byte to the first response byte, per word, and its time on the bus.",
+                40, [], steps=steps)
+
+
 def usb_clock_stop_drift():
     steps = [
         {"op": "setup"}, {"op": "load"}, {"op": "commit"}, {"op": "run"}, {"op": "configure"}, {"op": "play"},
@@ -3522,7 +3557,7 @@ def main(argv):
         marker_single_sample("marker_single_sample_dac_swap", (3, 2)),
         ecc_wave(), ecc_table(), commit_bad_entries_a(), commit_bad_entries_b(), commit_bad_entries_c(),
         commit_checks_pass(), commit_invalid_successor(), refused_while_running(), sync_run_any_pin(),
-        holdoff(), host_frames(), burst_256(), usb_clock_stop_drift(),
+        holdoff(), host_frames(), burst_256(), host_burst_rate(), usb_clock_stop_drift(),
         usb_loss_mid_request("reg_usb_loss_mid_request", [0, 6, 12], False),
         usb_loss_mid_request("reg_usb_loss_mid_request_sweep", list(range(0, 24, 2)), True),
         usb_power_on_heartbeat(), usb_first_cycle_after_reset(), trigger_first_armed_cycle(),

@@ -666,9 +666,10 @@ def emit(stimulus, case, step, described, summary, events, model_dir, cycles):
         stimulus.add(f"await_response {step.get('opcode', 2):02x} {step['tag']} {256 if status == 'any' else status} "
                      f"{step.get('timeout_us', 100)} {step.get('words', -1)}")
 
-    elif op == "expect_burst":
+    elif op in ("expect_burst", "burst_rate"):
         address = resolve_address(step)
-        stimulus.add(f"expect_burst {address:06x} {len(step['values'])} {step.get('status', 0)}")
+        command = f"burst_rate {step['label']}" if op == "burst_rate" else "expect_burst"
+        stimulus.add(f"{command} {address:06x} {len(step['values'])} {step.get('status', 0)}")
         masks = step.get("masks", [0xFFFFFFFF] * len(step["values"]))
         stimulus.lines += [f"{v & 0xFFFFFFFF:08x} {m:08x}" for v, m in zip(step["values"], masks)]
 
