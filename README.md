@@ -206,25 +206,26 @@ data sheet can give are marked *(assumed)* where they are used.
 
 ## Status
 
-Release 1.5 is commit `f57205d`. The figures of this section and of the
-table below come from one run of `make release` on a clean clone of that
-commit, whose records are in `runs/release_f57205d541/` (summary, notes with
-the before-and-after tables against release 1.4, timing and utilization of
-each seed, rates, drain rate and coverage), unless a row says otherwise. The
-commits after it change documents and run records, except `ef7e160`, which
-takes the capture-stop search of three co-simulation tests into one shared
-function with no change of behaviour (those tests passed 14 of 14 after
-it). The run took 55 min
-10 s. On seeds 1 to 4 it meets every clock with no hold violation and every
-routed check (28 of 28 shell bounds, 16 of 16 HyperRAM, 44 of 44 I/O
-registers, TXE# legs 1.160 to 3.395 ns). The protocol models pass with all
+The figures of this section and of the table below come from one run of
+`make release` on a clean clone of commit `347d161`, whose records are in
+`runs/release_347d161ce1/` (summary, notes with the before-and-after
+crossing table against release 1.5, timing and utilization of each seed,
+rates, drain rate and coverage), unless a row says otherwise. That commit is
+release 1.5 (`f57205d`) with the routed bound of the register crossing
+between `usb_clock` and `clk_core` added to the shell check, and no RTL,
+constraint or flow setting changed, so its netlist and routes are those of
+release 1.5. The commits after it change documents and run records, except
+`49e9063`, which adds the testbench case `host_burst_rate` (it passed in the
+short set of `make test`). The run took 62 min 2 s. On seeds 1 to 4 it
+meets every clock with no hold violation and every routed check (31 of 31
+shell bounds, 16 of 16 HyperRAM, 44 of 44 I/O registers, TXE# legs 1.160 to
+3.395 ns). The protocol models pass with all
 24 fault switches caught, the full-length run passed 115 of 115, line
 coverage is 99.3%, the four-state run found no unknown output, the training
 sweep passed 106 of 106, the netlist smoke test 11 of 11, the co-simulation
 at full length 97 of 97, and the trace drains through the host library with
 an eye check at the worst record rate in the middle of play and nothing
-dropped. CI on `b4fe64a`, which records this run, passed 947 of 947 checks
-in a clean clone, with `make test` at 518 s.
+dropped.
 
 Release 1.5 holds a read capture retrain in the trace ring until the record
 FIFO is down to 720 records, so that retrains at any spacing drop nothing
@@ -236,7 +237,9 @@ check margin and the self-test's rules are derived at the shortest covered
 delay step, and the simulated eye can drift continuously. A C library for
 firmware and driver teams (`host/c`, `doc/c_library.rst`) is tested against
 a fake board and in co-simulation. Faults 29 to 31 were drawn on the changed
-RTL. `doc/pins.csv`, `doc/clocks.csv` and the LPF are unchanged. Release 1.4
+RTL. `doc/pins.csv` and the LPF are unchanged, and `doc/clocks.csv` differs
+only in the description of the two phase-check sampler phases. Release 1.5 is
+commit `f57205d` (`runs/release_f57205d541/`), release 1.4
 is commit `790cde8` (`runs/release_790cde87b9/`), release 1.3 commit
 `3b36579` (`runs/release_3b36579e70/`), release 1.2 commit `ee78713`
 (`runs/release_ee787137c2/`), release 1.1 commit `ba18837`
@@ -245,25 +248,25 @@ is commit `790cde8` (`runs/release_790cde87b9/`), release 1.3 commit
 
 | Requirement | Status | Record |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 66.02 to 68.31 MHz against 40, `clk_hram` 125.77 to 135.12 MHz against 100, `clk_word` 209.64 to 269.83 MHz against 80, `usb_clock` 89.58 to 104.08 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 245 MHz against 100. nextpnr reports no hold violation | `runs/release_f57205d541/` |
-| The later drop closes on the same pins and clocks | `doc/pins.csv`, `doc/clocks.csv` and the LPF are those of release 1.0 byte for byte, and every clock, hold and routed check is met on the four seeds | `runs/release_f57205d541/summary.md` |
-| The sequencers grow by at most a tenth | 8,643 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders in the release run, against the limit of 10,474 LUT (a tenth above the 9,522 LUT of release 1.0). The comparison with release 1.0 and the figure with its COMMIT engine (9,871 LUT) are from the record of that change, which the release run does not make | `runs/release_f57205d541/utilization.md`, `runs/sequencer_growth.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | All 28 bounds of the shell check met on seeds 1 to 4, each of the 12 Gray bits of the record FIFO's two pointers and the skew between the clears of the two ends of every paired crossing included (worst 7.79 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The word-toggle route to the phase samplers has the least margin, 0.71 to 0.99 ns against 1.04 ns. The notes compare every bound with release 1.4 | `runs/release_f57205d541/notes.md`, `runs/crossing_resets.md` |
-| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_f57205d541/summary.md`, `runs/usb_pins.md` |
-| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.160 to 3.395 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.077 to 0.009 ns up to 3.591 to 3.641 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_f57205d541/summary.md`, `runs/hram_training.md` |
+| Every clock met, hold too, on the committed seed and on one of three others | Met on seeds 1 to 4: `clk_core` 66.02 to 68.31 MHz against 40, `clk_hram` 125.77 to 135.12 MHz against 100, `clk_word` 209.64 to 269.83 MHz against 80, `usb_clock` 89.58 to 104.08 MHz against 60, and the RWDS capture clock and `clk_hram_90` above 245 MHz against 100. nextpnr reports no hold violation | `runs/release_347d161ce1/` |
+| The later drop closes on the same pins and clocks | `doc/pins.csv` and the LPF are those of release 1.0 byte for byte, and `doc/clocks.csv` differs from it only in the description of the two phase-check sampler phases (4.75 and 5.75 VCO periods after `clk_core`, as the PLL settings always gave). Every clock, hold and routed check is met on the four seeds | `runs/release_347d161ce1/summary.md` |
+| The sequencers grow by at most a tenth | 8,643 LUT, 5,660 FF and 8 EBR for the four sequencers with COMMIT and the table decoders in the release run, against the limit of 10,474 LUT (a tenth above the 9,522 LUT of release 1.0). The comparison with release 1.0 and the figure with its COMMIT engine (9,871 LUT) are from the record of that change, which the release run does not make | `runs/release_347d161ce1/utilization.md`, `runs/sequencer_growth.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | All 31 bounds of the shell check met on seeds 1 to 4, each of the 12 Gray bits of the record FIFO's two pointers and the skew between the clears of the two ends of every paired crossing included (worst 7.79 ns against 10 ns, an upper bound), and all 16 of the HyperRAM check. The register crossing is bounded in both directions, 1.79 to 2.97 ns from `usb_clock` to `clk_core` against 16.7 ns and 3.20 to 3.86 ns back against 25 ns, with each bit of the dropped-frame Gray count at 0.78 to 1.39 ns. The word-toggle route to the phase samplers has the least margin, 0.71 to 0.99 ns against 1.04 ns. The notes compare every bound with release 1.5 | `runs/release_347d161ce1/notes.md`, `runs/crossing_resets.md` |
+| Every port has its pin and I/O standard, and the pad registers that the budgets assume | The LPF check passes on 53 port bits in 5 banks. The I/O register check passes 44 of 44 pins on every seed: every USB pin register in its pad, RXF# and the data inputs behind 127 delay steps and TXE# behind the 59-step zero-hold delay (`runs/host_input_delay.md`), the 19 DAC outputs in `ODDR71B` and the HyperRAM outputs in `ODDRX1F` | `runs/release_347d161ce1/summary.md`, `runs/usb_pins.md` |
+| Each external interface has a timing budget with its assumed figures marked | The USB budget holds with the routed TXE# legs (1.160 to 3.395 ns on seeds 1 to 4, bounded by `make pnr`). The HyperRAM read capture trains its DQ delay and covers an insertion delay of the RWDS clock from -0.077 to 0.009 ns up to 3.591 to 3.641 ns at the nominal step on seeds 1 to 4, against the assumed 1.0 to 2.5 ns. The device and board figures remain assumed | Host port and Budgets chapters of the specification, `runs/release_347d161ce1/summary.md`, `runs/hram_training.md` |
 | Each unit alone, a third faster than its clock | Not made by the release run; the figures come from the out-of-context runs that each record names. Channel with two conditions and 280 entries 76.24 to 81.24 MHz on seeds 1 to 4 (release 1.0 RTL 72.70 to 75.02 MHz), trace capture 119.30 to 129.22 MHz, interpolator 163.0 MHz, shell registers with the window buffer 85.8 MHz, all against 53.3 MHz, and the trace path with the held retrain 149.63 to 159.11 MHz on `clk_hram` against 133.3 MHz (heap placer, seeds 1 to 4 on the RTL of `3f30a19`). The HyperRAM controller with its training, placed alone on its own pins on commit `0671608`, reaches 160.38 to 172.12 MHz against 133.3 MHz. The host port figure (161 MHz on `usb_clock`, 214 MHz on `clk_core`) is from before the pad registers, which nextpnr does not place out of context | `runs/channel_ooc.md`, `runs/interpolator_ooc.md`, `runs/trace_capture_ooc.md`, `runs/window_ooc.md`, `runs/trace_path_ooc.md`, `runs/hram_training.md`, `runs/host_ooc.md` |
-| LUT, EBR and multiplier use | 31,376 LUT (TRELLIS_COMB), 23,740 FF, 127 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,356 LUT, 23,829 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_f57205d541/summary.md`, `runs/release_f57205d541/utilization.md` |
+| LUT, EBR and multiplier use | 31,376 LUT (TRELLIS_COMB), 23,740 FF, 127 DP16KD, 112 MULT18X18D and 53 I/O after packing. The requirements estimate 45,100 LUTs and 138 block RAMs. By unit, from the synthesis with the hierarchy kept (30,356 LUT, 23,829 FF): the sequencer and the USB bridge with the register file lie above their estimates, the funnel, waveform SRAM, DAC bridge and HyperRAM controller far below. The design is neither padded nor cut to meet them | `runs/release_347d161ce1/summary.md`, `runs/release_347d161ce1/utilization.md` |
 | Image rejection of at least 60 dB and ripple of at most 0.05 dB | 72.47 dB and 0.0041 dB on the bit-exact datapath. Not made by the release run; the model and the filter are unchanged since that record | `runs/filter_response.md` |
-| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (115 of 115) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_f57205d541/summary.md`, `doc/testplan.rst` |
-| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full cases. Retrains at the worst legal rate drop nothing, back to back and right after a failed training too (`trace_retrain_back_to_back`, `trace_retrain_after_failure`), and host library drains whose eye moves in steps or drifts continuously equal the model, where the same drains with the check off do not. The C library's event list equals the Python library's byte for byte | `runs/release_f57205d541/summary.md`, `doc/testplan.rst` |
-| Fixed trigger latency, identical on all channels | Measured on all four channels at the seven start phases for both conditions (`latency_condition_1_d0` to `_d6` with the latency of condition 0), 14 latency cases of the full-length run | `runs/release_f57205d541/summary.md`, `doc/testplan.rst` |
-| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_f57205d541/rates.txt`, `runs/rates.md` |
-| Testbench line coverage of 90% | 99.3% of Verilator's RTL line points (2,370 of 2,386) over the 99 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 96.3% (262 of 272) as in release 1.3, against 88.3% in release 1.1 and 90.1% in release 1.2. Its 10 missed points are the body of `pattern_record`, which Verilator never counts, and two `default` branches that cannot be reached. The coverage report fails below 90% | `runs/release_f57205d541/coverage.txt` |
-| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_f57205d541/summary.md` |
-| Netlist smoke test | Passes 11 of 11: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `runs/release_f57205d541/summary.md` |
-| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_f57205d541/summary.md` |
-| Protocol models | Both pass in the release run (`reg_crossing` 854,224 states, `trace_ring` 10,078,085 and `trace_ring_dating` 17,380,703), and all 24 fault switches are caught, the access time-out, the shell's fence and the three of the retrain hold included. The training sweep of the read capture and the trigger conditions are not in them | `runs/release_f57205d541/summary.md`, Protocol chapter of the specification |
-| `make release` from a clean checkout | Every step passes on `f57205d` in one run of 55 min 10 s | `runs/release_f57205d541/` |
+| Stitched output equal to the model, sample for sample | Met on every case of the full-length run (115 of 115) and of the short set, on all four channels and at the DAC pins, with both trigger conditions at every lane offset and length residue, every pairing of their modes in one cycle and entries 256 to 279. The splice check of the bench program compares the windows around every boundary with the model in co-simulation | `runs/release_347d161ce1/summary.md`, `doc/testplan.rst` |
+| Trace records equal to the model's event list | Met in every case that plays, the trigger condition of every start, jump and branch included, with the ring drained over the USB pins through the trained read capture, the model's read data eye on, and in the full-length ring-full cases. Retrains at the worst legal rate drop nothing, back to back and right after a failed training too (`trace_retrain_back_to_back`, `trace_retrain_after_failure`), and host library drains whose eye moves in steps or drifts continuously equal the model, where the same drains with the check off do not. The C library's event list equals the Python library's byte for byte | `runs/release_347d161ce1/summary.md`, `doc/testplan.rst` |
+| Fixed trigger latency, identical on all channels | Measured on all four channels at the seven start phases for both conditions (`latency_condition_1_d0` to `_d6` with the latency of condition 0), 14 latency cases of the full-length run | `runs/release_347d161ce1/summary.md`, `doc/testplan.rst` |
+| 320 MS/s per channel at the DAC pins, trace writes at the worst legal case and at minimum segments with the 40 MB/s upload, HyperRAM throughput | 320.0 MS/s per DAC, 75.16 and 40.12 MB/s of trace writes, 115.96 MB/s of HyperRAM load against 140 MB/s usable, 165.67 MB/s while CS# is low | `runs/release_347d161ce1/rates.txt`, `runs/rates.md` |
+| Testbench line coverage of 90% | 99.3% of Verilator's RTL line points (2,370 of 2,386) over the 99 runs of the short set, with every line of the sequencer and COMMIT hit. `hram_controller` is at 96.3% (262 of 272) as in release 1.3, against 88.3% in release 1.1 and 90.1% in release 1.2. Its 10 missed points are the body of `pattern_record`, which Verilator never counts, and two `default` branches that cannot be reached. The coverage report fails below 90% | `runs/release_347d161ce1/coverage.txt` |
+| Four-state run after reset | No unknown control output in 20,000 samples after reset (Icarus) | `runs/release_347d161ce1/summary.md` |
+| Netlist smoke test | Passes 11 of 11: `loops_65_66_67` at the DAC pins with a planted wrong sample caught, `trace_start_extension` with its ring drained over the USB pins and equal to the RTL run, and `conditions_same_cycle` with its ring equal to the RTL run and decoded equal to the hand-worked events, a planted wrong record and a flipped condition bit caught | `runs/release_347d161ce1/summary.md` |
+| Bitstream packs | ecppack wrote the bitstream of every routed seed | `runs/release_347d161ce1/summary.md` |
+| Protocol models | Both pass in the release run (`reg_crossing` 854,224 states, `trace_ring` 10,078,085 and `trace_ring_dating` 17,380,703), and all 24 fault switches are caught, the access time-out, the shell's fence and the three of the retrain hold included. The training sweep of the read capture and the trigger conditions are not in them | `runs/release_347d161ce1/summary.md`, Protocol chapter of the specification |
+| `make release` from a clean checkout | Every step passes on `347d161` in one run of 62 min 2 s | `runs/release_347d161ce1/` |
 
 ### Open
 
@@ -319,7 +322,7 @@ transport on a board, and the cases that the pins cannot provoke.
 | The full-ring retrain cases run only in the full run | `trace_retrain_room_limit`, `trace_retrain_refused_refill` and `trace_retrain_refused_not_reset` fill 2,097,152 records and took 1,322 to 1,341 s each side by side in the release 1.4 run, against 2,425 s in the release 1.2 record, since the PLL model wakes only at output changes and the model step gets only the triggers inside its run |
 | The retrain rests on measured training times from one bench that is not kept | The retrain times of the trace chapter (5,640 to 6,036 cycles) come from a bench of `trace_path`, the controller and the HyperRAM model that is not in the project. The 6,700-cycle limit of the training bench and the top-level cases bound them |
 | A retrain on a ring within 3,160 slots of full can drop records, and retrains without reads between them keep the upload stopped | The ring holds an accepted retrain until its record FIFO is down to 720 records, so retrains at any spacing drop nothing while 3,160 slots are free. Nearer to a full ring the hold ends on the full ring, and the training drops what the FIFO cannot take, counted in `TRACE_DROPPED`. The hold writes whole bursts only, so two retrains without a read between them stop the upload for up to 309 us, and each further one adds about 161 us. The rule that the ring ignore `HRAM_RETRAIN` while `ring_reset` is set was not taken, because with the hold a retrain that a resent write starts after a `clk_hram` reset costs upload time only. The late answer of a timed-out access that meets an `HRAM_RETRAIN` write is unit-tested in the host library only, because the co-simulation harness cannot stall `clk_hram`. The 16 slots that the ring keeps free after a failed training, so that the next retrain is not refused for room, are checked by the trace model only, because no case fills the ring after a failure at the pins |
-| A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to 37.30 MB/s through the 40 MB/s bridge (`runs/release_f57205d541/drain_rate.md`). With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
+| A check in the middle of play costs upload time | Each eye check is a retrain, which stops the upload for up to 154 us. In the release drain step, one check in 3 ms of play at the worst rate lowers the rate while playing from 39.02 MB/s (release 1.3, no check) to 37.30 MB/s through the 40 MB/s bridge (`runs/release_347d161ce1/drain_rate.md`). With the default batch of 262,144 records the checks come every 26 ms at 40 MB/s |
 | The host library leaves some outcomes to its caller | A write whose response was lost can be made twice, which `commit()` handles and `run()` and the other commands leave as a `REFUSED` for the caller. A `RUN` or `SYNC_RUN` made twice after a short sequence has ended arms the channel again, and a `SYNC_TRIGGER` made twice is two triggers (the C library reports a repeated `RUN` as `AWG_REPEATED`, but not a repeated trigger). The poll limits of `commit()` and of the window wait count the waits between polls, not the time of the reads, so they wait longer than their figure on a slow link. The event decoder takes only a step from the upper to the lower half of the 41-bit range as a wrap, so after a capture restart older records still in the ring give events with earlier cycles. `drain` stops only once the write pointer stays at the host's position, so a sequence without an end needs STOP or a record limit first. No test raises a transport error in mid-exchange. The program's `--sim-binary` takes an absolute path only, because the simulator starts in its run folder |
 | The C library's device back end has not been run on a board | It is built in CI against libftdi1 and tested only against a fake of the 13 libftdi1 calls that it makes. It resets the chip and sets the reset bit mode before the synchronous FIFO mode, which the Python device transport does not do |
 | The C library is tested in co-simulation on fewer procedures than the Python library | Its co-simulation tests play, drain at the worst rate with an eye check in play, read windows and recover from an unplug. Its retrain across a `clk_hram` or `clk_core` reset, a failed training and a full 280-entry table load are tested only against its fake board, whose hold lasts a set time rather than following the record FIFO. The subsystem layer bounds its polls by read counts, because the register access interface has no clock, and it writes each table word and waveform word as its own access, so a full table costs 560 frames a channel on the prototype. The simulation back end waits up to 30 s for the simulator to leave after `finish` |
@@ -331,7 +334,8 @@ transport on a board, and the cases that the pins cannot provoke.
 | Five planted faults are caught by the lint alone, and one is listed as equivalent by argument | Faults 20, 22, 25, 26 and 27 widen or narrow a signal or constant without changing the values that it carries in any run, so only a width warning tells them from the design. Fault 23 is argued equivalent cycle by cycle and passes one short run, without a proof |
 | The PLL model wakes only at output changes | It steps the time through the other half periods with the same rounding, and its edges matched those of the model that woke at every half period in Verilator and Icarus, across a reset, and for 20 ms of co-simulation without a DAC fault. A reset shorter than the gap to the next output change (about 7 ns) would restart it late, which the filtered board reset never gives |
 | The protocol models run in series in `make release` | `trace_ring_dating` took 179 s on an idle machine and ran past its 300 s limit once under a load of about 29, so the release runs the models before the routing loads the machine |
-| The clear-skew check finds the core release flops of the register and trace crossings by names that synthesis takes from the wires `core_end_rst_n` and `core_end_running` | Renaming either wire makes the check fail until its table in `scripts/check_shell_timing.py` is updated |
+| The clear-skew check finds the core release flops of the register and trace crossings by names that synthesis takes from the wires `core_end_rst_n` and `core_end_running`, and the dropped-frame count check finds its four Gray nets by the driver name `host.crossing.usb_drop_gray_TRELLIS_FF_Q` | Renaming any of these wires makes the check fail until its table or name in `scripts/check_shell_timing.py` is updated |
+| The record FIFO pointer rows of the shell check count the launch flop's clock-to-output twice | The report's arrival already holds the 0.395 ns, and the check adds it again, so those two rows are 0.395 ns stricter than their bound. They cannot pass a bad run. The dropped-frame count row takes the arrival as it is |
 | Most reset values of the register description come from the RTL | The interface specification states reset values only for `ID`, `CONFIG`, `CHANNEL_ENABLE` and two bits of `TRACE_STATUS`, so for the other registers `register_walk` guards the RTL against the description. Volatile fields are masked, write-only registers are never written by it, the memories are read at a few words only, and the reset values are read once after power-up, not after a reset of each domain alone |
 
 The skew between the clears of the two ends of every paired crossing is bounded in the routed delays by `scripts/check_shell_timing.py`, as `runs/crossing_resets.md` records.
