@@ -51,7 +51,7 @@ turn, and tests that share a module fixture run in one process. Each check
 prints its time in seconds, and the run ends with a table of those times and
 one line such as `41 passed, 3 failed`, which sums every check. The command
 exits non-zero if any check failed. `.ci/run` installs the Python packages,
-checks the tools and then calls `make test`. In a clean clone of `b4fe64a` it took 518 s, the C library's checks included (`runs/ci_time.md`).
+checks the tools and then calls `make test`. In a clean clone of `dec8c4e` it passed 1001 of 1001 checks and `make test` took 591 s (`runs/ci_time.md`).
 
 ```sh
 make test

@@ -42,3 +42,19 @@ The test made its drops with a failed retrain, after which the ring of release 1
 | tb-unit | 267, background |
 | synth | 184, background |
 | Total, wall clock | 547 |
+
+## CI of dec8c4e
+
+`.ci/run` in a clean clone of `dec8c4e` on an otherwise idle machine passed 1001 of 1001 checks (986 in `make test`), with `make test` at 591 s. The short set now holds `host_burst_rate`, and the flow checks' self-tests grew to 153 with the register crossing rows of the shell check. A first run on `49e9063`, beside a `make release`, passed 1001 of 1001 with `make test` at 695 s.
+
+| Check | Seconds on `dec8c4e` |
+|---|---|
+| flow-checks | 56 |
+| host-planted | 81 |
+| clib, clib-tests, clib-planted | 3, 14, 98 |
+| tb-short | 301, background |
+| faults | 246 |
+| cosim | 380, background, 4 processes |
+| tb-unit | 274, background |
+| synth | 182, background |
+| Total, wall clock | 591 |
