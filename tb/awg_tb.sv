@@ -1136,6 +1136,37 @@ module awg_tb;
     if (status_word[29] !== value[31]) fail($sformatf("TRACE_STATUS bit 29 is %b with HRAM_CAPTURE failed %b", status_word[29], value[31]));
   endtask
 
+  // Read the expected words and masks of a burst step
+  task automatic read_burst_expectations(input int unsigned count, output logic [31:0] expected[$],
+                                         output logic [31:0] masks[$]);
+    logic [31:0] word;
+    logic [31:0] mask;
+    string rest;
+    expected.delete();
+    masks.delete();
+    for (int i = 0; i < count; i++) begin
+      void'($fscanf(stimulus, "%h %h", word, mask));
+      expected.push_back(word);
+      masks.push_back(mask);
+    end
+    void'($fgets(rest, stimulus));
+  endtask
+
+  // Check the status and words of a burst read against its expectations
+  task automatic check_burst(input string name, input int unsigned address, input int unsigned status,
+                             input int unsigned expected_status, input logic [31:0] data[$],
+                             input logic [31:0] expected[$], input logic [31:0] masks[$]);
+    if (status != expected_status)
+      fail($sformatf("%s %06h: status %0d, expected %0d", name, address, status, expected_status));
+    else if (data.size() != expected.size())
+      fail($sformatf("%s %06h: %0d words, expected %0d", name, address, data.size(), expected.size()));
+    else
+      foreach (expected[i])
+        if ((data[i] & masks[i]) !== (expected[i] & masks[i]))
+          fail($sformatf("%s %06h word %0d: %08h, expected %08h under mask %08h", name, address, i,
+                         data[i], expected[i], masks[i]));
+  endtask
+
   // Bridge edges of one timed read burst: first and last request byte read, first and last response byte
   // written. The watcher looks 0.5 ns after each edge, when the bridge has counted the edge's bytes and
   // its flags still hold the levels that the edge saw.
@@ -1193,16 +1224,7 @@ module awg_tb;
     #(usb_bridge.period + 1ns);
     burst_watch = 1'b0;
 
-    // Check the response as expect_burst does
-    if (status != expected_status)
-      fail($sformatf("register burst %s at %06h: status %0d, expected %0d", label, address, status, expected_status));
-    else if (data.size() != count)
-      fail($sformatf("register burst %s at %06h: %0d words, expected %0d", label, address, data.size(), count));
-    else
-      foreach (expected[i])
-        if ((data[i] & masks[i]) !== (expected[i] & masks[i]))
-          fail($sformatf("register burst %s word %0d at %06h: %08h, expected %08h under mask %08h", label, i,
-                         address + i, data[i], expected[i], masks[i]));
+    check_burst({"register burst ", label}, address, status, expected_status, data, expected, masks);
 
     foreach (burst_edge[k])
       if (burst_edge[k] < 0) begin
@@ -1326,22 +1348,9 @@ module awg_tb;
           byte unsigned read_status;
           status = 0;
           void'($sscanf(line, "expect_burst %h %d %d", address, count, status));
-          for (int i = 0; i < count; i++) begin
-            void'($fscanf(stimulus, "%h %h", word, mask));
-            expected.push_back(word);
-            masks.push_back(mask);
-          end
-          void'($fgets(line, stimulus));
+          read_burst_expectations(count, expected, masks);
           host.read(address, count, data, read_status);
-          if (read_status != status)
-            fail($sformatf("burst read %06h: status %0d, expected %0d", address, read_status, status));
-          else if (data.size() != count)
-            fail($sformatf("burst read %06h: %0d words, expected %0d", address, data.size(), count));
-          else
-            foreach (expected[i])
-              if ((data[i] & masks[i]) !== (expected[i] & masks[i]))
-                fail($sformatf("burst read %06h word %0d: %08h, expected %08h under mask %08h", address, i,
-                               data[i], expected[i], masks[i]));
+          check_burst("burst read", address, read_status, status, data, expected, masks);
         end
 
         // Timed burst read, with the expected words and masks of expect_burst
@@ -1351,12 +1360,7 @@ module awg_tb;
           logic [31:0] masks[$];
           status = 0;
           void'($sscanf(line, "burst_rate %s %h %d %d", label, address, count, status));
-          for (int i = 0; i < count; i++) begin
-            void'($fscanf(stimulus, "%h %h", word, mask));
-            expected.push_back(word);
-            masks.push_back(mask);
-          end
-          void'($fgets(line, stimulus));
+          read_burst_expectations(count, expected, masks);
           burst_rate(label, address, count, status, expected, masks);
         end
 

@@ -53,7 +53,7 @@ The step was run on edited copies of the case's stimulus, and each one failed:
 | Receive stalls of 50% | `... the bridge held RXF# high at 9 edges of the request and TXE# high at 0 edges after it` |
 | Bridge clock stopped before the bursts | `... status 255, expected 0`, then `no bridge edge found for the first request byte` and the other three edges |
 | A raw frame still queued at the start | `... the bridge still holds 9 bytes to the FPGA and 0 to the host` |
-| Word 0 expected as 1 | `... register burst subsystem word 0 at 010400: 00000000, expected 00000001 under mask ffffffff` |
+| Word 0 expected as 1 | `... register burst subsystem 010400 word 0: 00000000, expected 00000001 under mask ffffffff` |
 
 ## What was not checked
 
