@@ -22,6 +22,7 @@ GENERATOR = "tb/gen_cases.py"
 sys.path.insert(0, str(ROOT / "tb"))
 sys.path.insert(0, str(ROOT / "host"))
 from holm_awg import registers as reg  # noqa: E402
+from gen_register_walk import stable_mask  # noqa: E402
 
 D = 4
 START = 2
@@ -650,10 +651,7 @@ def power_up_word(address):
             continue
         if offset % register["stride"] or register["access"] == "W":
             return 0, 0xFFFFFFFF
-        mask = 0
-        for field in register["fields"]:
-            if not field["volatile"]:
-                mask |= (1 << field["msb"] + 1) - (1 << field["lsb"])
+        mask = stable_mask(register)
         return register["reset"] & mask, mask
     return 0, 0xFFFFFFFF
 
