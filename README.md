@@ -51,7 +51,7 @@ turn, and tests that share a module fixture run in one process. Each check
 prints its time in seconds, and the run ends with a table of those times and
 one line such as `41 passed, 3 failed`, which sums every check. The command
 exits non-zero if any check failed. `.ci/run` installs the Python packages,
-checks the tools and then calls `make test`. In a clean clone of `dec8c4e` it passed 1001 of 1001 checks and `make test` took 591 s (`runs/ci_time.md`).
+checks the tools and then calls `make test`. In a clean clone of `dec8c4e` it passed 1001 of 1001 checks and `make test` took 591 s, and in one of `7fe27a6` 1001 of 1001 in 673 s (`runs/ci_time.md`).
 
 ```sh
 make test
@@ -215,8 +215,10 @@ release 1.5 (`f57205d`) with the routed bound of the register crossing
 between `usb_clock` and `clk_core` added to the shell check, and no RTL,
 constraint or flow setting changed, so its netlist and routes are those of
 release 1.5. The commits after it change documents and run records, except
-`49e9063`, which adds the testbench case `host_burst_rate` (it passed in the
-short set of `make test`). The run took 62 min 2 s. On seeds 1 to 4 it
+`49e9063`, which adds the testbench case `host_burst_rate`, `eeaaacd`, which
+shares its expectation reading and checks with `expect_burst`, and `7fe27a6`,
+which takes its masks from the register walk's rule, so that it also checks
+reserved bits. The case passed in the short set of `make test` after each. The run took 62 min 2 s. On seeds 1 to 4 it
 meets every clock with no hold violation and every routed check (31 of 31
 shell bounds, 16 of 16 HyperRAM, 44 of 44 I/O registers, TXE# legs 1.160 to
 3.395 ns). The protocol models pass with all

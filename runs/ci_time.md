@@ -58,3 +58,5 @@ The test made its drops with a failed retrain, after which the ring of release 1
 | tb-unit | 274, background |
 | synth | 182, background |
 | Total, wall clock | 591 |
+
+After two testbench commits that share the burst checks and widen the masks of `host_burst_rate`, a clean clone of `7fe27a6` passed 1001 of 1001 with `make test` at 673 s.
